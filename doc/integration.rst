@@ -1,0 +1,245 @@
+.. ============================================================================
+.. integration.rst : what chip integration needs from the cluster
+.. ============================================================================
+
+##############################
+Batna-MTTKRP Integration Notes
+##############################
+
+==========
+1 Design
+==========
+
+The Batna-MTTKRP cluster is a hard block of about 430 x 430 um in ASAP7 that
+computes one mode's sparse MTTKRP from its own HBM3E channel. The chip holds
+32 copies, one per channel. Each copy abuts its channel controller on the
+south edge, connects to its two ring neighbours through the west and east
+edges, and takes power from the bumps above it. The cluster contains six hardened tiles,
+which are internal to it and need no handling at the chip level.
+
+The function and the ports are described in the Batna-MTTKRP Cluster
+Specification and the Batna-MTTKRP Interface Specification.
+
+==========
+2 Views
+==========
+
+The hand-off views are built by the Makefile from a clean checkout and are
+listed in the following table.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Content
+   * - GDS
+     - cluster layout with the tiles merged
+   * - LEF
+     - outline, pins, blockages on M1 to M7 and the keep-out
+   * - Liberty
+     - timing of the cluster ports at SS, FF and TT, one file a corner,
+       with the clock insertion delay included
+   * - Netlist
+     - Verilog of the routed cluster, tiles as instances of their own
+       netlist
+   * - SPEF
+     - parasitics of the routed cluster and of the tile
+   * - SDC
+     - ``func`` and ``scan_shift``, one file a mode
+
+The SRAM macros are the kit's fakeram abstracts, which have a LEF and a
+typical Liberty view but no layout. The GDS therefore has no layout inside
+the macro outlines, and the layout of the memories that the chip uses takes
+their place. Figures that rest on the macros' typical-only views are
+estimates.
+
+=====================
+3 Outline and pins
+=====================
+
+3.1 Outline and orientation
+---------------------------
+
+The first estimate of the outline is 430 x 430 um. It is redone from the
+first synthesis and fixed at RTL freeze. The cluster is designed and
+analysed in the R0 orientation. An MY copy swaps the ring edges and can
+serve a row in which the ring runs west. Other orientations move the channel
+ports off the south edge and are not supported.
+
+3.2 Pin sides
+-------------
+
+The pin groups and their sides are given in the following table. Pins on the
+south edge use the vertical layers M5 and M7, and pins on the west and east
+edges the horizontal layers M4 and M6. Exact coordinates come from the LEF.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+   :widths: 32 12 56
+
+   * - Group
+     - Edge
+     - Placement
+   * - ``ch_*``
+     - south
+     - centred on the spine, within its 60 um at every second M5 and M7
+       track
+   * - ``core_clk``, ``core_rst_n``
+     - south
+     - at the spine's axis, beside the channel group
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - beside the channel group
+   * - ``ring_clk``, ``ring_rst_n``
+     - west
+     - beside the ring input
+   * - ``ring_in_*``
+     - west
+     - at the same height as ``ring_out_*``
+   * - ``ring_out_*``
+     - east
+     - at the same height as ``ring_in_*``
+
+The ring groups sit at one height so that clusters placed in a row connect
+with straight wires. The link to the next cluster is timed with 5.5 ns of
+outside delay on each side, which allows a long route between clusters.
+
+==========
+4 Clocks
+==========
+
+The clocks are listed in the following table. The two clocks are
+asynchronous to each other, and the cluster synchronizes every crossing
+itself.
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 18 14 16 16 36
+
+   * - Port
+     - Edge
+     - ``func``
+     - ``scan_shift``
+     - Feeds
+   * - ``core_clk``
+     - south
+     - 666.7 ps
+     - 10 ns
+     - channel, tiles and all arithmetic
+   * - ``ring_clk``
+     - west
+     - 10 ns
+     - 10 ns
+     - ring node only
+
+The timing assumes 20 ps of setup and 8 ps of hold uncertainty on each
+clock, which the chip's clock distribution must stay within at the pins. The
+insertion delay of each clock is given in the Liberty views.
+
+==========
+5 Resets
+==========
+
+``core_rst_n`` and ``ring_rst_n`` are active low and asserted
+asynchronously. Each is synchronized in its own domain on both edges, so the
+chip needs no reset synchronizer in front of the cluster. A reset must be
+held low for at least one cycle of its own clock with the clock running, and
+the clock must keep running after the release, because the core reset is
+stretched on ``core_clk``.
+
+The two resets are independent, and either order is allowed. A core reset
+alone takes ``ch_link_up`` low, and the channel controller must then drop
+the cluster's requests and partial write bursts and return its full credit
+counts after ``ch_link_up`` rises again. A ring reset alone loses only the
+flits held in the node, and a ring master must time out and read back before
+it repeats a write. The outcome at each port is given in the Batna-MTTKRP
+Interface Specification, Section 9.
+
+===========
+6 Power
+===========
+
+6.1 Supplies and bumps
+----------------------
+
+The cluster has one supply pair, VDD at 0.7 V and VSS. Its power pins are
+the M9 strap segments under the bump pads, and the bump arrays of the two
+rails are given in the Batna-MTTKRP Cluster Specification, Section 13.1.
+The cluster's IR analysis assumes bumps at fixed positions relative to its
+outline, so every copy must be placed at a multiple of the bump pitch in x
+and y from the bump grid's origin, or the analysis must be repeated for
+each offset.
+
+6.2 IR budget
+-------------
+
+The limit of 3% static drop per rail at 1.25 times full-load power is used
+up inside the cluster, from the bumps down, and is split between the cluster
+and the tiles as given in the Batna-MTTKRP Cluster Specification, Section
+13. Drop in the package and the bumps is outside this budget. The full-load
+power of a cluster, and the IR map, come with the first signed-off layout.
+
+=============
+7 Keep-out
+=============
+
+A 30 x 30 um keep-out sits on the spine's axis with its centre a third of
+the side below the north edge (about 143 um). The cluster places no cells
+there and has placement and routing blockages on M1 to M7. Only the M8 and
+M9 power grid crosses it. The chip places the cluster's thermal sensor and
+process monitor in it.
+
+The cluster offers no signal route to the keep-out below M8, and it is
+surrounded by the cluster on every side. How the sensor and monitor signals
+reach the chip is still open (Section 10).
+
+=========
+8 Scan
+=========
+
+Scan is full scan over 56 chains, which the tester drives through
+``scan_in`` and ``scan_out`` on the south edge. ``scan_en`` high selects
+shift and opens every clock gate, and both clocks then run at 10 ns. Capture
+cycles are timed as ``func``. The chain map is given in the Batna-MTTKRP
+Interface Specification, Section 1.1, and the chain rules and capacities in
+the Batna-MTTKRP Cluster Specification, Section 11. The chain lengths come
+from the first scan netlist. The contents of the SRAMs are not defined after
+a shift.
+
+==================
+9 Port budgets
+==================
+
+Every channel and ring port is registered next to its pin. The outside
+delays that the chip must meet are given in the Batna-MTTKRP Cluster
+Specification, Section 14, counted from the mean clock arrival at the
+cluster's port registers. The drivers and loads that the timing assumes are
+given in the Batna-MTTKRP Interface Specification, Section 1.2.
+
+==============
+10 Open items
+==============
+
+The items below are open for integration.
+
+.. list-table:: Open items
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Status
+   * - Outline and pin coordinates
+     - from the first synthesis and the floorplan, fixed at RTL freeze
+   * - Clock insertion delay
+     - from the first routed layout
+   * - Full-load power and IR map
+     - from the first signed-off layout
+   * - Scan chain lengths
+     - from the first scan netlist
+   * - Sensor and monitor connections through the keep-out
+     - to be agreed with the chip floorplan
+   * - Bump alignment of MY copies
+     - to be checked when the chip's bump grid is known
+   * - SRAM layout
+     - the GDS has none inside the macro outlines

@@ -1,0 +1,902 @@
+.. ============================================================================
+.. interface.rst : ports, protocols, registers and memory formats
+.. ============================================================================
+
+#######################################
+Batna-MTTKRP Interface Specification
+#######################################
+
+The cluster meets the chip at a 256-bit channel port to its HBM3E channel
+controller, a 64-bit register ring to its neighbouring clusters, and its
+clock, reset and scan ports. Inside it, each tile meets the spine at its
+broadcast, stream, drain, configuration and status ports. The design behind
+these ports is described in the Batna-MTTKRP Cluster Specification. Figures
+that the RTL sets are marked as open and listed in Section 11.
+
+=================
+1 Cluster ports
+=================
+
+1.1 Port list
+-------------
+
+The ports of ``mttkrp_cluster`` are listed in the following table. Every
+channel and ring port is registered next to its pin. All ports are active
+high except the two resets.
+
+.. list-table:: Cluster ports
+   :header-rows: 1
+   :widths: 17 6 7 11 9 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - \-
+     - south
+     - core clock, 1.5 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, asserted asynchronously, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     - \-
+     - west
+     - ring clock, 100 MHz, asynchronous to ``core_clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - ring reset, asserted asynchronously, active low
+   * - ``ch_req_valid``
+     - out
+     - 1
+     - core
+     - south
+     - one request in this cycle
+   * - ``ch_req_write``
+     - out
+     - 1
+     - core
+     - south
+     - 1 for a write of one burst, 0 for a read
+   * - ``ch_req_addr``
+     - out
+     - 28
+     - core
+     - south
+     - burst address in 64-byte units
+   * - ``ch_req_credit``
+     - in
+     - 1
+     - core
+     - south
+     - pulse, one request slot returned
+   * - ``ch_rd_valid``
+     - in
+     - 1
+     - core
+     - south
+     - read beat in this cycle
+   * - ``ch_rd_data``
+     - in
+     - 256
+     - core
+     - south
+     - read beat, beat 0 holds bytes 0 to 31 of the burst
+   * - ``ch_wr_valid``
+     - out
+     - 1
+     - core
+     - south
+     - write beat in this cycle
+   * - ``ch_wr_data``
+     - out
+     - 256
+     - core
+     - south
+     - write beat, beat 0 holds bytes 0 to 31 of the burst
+   * - ``ch_wr_credit``
+     - in
+     - 1
+     - core
+     - south
+     - pulse, one write-beat slot returned
+   * - ``ch_link_up``
+     - out
+     - 1
+     - core
+     - south
+     - high while the cluster's channel state is valid
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring
+     - west
+     - flit offered by the upstream cluster
+   * - ``ring_in_data``
+     - in
+     - 64
+     - ring
+     - west
+     - flit
+   * - ``ring_in_ready``
+     - out
+     - 1
+     - ring
+     - west
+     - register output, the input buffer can take a flit
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ring
+     - east
+     - register output, flit offered downstream
+   * - ``ring_out_data``
+     - out
+     - 64
+     - ring
+     - east
+     - register output, flit
+   * - ``ring_out_ready``
+     - in
+     - 1
+     - ring
+     - east
+     - downstream can take a flit, used directly
+   * - ``scan_en``
+     - in
+     - 1
+     - core
+     - south
+     - scan shift enable, also opens every clock gate
+   * - ``scan_in``
+     - in
+     - 56
+     - core, ring
+     - south
+     - chain inputs, chain 55 on ``ring_clk``
+   * - ``scan_out``
+     - out
+     - 56
+     - core, ring
+     - south
+     - chain outputs, tied to 0 in the RTL and stitched in the layout
+
+Chains 0 to 47 belong to the tiles, with chain c of tile t at index 8t + c.
+Chains 48 to 54 hold the top's ``core_clk`` flops and chain 55 the ring
+node.
+
+1.2 Drivers and loads
+---------------------
+
+The drivers and loads assumed at the cluster ports are given in the
+following table.
+
+.. list-table:: Cluster drivers and loads
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Ports
+     - Driver
+     - Load
+   * - ``core_clk``, ``ring_clk``
+     - BUFx4_ASAP7_75t_R
+     - \-
+   * - ``ch_req_credit``, ``ch_rd_*``, ``ch_wr_credit``
+     - BUFx4_ASAP7_75t_R
+     - \-
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``
+     - BUFx4_ASAP7_75t_R
+     - \-
+   * - ``core_rst_n``, ``ring_rst_n``, ``scan_en``, ``scan_in``
+     - BUFx2_ASAP7_75t_R
+     - \-
+   * - ``ch_req_*``, ``ch_wr_valid``, ``ch_wr_data``, ``ch_link_up``
+     - \-
+     - 4 fF
+   * - ``ring_in_ready``, ``ring_out_valid``, ``ring_out_data``
+     - \-
+     - 10 fF
+   * - ``scan_out``
+     - \-
+     - 4 fF
+
+The port budgets are given in the Batna-MTTKRP Cluster Specification,
+Section 14.
+
+=====================
+2 Channel protocol
+=====================
+
+2.1 Requests and credits
+------------------------
+
+The cluster issues at most one request a cycle. A request names one 64-byte
+burst by its burst address. A request uses one request credit, and a write
+request also reserves two write-beat credits. The cluster keeps a 7-bit
+counter of each kind.
+
+- After ``ch_link_up`` rises, the controller returns its full credit counts
+  by pulses, at most 63 request slots and 63 write-beat slots.
+- Each later pulse returns one slot. The controller sends at most one pulse
+  of each kind a cycle.
+- The cluster never has more requests issued than request credits received,
+  nor more write beats sent or reserved than write-beat credits received,
+  counted from the rise of ``ch_link_up``.
+
+2.2 Reads
+---------
+
+Each read returns two beats on ``ch_rd_valid`` and ``ch_rd_data``, beat 0
+then beat 1, in request order. Latency and gaps are the controller's, and
+the beats of one burst may be split by gaps. The controller cannot be
+stalled, so the cluster issues a read only when the destination (the header
+buffer, the broadcast or a tile's stream queue) has room for both beats.
+
+2.3 Writes
+----------
+
+A write request is ``ch_req_valid`` with ``ch_req_write`` high. Its two data
+beats follow on ``ch_wr_valid`` and ``ch_wr_data``, beat 0 then beat 1. The
+first beat comes in the request's cycle or later, and the beats of writes
+are sent in request order. The cluster writes only output rows, one row a
+burst.
+
+2.4 Link-up
+-----------
+
+``ch_link_up`` is low while the core reset is asserted and stretched, and
+until the credit counters have been cleared after it. It then rises and
+stays high until the next core reset. While it is low the controller sends
+no read beats and no credits. When it falls, the controller drops every
+request and partial write burst that it holds for the cluster.
+
+=================
+3 Ring protocol
+=================
+
+3.1 Transfers
+-------------
+
+Both ring edges use the same handshake. A flit is transferred at a rising
+edge of ``ring_clk`` at which valid and ready are both high.
+
+- Ready is a register output of the receiver. The sender uses the ready that
+  it sees directly and does not register it again.
+- A sender that raises valid keeps valid and the flit unchanged until the
+  transfer, except across its own ring reset.
+- Each input has a two-entry skid buffer. Ready is high only when the buffer
+  can take a flit at the next edge, and it may change with no regard to
+  valid.
+- A link carries at most one flit a cycle.
+
+3.2 Flit format
+---------------
+
+The 64-bit flit is laid out as shown below. Reserved bits are sent as 0 and
+ignored on receipt.
+
+.. list-table:: Ring flit
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63
+     - resp
+     - 1 for a response
+   * - 62
+     - write
+     - 1 for a write
+   * - 61
+     - error
+     - 1 for an error response, 0 in requests
+   * - 60:56
+     - hops
+     - a request is for this cluster when 0, otherwise it is forwarded with
+       hops - 1
+   * - 55:48
+     - tag
+     - returned unchanged in the response
+   * - 47:40
+     - reserved
+     - 0
+   * - 39:32
+     - address
+     - register word address
+   * - 31:0
+     - data
+     - write data, or read data in a response
+
+3.3 Node behaviour
+------------------
+
+The node handles each flit it takes as follows.
+
+- A request with hops = 0 is consumed. The node carries out the access in
+  the core domain and later sends one response with resp = 1, the request's
+  write, tag and address, hops = 0, the error bit of Section 5.3 and the read
+  data or the write data echoed.
+- A request with hops other than 0 is forwarded with hops - 1.
+- A response is forwarded unchanged.
+- When a forwarded flit and the node's own response wait for the output in
+  the same cycle, they take turns.
+
+The node holds one access of its own at a time. A second request for the
+same cluster waits in the input buffer, and the flits behind it wait too,
+until the first response has left. A ring master should therefore keep at
+most one request outstanding for each cluster.
+
+==================
+4 Register access
+==================
+
+The node passes its access to the core domain through a request and
+acknowledge crossing. The access is carried out in one core cycle, so a
+32-bit read is never torn. Writes take effect at the end of the core cycle
+in which they are carried out, and responses leave in the order of the
+requests. The access latency is open (Section 11).
+
+A ring master must wait long enough for a core reset that delays an access
+(Section 9) before it times out. After a time-out it reads the register back
+before it repeats a write, because a ring reset can drop the response of a
+write that was performed.
+
+================
+5 Register map
+================
+
+5.1 Registers
+-------------
+
+All registers are 32 bits in the core domain at word addresses. Fields not
+listed read as 0 and are ignored on write. The registers are listed below.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 11 17 7 13 52
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4D54_0401
+     - {16'h4D54, 8'dLANES, 8'd1}, 0x4D54_0201 at LANES = 2
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 start (reads 0), bits 13:8 tile mask (bit 8 + t for tile t)
+   * - 0x02
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 busy, bit 1 done, bit 2 ``ch_link_up``
+   * - 0x03
+     - ``TENSOR_BASE``
+     - RW
+     - 0
+     - bits 27:0, burst address of the header table
+   * - 0x04
+     - ``A_BASE``
+     - RW
+     - 0
+     - bits 27:0, burst address of output row 0
+   * - 0x05
+     - ``NUM_GROUPS``
+     - RW
+     - 0
+     - bits 15:0, slice groups in the job, at least 1
+   * - 0x06
+     - ``NUM_BLOCKS``
+     - RW
+     - 0
+     - bits 15:0, blocks in each group, at least 1
+   * - 0x07
+     - ``SCRATCH``
+     - RW
+     - 0
+     - no function
+   * - 0x10 + 4t
+     - ``TILE_RETIRED``
+     - RO
+     - 0
+     - tile t, nonzeros retired in counted slots
+   * - 0x11 + 4t
+     - ``TILE_CYCLES``
+     - RO
+     - 0
+     - tile t, counted cycles
+   * - 0x12 + 4t
+     - ``TILE_STALLS``
+     - RO
+     - 0
+     - tile t, slots held for a bank write queue
+   * - 0x13 + 4t
+     - ``TILE_NZ``
+     - RO
+     - 0
+     - tile t, nonzeros retired in all
+   * - 0x28
+     - ``READ_BEATS``
+     - RO
+     - 0
+     - read beats received in the job
+   * - 0x29
+     - ``JOB_CYCLES``
+     - RO
+     - 0
+     - cycles from start to done
+
+The tile index t runs from 0 to 5, so the tile counters fill 0x10 to 0x27.
+Counted slots and cycles are defined in the Batna-MTTKRP Cluster
+Specification, Section 4.1.
+
+5.2 Control and status
+----------------------
+
+A write to ``CTRL`` with bit 0 set while the cluster is idle and with a
+nonzero tile mask starts a job with that mask. It clears ``STATUS.done`` and
+every counter, and sets ``STATUS.busy``. A write with bit 0 clear while idle
+only updates the mask. ``STATUS.busy`` falls and ``STATUS.done`` is set when
+the last write beat of the job's last drain has been sent. The counters stop
+at 0xFFFF_FFFF and hold their values after the job until the next start.
+The counters of a tile left out of the mask stay 0.
+
+5.3 Errors
+----------
+
+An access is answered with error = 1 in the cases below and has no effect.
+
+- A write to 0x01 to 0x06 while ``STATUS.busy`` is high.
+- A write of ``CTRL`` with bit 0 set and a tile mask of 0.
+- A write to a read-only or unmapped address.
+- A read of an unmapped address, which returns 0.
+- An access in progress when a core reset is asserted. The register state
+  is then the reset state.
+
+=================
+6 Memory layout
+=================
+
+6.1 Header table
+----------------
+
+The header of sequence s = g x NUM_BLOCKS + b is the burst at
+``TENSOR_BASE`` + s. It holds sixteen 32-bit words w0 to w15, where w0 is
+bits 31:0 of beat 0 and w8 is bits 31:0 of beat 1. Addresses fill bits 27:0
+of their word and bits 31:28 are 0. The words are defined below.
+
+.. list-table:: Header words
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Word
+     - Field
+   * - w0
+     - burst address of the block's first B row pair
+   * - w1
+     - B row pairs, 1 to 64
+   * - w2
+     - burst address of the block's first C row pair
+   * - w3
+     - C row pairs, 1 to 64
+   * - w4 + 2t
+     - burst address of tile t's segment
+   * - w5 + 2t
+     - tile t's segment length in bursts, at least 1
+
+The segment words of a tile left out of the mask are ignored.
+
+6.2 Factor rows
+---------------
+
+A rank-16 BF16 row is 256 bits, with element r at bits 16r + 15 to 16r. A
+burst holds two rows, local row 2p in beat 0 and local row 2p + 1 in beat
+1, where p is the pair within the block. Bank w (0 to 3) of a factor set
+holds row bits 64w + 63 to 64w (elements 4w to 4w + 3) at bank address
+{half, local row}, where half = s mod 2.
+
+6.3 Segments
+------------
+
+A segment is a run of 64-bit words, eight to a burst. Beat 0 holds words 0
+to 3, and word q of a beat is bits 64q + 63 to 64q. Each word holds two
+32-bit records, record 0 in bits 31:0 and record 1 in bits 63:32. The record
+types are given below. Bits not listed are 0.
+
+.. list-table:: Segment records
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Type
+     - Bits 31:30
+     - Fields
+   * - pad
+     - 00
+     - all bits 0, allowed only after the last real record
+   * - slice
+     - 01
+     - 6:0 local slice row il
+   * - fiber
+     - 10
+     - 6:0 local B row jl
+   * - nonzero
+     - 11
+     - 15:0 value (BF16), 22:16 local C row kl, 23 fiber_end, 24 slice_end
+
+The records of a segment follow these rules.
+
+- A slice record is followed by its fibers. A fiber is a fiber record
+  followed by at least one nonzero.
+- The last nonzero of a fiber has fiber_end set. The last nonzero of a slice
+  also has slice_end set, and slice_end implies fiber_end.
+- Slices appear in ascending il, each at most once in a segment.
+- A segment is at least one burst long. A tile with no nonzeros in a block
+  gets one burst of pad records.
+
+6.4 Output rows
+---------------
+
+Row il of tile t in group g is written at burst address
+``A_BASE`` + g x 768 + t x 128 + il. A row is 512 bits with FP32 element r at
+bits 32r + 31 to 32r, so beat 0 holds elements 0 to 7. All 128 rows of every
+enabled tile are written in every group, and a row that no nonzero touched
+in that group is written as zeros. Rows of tiles left out of the mask are
+not written. The host keeps the row map from (g, t, il) to the slice index,
+and keeps the A region apart from the header table, the factor rows and the
+segments.
+
+============
+7 Tile ports
+============
+
+7.1 Port list
+-------------
+
+All ports of ``mttkrp_tile`` are on ``core_clk`` and sit on the tile's
+spine-facing edge. Every input and output is registered inside the tile,
+and the top registers its side too. The ``cfg_enable`` and ``core_rst_n``
+port registers run on the free-running clock ahead of the tile gate. The
+ports are listed in the following table.
+
+.. list-table:: Tile ports
+   :header-rows: 1
+   :widths: 18 6 7 69
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, from a top register
+   * - ``cfg_enable``
+     - in
+     - 1
+     - tile clock gate enable (job busy and the tile's mask bit)
+   * - ``bc_valid``
+     - in
+     - 1
+     - refill beat
+   * - ``bc_sel``
+     - in
+     - 1
+     - 0 for the C banks, 1 for the B banks
+   * - ``bc_addr``
+     - in
+     - 8
+     - bank address {half, local row}
+   * - ``bc_data``
+     - in
+     - 256
+     - one factor row
+   * - ``bc_last``
+     - in
+     - 1
+     - with the last beat of a block's refill (C and B), half ``bc_addr[7]``
+       is loaded
+   * - ``csf_valid``
+     - in
+     - 1
+     - one segment word
+   * - ``csf_data``
+     - in
+     - 64
+     - segment word
+   * - ``csf_last``
+     - in
+     - 1
+     - last word of a segment, the end of the tile's block
+   * - ``csf_group_end``
+     - in
+     - 1
+     - with ``csf_last``, the block is the group's last and a drain follows
+   * - ``csf_credit``
+     - out
+     - 1
+     - pulse, one CSF half freed
+   * - ``drain_req``
+     - out
+     - 1
+     - level, a row is ready to drain
+   * - ``drain_grant``
+     - in
+     - 1
+     - pulse, send one row
+   * - ``drain_valid``
+     - out
+     - 1
+     - drain beat, four on consecutive cycles for each grant
+   * - ``drain_data``
+     - out
+     - 128
+     - beat q holds elements 4q to 4q + 3
+   * - ``drain_row``
+     - out
+     - 7
+     - local row, valid with every beat
+   * - ``sts_retire``
+     - out
+     - 1
+     - pulse for each retired nonzero
+   * - ``sts_block_done``
+     - out
+     - 1
+     - pulse, the block's nonzeros are retired and its bank half is no
+       longer read
+   * - ``sts_drain_done``
+     - out
+     - 1
+     - pulse after the last beat of the group's 128th row
+   * - ``sts_bank_stall``
+     - out
+     - 1
+     - pulse in the first cycle of each slot held for a bank write queue
+   * - ``sts_busy``
+     - out
+     - 1
+     - the tile holds stream words, an unfinished block or an undrained row
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - chain outputs, tied to 0 in the RTL
+
+7.2 Drivers and loads
+---------------------
+
+In the tile's own constraints ``core_clk`` is driven by a BUFx4_ASAP7_75t_R,
+every other input by a BUFx2_ASAP7_75t_R, and every output drives 3 fF. The
+port budgets are given in the Batna-MTTKRP Cluster Specification,
+Section 14.
+
+================
+8 Tile protocols
+================
+
+8.1 Stream
+----------
+
+The top sends segment words in order and fills the tile's two CSF halves in
+turn. A half is closed by its 256th word or by ``csf_last``, and the next
+segment starts in a new half. Each half needs one credit. The top holds two
+credits after a tile reset, and the tile pulses ``csf_credit`` when the
+walker has read all of a half. The walker reads a half only once it is
+closed.
+
+8.2 Refill
+----------
+
+The top writes half h of the banks for sequence s (h = s mod 2) only after
+every enabled tile has pulsed ``sts_block_done`` for sequence s - 2. Beats
+may arrive in every cycle, and the tile never refuses one. The walker starts
+block s when half s mod 2 is loaded (``bc_last`` seen) and the first half of
+its segment is closed.
+
+8.3 Drain
+---------
+
+After a segment with ``csf_group_end``, and once every read-modify-write of
+the group has been written, the tile raises ``drain_req``. Each
+``drain_grant`` takes one row, rows 0 to 127 in order, as four beats on
+consecutive cycles. The top grants the same tile again only after it has
+received that row's fourth beat. ``drain_req`` falls no later than the first
+beat of the 128th row, and ``sts_drain_done`` follows the last beat. The
+tile starts the next group's first block only after its 128th row has been
+sent.
+
+8.4 Enable
+----------
+
+The top raises ``cfg_enable`` before it sends a tile anything and lowers it
+only while ``sts_busy`` is low. The delay from ``cfg_enable`` to the first
+word that the tile accepts is open (Section 11).
+
+=======================
+9 Resets at the ports
+=======================
+
+The outcome of each reset alone is given at the ports in the table below.
+The delays from a reset edge to the port are open (Section 11).
+
+.. list-table:: Reset outcome at the ports
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Ports
+     - ``core_rst_n`` alone
+     - ``ring_rst_n`` alone
+   * - ``ch_req_valid``, ``ch_wr_valid``
+     - low through the reset and stretch and until a job starts
+     - unchanged
+   * - ``ch_link_up``
+     - low, rises once the credit counters are cleared after the stretch
+     - unchanged
+   * - ``ch_rd_*``, credits
+     - ignored while ``ch_link_up`` is low, none expected
+     - unchanged
+   * - ``ring_in_ready``
+     - unchanged
+     - low until the reset ends
+   * - ``ring_out_valid``
+     - unchanged, forwarded flits pass
+     - low until the reset ends
+   * - own register access
+     - an access in progress gets an error response, one that arrives
+       during the reset waits and is carried out after it
+     - dropped without a response, performed once or not at all
+   * - registers
+     - reset values
+     - unchanged
+   * - tile ports
+     - the tile is reset with the core and the top sends it nothing until
+       the stretch ends
+     - unchanged
+
+A ring reset discards the flits held in the node (in its input buffer and
+output register) and its own access. From the first
+edge at which ``ring_in_ready`` is low the upstream cluster holds its flits,
+and they pass after the reset. No flit is duplicated or invented, and no
+flit sent before the reset comes out after it.
+
+After a reset ends the next access behaves as in normal operation. A
+register access that reaches the core in the first core cycle after the
+stretch is carried out. A credit pulse in the first cycle after
+``ch_link_up`` rises is counted. A flit offered at the first edge with
+``ring_in_ready`` high is taken.
+
+==============================
+10 Conflicts and ordering
+==============================
+
+Where two requests can meet on one address or resource, the outcome is given
+in the following table, or the order is stated to be free.
+
+.. list-table:: Conflicts
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - Refill write and lane read on one factor bank
+     - The lane read wins and the write waits in the bank's queue. They never
+       meet on one address, because a refill writes only the half of
+       sequence s + 2 after every enabled tile is done with sequence s.
+   * - Read-modify-write of one A-partial row at the end of block b and the
+       start of block b + 1
+     - The second read takes the first sum, forwarded or after a wait. The
+       result is A = (A + O(b)) + O(b+1), in block order.
+   * - Drain and a pending write of the same row
+     - The drain starts only after every write of the group, so it sends the
+       final sum.
+   * - Next group or new job and an undrained row
+     - A tile starts the next group only after its 128th row has been sent,
+       and a start is refused while the job is busy. Neither can meet an
+       undrained row.
+   * - Credit returned in the cycle of an issue
+     - Both take effect, so the count is unchanged. A returned credit can be
+       used from the next cycle. This holds for request credits, write-beat
+       credits and ``csf_credit``.
+   * - CSF half switch
+     - The walker reads a half only once closed, and returns its credit when
+       it has read all of it. The top writes a half only while it holds that
+       half's credit. Filling and reading never meet in one half.
+   * - Ring write and core read of one register
+     - The core reads the value before the write in the write's cycle and
+       the new value after it. Configuration registers cannot change while
+       busy, so a job always uses the values it started with.
+   * - Ring read of a counter in a cycle that changes it
+     - The read returns the value before or after that cycle's change, and
+       never a torn word.
+   * - Start written in the cycle the job ends
+     - The write is judged against ``STATUS.busy`` at the start of the core
+       cycle in which it is carried out. Either outcome is allowed.
+   * - Forwarded flit and own response at the ring output
+     - They take turns. The order between flits of different clusters is
+       free.
+   * - Ring reset and a write being carried out in the core
+     - The write is performed once or not at all, and no response is sent.
+       The order is free.
+   * - Core reset and an access in progress
+     - Error response, and the register holds its reset value.
+   * - Drain requests of several tiles in one cycle
+     - Round robin over the tiles. Output rows of different tiles may reach
+       the channel in any order, and each tile's rows go in ascending order.
+   * - Read beats for several destinations
+     - Beats return in request order and are steered by the order of the
+       requests.
+   * - ``bc_last`` and the closing of a segment's first half
+     - The walker waits for both, and their order is free.
+
+=================
+11 Open latencies
+=================
+
+The latencies below are set by the RTL and will be given in cycles of the
+named clock.
+
+.. list-table:: Open latencies
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - No.
+     - Latency
+     - Clock
+   * - 1
+     - ``core_rst_n`` fall to ``ch_link_up`` low and to the tile reset
+     - ``core_clk``
+   * - 2
+     - ``core_rst_n`` rise to the end of the stretch and to ``ch_link_up``
+       high
+     - ``core_clk``
+   * - 3
+     - ``ring_rst_n`` fall and rise to ``ring_in_ready`` and
+       ``ring_out_valid``
+     - ``ring_clk``
+   * - 4
+     - flit taken at ``ring_in`` to the same flit offered at ``ring_out``
+     - ``ring_clk``
+   * - 5
+     - own request taken to its response offered, with no wait for a reset
+     - ``ring_clk``
+   * - 6
+     - ``CTRL`` start carried out to the first channel request
+     - ``core_clk``
+   * - 7
+     - ``cfg_enable`` high to the first stream word accepted by the tile
+     - ``core_clk``
+   * - 8
+     - ``drain_grant`` to the first drain beat
+     - ``core_clk``
+   * - 9
+     - slot of a block's last nonzero to ``sts_block_done``
+     - ``core_clk``
