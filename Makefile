@@ -1,0 +1,116 @@
+# ============================================================================
+# Makefile : synthesis, layout and sign-off of the tile and the cluster
+# ============================================================================
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# ============================================================================
+# Platform and settings
+# ============================================================================
+FLOW_HOME           ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR             ?= $(PLATFORM_DIR)/lib/NLDM
+SIGNOFF_SDC_DIR     ?= /opt/signoff
+THREADS             ?= 8
+
+RTL_INCLUDES   ?=
+RTL_PARAMETERS ?=
+
+# Source lists come from the design descriptions that sign-off reads
+design_files = $(shell python3 -c 'import glob, json, sys; print(" ".join(f for p in json.load(open(sys.argv[1]))["files"] for f in sorted(glob.glob(p))))' $(1))
+
+TILE_SOURCES    := $(call design_files,designs/tile.json)
+CLUSTER_SOURCES := $(call design_files,design.json)
+
+TILE_NETLIST    := build/tile/synth/synth.v
+CLUSTER_NETLIST := build/cluster/synth/synth.v
+
+# Final layouts that the sign-off configurations read
+TILE_FINAL      := build/tile/final/final.def build/tile/final/final.gds
+CLUSTER_FINAL   := build/cluster/final/final.def build/cluster/final/final.gds
+
+include tools/tools.mk
+include flow/flow.mk
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+.PHONY: synth synth-tile synth-cluster
+
+synth: synth-tile synth-cluster
+synth-tile: $(TILE_NETLIST)
+synth-cluster: $(CLUSTER_NETLIST)
+
+$(TILE_NETLIST): $(TILE_SOURCES) constraints/tile_func.sdc tools/synth.tcl tools/tools.mk
+	$(call synthesize,tile,mttkrp_tile,$(TILE_SOURCES),constraints/tile_func.sdc,)
+
+# The tile is a hardened block at this level and stays a black box
+$(CLUSTER_NETLIST): $(CLUSTER_SOURCES) constraints/cluster_func.sdc tools/synth.tcl tools/tools.mk
+	$(call synthesize,cluster,mttkrp_cluster,$(CLUSTER_SOURCES),constraints/cluster_func.sdc,mttkrp_tile)
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+# Each synthesized netlist against its RTL, with scan_en held low
+.PHONY: equiv equiv-tile equiv-cluster
+
+equiv: equiv-tile equiv-cluster
+
+equiv-tile: $(TILE_NETLIST)
+	$(call prove,tile,mttkrp_tile,$(TILE_NETLIST),core_clk)
+
+equiv-cluster: $(CLUSTER_NETLIST)
+	$(call prove,cluster,mttkrp_cluster,$(CLUSTER_NETLIST),core_clk ring_clk)
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Design rules and the bench on the RTL, one level a target
+.PHONY: check-tile check-cluster early-tile early-cluster early-synth-tile \
+        early-synth-cluster signoff signoff-tile signoff-cluster test model-test
+
+check-tile:
+	signoff run signoff/tile.toml --only lock,design,bench
+
+check-cluster:
+	signoff run signoff/cluster.toml --only lock,design,bench
+
+# Constraints and taps on the placed layout, or on the netlist alone
+early-tile: $(TILE)/place/place.odb
+	signoff run signoff/tile.toml --early $(TILE)/place/place.def
+
+early-cluster: $(CLUSTER)/place/place.odb
+	signoff run signoff/cluster.toml --early $(CLUSTER)/place/place.def
+
+early-synth-tile: $(TILE_NETLIST)
+	signoff run signoff/tile.toml --early $(TILE_NETLIST)
+
+early-synth-cluster: $(CLUSTER_NETLIST)
+	signoff run signoff/cluster.toml --early $(CLUSTER_NETLIST)
+
+# The cluster run needs the tile's own run to have passed on the same layout
+signoff: signoff-tile signoff-cluster
+
+signoff-tile: $(TILE_FINAL)
+	signoff run signoff/tile.toml
+
+signoff-cluster: signoff-tile $(CLUSTER_FINAL)
+	signoff run signoff/cluster.toml
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+model-test:
+	python3 -m pytest -q model
+
+test: model-test check-tile check-cluster equiv early-tile early-cluster check-floorplan
+
+# ============================================================================
+# Housekeeping
+# ============================================================================
+.PHONY: clean-synth
+
+clean-synth:
+	rm -rf build/tile/synth build/cluster/synth
