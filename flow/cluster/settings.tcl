@@ -1,0 +1,104 @@
+# ============================================================================
+# settings.tcl : cluster layout settings by stage
+# ============================================================================
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+set top_module          mttkrp_cluster
+set tile_master         mttkrp_tile
+set tiles_per_side      3
+set spine_width_min     60.0
+set channel_min         6.0         ;# room for the ring wires on M4 and M6
+set channel_max         12.0
+set die_margin          1.08
+set tile_halo           2.0
+set allowed_orients     {R0 MY}
+set tap_distance        25.0
+set row_min_width       14.0        ;# shorter row pieces beside macros get no tap
+set keepout_size        30.0
+set keepout_depth       0.3333      ;# centre below the north edge, as a share of the side
+set keepout_layers      {M1 M2 M3 M4 M5 M6 M7}
+set keepout_wire_margin 1.0         ;# obstruction beyond the keep-out, since straps end on their own grid
+set keepout_row_margin  0.54        ;# rows end two row heights clear of the obstruction
+set ring_channel        0           ;# channel between tile rows 0 and 1, counted from the south
+
+# ============================================================================
+# Pins
+# ============================================================================
+set pin_hor_layers      {M4 M6}
+set pin_ver_layers      {M5 M7}
+set clock_pin_layer     M5
+
+# ============================================================================
+# Power grid
+# ============================================================================
+set grid_m5_width       0.12
+set grid_m5_pitch       5.4
+set grid_m6_width       0.288
+set grid_m6_pitch       5.4
+set grid_m7_width       0.544
+set grid_m7_pitch       10.8
+set grid_top_width      1.6         ;# M8 and M9
+set bump_pitch          50.0        ;# each rail, VDD and VSS offset by half
+set m6_m7_cut_pitch     0.078
+set m8_m9_cut_pitch     0.114
+set ring_width          0.544       ;# keep-out ring, M6 across and M7 up
+set ring_spacing        0.5
+
+# ============================================================================
+# Scan
+# ============================================================================
+set tile_chains         8
+set top_core_chains     7
+set top_core_first      48
+set top_ring_chain      55
+set scan_max_flops      2000
+set scan_fill_flops     1800        ;# top chain length before top flops go to the tile chains
+set scan_band_height    10.0        ;# serpentine band for ordering by location
+set synchronizer_first  {*meta*}
+
+# ============================================================================
+# Placement
+# ============================================================================
+set signal_layers       {M2 M7}
+set clock_layers        {M4 M7}
+set place_density       0.60
+set setup_goal_ps       -33.0
+
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer   BUFx16f_ASAP7_75t_L
+set clock_max_skew      25.0        ;# ps, within the 30 ps that port registers may lie from the mean
+set clock_cluster_size  24
+set clock_cluster_diameter 20.0
+set setup_margin_ps     5.0
+set hold_margin_ps      10.0
+
+# ============================================================================
+# Routing
+# ============================================================================
+set route_adjustments   {M2 0.30 M3 0.25 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
+set route_iterations    64
+set route_time_limit_s  3600
+
+# ============================================================================
+# ECO
+# ============================================================================
+set eco_rounds          1
+set eco_setup_margin_ps 5.0
+set eco_hold_margin_ps  5.0
+
+# ============================================================================
+# Fill
+# ============================================================================
+set fill_cells          {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# each flavour, since fill follows the implant of its neighbours
+
+# ============================================================================
+# Pictures
+# ============================================================================
+set picture_layers      {M7 M8 M9}

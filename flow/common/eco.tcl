@@ -1,0 +1,86 @@
+# ============================================================================
+# eco.tcl : incremental repair rounds on a routed database
+# ============================================================================
+
+# Masters of the cells as they stand, by instance name
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[design_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Cells that kept their master stay where they are during legalization, so
+# that only new and resized cells move and the routing around them holds
+proc legalize_changed {before} {
+  set held {}
+  set changed 0
+  foreach inst [[design_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    } else {
+      incr changed
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  return $changed
+}
+
+# Parasitics of the sign-off run where given, else the router's own extraction
+proc eco_parasitics {corners} {
+  global platform
+  if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    foreach corner $corners {
+      read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+    }
+  } else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  }
+}
+
+# A routed database can stop the detailed router on a pin without access
+# (DRT-1231) on nets that the round did not touch. The wires of every signal
+# net are then taken off, the guides kept, and the route is run once more.
+proc route_changes {drc_file iterations} {
+  if {![catch {detailed_route -output_drc $drc_file -droute_end_iter $iterations} message]} {
+    return
+  }
+  if {![string match "*DRT-1231*" $message]} {
+    error $message
+  }
+  puts "detailed route stopped on a pin without access; rerouting every signal net"
+  foreach net [[design_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $drc_file -droute_end_iter $iterations
+}
+
+# One round: repair on extracted parasitics, legalize, route the touched nets
+proc eco_round {round corners setup_margin hold_margin iterations} {
+  global build
+  eco_parasitics $corners
+  report_corners eco_${round}_before
+  set before [cell_masters]
+
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  set moved [legalize_changed $before]
+  global_route -end_incremental
+  puts "eco round $round: $moved cells new or resized"
+
+  route_changes $build/reports/eco_${round}.drc.rpt $iterations
+  eco_parasitics $corners
+  report_corners eco_${round}_after
+}

@@ -1,0 +1,94 @@
+# ============================================================================
+# reports.tcl : timing and area reports of a stage
+# ============================================================================
+
+proc report_stage {name {goal_ps {}}} {
+  global build
+  set file $build/reports/$name
+  report_worst_slack -max -digits 1 > $file.wns.rpt
+  report_tns -digits 1 > $file.tns.rpt
+  report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+    > $file.paths.rpt
+  report_checks -path_delay max -group_path_count 50 -sort_by_slack -format end -digits 1 > $file.ends.rpt
+  report_checks -path_delay min -group_path_count 5 -digits 1 > $file.hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file.electrical.rpt
+  report_design_area > $file.area.rpt
+
+  set wns [sta::worst_slack -max]
+  set tns [sta::total_negative_slack -max]
+  set summary [open $file.summary.rpt w]
+  puts $summary [format "%-10s %10.1f ps" "WNS" $wns]
+  puts $summary [format "%-10s %10.1f ps" "TNS" $tns]
+  puts $summary [format "%-10s %10d" "cells" [llength [get_cells -hierarchical *]]]
+  if {$goal_ps ne ""} {
+    puts $summary [format "%-10s %10.1f ps, %s" "goal" $goal_ps [expr {$wns >= $goal_ps ? "met" : "missed"}]]
+  }
+  close $summary
+  puts [exec cat $file.summary.rpt]
+}
+
+# ============================================================================
+# Corners and clock tree
+# ============================================================================
+
+# Cells without fill and taps
+proc logic_cell_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match {FILLER*} [[$inst getMaster] getName]] &&
+        ![string match {TAPCELL*} [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Setup at SS, hold at FF and SS, each in its own scene
+proc report_corners {name} {
+  global build
+  set file $build/reports/$name
+  set summary [open $file.corners.rpt w]
+  foreach {corner kind} {SS max FF min SS min} {
+    set wns [worst_slack -$kind -corner $corner]
+    set tns [total_negative_slack -$kind -corner $corner]
+    set label [expr {$kind eq "max" ? "setup" : "hold"}]
+    puts $summary [format "%-6s %-3s  WNS %9.1f ps  TNS %10.1f ps" $label $corner $wns $tns]
+  }
+  puts $summary [format "%-17s %d" "cells" [logic_cell_count]]
+  close $summary
+  foreach {corner kind} {SS max FF min SS min} {
+    report_checks -path_delay $kind -corner $corner -group_path_count 10 -digits 1 \
+      -fields {slew cap fanout} > $file.$kind.$corner.paths.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file.electrical.rpt
+  report_design_area > $file.area.rpt
+  puts [exec cat $file.corners.rpt]
+}
+
+proc report_clock_tree {name} {
+  global build
+  set file $build/reports/$name
+  foreach corner {SS FF} {
+    report_clock_latency -corner $corner -digits 1 > $file.latency.$corner.rpt
+    report_clock_skew -corner $corner -digits 1 >> $file.latency.$corner.rpt
+  }
+  puts [exec cat $file.latency.SS.rpt]
+}
+
+# Clock arrival at each hardened block's clock pin against the top's own flops
+proc report_tile_pins {name} {
+  global build
+  set file [open $build/reports/$name.block_clock.rpt w]
+  foreach corner {SS FF} {
+    puts $file "corner $corner"
+    foreach inst [[design_block] getInsts] {
+      if {![[$inst getMaster] isBlock] || [string match fakeram* [[$inst getMaster] getName]]} { continue }
+      set pin [get_pins -quiet "[$inst getName]/core_clk"]
+      if {$pin eq ""} { continue }
+      set arrival [get_property $pin arrival_max]
+      puts $file [format "  %-24s core_clk arrival %8.1f ps" [$inst getName] $arrival]
+    }
+  }
+  close $file
+  puts [exec cat $build/reports/$name.block_clock.rpt]
+}

@@ -1,0 +1,36 @@
+# ============================================================================
+# abstract.tcl : tile LEF abstract and timing view of one corner
+# ============================================================================
+
+source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/tile/settings.tcl
+
+# One corner a session, so that no view takes another corner's delays
+set corner $::env(VIEW_CORNER)
+load_lefs
+load_libraries $corner
+read_db $::env(PREVIOUS_DB)
+set ::clock_tree_built 1
+
+# The view is written without the port driving cells, which the timer would
+# otherwise fold into every arc of the view
+set source_sdc [open $::env(SDC_FILE)]
+set view_sdc [open $build/views.sdc w]
+foreach line [split [read $source_sdc] "\n"] {
+  if {![string match "*set_driving_cell*" $line]} { puts $view_sdc $line }
+}
+close $source_sdc
+close $view_sdc
+read_sdc $build/views.sdc
+set_layer_values
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+
+# The clock insertion delay goes into the view, and the cluster's tree
+# clocks each tile pin that much earlier
+report_clock_latency -digits 1 > $build/reports/latency_$corner.rpt
+puts [exec cat $build/reports/latency_$corner.rpt]
+
+write_timing_model -library_name ${top_module}_$corner -cell_name $top_module $build/${top_module}_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build/$top_module.lef
+}
