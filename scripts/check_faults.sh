@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# ============================================================================
+# check_faults.sh : each own check must fail on its bad input
+# ============================================================================
+# A check counts as caught only when it exits 1 and prints FAIL. The flat
+# timing script has no layout yet, so it is shown failing on missing inputs
+# and must exit 2.
+set -uo pipefail
+
+out=build/checks/faults
+mkdir -p "$out"
+caught=0
+missed=0
+
+expect() {
+  local name=$1 expected=$2
+  shift 2
+  "$@" > "$out/$name.log" 2>&1
+  local status=$?
+  if [ $status -eq "$expected" ] && grep -q '^FAIL' "$out/$name.log"; then
+    echo "caught  $name: $(grep '^FAIL' "$out/$name.log" | tail -n 1)"
+    caught=$((caught + 1))
+  else
+    echo "missed  $name: exit $status, see $out/$name.log"
+    tail -n 5 "$out/$name.log"
+    missed=$((missed + 1))
+  fi
+}
+
+# ============================================================================
+# Faults
+# ============================================================================
+expect slvt_share 1 python3 scripts/slvt_share.py tests/faults/slvt_heavy.v
+
+expect gated_flops 1 python3 scripts/gated_flops.py tests/faults/ungated_flops.v
+
+expect utilization 1 python3 scripts/utilization.py tests/faults/utilization_low.def
+
+expect power_ratios 1 python3 scripts/power_ratios.py \
+  --full tests/faults/power_ratios/full_load.json \
+  --partial tests/faults/power_ratios/partial_load.json \
+  --idle tests/faults/power_ratios/idle.json
+
+expect scan_shift 1 python3 scripts/scan_shift.py tile --netlist tests/faults/scan_cut_chain.v \
+  --top scan_fault --out "$out/scan_shift"
+
+expect reset_x 1 env RESET_X_OUT="$out/reset_x" scripts/reset_x.sh tile tests/faults/reset_x_tile.v
+
+expect flat_timing 2 env CLUSTER_RUN="$out/no_cluster_run" TILE_RUN="$out/no_tile_run" \
+  sta -no_init -exit scripts/flat_timing.tcl
+
+echo "$caught passed, $missed failed"
+[ $missed -eq 0 ]
