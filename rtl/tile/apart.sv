@@ -1,0 +1,415 @@
+// ============================================================================
+// apart.sv : A-partial row buffer, read-modify-write and drain
+// ============================================================================
+module apart #(
+  parameter int LANES = mttkrp_pkg::LANES_DEFAULT
+) (
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        scan_en,
+  input  logic [16/LANES-1:0]         phase_hot,
+  input  logic                        row_update,
+  input  logic [6:0]                  row_il,
+  input  logic [127:0]                o_word,
+  input  logic                        o_valid,
+  input  logic [1:0]                  o_index,
+  input  logic                        group_wait,
+  input  logic                        drain_grant,
+  output logic                        drain_req,
+  output logic                        drain_valid,
+  output logic [127:0]                drain_data,
+  output logic [6:0]                  drain_row,
+  output logic                        drain_done,
+  output logic                        busy
+);
+
+  localparam int SLOT = 16 / LANES;
+  localparam int STEP = SLOT / 4;
+
+  // A row updated again in the next slot is forwarded from the adder output
+  // only at four cycles a slot. At longer slots the write lands before the
+  // next read.
+  localparam bit FORWARD = (SLOT == 4);
+
+  // Cycles from the walker's group end to the first drain read; the last
+  // write of the group lands at most 24 + 4*STEP cycles after it
+  localparam int DRAIN_DELAY = 28 + 4 * STEP;
+
+  localparam int PH_LOOK  = 14 % SLOT;
+  localparam int PH_ROW   = 15 % SLOT;
+  localparam int PH_ADD   = (17 + STEP) % SLOT;
+  localparam int PH_WRITE = (21 + STEP) % SLOT;
+
+  logic local_rst;
+
+  always_ff @(posedge clk) begin
+    local_rst <= rst;
+  end
+
+  // ==========================================================================
+  // Row valid bits
+  // ==========================================================================
+  logic [mttkrp_pkg::TILE_ROWS-1:0] row_written_q;
+  logic [6:0]                        drain_row_q;
+
+  // ==========================================================================
+  // Row stage at the read decisions
+  // ==========================================================================
+  logic        read_update_q;
+  logic [6:0]  read_il_q;
+  logic        read_first_q;
+  logic        read_forward_q;
+  logic [15:0] look_group_q;
+
+  // The valid bit of the row is looked up in two steps, a group of sixteen
+  // one cycle ahead of the row stage; the previous slot has set its own bit
+  // by then
+  always_ff @(posedge clk) begin
+    if (phase_hot[PH_LOOK] && row_update) begin
+      look_group_q <= row_written_q[16*row_il[6:4] +: 16];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (local_rst) begin
+      read_update_q <= 1'b0;
+    end else if (phase_hot[PH_ROW]) begin
+      read_update_q <= row_update;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase_hot[PH_ROW] && row_update) begin
+      read_il_q      <= row_il;
+      read_first_q   <= !look_group_q[row_il[3:0]];
+      read_forward_q <= FORWARD && read_update_q && (read_il_q == row_il);
+    end
+  end
+
+  // Valid bits change one cycle after the row stage is taken or the row's
+  // last beat is decided, through registered two-level decodes (group of
+  // eight rows, row in group) that keep the 128 enables shallow. At four
+  // cycles a slot the next slot looks the bit up one cycle after it changed.
+  logic        clear_next;
+  logic [15:0] set_group_q;
+  logic [7:0]  set_row_q;
+  logic [15:0] clear_group_q;
+  logic [7:0]  clear_row_q;
+
+  always_ff @(posedge clk) begin
+    if (local_rst) begin
+      set_group_q   <= '0;
+      clear_group_q <= '0;
+    end else begin
+      set_group_q   <= (phase_hot[PH_ROW] && row_update) ? (16'd1 << row_il[6:3]) : '0;
+      clear_group_q <= clear_next ? (16'd1 << drain_row_q[6:3]) : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase_hot[PH_ROW] && row_update) begin
+      set_row_q <= 8'd1 << row_il[2:0];
+    end
+    if (clear_next) begin
+      clear_row_q <= 8'd1 << drain_row_q[2:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (local_rst) begin
+      row_written_q <= '0;
+    end else begin
+      for (int r = 0; r < mttkrp_pkg::TILE_ROWS; r++) begin
+        if (set_group_q[r / 8] && set_row_q[r % 8]) begin
+          row_written_q[r] <= 1'b1;
+        end else if (clear_group_q[r / 8] && clear_row_q[r % 8]) begin
+          row_written_q[r] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Read schedule
+  // ==========================================================================
+  // Word q of the row is read STEP*(q+1) cycles after the row stage is taken
+  logic       read_slot;
+  logic [1:0] read_word;
+  logic       rmw_read;
+
+  always_comb begin
+    read_slot = 1'b0;
+    read_word = 2'd0;
+    for (int p = 0; p < SLOT; p++) begin
+      if (phase_hot[p] && ((((p - PH_ROW + SLOT) % SLOT) % STEP) == 0)) begin
+        read_slot = 1'b1;
+        read_word = 2'((((p - PH_ROW + SLOT) % SLOT) / STEP + 3) % 4);
+      end
+    end
+  end
+
+  assign rmw_read = read_slot && read_update_q && !read_first_q && !read_forward_q;
+
+  // ==========================================================================
+  // Row stages at the adder input and at the write
+  // ==========================================================================
+  logic [6:0] add_il_q;
+  logic [6:0] write_il_q;
+
+  always_ff @(posedge clk) begin
+    if (phase_hot[PH_ADD] && read_update_q) begin
+      add_il_q <= read_il_q;
+    end
+    if (phase_hot[PH_WRITE]) begin
+      write_il_q <= add_il_q;
+    end
+  end
+
+  // ==========================================================================
+  // Macro controls, registered beside the macros
+  // ==========================================================================
+  logic [1:0]   mem_ce_q;
+  logic [1:0]   mem_we_q;
+  logic [7:0]   mem_addr_q  [2];
+  logic [127:0] mem_wdata_q [2];
+  logic [127:0] mem_rdata   [2];
+  logic [1:0]   mem_read_q;
+  logic [127:0] read_data_q [2];
+  logic [3:0]   write_valid_q;
+  logic [1:0]   write_word_q [4];
+  logic [127:0] sum;
+  logic         drain_step;
+  logic         drain_read;
+  logic         drain_read_high;
+
+  always_ff @(posedge clk) begin
+    if (local_rst) begin
+      write_valid_q <= '0;
+    end else begin
+      write_valid_q <= {write_valid_q[2:0], o_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_word_q[0] <= o_index;
+    for (int d = 1; d < 4; d++) begin
+      write_word_q[d] <= write_word_q[d-1];
+    end
+  end
+
+  // Reads and writes of one macro never meet: its reads fall on one parity
+  // of the cycle count and its writes, seven cycles later, on the other
+  always_ff @(posedge clk) begin
+    if (local_rst) begin
+      mem_ce_q   <= '0;
+      mem_we_q   <= '0;
+      mem_read_q <= '0;
+    end else begin
+      for (int m = 0; m < 2; m++) begin
+        mem_ce_q[m] <= (write_valid_q[3] && (write_word_q[3][0] == 1'(m)))
+                    || (rmw_read && (read_word[0] == 1'(m)))
+                    || drain_read;
+        mem_we_q[m] <= write_valid_q[3] && (write_word_q[3][0] == 1'(m));
+      end
+      mem_read_q <= mem_ce_q & ~mem_we_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 2; m++) begin
+      if (write_valid_q[3] && (write_word_q[3][0] == 1'(m))) begin
+        mem_addr_q[m]  <= {write_il_q, write_word_q[3][1]};
+        mem_wdata_q[m] <= sum;
+      end else if (rmw_read && (read_word[0] == 1'(m))) begin
+        mem_addr_q[m] <= {read_il_q, read_word[1]};
+      end else if (drain_step) begin
+        mem_addr_q[m] <= {drain_row_q, drain_read_high};
+      end
+    end
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : g_macro
+    sram_256x128 u_mem (
+      .clk     (clk),
+      .test_en (scan_en),
+      .ce      (mem_ce_q[m]),
+      .we      (mem_we_q[m]),
+      .addr    (mem_addr_q[m]),
+      .wdata   (mem_wdata_q[m]),
+      .rdata   (mem_rdata[m])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 2; m++) begin
+      if (mem_read_q[m]) begin
+        read_data_q[m] <= mem_rdata[m];
+      end
+    end
+  end
+
+  // Word q reaches the adder at slot cycle 18 + STEP*(q+1), and lives in
+  // macro q mod 2
+  function automatic logic next_word_macro(input int p);
+    int offset;
+    offset          = (p - (17 % SLOT) + SLOT) % SLOT;
+    next_word_macro = 1'(((offset / STEP + 3) % 4) % 2);
+  endfunction
+
+  // ==========================================================================
+  // Accumulate: A = A + O, four FP32 elements a word
+  // ==========================================================================
+  // The first update of a row in a group adds -0 in place of A. A row
+  // updated in consecutive slots takes A from the adder output, which closes
+  // a four-cycle loop. Each element keeps its own copy of the flags to keep
+  // the select off a wide fan-out.
+  for (genvar e = 0; e < 4; e++) begin : g_element
+    logic        first_q;
+    logic        forward_q;
+    logic        pick_q;
+    logic [31:0] add_a;
+
+    always_ff @(posedge clk) begin
+      if (phase_hot[PH_ADD] && read_update_q) begin
+        first_q   <= read_first_q;
+        forward_q <= read_forward_q;
+      end
+    end
+
+    // Macro of the word due at the adder in the next cycle, from the phase
+    always_ff @(posedge clk) begin
+      for (int p = 0; p < SLOT; p++) begin
+        if (phase_hot[p]) begin
+          pick_q <= next_word_macro(p);
+        end
+      end
+    end
+
+    always_comb begin
+      if (forward_q) begin
+        add_a = sum[32*e +: 32];
+      end else if (first_q) begin
+        add_a = mttkrp_pkg::FP32_NEG_ZERO;
+      end else begin
+        add_a = read_data_q[pick_q][32*e +: 32];
+      end
+    end
+
+    fp32_add u_add (
+      .clk (clk),
+      .a   (add_a),
+      .b   (o_word[32*e +: 32]),
+      .sum (sum[32*e +: 32])
+    );
+  end
+
+  // ==========================================================================
+  // Drain
+  // ==========================================================================
+  // A row is read as two macro pairs two cycles apart, so that word 1 is
+  // still in its read register when it is sent. Rows never written are sent
+  // as zeros without a read. The row's valid bit is looked up in two steps
+  // before the request, to keep the 128-way select off the macro enables.
+  typedef enum logic [2:0] {
+    DRAIN_IDLE,
+    DRAIN_WAIT,
+    DRAIN_GROUP,
+    DRAIN_PREP,
+    DRAIN_READY,
+    DRAIN_SEND,
+    DRAIN_DONE,
+    DRAIN_HOLD
+  } drain_state_t;
+
+  drain_state_t drain_state_q;
+  logic [5:0]   drain_count_q;
+  logic [2:0]   drain_seq_q;
+  logic [15:0]  drain_group_q;
+  logic         drain_row_written_q;
+
+  assign drain_step      = ((drain_state_q == DRAIN_READY) && drain_grant)
+                        || ((drain_state_q == DRAIN_SEND) && (drain_seq_q == 3'd1));
+  assign drain_read      = drain_step && drain_row_written_q;
+  assign drain_read_high = (drain_state_q == DRAIN_SEND);
+
+  always_ff @(posedge clk) begin
+    if (local_rst) begin
+      drain_state_q <= DRAIN_IDLE;
+      drain_count_q <= '0;
+      drain_seq_q   <= '0;
+      drain_row_q   <= '0;
+      drain_req     <= 1'b0;
+      drain_done    <= 1'b0;
+    end else begin
+      drain_done <= 1'b0;
+      case (drain_state_q)
+        DRAIN_IDLE: begin
+          if (group_wait) begin
+            drain_count_q <= 6'(DRAIN_DELAY);
+            drain_state_q <= DRAIN_WAIT;
+          end
+        end
+        DRAIN_WAIT: begin
+          drain_count_q <= drain_count_q - 6'd1;
+          if (drain_count_q == 6'd1) begin
+            drain_row_q   <= '0;
+            drain_state_q <= DRAIN_GROUP;
+          end
+        end
+        DRAIN_GROUP: begin
+          drain_state_q <= DRAIN_PREP;
+        end
+        DRAIN_PREP: begin
+          drain_req     <= 1'b1;
+          drain_state_q <= DRAIN_READY;
+        end
+        DRAIN_READY: begin
+          if (drain_grant) begin
+            drain_req     <= 1'b0;
+            drain_seq_q   <= '0;
+            drain_state_q <= DRAIN_SEND;
+          end
+        end
+        DRAIN_SEND: begin
+          drain_seq_q <= drain_seq_q + 3'd1;
+          if (drain_seq_q == 3'd5) begin
+            drain_row_q <= drain_row_q + 7'd1;
+            if (drain_row_q == 7'd127) begin
+              drain_state_q <= DRAIN_DONE;
+            end else begin
+              drain_state_q <= DRAIN_GROUP;
+            end
+          end
+        end
+        DRAIN_DONE: begin
+          drain_done    <= 1'b1;
+          drain_state_q <= DRAIN_HOLD;
+        end
+        default: begin
+          if (!group_wait) begin
+            drain_state_q <= DRAIN_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_state_q == DRAIN_GROUP) begin
+      drain_group_q <= row_written_q[16*drain_row_q[6:4] +: 16];
+    end
+    if (drain_state_q == DRAIN_PREP) begin
+      drain_row_written_q <= drain_group_q[drain_row_q[3:0]];
+    end
+  end
+
+  assign clear_next = (drain_state_q == DRAIN_SEND) && (drain_seq_q == 3'd4);
+
+  // Beats 0..3 leave at steps 2..5, from the two read registers in turn
+  assign drain_valid = (drain_state_q == DRAIN_SEND) && (drain_seq_q >= 3'd2);
+  assign drain_data  = drain_row_written_q ? read_data_q[drain_seq_q[0]] : '0;
+  assign drain_row   = drain_row_q;
+
+  assign busy = (drain_state_q != DRAIN_IDLE);
+
+endmodule
