@@ -1,5 +1,5 @@
 // ============================================================================
-// csf_buf.sv : ping-pong CSF segment buffer with word prefetch
+// csf_buf.sv : ping-pong CSF segment buffer with per-half prefetch
 // ============================================================================
 module csf_buf (
   input  logic        clk,
@@ -13,12 +13,14 @@ module csf_buf (
   output logic        word_valid,
   output logic [63:0] word_data,
   output logic        word_last,
+  output logic        word_final,
   output logic        word_group_end,
   input  logic        word_pop,
+  input  logic        word_skip,
   output logic        busy
 );
 
-  localparam int FIFO_DEPTH = 4;
+  localparam int DEPTH = 4;
 
   logic local_rst;
 
@@ -29,9 +31,12 @@ module csf_buf (
   // ==========================================================================
   // Half state
   // ==========================================================================
+  // A half stays closed until it is given back to the stream, and counts as
+  // issued from its last read until the walker leaves it
   logic [1:0] closed_q;
+  logic [1:0] issued_q;
   logic [7:0] count_q [2];
-  logic [1:0] seg_last_q;
+  logic [1:0] final_q;
   logic [1:0] group_end_q;
 
   // ==========================================================================
@@ -57,60 +62,102 @@ module csf_buf (
     end
   end
 
-  // ==========================================================================
-  // Read side
-  // ==========================================================================
-  logic       rd_half_q;
-  logic [7:0] rd_addr_q;
-  logic [2:0] fifo_count_q;
-  logic [1:0] inflight_q;
-  logic       rd_issue;
-  logic       rd_end;
-
-  assign rd_issue = closed_q[rd_half_q] && ({1'b0, fifo_count_q} + {2'b00, inflight_q} < 4'(FIFO_DEPTH));
-  assign rd_end   = (rd_addr_q == count_q[rd_half_q]);
-
-  always_ff @(posedge clk) begin
-    if (local_rst) begin
-      rd_half_q <= 1'b0;
-      rd_addr_q <= '0;
-      credit    <= 1'b0;
-    end else begin
-      credit <= rd_issue && rd_end;
-      if (rd_issue) begin
-        if (rd_end) begin
-          rd_half_q <= !rd_half_q;
-          rd_addr_q <= '0;
-        end else begin
-          rd_addr_q <= rd_addr_q + 8'd1;
-        end
-      end
-    end
-  end
-
-  // Closing and freeing never meet on one half: the writer fills only a
-  // half that is not closed, and the reader reads only closed halves
-  always_ff @(posedge clk) begin
-    if (local_rst) begin
-      closed_q <= '0;
-    end else begin
-      for (int h = 0; h < 2; h++) begin
-        if (wr_close && (wr_half_q == 1'(h))) begin
-          closed_q[h] <= 1'b1;
-        end else if (rd_issue && rd_end && (rd_half_q == 1'(h))) begin
-          closed_q[h] <= 1'b0;
-        end
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
       if (wr_close && (wr_half_q == 1'(h))) begin
         count_q[h]     <= wr_addr_q;
-        seg_last_q[h]  <= in_last;
+        final_q[h]     <= in_last;
         group_end_q[h] <= in_last && in_group_end;
       end
+    end
+  end
+
+  // ==========================================================================
+  // Walker half
+  // ==========================================================================
+  // The walker leaves its half when it pops the half's last word or skips
+  // the rest of it after a pad record
+  logic       cur_q;
+  logic       leave;
+  logic [2:0] queue_count_q [2];
+  logic       queue_half_end [2];
+
+  assign leave = word_skip || (word_pop && queue_half_end[cur_q]);
+
+  always_ff @(posedge clk) begin
+    if (local_rst) begin
+      cur_q <= 1'b0;
+    end else if (leave) begin
+      cur_q <= !cur_q;
+    end
+  end
+
+  // ==========================================================================
+  // Read side, one engine per half
+  // ==========================================================================
+  // Each half prefetches into its own queue as soon as it is closed, so the
+  // next segment's first words wait beside the walker before it switches.
+  // A half starts a new fill's reads only after the walker has left the old
+  // one, so a queue never holds words of two fills.
+  logic [7:0] rd_addr_q [2];
+  logic [1:0] inflight  [2];
+  logic [1:0] rd_issue;
+  logic [1:0] rd_end;
+  logic [1:0] skip_half;
+  logic [1:0] finish;
+  logic [2:0] tag_valid_q [2];
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      inflight[h]  = 2'(tag_valid_q[h][0]) + 2'(tag_valid_q[h][1]) + 2'(tag_valid_q[h][2]);
+      rd_issue[h]  = closed_q[h] && !issued_q[h]
+                  && ({1'b0, queue_count_q[h]} + {2'b00, inflight[h]} < 4'(DEPTH));
+      rd_end[h]    = (rd_addr_q[h] == count_q[h]);
+      skip_half[h] = word_skip && (cur_q == 1'(h));
+      finish[h]    = (rd_issue[h] && rd_end[h]) || (skip_half[h] && !issued_q[h]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (local_rst) begin
+      for (int h = 0; h < 2; h++) begin
+        rd_addr_q[h] <= '0;
+      end
+      closed_q <= '0;
+      issued_q <= '0;
+      credit   <= 1'b0;
+    end else begin
+      credit <= finish[0] || finish[1];
+      for (int h = 0; h < 2; h++) begin
+        if (finish[h]) begin
+          rd_addr_q[h] <= '0;
+        end else if (rd_issue[h]) begin
+          rd_addr_q[h] <= rd_addr_q[h] + 8'd1;
+        end
+
+        // Closing and freeing never meet on one half: the stream fills only
+        // a half that is not closed
+        if (wr_close && (wr_half_q == 1'(h))) begin
+          closed_q[h] <= 1'b1;
+        end else if (finish[h]) begin
+          closed_q[h] <= 1'b0;
+        end
+
+        if (leave && (cur_q == 1'(h))) begin
+          issued_q[h] <= 1'b0;
+        end else if (rd_issue[h] && rd_end[h]) begin
+          issued_q[h] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Only the walker's own half can finish: the other one stops DEPTH words
+  // ahead, and every segment is at least one burst long
+  always_ff @(posedge clk) begin
+    if (!local_rst) begin
+      assert (!(finish[0] && finish[1]))
+        else $error("csf_buf: both halves freed in one cycle");
     end
   end
 
@@ -129,7 +176,7 @@ module csf_buf (
       mem_we_q <= '0;
     end else begin
       for (int h = 0; h < 2; h++) begin
-        mem_ce_q[h] <= (in_valid && (wr_half_q == 1'(h))) || (rd_issue && (rd_half_q == 1'(h)));
+        mem_ce_q[h] <= (in_valid && (wr_half_q == 1'(h))) || rd_issue[h];
         mem_we_q[h] <= in_valid && (wr_half_q == 1'(h));
       end
     end
@@ -139,8 +186,8 @@ module csf_buf (
     for (int h = 0; h < 2; h++) begin
       if (in_valid && (wr_half_q == 1'(h))) begin
         mem_addr_q[h] <= wr_addr_q;
-      end else if (rd_issue && (rd_half_q == 1'(h))) begin
-        mem_addr_q[h] <= rd_addr_q;
+      end else if (rd_issue[h]) begin
+        mem_addr_q[h] <= rd_addr_q[h];
       end
     end
   end
@@ -164,81 +211,115 @@ module csf_buf (
   end
 
   // ==========================================================================
-  // Read pipeline: issue, access, read data register
+  // Read pipelines: issue, access, read data register
   // ==========================================================================
-  logic [2:0] tag_valid_q;
-  logic [2:0] tag_half_q;
-  logic [2:0] tag_last_q;
-  logic [2:0] tag_group_end_q;
-  logic [63:0] rdata_q [2];
+  // A skip drops the reads of its half still in the pipeline
+  logic [2:0]  tag_half_end_q [2];
+  logic [2:0]  tag_final_q    [2];
+  logic [2:0]  tag_group_q    [2];
+  logic [63:0] rdata_q        [2];
+  logic [1:0]  push;
 
   always_ff @(posedge clk) begin
     if (local_rst) begin
-      tag_valid_q <= '0;
+      for (int h = 0; h < 2; h++) begin
+        tag_valid_q[h] <= '0;
+      end
     end else begin
-      tag_valid_q <= {tag_valid_q[1:0], rd_issue};
+      for (int h = 0; h < 2; h++) begin
+        if (skip_half[h]) begin
+          tag_valid_q[h] <= '0;
+        end else begin
+          tag_valid_q[h] <= {tag_valid_q[h][1:0], rd_issue[h]};
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    tag_half_q      <= {tag_half_q[1:0], rd_half_q};
-    tag_last_q      <= {tag_last_q[1:0], rd_end && seg_last_q[rd_half_q]};
-    tag_group_end_q <= {tag_group_end_q[1:0], rd_end && group_end_q[rd_half_q]};
+    for (int h = 0; h < 2; h++) begin
+      tag_half_end_q[h] <= {tag_half_end_q[h][1:0], rd_end[h]};
+      tag_final_q[h]    <= {tag_final_q[h][1:0], final_q[h]};
+      tag_group_q[h]    <= {tag_group_q[h][1:0], group_end_q[h]};
+    end
   end
 
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
-      if (tag_valid_q[1] && (tag_half_q[1] == 1'(h))) begin
+      if (tag_valid_q[h][1]) begin
         rdata_q[h] <= mem_rdata[h];
       end
     end
   end
 
-  // ==========================================================================
-  // Word queue toward the walker
-  // ==========================================================================
-  // Entries shift toward the head, so the walker reads entry 0 with no
-  // multiplexer in its record decode
-  logic [63:0] fifo_data_q      [FIFO_DEPTH];
-  logic        fifo_last_q      [FIFO_DEPTH];
-  logic        fifo_group_end_q [FIFO_DEPTH];
-  logic        push;
-  logic        pop;
-  logic [2:0]  push_index;
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      push[h] = tag_valid_q[h][2] && !skip_half[h];
+    end
+  end
 
-  assign push       = tag_valid_q[2];
-  assign pop        = word_pop && (fifo_count_q != 3'd0);
-  assign push_index = fifo_count_q - 3'(pop);
+  // ==========================================================================
+  // Word queues toward the walker
+  // ==========================================================================
+  // Entries shift toward the head, so the walker reads entry 0 of its half
+  // through a single two-way multiplexer
+  logic [63:0] queue_data_q      [2][DEPTH];
+  logic        queue_half_end_q  [2][DEPTH];
+  logic        queue_final_q     [2][DEPTH];
+  logic        queue_group_end_q [2][DEPTH];
+  logic [1:0]  pop;
+  logic [2:0]  push_index [2];
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      pop[h]            = word_pop && (cur_q == 1'(h));
+      push_index[h]     = queue_count_q[h] - 3'(pop[h]);
+      queue_half_end[h] = queue_half_end_q[h][0];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < FIFO_DEPTH; e++) begin
-      if (push && (push_index == 3'(e))) begin
-        fifo_data_q[e]      <= rdata_q[tag_half_q[2]];
-        fifo_last_q[e]      <= tag_last_q[2];
-        fifo_group_end_q[e] <= tag_group_end_q[2];
-      end else if (pop && (e < FIFO_DEPTH - 1)) begin
-        fifo_data_q[e]      <= fifo_data_q[(e + 1) % FIFO_DEPTH];
-        fifo_last_q[e]      <= fifo_last_q[(e + 1) % FIFO_DEPTH];
-        fifo_group_end_q[e] <= fifo_group_end_q[(e + 1) % FIFO_DEPTH];
+    for (int h = 0; h < 2; h++) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        if (push[h] && (push_index[h] == 3'(e))) begin
+          queue_data_q[h][e]      <= rdata_q[h];
+          queue_half_end_q[h][e]  <= tag_half_end_q[h][2];
+          queue_final_q[h][e]     <= tag_final_q[h][2];
+          queue_group_end_q[h][e] <= tag_group_q[h][2];
+        end else if (pop[h] && (e < DEPTH - 1)) begin
+          queue_data_q[h][e]      <= queue_data_q[h][(e + 1) % DEPTH];
+          queue_half_end_q[h][e]  <= queue_half_end_q[h][(e + 1) % DEPTH];
+          queue_final_q[h][e]     <= queue_final_q[h][(e + 1) % DEPTH];
+          queue_group_end_q[h][e] <= queue_group_end_q[h][(e + 1) % DEPTH];
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (local_rst) begin
-      fifo_count_q <= '0;
-      inflight_q   <= '0;
+      for (int h = 0; h < 2; h++) begin
+        queue_count_q[h] <= '0;
+      end
     end else begin
-      fifo_count_q <= fifo_count_q + 3'(push) - 3'(pop);
-      inflight_q   <= inflight_q + 2'(rd_issue) - 2'(push);
+      for (int h = 0; h < 2; h++) begin
+        if (skip_half[h]) begin
+          queue_count_q[h] <= '0;
+        end else begin
+          queue_count_q[h] <= queue_count_q[h] + 3'(push[h]) - 3'(pop[h]);
+        end
+      end
     end
   end
 
-  assign word_valid     = (fifo_count_q != 3'd0);
-  assign word_data      = fifo_data_q[0];
-  assign word_last      = fifo_last_q[0];
-  assign word_group_end = fifo_group_end_q[0];
+  assign word_valid     = (queue_count_q[cur_q] != 3'd0);
+  assign word_data      = queue_data_q[cur_q][0];
+  assign word_final     = queue_final_q[cur_q][0];
+  assign word_last      = queue_half_end_q[cur_q][0] && queue_final_q[cur_q][0];
+  assign word_group_end = queue_group_end_q[cur_q][0];
 
-  assign busy = (closed_q != 2'b00) || (wr_addr_q != 8'd0) || (fifo_count_q != 3'd0) || (inflight_q != 2'd0);
+  assign busy = (closed_q != 2'b00) || (issued_q != 2'b00) || (wr_addr_q != 8'd0)
+             || (queue_count_q[0] != 3'd0) || (queue_count_q[1] != 3'd0)
+             || (tag_valid_q[0] != 3'd0) || (tag_valid_q[1] != 3'd0);
 
 endmodule

@@ -119,8 +119,10 @@ module mttkrp_tile #(
   logic        word_valid;
   logic [63:0] word_data;
   logic        word_last;
+  logic        word_final;
   logic        word_group_end;
   logic        word_pop;
+  logic        word_skip;
   logic        csf_busy;
 
   csf_buf u_csf (
@@ -135,8 +137,10 @@ module mttkrp_tile #(
     .word_valid     (word_valid),
     .word_data      (word_data),
     .word_last      (word_last),
+    .word_final     (word_final),
     .word_group_end (word_group_end),
     .word_pop       (word_pop),
+    .word_skip      (word_skip),
     .busy           (csf_busy)
   );
 
@@ -170,8 +174,10 @@ module mttkrp_tile #(
     .word_valid       (word_valid),
     .word_data        (word_data),
     .word_last        (word_last),
+    .word_final       (word_final),
     .word_group_end   (word_group_end),
     .word_pop         (word_pop),
+    .word_skip        (word_skip),
     .half_loaded      (half_loaded),
     .bank_hold        (bank_hold),
     .drain_done       (drain_done),

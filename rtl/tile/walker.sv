@@ -9,10 +9,15 @@ module walker #(
   input  logic                        job_start,
   input  logic [16/LANES-1:0]         phase_hot,
   input  logic                        word_valid,
+  // Record bits above each type's fields are zero and unused
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]                 word_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                        word_last,
+  input  logic                        word_final,
   input  logic                        word_group_end,
   output logic                        word_pop,
+  output logic                        word_skip,
   input  logic [1:0]                  half_loaded,
   input  logic                        bank_hold,
   input  logic                        drain_done,
@@ -45,7 +50,6 @@ module walker #(
   typedef enum logic [1:0] {
     WAIT_BLOCK,
     RUN,
-    PAD,
     WAIT_DRAIN
   } state_t;
 
@@ -72,21 +76,26 @@ module walker #(
   logic [1:0]  record_type;
   logic [24:0] record;
   logic        run_valid;
+  logic        start;
   logic        nonzero_ready;
   logic        issue;
   logic        advance;
-  logic        pad_pop;
   logic        seg_end;
 
+  // No wait state at a block start, so the next segment's slice and fiber
+  // records fill the free cycles of the previous block's last slot
+  assign start         = (state_q == WAIT_BLOCK) && half_loaded[half_q] && !job_start;
   assign record_type   = record_sel_q ? word_data[63:62] : word_data[31:30];
   assign record        = record_sel_q ? word_data[56:32] : word_data[24:0];
-  assign run_valid     = (state_q == RUN) && word_valid;
+  assign run_valid     = ((state_q == RUN) || start) && word_valid;
   assign nonzero_ready = run_valid && (record_type == mttkrp_pkg::REC_NONZERO) && phase_hot[PH_DECIDE];
 
+  // A pad record skips the rest of its CSF half at once. When the half does
+  // not end the segment, the next half holds only pads and is skipped too.
   always_comb begin
-    issue   = 1'b0;
-    advance = 1'b0;
-    pad_pop = 1'b0;
+    issue     = 1'b0;
+    advance   = 1'b0;
+    word_skip = 1'b0;
     if (run_valid) begin
       case (record_type)
         mttkrp_pkg::REC_SLICE: begin
@@ -100,16 +109,14 @@ module walker #(
           advance = issue;
         end
         default: begin
-          pad_pop = 1'b1;
+          word_skip = 1'b1;
         end
       endcase
-    end else if ((state_q == PAD) && word_valid) begin
-      pad_pop = 1'b1;
     end
   end
 
-  assign word_pop = (advance && record_sel_q) || pad_pop;
-  assign seg_end  = word_pop && word_last;
+  assign word_pop = advance && record_sel_q;
+  assign seg_end  = (word_pop && word_last) || (word_skip && word_final);
 
   always_ff @(posedge clk) begin
     if (local_rst) begin
@@ -118,32 +125,22 @@ module walker #(
       record_sel_q <= 1'b0;
       group_wait   <= 1'b0;
     end else begin
-      case (state_q)
-        WAIT_BLOCK: begin
-          if (job_start) begin
-            half_q <= 1'b0;
-          end else if (word_valid && half_loaded[half_q]) begin
-            state_q <= RUN;
-          end
+      if (state_q == WAIT_BLOCK) begin
+        if (job_start) begin
+          half_q <= 1'b0;
+        end else if (run_valid) begin
+          state_q <= RUN;
         end
-        RUN: begin
-          if (advance) begin
-            record_sel_q <= !record_sel_q;
-          end
-          if (pad_pop && !word_last) begin
-            state_q <= PAD;
-          end
-        end
-        PAD: begin
-          record_sel_q <= 1'b0;
-        end
-        default: begin
-          if (drain_done) begin
-            group_wait <= 1'b0;
-            state_q    <= WAIT_BLOCK;
-          end
-        end
-      endcase
+      end
+      if ((state_q == WAIT_DRAIN) && drain_done) begin
+        group_wait <= 1'b0;
+        state_q    <= WAIT_BLOCK;
+      end
+      if (word_skip) begin
+        record_sel_q <= 1'b0;
+      end else if (advance) begin
+        record_sel_q <= !record_sel_q;
+      end
       if (seg_end) begin
         half_q       <= !half_q;
         record_sel_q <= 1'b0;

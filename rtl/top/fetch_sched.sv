@@ -353,9 +353,9 @@ module fetch_sched (
   logic [6:0]  next_tag;
 
   assign offer_load  = (queue_count != 2'd2);
-  assign take_refill = offer_load & (rf_state == RF_RUN);
-  assign take_header = offer_load & ~take_refill & running & hdr_more & (hdr_state == HDR_EMPTY);
-  assign take_tensor = offer_load & ~take_refill & ~take_header & pick_any;
+  assign take_tensor = offer_load & pick_any;
+  assign take_refill = offer_load & ~take_tensor & (rf_state == RF_RUN);
+  assign take_header = offer_load & ~take_refill & ~take_tensor & running & hdr_more & (hdr_state == HDR_EMPTY);
   assign queue_push  = take_refill | take_header | take_tensor;
 
   always_comb begin

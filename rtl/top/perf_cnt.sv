@@ -75,9 +75,30 @@ module perf_cnt
     logic        in_window;
     logic        copy;
     logic [31:0] running;
+    logic [3:0]  slot_phase;
+    logic        slot_first;
+    logic        slot_counted;
 
-    assign counted   = ~refill_active;
-    assign in_window = retire_q[t] | (tail != 5'd0);
+    // Whole slots: the refill state in a slot's first cycle holds for all of it
+    assign slot_first = retire_q[t] | (slot_phase == 4'd0);
+    assign counted    = slot_first ? ~refill_active : slot_counted;
+    assign in_window  = retire_q[t] | (tail != 5'd0);
+
+    always_ff @(posedge clk) begin
+      if (clear) begin
+        slot_phase   <= 4'd0;
+        slot_counted <= 1'b0;
+      end else if (busy) begin
+        slot_counted <= counted;
+        if (retire_q[t]) begin
+          slot_phase <= 4'(1 % SLOT);
+        end else if (slot_phase == 4'(SLOT - 1)) begin
+          slot_phase <= 4'd0;
+        end else begin
+          slot_phase <= slot_phase + 4'd1;
+        end
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (clear) begin
