@@ -1,0 +1,960 @@
+// ============================================================================
+// cluster_tb.sv : self-checking cluster testbench
+// ============================================================================
+`timescale 1ns/1ps
+
+module cluster_tb;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+  localparam logic [7:0] REG_ID          = 8'h00;
+  localparam logic [7:0] REG_CTRL        = 8'h01;
+  localparam logic [7:0] REG_STATUS      = 8'h02;
+  localparam logic [7:0] REG_TENSOR_BASE = 8'h03;
+  localparam logic [7:0] REG_A_BASE      = 8'h04;
+  localparam logic [7:0] REG_NUM_GROUPS  = 8'h05;
+  localparam logic [7:0] REG_NUM_BLOCKS  = 8'h06;
+  localparam logic [7:0] REG_SCRATCH     = 8'h07;
+  localparam logic [7:0] REG_TILE_BASE   = 8'h10;
+  localparam logic [7:0] REG_READ_BEATS  = 8'h28;
+  localparam logic [7:0] REG_JOB_CYCLES  = 8'h29;
+
+  localparam logic [31:0] STATUS_IDLE = 32'h0000_0004;
+
+  // Error expectation codes of the ring master
+  localparam int EXPECT_OK  = 0;
+  localparam int EXPECT_ANY = 2;
+
+  localparam int TILES         = 6;
+  localparam int ROWS_PER_TILE = 128;
+  localparam int GROUP_ROWS    = TILES * ROWS_PER_TILE;
+  localparam int MEM_BURSTS    = 65536;
+  localparam int ERROR_LIMIT   = 20;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+  logic core_clk;
+  logic ring_clk;
+  logic core_rst_n;
+  logic ring_rst_n;
+  real  core_period_ns;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+  logic         ch_req_valid;
+  logic         ch_req_write;
+  logic [27:0]  ch_req_addr;
+  logic         ch_req_credit;
+  logic         ch_rd_valid;
+  logic [255:0] ch_rd_data;
+  logic         ch_wr_valid;
+  logic [255:0] ch_wr_data;
+  logic         ch_wr_credit;
+  logic         ch_link_up;
+  logic         ring_in_valid;
+  logic [63:0]  ring_in_data;
+  logic         ring_in_ready;
+  logic         ring_out_valid;
+  logic [63:0]  ring_out_data;
+  logic         ring_out_ready;
+  logic         scan_en;
+  logic [55:0]  scan_in;
+  logic [55:0]  scan_out;
+
+  mttkrp_cluster dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ch_req_valid   (ch_req_valid),
+    .ch_req_write   (ch_req_write),
+    .ch_req_addr    (ch_req_addr),
+    .ch_req_credit  (ch_req_credit),
+    .ch_rd_valid    (ch_rd_valid),
+    .ch_rd_data     (ch_rd_data),
+    .ch_wr_valid    (ch_wr_valid),
+    .ch_wr_data     (ch_wr_data),
+    .ch_wr_credit   (ch_wr_credit),
+    .ch_link_up     (ch_link_up),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_in_ready  (ring_in_ready),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_ready (ring_out_ready),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  ch_ctrl_model u_channel (
+    .clk        (core_clk),
+    .link_up    (ch_link_up),
+    .req_valid  (ch_req_valid),
+    .req_write  (ch_req_write),
+    .req_addr   (ch_req_addr),
+    .req_credit (ch_req_credit),
+    .rd_valid   (ch_rd_valid),
+    .rd_data    (ch_rd_data),
+    .wr_valid   (ch_wr_valid),
+    .wr_data    (ch_wr_data),
+    .wr_credit  (ch_wr_credit)
+  );
+
+  ring_master u_ring (
+    .clk      (ring_clk),
+    .tx_valid (ring_in_valid),
+    .tx_data  (ring_in_data),
+    .tx_ready (ring_in_ready),
+    .rx_valid (ring_out_valid),
+    .rx_data  (ring_out_data),
+    .rx_ready (ring_out_ready)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+  string        test_name;
+  int unsigned  seed;
+  string        phase;
+  int unsigned  errors;
+  int unsigned  random_state;
+  int unsigned  lanes;
+  logic [31:0]  id_value;
+  longint       core_cycle;
+  int unsigned  core_reset_cycles;
+  int unsigned  ring_reset_cycles;
+  bit           checks_on;
+  bit           job_active;
+  bit           traffic_on;
+  logic         link_previous;
+  logic         ring_held_valid;
+  logic [63:0]  ring_held_data;
+  longint       reset_start;
+  longint       reset_end;
+
+  // Case data
+  string        case_name;
+  logic [31:0]  job [0:15];
+  logic [511:0] expected [0:MEM_BURSTS-1];
+  logic [27:0]  tensor_base;
+  logic [27:0]  a_base;
+  int unsigned  num_groups;
+  int unsigned  num_blocks;
+  logic [5:0]   tile_mask;
+  int unsigned  nnz_total;
+  int unsigned  nnz_tile [0:TILES-1];
+  int unsigned  a_rows;
+
+  // Job measurements
+  longint       start_cycle;
+  longint       done_cycle;
+  int unsigned  beats_at_start;
+  int unsigned  requests_at_start;
+  logic [31:0]  tile_retired [0:TILES-1];
+  logic [31:0]  tile_cycles [0:TILES-1];
+  logic [31:0]  tile_stalls [0:TILES-1];
+  logic [31:0]  tile_nz [0:TILES-1];
+  logic [31:0]  read_beats;
+  logic [31:0]  job_cycles;
+  int unsigned  figure;
+
+  initial begin
+    core_clk          = 1'b0;
+    ring_clk          = 1'b0;
+    core_rst_n        = 1'b0;
+    ring_rst_n        = 1'b0;
+    scan_en           = 1'b0;
+    scan_in           = '0;
+    errors            = 0;
+    random_state      = 32'hC0FF_EE11;
+    lanes             = 4;
+    id_value          = '0;
+    core_cycle        = 0;
+    core_reset_cycles = 0;
+    ring_reset_cycles = 0;
+    checks_on         = 1'b0;
+    job_active        = 1'b0;
+    traffic_on        = 1'b0;
+    link_previous     = 1'b0;
+    ring_held_valid   = 1'b0;
+    ring_held_data    = '0;
+    reset_start       = -1;
+    reset_end         = -1;
+    phase             = "reset";
+    case_name         = "";
+    start_cycle       = 0;
+    done_cycle        = 0;
+    beats_at_start    = 0;
+    requests_at_start = 0;
+    figure            = 0;
+  end
+
+  // ==========================================================================
+  // Clock generation
+  // ==========================================================================
+  initial begin
+    core_period_ns = 0.6667;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever begin
+      #(core_period_ns / 2.0) core_clk = 1'b1;
+      #(core_period_ns / 2.0) core_clk = 1'b0;
+    end
+  end
+
+  // Ring clock starts on an odd phase so that its edges drift against the core clock
+  initial begin
+    #3.217;
+    forever begin
+      ring_clk = 1'b1;
+      #5.0;
+      ring_clk = 1'b0;
+      #5.0;
+    end
+  end
+
+  // ==========================================================================
+  // Utilities
+  // ==========================================================================
+  function automatic int unsigned next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  task automatic fail(input string text);
+    errors++;
+    $display("BENCH FAIL %s: %s (core cycle %0d, %0t)", phase, text, core_cycle, $time);
+  endtask
+
+  task automatic finish_run();
+    int unsigned total;
+    u_ring.wait_idle();
+    $display("ring flits in %0d out %0d, neighbour flits in %0d out %0d lost %0d, accesses lost %0d, error responses %0d",
+             u_ring.flits_in, u_ring.flits_out, u_ring.foreign_in, u_ring.foreign_out,
+             u_ring.foreign_lost, u_ring.accesses_lost, u_ring.error_responses);
+    $display("channel reads %0d, writes %0d, at most %0d reads outstanding, %0d link drops",
+             u_channel.reads_accepted, u_channel.writes_landed, u_channel.max_reads_outstanding,
+             u_channel.link_drops);
+    total = errors + u_channel.errors + u_ring.errors;
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", total);
+      $error("cluster bench failed");
+    end
+    $finish;
+  endtask
+
+  task automatic core_cycles(input int unsigned count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic ring_cycles(input int unsigned count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+  initial begin
+    real limit_us;
+    limit_us = 200.0;
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL watchdog expired after %0.0f us in phase %s", limit_us, phase);
+    $fatal(1, "watchdog");
+  end
+
+  // ==========================================================================
+  // Channel port rules
+  // ==========================================================================
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (!core_rst_n) begin
+      core_reset_cycles++;
+    end else begin
+      core_reset_cycles = 0;
+    end
+    if (checks_on) begin
+      if ($isunknown({ch_req_valid, ch_wr_valid, ch_link_up})) begin
+        fail("unknown value on a channel control output");
+      end
+      if (core_reset_cycles > 6 && ch_link_up !== 1'b0) begin
+        fail("ch_link_up high during core reset");
+      end
+      if (!core_rst_n && !link_previous && ch_link_up) begin
+        fail("ch_link_up rose during core reset");
+      end
+      if ((ch_req_valid || ch_wr_valid) && !job_active) begin
+        fail("channel request or write beat with no job running");
+      end
+    end
+    link_previous = ch_link_up;
+  end
+
+  // ==========================================================================
+  // Ring port rules
+  // ==========================================================================
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_reset_cycles++;
+    end else begin
+      ring_reset_cycles = 0;
+    end
+    if (checks_on) begin
+      if ($isunknown({ring_in_ready, ring_out_valid})) begin
+        fail("unknown value on ring_in_ready or ring_out_valid");
+      end
+      if (ring_reset_cycles > 4 && ring_in_ready) begin
+        fail("ring_in_ready high during ring reset");
+      end
+      if (ring_reset_cycles > 4 && ring_out_valid) begin
+        fail("ring_out_valid high during ring reset");
+      end
+      if (ring_rst_n && ring_held_valid && !(ring_out_valid && ring_out_data == ring_held_data)) begin
+        fail("ring_out flit withdrawn before the neighbour took it");
+      end
+    end
+    ring_held_valid = ring_rst_n && ring_out_valid && !ring_out_ready;
+    ring_held_data  = ring_out_data;
+  end
+
+  // ==========================================================================
+  // Neighbour traffic
+  // ==========================================================================
+  task automatic start_traffic();
+    traffic_on = 1'b1;
+    fork
+      begin
+        while (traffic_on) begin
+          u_ring.send_foreign(1 + next_random() % 2);
+          ring_cycles(3 + next_random() % 6);
+        end
+      end
+    join_none
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 1'b0;
+    ring_cycles(2);
+  endtask
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+  function automatic int unsigned count_words(input string path);
+    int    file;
+    int    count;
+    string line;
+    count = 0;
+    file  = $fopen(path, "r");
+    if (file == 0) begin
+      return 0;
+    end
+    while (!$feof(file)) begin
+      line = "";
+      void'($fgets(line, file));
+      if (line.len() > 0 && line.substr(0, 0) != "/" && line.substr(0, 0) != "@" &&
+          line.substr(0, 0) != "\n") begin
+        count++;
+      end
+    end
+    $fclose(file);
+    return count;
+  endfunction
+
+  task automatic load_case(input string name);
+    string       directory;
+    int unsigned words;
+    int unsigned sum;
+    int unsigned last_row;
+    directory = {"tests/cases/", name, "/"};
+    case_name = name;
+    phase     = {"load ", name};
+
+    words = count_words({directory, "job.hex"});
+    if (words < 13) begin
+      fail($sformatf("%sjob.hex is missing or short (%0d words)", directory, words));
+      finish_run();
+    end
+    for (int i = 0; i < 16; i++) begin
+      job[i] = '0;
+    end
+    $readmemh({directory, "job.hex"}, job);
+    tensor_base = job[0][27:0];
+    a_base      = job[1][27:0];
+    num_groups  = job[2];
+    num_blocks  = job[3];
+    tile_mask   = job[4][5:0];
+    nnz_total   = job[5];
+    a_rows      = job[12];
+    sum         = 0;
+    for (int t = 0; t < TILES; t++) begin
+      nnz_tile[t] = job[6 + t];
+      sum += nnz_tile[t];
+    end
+    if (sum != nnz_total || num_groups == 0 || num_blocks == 0) begin
+      fail($sformatf("%sjob.hex is inconsistent", directory));
+      finish_run();
+    end
+
+    words = count_words({directory, "mem.hex"});
+    if (words == 0 || words > MEM_BURSTS) begin
+      fail($sformatf("%smem.hex is missing or too long (%0d words)", directory, words));
+      finish_run();
+    end
+    u_channel.clear_memory();
+    $readmemh({directory, "mem.hex"}, u_channel.mem);
+
+    // Every row of an enabled tile needs an expected value
+    last_row = 0;
+    for (int t = 0; t < TILES; t++) begin
+      if (tile_mask[t]) begin
+        last_row = (num_groups - 1) * GROUP_ROWS + (t + 1) * ROWS_PER_TILE;
+      end
+    end
+    words = count_words({directory, "expect.hex"});
+    if (words < a_rows || a_rows < last_row || 32'(a_base) + num_groups * GROUP_ROWS > MEM_BURSTS) begin
+      fail($sformatf("%sexpect.hex holds %0d rows, A_ROWS %0d, rows needed %0d", directory, words,
+                     a_rows, last_row));
+      finish_run();
+    end
+    $readmemh({directory, "expect.hex"}, expected, 0, a_rows - 1);
+    $display("case %s: %0d groups of %0d blocks, tile mask %06b, %0d nonzeros", name, num_groups,
+             num_blocks, tile_mask, nnz_total);
+  endtask
+
+  // ==========================================================================
+  // Job control over the ring
+  // ==========================================================================
+  task automatic program_job();
+    phase = {"program ", case_name};
+    u_ring.write_register(REG_TENSOR_BASE, 32'(tensor_base), 1'b0);
+    u_ring.write_register(REG_A_BASE, 32'(a_base), 1'b0);
+    u_ring.write_register(REG_NUM_GROUPS, num_groups, 1'b0);
+    u_ring.write_register(REG_NUM_BLOCKS, num_blocks, 1'b0);
+    u_ring.check_register(REG_TENSOR_BASE, 32'(tensor_base), 1'b0);
+    u_ring.check_register(REG_A_BASE, 32'(a_base), 1'b0);
+    u_ring.check_register(REG_NUM_GROUPS, num_groups, 1'b0);
+    u_ring.check_register(REG_NUM_BLOCKS, num_blocks, 1'b0);
+  endtask
+
+  task automatic start_job();
+    phase = {"run ", case_name};
+    u_channel.clear_write_counts();
+    u_channel.mark_job_start();
+    beats_at_start    = u_channel.beats_sent;
+    requests_at_start = u_channel.reads_accepted + u_channel.writes_accepted;
+    job_active        = 1'b1;
+    start_cycle       = core_cycle;
+    u_ring.write_register(REG_CTRL, {18'h0, tile_mask, 7'h0, 1'b1}, 1'b0);
+  endtask
+
+  // A poll lost to a ring reset is simply repeated
+  task automatic wait_done();
+    logic [31:0] status;
+    bit          error;
+    bit          answered;
+    status = '0;
+    while (status[1] !== 1'b1) begin
+      u_ring.access(1'b0, REG_STATUS, '0, EXPECT_OK, 1'b0, '0, 1'b0, status, error, answered);
+      if (!answered) begin
+        status = '0;
+      end
+    end
+    done_cycle = core_cycle;
+    job_active = 1'b0;
+    if (status !== 32'h0000_0006) begin
+      fail($sformatf("STATUS 0x%08h at job end", status));
+    end
+  endtask
+
+  // ==========================================================================
+  // Result checks
+  // ==========================================================================
+  function automatic bit row_enabled(input int unsigned address);
+    int unsigned row;
+    if (address < a_base || address >= a_base + num_groups * GROUP_ROWS) begin
+      return 1'b0;
+    end
+    row = address - a_base;
+    return tile_mask[(row % GROUP_ROWS) / ROWS_PER_TILE];
+  endfunction
+
+  task automatic check_memory();
+    int unsigned reported;
+    int unsigned rows;
+    int unsigned row;
+    phase    = {"check ", case_name};
+    reported = 0;
+    rows     = 0;
+    for (int unsigned address = 0; address < MEM_BURSTS; address++) begin
+      row = address - a_base;
+      if (row_enabled(address)) begin
+        rows++;
+        if (u_channel.write_count[address] != 1) begin
+          if (reported < ERROR_LIMIT) begin
+            fail($sformatf("A row %0d written %0d times", row, u_channel.write_count[address]));
+          end
+          reported++;
+        end else if (u_channel.mem[address] !== expected[row]) begin
+          if (reported < ERROR_LIMIT) begin
+            fail($sformatf("A row %0d (group %0d tile %0d row %0d) differs\n  got    %0h\n  expect %0h", row,
+                           row / GROUP_ROWS, (row % GROUP_ROWS) / ROWS_PER_TILE, row % ROWS_PER_TILE,
+                           u_channel.mem[address], expected[row]));
+          end
+          reported++;
+        end
+      end else if (u_channel.write_count[address] != 0) begin
+        if (reported < ERROR_LIMIT) begin
+          fail($sformatf("write to burst 0x%04h outside the A rows of enabled tiles", address));
+        end
+        reported++;
+      end
+    end
+    $display("case %s: %0d A rows compared, %0d mismatches", case_name, rows, reported);
+  endtask
+
+  task automatic check_counters();
+    real    tile_figure;
+    real    total;
+    longint lower;
+    longint upper;
+    phase = {"counters ", case_name};
+    for (int t = 0; t < TILES; t++) begin
+      u_ring.read_register(REG_TILE_BASE + 8'(4 * t), tile_retired[t], 1'b0);
+      u_ring.read_register(REG_TILE_BASE + 8'(4 * t + 1), tile_cycles[t], 1'b0);
+      u_ring.read_register(REG_TILE_BASE + 8'(4 * t + 2), tile_stalls[t], 1'b0);
+      u_ring.read_register(REG_TILE_BASE + 8'(4 * t + 3), tile_nz[t], 1'b0);
+    end
+    u_ring.read_register(REG_READ_BEATS, read_beats, 1'b0);
+    u_ring.read_register(REG_JOB_CYCLES, job_cycles, 1'b0);
+
+    total = 0.0;
+    for (int t = 0; t < TILES; t++) begin
+      if (tile_nz[t] != (tile_mask[t] ? nnz_tile[t] : 0)) begin
+        fail($sformatf("TILE_NZ of tile %0d is %0d, expected %0d", t, tile_nz[t],
+                       tile_mask[t] ? nnz_tile[t] : 0));
+      end
+      // A tile retires at most one nonzero a slot; each refill edge may cut a slot short
+      if (tile_retired[t] > tile_nz[t] || tile_cycles[t] > job_cycles ||
+          64'(tile_cycles[t]) * lanes + 32 * num_groups * num_blocks * lanes < 64'(tile_retired[t]) * 16) begin
+        fail($sformatf("tile %0d counters out of range: retired %0d cycles %0d nonzeros %0d", t,
+                       tile_retired[t], tile_cycles[t], tile_nz[t]));
+      end
+      if (!tile_mask[t] && (tile_retired[t] != 0 || tile_cycles[t] != 0 || tile_stalls[t] != 0)) begin
+        fail($sformatf("disabled tile %0d has nonzero counters", t));
+      end
+      tile_figure = 0.0;
+      if (tile_cycles[t] > 0) begin
+        tile_figure = 1000.0 * real'(tile_retired[t]) / real'(tile_cycles[t]);
+      end
+      total += tile_figure;
+      $display("tile %0d: nonzeros_per_kcycle %0d, retired %0d in %0d counted cycles, %0d nonzeros, %0d stall slots",
+               t, int'($floor(tile_figure)), tile_retired[t], tile_cycles[t], tile_nz[t], tile_stalls[t]);
+    end
+    figure = int'($floor(total));
+
+    if (read_beats != u_channel.beats_sent - beats_at_start) begin
+      fail($sformatf("READ_BEATS is %0d, the channel sent %0d", read_beats,
+                     u_channel.beats_sent - beats_at_start));
+    end
+    lower = longint'(u_channel.last_write_beat_cycle) - longint'(u_channel.first_request_cycle);
+    upper = done_cycle - start_cycle;
+    if (longint'(job_cycles) < lower || longint'(job_cycles) > upper) begin
+      fail($sformatf("JOB_CYCLES is %0d, outside %0d..%0d", job_cycles, lower, upper));
+    end
+    $display("case %s: nonzeros_per_kcycle %0d, JOB_CYCLES %0d, READ_BEATS %0d, read beats per nonzero %0.2f",
+             case_name, figure, job_cycles, read_beats,
+             nnz_total > 0 ? real'(read_beats) / real'(nnz_total) : 0.0);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  task automatic wait_link();
+    int unsigned waited;
+    waited = 0;
+    while (ch_link_up !== 1'b1 && waited < 1000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (ch_link_up !== 1'b1) begin
+      fail("ch_link_up did not rise within 1000 cycles of core reset release");
+      finish_run();
+    end
+  endtask
+
+  task automatic initial_reset();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_cycles(8);
+    checks_on           = 1'b1;
+    u_channel.checks_on = 1'b1;
+    u_ring.checks_on    = 1'b1;
+    #1.3 ring_rst_n = 1'b1;
+    core_cycles(3);
+    #(core_period_ns * 0.41) core_rst_n = 1'b1;
+    wait_link();
+  endtask
+
+  // Ring reset while neighbour flits pass and the job runs; the job must not notice
+  task automatic ring_reset_during_job();
+    logic [31:0] data;
+    while (u_channel.reads_accepted < requests_at_start + 20) begin
+      @(posedge core_clk);
+    end
+    // Stop the east side so that neighbour flits and a write are inside the node at the reset
+
+    u_ring.hold_ready = 1'b1;
+    u_ring.send_foreign(4);
+    fork
+      u_ring.write_register(REG_SCRATCH, 32'h5EED_0001, 1'b0);
+    join_none
+    ring_cycles(8);
+    #3.9;
+    phase      = "ring reset";
+    ring_rst_n = 1'b0;
+    ring_cycles(8);
+    #2.7;
+
+    // Release, then a register access in the first ring cycle after it
+    u_ring.node_was_reset();
+    u_ring.retract();
+    u_ring.hold_ready = 1'b0;
+    ring_rst_n        = 1'b1;
+    phase             = "after ring reset";
+    u_ring.check_register(REG_ID, id_value, 1'b1);
+    u_ring.read_register(REG_SCRATCH, data, 1'b0);
+    if (data !== 32'h600D_F00D && data !== 32'h5EED_0001) begin
+      fail($sformatf("SCRATCH reads 0x%08h after the ring reset", data));
+    end
+    phase = {"run ", case_name};
+  endtask
+
+  // Reset a running job a few cycles after a write request, then access the node at once
+  task automatic core_reset_trial(input int unsigned delay, input bit reads_wanted);
+    int unsigned writes_seen;
+    program_job();
+    start_job();
+    phase       = "core reset trigger";
+    writes_seen = 0;
+    forever begin
+      @(posedge core_clk);
+      #0.01;
+      if (ch_req_valid && ch_req_write) begin
+        writes_seen++;
+        if (!reads_wanted || u_channel.reads_outstanding() > 0 || writes_seen > 64) begin
+          break;
+        end
+      end
+    end
+    core_cycles(delay);
+    #(core_period_ns * 0.29);
+    phase       = "core reset";
+    core_rst_n  = 1'b0;
+    reset_start = longint'($time);
+    core_cycles(40);
+    job_active = 1'b0;
+
+    #(core_period_ns * 0.63);
+    core_rst_n = 1'b1;
+    reset_end  = longint'($time);
+    phase      = "after core reset";
+    u_ring.check_register(REG_SCRATCH, 32'h0, 1'b1);
+    wait_link();
+    $display("core reset %0d cycles after a write request: %0d reads dropped, write burst half sent %0d",
+             delay, u_channel.dropped_reads, u_channel.dropped_half_write);
+    u_ring.check_register(REG_STATUS, STATUS_IDLE, 1'b0);
+    u_ring.check_register(REG_NUM_GROUPS, 32'h0, 1'b0);
+    u_ring.check_register(REG_TILE_BASE + 8'h3, 32'h0, 1'b0);
+    u_ring.write_register(REG_SCRATCH, 32'h5A5A_0001, 1'b0);
+  endtask
+
+  // Idle resets swept across the ring-to-core handshake of a SCRATCH read, so that some land
+  // between the core's acknowledge and the ring side's release of the request
+  task automatic crossing_resets();
+    logic [31:0] value;
+    bit          error;
+    bit          answered;
+    int unsigned requests;
+    for (int unsigned offset = 0; offset < 96; offset += 3) begin
+      phase = "core reset across the crossing";
+      u_ring.write_register(REG_SCRATCH, 32'h5A5A_0000 | offset, 1'b0);
+      requests = u_ring.requests_in;
+      fork
+        begin
+          u_ring.access(1'b0, REG_SCRATCH, '0, EXPECT_ANY, 1'b0, '0, 1'b0, value, error, answered);
+          if (answered && !error && value !== (32'h5A5A_0000 | offset) && value !== 32'h0) begin
+            fail($sformatf("SCRATCH read cut by a core reset returned 0x%08h", value));
+          end
+        end
+        begin
+          while (u_ring.requests_in == requests) begin
+            @(posedge core_clk);
+          end
+          core_cycles(offset);
+          #(core_period_ns * 0.37);
+          core_rst_n  = 1'b0;
+          reset_start = longint'($time);
+          core_cycles(40);
+          #(core_period_ns * 0.52);
+          core_rst_n = 1'b1;
+          reset_end  = longint'($time);
+          u_ring.check_register(REG_SCRATCH, 32'h0, 1'b1);
+        end
+      join
+      wait_link();
+    end
+  endtask
+
+  task automatic core_reset_trials();
+    bit reader_on;
+    bit caught;
+    bit caught_with_reads;
+    load_case("apart_blocks");
+    u_ring.write_register(REG_SCRATCH, 32'h5A5A_0001, 1'b0);
+
+    // ID reads keep the crossing busy; one cut by a reset may be answered with error
+    reader_on = 1'b1;
+    fork
+      begin
+        logic [31:0] value;
+        bit          error;
+        bit          answered;
+        longint      issued;
+        while (reader_on) begin
+          issued = longint'($time);
+          u_ring.access(1'b0, REG_ID, '0, EXPECT_ANY, 1'b0, '0, 1'b0, value, error, answered);
+          if (answered && error) begin
+            if (reset_start < 0 || (reset_end >= reset_start && issued > reset_end)) begin
+              fail("error response to an access outside a core reset");
+            end
+          end else if (answered && value !== id_value) begin
+            fail($sformatf("ID reads 0x%08h around a core reset", value));
+          end
+        end
+      end
+    join_none
+
+    // The reset must land while reads are outstanding and a write burst is half sent
+    caught            = 1'b0;
+    caught_with_reads = 1'b0;
+    for (int delay = 0; delay < 24 && !caught_with_reads; delay++) begin
+      core_reset_trial(delay, 1'b1);
+      caught            = caught || u_channel.dropped_half_write;
+      caught_with_reads = u_channel.dropped_half_write && u_channel.dropped_reads > 0;
+    end
+    if (!caught) begin
+      fail("no core reset caught a write burst half sent");
+    end else if (!caught_with_reads) begin
+      $display("note: no core reset caught reads outstanding together with a half-sent write burst");
+    end
+    reader_on = 1'b0;
+    ring_cycles(50);
+  endtask
+
+  // ==========================================================================
+  // Ring-only work
+  // ==========================================================================
+  typedef struct {
+    bit          write;
+    logic [7:0]  addr;
+    logic [31:0] data;
+    bit          error;
+  } step_t;
+
+  task automatic register_steps();
+    step_t       steps [$];
+    logic [31:0] data;
+    bit          error;
+    bit          answered;
+
+    // Reset values
+    steps.push_back('{1'b0, REG_CTRL, 32'h0, 1'b0});
+    steps.push_back('{1'b0, REG_STATUS, STATUS_IDLE, 1'b0});
+    for (int a = REG_TENSOR_BASE; a <= REG_SCRATCH; a++) begin
+      steps.push_back('{1'b0, 8'(a), 32'h0, 1'b0});
+    end
+    for (int a = REG_TILE_BASE; a <= REG_JOB_CYCLES; a++) begin
+      steps.push_back('{1'b0, 8'(a), 32'h0, 1'b0});
+    end
+
+    // Read-write registers
+    steps.push_back('{1'b1, REG_TENSOR_BASE, 32'h0ABC_DEF1, 1'b0});
+    steps.push_back('{1'b1, REG_A_BASE, 32'h0123_4567, 1'b0});
+    steps.push_back('{1'b1, REG_NUM_GROUPS, 32'h0000_1234, 1'b0});
+    steps.push_back('{1'b1, REG_NUM_BLOCKS, 32'h0000_0042, 1'b0});
+    steps.push_back('{1'b1, REG_SCRATCH, 32'hDEAD_BEEF, 1'b0});
+    steps.push_back('{1'b1, REG_CTRL, 32'h0000_2A00, 1'b0});
+    steps.push_back('{1'b0, REG_TENSOR_BASE, 32'h0ABC_DEF1, 1'b0});
+    steps.push_back('{1'b0, REG_A_BASE, 32'h0123_4567, 1'b0});
+    steps.push_back('{1'b0, REG_NUM_GROUPS, 32'h0000_1234, 1'b0});
+    steps.push_back('{1'b0, REG_NUM_BLOCKS, 32'h0000_0042, 1'b0});
+    steps.push_back('{1'b0, REG_SCRATCH, 32'hDEAD_BEEF, 1'b0});
+    steps.push_back('{1'b0, REG_CTRL, 32'h0000_2A00, 1'b0});
+
+    // Start with tile mask 0 is refused and starts nothing
+    steps.push_back('{1'b1, REG_CTRL, 32'h0000_0001, 1'b1});
+    steps.push_back('{1'b0, REG_STATUS, STATUS_IDLE, 1'b0});
+
+    // Read-only and unmapped addresses
+    steps.push_back('{1'b1, REG_ID, 32'h1234_5678, 1'b1});
+    steps.push_back('{1'b1, REG_STATUS, 32'h0000_0003, 1'b1});
+    steps.push_back('{1'b1, REG_TILE_BASE, 32'h0000_0055, 1'b1});
+    steps.push_back('{1'b1, REG_READ_BEATS, 32'h0000_0055, 1'b1});
+    steps.push_back('{1'b1, REG_JOB_CYCLES, 32'h0000_0055, 1'b1});
+    steps.push_back('{1'b0, REG_ID, id_value, 1'b0});
+    steps.push_back('{1'b0, REG_STATUS, STATUS_IDLE, 1'b0});
+    steps.push_back('{1'b0, REG_TILE_BASE, 32'h0, 1'b0});
+    steps.push_back('{1'b0, REG_JOB_CYCLES, 32'h0, 1'b0});
+    for (int i = 0; i < 6; i++) begin
+      logic [7:0] unmapped;
+      unmapped = i == 0 ? 8'h08 : i == 1 ? 8'h0F : i == 2 ? 8'h2A : i == 3 ? 8'h3F : i == 4 ? 8'h80 : 8'hFF;
+      steps.push_back('{1'b0, unmapped, 32'h0, 1'b1});
+      steps.push_back('{1'b1, unmapped, 32'hFFFF_FFFF, 1'b1});
+    end
+
+    // Ring traffic alone
+    for (int i = 0; i < 40; i++) begin
+      data = next_random();
+      steps.push_back('{1'b1, REG_SCRATCH, data, 1'b0});
+      steps.push_back('{1'b0, REG_SCRATCH, data, 1'b0});
+    end
+
+    foreach (steps[i]) begin
+      u_ring.access(steps[i].write, steps[i].addr, steps[i].data, steps[i].error, !steps[i].write,
+                    steps[i].data, 1'b0, data, error, answered);
+    end
+  endtask
+
+  // Writes that a running job refuses, then a write that it accepts
+  task automatic busy_writes();
+    logic [31:0] status;
+    u_ring.read_register(REG_STATUS, status, 1'b0);
+    if (status !== 32'h0000_0005) begin
+      fail($sformatf("STATUS 0x%08h right after start", status));
+    end
+    u_ring.write_register(REG_CTRL, {18'h0, ~tile_mask, 8'h01}, 1'b1);
+    u_ring.write_register(REG_TENSOR_BASE, 32'h0000_0200, 1'b1);
+    u_ring.write_register(REG_A_BASE, 32'h0000_0100, 1'b1);
+    u_ring.write_register(REG_NUM_GROUPS, num_groups + 1, 1'b1);
+    u_ring.write_register(REG_NUM_BLOCKS, num_blocks + 1, 1'b1);
+    u_ring.write_register(REG_SCRATCH, 32'h1234_0000, 1'b0);
+    u_ring.check_register(REG_CTRL, {18'h0, tile_mask, 8'h00}, 1'b0);
+    u_ring.check_register(REG_TENSOR_BASE, 32'(tensor_base), 1'b0);
+    u_ring.check_register(REG_A_BASE, 32'(a_base), 1'b0);
+    u_ring.check_register(REG_NUM_GROUPS, num_groups, 1'b0);
+    u_ring.check_register(REG_NUM_BLOCKS, num_blocks, 1'b0);
+    u_ring.check_register(REG_SCRATCH, 32'h1234_0000, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // One whole job from a case
+  // ==========================================================================
+  task automatic run_case(input string name);
+    load_case(name);
+    if (test_name == "ring_reset") begin
+      u_ring.write_register(REG_SCRATCH, 32'h600D_F00D, 1'b0);
+    end
+    program_job();
+    $display("FIGURE window_start_ns %0d", longint'($time));
+    start_job();
+    if (test_name == "partial_load") begin
+      busy_writes();
+    end
+    fork
+      wait_done();
+      if (test_name == "ring_reset") begin
+        ring_reset_during_job();
+      end
+    join
+    $display("FIGURE window_end_ns %0d", longint'($time));
+    check_memory();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+  initial begin
+    string cases [$];
+    $timeformat(-9, 3, " ns", 0);
+    test_name = "full_load";
+    seed      = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    #0.1;
+    random_state = random_state ^ (seed * 32'h2F0B_1D63);
+    u_channel.configure(seed, test_name == "random" ? 20 : 3);
+    u_ring.configure(seed, test_name == "random" ? 70 : test_name == "ring_reset" ? 50 : 100);
+    $display("cluster bench: test %s seed %0d core period %0.4f ns", test_name, seed, core_period_ns);
+
+    initial_reset();
+    phase = "first access";
+    u_ring.read_register(REG_ID, id_value, 1'b0);
+    lanes = id_value[15:8];
+    $display("ID 0x%08h, %0d lanes", id_value, lanes);
+    if (id_value[31:16] != 16'h4D54 || id_value[7:0] != 8'd1 || !(lanes == 2 || lanes == 4)) begin
+      fail($sformatf("ID reads 0x%08h", id_value));
+      lanes = 4;
+    end
+
+    case (test_name)
+      "full_load":    cases = '{"full_load"};
+      "partial_load": cases = '{"partial_load"};
+      "idle":         cases.delete();
+      "core_reset":   cases = '{"small"};
+      "ring_reset":   cases = '{"small"};
+      "refill":       cases = '{"refill"};
+      "apart_blocks": cases = '{"apart_blocks", "empty_slices"};
+      "special":      cases = '{"special"};
+      "random":       cases = '{$sformatf("random_%0d", seed)};
+      "unbalanced":   cases = '{"unbalanced"};
+      "low_density":  cases = '{"low_density"};
+      default: begin
+        fail({"unknown test ", test_name});
+        finish_run();
+      end
+    endcase
+
+    if (test_name != "full_load" && test_name != "refill") begin
+      start_traffic();
+    end
+    if (test_name == "idle") begin
+      phase = "idle";
+      $display("FIGURE window_start_ns %0d", longint'($time));
+      register_steps();
+      $display("FIGURE window_end_ns %0d", longint'($time));
+    end
+    if (test_name == "core_reset") begin
+      crossing_resets();
+      core_reset_trials();
+    end
+
+    foreach (cases[i]) begin
+      run_case(cases[i]);
+    end
+    stop_traffic();
+
+    if (test_name == "full_load") begin
+      $display("FIGURE nonzeros_per_kcycle %0d", figure);
+      if (figure < 375 * lanes) begin
+        fail($sformatf("nonzeros_per_kcycle %0d below %0d", figure, 375 * lanes));
+      end
+    end
+    if (test_name == "refill") begin
+      for (int t = 0; t < TILES; t++) begin
+        if (tile_stalls[t] != 0) begin
+          fail($sformatf("tile %0d held %0d slots for a full bank write queue", t, tile_stalls[t]));
+        end
+      end
+    end
+    finish_run();
+  end
+
+endmodule
