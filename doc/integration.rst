@@ -10,12 +10,13 @@ Batna-MTTKRP Integration Notes
 1 Design
 ==========
 
-The Batna-MTTKRP cluster is a hard block of about 430 x 430 um in ASAP7 that
-computes one mode's sparse MTTKRP from its own HBM3E channel. The chip holds
-32 copies, one per channel. Each copy abuts its channel controller on the
-south edge, connects to its two ring neighbours through the west and east
-edges, and takes power from the bumps above it. The cluster contains six hardened tiles,
-which are internal to it and need no handling at the chip level.
+The Batna-MTTKRP cluster is a square hard block in ASAP7, with a core of
+426.6 x 426.6 um and an outline of about 429 um a side, that computes one
+mode's sparse MTTKRP from its own HBM3E channel. The chip holds 32 copies,
+one per channel. Each copy abuts its channel controller on the south edge,
+connects to its two ring neighbours through the west and east edges, and
+takes power from the bumps above it. The cluster contains six hardened
+tiles, which are internal to it and need no handling at the chip level.
 
 The function and the ports are described in the Batna-MTTKRP Cluster
 Specification and the Batna-MTTKRP Interface Specification.
@@ -24,8 +25,9 @@ Specification and the Batna-MTTKRP Interface Specification.
 2 Views
 ==========
 
-The hand-off views are built by the Makefile from a clean checkout and are
-listed in the following table.
+The hand-off views are listed in the following table. The Makefile builds
+them from a clean checkout once the flow reaches the routed layout, and the
+target is added then.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -61,8 +63,8 @@ estimates.
 3.1 Outline and orientation
 ---------------------------
 
-The first estimate of the outline is 430 x 430 um. It is redone from the
-first synthesis and fixed at RTL freeze. The cluster is designed and
+The outline was redone from the first synthesis and placement, and the core
+is 426.6 um square. It is fixed at RTL freeze. The cluster is designed and
 analysed in the R0 orientation. An MY copy swaps the ring edges and can
 serve a row in which the ring runs west. Other orientations move the channel
 ports off the south edge and are not supported.
@@ -81,29 +83,26 @@ edges the horizontal layers M4 and M6. Exact coordinates come from the LEF.
    * - Group
      - Edge
      - Placement
-   * - ``ch_*``
+   * - ``ch_*``, ``core_rst_n``
      - south
-     - centred on the spine, within its 60 um at every second M5 and M7
-       track
-   * - ``core_clk``, ``core_rst_n``
+     - along the foot of the spine, within its 60.16 um
+   * - ``core_clk``
      - south
-     - at the spine's axis, beside the channel group
+     - on M5 at the spine's axis
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - south
-     - beside the channel group
-   * - ``ring_clk``, ``ring_rst_n``
+     - along the foot of the spine, with the channel group
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``
      - west
-     - beside the ring input
-   * - ``ring_in_*``
-     - west
-     - at the same height as ``ring_out_*``
+     - within the channel between the south and middle tile rows
    * - ``ring_out_*``
      - east
-     - at the same height as ``ring_in_*``
+     - within the channel between the south and middle tile rows
 
-The ring groups sit at one height so that clusters placed in a row connect
-with straight wires. The link to the next cluster is timed with 5.5 ns of
-outside delay on each side, which allows a long route between clusters.
+The ring groups sit in the same 7.56 um span on both edges, so that clusters
+placed in a row connect with straight wires. The link to the next cluster is
+timed with 5.5 ns of outside delay on each side, which allows a long route
+between clusters.
 
 ==========
 4 Clocks
@@ -198,14 +197,15 @@ reach the chip is still open (Section 10).
 8 Scan
 =========
 
-Scan is full scan over 56 chains, which the tester drives through
+Scan is full scan over 58 chains, which the tester drives through
 ``scan_in`` and ``scan_out`` on the south edge. ``scan_en`` high selects
 shift and opens every clock gate, and both clocks then run at 10 ns. Capture
 cycles are timed as ``func``. The chain map is given in the Batna-MTTKRP
 Interface Specification, Section 1.1, and the chain rules and capacities in
-the Batna-MTTKRP Cluster Specification, Section 11. The chain lengths come
-from the first scan netlist. The contents of the SRAMs are not defined after
-a shift.
+the Batna-MTTKRP Cluster Specification, Section 11. The 48 tile chains hold
+about 1,105 flops each, and every chain holds at most 2,000. The lengths of
+the top's ten chains come from the first scan netlist with 58 chains. The
+contents of the SRAMs are not defined after a shift.
 
 ==================
 9 Port budgets
@@ -229,14 +229,14 @@ The items below are open for integration.
 
    * - Item
      - Status
-   * - Outline and pin coordinates
-     - from the first synthesis and the floorplan, fixed at RTL freeze
+   * - Pin coordinates
+     - from the floorplan, fixed at RTL freeze
    * - Clock insertion delay
      - from the first routed layout
    * - Full-load power and IR map
      - from the first signed-off layout
-   * - Scan chain lengths
-     - from the first scan netlist
+   * - Lengths of the top's scan chains
+     - from the first scan netlist with 58 chains
    * - Sensor and monitor connections through the keep-out
      - to be agreed with the chip floorplan
    * - Bump alignment of MY copies

@@ -10,8 +10,8 @@ The cluster meets the chip at a 256-bit channel port to its HBM3E channel
 controller, a 64-bit register ring to its neighbouring clusters, and its
 clock, reset and scan ports. Inside it, each tile meets the spine at its
 broadcast, stream, drain, configuration and status ports. The design behind
-these ports is described in the Batna-MTTKRP Cluster Specification. Figures
-that the RTL sets are marked as open and listed in Section 11.
+these ports is described in the Batna-MTTKRP Cluster Specification. The
+latencies that the RTL sets are listed in Section 11.
 
 =================
 1 Cluster ports
@@ -162,20 +162,20 @@ high except the two resets.
      - scan shift enable, also opens every clock gate
    * - ``scan_in``
      - in
-     - 56
+     - 58
      - core, ring
      - south
-     - chain inputs, chain 55 on ``ring_clk``
+     - chain inputs, chain 57 on ``ring_clk``
    * - ``scan_out``
      - out
-     - 56
+     - 58
      - core, ring
      - south
      - chain outputs, tied to 0 in the RTL and stitched in the layout
 
 Chains 0 to 47 belong to the tiles, with chain c of tile t at index 8t + c.
-Chains 48 to 54 hold the top's ``core_clk`` flops and chain 55 the ring
-node.
+Chains 48 to 56 hold the top's ``core_clk`` flops and chain 57 the ring
+node. Every chain holds at most 2,000 flops.
 
 1.2 Drivers and loads
 ---------------------
@@ -224,16 +224,23 @@ Section 14.
 
 The cluster issues at most one request a cycle. A request names one 64-byte
 burst by its burst address. A request uses one request credit, and a write
-request also reserves two write-beat credits. The cluster keeps a 7-bit
-counter of each kind.
+request also uses two write-beat credits. The cluster keeps a 7-bit counter
+of each kind, cleared in reset, so it issues nothing until the controller
+has returned credits.
 
 - After ``ch_link_up`` rises, the controller returns its full credit counts
   by pulses, at most 63 request slots and 63 write-beat slots.
 - Each later pulse returns one slot. The controller sends at most one pulse
   of each kind a cycle.
+- The credit pins are registered, so a slot returned in cycle n can be used
+  by a request at the pins in cycle n + 3 at the earliest.
 - The cluster never has more requests issued than request credits received,
   nor more write beats sent or reserved than write-beat credits received,
   counted from the rise of ``ch_link_up``.
+
+A drain row reserves its request credit and both write-beat credits when it
+is granted inside the cluster. A read is not issued in the cycle of such a
+reservation, nor in the cycle of a write request.
 
 2.2 Reads
 ---------
@@ -241,26 +248,32 @@ counter of each kind.
 Each read returns two beats on ``ch_rd_valid`` and ``ch_rd_data``, beat 0
 then beat 1, in request order. Latency and gaps are the controller's, and
 the beats of one burst may be split by gaps. The controller cannot be
-stalled, so the cluster issues a read only when the destination (the header
-buffer, the broadcast or a tile's stream queue) has room for both beats.
+stalled, so the cluster issues a read only when its destination (the header
+register, the broadcast or a tile's stream queue) has room for both beats.
+The cluster holds a tag for each read in flight in a queue of 64 entries,
+which the 63 request credits can never fill.
 
 2.3 Writes
 ----------
 
-A write request is ``ch_req_valid`` with ``ch_req_write`` high. Its two data
-beats follow on ``ch_wr_valid`` and ``ch_wr_data``, beat 0 then beat 1. The
-first beat comes in the request's cycle or later, and the beats of writes
-are sent in request order. The cluster writes only output rows, one row a
-burst.
+A write request is ``ch_req_valid`` with ``ch_req_write`` high. Beat 0 is
+sent on ``ch_wr_valid`` and ``ch_wr_data`` in the request's cycle and beat 1
+in the next cycle. The next write request follows two cycles later at the
+earliest, and read requests may fill the cycles between. The cluster writes
+only output rows, one row a burst. A controller model should accept any
+timing in which the beats follow their requests in order, with the first
+beat in the request's cycle or later.
 
 2.4 Link-up
 -----------
 
 ``ch_link_up`` is low while the core reset is asserted and stretched, and
-until the credit counters have been cleared after it. It then rises and
-stays high until the next core reset. While it is low the controller sends
-no read beats and no credits. When it falls, the controller drops every
-request and partial write burst that it holds for the cluster.
+until the credit counters have been cleared after it. It falls 5 core cycles
+after ``core_rst_n`` falls and rises 70 core cycles after ``core_rst_n``
+rises, and then stays high until the next core reset. While it is low the
+controller sends no read beats and no credits. When it falls, the
+controller drops every request and partial write burst that it holds for
+the cluster.
 
 =================
 3 Ring protocol
@@ -335,9 +348,10 @@ The node handles each flit it takes as follows.
   the same cycle, they take turns.
 
 The node holds one access of its own at a time. A second request for the
-same cluster waits in the input buffer, and the flits behind it wait too,
-until the first response has left. A ring master should therefore keep at
-most one request outstanding for each cluster.
+same cluster waits at the head of the input buffer, and the flits behind it
+wait too, until the first response has left. A forwarded flit leaves one
+ring cycle after it was taken, when the output is free. A ring master should
+therefore keep at most one request outstanding for each cluster.
 
 ==================
 4 Register access
@@ -347,7 +361,9 @@ The node passes its access to the core domain through a request and
 acknowledge crossing. The access is carried out in one core cycle, so a
 32-bit read is never torn. Writes take effect at the end of the core cycle
 in which they are carried out, and responses leave in the order of the
-requests. The access latency is open (Section 11).
+requests. An own access takes about 6 ``ring_clk`` cycles from the edge that
+takes the request into the node to the edge that offers the response, when
+no reset intervenes.
 
 A ring master must wait long enough for a core reset that delays an access
 (Section 9) before it times out. After a time-out it reads the register back
@@ -451,25 +467,36 @@ Specification, Section 4.1.
 5.2 Control and status
 ----------------------
 
-A write to ``CTRL`` with bit 0 set while the cluster is idle and with a
-nonzero tile mask starts a job with that mask. It clears ``STATUS.done`` and
-every counter, and sets ``STATUS.busy``. A write with bit 0 clear while idle
-only updates the mask. ``STATUS.busy`` falls and ``STATUS.done`` is set when
-the last write beat of the job's last drain has been sent. The counters stop
-at 0xFFFF_FFFF and hold their values after the job until the next start.
-The counters of a tile left out of the mask stay 0.
+A write to ``CTRL`` with bit 0 set while the cluster is idle starts a job
+with the written tile mask, when the mask, ``NUM_GROUPS`` and ``NUM_BLOCKS``
+are all nonzero. It clears ``STATUS.done`` and every counter, and sets
+``STATUS.busy`` in the next core cycle. The first channel request, the
+header of sequence 0, is at the pins 4 core cycles after the cycle in which
+the start is carried out, if a request credit is free. A write with bit 0
+clear while idle only updates the mask. ``STATUS.busy`` falls and
+``STATUS.done`` is set once every enabled tile has drained its last group,
+is no longer busy, and the last write beat of the job has been sent.
+
+The counters count only while ``STATUS.busy`` is high and hold their values
+after the job until the next start. They wrap at 2^32. The counters of a
+tile left out of the mask stay 0.
 
 5.3 Errors
 ----------
 
 An access is answered with error = 1 in the cases below and has no effect.
 
-- A write to 0x01 to 0x06 while ``STATUS.busy`` is high.
-- A write of ``CTRL`` with bit 0 set and a tile mask of 0.
+- A write to 0x01 to 0x06 while ``STATUS.busy`` is high, whatever bit 0 of
+  a ``CTRL`` write holds.
+- A write of ``CTRL`` with bit 0 set while ``NUM_GROUPS``, ``NUM_BLOCKS`` or
+  the written tile mask is 0.
 - A write to a read-only or unmapped address.
 - A read of an unmapped address, which returns 0.
-- An access in progress when a core reset is asserted. The register state
-  is then the reset state.
+- An access in progress when a core reset is asserted, whether or not the
+  core had carried it out. The register state is then the reset state.
+
+The response of a write echoes the write data. The response to an access
+cut by a core reset carries 0 for a read and the write data for a write.
 
 =================
 6 Memory layout
@@ -480,8 +507,9 @@ An access is answered with error = 1 in the cases below and has no effect.
 
 The header of sequence s = g x NUM_BLOCKS + b is the burst at
 ``TENSOR_BASE`` + s. It holds sixteen 32-bit words w0 to w15, where w0 is
-bits 31:0 of beat 0 and w8 is bits 31:0 of beat 1. Addresses fill bits 27:0
-of their word and bits 31:28 are 0. The words are defined below.
+bits 31:0 of beat 0 and w8 is bits 31:0 of beat 1. The cluster reads bits
+27:0 of an address word, bits 6:0 of a row pair count and bits 15:0 of a
+segment length, and ignores the other bits. The words are defined below.
 
 .. list-table:: Header words
    :header-rows: 1
@@ -500,7 +528,7 @@ of their word and bits 31:28 are 0. The words are defined below.
    * - w4 + 2t
      - burst address of tile t's segment
    * - w5 + 2t
-     - tile t's segment length in bursts, at least 1
+     - tile t's segment length in bursts, 1 to 65,535
 
 The segment words of a tile left out of the mask are ignored.
 
@@ -640,7 +668,8 @@ ports are listed in the following table.
    * - ``drain_req``
      - out
      - 1
-     - level, a row is ready to drain
+     - a row is ready to drain, low after each grant until the next row is
+       ready
    * - ``drain_grant``
      - in
      - 1
@@ -673,11 +702,12 @@ ports are listed in the following table.
    * - ``sts_bank_stall``
      - out
      - 1
-     - pulse in the first cycle of each slot held for a bank write queue
+     - one pulse for each slot held for a bank write queue
    * - ``sts_busy``
      - out
      - 1
-     - the tile holds stream words, an unfinished block or an undrained row
+     - a unit of the tile has work in hand (stream words, a block, a refill
+       beat or a drain)
    * - ``scan_en``
      - in
      - 1
@@ -703,50 +733,65 @@ Section 14.
 8 Tile protocols
 ================
 
+The cycles in this section are counted at the tile pins.
+
 8.1 Stream
 ----------
 
 The top sends segment words in order and fills the tile's two CSF halves in
 turn. A half is closed by its 256th word or by ``csf_last``, and the next
-segment starts in a new half. Each half needs one credit. The top holds two
-credits after a tile reset, and the tile pulses ``csf_credit`` when the
-walker has read all of a half. The walker reads a half only once it is
-closed.
+segment starts in a new half. Each half needs one credit, and the top holds
+two credits after a tile reset. The walker reads a half only once it is
+closed. Each half prefetches into its own four-word queue as soon as it is
+closed, and the tile pulses ``csf_credit`` as soon as the last word of the
+half has been read from the macro.
+
+A pad record ends the segment at once. The walker skips the rest of the
+half, and the tile returns the half's credit at that point if its last word
+has not been read yet. When the half does not end the segment, the next half
+holds only pads and is skipped the same way.
 
 8.2 Refill
 ----------
 
 The top writes half h of the banks for sequence s (h = s mod 2) only after
 every enabled tile has pulsed ``sts_block_done`` for sequence s - 2. Beats
-may arrive in every cycle, and the tile never refuses one. The walker starts
-block s when half s mod 2 is loaded (``bc_last`` seen) and the first half of
-its segment is closed.
+may arrive in every cycle, and the tile never refuses one. A half counts as
+loaded once its ``bc_last`` beat has arrived and no write to it remains in a
+bank queue. The walker starts block s in the cycle in which half s mod 2 is
+loaded and the first word of the segment is ready, and it pulses
+``sts_block_done`` 19 cycles after it leaves the segment, once the block's
+last bank read is done. Every job starts at half 0, because the rising edge
+of ``cfg_enable`` resets the tile's block parity.
 
 8.3 Drain
 ---------
 
-After a segment with ``csf_group_end``, and once every read-modify-write of
-the group has been written, the tile raises ``drain_req``. Each
-``drain_grant`` takes one row, rows 0 to 127 in order, as four beats on
-consecutive cycles. The top grants the same tile again only after it has
-received that row's fourth beat. ``drain_req`` falls no later than the first
-beat of the 128th row, and ``sts_drain_done`` follows the last beat. The
-tile starts the next group's first block only after its 128th row has been
-sent.
+The tile raises ``drain_req`` 28 + 4k cycles (k = 4/LANES) after the walker
+has left a segment with ``csf_group_end``, once every read-modify-write of
+the group has been written. Each ``drain_grant`` takes one row, rows 0 to
+127 in order. For a grant in cycle G the tile sends four beats on
+``drain_valid`` in cycles G + 5 to G + 8. ``drain_req`` is low from cycle
+G + 3 and rises again for the next row in cycle G + 11. The top grants the
+same tile again only after it has received that row's fourth beat.
+``sts_drain_done`` follows the last beat of the 128th row, and the tile
+starts the next group's first block only after that row has been sent.
 
 8.4 Enable
 ----------
 
-The top raises ``cfg_enable`` before it sends a tile anything and lowers it
-only while ``sts_busy`` is low. The delay from ``cfg_enable`` to the first
-word that the tile accepts is open (Section 11).
+The top raises ``cfg_enable`` of each tile in the mask one cycle after
+``STATUS.busy`` rises, and lowers it when the job ends. The tile gate opens
+in the cycle after ``cfg_enable`` rises, so a word at the tile pins from
+that cycle on is taken. The tile keeps its own gate open while it is still
+busy, so ``cfg_enable`` may fall while ``sts_busy`` is high.
 
 =======================
 9 Resets at the ports
 =======================
 
 The outcome of each reset alone is given at the ports in the table below.
-The delays from a reset edge to the port are open (Section 11).
+The delays from each reset edge to the ports are given in Section 11.
 
 .. list-table:: Reset outcome at the ports
    :header-rows: 1
@@ -783,9 +828,10 @@ The delays from a reset edge to the port are open (Section 11).
      - unchanged
 
 A ring reset discards the flits held in the node (in its input buffer and
-output register) and its own access. From the first
-edge at which ``ring_in_ready`` is low the upstream cluster holds its flits,
-and they pass after the reset. No flit is duplicated or invented, and no
+output register) and its own access. This includes flits taken in the four
+ring cycles before ``ring_in_ready`` falls. From the first edge at which
+``ring_in_ready`` is low the upstream cluster holds its flits, and they pass
+after the reset. No flit is duplicated or invented, and no
 flit sent before the reset comes out after it.
 
 After a reset ends the next access behaves as in normal operation. A
@@ -813,8 +859,9 @@ in the following table, or the order is stated to be free.
        sequence s + 2 after every enabled tile is done with sequence s.
    * - Read-modify-write of one A-partial row at the end of block b and the
        start of block b + 1
-     - The second read takes the first sum, forwarded or after a wait. The
-       result is A = (A + O(b)) + O(b+1), in block order.
+     - The second update takes the first sum, from the adder output at
+       LANES = 4 and from the macro at LANES = 2, with no wait. The result is
+       A = (A + O(b)) + O(b+1), in block order.
    * - Drain and a pending write of the same row
      - The drain starts only after every write of the group, so it sends the
        final sum.
@@ -823,12 +870,18 @@ in the following table, or the order is stated to be free.
        and a start is refused while the job is busy. Neither can meet an
        undrained row.
    * - Credit returned in the cycle of an issue
-     - Both take effect, so the count is unchanged. A returned credit can be
-       used from the next cycle. This holds for request credits, write-beat
+     - Both take effect, so nothing is lost. A returned credit is counted
+       after its port register. This holds for request credits, write-beat
        credits and ``csf_credit``.
+   * - Drain write and read request in one cycle
+     - The write goes first. A read waits in the cycle of a drain
+       reservation and of a write request.
+   * - Tensor, refill and header reads in one cycle
+     - Tensor reads go first, then refill reads, then header reads.
    * - CSF half switch
-     - The walker reads a half only once closed, and returns its credit when
-       it has read all of it. The top writes a half only while it holds that
+     - The walker reads a half only once closed, and the tile returns its
+       credit when its last word has been read from the macro or a pad has
+       ended the segment. The top writes a half only while it holds that
        half's credit. Filling and reading never meet in one half.
    * - Ring write and core read of one register
      - The core reads the value before the write in the write's cycle and
@@ -854,49 +907,78 @@ in the following table, or the order is stated to be free.
    * - Read beats for several destinations
      - Beats return in request order and are steered by the order of the
        requests.
-   * - ``bc_last`` and the closing of a segment's first half
-     - The walker waits for both, and their order is free.
+   * - ``bc_last`` and the first word of a segment
+     - The walker starts the block when it has both, and their order is
+       free.
 
-=================
-11 Open latencies
-=================
+=============
+11 Latencies
+=============
 
-The latencies below are set by the RTL and will be given in cycles of the
-named clock.
+The latencies set by the RTL are given in the following table, in cycles of
+the named clock. A reset latency counts rising edges from the input's change
+to the edge after which the output has its new value.
 
-.. list-table:: Open latencies
+.. list-table:: Latencies
    :header-rows: 1
-   :widths: 8 62 30
+   :widths: 8 56 18 18
 
    * - No.
      - Latency
+     - Cycles
      - Clock
    * - 1
-     - ``core_rst_n`` fall to ``ch_link_up`` low and to the tile reset
+     - ``core_rst_n`` fall to the tile ``core_rst_n`` port low, and to
+       ``ch_link_up`` low
+     - 4, 5
      - ``core_clk``
    * - 2
-     - ``core_rst_n`` rise to the end of the stretch and to ``ch_link_up``
-       high
+     - ``core_rst_n`` rise to the tile ``core_rst_n`` port high (end of the
+       64-cycle stretch), and to ``ch_link_up`` high
+     - 69, 70
      - ``core_clk``
    * - 3
-     - ``ring_rst_n`` fall and rise to ``ring_in_ready`` and
-       ``ring_out_valid``
+     - ``ring_rst_n`` fall to ``ring_in_ready`` and ``ring_out_valid`` low
+     - 4
      - ``ring_clk``
    * - 4
-     - flit taken at ``ring_in`` to the same flit offered at ``ring_out``
+     - ``ring_rst_n`` rise to ``ring_in_ready`` high
+     - 6
      - ``ring_clk``
    * - 5
-     - own request taken to its response offered, with no wait for a reset
+     - flit taken at ``ring_in`` to the same flit offered at ``ring_out``,
+       with the output free
+     - 1
      - ``ring_clk``
    * - 6
-     - ``CTRL`` start carried out to the first channel request
-     - ``core_clk``
+     - own request taken to its response offered, with no reset
+     - about 6
+     - ``ring_clk``
    * - 7
-     - ``cfg_enable`` high to the first stream word accepted by the tile
+     - ``CTRL`` start carried out to the first channel request at the pins,
+       with a credit free
+     - 4
      - ``core_clk``
    * - 8
-     - ``drain_grant`` to the first drain beat
+     - ``cfg_enable`` high to the first stream or refill word taken by the
+       tile
+     - 1
      - ``core_clk``
    * - 9
-     - slot of a block's last nonzero to ``sts_block_done``
+     - ``drain_grant`` to the first ``drain_valid`` beat at the tile
+     - 5
+     - ``core_clk``
+   * - 10
+     - ``drain_grant`` at the tile to the row's write request at the
+       channel pins
+     - 12
+     - ``core_clk``
+   * - 11
+     - walker leaves a block's segment to ``sts_block_done``
+     - 19
+     - ``core_clk``
+   * - 12
+     - channel read beat in its pin register to the top register that
+       drives the tile pins
+     - 3
      - ``core_clk``

@@ -54,9 +54,12 @@ table below.
    * - Channel budget at peak
      - 21.3 B a nonzero, all traffic
      - 32 B / 1.5 nonzeros
-   * - Cells (first estimate)
-     - 53,000 a tile, 22,000 in the top, 340,000 in all
-     - 6 x 53,000 + 22,000
+   * - Cells, first synthesis
+     - 33,800 a tile, 38,000 in the top, 241,000 in all
+     - 6 x 33,800 + 38,000
+   * - Cells, first placement
+     - about 237,000
+     - placed cluster, six tiles and the spine
    * - SRAMs
      - 12 a tile, 72 in all
      - Section 8
@@ -64,11 +67,15 @@ table below.
 1.1 Sizing parameter
 --------------------
 
-LANES is the tile's sizing parameter. It is 4 as planned and may be 2. It must
-divide 16, so 3 is not allowed. The value is chosen after the first synthesis
-to bring the total nearest to 340,000 cells. Two lanes take about a third off
-a tile and halve the rate to 750 nonzeros a kcycle. Note that the locked
-throughput goal of 1,500 assumes LANES = 4.
+LANES is the tile's sizing parameter. It must divide 16, so the accepted
+range of 2 to 4 allows 2 and 4. The first estimate was 53,000 cells a tile,
+22,000 in the top and 340,000 in all. The first synthesis gave 33,800 cells a
+tile and 38,000 in the top at LANES = 4, and placement about 237,000 cells in
+all. The design therefore came out smaller than the estimate, at the top of
+the accepted range, which is also the value nearest to 340,000. LANES stays
+4, and no logic is added to reach a size. Two lanes would take about a third
+off a tile and halve the rate to 750 nonzeros a kcycle, below the locked
+throughput goal of 1,500.
 
 =============================
 2 Levels, clocks and modes
@@ -122,26 +129,33 @@ The top units are listed in the following table.
    * - Unit
      - Function
    * - ``ch_if``
-     - request issue with credit counting, link-up, in-order read return
-       steered to the broadcast, a tile's stream or the header buffer, write
-       port
+     - request and write pins, credit counters and link-up, a tag queue of
+       64 entries for the reads in flight, and the read beat register that
+       steers each beat by its tag
    * - ``fetch_sched``
-     - walks the job and fetches, one block ahead, each block's header, its
-       factor rows (C and B bursts interleaved) and each enabled tile's segment
+     - walks the job, reads each sequence's header, and offers the factor
+       row reads (C and B alternating) and each enabled tile's segment reads
+       to the channel through a two-entry offer queue
    * - ``bcast``
-     - 256-bit factor broadcast, registered at the foot of the spine and again
-       at each tile row, with an enable for each tile
+     - read beat path up the spine, registered at the foot of the spine, in
+       one stage for each pair of tiles (0 and 1, 2 and 3, 4 and 5) and at
+       each tile's port register, with an enable for each tile
    * - ``csf_stream``
-     - six tensor-stream queues with credits to the tiles
+     - one stream queue of four beats for each tile, with the tile's two
+       CSF half credits
    * - ``drain_arb``
-     - round-robin over the six drain ports into the write port
+     - round robin over the six drain ports, a row buffer for each tile and
+       the write sender
    * - ``ring_node``
      - register ring node in ``ring_clk`` with a reset-aware request and
        acknowledge crossing to the core registers
    * - ``regs``
-     - register file and job counters
+     - register file, job start and status
+   * - ``perf_cnt``
+     - tile status port registers and the job counters
    * - ``clk_rst``
-     - cluster clock gate, tile enables, reset synchronizers and reset stretch
+     - cluster clock gate, tile enable and reset registers, reset
+       synchronizers and reset stretch
 
 3.2 Tile units
 --------------
@@ -160,7 +174,7 @@ only control-heavy unit.
        issues one nonzero a slot
    * - ``csf_buf``
      - two 256x64 halves, one filled from the stream while the walker reads
-       the other
+       the other, with a read engine and a four-word queue for each half
    * - ``gather``
      - C rows and B rows, each in four single-port 256x64 banks, with a
        four-word write queue on each bank
@@ -172,9 +186,11 @@ only control-heavy unit.
        result in FP32 into the output row
    * - ``apart``
      - A-partial buffer, which reads, adds and writes back each slice's output
-       row once a block, with address interlocks, and drains finished rows
+       row once a block, forwards a row updated in consecutive slots, and
+       drains finished rows
    * - ``tile_ctl``
-     - tile clock gate, unit clock gates, configuration and status
+     - port registers of reset and enable, reset stretch, slot phase
+       counter, tile clock gate and unit clock gates
 
 3.3 Blocks and slice groups
 ---------------------------
@@ -188,7 +204,8 @@ because one broadcast serves all tiles and the half of block b is then free.
 Slices (i) are cut into slice groups of 768 rows, 128 for each tile. A tile
 accumulates its 128 output rows over all blocks of a group and then drains
 them. The sequence index of a (group, block) pair is s = g x NUM_BLOCKS + b,
-and factor half s mod 2 holds the rows of sequence s.
+and factor half s mod 2 holds the rows of sequence s. Every job starts at
+half 0.
 
 3.4 Slot and bank access
 ------------------------
@@ -196,35 +213,86 @@ and factor half s mod 2 holds the rows of sequence s.
 A free-running phase counter counts modulo 16/LANES after reset. The walker
 issues a nonzero only at phase 0, so a slot is 16/LANES cycles. A slot
 without a nonzero is a bubble. The lane datapaths have fixed latency and are
-never stalled.
+never stalled. The walker takes slice and fiber records in the free cycles
+of the slot before, so in steady state they cost no slot, not even at a
+block change.
 
 A rank-16 BF16 row is 256 bits and is spread over the four banks of its set,
-one 64-bit word (four elements) in each. Lane l takes rank elements l,
-l + LANES and so on. The table below gives the access pattern at LANES = 4.
+one 64-bit word (four elements) in each. Lane l takes element LANES x j + l
+in slot cycle j. The C banks are read for every nonzero, and the B banks
+four cycles later for each nonzero that ends a fiber. The table below gives
+the access pattern at LANES = 4, counted from the slot's first cycle T.
 
-.. list-table:: Bank access in a slot at LANES = 4
+.. list-table:: Bank access of one slot at LANES = 4
    :header-rows: 1
-   :widths: 20 25 55
+   :widths: 20 20 20 40
 
-   * - Slot cycle
-     - Bank read
+   * - C bank read
+     - B bank read
+     - Bank
      - Elements (lane 0 to 3)
-   * - 0
-     - C0 and B0
+   * - T+1
+     - T+5
+     - 0
      - 0, 1, 2, 3
-   * - 1
-     - C1 and B1
+   * - T+2
+     - T+6
+     - 1
      - 4, 5, 6, 7
-   * - 2
-     - C2 and B2
+   * - T+3
+     - T+7
+     - 2
      - 8, 9, 10, 11
-   * - 3
-     - C3 and B3
+   * - T+4
+     - T+8
+     - 3
      - 12, 13, 14, 15
 
-At LANES = 2 each bank word is used over two cycles, so a bank is read in one
-cycle of eight. The B banks are read in the same pattern, once for each
-fiber.
+At LANES = 2 each bank word is used over two cycles, so bank b is read at
+T+1+2b, and a bank is read in one cycle of eight.
+
+3.5 Slot timing
+---------------
+
+Every step of a nonzero falls on a fixed cycle after its slot starts. The
+steps are given in the following table, with k = 4/LANES and the slot cycle
+j in which lane l takes element LANES x j + l.
+
+.. list-table:: Slot timing
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step
+     - Cycle
+     - At LANES = 4
+   * - walker decides the slot
+     - T-1
+     - T-1
+   * - retire pulse leaves the tile (``sts_retire``)
+     - T+1
+     - T+1
+   * - C bank b read
+     - T+1+bk
+     - T+1 to T+4
+   * - final fiber partial P of group j (L3)
+     - T+10+j
+     - T+10 to T+13
+   * - B bank b read
+     - T+5+bk
+     - T+5 to T+8
+   * - final output row O of group j (L2)
+     - T+18+j
+     - T+18 to T+21
+   * - A-partial read of word q
+     - T+16+k(q+1)
+     - T+17 to T+20
+   * - A-partial write of word q
+     - T+23+k(q+1)
+     - T+24 to T+27
+
+The first nonzero of a fiber, the first fiber of a slice and an idle slot
+add -0 in place of the running value. Since x + (-0) = x for every x under
+the rules of Section 6.1, the lanes never stall and no result changes.
 
 ===============================
 4 Throughput and channel budget
@@ -235,29 +303,28 @@ fiber.
 
 The sustained rate is reported as ``nonzeros_per_kcycle``, which is 1000
 times the nonzeros retired per counted cycle, summed over the enabled tiles.
-A nonzero is retired in the slot in which the walker issues it. Counting is
-done in whole slots of each tile, as follows.
+The top counts each tile's retire pulses at its status port register, in
+whole slots, as follows.
 
-- A refill is in flight from the cycle in which the top issues the first
-  read request for a block's factor rows to the cycle in which it sends that
-  block's last beat (``bc_last``) to the tiles.
-- A slot of a tile is counted when it lies between the tile's first and last
-  retiring slot of the job, both included, and no refill is in flight in its
-  first cycle.
-- The tile's counted cycles are 16/LANES times its counted slots, and its
-  retired count is the number of nonzeros issued in counted slots.
+- A refill is in flight from the cycle in which its first read request
+  enters the offer queue to the cycle in which its ``bc_last`` beat reaches
+  the top's tile port register. Two refills can be in flight at once.
+- A tile's slots start at each retire pulse and then every 16/LANES cycles.
+  A slot is counted when the tile has retired at least once in the job and
+  no refill is in flight in the slot's first cycle.
+- ``TILE_CYCLES`` holds the counted cycles up to 16/LANES cycles after the
+  tile's last retire, and ``TILE_RETIRED`` the nonzeros retired in counted
+  slots. Counters count only while the job is busy.
 
 A tile that retires a nonzero in every counted slot reads exactly 250 at
 LANES = 4, so the cluster figure of a perfect design is 1,500, which is the
 goal. Slots lost to an unbalanced layout (Section 4.3) are counted, and the
-job's tail and final drain are not. The counters ``TILE_RETIRED`` and
-``TILE_CYCLES`` of the register map hold the two counts of each tile.
+job's tail and final drain are not.
 
-The drain between two groups of a job is counted. All enabled tiles drain
-through one write port at two beats a row, so a group's drain takes about
-1,536 cycles at six tiles, and a tile starts the next group only after its
-last row has been sent. The full-load workload is therefore one slice group,
-and a job of many short groups reads well below 1,500.
+The drain between two groups of a job is counted. A tile starts the next
+group only after its last row has been sent, and a group's drain takes about
+1,536 cycles at six tiles (Section 7.2). The full-load workload is therefore
+one slice group, and a job of many short groups reads well below 1,500.
 
 4.2 Channel budget
 ------------------
@@ -342,20 +409,26 @@ throughput then falls as the largest tile count over the mean.
 --------------------------------
 
 A refill beat writes one word into each of the four banks of its set, while
-the lanes read one bank of each set in every cycle. Lane reads have priority,
-and each bank has a write queue of four words that empties in the bank's free
-cycles. At LANES = 4 a bank has three free cycles a slot. The fetch scheduler
-interleaves C and B bursts while both remain, so a set receives at most two
-beats in any four cycles, and the queue never holds more than two words.
+the lanes read one bank of each set in every cycle. Lane reads win. A beat
+is written straight into a bank when the bank's queue is empty and the bank
+is not read in that cycle, and otherwise waits in the queue. Each bank has a
+queue of four words that empties in the bank's free cycles. At LANES = 4 a
+bank has three free cycles a slot. The fetch scheduler alternates C and B
+requests while both remain, so each set receives at most one beat in two
+cycles and its queues stay short.
 
-When one set has more rows than the other, the tail of the refill can bring
-a beat to one set in every cycle. The queue then gains one word a slot, and
-the walker holds a slot whenever a queue could overflow and pulses
-``sts_bank_stall``. The walker must not hold a slot while each set receives
-at most three beats in any four cycles. Held slots fall inside the refill
-and are counted in ``TILE_STALLS``.
+The walker holds a slot, and pulses ``sts_bank_stall``, when any C queue
+holds three words or more or any B queue two or more. The counts are
+registered and include the lane reads that can still land on the bank
+before the held slot would have read it. The B limit is lower because the B
+reads of a slot come four cycles after its C reads. Held slots fall inside a
+refill and are counted in ``TILE_STALLS``. With interleaved bursts no slot
+is held.
 
-A refill writes only the half that no enabled tile reads, so a refill write
+A half of the banks counts as loaded once its ``bc_last`` beat has arrived
+and no write to that half remains in a queue. The walker starts a block in
+the cycle its half is loaded and the first word of its segment is ready. A
+refill writes only the half that no enabled tile reads, so a refill write
 and a lane read never meet on one address. They meet only at a bank port,
 where the read wins.
 
@@ -379,18 +452,51 @@ every enabled tile in every group. The host writes the headers, the segments
 and the row map, and starts the job over the ring. The formats are given in
 the Batna-MTTKRP Interface Specification, Section 6.
 
+5.1 Job sequence
+----------------
+
 A job runs as follows.
 
 1. The host writes ``TENSOR_BASE``, ``A_BASE``, ``NUM_GROUPS`` and
    ``NUM_BLOCKS``, then ``CTRL`` with the tile mask and start.
 2. For each sequence index the top reads the header, refills the free factor
-   half and streams each enabled tile its segment, one sequence ahead of the
-   slowest tile.
+   half and streams each enabled tile its segment.
 3. After the last block of a group each tile drains its 128 rows, and the top
    writes them to the A region. A tile starts the next group's first block
    only after its last row has been sent.
 4. After the last group's drain ``STATUS.busy`` falls and ``STATUS.done`` is
    set.
+
+5.2 Request order
+-----------------
+
+The fetch scheduler chooses one read a cycle from registered state and puts
+it into a two-entry offer queue, from which the channel interface issues it
+when a request credit is free. Tensor reads go first, then refill reads,
+then header reads. Tensor reads go before refills because a segment that
+arrives late stalls its tile at the block change, while a refill runs a
+block ahead of the tiles.
+
+The reads of each kind are limited as shown in the following table.
+
+.. list-table:: Read limits
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reads
+     - Offered when
+   * - tensor
+     - the tile's segment has bursts left and its stream queue of four beats
+       has room, with at most two beats held or reserved. A read reserves
+       two beats when it enters the offer queue. The queue passes words to
+       the tile only while the tile holds the credit of the half they fill.
+   * - refill
+     - a refill token is free. Two tokens are free at the start of a job,
+       and one returns each time every enabled tile has pulsed
+       ``sts_block_done``
+   * - header
+     - the refill and every enabled tile's segment of the previous header
+       have started, so headers run one sequence ahead of the refills
 
 ============
 6 Arithmetic
@@ -442,39 +548,77 @@ it. The left operand of every addition is the running value.
 
 Each of the 16 accumulators is updated once every 16/LANES cycles, so the
 FP32 add and its write back must close a loop of four cycles at LANES = 4.
-The adder has four register stages and its sum is fed back as the left
-operand, so the partial sums circulate in the adder pipeline. At LANES = 2
-the loop has eight cycles and a lane holds eight partial sums.
+The adder (``fp32_add``) has four register stages and its sum is fed back as
+the left operand, so the partial sums circulate in the adder pipeline. At
+LANES = 2 a delay line closes the eight-cycle loop, and a lane holds eight
+partial sums. The multipliers take two cycles (``bf16_mul``) and three
+cycles (``fp32_bf16_mul``).
 
 A stage has 666.7 ps less 20 ps of uncertainty and about 115 ps of flop
 delay and setup for an RVT flop at SS, which leaves about 500 ps of logic
-after the 5% derate. The FP32 adders and the product paths of the lanes are
-where SLVT cells are spent, within the cap of 25% of all cells.
+after the 5% derate. With RVT and LVT cells alone the tile missed the clock
+by about 100 ps on the adder stages, so synthesis may use SLVT cells as
+well. The first synthesis took 7% SLVT cells in the tile and 1% in the top,
+within the cap of 25% of all cells.
 
 ==========================
 7 A-partial buffer
 ==========================
 
+7.1 Read-modify-write
+---------------------
+
 The A-partial buffer holds a tile's 128 output rows of 512 bits (16 FP32). A
 row is four 128-bit words, and word q of row il is held in macro q mod 2 at
 address 2 il + floor(q/2). A read-modify-write of one row therefore takes
-two read cycles and two write cycles in each macro.
+two read cycles and two write cycles in each macro. The reads of one macro
+fall on one parity of the cycle count and its writes, seven cycles later, on
+the other, so a read and a write never meet in one macro.
 
-A slice's output row arrives from L2 as four words over four cycles. The
-same row can be updated at the end of one block and at the start of the
-next a few cycles apart. Every read compares its row with the writes still
-in the adder and either takes the forwarded sum or waits, so every update
-sees the previous one.
+A slice's output row arrives from L2 as four words over four cycles, and
+its read-modify-write follows the slot timing of Section 3.5. The same row
+can be updated at the end of one block and at the start of the next in
+consecutive slots. At LANES = 4 the second update then takes A from the
+adder output instead of the macro, which closes a four-cycle loop. At
+LANES = 2 the first write lands before the second read. A read therefore
+never waits, and every update sees the previous one.
 
 Each row has a valid bit, cleared by reset and by the drain of its row. The
-first update of a row with its valid bit clear writes O without reading the
-macro, and the drain sends zeros for a row whose bit is clear. This defines
-the start value of every row without clearing the macros.
+first update of a row with its valid bit clear adds -0 in place of A, which
+writes O, and the drain sends zeros for a row whose bit is clear. This
+defines the start value of every row without clearing the macros.
 
-The drain of a group starts only once every read-modify-write of the group
-has been written. A tile starts the next group only after its 128th row has
-been sent. A start written to ``CTRL`` while a job is busy is refused, so a
-new job never meets an undrained row.
+7.2 Drain
+---------
+
+The tile starts the drain 28 + 4k cycles (k = 4/LANES, so 32 at LANES = 4)
+after the walker has ended the group's last segment. The last write of the
+group lands at most 24 + 4k cycles after that point, so the drain always
+reads final sums. The tile then raises ``drain_req`` and sends rows 0 to 127
+in order, one for each grant. A row is read from the macros as two pairs of
+words two cycles apart, and a row never written in the group is sent as
+zeros without a read.
+
+The drain rate is set by the tile and by the write port, as shown in the
+following table.
+
+.. list-table:: Drain rate
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Case
+     - Rate
+     - Group drain
+   * - one tile draining alone
+     - a row every 11 cycles
+     - about 1,410 cycles
+   * - six tiles together
+     - a row every 12 cycles a tile, one every 2 cycles at the write port
+     - about 1,536 cycles
+
+A tile starts the next group only after its 128th row has been sent. A start
+written to ``CTRL`` while a job is busy is refused, so a new job never meets
+an undrained row.
 
 ==========
 8 Memories
@@ -521,6 +665,13 @@ A tile holds 10 x 702.2 + 2 x 1,404.5 = 9,831 um2 of macros and the cluster
 the macro. Read data is valid in the cycle after a read and holds until the
 next read.
 
+Each CSF half has its own read engine, which starts reading into the half's
+four-word queue as soon as the half is closed. The next segment's first
+words therefore wait beside the walker before it switches halves. The half's
+credit returns as soon as its last word has been read from the macro, or at
+once when a pad record ends the segment, since the rest of the half is never
+read.
+
 ==========
 9 Clocking
 ==========
@@ -530,9 +681,9 @@ next read.
 
 ``core_clk`` enters at the south foot of the spine. The cluster clock gate
 sits at the root and stops all core logic except the always-on set, which
-holds the clock and reset control, the tile enable registers, the channel
-credit counters and link-up, and the core side of the ring crossing. The
-tree runs up the spine with a tap at each tile row.
+holds the clock and reset control, the tile enable and reset registers, the
+channel credit counters and link-up, and the core side of the ring crossing.
+The tree runs up the spine with a tap at each tile row.
 
 Each tile's clock pin is at the middle of its spine-facing edge. The tile's
 tree is balanced over all its flops, port registers included. Its insertion
@@ -544,25 +695,29 @@ ring and feeds only the ring node.
 9.2 Clock gating
 ----------------
 
-Gating is hierarchical. The gates are listed in the following table, from
-the root down.
+Gating is hierarchical. Every gate enable is a single register, because a
+gate near the root has no clock latency to spare for logic. The gates are
+listed in the following table, from the root down.
 
 .. list-table:: Clock gates
    :header-rows: 1
-   :widths: 16 34 50
+   :widths: 16 44 40
 
    * - Level
      - Enable
      - Stops
    * - Cluster
-     - a job is busy, a register access is in progress, or reset is held
+     - reset, a busy job or a register access, and three cycles after the
+       last of these
      - all core logic but the always-on set
    * - Tile
-     - the tile's ``cfg_enable`` port register (job busy and tile mask bit),
-       or reset
+     - ``cfg_enable``, the tile's own reset and stretch, or the tile still
+       busy. The gate opens one cycle after ``cfg_enable`` rises.
      - the whole tile but its enable and reset port registers
    * - Unit
-     - the unit has work (walker, gather, lanes, A-partial, drain)
+     - the unit has work (lanes, A-partial and the others), held open in
+       reset. The lane gate changes only at one phase, so the accumulators
+       keep their places in the adders.
      - one unit
    * - Register
      - inferred by synthesis from register enables
@@ -571,11 +726,13 @@ the root down.
      - the macro's chip enable
      - one macro
 
-The tile's ``cfg_enable`` and ``core_rst_n`` port registers run on the
-tile's free-running clock ahead of the tile gate, because a register behind
-a closed gate could not carry the signal that reopens it. Every gate is held
-open while its domain's reset is asserted, and the test enable of every gate
-follows ``scan_en``. At least 92% of all flops sit behind a gate.
+The tile's enable and reset port registers run on the tile's free-running
+clock ahead of the tile gate, because a register behind a closed gate could
+not carry the signal that reopens it. The cluster gate stays open three
+cycles past its last cause, so that the top's status port registers sample
+the tiles' pulses back to zero before the clock stops. The test enable of
+every gate follows ``scan_en``. At least 92% of all flops must sit behind a
+gate. The first tile synthesis has 99.9% of its flops behind one.
 
 ==========
 10 Reset
@@ -588,15 +745,36 @@ Every functional flop has a synchronous reset, because ASAP7's scan flops
 have no asynchronous one. Each reset input enters a synchronizer in its own
 domain. Two flops with an asynchronous reset release it on the clock, and
 two plain flops after them synchronize the assertion too. The last plain
-flop drives every synchronous reset and every gate override of the domain.
-Only the two release flops are reset asynchronously, and they are kept out
-of the scan chains.
+flop drives the domain's resets and gate overrides through one more
+register. Only the two release flops are reset asynchronously, and they are
+kept out of the scan chains.
 
-The core reset is stretched after release for enough cycles to pass through
-the tile reset register, the tile's port register and every gate and
-register stage to the deepest flop. The stretch length is to be given with
-the top's RTL (open figure 1). A tile's reset input is synchronous and comes
-from a register in the top.
+The core reset is stretched for 64 cycles after the synchronizer releases
+it, so that it passes through the tile reset register, the tile's port
+register and every gate and register stage to the deepest flop. Each tile
+holds its own reset for 10 more cycles after its reset port rises and keeps
+its gate open 3 cycles past that. The internal edges are given in the
+following table, counted in rising edges of ``core_clk`` from the change at
+``core_rst_n`` to the edge after which the reset has its new value. The
+edges seen at the ports are given in the Batna-MTTKRP Interface
+Specification, Section 11.
+
+.. list-table:: Internal reset timing
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Reset
+     - Assertion
+     - Release
+   * - top logic
+     - 4
+     - 69
+   * - tile logic
+     - 6
+     - 79
+
+A reset must be held low for at least one cycle of its own clock with the
+clock running.
 
 10.2 One domain alone
 ---------------------
@@ -617,19 +795,22 @@ Batna-MTTKRP Interface Specification, Section 9.
        reset. ``ch_link_up`` falls, the channel controller drops every request
        and partial write burst held for the cluster, and it returns its full
        credit counts once ``ch_link_up`` rises again. An access that the ring
-       had passed to the core is answered with an error response. An access
-       that reaches the crossing during the reset waits and is carried out
-       after it. Flits for other clusters pass through the ring node as usual.
+       had passed to the core is answered with an error response, whether or
+       not the core had carried it out. An access that reaches the crossing
+       during the reset waits and is carried out after it. Flits for other
+       clusters pass through the ring node as usual.
    * - ``ring_rst_n``
      - The ring node discards every flit it holds and its access in progress,
        without a response, and its ready output stays low until the reset ends.
-       The core side sees the ring reset and drops the acknowledge of an
-       access it has taken, so an interrupted write has been performed once
-       or not at all. The ring master times out and reads the register back
-       before it repeats a write. The job and the channel run on.
+       The core side sees the ring reset and starts no new access, so an
+       interrupted write has been performed once or not at all. The ring
+       master times out and reads the register back before it repeats a
+       write. The job and the channel run on.
 
-Each side of the ring crossing sees the other side's reset state, so a
-reset on one side never makes the other side see a new access or repeat one.
+Each side of the ring crossing sees the other side's reset state. After a
+core reset the core side ignores a request that is still raised until it
+has seen it low, so a reset on one side never makes the other side see a new
+access or repeat one.
 
 ===========
 11 Scan
@@ -642,31 +823,32 @@ ends on a synchronizer's first stage. Chains are stitched by location after
 the first global placement. SRAM contents are not defined after a shift,
 because the macros are clocked while scan data drives their enables.
 
-The chains are assigned as shown below.
+The cluster has 58 chains, assigned as shown below.
 
 .. list-table:: Scan chains
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 16 16 28 40
 
    * - Chains
      - Clock
      - Owner
-     - Capacity (flops)
+     - Flops
    * - 0 to 47
      - ``core_clk``
      - tile t, chain c at 8t + c
-     - 16,000 a tile
-   * - 48 to 54
+     - about 1,105 a chain (tile placement)
+   * - 48 to 56
      - ``core_clk``
      - top
-     - 14,000
-   * - 55
+     - at most 2,000 a chain, 18,000 in all
+   * - 57
      - ``ring_clk``
      - ring node
-     - 2,000
+     - at most 2,000
 
-The flop counts of each chain come from the first scan netlist (open figure
-2).
+The top has about 16,400 registers. The first placement stitched the top's
+core flops ahead of the tile chains, 72 to 73 on each, because the top then
+had only seven core chains. The nine core chains of the top replace that.
 
 =============
 12 Floorplan
@@ -679,49 +861,51 @@ The cluster is square. The spine of top logic runs north-south in the middle
 with three tiles on each side, and channels between tiles are at most 12 um
 wide. Tile utilization is the standard-cell area (scan flops included, before
 placement) plus the macro area, over the tile's core area, and is 63% at RTL
-freeze. The first estimate is derived in the table below and is redone from
-the first synthesis (open figure 3).
+freeze. The outline is derived from the first synthesis and placement in the
+table below.
 
-.. list-table:: Outline, first estimate
+.. list-table:: Outline
    :header-rows: 1
-   :widths: 25 35 40
+   :widths: 25 30 45
 
    * - Item
      - Value
      - Derivation
    * - Tile cells
-     - 5,800 um2
-     - 53,000 cells at about 0.11 um2
-   * - Tile area
-     - 24,800 um2
-     - (5,800 + 9,831) / 0.63
+     - 5,568 um2
+     - 4,923 um2 synthesized and 645 um2 for the scan flops
+   * - Tile core
+     - 181.06 x 135.0 um (24,443 um2)
+     - (5,568 + 9,831) / 0.63 on a 135 um spine-facing edge
    * - Tile outline
-     - 185 x 135 um
-     - 135 um spine-facing edge
+     - 183.22 x 137.16 um
+     - core and its margin, on the placement grid
    * - Spine width
-     - 60 um
-     - keep-out of 30 um with 15 um on each side
-   * - Cluster width
-     - 430 um
-     - 185 + 60 + 185
-   * - Cluster height
-     - 430 um
-     - 3 x 135 + 2 x 12 = 429
+     - 60.16 um
+     - at least 60 um, for the keep-out with 15 um on each side
+   * - Cluster core
+     - 426.6 x 426.6 um
+     - 2 x 183.22 + 60.16, set by the width
+   * - Channels
+     - 7.56 um
+     - (426.6 - 3 x 137.16) / 2
    * - Keep-out centre
-     - 143 um below the north edge
+     - about 143 um below the north edge
      - a third of the side, on the spine's axis
 
-The spine is sized by its wiring, not by its 22,000 cells, which take about
-2,400 um2 of its 25,800 um2.
+The cluster's side is set by two tiles and the spine's minimum width, so the
+rows fit with 7.56 um channels, within the 12 um limit. The first estimate of
+185 x 135 um a tile and 430 um a side assumed 5,800 um2 of tile cells. The
+top's 38,000 cells take about 7,300 um2, which leaves the spine's
+25,700 um2 sized by its wiring.
 
 12.2 Tile placement
 -------------------
 
-Tiles are numbered from the south in rows, west before east, so that the two
-tiles of a partial load sit next to the channel and the broadcast registers
-of the upper rows can stay off. West tiles are the tile layout as drawn,
-with all signal pins and the clock pin on its east edge. East tiles are its
-mirror image about the vertical axis.
+The tiles are placed in two columns, numbered from north to south, the west
+column first. West tiles are the tile layout as drawn, with all signal pins
+and the clock pin on its east edge. East tiles are its mirror image about
+the vertical axis.
 
 .. list-table:: Tile positions
    :header-rows: 1
@@ -732,27 +916,27 @@ mirror image about the vertical axis.
      - Side
      - Orientation
    * - ``u_tile_0``
-     - south
+     - north
      - west
      - R0
    * - ``u_tile_1``
-     - south
-     - east
-     - MY
-   * - ``u_tile_2``
      - middle
+     - west
+     - R0
+   * - ``u_tile_2``
+     - south
      - west
      - R0
    * - ``u_tile_3``
-     - middle
+     - north
      - east
      - MY
    * - ``u_tile_4``
-     - north
-     - west
-     - R0
+     - middle
+     - east
+     - MY
    * - ``u_tile_5``
-     - north
+     - south
      - east
      - MY
 
@@ -764,7 +948,7 @@ spine with its centre a third of the way down from the north edge. It has
 placement and routing blockages on M1 to M7, and nothing but the M8 and M9
 grid crosses it. The keep-out lies beside the channel between the north and
 middle tile rows, so the wiring of the north row passes it in two strips of
-15 um.
+15.08 um. The M6 and M7 straps are ringed around it.
 
 About 730 signal wires pass the keep-out, 267 for the broadcast and about
 230 for each north tile. The two strips offer about
@@ -778,12 +962,13 @@ the north row) are placed north of it.
 
 Stream and factor rows enter, and the drain leaves, on the spine-facing
 edge. The tile has 347 input pins (the clock included) and 151 output pins,
-which fit on the 135 um edge at every fourth M4 track (96 um). A strip at
-least 15 um deep along that edge is kept free of macros for the pins, the
-clock entry and the port registers. The CSF buffer and the A-partial buffer
-sit just behind that strip, and the eight factor banks sit beside the lanes
-that read them, with their pins toward the logic. Macros keep the R0 and MY
-orientations, since fakeram pins are on one side only.
+which fit on the 135 um edge at every fourth M4 track (96 um). A strip 18 um
+deep along that edge is kept free of macros for the pins, the clock entry
+and the port registers. The CSF buffer and the A-partial buffer sit in two
+columns just behind that strip. The C banks sit on the north edge and the B
+banks on the south edge, in pairs of an MY and an R0 macro with an 8 um pin
+channel between them. Macros keep the R0 and MY orientations, since fakeram
+pins are on one side only.
 
 12.5 Pins and layers
 --------------------
@@ -802,12 +987,12 @@ on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
 
 The tile grid uses M1 rails with M2 and M5 straps and M6 straps, and its
 supply pins are on M6. The top's M7 straps cross the tiles, join their M6
-pins and ring the keep-out. M8 and M9 carry power from the bumps. Each rail
-has its own bump array at a 50 um pitch, and the VDD and VSS arrays are
-offset by 25 um in x and in y. Each bump feeds the M9 straps under its 16 um
-pad, and these strap segments are the feed points for IR analysis. A rail
-with only every other bump of a shared 50 um grid would see about twice the
-drop.
+pins and ring the keep-out. M8 and M9 carry power from the bumps in 1.6 um
+straps, one for each rail every 50 um. Each rail has its own bump array at a
+50 um pitch, and the VDD and VSS arrays are offset by 25 um in x and in y.
+Each bump feeds the M9 straps under its 16 um pad, and these strap segments
+are the feed points for IR analysis. A rail with only every other bump of a
+shared 50 um grid would see about twice the drop.
 
 13.2 IR budget
 --------------
@@ -885,17 +1070,24 @@ the period less the outside delay and the setup uncertainty.
      - 4.48 ns
    * - tile signal ports
      - ``core_clk``
-     - 400 ps
-     - 400 ps
-     - 246.7 ps
+     - 350 ps
+     - 350 ps
+     - 296.7 ps
 
-The tile's share is smaller because its port registers sit within the 15 um
-pin strip, while the top's register at each tile row drives up to about
-100 um of wire to the farthest pin. The minimum input and output delay is 0
-at every port. In ``scan_shift`` the scan ports have 2.0 ns input and output
-delay (a fifth of the shift period) and every other port keeps its
-functional budget. The reset inputs are asynchronous and are bounded at one
-period of their own clock from the pin to the synchronizer.
+The 350 ps outside a tile port covers the spine register at the tile row and
+its route of up to about 100 um to the farthest pin. The tile keeps the rest
+for its input buffer, its port register or gate enable, and its output
+buffer. The minimum input and output delay is 0 at every port.
+
+The scan ports have 2.0 ns input and output delay (a fifth of the shift
+period) in both modes. In ``func`` the paths from ``scan_in`` and to
+``scan_out`` have a multicycle of 15 cycles for setup and 14 for hold,
+because shift data is never captured with ``scan_en`` low and the shift
+paths are timed at 10 ns in ``scan_shift``. The reset inputs are
+asynchronous and are bounded at one period of their own clock from the pin
+to the synchronizer, with no hold check. Paths between ``core_clk`` and
+``ring_clk`` are bounded at 666.7 ps in both directions, with no hold check,
+because the crossing holds address and data from request to acknowledge.
 
 ``ring_out_ready`` is used directly in the ring node's transfer logic and is
 not registered again. It arrives 5.5 ns after the clock, which leaves 4.5 ns
@@ -905,7 +1097,9 @@ the ready it sees.
 
 Flat timing across the hierarchy is run at SS and FF on the routed cluster
 with each tile's own parasitics, because the tile Liberty hides the
-interaction of the two trees.
+interaction of the two trees. After placement with ideal clocks the setup
+slack at SS is +10.1 ps in the tile and +24.6 ps in the cluster, with no
+negative total.
 
 ================
 15 Verification
@@ -926,50 +1120,95 @@ power workloads are defined in the following table.
    * - Full load
      - All six tiles enabled on a balanced layout of one slice group, whose
        blocks meet the channel budget of Section 4.2. The bench prints
-       ``FIGURE nonzeros_per_kcycle`` and, for each tile, its figure and the
-       channel beats read per nonzero.
+       ``FIGURE nonzeros_per_kcycle`` and, for each tile, its figure, its
+       counted window and the channel beats read per nonzero.
    * - Partial load
-     - The same load a tile as full load with tile mask 0x03, so that two
-       tiles are fed and four are gated.
+     - The same load a tile as full load with tile mask 0x03, so that tiles
+       0 and 1 are fed and four are gated.
    * - Idle
-     - No job. The ring passes a flit for another cluster in every
-       ``ring_clk`` cycle, and this cluster's ``STATUS`` is read every 100
-       ``ring_clk`` cycles.
+     - No job. The ring passes flits for other clusters, and this cluster's
+       registers are read and written over the ring.
 
-The bench also runs each reset alone in mid-traffic with an access in the
-first cycle after it ends, refill contention, and the directed cases of the
-Batna-MTTKRP Design Review. The project's own scripts measure the power
-ratios, the share of gated flops, tile utilization, channel widths, flat
-timing across the hierarchy and a scan shift through every chain, and a
-four-state simulation shows that no control output is unknown after reset.
+The runs of the two benches are listed in the following table. Each is
+selected with ``+test=NAME``, and each compares every output row with the
+model.
 
-==================
-16 Open figures
-==================
-
-The figures below are set by the RTL or by the first layout and are filled in
-when they are known.
-
-.. list-table:: Open figures
+.. list-table:: Bench runs
    :header-rows: 1
-   :widths: 8 52 40
+   :widths: 22 14 64
 
-   * - No.
-     - Figure
-     - Comes from
-   * - 1
-     - core reset stretch, in ``core_clk`` cycles
-     - top RTL
-   * - 2
-     - flops in each scan chain
-     - first scan netlist
-   * - 3
-     - tile and cluster outline, tile cells and utilization
-     - first synthesis
-   * - 4
-     - tile clock insertion delay at SS and FF
-     - first tile layout
-   * - 5
-     - latencies listed in the Batna-MTTKRP Interface Specification,
-       Section 11
-     - top and tile RTL
+   * - Run
+     - Bench
+     - Content
+   * - ``full_load``
+     - cluster, tile
+     - sustained workload, rate figure and power activity
+   * - ``partial_load``
+     - cluster
+     - tile mask 0x03, with configuration writes refused while busy
+   * - ``idle``
+     - cluster
+     - ring traffic, reset values, refused and unmapped accesses
+   * - ``core_reset``
+     - cluster
+     - core resets across the ring crossing, then in mid-traffic with reads
+       outstanding and a write burst half sent, with an access at once after
+   * - ``ring_reset``
+     - cluster
+     - ring reset during a job with flits for other clusters and a write
+       inside the node, then an access at once after
+   * - ``refill``
+     - cluster, tile
+     - back-to-back refill beats, no slot held
+   * - ``apart_blocks``
+     - cluster, tile
+     - a row updated at the end of one block and the start of the next,
+       and rows left untouched in a second group
+   * - ``special``
+     - cluster, tile
+     - special values (zeros, subnormals, infinities, NaN, range limits)
+   * - ``unbalanced``
+     - cluster
+     - one tile overloaded in alternate blocks, figure recorded
+   * - ``low_density``
+     - cluster
+     - lone nonzeros, channel beats read per nonzero
+   * - ``random``
+     - cluster, tile
+     - random case from ``+seed``, with gaps in the channel and the ring
+   * - ``small``
+     - tile
+     - a short case for first checks
+
+The project's own scripts measure the power ratios, the share of gated flops,
+the SLVT share, tile utilization, channel widths, flat timing across the
+hierarchy and a scan shift through every chain, and a four-state simulation
+shows that no control output is unknown after reset. The floating-point
+units have their own bench of 65,000 vectors against the model's
+arithmetic.
+
+================
+16 Open points
+================
+
+The points below are open.
+
+.. list-table:: Open points
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Point
+     - Status
+   * - tile clock insertion delay at SS and FF
+     - from the first routed tile
+   * - flops in each top scan chain
+     - from the first scan netlist with 58 chains
+   * - broadcast pair stages against the tile rows
+     - the stages serve tiles 0 and 1, 2 and 3, 4 and 5, while the placement
+       puts tiles 0 to 2 in the west column, so each pair stage feeds tiles
+       of two rows
+   * - tiles of the partial load
+     - tiles 0 and 1 sit in the north and middle west positions, not beside
+       the channel
+   * - RTL at LANES = 2
+     - the model covers it, and no bench run uses it
