@@ -37,6 +37,7 @@
       "+test=apart_blocks",
       "+test=special",
       "+test=refill",
+      "+test=odd_blocks",
       "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps"

@@ -195,11 +195,17 @@ def special_tensor():
     c_rows[10] = [bf16(2.0 ** -24)] * RANK
     c_rows[11] = [0x3F81] * RANK
     c_rows[12] = [bf16(2.0 ** -20)] * RANK
+    c_rows[13] = [BIG] * RANK
+    c_rows[14] = [QUIET_NAN] * RANK
+    c_rows[15] = [POS_INF] * RANK
+    c_rows[16] = [NEG_INF] * RANK
+    c_rows[17] = [POS_ZERO] * RANK
     c_rows[128] = [ONE] * RANK
     c_rows[129] = [MINUS_ONE] * RANK
     c_rows[130] = c_special
     c_rows[131] = [POS_INF] * RANK
     c_rows[132] = [NEG_INF] * RANK
+    c_rows[133] = [NEG_INF] * RANK
 
     b_rows = random_rows(rng, shape[1], 3)
     b_rows[0] = [ONE] * RANK
@@ -209,6 +215,8 @@ def special_tensor():
     b_rows[4] = [0x3F81] * RANK
     b_rows[5] = [ONE] * RANK
     b_rows[6] = [ONE] * RANK
+    b_rows[7] = [BIG] * RANK
+    b_rows[8] = [POS_INF] * RANK
 
     # One slice per scenario: (B row, C row, value) of each nonzero
     scenarios = [
@@ -233,9 +241,27 @@ def special_tensor():
         [(2, 0, BIG)],                                 # B overflow and exact scaling
         [(2, 7, ONE)],                                 # B scaling near the normal limit
     ]
+
+    # Each class once in every tile, with the same value in all sixteen
+    # elements so that every lane sees it
+    every_lane = [
+        [(0, 13, BIG)],                                # product overflow
+        [(0, 14, ONE)],                                # NaN operand
+        [(0, 15, ONE), (0, 16, ONE)],                  # inf minus inf in a fiber
+        [(0, 15, ONE), (1, 15, ONE)],                  # inf minus inf in the slice
+        [(0, 15, ONE), (0, 133, ONE)],                 # inf minus inf across blocks
+        [(7, 13, ONE)],                                # level-2 overflow
+        [(8, 0, ONE)],                                 # infinite B element
+        [(8, 0, ONE), (8, 2, ONE)],                    # zero partial times infinity
+        [(0, 0, POS_INF)],                             # infinite value
+        [(0, 2, NEG_INF)],                             # negative infinite value
+        [(0, 0, QUIET_NAN)],                           # NaN value
+        [(0, 17, POS_INF)],                            # infinite value times zero
+    ]
+    scenarios += [scenario for scenario in every_lane for _ in range(TILES)]
     nonzeros = []
     for number, scenario in enumerate(scenarios):
-        slice_index = (number % TILES) * TILE_ROWS + 10 * (number // TILES) + 3
+        slice_index = (number % TILES) * TILE_ROWS + 7 * (number // TILES) + 3
         for j, k, value in scenario:
             nonzeros.append((slice_index, j, k, value))
     return shape, nonzeros, b_rows, c_rows
@@ -323,6 +349,64 @@ def case_empty_slices(rng):
         build_image(shape, nonzeros, random_rows(rng, 256, 3), random_rows(rng, 256, 3), balance=False)
 
 
+def long_segment(rng, tile, group, block, taken):
+    """Exactly 513 records, so the last real word is the first of a second CSF half.
+
+    127 slices of one fiber and 66 slices of a second one, each fiber one
+    nonzero: 127 + 193 + 193 = 513 records. Word 256 then holds the last
+    nonzero and a pad record.
+    """
+    b_start, b_rows, c_start, c_rows = block
+    nonzeros = []
+    for row in range(127):
+        slice_index = tile_slices(tile, group, [row])[0]
+        fibers = 2 if row < 66 else 1
+        for j in rng.sample(range(b_start, b_start + b_rows), fibers):
+            k = c_start + rng.randrange(c_rows)
+            taken.add((slice_index, j, k))
+            nonzeros.append((slice_index, j, k, random_value(rng, 3)))
+    return nonzeros
+
+
+def case_odd_blocks(rng):
+    # Three blocks a group, so the CSF half of a group end alternates between
+    # groups. In group 0, blocks 0 and 2 fill two halves each and block 2
+    # ends in the first word of half 0, after a prefetch of that half. The
+    # last block of groups 1 and 2 is one slice and one fiber of three and
+    # one nonzeros, so its first pad record is in the third or second word of
+    # a prefetched half.
+    shape = (3 * GROUP_ROWS, 384, 128)
+    blocks = block_list(shape)
+    taken = set()
+    nonzeros = []
+    for tile in range(TILES):
+        for group in range(3):
+            for index, block in enumerate(blocks):
+                if group == 0 and index != 1:
+                    nonzeros += long_segment(rng, tile, group, block, taken)
+                elif index == 2:
+                    b_start, b_rows, c_start, c_rows = block
+                    slice_index = tile_slices(tile, group, [5 + tile])[0]
+                    j = b_start + rng.randrange(b_rows)
+                    for k in sorted(rng.sample(range(c_start, c_start + c_rows), 3 if group == 1 else 1)):
+                        nonzeros.append((slice_index, j, k, random_value(rng, 3)))
+                else:
+                    rows = tile_slices(tile, group, range(3 * index, 128, 7))
+                    nonzeros += exact_fill(rng, rows, block, 6 + 2 * tile, (1, 3), 3, taken)
+    return "Three blocks in each of three groups, group ends in either CSF half, segments across halves.", \
+        build_image(shape, nonzeros, random_rows(rng, 384, 3), random_rows(rng, 128, 3), balance=False)
+
+
+def case_refill_tail(rng):
+    # Blocks of 64 and 1 row pairs in both orders, so the tail of a refill
+    # brings one beat a cycle to one set while the lanes read the other half.
+    # Blocks 4 to 6 hold one B row pair and 64 C row pairs.
+    shape = (GROUP_ROWS, 130, 386)
+    nonzeros = fibered_tensor(rng, shape, 0.5, (1, 3), (1, 4), 3)
+    return "Unequal C and B row pairs: refill tails to one set while the lanes read, bank stalls expected.", \
+        build_image(shape, nonzeros, random_rows(rng, 130, 3), random_rows(rng, 386, 3))
+
+
 CASES = {
     "full_load": (1, case_full_load),
     "partial_load": (1, case_partial_load),
@@ -336,6 +420,8 @@ CASES = {
     "unbalanced": (9, case_unbalanced),
     "low_density": (10, case_low_density),
     "empty_slices": (11, case_empty_slices),
+    "odd_blocks": (12, case_odd_blocks),
+    "refill_tail": (13, case_refill_tail),
 }
 
 

@@ -14,7 +14,7 @@ import gen_cases  # noqa: E402
 from fparith import bf16_to_float, float_to_fp32, fp32_to_float  # noqa: E402
 from mttkrp_model import (  # noqa: E402
     GROUP_ROWS, NO_SLICE, RANK, RECORD_BYTES, RECORDS_PER_BURST, TILE_ROWS, TILES,
-    Job, LayoutError, build_image, decode_tensor, fiber_record, fill_row, nonzero_record,
+    Header, Job, LayoutError, build_image, decode_tensor, fiber_record, fill_row, nonzero_record,
     read_hex, run_job, segment_record_count, slice_record, unpack_words, walk_segment,
 )
 
@@ -163,18 +163,32 @@ SPECIAL_EXPECTED = {
     15: [0x3F800000] * RANK,
 }
 
+# Classes repeated in every tile, all sixteen elements alike
+EVERY_LANE_EXPECTED = [POS_INF32, QNAN32, QNAN32, QNAN32, QNAN32, POS_INF32, POS_INF32, QNAN32,
+                       POS_INF32, POS_INF32, QNAN32, QNAN32]
+SPECIAL_SCENARIOS = 20 + TILES * len(EVERY_LANE_EXPECTED)
+
 
 def special_rows():
     shape, nonzeros, b_rows, c_rows = gen_cases.special_tensor()
     image, result = run(shape, nonzeros, b_rows, c_rows, balance=False)
     rows = rows_by_slice(image, result)
-    return [rows[(n % TILES) * TILE_ROWS + 10 * (n // TILES) + 3] for n in range(20)]
+    return [rows[(n % TILES) * TILE_ROWS + 7 * (n // TILES) + 3] for n in range(SPECIAL_SCENARIOS)]
 
 
 def test_special_values_exact():
     rows = special_rows()
     for scenario, expected in SPECIAL_EXPECTED.items():
         assert rows[scenario] == expected, f"scenario {scenario}: " + " ".join(f"{w:08x}" for w in rows[scenario])
+
+
+def test_special_classes_reach_every_lane_of_every_tile():
+    rows = special_rows()
+    for index, word in enumerate(EVERY_LANE_EXPECTED):
+        scenarios = range(20 + TILES * index, 20 + TILES * (index + 1))
+        assert {scenario % TILES for scenario in scenarios} == set(range(TILES))
+        for scenario in scenarios:
+            assert rows[scenario] == [word] * RANK, f"scenario {scenario}"
 
 
 def test_special_case_covers_every_class():
@@ -304,6 +318,50 @@ def test_job_words():
     assert words[2:6] == [2, 2, 0x3F, 2]
     assert words[6:12] == [2, 0, 0, 0, 0, 0]
     assert words[12] == 2 * GROUP_ROWS and words[13:] == [0, 0, 0]
+
+
+def case_image(name):
+    folder = os.path.join(gen_cases.CASES_DIR, name)
+    memory = read_hex(os.path.join(folder, "mem.hex"))
+    job = Job.from_words(read_hex(os.path.join(folder, "job.hex")))
+    headers = [Header.unpack(memory[job.tensor_base + s]) for s in range(job.num_groups * job.num_blocks)]
+    return memory, job, headers
+
+
+def segment_words(memory, address, length):
+    return [word for burst in range(length) for word in unpack_words(memory[address + burst], 64, 8)]
+
+
+def test_odd_blocks_group_ends_in_both_halves():
+    memory, job, headers = case_image("odd_blocks")
+    assert (job.num_groups, job.num_blocks) == (3, 3)
+    for tile in range(TILES):
+        halves = []
+        for header in headers:
+            address, length = header.segments[tile]
+            halves.append((length * 8 + 255) // 256)
+        assert halves == [2, 1, 2, 1, 1, 1, 1, 1, 1]
+
+        # Group 0 ends in word 256, a nonzero and a pad record
+        address, length = headers[2].segments[tile]
+        words = segment_words(memory, address, length)
+        assert words[256] >> 62 == 0 and (words[256] >> 30) & 3 == 3
+        assert all(word >> 30 & 3 for word in words[:256])
+
+        # Groups 1 and 2 end with a pad record in word 2 and word 1
+        for sequence, word in ((5, 2), (8, 1)):
+            address, length = headers[sequence].segments[tile]
+            words = segment_words(memory, address, length)
+            assert words[word] >> 62 == 0 and (words[word] >> 30) & 3 == 3
+
+    # Eleven halves a job: the group ends fall in half 0, half 1 and half 0
+    assert sum(halves) == 11
+
+
+def test_refill_tail_pairs():
+    _, _, headers = case_image("refill_tail")
+    pairs = [(header.b_pairs, header.c_pairs) for header in headers]
+    assert (64, 1) in pairs and pairs.count((1, 64)) == 3
 
 
 # ----------------------------------------------------------------------------

@@ -540,11 +540,13 @@ module cluster_tb;
         fail($sformatf("TILE_NZ of tile %0d is %0d, expected %0d", t, tile_nz[t],
                        tile_mask[t] ? nnz_tile[t] : 0));
       end
-      // A tile retires at most one nonzero a slot; each refill edge may cut a slot short
+      // Counted cycles come in whole slots of at most one retire each, and a
+      // held slot is a slot of the job
       if (tile_retired[t] > tile_nz[t] || tile_cycles[t] > job_cycles ||
-          64'(tile_cycles[t]) * lanes + 32 * num_groups * num_blocks * lanes < 64'(tile_retired[t]) * 16) begin
-        fail($sformatf("tile %0d counters out of range: retired %0d cycles %0d nonzeros %0d", t,
-                       tile_retired[t], tile_cycles[t], tile_nz[t]));
+          tile_cycles[t] % (16 / lanes) != 0 || 64'(tile_retired[t]) * (16 / lanes) > 64'(tile_cycles[t]) ||
+          64'(tile_stalls[t]) * (16 / lanes) > 64'(job_cycles)) begin
+        fail($sformatf("tile %0d counters out of range: retired %0d cycles %0d nonzeros %0d stall slots %0d", t,
+                       tile_retired[t], tile_cycles[t], tile_nz[t], tile_stalls[t]));
       end
       if (!tile_mask[t] && (tile_retired[t] != 0 || tile_cycles[t] != 0 || tile_stalls[t] != 0)) begin
         fail($sformatf("disabled tile %0d has nonzero counters", t));
@@ -910,8 +912,8 @@ module cluster_tb;
       "idle":         cases.delete();
       "core_reset":   cases = '{"small"};
       "ring_reset":   cases = '{"small"};
-      "refill":       cases = '{"refill"};
-      "apart_blocks": cases = '{"apart_blocks", "empty_slices"};
+      "refill":       cases = '{"refill", "refill_tail"};
+      "apart_blocks": cases = '{"apart_blocks", "empty_slices", "odd_blocks"};
       "special":      cases = '{"special"};
       "random":       cases = '{$sformatf("random_%0d", seed)};
       "unbalanced":   cases = '{"unbalanced"};
@@ -936,8 +938,18 @@ module cluster_tb;
       core_reset_trials();
     end
 
+    // Interleaved refills never hold a slot. Refill tails of one set while
+    // the lanes read must hold some in every tile.
     foreach (cases[i]) begin
       run_case(cases[i]);
+      for (int t = 0; t < TILES; t++) begin
+        if (cases[i] == "refill" && tile_stalls[t] != 0) begin
+          fail($sformatf("tile %0d held %0d slots for a full bank write queue", t, tile_stalls[t]));
+        end
+        if (cases[i] == "refill_tail" && tile_mask[t] && tile_stalls[t] == 0) begin
+          fail($sformatf("tile %0d held no slot during refill tails of one set", t));
+        end
+      end
     end
     stop_traffic();
 
@@ -945,13 +957,6 @@ module cluster_tb;
       $display("FIGURE nonzeros_per_kcycle %0d", figure);
       if (figure < 375 * lanes) begin
         fail($sformatf("nonzeros_per_kcycle %0d below %0d", figure, 375 * lanes));
-      end
-    end
-    if (test_name == "refill") begin
-      for (int t = 0; t < TILES; t++) begin
-        if (tile_stalls[t] != 0) begin
-          fail($sformatf("tile %0d held %0d slots for a full bank write queue", t, tile_stalls[t]));
-        end
       end
     end
     finish_run();

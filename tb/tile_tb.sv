@@ -302,7 +302,8 @@ module tile_tb;
     $readmemh({directory, "mem.hex"}, mem);
 
     // The sustained workload drives tile 0 and a random run one seeded tile; the others replay every
-    // enabled tile's share back to back, so that each job starts while the one before still drains
+    // enabled tile's share back to back, so that a share with an even block count starts while the
+    // one before still drains
     job_tiles.delete();
     if (test_name == "full_load") begin
       job_tiles.push_back(0);
@@ -388,6 +389,11 @@ module tile_tb;
         fail($sformatf("header %0d holds %0d B and %0d C row pairs", s, b_pairs, c_pairs));
       end
       pairs = b_pairs > c_pairs ? b_pairs : c_pairs;
+
+      // Each block's refill starts one cycle later than the one before, modulo
+      // four, so that refill tails begin at every cycle of a slot
+      repeat (s % 4) @(negedge core_clk);
+
       if (grouped_refill) begin
         for (int unsigned p = 0; p < c_pairs; p++) begin
           send_row(1'b0, s, 2 * p, mem[c_address + p][255:0], 1'b0);
@@ -510,8 +516,21 @@ module tile_tb;
   // ==========================================================================
   // Jobs for the chosen tiles' shares
   // ==========================================================================
+  // With an odd count of blocks in a job, the next share cannot follow as if
+  // it were the next group, because its first block must go to bank half 0.
+  // Such a share starts a new job instead: the tile goes idle, cfg_enable
+  // falls for one cycle, and the stream follows 8 cycles after it rises.
   task automatic feed_jobs();
     foreach (job_tiles[j]) begin
+      if (j > 0 && sequences % 2 == 1) begin
+        while (drains_done < j * num_groups || blocks_done < j * sequences || sts_busy !== 1'b0) begin
+          @(negedge core_clk);
+        end
+        cfg_enable = 1'b0;
+        @(negedge core_clk);
+        cfg_enable = 1'b1;
+        repeat (8) @(negedge core_clk);
+      end
       fork
         refill(j * sequences);
         stream(job_tiles[j]);
@@ -575,6 +594,7 @@ module tile_tb;
   // Run selection
   // ==========================================================================
   initial begin
+    string cases [$];
     $timeformat(-9, 3, " ns", 0);
     test_name = "full_load";
     seed      = 1;
@@ -592,17 +612,24 @@ module tile_tb;
 
     case (test_name)
       "full_load": begin
-        case_name = "full_load";
+        cases = '{"full_load"};
       end
-      "small", "special", "refill": begin
-        case_name = test_name;
+      "small", "special": begin
+        cases = '{test_name};
+      end
+      "refill": begin
+        cases = '{"refill", "refill_tail"};
       end
       "apart_blocks": begin
-        case_name      = "apart_blocks";
+        cases          = '{"apart_blocks"};
         grouped_refill = 1'b1;
       end
+      "odd_blocks": begin
+        cases          = '{"odd_blocks"};
+        gap_percent    = 10;
+      end
       "random": begin
-        case_name      = $sformatf("random_%0d", seed);
+        cases          = '{$sformatf("random_%0d", seed)};
         gap_percent    = 25;
         grouped_refill = 1'b1;
       end
@@ -613,8 +640,11 @@ module tile_tb;
     endcase
 
     // The small case runs twice, with a tile reset in between while the tile gate is closed
-    for (int pass = 0; pass < (test_name == "small" ? 2 : 1); pass++) begin
-      if (pass > 0) begin
+    if (test_name == "small") begin
+      cases.push_back("small");
+    end
+    foreach (cases[i]) begin
+      if (i > 0 && test_name == "small") begin
         phase      = "idle reset";
         core_rst_n = 1'b0;
         repeat (20) @(negedge core_clk);
@@ -622,10 +652,16 @@ module tile_tb;
         credits    = 2;
         repeat (8) @(negedge core_clk);
       end
-      run_case(case_name);
-    end
-    if (test_name == "refill" && stall_cycles != 0) begin
-      fail($sformatf("%0d cycles held for a full bank write queue", stall_cycles));
+      run_case(cases[i]);
+
+      // Interleaved refills must never hold a slot, and a refill tail of one
+      // set while the lanes read must
+      if (cases[i] == "refill" && stall_cycles != 0) begin
+        fail($sformatf("%0d cycles held for a full bank write queue", stall_cycles));
+      end
+      if (cases[i] == "refill_tail" && stall_cycles == 0) begin
+        fail("no slot held during refill tails of one set");
+      end
     end
     finish_run();
   end
