@@ -10,6 +10,9 @@ PNR        ?= laypnr
 SIM_TOOL   ?= poppy
 EQUIV_TOOL ?= eqcheck
 
+# Tool-specific settings sourced by the layout stages
+TOOL_HOOKS ?= tools/hooks
+
 # Four-state simulator command of the reset check
 export SIM_FOURSTATE ?= $(SIM_TOOL) sim
 
