@@ -31,6 +31,10 @@ CLUSTER_NETLIST := build/cluster/synth/synth.v
 TILE_FINAL      := build/tile/final/final.def build/tile/final/final.gds
 CLUSTER_FINAL   := build/cluster/final/final.def build/cluster/final/final.gds
 
+# The cluster closes setup only after the scripted ECO round on the routed
+# database, so both levels build with it
+LAYOUT_ECO ?= 1
+
 include tools/tools.mk
 include flow/flow.mk
 

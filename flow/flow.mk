@@ -19,7 +19,7 @@ KLAYOUT         ?= klayout
 
 # The timing ECO stage runs between routing and the final stage when asked
 LAYOUT_ECO      ?= 0
-FLOW_ENV         = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PNR_THREADS)
+FLOW_ENV         = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PNR_THREADS) TOOL_HOOKS=$(TOOL_HOOKS)
 
 TILE            := $(LAYOUT_BUILD)/tile
 CLUSTER         := $(LAYOUT_BUILD)/cluster
@@ -172,7 +172,7 @@ pictures: $(TILE)/place/place.odb $(CLUSTER)/place/place.odb
 # Routed levels, small enough to keep beside the documents
 final-pictures: $(TILE)/final/final.def $(CLUSTER)/final/final.def
 	$(call PICTURE,tile,$(TILE)/final/final.def,$(TILE)/final/final.png,IMAGE_WIDTH=800)
-	$(call PICTURE,cluster,$(CLUSTER)/final/final.def,$(CLUSTER)/final/final.png,IMAGE_WIDTH=800)
+	$(call PICTURE,cluster,$(CLUSTER)/final/final.def,$(CLUSTER)/final/final.png,IMAGE_WIDTH=800 PICTURE_LAYERS=M7 PICTURE_ROUTING="M5 M6 M7")
 
 check-floorplan: $(TILE)/place/place.odb $(CLUSTER)/place/place.odb
 	python3 scripts/check_floorplan.py --level tile --def $(TILE)/place/place.def \

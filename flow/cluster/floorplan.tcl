@@ -54,16 +54,25 @@ source $platform/openRoad/make_tracks.tcl
 # ============================================================================
 
 # West tiles as drawn, east tiles mirrored, so that every tile's pin edge
-# faces the spine; tile order runs north to south, west column first
-set tiles [macro_instances $tile_master]
+# faces the spine. The broadcast feeds tiles in pairs from one row stage, so
+# each pair shares a row: tiles 0 and 1 north, 2 and 3 middle, 4 and 5 south,
+# even tiles west.
+set tile_by_name [dict create]
+foreach inst [macro_instances $tile_master] {
+  dict set tile_by_name [$inst getName] $inst
+}
+set tiles {}
+foreach name [lsort -dictionary [dict keys $tile_by_name]] {
+  lappend tiles [dict get $tile_by_name $name]
+}
 if {[llength $tiles] != 2 * $tiles_per_side} {
   error "expected [expr {2 * $tiles_per_side}] $tile_master instances, found [llength $tiles]"
 }
 set east_x [expr {$core_x1 - $tile_w}]
 set slot 0
 foreach inst $tiles {
-  set column [expr {$slot / $tiles_per_side}]
-  set row [expr {$tiles_per_side - 1 - $slot % $tiles_per_side}]
+  set column [expr {$slot % 2}]
+  set row [expr {$tiles_per_side - 1 - $slot / 2}]
   set y [expr {$core_y0 + $edge_gap + $row * ($tile_h + $channel)}]
   if {$column == 0} {
     set x $core_x0
@@ -72,10 +81,12 @@ foreach inst $tiles {
     set x $east_x
     set orient MY
   }
-  $inst setOrient $orient
-  $inst setLocation [to_dbu $x] [to_dbu $y]
+  # The macro placer takes each copy the last step onto the routing tracks,
+  # mirrored ones too, because the router finds no access to a pin between them
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus LOCKED
-  puts [format "  %-24s %-3s at %8.3f %8.3f" [$inst getName] $orient $x $y]
+  set box [$inst getBBox]
+  puts [format "  %-24s %-3s at %8.3f %8.3f" [$inst getName] $orient [microns [$box xMin]] [microns [$box yMin]]]
   incr slot
 }
 

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/reports.tcl
+source $::env(FLOW_DIR)/common/repair.tcl
 source $::env(FLOW_DIR)/cluster/settings.tcl
 set ::clock_tree_built 1
 open_stage_corners {SS FF}
@@ -23,7 +24,7 @@ estimate_parasitics -global_routing
 report_corners global_route
 
 global_route -start_incremental
-repair_design
+repair_design_ports_free scan_en -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement

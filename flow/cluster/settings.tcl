@@ -50,9 +50,9 @@ set ring_spacing        0.5
 # Scan
 # ============================================================================
 set tile_chains         8
-set top_core_chains     7
+set top_core_chains     9
 set top_core_first      48
-set top_ring_chain      55
+set top_ring_chain      57
 set scan_max_flops      2000
 set scan_fill_flops     1800        ;# top chain length before top flops go to the tile chains
 set scan_band_height    10.0        ;# serpentine band for ordering by location
@@ -69,6 +69,17 @@ set setup_goal_ps       -33.0
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 
 # ============================================================================
+# Port registers
+# ============================================================================
+# The read data registers stay with the placer, because the raw ch_rd_valid
+# enables all 256 of them and cannot reach a row of them along the pins
+set port_register_ports {ch_req_* ch_wr_* ch_link_up ring_in_* ring_out_*}
+set port_register_inset 1.0         ;# um inside the core edge
+set port_register_depth 3           ;# cells between a port and its register
+set port_register_most  2           ;# registers of one port, two behind a skid buffer
+set port_buffer_cell    BUFx2_ASAP7_75t_R
+
+# ============================================================================
 # Clock tree
 # ============================================================================
 set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -78,6 +89,8 @@ set clock_cluster_size  24
 set clock_cluster_diameter 20.0
 set setup_margin_ps     5.0
 set hold_margin_ps      10.0
+set slew_margin_pct     10          ;# routed extraction reads a few per cent above the estimate
+set cap_margin_pct      10
 
 # ============================================================================
 # Routing

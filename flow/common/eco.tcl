@@ -66,14 +66,14 @@ proc route_changes {drc_file iterations} {
 }
 
 # One round: repair on extracted parasitics, legalize, route the touched nets
-proc eco_round {round corners setup_margin hold_margin iterations} {
+proc eco_round {round corners setup_margin hold_margin slew_margin iterations} {
   global build
   eco_parasitics $corners
   report_corners eco_${round}_before
   set before [cell_masters]
 
   global_route -start_incremental
-  repair_design
+  repair_design_ports_free scan_en -slew_margin $slew_margin -cap_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   set moved [legalize_changed $before]

@@ -14,6 +14,9 @@ if {$::env(LEVEL) eq "cluster" && [info exists ::env(BLOCK_LEFS)]} {
 }
 read_def $::env(DEF_FILE)
 source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
+if {[info exists ::env(PICTURE_LAYERS)]} {
+  set picture_layers $::env(PICTURE_LAYERS)
+}
 
 # Cells, macros, pins, blockages and the level's upper supply layers
 proc draw_picture {} {

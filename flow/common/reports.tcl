@@ -75,19 +75,17 @@ proc report_clock_tree {name} {
   puts [exec cat $file.latency.SS.rpt]
 }
 
-# Clock arrival at each hardened block's clock pin against the top's own flops
+# Clock arrival at each hardened block's registers, to compare with the top's own
 proc report_tile_pins {name} {
   global build
   set file [open $build/reports/$name.block_clock.rpt w]
-  foreach corner {SS FF} {
-    puts $file "corner $corner"
-    foreach inst [[design_block] getInsts] {
-      if {![[$inst getMaster] isBlock] || [string match fakeram* [[$inst getMaster] getName]]} { continue }
-      set pin [get_pins -quiet "[$inst getName]/core_clk"]
-      if {$pin eq ""} { continue }
-      set arrival [get_property $pin arrival_max]
-      puts $file [format "  %-24s core_clk arrival %8.1f ps" [$inst getName] $arrival]
-    }
+  puts $file "Rising clock arrival at each block's clock pin, latest over the corners, late derate included."
+  puts $file "The block's registers follow by the insertion delay of its timing view."
+  foreach inst [[design_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [string match fakeram* [[$inst getMaster] getName]]} { continue }
+    set pin [get_pins -quiet "[$inst getName]/core_clk"]
+    if {$pin eq ""} { continue }
+    puts $file [format "  %-24s core_clk %8.1f ps" [$inst getName] [get_property $pin arrival_max_rise]]
   }
   close $file
   puts [exec cat $build/reports/$name.block_clock.rpt]

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/reports.tcl
+source $::env(FLOW_DIR)/common/repair.tcl
 source $::env(FLOW_DIR)/tile/settings.tcl
 open_stage_corners {SS FF}
 
@@ -31,7 +32,7 @@ report_clock_tree cts_tree
 # Post-tree repair
 # ============================================================================
 
-repair_design
+repair_design_ports_free scan_en
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement

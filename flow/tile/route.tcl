@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/reports.tcl
+source $::env(FLOW_DIR)/common/repair.tcl
 source $::env(FLOW_DIR)/tile/settings.tcl
 set ::clock_tree_built 1
 open_stage_corners {SS FF}
@@ -24,7 +25,7 @@ report_corners global_route
 
 # Repair on global routes, then the touched nets are routed again
 global_route -start_incremental
-repair_design
+repair_design_ports_free scan_en -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
@@ -38,8 +39,6 @@ report_corners global_route_repaired
 
 detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter $route_iterations \
   -droute_time_limit $route_time_limit_s -verbose 1
-set markers [detailed_route -check_only -output_drc $build/reports/route_drc_check.rpt]
-puts "route markers: $markers"
 check_wiring
 
 save_stage route

@@ -71,6 +71,8 @@ set clock_cluster_size  24
 set clock_cluster_diameter 20.0
 set setup_margin_ps     5.0
 set hold_margin_ps      10.0
+set slew_margin_pct     10          ;# routed extraction reads a few per cent above the estimate
+set cap_margin_pct      10
 
 # ============================================================================
 # Routing
