@@ -246,3 +246,103 @@ The findings are listed in the following table.
        model times out, reads the register back, and no write is performed
        twice.
      - now
+
+==============================
+2 Implementation changes
+==============================
+
+The specification as changed during implementation was reviewed in the
+same way, against the requirements and the reviewed plan. Findings V1 to V6
+are listed in the following table. V2, V3 and V4 stay open and are listed
+with their figures among the open points of the Batna-MTTKRP Cluster
+Specification, Section 16.
+
+.. list-table:: Findings on the implementation changes
+   :header-rows: 1
+   :widths: 5 7 24 24 26 14
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+     - Status
+   * - V1
+     - high
+     - A cluster is held in core reset for 5,000 ring cycles. An access to it
+       waits in the ring node, and the master's read-back after a time-out
+       waits at the head of the input buffer behind it. The buffer fills and
+       every flit for the clusters beyond stops until the core reset ends,
+       which has no upper bound.
+     - A request for the cluster that arrives while the ring side sees the
+       core in reset, or while an access is in progress, is refused at once
+       with an error response and leaves by the forwarding path. The node
+       never holds its input buffer for the core side.
+     - ``+test=core_reset``: 5,000 ring cycles of core reset with flits for
+       other clusters moving in and out in every ring cycle of a 400-cycle
+       window, 30 own accesses refused within 3 ring cycles, reads across
+       the release, and a second own request refused while the first is in
+       progress.
+     - now
+   * - V2
+     - high
+     - The next group waits for the drain, so each tile counts about 1,820
+       cycles a group with no retire. A job of many groups of 12,800
+       nonzeros a tile reads about 1,448, and one-block groups at the
+       smallest block size about 820.
+     - None yet. An overlapped drain, with the row valid bit holding the next
+       group's first update of each row, is a change of the A-partial
+       buffer and the tile control. The full-load workload is one group.
+     - No run with several groups measures the figure yet. The cluster runs
+       ``apart_blocks`` and ``random`` cover the results of multi-group jobs.
+     - open
+   * - V3
+     - medium
+     - Each tile holds or reserves at most four tensor beats, 128 B, and a
+       pair stays reserved for the read latency plus about 10 cycles. Lone
+       nonzeros need 3 B a cycle a tile, so at a controller latency of 40
+       cycles a tile runs at about 85% of its rate.
+     - None yet. The design assumes a controller read latency of at most 32
+       cycles, which the four-beat queue covers. More reads in flight for
+       each tile would cover a longer latency.
+     - ``+test=low_density``, with the controller model's read latency of 36
+       to 44 cycles, reads 1,292 (214 to 216 a tile) and shows the shortfall.
+       The run does not check the figure.
+     - open
+   * - V4
+     - medium
+     - A block with 64 C and 32 B row pairs sends its last C bursts back to
+       back. The C queues fill, the walker holds slots, and at least one held
+       slot falls after ``bc_last`` has ended the refill window, so a tile
+       reads at most about 248 and the cluster about 1,490.
+     - None yet. Pacing the longer set's refill to one burst in four cycles,
+       or ending the refill window when the bank queues are empty, would
+       remove it. The specification no longer claims that held slots fall
+       inside a refill.
+     - ``+test=refill`` (case ``refill_tail``) holds slots in every tile but
+       does not check the figure against 250.
+     - open
+   * - V5
+     - low
+     - For a grant at the tile pins in cycle G, ``drain_req`` rises again at
+       G + 11 and the top's registered grant reaches the pins in G + 13 at
+       the earliest, so a row cannot take 11 cycles as the specification
+       stated.
+     - Document correction. The top's grant path takes one cycle more, so a
+       row takes 14 cycles, 1,788 cycles a tile and about 1,860 a group at six tiles.
+       The specification gives these measured figures.
+     - ``+test=partial_load`` and ``+test=full_load``, measured from each
+       tile's first grant to its ``sts_drain_done``.
+     - now
+   * - V6
+     - low
+     - The timing of ``scan_en`` in ``func`` was not stated. Timed in one
+       666.7 ps cycle after its 2.0 ns input delay, every path from it would
+       fail by about 1.35 ns.
+     - Document correction. ``scan_en`` is held low in ``func`` and set to 0
+       by case analysis in that mode's constraints, and to 1 in
+       ``scan_shift``. A change of ``scan_en`` is timed in neither mode, so
+       the tester leaves one shift period after it.
+     - The ``func`` and ``scan_shift`` constraints of the cluster and the
+       tile. Sign-off timing in both modes.
+     - now in the constraints. Timing waits for the routed layout

@@ -347,11 +347,20 @@ The node handles each flit it takes as follows.
 - When a forwarded flit and the node's own response wait for the output in
   the same cycle, they take turns.
 
-The node holds one access of its own at a time. A second request for the
-same cluster waits at the head of the input buffer, and the flits behind it
-wait too, until the first response has left. A forwarded flit leaves one
-ring cycle after it was taken, when the output is free. A ring master should
-therefore keep at most one request outstanding for each cluster.
+The node carries out one access of its own at a time. A request with
+hops = 0 that reaches the head of the input buffer while the ring side sees
+the core in reset (Section 9), or while an earlier access is still in
+progress, is refused. It is not performed, and it leaves in place as an
+error response with resp = 1, error = 1, the request's write, tag and
+address, hops = 0, and data 0 for a read or the write data for a write. A
+refused request leaves by the forwarding path, so the input buffer never
+waits on the core side and flits for other clusters keep moving at one a
+ring cycle. A forwarded flit or a refusal is offered one ring cycle after it
+was taken, when the output is free. An access is in progress from the edge
+that takes its request until the edge that offers its response on
+``ring_out``.
+A ring master should keep at most one request outstanding for each cluster
+and repeat a refused one.
 
 ==================
 4 Register access
@@ -360,15 +369,20 @@ therefore keep at most one request outstanding for each cluster.
 The node passes its access to the core domain through a request and
 acknowledge crossing. The access is carried out in one core cycle, so a
 32-bit read is never torn. Writes take effect at the end of the core cycle
-in which they are carried out, and responses leave in the order of the
-requests. An own access takes about 6 ``ring_clk`` cycles from the edge that
+in which they are carried out. Responses of performed accesses leave in the
+order of the requests, and a refusal can overtake the response of the access
+in progress. An own access takes about 6 ``ring_clk`` cycles from the edge that
 takes the request into the node to the edge that offers the response, when
 no reset intervenes.
 
-A ring master must wait long enough for a core reset that delays an access
-(Section 9) before it times out. After a time-out it reads the register back
-before it repeats a write, because a ring reset can drop the response of a
-write that was performed.
+Every own request is answered within a bounded time while both clocks run.
+With the downstream cluster taking every flit, the response of a performed
+access is taken downstream at most 10 ring cycles after the edge that took
+the request, and that of a refused request 2 ring cycles after it. A ring master can therefore time out 20 ring
+cycles after its request reached the cluster, plus the ring's own transit
+and any back-pressure on the way. After a time-out it reads the register
+back before it repeats a write, because a ring reset can drop the response
+of a write that was performed.
 
 ================
 5 Register map
@@ -494,9 +508,14 @@ An access is answered with error = 1 in the cases below and has no effect.
 - A read of an unmapped address, which returns 0.
 - An access in progress when a core reset is asserted, whether or not the
   core had carried it out. The register state is then the reset state.
+- A request refused by the node (Section 3.3) because the ring side sees the
+  core in reset or an earlier access is in progress. It is not performed.
 
 The response of a write echoes the write data. The response to an access
-cut by a core reset carries 0 for a read and the write data for a write.
+cut by a core reset, and to a refused request, carries 0 for a read and the
+write data for a write. An error response therefore does not tell whether a
+write was performed, and a master reads the register back before it repeats
+one.
 
 =================
 6 Memory layout
@@ -816,8 +835,8 @@ The delays from each reset edge to the ports are given in Section 11.
      - unchanged, forwarded flits pass
      - low until the reset ends
    * - own register access
-     - an access in progress gets an error response, one that arrives
-       during the reset waits and is carried out after it
+     - an access in progress gets an error response, and a request that
+       arrives during the reset is refused at once with an error response
      - dropped without a response, performed once or not at all
    * - registers
      - reset values
@@ -834,9 +853,12 @@ ring cycles before ``ring_in_ready`` falls. From the first edge at which
 after the reset. No flit is duplicated or invented, and no
 flit sent before the reset comes out after it.
 
-After a reset ends the next access behaves as in normal operation. A
-register access that reaches the core in the first core cycle after the
-stretch is carried out. A credit pulse in the first cycle after
+After a reset ends the next access behaves as in normal operation. The ring
+side sees the core reset, stretch included, through a two-flop synchronizer.
+It sees the reset end at most 70 ``core_clk`` cycles and 2 ``ring_clk``
+cycles after ``core_rst_n`` rises (66.7 ns at the nominal clocks), and every
+own request taken from then on is carried out. A request taken earlier is
+refused. A credit pulse in the first cycle after
 ``ch_link_up`` rises is counted. A flit offered at the first edge with
 ``ring_in_ready`` high is taken.
 
@@ -901,6 +923,12 @@ in the following table, or the order is stated to be free.
        The order is free.
    * - Core reset and an access in progress
      - Error response, and the register holds its reset value.
+   * - Own request while the ring side sees the core in reset
+     - Refused at once with an error response and not performed. Flits
+       behind it are not delayed.
+   * - Two own requests, the second taken while the first is in progress
+     - The first is carried out. The second is refused at once with an error
+       response and not performed. The master repeats it.
    * - Drain requests of several tiles in one cycle
      - Round robin over the tiles. Output rows of different tiles may reach
        the channel in any order, and each tile's rows go in ascending order.
@@ -955,29 +983,34 @@ to the edge after which the output has its new value.
      - about 6
      - ``ring_clk``
    * - 7
+     - refused own request taken to its error response offered, with the
+       output free
+     - 1
+     - ``ring_clk``
+   * - 8
      - ``CTRL`` start carried out to the first channel request at the pins,
        with a credit free
      - 4
      - ``core_clk``
-   * - 8
+   * - 9
      - ``cfg_enable`` high to the first stream or refill word taken by the
        tile
      - 1
      - ``core_clk``
-   * - 9
+   * - 10
      - ``drain_grant`` to the first ``drain_valid`` beat at the tile
      - 5
      - ``core_clk``
-   * - 10
+   * - 11
      - ``drain_grant`` at the tile to the row's write request at the
        channel pins
      - 12
      - ``core_clk``
-   * - 11
+   * - 12
      - walker leaves a block's segment to ``sts_block_done``
      - 19
      - ``core_clk``
-   * - 12
+   * - 13
      - channel read beat in its pin register to the top register that
        drives the tile pins
      - 3

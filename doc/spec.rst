@@ -323,8 +323,12 @@ job's tail and final drain are not.
 
 The drain between two groups of a job is counted. A tile starts the next
 group only after its last row has been sent, and a group's drain takes about
-1,536 cycles at six tiles (Section 7.2). The full-load workload is therefore
-one slice group, and a job of many short groups reads well below 1,500.
+1,860 cycles at six tiles (Section 7.2). Each tile then counts about 1,820
+cycles a group with no retire, so a job of many groups of n nonzeros a tile
+reads about 6,000 n / (4 n + 1,820) at LANES = 4. That is 1,448 at
+n = 12,800 and about 820 for a one-block group at the smallest block size of
+Section 4.2. The full-load workload is therefore one slice group, and the
+overlap of the drain with the next group is an open point (Section 16).
 
 4.2 Channel budget
 ------------------
@@ -377,8 +381,10 @@ NUM_BLOCKS.
      - 154
 
 With a single block a group, the drain's share adds 2,836 nonzeros to the
-first line and 5,266 to the second. The channel controller's read latency
-comes on top, so a full-load workload keeps its blocks well above these
+first line and 5,266 to the second. These sizes keep the channel within its
+budget only. The drain itself is not overlapped with the next group's work
+(Section 4.1), and the channel controller's read latency comes on top
+(Section 5.2), so a full-load workload keeps its blocks well above these
 sizes. A layout in which each slice's fragment of a block costs its own
 burst would need up to 96 B a cycle at low density, which is why the
 segments are contiguous.
@@ -414,16 +420,19 @@ is written straight into a bank when the bank's queue is empty and the bank
 is not read in that cycle, and otherwise waits in the queue. Each bank has a
 queue of four words that empties in the bank's free cycles. At LANES = 4 a
 bank has three free cycles a slot. The fetch scheduler alternates C and B
-requests while both remain, so each set receives at most one beat in two
-cycles and its queues stay short.
+requests while both remain, so each set receives at most two beats in four
+cycles and its queues peak at one word.
 
 The walker holds a slot, and pulses ``sts_bank_stall``, when any C queue
 holds three words or more or any B queue two or more. The counts are
 registered and include the lane reads that can still land on the bank
 before the held slot would have read it. The B limit is lower because the B
-reads of a slot come four cycles after its C reads. Held slots fall inside a
-refill and are counted in ``TILE_STALLS``. With interleaved bursts no slot
-is held.
+reads of a slot come four cycles after its C reads. Held slots are counted
+in ``TILE_STALLS``, and with interleaved bursts no slot is held. When a
+block has more row pairs in one set than in the other, the last bursts of
+that set arrive back to back and the walker holds slots. The queues still
+hold words when ``bc_last`` ends the refill window, so one or more held
+slots can fall after it and are counted in the rate figure (Section 16).
 
 A half of the banks counts as loaded once its ``bc_last`` beat has arrived
 and no write to that half remains in a queue. The walker starts a block in
@@ -497,6 +506,17 @@ The reads of each kind are limited as shown in the following table.
    * - header
      - the refill and every enabled tile's segment of the previous header
        have started, so headers run one sequence ahead of the refills
+
+The design assumes a channel controller read latency of at most 32 core
+cycles (about 21 ns) from the request at the pins to the first beat. A pair
+of tensor beats stays reserved for that latency and about 10 cycles more,
+through the pin register, the stream queue and eight words at one a cycle.
+The four beats of a tile's stream queue, 128 B, then cover a round trip of
+about 42 cycles at the 3 B a cycle that lone nonzeros need. At a longer
+latency a tile of lone nonzeros waits for its stream (about 85% of its rate
+at 40 cycles), and above about 118 cycles even long fibers starve. Larger
+blocks do not help, because the limit is the reads in flight for each tile
+(Section 16).
 
 ============
 6 Arithmetic
@@ -599,8 +619,14 @@ in order, one for each grant. A row is read from the macros as two pairs of
 words two cycles apart, and a row never written in the group is sent as
 zeros without a read.
 
-The drain rate is set by the tile and by the write port, as shown in the
-following table.
+The drain rate is set by the loop between the tile and the top. For a grant
+at the tile pins in cycle G, ``drain_req`` rises again at G + 11, the top's
+port register holds it in G + 12, and a registered grant could reach the
+pins in G + 13 at the earliest. The top's grant path takes one cycle more
+than that, so a row takes 14 cycles. The write port needs 2 cycles a row, so
+six tiles together do not slow each other. The rates measured in the cluster
+bench are given in the following table, from a tile's first grant to its
+``sts_drain_done``.
 
 .. list-table:: Drain rate
    :header-rows: 1
@@ -609,12 +635,13 @@ following table.
    * - Case
      - Rate
      - Group drain
-   * - one tile draining alone
-     - a row every 11 cycles
-     - about 1,410 cycles
-   * - six tiles together
-     - a row every 12 cycles a tile, one every 2 cycles at the write port
-     - about 1,536 cycles
+   * - tiles 0 and 1 (``partial_load``)
+     - a row every 14 cycles a tile
+     - 1,788 cycles a tile
+   * - six tiles together (``full_load``)
+     - a row every 14.0 cycles a tile
+     - 1,789 to 1,793 cycles a tile, about 1,860 from the first grant to
+       the last tile's ``sts_drain_done``
 
 A tile starts the next group only after its 128th row has been sent. A start
 written to ``CTRL`` while a job is busy is refused, so a new job never meets
@@ -796,9 +823,11 @@ Batna-MTTKRP Interface Specification, Section 9.
        and partial write burst held for the cluster, and it returns its full
        credit counts once ``ch_link_up`` rises again. An access that the ring
        had passed to the core is answered with an error response, whether or
-       not the core had carried it out. An access that reaches the crossing
-       during the reset waits and is carried out after it. Flits for other
-       clusters pass through the ring node as usual.
+       not the core had carried it out. A request for this cluster that
+       reaches the ring node while its ring side sees the core in reset is
+       refused at once with an error response and is not performed. Flits
+       for other clusters pass through the ring node at full rate, however
+       long the core reset lasts.
    * - ``ring_rst_n``
      - The ring node discards every flit it holds and its access in progress,
        without a response, and its ready output stays low until the reset ends.
@@ -811,6 +840,15 @@ Each side of the ring crossing sees the other side's reset state. After a
 core reset the core side ignores a request that is still raised until it
 has seen it low, so a reset on one side never makes the other side see a new
 access or repeat one.
+
+The ring node never holds its input buffer for the core side. It carries
+out one access at a time, and a request for this cluster that reaches the
+head of the buffer while the core is in reset, or while an access is in
+progress, is turned into an error response in place and leaves by the
+forwarding path. The ring side sees the core reset through a two-flop
+synchronizer, so it sees the end of the stretch at most 2 ring cycles after
+it. A request taken after that is carried out. The rules at the ports are
+given in the Batna-MTTKRP Interface Specification, Sections 3.3 and 9.
 
 ===========
 11 Scan
@@ -1079,8 +1117,14 @@ its route of up to about 100 um to the farthest pin. The tile keeps the rest
 for its input buffer, its port register or gate enable, and its output
 buffer. The minimum input and output delay is 0 at every port.
 
-The scan ports have 2.0 ns input and output delay (a fifth of the shift
-period) in both modes. In ``func`` the paths from ``scan_in`` and to
+In ``func`` ``scan_en`` is held low and is set to 0 by case analysis, so
+the test enable of every clock gate and the scan enable of every scan flop
+are constant and no path from ``scan_en`` is timed against the 666.7 ps
+period. In ``scan_shift`` it is set to 1 in the same way. A change of
+``scan_en`` is therefore timed in neither mode, and the tester leaves at
+least one 10 ns shift period between a change of ``scan_en`` and the next
+clock edge. The scan ports have 2.0 ns input and output delay (a fifth of
+the shift period) in both modes. In ``func`` the paths from ``scan_in`` and to
 ``scan_out`` have a multicycle of 15 cycles for setup and 14 for hold,
 because shift data is never captured with ``scan_en`` low and the shift
 paths are timed at 10 ns in ``scan_shift``. The reset inputs are
@@ -1151,12 +1195,17 @@ model.
      - ring traffic, reset values, refused and unmapped accesses
    * - ``core_reset``
      - cluster
-     - core resets across the ring crossing, then in mid-traffic with reads
-       outstanding and a write burst half sent, with an access at once after
+     - a core reset of 5,000 ring cycles with flits for other clusters at
+       one a ring cycle and own accesses refused within 3 ring cycles, then
+       reads across the release, the first taken after the ring side sees
+       the end being performed; a second own request refused while the first
+       is in progress; core resets across the ring crossing, then in
+       mid-traffic with reads outstanding and a write burst half sent, with
+       an access as soon as the ring side sees the reset end
    * - ``ring_reset``
      - cluster
      - ring reset during a job with flits for other clusters and a write
-       inside the node, then an access at once after
+       inside the node, then an access in the first ring cycle after it
    * - ``refill``
      - cluster, tile
      - back-to-back refill beats, no slot held
@@ -1212,3 +1261,17 @@ The points below are open.
        the channel
    * - RTL at LANES = 2
      - the model covers it, and no bench run uses it
+   * - drain between groups (review finding V2)
+     - the next group waits for the drain, about 1,820 counted cycles a tile
+       a group, so multi-group jobs read below 1,500 (Section 4.1). An
+       overlapped drain, with the row valid bit as the interlock, is not
+       built
+   * - tensor reads in flight (review finding V3)
+     - the four-beat stream queue of each tile covers a controller read
+       latency of about 32 cycles for lone nonzeros (Section 5.2). A longer
+       latency needs more reads in flight for each tile
+   * - unequal C and B row pairs (review finding V4)
+     - a block with 64 C and 32 B row pairs holds slots after ``bc_last``,
+       so a tile reads at most about 248 and the cluster about 1,490. Pacing
+       the refill of the longer set, or ending the refill window when the
+       bank queues are empty, is not built

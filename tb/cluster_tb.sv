@@ -61,8 +61,8 @@ module cluster_tb;
   logic [63:0]  ring_out_data;
   logic         ring_out_ready;
   logic         scan_en;
-  logic [55:0]  scan_in;
-  logic [55:0]  scan_out;
+  logic [57:0]  scan_in;
+  logic [57:0]  scan_out;
 
   mttkrp_cluster dut (
     .core_clk       (core_clk),
@@ -135,6 +135,10 @@ module cluster_tb;
   logic [63:0]  ring_held_data;
   longint       reset_start;
   longint       reset_end;
+  bit           poll_pause;
+  bit           rate_window;
+  int unsigned  rate_cycles;
+  int unsigned  rate_full;
 
   // Case data
   string        case_name;
@@ -184,6 +188,10 @@ module cluster_tb;
     ring_held_data    = '0;
     reset_start       = -1;
     reset_end         = -1;
+    poll_pause        = 1'b0;
+    rate_window       = 1'b0;
+    rate_cycles       = 0;
+    rate_full         = 0;
     phase             = "reset";
     case_name         = "";
     start_cycle       = 0;
@@ -237,6 +245,7 @@ module cluster_tb;
     $display("ring flits in %0d out %0d, neighbour flits in %0d out %0d lost %0d, accesses lost %0d, error responses %0d",
              u_ring.flits_in, u_ring.flits_out, u_ring.foreign_in, u_ring.foreign_out,
              u_ring.foreign_lost, u_ring.accesses_lost, u_ring.error_responses);
+    $display("slowest own response %0d ring cycles after its request was taken", u_ring.slowest_access);
     $display("channel reads %0d, writes %0d, at most %0d reads outstanding, %0d link drops",
              u_channel.reads_accepted, u_channel.writes_landed, u_channel.max_reads_outstanding,
              u_channel.link_drops);
@@ -257,6 +266,12 @@ module cluster_tb;
   task automatic ring_cycles(input int unsigned count);
     repeat (count) @(posedge ring_clk);
   endtask
+
+  // The ring side sees the end of a core reset at most 70 core cycles and two
+  // ring cycles after core_rst_n rises
+  function automatic realtime ring_side_lag();
+    return 70.0 * core_period_ns + 20.0;
+  endfunction
 
   // ==========================================================================
   // Watchdog
@@ -321,6 +336,16 @@ module cluster_tb;
     end
     ring_held_valid = ring_rst_n && ring_out_valid && !ring_out_ready;
     ring_held_data  = ring_out_data;
+  end
+
+  // Ring cycles of a window in which one flit enters and one leaves the node
+  always @(posedge ring_clk) begin
+    if (rate_window) begin
+      rate_cycles++;
+      if (ring_in_valid && ring_in_ready && ring_out_valid && ring_out_ready) begin
+        rate_full++;
+      end
+    end
   end
 
   // ==========================================================================
@@ -461,6 +486,9 @@ module cluster_tb;
     bit          answered;
     status = '0;
     while (status[1] !== 1'b1) begin
+      while (poll_pause) begin
+        @(posedge ring_clk);
+      end
       u_ring.access(1'b0, REG_STATUS, '0, EXPECT_OK, 1'b0, '0, 1'b0, status, error, answered);
       if (!answered) begin
         status = '0;
@@ -611,12 +639,20 @@ module cluster_tb;
       @(posedge core_clk);
     end
     // Stop the east side so that neighbour flits and a write are inside the node at the reset
-
+    poll_pause = 1'b1;
+    while (u_ring.own_open()) begin
+      @(posedge ring_clk);
+    end
     u_ring.hold_ready = 1'b1;
-    u_ring.send_foreign(4);
     fork
-      u_ring.write_register(REG_SCRATCH, 32'h5EED_0001, 1'b0);
+      begin
+        logic [31:0] value;
+        bit          error;
+        bit          answered;
+        u_ring.access(1'b1, REG_SCRATCH, 32'h5EED_0001, EXPECT_OK, 1'b0, '0, 1'b1, value, error, answered);
+      end
     join_none
+    u_ring.send_foreign(4);
     ring_cycles(8);
     #3.9;
     phase      = "ring reset";
@@ -635,7 +671,8 @@ module cluster_tb;
     if (data !== 32'h600D_F00D && data !== 32'h5EED_0001) begin
       fail($sformatf("SCRATCH reads 0x%08h after the ring reset", data));
     end
-    phase = {"run ", case_name};
+    poll_pause = 1'b0;
+    phase      = {"run ", case_name};
   endtask
 
   // Reset a running job a few cycles after a write request, then access the node at once
@@ -667,6 +704,7 @@ module cluster_tb;
     core_rst_n = 1'b1;
     reset_end  = longint'($time);
     phase      = "after core reset";
+    #(ring_side_lag());
     u_ring.check_register(REG_SCRATCH, 32'h0, 1'b1);
     wait_link();
     $display("core reset %0d cycles after a write request: %0d reads dropped, write burst half sent %0d",
@@ -707,6 +745,7 @@ module cluster_tb;
           #(core_period_ns * 0.52);
           core_rst_n = 1'b1;
           reset_end  = longint'($time);
+          #(ring_side_lag());
           u_ring.check_register(REG_SCRATCH, 32'h0, 1'b1);
         end
       join
@@ -721,7 +760,8 @@ module cluster_tb;
     load_case("apart_blocks");
     u_ring.write_register(REG_SCRATCH, 32'h5A5A_0001, 1'b0);
 
-    // ID reads keep the crossing busy; one cut by a reset may be answered with error
+    // ID reads keep the crossing busy. One cut by a reset, or taken before the
+    // ring side sees the reset end, may be answered with error.
     reader_on = 1'b1;
     fork
       begin
@@ -733,12 +773,13 @@ module cluster_tb;
           issued = longint'($time);
           u_ring.access(1'b0, REG_ID, '0, EXPECT_ANY, 1'b0, '0, 1'b0, value, error, answered);
           if (answered && error) begin
-            if (reset_start < 0 || (reset_end >= reset_start && issued > reset_end)) begin
+            if (reset_start < 0 || (reset_end >= reset_start && issued > reset_end + longint'(ring_side_lag()))) begin
               fail("error response to an access outside a core reset");
             end
           end else if (answered && value !== id_value) begin
             fail($sformatf("ID reads 0x%08h around a core reset", value));
           end
+          ring_cycles(2);
         end
       end
     join_none
@@ -758,6 +799,130 @@ module cluster_tb;
     end
     reader_on = 1'b0;
     ring_cycles(50);
+  endtask
+
+  // Five thousand ring cycles of core reset with neighbour flits back to back.
+  // Own requests among them must be refused at once and must not slow the
+  // flits, and reads sent across the release must be performed from the
+  // first ring cycle in which the ring side sees the reset end.
+  task automatic long_core_reset();
+    int unsigned tags [$];
+    int unsigned tag;
+    logic [31:0] value;
+    bit          error;
+    bit          answered;
+    realtime     taken;
+    realtime     released;
+    realtime     ring_side_end;
+    int          first_done;
+    int          first_late;
+    int unsigned reset_cycle;
+
+    phase = "long core reset";
+    u_ring.write_register(REG_SCRATCH, 32'h5A5A_0002, 1'b0);
+    @(posedge core_clk);
+    #(core_period_ns * 0.29);
+    core_rst_n  = 1'b0;
+    reset_start = longint'($time);
+    reset_cycle = u_ring.cycle;
+    ring_cycles(10);
+
+    // Neighbour flits at full rate, an own write or read every 20th flit
+    u_ring.one_at_a_time = 1'b0;
+    for (int i = 0; i < 600; i++) begin
+      if (i % 20 == 10) begin
+        u_ring.post(i % 40 == 10, REG_SCRATCH, 32'hC0DE_0000 | i, 1, i % 40 != 10, 32'h0, 1'b0, 3, tag);
+        tags.push_back(tag);
+      end else begin
+        u_ring.send_foreign(1);
+      end
+    end
+    ring_cycles(20);
+    rate_cycles = 0;
+    rate_full   = 0;
+    rate_window = 1'b1;
+    ring_cycles(400);
+    rate_window = 1'b0;
+    if (rate_full != rate_cycles) begin
+      fail($sformatf("flits moved in only %0d of %0d ring cycles during a core reset", rate_full, rate_cycles));
+    end
+    foreach (tags[i]) begin
+      u_ring.collect(tags[i], value, error, answered, taken);
+      if (!answered || !error) begin
+        fail($sformatf("own access %0d during a core reset answered %0d with error %0d", i, answered, error));
+      end
+    end
+    $display("core reset: flits in and out in %0d of %0d ring cycles, %0d own accesses refused within %0d ring cycles",
+             rate_full, rate_cycles, tags.size(), u_ring.slowest_answer);
+    tags.delete();
+    while (u_ring.cycle < reset_cycle + 5000) begin
+      @(posedge ring_clk);
+    end
+
+    // Two SCRATCH reads a ring cycle from the release on
+    #(core_period_ns * 0.41);
+    core_rst_n    = 1'b1;
+    reset_end     = longint'($time);
+    released      = $realtime;
+    ring_side_end = released + ring_side_lag();
+    phase         = "after long core reset";
+    for (int i = 0; i < 12; i++) begin
+      repeat (2) begin
+        u_ring.post(1'b0, REG_SCRATCH, '0, EXPECT_ANY, 1'b1, 32'h0, 1'b0, 0, tag);
+        tags.push_back(tag);
+      end
+      ring_cycles(1);
+    end
+    first_done = -1;
+    first_late = -1;
+    foreach (tags[i]) begin
+      u_ring.collect(tags[i], value, error, answered, taken);
+      if (!answered) begin
+        fail($sformatf("read %0d after the core reset not answered", i));
+      end
+      if (!error && first_done < 0) begin
+        first_done = i;
+        $display("core reset: first read performed was taken %0.1f ns after core_rst_n rose, bound %0.1f ns",
+                 taken - released, ring_side_lag());
+      end
+      if (taken >= ring_side_end && first_late < 0) begin
+        first_late = i;
+      end
+    end
+    if (first_late < 0) begin
+      fail("no read was taken after the ring side could see the core reset end");
+    end else if (first_done < 0 || first_done > first_late) begin
+      fail($sformatf("read %0d, taken after the core reset ended, was not performed", first_late));
+    end
+    u_ring.one_at_a_time = 1'b1;
+    wait_link();
+    u_ring.write_register(REG_SCRATCH, 32'h5A5A_0003, 1'b0);
+    u_ring.check_register(REG_SCRATCH, 32'h5A5A_0003, 1'b0);
+  endtask
+
+  // A second own request while the first is in progress is refused at once
+  task automatic second_request();
+    int unsigned first;
+    int unsigned second;
+    logic [31:0] value;
+    bit          error;
+    bit          answered;
+    realtime     taken;
+    phase                = "second own request";
+    u_ring.one_at_a_time = 1'b0;
+    u_ring.post(1'b0, REG_ID, '0, EXPECT_OK, 1'b1, id_value, 1'b0, 0, first);
+    u_ring.post(1'b1, REG_SCRATCH, 32'hBAD0_0001, 1, 1'b0, '0, 1'b0, 3, second);
+    u_ring.send_foreign(3);
+    u_ring.collect(first, value, error, answered, taken);
+    if (!answered || error || value !== id_value) begin
+      fail($sformatf("first of two own requests answered %0d, error %0d, data 0x%08h", answered, error, value));
+    end
+    u_ring.collect(second, value, error, answered, taken);
+    if (!answered || !error) begin
+      fail($sformatf("second own request in progress answered %0d with error %0d", answered, error));
+    end
+    u_ring.one_at_a_time = 1'b1;
+    u_ring.check_register(REG_SCRATCH, 32'h5A5A_0003, 1'b0);
   endtask
 
   // ==========================================================================
@@ -934,6 +1099,8 @@ module cluster_tb;
       $display("FIGURE window_end_ns %0d", longint'($time));
     end
     if (test_name == "core_reset") begin
+      long_core_reset();
+      second_request();
       crossing_resets();
       core_reset_trials();
     end

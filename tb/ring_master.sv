@@ -26,6 +26,9 @@ module ring_master #(
   localparam int EXPECT_OK  = 0;
   localparam int EXPECT_ANY = 2;
 
+  // Own response bound with the downstream taking every flit
+  localparam int ANSWER_LIMIT = 10;
+
   function automatic logic [63:0] make_flit(input bit resp, input bit write, input bit error,
                                             input logic [4:0] hops, input logic [7:0] tag,
                                             input logic [7:0] addr, input logic [31:0] data);
@@ -47,6 +50,9 @@ module ring_master #(
     int unsigned expect_error;
     bit          check_data;
     logic [31:0] expected_data;
+    int unsigned answer_limit;
+    int unsigned taken_cycle;
+    realtime     taken_time;
   } access_t;
 
   access_t     accesses [0:127];
@@ -55,6 +61,7 @@ module ring_master #(
   int unsigned random_state;
   int unsigned ready_percent;
   bit          hold_ready;
+  bit          one_at_a_time;
   bit          checks_on;
   int unsigned errors;
   int unsigned cycle;
@@ -69,6 +76,8 @@ module ring_master #(
   int unsigned foreign_lost;
   int unsigned accesses_lost;
   int unsigned error_responses;
+  int unsigned slowest_answer;
+  int unsigned slowest_access;
 
   initial begin
     tx_valid         = 1'b0;
@@ -77,6 +86,7 @@ module ring_master #(
     random_state     = 32'h2545_F491;
     ready_percent    = 100;
     hold_ready       = 1'b0;
+    one_at_a_time    = 1'b1;
     checks_on        = 1'b0;
     errors           = 0;
     cycle            = 0;
@@ -91,6 +101,8 @@ module ring_master #(
     foreign_lost     = 0;
     accesses_lost    = 0;
     error_responses  = 0;
+    slowest_answer   = 0;
+    slowest_access   = 0;
     for (int i = 0; i < 128; i++) begin
       accesses[i] = '{default: '0};
     end
@@ -131,7 +143,9 @@ module ring_master #(
         forward_expected.push_back({tx_data[63:61], tx_data[60:56] - 5'd1, tx_data[55:0]});
       end else begin
         requests_in++;
-        accesses[tx_data[54:48]].sent = 1'b1;
+        accesses[tx_data[54:48]].sent        = 1'b1;
+        accesses[tx_data[54:48]].taken_cycle = cycle;
+        accesses[tx_data[54:48]].taken_time  = $realtime;
       end
     end
     if (!tx_valid || tx_ready) begin
@@ -143,9 +157,9 @@ module ring_master #(
       end
     end
 
-    // Time-out of lost responses
+    // Time-out of lost responses, counted from the edge that took the request
     for (int i = 0; i < 128; i++) begin
-      if (accesses[i].busy && !accesses[i].finished) begin
+      if (accesses[i].busy && accesses[i].sent && !accesses[i].finished) begin
         accesses[i].age++;
         if (accesses[i].age > TIMEOUT_CYCLES) begin
           report_error($sformatf("no response to request 0x%016h within %0d ring cycles",
@@ -189,6 +203,22 @@ module ring_master #(
             report_error($sformatf("register 0x%02h reads 0x%08h, expected 0x%08h", rx_data[39:32],
                                    rx_data[31:0], accesses[tag].expected_data));
           end
+          if (cycle - accesses[tag].taken_cycle > slowest_access) begin
+            slowest_access = cycle - accesses[tag].taken_cycle;
+          end
+          if (ready_percent == 100 && cycle - accesses[tag].taken_cycle > ANSWER_LIMIT) begin
+            report_error($sformatf("response 0x%016h came %0d ring cycles after its request, limit %0d",
+                                   rx_data, cycle - accesses[tag].taken_cycle, ANSWER_LIMIT));
+          end
+          if (accesses[tag].answer_limit != 0) begin
+            if (cycle - accesses[tag].taken_cycle > slowest_answer) begin
+              slowest_answer = cycle - accesses[tag].taken_cycle;
+            end
+            if (cycle - accesses[tag].taken_cycle > accesses[tag].answer_limit) begin
+              report_error($sformatf("response 0x%016h came %0d ring cycles after its request, limit %0d",
+                                     rx_data, cycle - accesses[tag].taken_cycle, accesses[tag].answer_limit));
+            end
+          end
           error_responses += rx_data[ERROR];
           accesses[tag].response = rx_data;
           accesses[tag].answered = 1'b1;
@@ -215,11 +245,21 @@ module ring_master #(
   // ==========================================================================
   // Register access, one tag each; answered is 0 after a time-out or a ring reset
   // ==========================================================================
-  task automatic access(input bit write, input logic [7:0] addr, input logic [31:0] data,
-                        input int unsigned expect_error, input bit check_data, input logic [31:0] expected_data,
-                        input bit urgent, output logic [31:0] read_data, output bit error, output bit answered);
-    int unsigned tag;
-    while (accesses[next_tag].busy) begin
+  function automatic bit own_open();
+    for (int i = 0; i < 128; i++) begin
+      if (accesses[i].busy && !accesses[i].finished) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // The node refuses a request that finds its access in progress, so the
+  // master keeps one access in flight unless a run asks for more.
+  task automatic post(input bit write, input logic [7:0] addr, input logic [31:0] data,
+                      input int unsigned expect_error, input bit check_data, input logic [31:0] expected_data,
+                      input bit urgent, input int unsigned answer_limit, output int unsigned tag);
+    while (accesses[next_tag].busy || (one_at_a_time && own_open())) begin
       @(posedge clk);
     end
     tag                         = next_tag;
@@ -230,18 +270,33 @@ module ring_master #(
     accesses[tag].expect_error  = expect_error;
     accesses[tag].check_data    = check_data;
     accesses[tag].expected_data = expected_data;
+    accesses[tag].answer_limit  = answer_limit;
     if (urgent) begin
       send_queue.push_front(accesses[tag].request);
     end else begin
       send_queue.push_back(accesses[tag].request);
     end
+  endtask
+
+  task automatic collect(input int unsigned tag, output logic [31:0] read_data, output bit error,
+                         output bit answered, output realtime taken_time);
     while (!accesses[tag].finished) begin
       @(posedge clk);
     end
     answered           = accesses[tag].answered;
     error              = accesses[tag].response[ERROR];
     read_data          = accesses[tag].response[31:0];
+    taken_time         = accesses[tag].taken_time;
     accesses[tag].busy = 1'b0;
+  endtask
+
+  task automatic access(input bit write, input logic [7:0] addr, input logic [31:0] data,
+                        input int unsigned expect_error, input bit check_data, input logic [31:0] expected_data,
+                        input bit urgent, output logic [31:0] read_data, output bit error, output bit answered);
+    int unsigned tag;
+    realtime     taken_time;
+    post(write, addr, data, expect_error, check_data, expected_data, urgent, 0, tag);
+    collect(tag, read_data, error, answered, taken_time);
   endtask
 
   task automatic write_register(input logic [7:0] addr, input logic [31:0] data, input bit expect_error);
@@ -281,19 +336,10 @@ module ring_master #(
     end
   endtask
 
-  function automatic bit accesses_open();
-    for (int i = 0; i < 128; i++) begin
-      if (accesses[i].busy && !accesses[i].finished) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
-
   task automatic wait_idle();
     int unsigned waited;
     waited = 0;
-    while ((send_queue.size() > 0 || tx_valid || forward_expected.size() > 0 || accesses_open()) &&
+    while ((send_queue.size() > 0 || tx_valid || forward_expected.size() > 0 || own_open()) &&
            waited < TIMEOUT_CYCLES + 10) begin
       @(posedge clk);
       waited++;
@@ -307,12 +353,16 @@ module ring_master #(
   // Take back a flit that the node in reset cannot accept, so that the next flit can go first
   task automatic retract();
     if (tx_valid) begin
-      send_queue.push_front(tx_data);
+      if (tx_data[RESP] || tx_data[60:56] != 5'd0 || !accesses[tx_data[54:48]].finished) begin
+        send_queue.push_front(tx_data);
+      end
       tx_valid <= 1'b0;
     end
   endtask
 
-  // A ring reset of the node discards what it holds; nothing sent before may come out after
+  // A ring reset of the node discards what it holds; nothing sent before may come out after.
+  // Own requests still queued are given up too, so that the first access after the
+  // reset goes at once.
   task automatic node_was_reset();
     foreign_lost += forward_expected.size();
     if (forward_expected.size() > LOSS_LIMIT) begin
@@ -320,10 +370,15 @@ module ring_master #(
     end
     forward_expected.delete();
     for (int i = 0; i < 128; i++) begin
-      if (accesses[i].busy && accesses[i].sent && !accesses[i].finished) begin
-        accesses[i].discarded = 1'b1;
+      if (accesses[i].busy && !accesses[i].finished) begin
+        accesses[i].discarded = accesses[i].sent;
         accesses[i].finished  = 1'b1;
         accesses_lost++;
+      end
+    end
+    for (int i = send_queue.size() - 1; i >= 0; i--) begin
+      if (!send_queue[i][RESP] && send_queue[i][60:56] == 5'd0) begin
+        send_queue.delete(i);
       end
     end
   endtask

@@ -68,17 +68,29 @@ module ring_node (
   // Flit decode
   // ==========================================================================
   logic        head_own;
-  logic        head_forward;
-  logic [63:0] forward_flit;
+  logic        head_pass;
+  logic [63:0] pass_flit;
   logic        take_own;
+  logic        pend_valid;
+  logic        core_reset_ring;
 
-  assign head_own     = head_valid & ~head[63] & (head[60:56] == 5'd0);
-  assign head_forward = head_valid & ~head_own;
+  assign head_own = head_valid & ~head[63] & (head[60:56] == 5'd0);
+
+  // An own request that finds the core side in reset, or an access still in
+  // progress, is turned into an error response in place and leaves by the
+  // forwarding path. The input buffer therefore never waits on the core.
+  assign take_own  = head_own & ~core_reset_ring & ~pend_valid;
+  assign head_pass = head_valid & ~take_own;
 
   always_comb begin
-    forward_flit = head;
-    if (!head[63]) begin
-      forward_flit[60:56] = head[60:56] - 5'd1;
+    pass_flit = head;
+    if (head_own) begin
+      pass_flit[63]    = 1'b1;
+      pass_flit[61]    = 1'b1;
+      pass_flit[47:40] = 8'd0;
+      pass_flit[31:0]  = head[62] ? head[31:0] : 32'd0;
+    end else if (!head[63]) begin
+      pass_flit[60:56] = head[60:56] - 5'd1;
     end
   end
 
@@ -90,22 +102,18 @@ module ring_node (
   localparam logic [1:0] ACC_RESP = 2'd2;
 
   logic [1:0]  acc_state;
-  logic        pend_valid;
   logic        pend_write;
   logic [7:0]  pend_tag;
   logic [7:0]  pend_addr;
   logic [31:0] pend_wdata;
   logic        req_q;
   logic        ack_ring;
-  logic        core_reset_ring;
   logic        resp_error;
   logic [31:0] resp_data;
   logic [31:0] core_rdata;
   logic        core_error;
   logic        ack_q;
   logic        send_own;
-
-  assign take_own = head_own & ~pend_valid;
 
   sync_2ff u_ack_sync (
     .clk (ring_clk),
@@ -128,10 +136,9 @@ module ring_node (
     end
   end
 
-  // A new request waits until the core side has dropped the acknowledge of
-  // the previous one and is out of reset. A core reset seen while the request
-  // is up ends the access with an error response, whether or not the core had
-  // already performed it.
+  // A taken request waits only for the acknowledge of the previous access to
+  // fall. A core reset seen before or while the request is up ends the access
+  // with an error response, whether or not the core had already performed it.
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       acc_state  <= ACC_IDLE;
@@ -145,7 +152,11 @@ module ring_node (
           if (take_own) begin
             pend_valid <= 1'b1;
           end
-          if (pend_valid & ~ack_ring & ~core_reset_ring) begin
+          if (pend_valid & core_reset_ring) begin
+            resp_error <= 1'b1;
+            resp_data  <= pend_write ? pend_wdata : 32'd0;
+            acc_state  <= ACC_RESP;
+          end else if (pend_valid & ~ack_ring) begin
             req_q     <= 1'b1;
             acc_state <= ACC_REQ;
           end
@@ -181,18 +192,18 @@ module ring_node (
   // ==========================================================================
   logic        own_ready;
   logic        out_free;
-  logic        send_forward;
+  logic        send_pass;
   logic        prefer_own;
   logic [63:0] own_flit;
 
   assign own_ready    = (acc_state == ACC_RESP);
   assign out_free     = ~ring_out_valid | ring_out_ready;
-  assign send_forward = out_free & head_forward & ~(own_ready & prefer_own);
-  assign send_own     = out_free & own_ready & ~(head_forward & ~prefer_own);
-  assign skid_pop     = send_forward | take_own;
+  assign send_pass    = out_free & head_pass & ~(own_ready & prefer_own);
+  assign send_own     = out_free & own_ready & ~(head_pass & ~prefer_own);
+  assign skid_pop     = send_pass | take_own;
   assign own_flit     = {1'b1, pend_write, resp_error, 5'd0, pend_tag, 8'd0, pend_addr, resp_data};
 
-  // Forwarded flits and own responses take turns when both are waiting
+  // The head flit and the access response take turns when both are waiting
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       ring_out_valid <= 1'b0;
@@ -200,14 +211,14 @@ module ring_node (
       prefer_own     <= 1'b0;
     end else begin
       if (out_free) begin
-        ring_out_valid <= send_forward | send_own;
+        ring_out_valid <= send_pass | send_own;
       end
-      if (send_forward) begin
-        ring_out_data <= forward_flit;
+      if (send_pass) begin
+        ring_out_data <= pass_flit;
       end else if (send_own) begin
         ring_out_data <= own_flit;
       end
-      if (head_forward & own_ready & out_free) begin
+      if (head_pass & own_ready & out_free) begin
         prefer_own <= ~prefer_own;
       end
     end
