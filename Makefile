@@ -68,6 +68,17 @@ equiv-tile: $(TILE_NETLIST)
 equiv-cluster: $(CLUSTER_NETLIST)
 	$(call prove,cluster,mttkrp_cluster,$(CLUSTER_NETLIST),core_clk ring_clk)
 
+# The routed netlists against the RTL, scan held in functional mode
+.PHONY: equiv-final equiv-final-tile equiv-final-cluster
+
+equiv-final: equiv-final-tile equiv-final-cluster
+
+equiv-final-tile: $(TILE_FINAL)
+	$(call prove,tile,mttkrp_tile,build/tile/final/final.v,core_clk)
+
+equiv-final-cluster: $(CLUSTER_FINAL)
+	$(call prove,cluster,mttkrp_cluster,build/cluster/final/final.v,core_clk ring_clk)
+
 # ============================================================================
 # Sign-off
 # ============================================================================

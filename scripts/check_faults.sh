@@ -49,5 +49,7 @@ expect reset_x 1 env RESET_X_OUT="$out/reset_x" scripts/reset_x.sh tile tests/fa
 expect flat_timing 2 env CLUSTER_RUN="$out/no_cluster_run" TILE_RUN="$out/no_tile_run" \
   sta -no_init -exit scripts/flat_timing.tcl
 
+expect check_flow 1 python3 scripts/check_flow.py tile --reports tests/faults/flow_reports
+
 echo "$caught passed, $missed failed"
 [ $missed -eq 0 ]
