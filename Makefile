@@ -83,14 +83,14 @@ equiv-final-cluster: $(CLUSTER_FINAL)
 # Sign-off
 # ============================================================================
 # Design rules and the bench on the RTL, one level a target
-.PHONY: check-tile check-cluster early-tile early-cluster early-synth-tile \
+.PHONY: check-faults flow-check check-tile check-cluster early-tile early-cluster early-synth-tile \
         early-synth-cluster signoff signoff-tile signoff-cluster test model-test
 
 check-tile:
-	signoff run signoff/tile.toml --only lock,design,bench
+	signoff run signoff/tile.toml --only lock,design,bench,coverage,mutants
 
 check-cluster:
-	signoff run signoff/cluster.toml --only lock,design,bench
+	signoff run signoff/cluster.toml --only lock,design,bench,coverage,mutants
 
 # Constraints and taps on the placed layout, or on the netlist alone
 early-tile: $(TILE)/place/place.odb
@@ -107,6 +107,7 @@ early-synth-cluster: $(CLUSTER_NETLIST)
 
 # The cluster run needs the tile's own run to have passed on the same layout
 signoff: signoff-tile signoff-cluster
+	$(MAKE) -k checks
 
 signoff-tile: $(TILE_FINAL)
 	signoff run signoff/tile.toml
@@ -115,12 +116,61 @@ signoff-cluster: signoff-tile $(CLUSTER_FINAL)
 	signoff run signoff/cluster.toml
 
 # ============================================================================
+# Own checks on the signed-off layouts
+# ============================================================================
+TILE_FINAL_NETLIST    := build/signoff/tile/layout/final.v
+CLUSTER_FINAL_NETLIST := build/signoff/cluster/layout/final.v
+
+.PHONY: checks check-slvt check-gating check-utilization check-scan check-reset-x \
+        check-power check-flat-timing
+
+checks: check-slvt check-gating check-utilization check-scan check-reset-x check-power check-flat-timing
+
+check-slvt:
+	python3 scripts/slvt_share.py $(TILE_FINAL_NETLIST)
+	python3 scripts/slvt_share.py $(CLUSTER_FINAL_NETLIST) $(TILE_FINAL_NETLIST)
+
+check-gating:
+	python3 scripts/gated_flops.py $(TILE_FINAL_NETLIST)
+	python3 scripts/gated_flops.py $(CLUSTER_FINAL_NETLIST) $(TILE_FINAL_NETLIST)
+
+check-utilization:
+	python3 scripts/utilization.py build/tile/scan/scan.def
+
+check-scan:
+	python3 scripts/scan_shift.py tile
+	python3 scripts/scan_shift.py cluster
+
+check-reset-x:
+	scripts/reset_x.sh tile
+	scripts/reset_x.sh cluster
+	scripts/reset_x.sh tile $(TILE_FINAL_NETLIST)
+	scripts/reset_x.sh cluster $(CLUSTER_FINAL_NETLIST) $(TILE_FINAL_NETLIST)
+
+check-power:
+	python3 scripts/power_ratios.py --full cluster-full_load --partial cluster-partial_load --idle cluster-idle
+
+check-flat-timing:
+	CORNER=SS sta -no_init -exit scripts/flat_timing.tcl
+	CORNER=FF sta -no_init -exit scripts/flat_timing.tcl
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 model-test:
 	python3 -m pytest -q model
+	python3 model/gen_cases.py --check
 
-test: model-test check-tile check-cluster equiv early-tile early-cluster check-floorplan
+# Each own check must fail on its bad input
+check-faults:
+	scripts/check_faults.sh
+
+# The routed flow at every level, failing on negative slack or a router marker
+flow-check: final-tile final-cluster
+	python3 scripts/check_flow.py tile
+	python3 scripts/check_flow.py cluster
+
+test: model-test check-faults check-tile check-cluster equiv flow-check early-tile early-cluster check-floorplan
 
 # ============================================================================
 # Housekeeping

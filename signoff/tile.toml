@@ -71,6 +71,18 @@ stage  = "layout"
 reason = "scan flops and chains are inserted in the layout, and the RTL has only the scan ports, with the outputs tied low"
 
 # ============================================================================
+# Registers the RTL comparison cannot pair
+# ============================================================================
+# Synthesis uses the unobservable states of the CSF queues, the bank write
+# queues and the walker's slot registers, and the clock tree copies the tile
+# gate ahead of the SRAM wrapper gates. The synthesized netlist is proved equal
+# to the RTL by the equivalence tool (make equiv-tile), the final netlist equal
+# to the synthesized one by the equiv check, and the gate-level runs pass.
+[[retimed]]
+registers = ["u_csf.*", "u_gather.*", "u_walker.*", "u_l3.*", "u_apart.g_macro*", "u_ctl.*", "sts_busy"]
+reason    = "next states that differ only in unobservable queue and slot states, and clock gates copied by the tree; proved through the synthesized netlist"
+
+# ============================================================================
 # Power
 # ============================================================================
 # The fakeram Liberty charges one access at every clock edge, which gives

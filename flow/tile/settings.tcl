@@ -37,7 +37,7 @@ set pin_corner_keepout  6.0
 # Power grid
 # ============================================================================
 set grid_m5_width       0.12
-set grid_m5_pitch       5.4
+set grid_m5_pitch       2.7
 set grid_m6_width       0.288
 set grid_m6_pitch       5.4
 set supply_pin_layer    M6
