@@ -155,6 +155,32 @@ check-flat-timing:
 	CORNER=FF sta -no_init -exit scripts/flat_timing.tcl
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+# GDS, LEF, Liberty, netlist, SPEF and SDC of each level, taken from the final
+# layouts and from the sign-off run's extraction
+HANDOFF := build/handoff
+
+.PHONY: handoff
+
+handoff: $(TILE_FINAL) $(CLUSTER_FINAL) abstract-tile
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/tile $(HANDOFF)/cluster
+	cp build/tile/final/final.gds $(HANDOFF)/tile/mttkrp_tile.gds
+	cp build/tile/final/final.v $(HANDOFF)/tile/mttkrp_tile.v
+	cp build/tile/abstract/mttkrp_tile.lef build/tile/abstract/mttkrp_tile_*.lib $(HANDOFF)/tile/
+	cp constraints/tile_func.sdc constraints/tile_scan_shift.sdc $(HANDOFF)/tile/
+	cp build/cluster/final/final.gds $(HANDOFF)/cluster/mttkrp_cluster.gds
+	cp build/cluster/final/final.v $(HANDOFF)/cluster/mttkrp_cluster.v
+	cp constraints/cluster_func.sdc constraints/cluster_scan_shift.sdc $(HANDOFF)/cluster/
+	for level in tile cluster; do \
+	  for corner in SS TT FF; do \
+	    test -f build/signoff/$$level/parasitics/$$corner.spef || { echo "no $$corner parasitics for $$level: run make signoff first"; exit 1; }; \
+	    cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$$corner.spef; \
+	  done; \
+	done
+	ls -l $(HANDOFF)/tile $(HANDOFF)/cluster
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 model-test:

@@ -100,7 +100,10 @@ set_output_delay {*}$ring_outside -max 2000 [get_ports {scan_out[57]}]
 set_output_delay {*}$ring_outside -min 0    [get_ports {scan_out[57]}]
 
 # Shift data is never captured with scan_en low, and the shift paths are
-# timed at 10 ns in scan_shift, so the core chains get 15 cycles here.
+# timed in scan_shift instead. The equivalence proof of each netlist holds
+# scan_en at 0 and finds the scan inputs read by nothing else, and the scan
+# shift simulation shifts every chain at the 10 ns period.
+# The core chains get 15 cycles here.
 set_multicycle_path -setup 15 -from $core_scan_in
 # Hold stays on the launch edge
 set_multicycle_path -hold  14 -from $core_scan_in

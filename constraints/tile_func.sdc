@@ -75,7 +75,10 @@ set_output_delay {*}$outside -max 2000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0    [get_ports scan_out*]
 
 # Shift data is never captured with scan_en low, and the shift paths are
-# timed at 10 ns in scan_shift, so they get 15 core cycles here.
+# timed in scan_shift instead. The equivalence proof of each netlist holds
+# scan_en at 0 and finds the scan inputs read by nothing else, and the scan
+# shift simulation shifts every chain at the 10 ns period.
+# They get 15 core cycles here.
 set_multicycle_path -setup 15 -from [get_ports scan_in*]
 # Hold stays on the launch edge
 set_multicycle_path -hold  14 -from [get_ports scan_in*]

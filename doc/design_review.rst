@@ -134,8 +134,8 @@ The findings are listed in the following table.
      - Every cluster run wakes the tiles from idle, and ``+test=partial_load``
        leaves four gated. ``+test=core_reset`` resets the idle cluster. The
        four-state reset script runs on the RTL of both levels.
-     - now. The four-state run after a scan shift on the final netlist waits
-       for the routed layout
+     - now. The four-state reset script passes on the tile's final netlist
+       (run 7). The run after a scan shift is not written yet
    * - R10
      - low
      - 2^70 x 2^70 overflows FP32, so the statement that a BF16 product is
@@ -154,7 +154,7 @@ The findings are listed in the following table.
        are the M9 strap segments under each 16 um pad, with dense M8 and M9.
      - Sign-off IR analysis of the cluster, with these feed points as its
        sources.
-     - routed layout
+     - cluster sign-off, run 8
    * - R12
      - medium
      - The fakeram Liberty charges 1.345 pJ on every clock edge whatever the
@@ -165,7 +165,9 @@ The findings are listed in the following table.
      - Sign-off power of the tile on ``+test=full_load``, compared with the
        estimates of the requirements applied to the enable counts of the same
        run.
-     - routed layout
+     - partly. The tile's sign-off power (33.8 mW, of which 12.7 mW in the
+       macros, run 7) includes the added 1.5 mW a 256x128 at an enabled share
+       of 1. The comparison with the measured enable counts is not made yet
    * - R13
      - medium
      - 256 broadcast registers put 122 fF on the tile gate, beyond the 92 fF of
@@ -176,7 +178,9 @@ The findings are listed in the following table.
        branch.
      - The flat timing script at SS and FF, and the port-skew items of sign-off
        at both levels.
-     - routed layout
+     - partly. The tile's clocks check passes with 22 ps of port skew and
+       31 ps of clock skew (run 7), and the cluster's in run 8. Flat timing has
+       not run
    * - R14
      - medium
      - The CSF and A-partial macros are 252 um tall together against a 135 um
@@ -187,7 +191,8 @@ The findings are listed in the following table.
      - The floorplan check holds the tile's pins to its spine-facing edge and
        its macros to R0 and MY. The global route of the tile, with its pins
        placed, shows whether M6 overflows beside the 18 um strip.
-     - floorplan check now. Global route waits for the routing stage
+     - now. The tile routes with no global-route overflow and no router
+       marker (run 5)
    * - R15
      - medium
      - Testing the tile where it stands makes its gate-level and power runs
@@ -198,7 +203,8 @@ The findings are listed in the following table.
      - The six runs of the tile bench, on the RTL and in the sign-off
        gate-level simulation of the synthesized tile. Sign-off power of the
        tile.
-     - bench now. Power waits for the routed layout
+     - now. The tile's whole sign-off run, gate-level simulation and power
+       included, passes on one copy (run 7)
    * - S1
      - high
      - Output rows had no defined start value. After a reset, or in a group
@@ -222,7 +228,8 @@ The findings are listed in the following table.
      - The crossing check of sign-off, ``+test=core_reset`` with resets
        asserted at several phases of the clock, and the four-state reset
        script.
-     - now on the placed netlist. The final netlist waits for the routed layout
+     - now. The crossing check passes on the final netlists of both levels
+       (runs 7 and 8)
    * - S3
      - high
      - With a registered ready at both ends the sender sees the receiver's
@@ -234,7 +241,7 @@ The findings are listed in the following table.
      - ``+test=random`` with the downstream ready at random, and every cluster
        run counting each flit in and out. Sign-off timing of the
        ``ring_out_ready`` path.
-     - bench now. Timing waits for the routed layout
+     - now. Sign-off slack of the cluster covers the path (run 8)
    * - S4
      - medium
      - A ring reset erased accesses that the node had accepted, with no rule

@@ -105,7 +105,7 @@ reason = "request and acknowledge levels of the register access handshake, each 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_clk_rst.core_reset", "u_clk_rst.ring_reset"]
+from   = ["u_clk_rst.unit_reset[0]", "u_clk_rst.ring_reset"]
 reason = "each side sees the other side's reset state through a two-flop synchronizer"
 
 [[crossing]]

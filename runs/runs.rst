@@ -1,0 +1,119 @@
+.. ============================================================================
+.. runs.rst : table of the layout and sign-off runs
+.. ============================================================================
+
+==========
+Run record
+==========
+
+1. Runs
+=======
+
+Each run below decided something. Slack comes from the flow's own timer
+unless the row says sign-off. Overflow is the global router's, DRC counts the
+router's markers, and cells are placed standard cells without fill. A record
+of each run stands beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS SS (ps)
+     - TNS (ps)
+     - Hold WNS FF (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - 1
+     - tile, cluster
+     - synthesis
+     - -1 and 0 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 30,539 and 38,063
+     - ``01_first_synthesis.rst``
+   * - 2
+     - tile, cluster
+     - placement, ideal clocks
+     - +10.1 and +24.6
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 36,367 and 48,427
+     - ``02_first_placement.rst``
+   * - 3
+     - cluster bench
+     - RTL simulation, full load
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``03_sustained_rate.rst``
+   * - 4
+     - both benches
+     - mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``04_mutants.rst``
+   * - 5
+     - tile
+     - route, ECO, GDS
+     - +22.5
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 41,113
+     - ``05_first_route.rst``
+   * - 5
+     - cluster
+     - route, ECO, GDS
+     - -6.5 before the ECO, +10.4 after
+     - -43.5 before, 0 after
+     - +10.2
+     - 0
+     - 0
+     - 49,233
+     - ``05_first_route.rst``
+   * - 6
+     - tile
+     - whole sign-off
+     - +12.1
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 40,924
+     - ``06_tile_signoff.rst``
+   * - 7
+     - tile
+     - route with the M5 pitch halved, whole sign-off
+     - +18.1 flow, +14.5 sign-off
+     - 0
+     - +11.3 flow, +10.7 sign-off
+     - 0
+     - 0
+     - 40,802
+     - ``06_tile_signoff.rst``
+   * - 8
+     - cluster
+     - route on the routed tile views, whole sign-off
+     - +25.8 flow
+     - 0
+     - +10.9 flow
+     - 0
+     - 0
+     - 47,563
+     - ``07_cluster_signoff.rst``

@@ -4,38 +4,39 @@ Batna-MTTKRP is the sparse MTTKRP cluster of a tensor analytics accelerator,
 built in ASAP7 for a 1.5 GHz core clock. A cluster computes one mode's
 matricized tensor times Khatri-Rao product over a compressed sparse fiber
 tensor at rank 16, with BF16 operands and FP32 accumulation, from its own
-HBM3E channel. Six identical tiles, each with twelve SRAMs, sit on both sides
-of a spine of shared logic that fetches the tensor and the factor rows,
-broadcasts the rows to the tiles and writes the output rows back. The chip
-holds 32 clusters.
+HBM3E channel. Six identical hardened tiles, each with twelve SRAMs, sit on
+both sides of a spine of shared logic that fetches the tensor and the factor
+rows, broadcasts the rows to the tiles and writes the output rows back.
 
-![Placed cluster](runs/cluster_placed.png)
+![Routed cluster](runs/cluster_routed.png)
 
-**The design is not signed off.** The layout figures below come from the
-first placement of both levels. Clock tree, routing, power and IR have no
-recorded figures yet.
+**Sign-off status.** The tile gave `SIGNOFF PASS` in a whole sign-off run
+(run 7 in `runs/runs.rst`). The cluster's whole run is listed in the same
+table with its verdict. The design is signed off only when both levels pass
+and the project's own checks pass; the open items stand in `signoff/pending`
+and in the list at the end of this page.
 
 ## Targets and results
 
-The targets are those of the Batna-MTTKRP Cluster Specification. A figure in
-the Measured column comes from the run named beside it. The design came out
-smaller than the first estimate of 340,000 cells, at LANES = 4, the top of
-the accepted range, and no logic is added to reach a size.
+The targets are those of the Batna-MTTKRP Cluster Specification. Each figure
+names the run in `runs/runs.rst` that made it. Power and IR rest on the SRAMs'
+typical-only views and the specification's SRAM estimates, so they are
+estimates.
 
-| Target | Specification | Measured |
-|---|---|---|
-| Core clock 666.7 ps, setup at SS and hold at FF and SS with 5% OCV | Section 14 | setup +10.1 ps tile, +24.6 ps cluster, ideal clocks (first placement); hold not yet measured |
-| Sustained rate, `nonzeros_per_kcycle` at least 1,500 | Section 4.1 | 1,500 (cluster bench `+test=full_load`, RTL) |
-| Channel ports 270 ps, ring ports 5.5 ns outside delay | Section 14 | not yet measured |
-| About 340,000 cells and 72 SRAMs as placed | Section 1 | about 237,000 cells, 72 SRAMs (first placement) |
-| Tile utilization 63% at RTL freeze | Section 12.1 | 63.0% (tile floorplan, first placement) |
-| Channels between tiles at most 12 um | Section 12.1 | 7.56 um (cluster floorplan, first placement) |
-| SLVT cells at most 25% | Section 13.4 | tile 7%, top 1% (first synthesis); final netlist not yet measured |
-| Static IR at full load, tile 0.60%, cluster 1.80% | Section 13.2 | not yet measured |
-| Idle power at most 15% of full load | Section 13.4 | not yet measured |
-| Partial-load power at most 45% of full load | Section 13.4 | not yet measured |
-| Flops behind clock gates at least 92% | Section 9.2 | tile 99.9% (first synthesis); cluster not yet measured |
-| Scan chains of one clock, at most 2,000 flops each | Section 11 | tile chains about 1,105 (first placement); top chains not yet measured |
+| Target | Measured |
+|---|---|
+| Setup at SS, 666.7 ps, 5% OCV, 20 ps uncertainty | tile +14.5 ps (run 7); cluster: see run 8 |
+| Hold at FF and SS, 8 ps uncertainty | tile +10.7 ps FF, +21.7 ps SS (run 7); cluster: see run 8 |
+| Sustained rate, `nonzeros_per_kcycle` at least 1,500 | 1,500 (cluster bench `+test=full_load`, run 3) |
+| Channel ports 270 ps, ring ports 5.5 ns | port budgets held by the sign-off `sdc` check (run 8) |
+| About 340,000 cells and 72 SRAMs | 33,821 logic cells a tile and about 38,300 in the top, about 241,000 in all, 72 SRAMs (run 7, run 8); the design came out smaller at LANES = 4, the top of the accepted range |
+| Tile utilization 63% at RTL freeze | 62.99% (own check on the tile floorplan, run 7) |
+| Channels between tiles at most 12 um | 7.56 um (floorplan check, run 8) |
+| SLVT at most 25% of cells | tile 9.75% (own check on the final netlist, run 7) |
+| Static IR at full load, tile 0.60%, cluster 1.80% | tile 0.445% (run 7); cluster: see run 8 |
+| Idle power at most 15%, partial load at most 45% of full load | not measured: the power runs of the partial-load and idle workloads are not set up |
+| At least 92% of flops behind clock gates | tile 99.93% (own check on the final netlist, run 7) |
+| Scan chains of one clock, at most 2,000 flops | tile 8 chains of about 1,105; cluster 58 chains, longest 1,791 (floorplan check) |
 
 ## Build and test
 
@@ -43,47 +44,55 @@ Run every command from the repository root. Results go to `build/`.
 
 | Command | Result |
 |---|---|
-| `make test` | model self-tests, bench runs on RTL, equivalence of the synthesized netlists, early sign-off and the floorplan check |
+| `make test` | the test command: model self-tests, own checks on their bad inputs, bench, coverage and mutants at both levels, equivalence of the synthesized netlists, the full flow to routed GDS at both levels with its slack and router-marker check, early sign-off and the floorplan check |
 | `make synth` | synthesized netlists of the tile and the cluster |
-| `make signoff` | full sign-off of the tile and the cluster on their final layouts |
+| `make final-tile final-cluster` | routed databases and GDS of both levels |
+| `make signoff` | whole sign-off of the tile, then the cluster, then the own checks |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC in `build/handoff/` |
 
-`make signoff` runs for a long time and is kept outside CI. The design is
-signed off when that run reports `SIGNOFF PASS` at every level and the
-project's own checks pass. Misses stand in `signoff/pending` until then.
+`make signoff` takes about an hour and is kept outside CI.
 
 ## Tools
 
 The synthesis, place-and-route, simulation and equivalence tools, their
 versions and the step each one runs are listed in `tools/`. The build also
-needs the `signoff` command, OpenROAD for the layout pictures, the ASAP7
-platform of the installed OpenROAD flow scripts (`FLOW_HOME`), Python 3 and
-Verilator. No PDK file is copied into the repository.
+needs the `signoff` command, which is the project's sign-off, OpenROAD for the
+layout pictures, KLayout for the GDS merge, Verilator, Python 3 with pytest,
+and the ASAP7 platform of the installed OpenROAD flow scripts (`FLOW_HOME`).
+No PDK file is copied into the repository.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of the tile, the top and the library wrappers |
+| `rtl/` | SystemVerilog of the tile, the top, the FP units and the library wrappers |
 | `model/` | bit-exact reference model and case generator |
-| `tb/` | cluster and tile testbenches, channel and ring models |
-| `tests/cases/` | generated test cases |
+| `tb/` | cluster and tile testbenches, channel and ring models, FP unit bench |
+| `tests/cases/` | generated test cases; `tests/faults/` bad inputs of the own checks |
 | `constraints/` | SDC for each level and mode |
-| `flow/` | floorplan, power grid, placement, clock tree, routing and ECO stages |
+| `flow/` | floorplan, power grid, placement, clock tree, routing, ECO and GDS stages |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and open misses |
 | `doc/` | specification, interface, design review and integration notes |
-| `runs/` | table of runs and a record of each run that decided something |
-| `tools/` | tool set-up, synthesis script and tool versions |
+| `runs/` | table of runs, a record of each run that decided something, pictures and sign-off excerpts |
+| `tools/` | tool set-up, synthesis script, hooks and tool versions |
 
 ## Open
 
-- The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) get their
-  make target with the first routed layout.
-- The top moves to nine `core_clk` scan chains and one `ring_clk` chain
-  (58 chains in all). The first placement still stitched top flops onto the
-  tile chains.
-- The drain between slice groups is counted in the throughput figure, so a
-  job of many short groups reads below 1,500. The full-load workload is one
-  slice group.
+- The power ratios (idle and partial load against full load) are not
+  measured. The sign-off power run uses the full-load workload, and a hardened
+  tile counts at the cluster with its own full-load power, so the other two
+  workloads need runs of their own.
+- Flat timing across the hierarchy and the scan shift and four-state reset
+  simulations of the cluster's final netlist are written (`make checks`) but
+  had not run on the final layouts when this page was written.
+- The equivalence tool proves the synthesized netlists equal to the RTL. On
+  the routed tile netlist it stopped inconclusive after 19 minutes, so the
+  routed netlists rest on the sign-off `equiv` and `rtl` checks.
+- The sustained rate holds for a job of one slice group. The next group waits
+  for the drain, so a job of many groups reads lower (second review, V2).
+- The tensor queue of four beats a tile covers a channel read latency of about
+  32 cycles (V3), and unequal C and B row-pair counts hold slots outside a
+  refill (V4).
 - The route of the thermal sensor and process monitor signals to their
-  keep-out is open with the chip floorplan.
+  keep-out is left to the chip floorplan.
