@@ -11,7 +11,7 @@ Batna-MTTKRP Integration Notes
 ==========
 
 The Batna-MTTKRP cluster is a square hard block in ASAP7, with a core of
-426.6 x 426.6 um and an outline of about 429 um a side, that computes one
+436.32 x 436.32 um and an outline of 438.48 um a side, that computes one
 mode's sparse MTTKRP from its own HBM3E channel. The chip holds 32 copies,
 one per channel. Each copy abuts its channel controller on the south edge,
 connects to its two ring neighbours through the west and east edges, and
@@ -63,8 +63,8 @@ estimates.
 3.1 Outline and orientation
 ---------------------------
 
-The outline was redone from the first synthesis and placement, and the core
-is 426.6 um square. It is fixed at RTL freeze. The cluster is designed and
+The outline was redone from the synthesis of the frozen RTL, and the core
+is 436.32 um square in an outline of 438.48 um. The cluster is designed and
 analysed in the R0 orientation. An MY copy swaps the ring edges and can
 serve a row in which the ring runs west. Other orientations move the channel
 ports off the south edge and are not supported.
@@ -99,7 +99,7 @@ edges the horizontal layers M4 and M6. Exact coordinates come from the LEF.
      - east
      - within the channel between the south and middle tile rows
 
-The ring groups sit in the same 7.56 um span on both edges, so that clusters
+The ring groups sit in the same 11.88 um span on both edges, so that clusters
 placed in a row connect with straight wires. The link to the next cluster is
 timed with 5.5 ns of outside delay on each side, which allows a long route
 between clusters.

@@ -910,32 +910,39 @@ table below.
      - Value
      - Derivation
    * - Tile cells
-     - 5,568 um2
-     - 4,923 um2 synthesized and 645 um2 for the scan flops
+     - 5,970 um2
+     - 5,304 um2 synthesized and 666 um2 for 9,139 scan flops
    * - Tile core
-     - 181.06 x 135.0 um (24,443 um2)
-     - (5,568 + 9,831) / 0.63 on a 135 um spine-facing edge
+     - 185.81 x 135.0 um (25,081 um2)
+     - (5,970 + 9,831) / 0.63 on a 135 um spine-facing edge
    * - Tile outline
-     - 183.22 x 137.16 um
+     - 187.97 x 137.16 um (25,783 um2)
      - core and its margin, on the placement grid
    * - Spine width
-     - 60.16 um
+     - 60.37 um
      - at least 60 um, for the keep-out with 15 um on each side
    * - Cluster core
-     - 426.6 x 426.6 um
-     - 2 x 183.22 + 60.16, set by the width
+     - 436.32 x 436.32 um
+     - 2 x 187.97 + 60.37, set by the width
+   * - Cluster outline
+     - 438.48 x 438.48 um (192,265 um2)
+     - core and its margin
    * - Channels
-     - 7.56 um
-     - (426.6 - 3 x 137.16) / 2
+     - 11.88 um
+     - (436.32 - 3 x 137.16) / 2, within the 12 um limit
    * - Keep-out centre
-     - about 143 um below the north edge
+     - about 146 um below the north edge
      - a third of the side, on the spine's axis
 
 The cluster's side is set by two tiles and the spine's minimum width, so the
-rows fit with 7.56 um channels, within the 12 um limit. The first estimate of
-185 x 135 um a tile and 430 um a side assumed 5,800 um2 of tile cells. The
-top's 38,000 cells take about 7,300 um2, which leaves the spine's
-25,700 um2 sized by its wiring.
+three tile rows fit with 11.88 um channels. The first estimate of 185 x 135 um
+a tile and 430 um a side assumed 5,800 um2 of tile cells. The top's 38,300
+cells take about 7,300 um2, which leaves the spine sized by its wiring.
+
+The RTL was frozen at commit 1947893, the last change to rtl/. The figures
+above come from the synthesis and floorplan of that RTL, and the tile's
+utilization at freeze is 62.99% by the project's own check. Later RTL changes
+need a reason from a report, a review or a failing test.
 
 12.2 Tile placement
 -------------------

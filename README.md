@@ -31,7 +31,7 @@ estimates.
 | Channel ports 270 ps, ring ports 5.5 ns | port budgets held by the sign-off `sdc` check (run 8) |
 | About 340,000 cells and 72 SRAMs | 33,821 logic cells a tile and about 38,300 in the top, about 241,000 in all, 72 SRAMs (run 7, run 8); the design came out smaller at LANES = 4, the top of the accepted range |
 | Tile utilization 63% at RTL freeze | 62.99% (own check on the tile floorplan, run 7) |
-| Channels between tiles at most 12 um | 7.56 um (floorplan check, run 8) |
+| Channels between tiles at most 12 um | 11.88 um (cluster floorplan and floorplan check, run 8) |
 | SLVT at most 25% of cells | tile 9.75% (own check on the final netlist, run 7) |
 | Static IR at full load, tile 0.60%, cluster 1.80% | tile 0.445% (run 7); cluster: see run 8 |
 | Idle power at most 15%, partial load at most 45% of full load | not measured: the power runs of the partial-load and idle workloads are not set up |
