@@ -154,7 +154,8 @@ The findings are listed in the following table.
        are the M9 strap segments under each 16 um pad, with dense M8 and M9.
      - Sign-off IR analysis of the cluster, with these feed points as its
        sources.
-     - cluster sign-off, run 8
+     - run 8, open: VDD reads 1.98% and VSS 1.796% against the cluster's 1.8%,
+       worst at the tile centres
    * - R12
      - medium
      - The fakeram Liberty charges 1.345 pJ on every clock edge whatever the
