@@ -10,11 +10,11 @@ rows, broadcasts the rows to the tiles and writes the output rows back.
 
 ![Routed cluster](runs/cluster_routed.png)
 
-**Sign-off status.** The tile gave `SIGNOFF PASS` in a whole sign-off run
-(run 7 in `runs/runs.rst`). The cluster's whole run is listed in the same
-table with its verdict. The design is signed off only when both levels pass
-and the project's own checks pass; the open items stand in `signoff/pending`
-and in the list at the end of this page.
+**Sign-off status: not signed off.** The tile gave `SIGNOFF PASS` in a whole
+sign-off run (run 7 in `runs/runs.rst`, commit 3dcb098). The cluster's whole
+run (run 8) passed every check but static IR on VDD, 1.98% against 1.8%, so
+the cluster, and with it the design, is not signed off. The open items stand
+in `signoff/pending` and in the list at the end of this page.
 
 ## Targets and results
 
@@ -25,18 +25,18 @@ estimates.
 
 | Target | Measured |
 |---|---|
-| Setup at SS, 666.7 ps, 5% OCV, 20 ps uncertainty | tile +14.5 ps (run 7); cluster: see run 8 |
-| Hold at FF and SS, 8 ps uncertainty | tile +10.7 ps FF, +21.7 ps SS (run 7); cluster: see run 8 |
+| Setup at SS, 666.7 ps, 5% OCV, 20 ps uncertainty | tile +14.5 ps (run 7); cluster met at every corner and mode (run 8); flat across the hierarchy +21.6 ps (own check, run 8) |
+| Hold at FF and SS, 8 ps uncertainty | tile +10.7 ps FF, +21.7 ps SS (run 7); cluster met at every corner and mode (run 8); flat at SS +14.7 ps (own check, run 8) |
 | Sustained rate, `nonzeros_per_kcycle` at least 1,500 | 1,500 (cluster bench `+test=full_load`, run 3) |
 | Channel ports 270 ps, ring ports 5.5 ns | port budgets held by the sign-off `sdc` check (run 8) |
 | About 340,000 cells and 72 SRAMs | 33,821 logic cells a tile and about 38,300 in the top, about 241,000 in all, 72 SRAMs (run 7, run 8); the design came out smaller at LANES = 4, the top of the accepted range |
 | Tile utilization 63% at RTL freeze | 62.99% (own check on the tile floorplan, run 7) |
 | Channels between tiles at most 12 um | 11.88 um (cluster floorplan and floorplan check, run 8) |
-| SLVT at most 25% of cells | tile 9.75% (own check on the final netlist, run 7) |
-| Static IR at full load, tile 0.60%, cluster 1.80% | tile 0.445% (run 7); cluster: see run 8 |
+| SLVT at most 25% of cells | tile 9.75%, cluster with six tiles 9.26% (own check on the final netlists, runs 7 and 8) |
+| Static IR at full load, tile 0.60%, cluster 1.80% | tile 0.445% (run 7); cluster VDD 1.98% (missed) and VSS 1.796% (run 8) |
 | Idle power at most 15%, partial load at most 45% of full load | not measured: the power runs of the partial-load and idle workloads are not set up |
-| At least 92% of flops behind clock gates | tile 99.93% (own check on the final netlist, run 7) |
-| Scan chains of one clock, at most 2,000 flops | tile 8 chains of about 1,105; cluster 58 chains, longest 1,791 (floorplan check) |
+| At least 92% of flops behind clock gates | tile 99.93%, cluster with six tiles 99.58% (own check on the final netlists, runs 7 and 8) |
+| Scan chains of one clock, at most 2,000 flops | tile 8 chains, cluster 58 chains with 71,239 flops, longest 1,791; shift simulated through every chain (own check, runs 7 and 8) |
 
 ## Build and test
 
@@ -83,9 +83,12 @@ No PDK file is copied into the repository.
   measured. The sign-off power run uses the full-load workload, and a hardened
   tile counts at the cluster with its own full-load power, so the other two
   workloads need runs of their own.
-- Flat timing across the hierarchy and the scan shift and four-state reset
-  simulations of the cluster's final netlist are written (`make checks`) but
-  had not run on the final layouts when this page was written.
+- Static IR on the cluster's VDD reads 1.98% against 1.8%, worst at the tile
+  centres. The top grid needs denser M7 straps and M6 to M7 vias over the
+  tiles, then another layout and sign-off run.
+- Flat timing at FF had not finished when this page was written. Flat timing
+  at SS, the scan shift and the four-state reset simulations passed on the
+  final netlists of both levels.
 - The equivalence tool proves the synthesized netlists equal to the RTL. On
   the routed tile netlist it stopped inconclusive after 19 minutes, so the
   routed netlists rest on the sign-off `equiv` and `rtl` checks.
