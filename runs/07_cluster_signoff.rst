@@ -32,6 +32,7 @@ the M6 to M7 vias over the tiles need to be denser, which takes another
 layout and sign-off run.
 
 Flat timing across the hierarchy (the six tile copies with their own
-parasitics) gave +21.6 ps setup and +14.7 ps hold at SS. The scan shift
+parasitics) gave +21.6 ps setup and +14.7 ps hold at SS, and +1.8 ps hold at
+FF, which leaves little margin at the tile boundaries. The scan shift
 simulation shifted all 58 chains of the final cluster netlist (71,239 flops)
 and the four-state reset simulation found no unknown control output.

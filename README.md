@@ -26,7 +26,7 @@ estimates.
 | Target | Measured |
 |---|---|
 | Setup at SS, 666.7 ps, 5% OCV, 20 ps uncertainty | tile +14.5 ps (run 7); cluster met at every corner and mode (run 8); flat across the hierarchy +21.6 ps (own check, run 8) |
-| Hold at FF and SS, 8 ps uncertainty | tile +10.7 ps FF, +21.7 ps SS (run 7); cluster met at every corner and mode (run 8); flat at SS +14.7 ps (own check, run 8) |
+| Hold at FF and SS, 8 ps uncertainty | tile +10.7 ps FF, +21.7 ps SS (run 7); cluster met at every corner and mode (run 8); flat +14.7 ps at SS and +1.8 ps at FF (own check, run 8) |
 | Sustained rate, `nonzeros_per_kcycle` at least 1,500 | 1,500 (cluster bench `+test=full_load`, run 3) |
 | Channel ports 270 ps, ring ports 5.5 ns | port budgets held by the sign-off `sdc` check (run 8) |
 | About 340,000 cells and 72 SRAMs | 33,821 logic cells a tile and about 38,300 in the top, about 241,000 in all, 72 SRAMs (run 7, run 8); the design came out smaller at LANES = 4, the top of the accepted range |
@@ -86,9 +86,9 @@ No PDK file is copied into the repository.
 - Static IR on the cluster's VDD reads 1.98% against 1.8%, worst at the tile
   centres. The top grid needs denser M7 straps and M6 to M7 vias over the
   tiles, then another layout and sign-off run.
-- Flat timing at FF had not finished when this page was written. Flat timing
-  at SS, the scan shift and the four-state reset simulations passed on the
-  final netlists of both levels.
+- Flat timing across the hierarchy passes with little margin on hold at FF
+  (+1.8 ps, own check, run 8). Flat timing at SS, the scan shift and the
+  four-state reset simulations passed on the final netlists of both levels.
 - The equivalence tool proves the synthesized netlists equal to the RTL. On
   the routed tile netlist it stopped inconclusive after 19 minutes, so the
   routed netlists rest on the sign-off `equiv` and `rtl` checks.
