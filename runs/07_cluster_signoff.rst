@@ -8,7 +8,7 @@ Run 8: cluster sign-off
 
 The cluster was routed on the routed tile's views (setup +25.8 ps at SS, hold
 +10.9 ps at FF, no router marker) and given whole sign-off runs after the tile
-had passed. The first run failed three items:
+had passed. The first run failed three items (the crossing one in a run stopped early):
 
 .. code-block:: text
 
@@ -36,3 +36,10 @@ parasitics) gave +21.6 ps setup and +14.7 ps hold at SS, and +1.8 ps hold at
 FF, which leaves little margin at the tile boundaries. The scan shift
 simulation shifted all 58 chains of the final cluster netlist (71,239 flops)
 and the four-state reset simulation found no unknown control output.
+
+The whole run on the mended crossing entry gave SIGNOFF FAIL with 27 checks
+passed and two failed, exceptions and ir, as described above. Setup slack was
++28.2 ps and hold slack +7.8 ps over every mode and corner, power at full load
+224.5 mW (an estimate, with typical-only SRAM views), and the cluster's DRC
+passed on the windows the deck checks. Its verdict lines are in
+runs/signoff_cluster.txt and its figures in runs/signoff.csv.

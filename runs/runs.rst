@@ -110,9 +110,9 @@ of each run stands beside this table.
    * - 8
      - cluster
      - route on the routed tile views, whole sign-off
-     - +25.8 flow
+     - +25.8 flow, +28.2 sign-off
      - 0
-     - +10.9 flow
+     - +10.9 flow, +7.8 sign-off
      - 0
      - 0
      - 47,563

@@ -1,4 +1,21 @@
 name,figure,value
+cluster,bench_nonzeros_per_kcycle,1500
+cluster,bench_window_end_ns,5173
+cluster,bench_window_start_ns,943
+cluster,cell_area_um2,9533.03
+cluster,core_area_um2,190375
+cluster,die_area_um2,192265
+cluster,excepted_endpoints,1040
+cluster,exceptions,34
+cluster,hold_slack_ns,0.00784
+cluster,max_delays_ns,10.6667
+cluster,multicycles,29
+cluster,period_ns,0.6667
+cluster,power_mw,224.541
+cluster,setup_slack_ns,0.028211
+cluster,synth_cells,38244
+cluster,timed_endpoints,75894
+cluster,wire_length_um,775398
 tile,bench_window_end_ns,3573
 tile,bench_window_start_ns,24
 tile,cell_area_um2,6681.1

@@ -12,7 +12,9 @@ rows, broadcasts the rows to the tiles and writes the output rows back.
 
 **Sign-off status: not signed off.** The tile gave `SIGNOFF PASS` in a whole
 sign-off run (run 7 in `runs/runs.rst`, commit 3dcb098). The cluster's whole
-run (run 8) passed every check but static IR on VDD, 1.98% against 1.8%, so
+run (run 8, commit c178a40 layout) passed 27 checks and failed static IR on
+VDD, 1.98% against 1.8%, and the exceptions item, which was read while the
+constraints' comments were being edited (see `runs/07_cluster_signoff.rst`), so
 the cluster, and with it the design, is not signed off. The open items stand
 in `signoff/pending` and in the list at the end of this page.
 
@@ -25,8 +27,8 @@ estimates.
 
 | Target | Measured |
 |---|---|
-| Setup at SS, 666.7 ps, 5% OCV, 20 ps uncertainty | tile +14.5 ps (run 7); cluster met at every corner and mode (run 8); flat across the hierarchy +21.6 ps (own check, run 8) |
-| Hold at FF and SS, 8 ps uncertainty | tile +10.7 ps FF, +21.7 ps SS (run 7); cluster met at every corner and mode (run 8); flat +14.7 ps at SS and +1.8 ps at FF (own check, run 8) |
+| Setup at SS, 666.7 ps, 5% OCV, 20 ps uncertainty | tile +14.5 ps (run 7); cluster +28.2 ps (run 8); flat across the hierarchy +21.6 ps (own check, run 8) |
+| Hold at FF and SS, 8 ps uncertainty | tile +10.7 ps FF, +21.7 ps SS (run 7); cluster +7.8 ps (run 8); flat +14.7 ps at SS and +1.8 ps at FF (own check, run 8) |
 | Sustained rate, `nonzeros_per_kcycle` at least 1,500 | 1,500 (cluster bench `+test=full_load`, run 3) |
 | Channel ports 270 ps, ring ports 5.5 ns | port budgets held by the sign-off `sdc` check (run 8) |
 | About 340,000 cells and 72 SRAMs | 33,821 logic cells a tile and about 38,300 in the top, about 241,000 in all, 72 SRAMs (run 7, run 8); the design came out smaller at LANES = 4, the top of the accepted range |
