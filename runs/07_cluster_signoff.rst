@@ -43,3 +43,12 @@ passed and two failed, exceptions and ir, as described above. Setup slack was
 224.5 mW (an estimate, with typical-only SRAM views), and the cluster's DRC
 passed on the windows the deck checks. Its verdict lines are in
 runs/signoff_cluster.txt and its figures in runs/signoff.csv.
+
+An exceptions-only rerun on the committed constraints then passed:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 2022 s
+
+So static IR on VDD is the cluster's one open sign-off item, and a whole run
+is still needed to show the verdict.

@@ -14,7 +14,8 @@ rows, broadcasts the rows to the tiles and writes the output rows back.
 sign-off run (run 7 in `runs/runs.rst`, commit 3dcb098). The cluster's whole
 run (run 8, layout of commit 3dcb098) passed 27 checks and failed static IR on
 VDD, 1.98% against 1.8%, and the exceptions item, which was read while the
-constraints' comments were being edited (see `runs/07_cluster_signoff.rst`), so
+constraints' comments were being edited and passed in a rerun on the
+committed constraints (see `runs/07_cluster_signoff.rst`), so
 the cluster, and with it the design, is not signed off. The open items stand
 in `signoff/pending` and in the list at the end of this page.
 
