@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 44000                       # twice the top's own estimate of 22,000
+cells = 76000                       # twice the corrected estimate of 38,000 synthesized in the top
 
 [limits]
 ir_drop_pct = 1.8                   # 2.25% at 1.25 x full load; the tile's 0.75% adds to it
@@ -48,3 +48,8 @@ output_ns = [0.0, 5.5]
 [[goal]]
 figure = "bench_nonzeros_per_kcycle"
 min = 1500
+
+# Outline at RTL freeze: square, six tiles and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 192266

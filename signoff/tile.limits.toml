@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 106000                      # twice the estimate of 53,000 at four lanes
+cells = 68000                       # twice the corrected estimate of 34,000 synthesized at four lanes
 
 [limits]
 ir_drop_pct = 0.6                   # 0.75% at 1.25 x full load; the cluster's 2.25% adds to it
@@ -23,3 +23,8 @@ name = "*"
 modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
+
+# Outline at RTL freeze: core 185.81 x 135.0 um at 63% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 25783
