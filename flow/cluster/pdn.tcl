@@ -66,8 +66,13 @@ add_pdn_stripe -grid cluster -layer M7 -width $grid_m7_width -spacing [expr {$gr
 # from VDD, so the straps of one net are a pitch apart
 set bump_spacing [expr {$bump_pitch / 2 - $grid_top_width}]
 set bump_offset  [expr {$bump_pitch / 2 - $grid_top_width / 2}]
-add_pdn_stripe -grid cluster -layer M8 -width $grid_top_width -spacing $bump_spacing -pitch $bump_pitch \
-  -offset $bump_offset -starts_with POWER
+# A hardened tile draws its current through the M8 rows to the bump columns,
+# and a single 1.6 um strap a row dropped 10 mV over that run, so each row is
+# a bundle of straps (M8 is at most 2 um wide).
+foreach shift $m8_bundle_shifts {
+  add_pdn_stripe -grid cluster -layer M8 -width $grid_top_width -spacing $bump_spacing -pitch $bump_pitch \
+    -offset [expr {$bump_offset + $shift}] -starts_with POWER
+}
 add_pdn_stripe -grid cluster -layer M9 -width $grid_top_width -spacing $bump_spacing -pitch $bump_pitch \
   -offset $bump_offset -starts_with POWER
 
