@@ -104,7 +104,7 @@ set route_time_limit_s  3600
 # ECO
 # ============================================================================
 set eco_rounds          1
-set eco_setup_margin_ps 5.0
+set eco_setup_margin_ps 20.0        ;# the router's extraction read a channel input path 15 ps above sign-off
 set eco_hold_margin_ps  5.0
 
 # ============================================================================
