@@ -72,7 +72,7 @@ endef
 # outputs come off both designs, since the layout stitches them.
 EQUIV_WALL_S ?= 1800
 equiv_libs    = $(strip $(synth_cell_libs) $(synth_macro_libs))
-equiv_dir     = $(shell mkdir -p build/$(1) && cd build/$(1) && pwd -P)/equiv
+equiv_dir     = $(shell mkdir -p build/$(1) && cd build/$(1) && pwd -P)/$(or $(2),equiv)
 
 # $(call prove,LEVEL,TOP,NETLIST,CLOCKS)
 define prove
@@ -103,4 +103,46 @@ define prove
 	cd $(call equiv_dir,$(1)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 \
 	  || { tail -n 5 equiv.log; exit 1; }
 	grep -h 'Verdict' $(call equiv_dir,$(1))/equiv.log
+endef
+
+# Routed netlist against the synthesized one. Every register keeps its name
+# through layout, so registers pair one to one and the proof takes seconds.
+# The clock tree copies clock gates under new names, and such a copy adds a
+# reader of the gate's enable, which the control rule refuses. Gates are
+# therefore read as enables with the control rule off, and clock glitches are
+# left to timing. Fill and tap cells have no pins and come off the copy, so
+# that nothing else can be dropped or guessed unseen.
+EQUIV_FINAL_WALL_S ?= 600
+fill_cell_line      = '^ *(FILLER|TAPCELL)[A-Za-z0-9_]* +[^ ]+ +\(\);$$'
+
+# $(call prove_final,LEVEL,TOP,NETLIST,CLOCKS)
+define prove_final
+	rm -rf $(call equiv_dir,$(1),equiv_final) && mkdir -p $(call equiv_dir,$(1),equiv_final)/in
+	cp build/$(1)/synth/reference.v.boxes $(call equiv_dir,$(1),equiv_final)/in/
+	python3 tools/drop_port.py --top $(2) --port scan_out \
+	  build/$(1)/synth/synth.v $(call equiv_dir,$(1),equiv_final)/in/synth.v
+	grep -Ev $(fill_cell_line) $(3) \
+	  | python3 tools/drop_port.py --top $(2) --port scan_out /dev/stdin \
+	  $(call equiv_dir,$(1),equiv_final)/in/routed.v
+	{ echo "input_paths:"; \
+	  echo "  - ['in/synth.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/routed.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(2)'"; \
+	  echo "verilog_design2_top: '$(2)'"; \
+	  echo "liberty_files: [$(foreach lib,$(equiv_libs),'$(lib)',)]" | sed 's/,]/]/'; \
+	  echo "mode: strict"; \
+	  echo "registers: paired"; \
+	  echo "clock: [$(foreach clock,$(4),'$(clock)',)]" | sed 's/,]/]/'; \
+	  echo "control_rule: off"; \
+	  echo "clock_gates: as_enables"; \
+	  echo "cloned_gates: allow"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "no_guess: true"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_FINAL_WALL_S)"; \
+	  echo "report_json: 'report.json'"; \
+	} > $(call equiv_dir,$(1),equiv_final)/job.yaml
+	cd $(call equiv_dir,$(1),equiv_final) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 \
+	  || { tail -n 5 equiv.log; exit 1; }
+	grep -h 'Verdict' $(call equiv_dir,$(1),equiv_final)/equiv.log
 endef
