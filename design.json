@@ -51,12 +51,12 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=refill",
-      "+test=apart_blocks",
-      "+test=special",
-      "+test=unbalanced",
-      "+test=low_density",
+      "+test=apart_blocks,special,unbalanced",
+      "+test=low_density,small_blocks",
+      "+test=drain_overlap,many_groups",
+      "+test=group_change,slow_channel",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random,channel_error +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -38,6 +38,8 @@
       "+test=special",
       "+test=refill",
       "+test=odd_blocks",
+      "+test=drain_overlap",
+      "+test=many_groups",
       "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps"

@@ -114,23 +114,65 @@ def tile_slices(tile, group=0, rows=range(TILE_ROWS)):
 # ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
-def case_full_load(rng):
-    shape = (GROUP_ROWS, 256, 256)
-    nonzeros = fibered_tensor(rng, shape, 0.35, (0, 2), (2, 8), 3)
+def full_load_tensor(rng, groups=4, per_tile=440):
+    """Groups of four blocks of long fibers, per_tile nonzeros a tile a block."""
+    # Fibers of 16 to 24 nonzeros keep a tile's segment of a block near 4.4 B
+    # a nonzero and 30 bursts, inside one CSF half, so the next segment is
+    # fetched while the tile computes
+    shape = (groups * GROUP_ROWS, 256, 256)
+    taken = set()
+    nonzeros = []
+    for group in range(groups):
+        for block in block_list(shape):
+            for tile in range(TILES):
+                nonzeros += exact_fill(rng, tile_slices(tile, group), block, per_tile, (16, 24), 3, taken)
     b_rows = random_rows(rng, shape[1], 3)
     c_rows = random_rows(rng, shape[2], 3)
-    return "Sustained run: balanced layout, one group, four blocks, all six tiles.", \
+    return shape, nonzeros, b_rows, c_rows
+
+
+def case_full_load(rng):
+    shape, nonzeros, b_rows, c_rows = full_load_tensor(rng)
+    return "Sustained run: balanced layout, four groups of four blocks, all six tiles.", \
         build_image(shape, nonzeros, b_rows, c_rows)
 
 
 def case_partial_load(rng):
     # Same tensor as full_load, so tiles 0 and 1 see exactly that case's work
-    shape = (GROUP_ROWS, 256, 256)
-    nonzeros = fibered_tensor(rng, shape, 0.35, (0, 2), (2, 8), 3)
-    b_rows = random_rows(rng, shape[1], 3)
-    c_rows = random_rows(rng, shape[2], 3)
+    shape, nonzeros, b_rows, c_rows = full_load_tensor(rng)
     return "Partial load: the full_load image with only tiles 0 and 1 enabled.", \
         build_image(shape, nonzeros, b_rows, c_rows, tile_mask=0b000011, layout_mask=0b111111)
+
+
+def case_group_change(rng):
+    # Two groups at about 300 nonzeros a tile a block, below what the group
+    # change needs in requests, so the loss at the change is recorded
+    shape, nonzeros, b_rows, c_rows = full_load_tensor(rng, groups=2, per_tile=300)
+    return "Group change: two groups of four blocks at about 300 nonzeros a tile a block.", \
+        build_image(shape, nonzeros, b_rows, c_rows)
+
+
+def small_blocks(rng, per_tile):
+    # Eight blocks of long fibers with exactly per_tile nonzeros a tile each
+    shape = (GROUP_ROWS, 256, 512)
+    taken = set()
+    nonzeros = []
+    for block in block_list(shape):
+        for tile in range(TILES):
+            nonzeros += exact_fill(rng, tile_slices(tile), block, per_tile, (12, 20), 3, taken)
+    return shape, nonzeros, random_rows(rng, shape[1], 3), random_rows(rng, shape[2], 3)
+
+
+def case_small_blocks_90(rng):
+    shape, nonzeros, b_rows, c_rows = small_blocks(rng, 90)
+    return "Small blocks: eight blocks of long fibers, 90 nonzeros a tile each.", \
+        build_image(shape, nonzeros, b_rows, c_rows, balance=False)
+
+
+def case_small_blocks_140(rng):
+    shape, nonzeros, b_rows, c_rows = small_blocks(rng, 140)
+    return "Small blocks: eight blocks of long fibers, 140 nonzeros a tile each.", \
+        build_image(shape, nonzeros, b_rows, c_rows, balance=False)
 
 
 def case_small(rng):
@@ -304,15 +346,19 @@ def case_unbalanced(rng):
 
 
 def case_low_density(rng):
-    # One fiber with one nonzero per slice in each block: 12 bytes a nonzero
-    shape = (GROUP_ROWS, 256, 128)
+    # One fiber with one nonzero per slice in each block: 12 bytes a nonzero,
+    # 128 lone nonzeros a tile a block in segments of 24 bursts. Blocks of 12 B
+    # and 12 C row pairs keep each refill within the block's request slots.
+    shape = (GROUP_ROWS, 96, 96)
     nonzeros = []
     for i in range(shape[0]):
-        for b_start, b_rows, c_start, c_rows in block_list(shape):
+        for b_start, b_rows, c_start, c_rows in block_list(shape, 24):
             nonzeros.append((i, b_start + rng.randrange(b_rows), c_start + rng.randrange(c_rows),
                              random_value(rng, 3)))
-    return "Low density: every slice holds one fiber of one nonzero in each block.", \
-        build_image(shape, nonzeros, random_rows(rng, 256, 3), random_rows(rng, 128, 3))
+    return "Low density: one group of 16 blocks, every slice holds one fiber of one nonzero in each " \
+        "block. Lone nonzeros hold the tile rate in segments of at least 19 bursts at 162 cycles.", \
+        build_image(shape, nonzeros, random_rows(rng, shape[1], 3), random_rows(rng, shape[2], 3),
+                    block_rows=24)
 
 
 def case_empty_slices(rng):
@@ -407,6 +453,95 @@ def case_refill_tail(rng):
         build_image(shape, nonzeros, random_rows(rng, 130, 3), random_rows(rng, 386, 3))
 
 
+def case_drain_overlap(rng):
+    # Group 0 ends with a block over rows 0, 126 and 127 of every tile, row
+    # 127 last, so the last update of row 127 is in the block's last slot.
+    # Group 1 opens with a block of row 127 alone, then rows 0 and 126, so a
+    # drain read, the last update and the next group's first update meet on
+    # one row.
+    shape = (2 * GROUP_ROWS, 128, 256)
+    blocks = block_list(shape)
+    taken = set()
+    nonzeros = []
+    for tile in range(TILES):
+        group_0 = tile_slices(tile, 0)
+        nonzeros += exact_fill(rng, group_0, blocks[0], 280, (2, 8), 3, taken)
+        middle = tile_slices(tile, 0, range(1, 126))
+        nonzeros += exact_fill(rng, middle, blocks[1], 260, (2, 8), 3, taken)
+        for row, count in ((0, 6), (126, 6), (127, 8)):
+            nonzeros += exact_fill(rng, tile_slices(tile, 0, [row]), blocks[1], count, (2, 4), 3, taken)
+        nonzeros += exact_fill(rng, tile_slices(tile, 1, [127]), blocks[0], 4 + tile, (1, 3), 3, taken)
+        nonzeros += exact_fill(rng, tile_slices(tile, 1, [0, 126]), blocks[1], 12, (1, 4), 3, taken)
+        nonzeros += exact_fill(rng, tile_slices(tile, 1, range(1, 126, 5)), blocks[1], 60, (1, 4), 3, taken)
+    return "Drain overlap: the last row of group 0 is updated again first in group 1.", \
+        build_image(shape, nonzeros, random_rows(rng, 128, 3), random_rows(rng, 256, 3), balance=False)
+
+
+def case_short_slice(rng):
+    # Tile 0 alone. The last block of each group has slices of eight nonzeros
+    # in rows 0 to 39, then slices of one and two nonzeros, so the drain
+    # catches up with the walker and a row's last write lands just before the
+    # next row is final. Rows 0 to 63 are updated in the last block only.
+    shape = (2 * GROUP_ROWS, 128, 256)
+    blocks = block_list(shape)
+    taken = set()
+    nonzeros = []
+    for group in range(2):
+        nonzeros += exact_fill(rng, tile_slices(0, group, range(64, 128, 3)), blocks[0], 90, (2, 6), 3, taken)
+        for row in range(128):
+            count = 8 if row < 40 else 1 + row % 2
+            nonzeros += exact_fill(rng, tile_slices(0, group, [row]), blocks[1], count, (count, count), 3, taken)
+    return "Short slices: tile 0 alone, slices of one and two nonzeros behind slices of eight.", \
+        build_image(shape, nonzeros, random_rows(rng, 128, 3), random_rows(rng, 256, 3), tile_mask=0b000001,
+                    balance=False)
+
+
+def case_heavy_slice(rng):
+    # The last block of each group holds only row 120 of every tile, with 390
+    # nonzeros, so rows 0 to 119 are final from the block's start
+    shape = (2 * GROUP_ROWS, 128, 256)
+    blocks = block_list(shape)
+    taken = set()
+    nonzeros = []
+    for group in range(2):
+        for tile in range(TILES):
+            nonzeros += exact_fill(rng, tile_slices(tile, group), blocks[0], 390, (8, 16), 3, taken)
+            nonzeros += exact_fill(rng, tile_slices(tile, group, [120]), blocks[1], 390, (8, 16), 3, taken)
+    return "Heavy slice: the last block of a group holds one slice of 390 nonzeros in every tile.", \
+        build_image(shape, nonzeros, random_rows(rng, 128, 3), random_rows(rng, 256, 3), balance=False)
+
+
+def case_many_groups(rng):
+    # 24 groups of one block, 40 to 120 nonzeros a tile in each, over all 128
+    # rows of the tile, so the next group reaches rows that the drain has not
+    # taken yet
+    groups = 24
+    shape = (groups * GROUP_ROWS, 128, 128)
+    block = block_list(shape)[0]
+    taken = set()
+    nonzeros = []
+    for group in range(groups):
+        count = rng.randint(40, 120)
+        for tile in range(TILES):
+            nonzeros += exact_fill(rng, tile_slices(tile, group), block, count, (1, 4), 3, taken)
+    return "Many groups: 24 one-block groups of 40 to 120 nonzeros a tile.", \
+        build_image(shape, nonzeros, random_rows(rng, 128, 3), random_rows(rng, 128, 3), balance=False)
+
+
+def case_stream_burst(rng):
+    # Tile 0 alone, with factor blocks of one B and eight C row pairs, so
+    # that after the first refills only its tensor reads are in flight
+    shape = (GROUP_ROWS, 2, 16)
+    nonzeros = []
+    for row in range(TILE_ROWS):
+        for j in range(2):
+            for k in sorted(rng.sample(range(16), 4)):
+                nonzeros.append((row, j, k, random_value(rng, 3)))
+    return "Stream burst: tile 0 alone reads one long segment at its tensor rate.", \
+        build_image(shape, nonzeros, random_rows(rng, 2, 3), random_rows(rng, 16, 3),
+                    tile_mask=0b000001, balance=False)
+
+
 CASES = {
     "full_load": (1, case_full_load),
     "partial_load": (1, case_partial_load),
@@ -422,6 +557,14 @@ CASES = {
     "empty_slices": (11, case_empty_slices),
     "odd_blocks": (12, case_odd_blocks),
     "refill_tail": (13, case_refill_tail),
+    "drain_overlap": (14, case_drain_overlap),
+    "many_groups": (15, case_many_groups),
+    "stream_burst": (16, case_stream_burst),
+    "group_change": (17, case_group_change),
+    "short_slice": (18, case_short_slice),
+    "heavy_slice": (19, case_heavy_slice),
+    "small_blocks_90": (20, case_small_blocks_90),
+    "small_blocks_140": (21, case_small_blocks_140),
 }
 
 
@@ -456,6 +599,8 @@ def generate(name, folder, lanes):
     beats = image.read_beats()
     per_nonzero = beats / job.nonzeros if job.nonzeros else 0.0
     per_tile = " ".join(f"{count}" for count in job.tile_nonzeros)
+    traffic = 32.0 * (beats + image.write_beats()) / job.nonzeros if job.nonzeros else 0.0
+    bound = 32000.0 / traffic if traffic else 0.0
     lengths = [length for header in image.headers() for _, length in header.segments]
     lines = header_lines(name, seed) + [
         description,
@@ -463,6 +608,7 @@ def generate(name, folder, lanes):
         f"groups {job.num_groups}, blocks {job.num_blocks}, tile mask 0x{job.tile_mask:02x}",
         f"nonzeros per tile {per_tile}",
         f"channel read beats {beats} ({per_nonzero:.3f} per nonzero), write beats {image.write_beats()}",
+        f"channel traffic over the job {traffic:.1f} B a nonzero, 32,000 / B = {bound:.0f} nonzeros a kcycle",
         f"block balance {image.balance():.3f}",
         f"ideal tile cycles at LANES = 4: {ideal_cycles(job, 4)}, at LANES = 2: {ideal_cycles(job, 2)}",
         f"segments of {min(lengths)} to {max(lengths)} bursts",

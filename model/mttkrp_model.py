@@ -232,19 +232,32 @@ def _check_inputs(shape, nonzeros, b_rows, c_rows):
             raise LayoutError(f"nonzero ({i}, {j}, {k}) value is not a BF16 bit pattern")
 
 
-def block_list(shape):
-    """Blocks as (first B row, B rows, first C row, C rows), C ranges inner."""
+def block_list(shape, block_rows=BLOCK_ROWS):
+    """Blocks as (first B row, B rows, first C row, C rows), C ranges inner.
+
+    block_rows is the block's B and C row count, one even number for both or
+    a pair, at most 128 each.
+    """
     _, b_count, c_count = shape
+    b_size, c_size = _block_sizes(block_rows)
     blocks = []
-    for b_start in range(0, b_count, BLOCK_ROWS):
-        for c_start in range(0, c_count, BLOCK_ROWS):
-            blocks.append((b_start, min(BLOCK_ROWS, b_count - b_start),
-                           c_start, min(BLOCK_ROWS, c_count - c_start)))
+    for b_start in range(0, b_count, b_size):
+        for c_start in range(0, c_count, c_size):
+            blocks.append((b_start, min(b_size, b_count - b_start),
+                           c_start, min(c_size, c_count - c_start)))
     return blocks
 
 
-def block_of(blocks_per_c, j, k):
-    return (j // BLOCK_ROWS) * blocks_per_c + k // BLOCK_ROWS
+def _block_sizes(block_rows):
+    sizes = tuple(block_rows) if isinstance(block_rows, (tuple, list)) else (block_rows, block_rows)
+    if any(size < 2 or size > BLOCK_ROWS or size % 2 for size in sizes):
+        raise LayoutError(f"block rows {block_rows} must be even and at most {BLOCK_ROWS}")
+    return sizes
+
+
+def block_of(blocks_per_c, j, k, block_rows=BLOCK_ROWS):
+    b_size, c_size = _block_sizes(block_rows)
+    return (j // b_size) * blocks_per_c + k // c_size
 
 
 # ----------------------------------------------------------------------------
@@ -465,7 +478,7 @@ def read_segment(memory, address, length):
 # Layout
 # ----------------------------------------------------------------------------
 def build_image(shape, nonzeros, b_rows, c_rows, tile_mask=0x3F, balance=True,
-                num_groups=None, base=0, a_first=False, gap=0, layout_mask=None):
+                num_groups=None, base=0, a_first=False, gap=0, layout_mask=None, block_rows=BLOCK_ROWS):
     """Lay a job out in channel memory and return its Image.
 
     Slices map to A rows by the balanced row map, or one to one (slice i at A
@@ -474,7 +487,8 @@ def build_image(shape, nonzeros, b_rows, c_rows, tile_mask=0x3F, balance=True,
     holds the fill pattern, follows them after gap bursts. With a_first the A
     region is placed at base and the tensor after it.
     Balancing spreads the slices over the tiles of layout_mask, which defaults
-    to the job's tile mask.
+    to the job's tile mask. Blocks hold block_rows B and C rows (see
+    block_list).
     """
     _check_inputs(shape, nonzeros, b_rows, c_rows)
     if not 0 < tile_mask < (1 << TILES):
@@ -485,14 +499,14 @@ def build_image(shape, nonzeros, b_rows, c_rows, tile_mask=0x3F, balance=True,
     if slices > num_groups * GROUP_ROWS:
         raise LayoutError("more slices than A rows in the groups")
 
-    blocks = block_list(shape)
-    blocks_per_c = math.ceil(c_count / BLOCK_ROWS)
+    blocks = block_list(shape, block_rows)
+    blocks_per_c = math.ceil(c_count / _block_sizes(block_rows)[1])
     num_blocks = len(blocks)
 
     # Nonzero counts per slice and block
     counts = {}
     for i, j, k, _ in nonzeros:
-        counts.setdefault(i, [0] * num_blocks)[block_of(blocks_per_c, j, k)] += 1
+        counts.setdefault(i, [0] * num_blocks)[block_of(blocks_per_c, j, k, block_rows)] += 1
 
     if balance:
         rowmap = balanced_rowmap(slices, num_groups, num_blocks, counts,
@@ -507,7 +521,7 @@ def build_image(shape, nonzeros, b_rows, c_rows, tile_mask=0x3F, balance=True,
     for i, j, k, value in sorted(nonzeros, key=lambda nz: (nz[0], nz[1], nz[2])):
         row = row_of_slice[i]
         group, tile, local_slice = row // GROUP_ROWS, (row % GROUP_ROWS) // TILE_ROWS, row % TILE_ROWS
-        block = block_of(blocks_per_c, j, k)
+        block = block_of(blocks_per_c, j, k, block_rows)
         b_start, _, c_start, _ = blocks[block]
         segment = segments.setdefault((group, block, tile), {})
         fiber = segment.setdefault(local_slice, {}).setdefault(j - b_start, [])

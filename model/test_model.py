@@ -364,6 +364,77 @@ def test_refill_tail_pairs():
     assert (64, 1) in pairs and pairs.count((1, 64)) == 3
 
 
+def segment_slices(memory, address, length):
+    return [row for row, _ in walk_segment([record for burst in memory[address:address + length]
+                                             for record in unpack_words(burst, 32, RECORDS_PER_BURST)])]
+
+
+def test_full_load_is_four_groups_within_budget():
+    memory, job, headers = case_image("full_load")
+    assert (job.num_groups, job.num_blocks, job.tile_mask) == (4, 4, 0x3F)
+    per_block = [nonzeros / 16 for nonzeros in job.tile_nonzeros]
+    assert all(420 <= count <= 460 for count in per_block)
+
+    # Every segment fits one CSF half, so the next one is fetched ahead
+    assert all(length <= 32 for header in headers for _, length in header.segments)
+
+    # Channel budget of one block at peak and the drain condition of 224 a tile
+    for header in headers:
+        pairs = header.b_pairs + header.c_pairs
+        bursts = 1 + pairs + sum(length for _, length in header.segments)
+        assert 64 * bursts + 49152 / job.num_blocks <= 21.3 * sum(per_block)
+    assert min(per_block) >= 224
+
+    # Requests of the two blocks around a group change within their slots
+    tensor = max(sum(length for _, length in header.segments) for header in headers)
+    assert 2 * tensor + 2 * 129 + 768 <= 4 * min(per_block)
+
+
+def test_low_density_segments_hold_lone_nonzeros():
+    memory, job, headers = case_image("low_density")
+    assert job.num_groups == 1 and job.num_blocks >= 16
+    for header in headers:
+        assert all(length == 24 for _, length in header.segments)
+        assert header.b_pairs <= 12 and header.c_pairs <= 12
+    assert job.nonzeros == 128 * TILES * job.num_blocks
+
+
+def test_drain_overlap_meets_on_row_127():
+    memory, job, headers = case_image("drain_overlap")
+    assert (job.num_groups, job.num_blocks) == (2, 2)
+    for tile in range(TILES):
+        last = segment_slices(memory, *headers[1].segments[tile])
+        assert last[0] == 0 and last[-2:] == [126, 127]
+        assert segment_slices(memory, *headers[2].segments[tile]) == [127]
+        assert segment_slices(memory, *headers[3].segments[tile])[0] == 0
+        assert 126 in segment_slices(memory, *headers[3].segments[tile])
+
+
+def test_heavy_and_short_slices():
+    memory, job, headers = case_image("heavy_slice")
+    for tile in range(TILES):
+        assert segment_slices(memory, *headers[1].segments[tile]) == [120]
+    memory, job, headers = case_image("short_slice")
+    assert job.tile_mask == 0x01
+    assert segment_slices(memory, *headers[1].segments[0]) == list(range(128))
+
+
+def test_many_groups_are_short():
+    memory, job, headers = case_image("many_groups")
+    assert (job.num_groups, job.num_blocks) == (24, 1)
+    image_counts = gen_cases.case_many_groups(random.Random(gen_cases.CASES["many_groups"][0]))[1]
+    for loads in image_counts.tile_block_nonzeros:
+        assert all(40 <= count <= 120 for count in loads)
+        assert max(loads) < 224
+
+
+def test_stream_burst_is_one_long_segment():
+    memory, job, headers = case_image("stream_burst")
+    assert job.tile_mask == 0x01 and len(headers) == 1
+    assert headers[0].segments[0][1] >= 64
+    assert headers[0].b_pairs + headers[0].c_pairs <= 9
+
+
 # ----------------------------------------------------------------------------
 # Committed cases
 # ----------------------------------------------------------------------------

@@ -11,6 +11,20 @@ package mttkrp_pkg;
   localparam int TILE_ROWS     = 128;
 
   // ==========================================================================
+  // Channel
+  // ==========================================================================
+  localparam int TAG_ENTRIES     = 128;
+  localparam int REQ_CREDITS_MAX = 128;
+  localparam int TENSOR_PACE     = 12;
+  localparam int REFILL_PACE     = 4;
+  localparam int DRAIN_WAIT      = 4;
+
+  // Extra cycles that ch_link_up stays low after the reset stretch. The
+  // shortest core reset then keeps the link down for 258 cycles, so that
+  // every beat of a read issued before the reset arrives while it is down.
+  localparam int LINK_WAIT       = 192;
+
+  // ==========================================================================
   // CSF record types (bits 31:30 of a record)
   // ==========================================================================
   localparam logic [1:0] REC_PAD     = 2'b00;
@@ -40,6 +54,8 @@ package mttkrp_pkg;
   localparam logic [7:0] REG_TILE_STRIDE  = 8'h04;
   localparam logic [7:0] REG_READ_BEATS   = 8'h28;
   localparam logic [7:0] REG_JOB_CYCLES   = 8'h29;
+  localparam logic [7:0] REG_CH_ERRORS    = 8'h2A;
+  localparam logic [7:0] REG_TILE_HOLDS   = 8'h2B;
 
   // Offsets inside one tile's group of counters
   localparam logic [1:0] TILE_RETIRED     = 2'd0;

@@ -26,7 +26,7 @@ case "$level" in
   tile)
     top=mttkrp_tile
     design=designs/tile.json
-    controls=(csf_credit drain_req drain_valid sts_retire sts_block_done sts_drain_done sts_bank_stall sts_busy)
+    controls=(csf_credit drain_req drain_valid sts_retire sts_block_done sts_drain_done sts_bank_stall sts_drain_hold sts_busy)
     ports=$(cat <<'EOF'
   logic         core_clk;
   logic         core_rst_n;
@@ -50,6 +50,7 @@ case "$level" in
   wire          sts_block_done;
   wire          sts_drain_done;
   wire          sts_bank_stall;
+  wire          sts_drain_hold;
   wire          sts_busy;
   logic         scan_en;
   logic [7:0]   scan_in;

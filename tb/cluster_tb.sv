@@ -19,6 +19,8 @@ module cluster_tb;
   localparam logic [7:0] REG_TILE_BASE   = 8'h10;
   localparam logic [7:0] REG_READ_BEATS  = 8'h28;
   localparam logic [7:0] REG_JOB_CYCLES  = 8'h29;
+  localparam logic [7:0] REG_CH_ERRORS   = 8'h2A;
+  localparam logic [7:0] REG_TILE_HOLDS  = 8'h2B;
 
   localparam logic [31:0] STATUS_IDLE = 32'h0000_0004;
 
@@ -31,6 +33,15 @@ module cluster_tb;
   localparam int GROUP_ROWS    = TILES * ROWS_PER_TILE;
   localparam int MEM_BURSTS    = 65536;
   localparam int ERROR_LIMIT   = 20;
+
+  // Assumed channel controller and the slowest one the design covers
+  localparam int LATENCY_MIN      = 150;
+  localparam int LATENCY_SPREAD   = 12;
+  localparam int REQ_CREDITS      = 84;
+  localparam int WR_CREDITS       = 63;
+  localparam int SLOW_LATENCY_MIN = 238;
+  localparam int SLOW_REQ_CREDITS = 128;
+  localparam int WRITE_RETURN     = 40;
 
   // ==========================================================================
   // Clocks and resets
@@ -139,6 +150,8 @@ module cluster_tb;
   bit           rate_window;
   int unsigned  rate_cycles;
   int unsigned  rate_full;
+  string        cases_dir;
+  bit           channel_error_expected;
 
   // Case data
   string        case_name;
@@ -162,6 +175,9 @@ module cluster_tb;
   logic [31:0]  tile_cycles [0:TILES-1];
   logic [31:0]  tile_stalls [0:TILES-1];
   logic [31:0]  tile_nz [0:TILES-1];
+  logic [31:0]  tile_holds [0:TILES-1];
+  logic [31:0]  ch_errors;
+  int unsigned  segment_bursts [0:TILES-1];
   logic [31:0]  read_beats;
   logic [31:0]  job_cycles;
   int unsigned  figure;
@@ -199,6 +215,8 @@ module cluster_tb;
     beats_at_start    = 0;
     requests_at_start = 0;
     figure            = 0;
+    cases_dir         = "tests/cases/";
+    channel_error_expected = 1'b0;
   end
 
   // ==========================================================================
@@ -278,7 +296,7 @@ module cluster_tb;
   // ==========================================================================
   initial begin
     real limit_us;
-    limit_us = 200.0;
+    limit_us = 400.0;
     #(limit_us * 1000.0);
     $display("BENCH FAIL watchdog expired after %0.0f us in phase %s", limit_us, phase);
     $fatal(1, "watchdog");
@@ -397,7 +415,7 @@ module cluster_tb;
     int unsigned words;
     int unsigned sum;
     int unsigned last_row;
-    directory = {"tests/cases/", name, "/"};
+    directory = {cases_dir, name, "/"};
     case_name = name;
     phase     = {"load ", name};
 
@@ -449,6 +467,18 @@ module cluster_tb;
       finish_run();
     end
     $readmemh({directory, "expect.hex"}, expected, 0, a_rows - 1);
+
+    // Segment bursts of each tile
+    for (int t = 0; t < TILES; t++) begin
+      segment_bursts[t] = 0;
+    end
+    for (int unsigned s = 0; s < num_groups * num_blocks; s++) begin
+      for (int t = 0; t < TILES; t++) begin
+        logic [511:0] header;
+        header = u_channel.mem[32'(tensor_base) + s];
+        segment_bursts[t] += header[32 * (5 + 2 * t) +: 16];
+      end
+    end
     $display("case %s: %0d groups of %0d blocks, tile mask %06b, %0d nonzeros", name, num_groups,
              num_blocks, tile_mask, nnz_total);
   endtask
@@ -550,42 +580,64 @@ module cluster_tb;
   task automatic check_counters();
     real    tile_figure;
     real    total;
+    real    counted_share;
     longint lower;
     longint upper;
+    int     slot;
+    int     bubbles;
     phase = {"counters ", case_name};
+    slot  = 16 / lanes;
     for (int t = 0; t < TILES; t++) begin
       u_ring.read_register(REG_TILE_BASE + 8'(4 * t), tile_retired[t], 1'b0);
       u_ring.read_register(REG_TILE_BASE + 8'(4 * t + 1), tile_cycles[t], 1'b0);
       u_ring.read_register(REG_TILE_BASE + 8'(4 * t + 2), tile_stalls[t], 1'b0);
       u_ring.read_register(REG_TILE_BASE + 8'(4 * t + 3), tile_nz[t], 1'b0);
+      u_ring.read_register(REG_TILE_HOLDS + 8'(t), tile_holds[t], 1'b0);
     end
     u_ring.read_register(REG_READ_BEATS, read_beats, 1'b0);
     u_ring.read_register(REG_JOB_CYCLES, job_cycles, 1'b0);
+    u_ring.read_register(REG_CH_ERRORS, ch_errors, 1'b0);
+    if (ch_errors !== 32'h0 && !channel_error_expected) begin
+      fail($sformatf("CH_ERRORS 0x%08h after a job on a controller that keeps the rules", ch_errors));
+    end
 
-    total = 0.0;
+    total         = 0.0;
+    counted_share = 0.0;
     for (int t = 0; t < TILES; t++) begin
       if (tile_nz[t] != (tile_mask[t] ? nnz_tile[t] : 0)) begin
         fail($sformatf("TILE_NZ of tile %0d is %0d, expected %0d", t, tile_nz[t],
                        tile_mask[t] ? nnz_tile[t] : 0));
       end
-      // Counted cycles come in whole slots of at most one retire each, and a
-      // held slot is a slot of the job
-      if (tile_retired[t] > tile_nz[t] || tile_cycles[t] > job_cycles ||
-          tile_cycles[t] % (16 / lanes) != 0 || 64'(tile_retired[t]) * (16 / lanes) > 64'(tile_cycles[t]) ||
-          64'(tile_stalls[t]) * (16 / lanes) > 64'(job_cycles)) begin
-        fail($sformatf("tile %0d counters out of range: retired %0d cycles %0d nonzeros %0d stall slots %0d", t,
-                       tile_retired[t], tile_cycles[t], tile_nz[t], tile_stalls[t]));
+
+      // Every slot from the first retire on is counted but a bank-queue
+      // hold, so every retire is counted, and a slot holds one retire or
+      // one interlock hold at most
+      if (tile_retired[t] != tile_nz[t]) begin
+        fail($sformatf("tile %0d counted %0d of its %0d retires", t, tile_retired[t], tile_nz[t]));
       end
-      if (!tile_mask[t] && (tile_retired[t] != 0 || tile_cycles[t] != 0 || tile_stalls[t] != 0)) begin
+      if (tile_cycles[t] > job_cycles || tile_cycles[t] % slot != 0 ||
+          64'(tile_retired[t]) * slot + 64'(tile_holds[t]) * slot > 64'(tile_cycles[t]) ||
+          64'(tile_stalls[t]) * slot > 64'(job_cycles) || 64'(tile_holds[t]) * slot > 64'(job_cycles)) begin
+        fail($sformatf("tile %0d counters out of range: retired %0d cycles %0d nonzeros %0d bank holds %0d interlock holds %0d",
+                       t, tile_retired[t], tile_cycles[t], tile_nz[t], tile_stalls[t], tile_holds[t]));
+      end
+      if (!tile_mask[t] && (tile_retired[t] != 0 || tile_cycles[t] != 0 || tile_stalls[t] != 0 ||
+                            tile_holds[t] != 0)) begin
         fail($sformatf("disabled tile %0d has nonzero counters", t));
       end
       tile_figure = 0.0;
+      bubbles     = 0;
       if (tile_cycles[t] > 0) begin
         tile_figure = 1000.0 * real'(tile_retired[t]) / real'(tile_cycles[t]);
+        bubbles     = int'(tile_cycles[t] / slot) - int'(tile_retired[t]) - int'(tile_holds[t]);
+      end
+      if (job_cycles > 0 && tile_mask[t]) begin
+        counted_share += real'(tile_cycles[t]) / real'(job_cycles);
       end
       total += tile_figure;
-      $display("tile %0d: nonzeros_per_kcycle %0d, retired %0d in %0d counted cycles, %0d nonzeros, %0d stall slots",
-               t, int'($floor(tile_figure)), tile_retired[t], tile_cycles[t], tile_nz[t], tile_stalls[t]);
+      $display("tile %0d: nonzeros_per_kcycle %0d, retired %0d in %0d counted cycles, %0d nonzeros, %0d bank holds, %0d interlock holds, %0d other idle slots, %0.3f beats a nonzero",
+               t, int'($floor(tile_figure)), tile_retired[t], tile_cycles[t], tile_nz[t], tile_stalls[t],
+               tile_holds[t], bubbles, tile_nz[t] > 0 ? 2.0 * real'(segment_bursts[t]) / real'(tile_nz[t]) : 0.0);
     end
     figure = int'($floor(total));
 
@@ -598,9 +650,12 @@ module cluster_tb;
     if (longint'(job_cycles) < lower || longint'(job_cycles) > upper) begin
       fail($sformatf("JOB_CYCLES is %0d, outside %0d..%0d", job_cycles, lower, upper));
     end
-    $display("case %s: nonzeros_per_kcycle %0d, JOB_CYCLES %0d, READ_BEATS %0d, read beats per nonzero %0.2f",
-             case_name, figure, job_cycles, read_beats,
+    $display("case %s: nonzeros_per_kcycle %0d, wall clock %0.0f a kcycle, counted share %0.3f, JOB_CYCLES %0d, READ_BEATS %0d, read beats per nonzero %0.2f",
+             case_name, figure, job_cycles > 0 ? 1000.0 * real'(nnz_total) / real'(job_cycles) : 0.0,
+             counted_share / real'($countones(tile_mask)), job_cycles, read_beats,
              nnz_total > 0 ? real'(read_beats) / real'(nnz_total) : 0.0);
+    $display("case %s: reads in flight at most %0d, latency %0d to %0d cycles", case_name,
+             u_channel.max_reads_outstanding, u_channel.min_latency_seen, u_channel.max_latency_seen);
   endtask
 
   // ==========================================================================
@@ -947,7 +1002,7 @@ module cluster_tb;
     for (int a = REG_TENSOR_BASE; a <= REG_SCRATCH; a++) begin
       steps.push_back('{1'b0, 8'(a), 32'h0, 1'b0});
     end
-    for (int a = REG_TILE_BASE; a <= REG_JOB_CYCLES; a++) begin
+    for (int a = REG_TILE_BASE; a <= REG_TILE_HOLDS + TILES - 1; a++) begin
       steps.push_back('{1'b0, 8'(a), 32'h0, 1'b0});
     end
 
@@ -975,13 +1030,16 @@ module cluster_tb;
     steps.push_back('{1'b1, REG_TILE_BASE, 32'h0000_0055, 1'b1});
     steps.push_back('{1'b1, REG_READ_BEATS, 32'h0000_0055, 1'b1});
     steps.push_back('{1'b1, REG_JOB_CYCLES, 32'h0000_0055, 1'b1});
+    steps.push_back('{1'b1, REG_CH_ERRORS, 32'h0000_0303, 1'b1});
+    steps.push_back('{1'b1, REG_TILE_HOLDS + 8'd5, 32'h0000_0055, 1'b1});
+    steps.push_back('{1'b0, REG_CH_ERRORS, 32'h0, 1'b0});
     steps.push_back('{1'b0, REG_ID, id_value, 1'b0});
     steps.push_back('{1'b0, REG_STATUS, STATUS_IDLE, 1'b0});
     steps.push_back('{1'b0, REG_TILE_BASE, 32'h0, 1'b0});
     steps.push_back('{1'b0, REG_JOB_CYCLES, 32'h0, 1'b0});
     for (int i = 0; i < 6; i++) begin
       logic [7:0] unmapped;
-      unmapped = i == 0 ? 8'h08 : i == 1 ? 8'h0F : i == 2 ? 8'h2A : i == 3 ? 8'h3F : i == 4 ? 8'h80 : 8'hFF;
+      unmapped = i == 0 ? 8'h08 : i == 1 ? 8'h0F : i == 2 ? 8'h31 : i == 3 ? 8'h3F : i == 4 ? 8'h80 : 8'hFF;
       steps.push_back('{1'b0, unmapped, 32'h0, 1'b1});
       steps.push_back('{1'b1, unmapped, 32'hFFFF_FFFF, 1'b1});
     end
@@ -1045,51 +1103,191 @@ module cluster_tb;
     check_counters();
   endtask
 
+  task automatic require_figure(input int unsigned least);
+    if (figure < least) begin
+      fail($sformatf("nonzeros_per_kcycle %0d below %0d", figure, least));
+    end
+  endtask
+
+  task automatic require_holds(input bit wanted);
+    for (int t = 0; t < TILES; t++) begin
+      if (tile_mask[t] && wanted && tile_holds[t] == 0) begin
+        fail($sformatf("tile %0d held no slot for the drain interlock", t));
+      end
+      if (tile_mask[t] && !wanted && tile_holds[t] != 0) begin
+        fail($sformatf("tile %0d held %0d slots for the drain interlock", t, tile_holds[t]));
+      end
+    end
+  endtask
+
   // ==========================================================================
-  // Run selection
+  // Channel settings
   // ==========================================================================
-  initial begin
+  task automatic idle_core_reset();
+    phase      = "core reset for new credits";
+    core_rst_n = 1'b0;
+    core_cycles(20);
+    #(core_period_ns * 0.41);
+    core_rst_n = 1'b1;
+    #(ring_side_lag());
+    wait_link();
+  endtask
+
+  // New credit counts are granted only at the next rise of ch_link_up
+  task automatic set_channel(input int unsigned minimum, input int unsigned spread, input int unsigned requests,
+                             input int unsigned write_return_least);
+    bit regrant;
+    regrant = requests != u_channel.req_credits;
+    u_channel.set_channel(minimum, spread, requests, WR_CREDITS, write_return_least);
+    if (regrant) begin
+      idle_core_reset();
+    end
+    $display("channel controller: latency %0d to %0d cycles, %0d request credits, %0d write-beat credits, write slots back %0d to %0d cycles after the last beat",
+             minimum, minimum + spread, requests, WR_CREDITS, write_return_least, WRITE_RETURN);
+  endtask
+
+  // ==========================================================================
+  // Core reset with reads in flight, then a job at once
+  // ==========================================================================
+  // A one-cycle reset pulse while the reads in flight use every request
+  // credit. Those reads still complete at their drawn latency in the model,
+  // so none of their beats may come after ch_link_up has risen again.
+  task automatic reset_with_reads();
+    int unsigned waited;
+    load_case("full_load");
+    program_job();
+    start_job();
+    phase  = "core reset with reads in flight";
+    waited = 0;
+    // Credits in transit back to the cluster keep a few of the 84 out of use
+    while (u_channel.reads_outstanding() < REQ_CREDITS - 6 && waited < 8000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (u_channel.reads_outstanding() < REQ_CREDITS - 6) begin
+      fail($sformatf("at most %0d reads outstanding in %0d cycles, %0d expected", u_channel.max_reads_outstanding,
+                     waited, REQ_CREDITS - 6));
+    end
+    #(core_period_ns * 0.29);
+    core_rst_n  = 1'b0;
+    reset_start = longint'($time);
+    core_cycles(1);
+    #(core_period_ns * 0.5);
+    core_rst_n = 1'b1;
+    reset_end  = longint'($time);
+    while (ch_link_up !== 1'b0) begin
+      @(posedge core_clk);
+    end
+    job_active = 1'b0;
+    #(ring_side_lag());
+    $display("core reset pulse with %0d reads outstanding", u_channel.dropped_reads);
+    phase = "job after a reset pulse";
+    run_case("small");
+    if (u_channel.stale_beats != 0) begin
+      fail($sformatf("%0d beats of reads from before the reset arrived after ch_link_up rose", u_channel.stale_beats));
+    end
+  endtask
+
+  // ==========================================================================
+  // Channel error: reads of one tile back to back against the latency rules
+  // ==========================================================================
+  task automatic channel_error_run();
+    logic [31:0] status;
+    logic [31:0] errors_read;
+    bit          error;
+    bit          answered;
+    int unsigned polls;
+    int          first_tile;
+    load_case("stream_burst");
+    first_tile = -1;
+    for (int t = TILES - 1; t >= 0; t--) begin
+      if (tile_mask[t]) begin
+        first_tile = t;
+      end
+    end
+    u_channel.set_hold(30, 60);
+    channel_error_expected = 1'b1;
+    program_job();
+    start_job();
+    phase  = "channel error";
+    status = '0;
+    polls  = 0;
+    while (status[3] !== 1'b1 && status[1] !== 1'b1 && polls < 400) begin
+      u_ring.access(1'b0, REG_STATUS, '0, EXPECT_OK, 1'b0, '0, 1'b0, status, error, answered);
+      polls++;
+    end
+    u_ring.read_register(REG_CH_ERRORS, errors_read, 1'b0);
+    $display("channel error: STATUS 0x%08h, CH_ERRORS 0x%08h after %0d polls, %0d latency rules broken by the model",
+             status, errors_read, polls, u_channel.rule_breaks);
+    if (u_channel.rule_breaks == 0) begin
+      fail("the fault mode of the channel model kept the latency rules");
+    end
+    if (status[3] !== 1'b1) begin
+      fail("STATUS.ch_error not set by a stream queue overflow");
+    end
+    if (first_tile < 0 || errors_read[8 + first_tile] !== 1'b1) begin
+      fail($sformatf("CH_ERRORS 0x%08h lacks the overflow bit of tile %0d", errors_read, first_tile));
+    end
+
+    // A core reset clears the flags, and a job started at once is exact
+    #(core_period_ns * 0.37);
+    phase      = "core reset after a channel error";
+    core_rst_n = 1'b0;
+    core_cycles(20);
+    job_active = 1'b0;
+    u_channel.set_hold(0, 0);
+    channel_error_expected = 1'b0;
+    #(core_period_ns * 0.52);
+    core_rst_n = 1'b1;
+    #(ring_side_lag());
+    u_ring.check_register(REG_CH_ERRORS, 32'h0, 1'b1);
+    u_ring.read_register(REG_STATUS, status, 1'b0);
+    if (status[3:0] & 4'b1011) begin
+      fail($sformatf("STATUS 0x%08h after the core reset", status));
+    end
+    phase = "job after a channel error";
+    run_case("small");
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+  task automatic run_test();
     string cases [$];
-    $timeformat(-9, 3, " ns", 0);
-    test_name = "full_load";
-    seed      = 1;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    #0.1;
-    random_state = random_state ^ (seed * 32'h2F0B_1D63);
+    bit    traffic;
+    phase = test_name;
     u_channel.configure(seed, test_name == "random" ? 20 : 3);
     u_ring.configure(seed, test_name == "random" ? 70 : test_name == "ring_reset" ? 50 : 100);
-    $display("cluster bench: test %s seed %0d core period %0.4f ns", test_name, seed, core_period_ns);
-
-    initial_reset();
-    phase = "first access";
-    u_ring.read_register(REG_ID, id_value, 1'b0);
-    lanes = id_value[15:8];
-    $display("ID 0x%08h, %0d lanes", id_value, lanes);
-    if (id_value[31:16] != 16'h4D54 || id_value[7:0] != 8'd1 || !(lanes == 2 || lanes == 4)) begin
-      fail($sformatf("ID reads 0x%08h", id_value));
-      lanes = 4;
+    if (test_name == "slow_channel") begin
+      set_channel(SLOW_LATENCY_MIN, LATENCY_SPREAD, SLOW_REQ_CREDITS, WRITE_RETURN);
+    end else begin
+      set_channel(LATENCY_MIN, LATENCY_SPREAD, REQ_CREDITS, 1);
     end
 
     case (test_name)
-      "full_load":    cases = '{"full_load"};
-      "partial_load": cases = '{"partial_load"};
-      "idle":         cases.delete();
-      "core_reset":   cases = '{"small"};
-      "ring_reset":   cases = '{"small"};
-      "refill":       cases = '{"refill", "refill_tail"};
-      "apart_blocks": cases = '{"apart_blocks", "empty_slices", "odd_blocks"};
-      "special":      cases = '{"special"};
-      "random":       cases = '{$sformatf("random_%0d", seed)};
-      "unbalanced":   cases = '{"unbalanced"};
-      "low_density":  cases = '{"low_density"};
+      "full_load", "slow_channel": cases = '{"full_load"};
+      "partial_load":  cases = '{"partial_load"};
+      "idle", "core_reset", "channel_error": cases.delete();
+      "ring_reset":    cases = '{"small"};
+      "refill":        cases = '{"refill"};
+      "apart_blocks":  cases = '{"apart_blocks", "empty_slices", "odd_blocks"};
+      "special":       cases = '{"special"};
+      "random":        cases = '{$sformatf("random_%0d", seed)};
+      "unbalanced":    cases = '{"unbalanced"};
+      "low_density":   cases = '{"low_density"};
+      "drain_overlap": cases = '{"drain_overlap", "short_slice", "heavy_slice"};
+      "many_groups":   cases = '{"many_groups"};
+      "group_change":  cases = '{"group_change"};
+      "small_blocks":  cases = '{"small_blocks_90", "small_blocks_140"};
       default: begin
         fail({"unknown test ", test_name});
         finish_run();
       end
     endcase
 
-    if (test_name != "full_load" && test_name != "refill") begin
+    traffic = test_name != "full_load" && test_name != "slow_channel" && test_name != "refill" &&
+              test_name != "low_density" && test_name != "small_blocks";
+    if (traffic) begin
       start_traffic();
     end
     if (test_name == "idle") begin
@@ -1102,30 +1300,111 @@ module cluster_tb;
       long_core_reset();
       second_request();
       crossing_resets();
+      reset_with_reads();
       core_reset_trials();
     end
+    if (test_name == "channel_error") begin
+      channel_error_run();
+    end
 
-    // Interleaved refills never hold a slot. Refill tails of one set while
-    // the lanes read must hold some in every tile.
     foreach (cases[i]) begin
       run_case(cases[i]);
+      if (test_name == "full_load") begin
+        $display("FIGURE nonzeros_per_kcycle %0d", figure);
+        require_figure(375 * lanes);
+      end
+      if (test_name == "slow_channel") begin
+        $display("slow channel: nonzeros_per_kcycle %0d", figure);
+        require_figure(375 * lanes);
+      end
+      if (test_name == "low_density" || cases[i] == "small_blocks_140") begin
+        require_figure(375 * lanes);
+      end
+      if (cases[i] == "drain_overlap" || cases[i] == "many_groups") begin
+        require_holds(1'b1);
+      end
+      if (cases[i] == "heavy_slice") begin
+        require_holds(1'b0);
+      end
+      if (cases[i] == "many_groups") begin
+        $display("many groups: nonzeros_per_kcycle %0d against the channel bound of %0.0f", figure,
+                 1000.0 * real'(nnz_total) / real'(read_beats + 2 * num_groups * $countones(tile_mask) * ROWS_PER_TILE));
+      end
+      if (cases[i] == "group_change") begin
+        $display("group change: nonzeros_per_kcycle %0d, wall clock %0.0f a kcycle", figure,
+                 1000.0 * real'(nnz_total) / real'(job_cycles));
+      end
       for (int t = 0; t < TILES; t++) begin
         if (cases[i] == "refill" && tile_stalls[t] != 0) begin
           fail($sformatf("tile %0d held %0d slots for a full bank write queue", t, tile_stalls[t]));
         end
-        if (cases[i] == "refill_tail" && tile_mask[t] && tile_stalls[t] == 0) begin
-          fail($sformatf("tile %0d held no slot during refill tails of one set", t));
+      end
+    end
+
+    // The paced refill tail keeps every bank queue low at a fixed latency,
+    // and each tile at its rate when the latency varies
+    if (test_name == "refill") begin
+      set_channel(LATENCY_MIN, 0, REQ_CREDITS, 1);
+      run_case("refill_tail");
+      for (int t = 0; t < TILES; t++) begin
+        if (tile_mask[t] && tile_stalls[t] != 0) begin
+          fail($sformatf("tile %0d held %0d slots for a bank queue behind a paced refill", t, tile_stalls[t]));
+        end
+      end
+      set_channel(LATENCY_MIN, LATENCY_SPREAD, REQ_CREDITS, 1);
+      run_case("refill_tail");
+      for (int t = 0; t < TILES; t++) begin
+        if (tile_mask[t] && 1000 * tile_retired[t] < 250 * lanes / 4 * tile_cycles[t]) begin
+          fail($sformatf("tile %0d reads %0d nonzeros a kcycle in refill tails", t,
+                         1000 * tile_retired[t] / (tile_cycles[t] > 0 ? tile_cycles[t] : 1)));
         end
       end
     end
-    stop_traffic();
+    if (traffic) begin
+      stop_traffic();
+    end
+  endtask
 
-    if (test_name == "full_load") begin
-      $display("FIGURE nonzeros_per_kcycle %0d", figure);
-      if (figure < 375 * lanes) begin
-        fail($sformatf("nonzeros_per_kcycle %0d below %0d", figure, 375 * lanes));
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+  // +test takes one run or several separated by commas
+  initial begin
+    string tests [$];
+    string list;
+    int    from;
+    $timeformat(-9, 3, " ns", 0);
+    list = "full_load";
+    seed = 1;
+    void'($value$plusargs("test=%s", list));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", cases_dir));
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.substr(i, i) == ",") begin
+        tests.push_back(list.substr(from, i - 1));
+        from = i + 1;
       end
     end
+    #0.1;
+    random_state = random_state ^ (seed * 32'h2F0B_1D63);
+    $display("cluster bench: test %s seed %0d core period %0.4f ns", list, seed, core_period_ns);
+
+    initial_reset();
+    phase = "first access";
+    u_ring.read_register(REG_ID, id_value, 1'b0);
+    lanes = id_value[15:8];
+    $display("ID 0x%08h, %0d lanes", id_value, lanes);
+    if (id_value[31:16] != 16'h4D54 || id_value[7:0] != 8'd1 || !(lanes == 2 || lanes == 4)) begin
+      fail($sformatf("ID reads 0x%08h", id_value));
+      lanes = 4;
+    end
+
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      run_test();
+    end
+    $display("FIGURE max_reads_in_flight %0d", u_channel.max_reads_outstanding);
     finish_run();
   end
 

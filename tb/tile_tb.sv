@@ -37,6 +37,7 @@ module tile_tb;
   logic         sts_block_done;
   logic         sts_drain_done;
   logic         sts_bank_stall;
+  logic         sts_drain_hold;
   logic         sts_busy;
   logic         scan_en;
   logic [7:0]   scan_in;
@@ -65,6 +66,7 @@ module tile_tb;
     .sts_block_done (sts_block_done),
     .sts_drain_done (sts_drain_done),
     .sts_bank_stall (sts_bank_stall),
+    .sts_drain_hold (sts_drain_hold),
     .sts_busy       (sts_busy),
     .scan_en        (scan_en),
     .scan_in        (scan_in),
@@ -84,6 +86,9 @@ module tile_tb;
   bit           grouped_refill;
   longint       cycle;
   bit           checks_on;
+  string        cases_dir;
+  int unsigned  first_beat_least;
+  int unsigned  first_beat_most;
 
   // Case data
   string        case_name;
@@ -106,6 +111,7 @@ module tile_tb;
   int unsigned  drains_done;
   int unsigned  rows_drained;
   int unsigned  stall_cycles;
+  int unsigned  hold_cycles;
   longint       first_retire;
   longint       last_retire;
   logic         drain_req_q;
@@ -132,6 +138,9 @@ module tile_tb;
     grouped_refill = 1'b0;
     cycle          = 0;
     checks_on      = 1'b0;
+    cases_dir      = "tests/cases/";
+    first_beat_least = 0;
+    first_beat_most  = 0;
     phase          = "reset";
     case_name      = "";
     credits        = 2;
@@ -140,6 +149,7 @@ module tile_tb;
     drains_done    = 0;
     rows_drained   = 0;
     stall_cycles   = 0;
+    hold_cycles    = 0;
     first_retire   = -1;
     last_retire    = -1;
     drain_req_q    = 1'b0;
@@ -231,7 +241,7 @@ module tile_tb;
     drain_req_q <= drain_req;
     if (checks_on) begin
       if ($isunknown({csf_credit, drain_req, drain_valid, sts_retire, sts_block_done, sts_drain_done,
-                      sts_bank_stall, sts_busy})) begin
+                      sts_bank_stall, sts_drain_hold, sts_busy})) begin
         fail("unknown value on a control output");
       end
       if (csf_credit) begin
@@ -262,6 +272,9 @@ module tile_tb;
       if (sts_bank_stall) begin
         stall_cycles++;
       end
+      if (sts_drain_hold) begin
+        hold_cycles++;
+      end
     end
   end
 
@@ -273,7 +286,7 @@ module tile_tb;
     int unsigned words;
     int unsigned enabled;
     int unsigned pick;
-    directory = {"tests/cases/", name, "/"};
+    directory = {cases_dir, name, "/"};
     case_name = name;
     phase     = {"load ", name};
 
@@ -305,7 +318,7 @@ module tile_tb;
     // enabled tile's share back to back, so that a share with an even block count starts while the
     // one before still drains
     job_tiles.delete();
-    if (test_name == "full_load") begin
+    if (test_name == "full_load" || test_name == "many_groups") begin
       job_tiles.push_back(0);
     end else if (test_name == "random") begin
       enabled = 0;
@@ -445,7 +458,7 @@ module tile_tb;
         csf_valid     = 1'b1;
         csf_data      = mem[address + w / 8][64 * (w % 8) +: 64];
         csf_last      = w == words - 1;
-        csf_group_end = w == words - 1 && s % num_blocks == num_blocks - 1;
+        csf_group_end = s % num_blocks == num_blocks - 1;
         @(negedge core_clk);
         csf_valid     = 1'b0;
         csf_last      = 1'b0;
@@ -473,14 +486,26 @@ module tile_tb;
         drain_grant = 1'b1;
         @(negedge core_clk);
         drain_grant = 1'b0;
-        waited = 0;
-        while (!drain_valid && waited < 64) begin
+
+        // The first beat comes 5 cycles after the grant at the earliest, and
+        // later by a slot for every slot with an update that the drain waits for
+        waited = 1;
+        while (!drain_valid && waited < 4096) begin
           @(negedge core_clk);
           waited++;
         end
         if (!drain_valid) begin
-          fail($sformatf("no drain beat within 64 cycles of the grant for row %0d of tile %0d", row, tile));
+          fail($sformatf("no drain beat within 4096 cycles of the grant for row %0d of tile %0d", row, tile));
           finish_run();
+        end
+        if (waited < 5) begin
+          fail($sformatf("first drain beat of row %0d %0d cycles after its grant", row, waited));
+        end
+        if (first_beat_least == 0 || waited < first_beat_least) begin
+          first_beat_least = waited;
+        end
+        if (waited > first_beat_most) begin
+          first_beat_most = waited;
         end
         for (int q = 0; q < 4; q++) begin
           if (!drain_valid) begin
@@ -509,8 +534,8 @@ module tile_tb;
     if (drain_valid) begin
       fail("drain beat without a grant");
     end
-    $display("case %s: %0d rows of tile %0d compared, %0d mismatches", case_name,
-             num_groups * ROWS_PER_TILE, tile, reported);
+    $display("case %s: %0d rows of tile %0d compared, %0d mismatches, first beats %0d to %0d cycles after the grant",
+             case_name, num_groups * ROWS_PER_TILE, tile, reported, first_beat_least, first_beat_most);
   endtask
 
   // ==========================================================================
@@ -555,6 +580,7 @@ module tile_tb;
     drains_done  = 0;
     rows_drained = 0;
     stall_cycles = 0;
+    hold_cycles  = 0;
     first_retire = -1;
     last_retire  = -1;
     cfg_enable = 1'b1;
@@ -584,8 +610,8 @@ module tile_tb;
     end
     cfg_enable = 1'b0;
     if (first_retire >= 0) begin
-      $display("%0d nonzeros in %0d cycles from first to last retire, %0d stall cycles", retired,
-               last_retire - first_retire + 1, stall_cycles);
+      $display("%0d nonzeros in %0d cycles from first to last retire, %0d bank holds, %0d interlock holds", retired,
+               last_retire - first_retire + 1, stall_cycles, hold_cycles);
     end
     repeat (16) @(negedge core_clk);
   endtask
@@ -600,6 +626,7 @@ module tile_tb;
     seed      = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", cases_dir));
     #0.1;
     random_state = random_state ^ (seed * 32'h2F0B_1D63);
     $display("tile bench: test %s seed %0d core period %0.4f ns", test_name, seed, core_period_ns);
@@ -614,8 +641,11 @@ module tile_tb;
       "full_load": begin
         cases = '{"full_load"};
       end
-      "small", "special": begin
+      "small", "special", "many_groups": begin
         cases = '{test_name};
+      end
+      "drain_overlap": begin
+        cases = '{"drain_overlap", "short_slice", "heavy_slice"};
       end
       "refill": begin
         cases = '{"refill", "refill_tail"};
@@ -661,6 +691,14 @@ module tile_tb;
       end
       if (cases[i] == "refill_tail" && stall_cycles == 0) begin
         fail("no slot held during refill tails of one set");
+      end
+
+      // The next group meets rows the drain has not taken yet
+      if ((cases[i] == "drain_overlap" || cases[i] == "many_groups") && hold_cycles == 0) begin
+        fail("no slot held for the drain interlock");
+      end
+      if (cases[i] == "heavy_slice" && hold_cycles != 0) begin
+        fail($sformatf("%0d slots held for the drain interlock behind a heavy slice", hold_cycles));
       end
     end
     finish_run();

@@ -10,15 +10,21 @@ module apart #(
   input  logic [16/LANES-1:0]         phase_hot,
   input  logic                        row_update,
   input  logic [6:0]                  row_il,
+  input  logic                        row_first,
   input  logic [127:0]                o_word,
   input  logic                        o_valid,
   input  logic [1:0]                  o_index,
-  input  logic                        group_wait,
+  input  logic                        drain_owed,
+  input  logic [7:0]                  pass_row,
+  input  logic [mttkrp_pkg::TILE_ROWS-1:0] row_written,
   input  logic                        drain_grant,
   output logic                        drain_req,
   output logic                        drain_valid,
   output logic [127:0]                drain_data,
   output logic [6:0]                  drain_row,
+  output logic                        drain_taken,
+  output logic                        drain_clear,
+  output logic [1:0]                  drained,
   output logic                        drain_done,
   output logic                        busy
 );
@@ -31,12 +37,13 @@ module apart #(
   // next read.
   localparam bit FORWARD = (SLOT == 4);
 
-  // Cycles from the walker's group end to the first drain read; the last
-  // write of the group lands at most 24 + 4*STEP cycles after it
-  localparam int DRAIN_DELAY = 28 + 4 * STEP;
+  // A row is final this many cycles after the walker has passed it, since
+  // the last write of an update lands at most 24 + 4*STEP cycles after its
+  // decision
+  localparam int FINAL_DELAY = 28 + 4 * STEP;
 
-  localparam int PH_LOOK  = 14 % SLOT;
   localparam int PH_ROW   = 15 % SLOT;
+  localparam int PH_READ0 = (15 + STEP) % SLOT;
   localparam int PH_ADD   = (17 + STEP) % SLOT;
   localparam int PH_WRITE = (21 + STEP) % SLOT;
 
@@ -47,28 +54,12 @@ module apart #(
   end
 
   // ==========================================================================
-  // Row valid bits
-  // ==========================================================================
-  logic [mttkrp_pkg::TILE_ROWS-1:0] row_written_q;
-  logic [6:0]                        drain_row_q;
-
-  // ==========================================================================
   // Row stage at the read decisions
   // ==========================================================================
   logic        read_update_q;
   logic [6:0]  read_il_q;
   logic        read_first_q;
   logic        read_forward_q;
-  logic [15:0] look_group_q;
-
-  // The valid bit of the row is looked up in two steps, a group of sixteen
-  // one cycle ahead of the row stage; the previous slot has set its own bit
-  // by then
-  always_ff @(posedge clk) begin
-    if (phase_hot[PH_LOOK] && row_update) begin
-      look_group_q <= row_written_q[16*row_il[6:4] +: 16];
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (local_rst) begin
@@ -81,51 +72,8 @@ module apart #(
   always_ff @(posedge clk) begin
     if (phase_hot[PH_ROW] && row_update) begin
       read_il_q      <= row_il;
-      read_first_q   <= !look_group_q[row_il[3:0]];
+      read_first_q   <= row_first;
       read_forward_q <= FORWARD && read_update_q && (read_il_q == row_il);
-    end
-  end
-
-  // Valid bits change one cycle after the row stage is taken or the row's
-  // last beat is decided, through registered two-level decodes (group of
-  // eight rows, row in group) that keep the 128 enables shallow. At four
-  // cycles a slot the next slot looks the bit up one cycle after it changed.
-  logic        clear_next;
-  logic [15:0] set_group_q;
-  logic [7:0]  set_row_q;
-  logic [15:0] clear_group_q;
-  logic [7:0]  clear_row_q;
-
-  always_ff @(posedge clk) begin
-    if (local_rst) begin
-      set_group_q   <= '0;
-      clear_group_q <= '0;
-    end else begin
-      set_group_q   <= (phase_hot[PH_ROW] && row_update) ? (16'd1 << row_il[6:3]) : '0;
-      clear_group_q <= clear_next ? (16'd1 << drain_row_q[6:3]) : '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (phase_hot[PH_ROW] && row_update) begin
-      set_row_q <= 8'd1 << row_il[2:0];
-    end
-    if (clear_next) begin
-      clear_row_q <= 8'd1 << drain_row_q[2:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (local_rst) begin
-      row_written_q <= '0;
-    end else begin
-      for (int r = 0; r < mttkrp_pkg::TILE_ROWS; r++) begin
-        if (set_group_q[r / 8] && set_row_q[r % 8]) begin
-          row_written_q[r] <= 1'b1;
-        end else if (clear_group_q[r / 8] && clear_row_q[r % 8]) begin
-          row_written_q[r] <= 1'b0;
-        end
-      end
     end
   end
 
@@ -178,9 +126,8 @@ module apart #(
   logic [3:0]   write_valid_q;
   logic [1:0]   write_word_q [4];
   logic [127:0] sum;
-  logic         drain_step;
   logic         drain_read;
-  logic         drain_read_high;
+  logic [6:0]   drain_row_q;
 
   always_ff @(posedge clk) begin
     if (local_rst) begin
@@ -207,8 +154,7 @@ module apart #(
     end else begin
       for (int m = 0; m < 2; m++) begin
         mem_ce_q[m] <= (write_valid_q[3] && (write_word_q[3][0] == 1'(m)))
-                    || (rmw_read && (read_word[0] == 1'(m)))
-                    || drain_read;
+                    || ((rmw_read || drain_read) && (read_word[0] == 1'(m)));
         mem_we_q[m] <= write_valid_q[3] && (write_word_q[3][0] == 1'(m));
       end
       mem_read_q <= mem_ce_q & ~mem_we_q;
@@ -222,8 +168,8 @@ module apart #(
         mem_wdata_q[m] <= sum;
       end else if (rmw_read && (read_word[0] == 1'(m))) begin
         mem_addr_q[m] <= {read_il_q, read_word[1]};
-      end else if (drain_step) begin
-        mem_addr_q[m] <= {drain_row_q, drain_read_high};
+      end else if (drain_read && (read_word[0] == 1'(m))) begin
+        mem_addr_q[m] <= {drain_row_q, read_word[1]};
       end
     end
   end
@@ -306,58 +252,111 @@ module apart #(
   // ==========================================================================
   // Drain
   // ==========================================================================
-  // A row is read as two macro pairs two cycles apart, so that word 1 is
-  // still in its read register when it is sent. Rows never written are sent
-  // as zeros without a read. The row's valid bit is looked up in two steps
-  // before the request, to keep the 128-way select off the macro enables.
+  // Rows leave in ascending order, one for each grant. A row is read in the
+  // read cycles of the first slot whose row stage holds no update, word q in
+  // the cycle where an update of that slot would read it, so the four beats
+  // leave on consecutive cycles and never meet an update in a macro. Rows
+  // never written in the group are sent as zeros without a read.
   typedef enum logic [2:0] {
     DRAIN_IDLE,
-    DRAIN_WAIT,
     DRAIN_GROUP,
     DRAIN_PREP,
     DRAIN_READY,
+    DRAIN_SLOT,
     DRAIN_SEND,
-    DRAIN_DONE,
-    DRAIN_HOLD
+    DRAIN_DONE
   } drain_state_t;
 
+  // Beats leave at sequence counts 8 to 11. A read's word 0 is in its read
+  // register 3*STEP cycles after the slot is taken, and a zero row's first
+  // beat follows the grant as a read taken at once would.
+  localparam logic [3:0] TAKE_SEQ = 4'(9 - 3 * STEP);
+  localparam logic [3:0] ZERO_SEQ = 4'd6;
+
   drain_state_t drain_state_q;
-  logic [5:0]   drain_count_q;
-  logic [2:0]   drain_seq_q;
+  logic         drain_taken_q;
+  logic [3:0]   drain_seq_q;
+  logic [1:0]   drained_q;
   logic [15:0]  drain_group_q;
   logic         drain_row_written_q;
+  logic         drain_slot_q;
+  logic         slot_free;
+  logic         drain_take;
+  logic         drain_final;
 
-  assign drain_step      = ((drain_state_q == DRAIN_READY) && drain_grant)
-                        || ((drain_state_q == DRAIN_SEND) && (drain_seq_q == 3'd1));
-  assign drain_read      = drain_step && drain_row_written_q;
-  assign drain_read_high = (drain_state_q == DRAIN_SEND);
+  // ==========================================================================
+  // Final rows
+  // ==========================================================================
+  // The walker's pass row is sampled and becomes final_row_q FINAL_DELAY
+  // cycles later, so rows below final_row_q were passed that long ago. A new
+  // sample is taken only when the last one has aged, so that a pass row that
+  // moves every slot still ages. The drain therefore trails the walker by
+  // one to two delays.
+  logic [7:0] pass_sample_q;
+  logic [5:0] pass_wait_q;
+  logic [7:0] final_row_q;
+
+  always_ff @(posedge clk) begin
+    if (local_rst || (drain_state_q == DRAIN_DONE)) begin
+      pass_wait_q <= '0;
+      final_row_q <= '0;
+    end else if (pass_wait_q != 6'd0) begin
+      pass_wait_q <= pass_wait_q - 6'd1;
+      if (pass_wait_q == 6'd1) begin
+        final_row_q <= pass_sample_q;
+      end
+    end else if (pass_row > final_row_q) begin
+      pass_wait_q <= 6'(FINAL_DELAY);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((pass_wait_q == 6'd0) && (pass_row > final_row_q)) begin
+      pass_sample_q <= pass_row;
+    end
+  end
+
+  assign drain_final = (final_row_q > {1'b0, drain_row_q});
+
+  // ==========================================================================
+  // Drain sequence
+  // ==========================================================================
+  assign slot_free  = phase_hot[PH_READ0] && !read_update_q;
+  assign drain_take = drain_row_written_q && slot_free
+                   && (((drain_state_q == DRAIN_READY) && drain_grant) || (drain_state_q == DRAIN_SLOT));
+  assign drain_read = read_slot && (drain_take || drain_slot_q);
+
+  always_ff @(posedge clk) begin
+    if (local_rst) begin
+      drain_slot_q <= 1'b0;
+    end else if (drain_take) begin
+      drain_slot_q <= 1'b1;
+    end else if (phase_hot[PH_ROW]) begin
+      drain_slot_q <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (local_rst) begin
       drain_state_q <= DRAIN_IDLE;
-      drain_count_q <= '0;
+      drain_taken_q <= 1'b0;
       drain_seq_q   <= '0;
       drain_row_q   <= '0;
+      drained_q     <= '0;
       drain_req     <= 1'b0;
       drain_done    <= 1'b0;
     end else begin
       drain_done <= 1'b0;
       case (drain_state_q)
         DRAIN_IDLE: begin
-          if (group_wait) begin
-            drain_count_q <= 6'(DRAIN_DELAY);
-            drain_state_q <= DRAIN_WAIT;
-          end
-        end
-        DRAIN_WAIT: begin
-          drain_count_q <= drain_count_q - 6'd1;
-          if (drain_count_q == 6'd1) begin
-            drain_row_q   <= '0;
+          if (drain_owed) begin
             drain_state_q <= DRAIN_GROUP;
           end
         end
         DRAIN_GROUP: begin
-          drain_state_q <= DRAIN_PREP;
+          if (drain_final) begin
+            drain_state_q <= DRAIN_PREP;
+          end
         end
         DRAIN_PREP: begin
           drain_req     <= 1'b1;
@@ -365,15 +364,32 @@ module apart #(
         end
         DRAIN_READY: begin
           if (drain_grant) begin
-            drain_req     <= 1'b0;
-            drain_seq_q   <= '0;
+            drain_req <= 1'b0;
+            if (!drain_row_written_q) begin
+              drain_taken_q <= 1'b1;
+              drain_seq_q   <= ZERO_SEQ;
+              drain_state_q <= DRAIN_SEND;
+            end else if (drain_take) begin
+              drain_taken_q <= 1'b1;
+              drain_seq_q   <= TAKE_SEQ;
+              drain_state_q <= DRAIN_SEND;
+            end else begin
+              drain_state_q <= DRAIN_SLOT;
+            end
+          end
+        end
+        DRAIN_SLOT: begin
+          if (drain_take) begin
+            drain_taken_q <= 1'b1;
+            drain_seq_q   <= TAKE_SEQ;
             drain_state_q <= DRAIN_SEND;
           end
         end
         DRAIN_SEND: begin
-          drain_seq_q <= drain_seq_q + 3'd1;
-          if (drain_seq_q == 3'd5) begin
-            drain_row_q <= drain_row_q + 7'd1;
+          drain_seq_q <= drain_seq_q + 4'd1;
+          if (drain_seq_q == 4'd11) begin
+            drain_taken_q <= 1'b0;
+            drain_row_q   <= drain_row_q + 7'd1;
             if (drain_row_q == 7'd127) begin
               drain_state_q <= DRAIN_DONE;
             end else begin
@@ -381,35 +397,55 @@ module apart #(
             end
           end
         end
-        DRAIN_DONE: begin
-          drain_done    <= 1'b1;
-          drain_state_q <= DRAIN_HOLD;
-        end
         default: begin
-          if (!group_wait) begin
-            drain_state_q <= DRAIN_IDLE;
-          end
+          drain_done    <= 1'b1;
+          drained_q     <= drained_q + 2'd1;
+          drain_state_q <= DRAIN_IDLE;
         end
       endcase
     end
   end
 
+  // The row's valid bit is looked up in two steps once the row is final, to
+  // keep the 128-way select off the macro enables
   always_ff @(posedge clk) begin
-    if (drain_state_q == DRAIN_GROUP) begin
-      drain_group_q <= row_written_q[16*drain_row_q[6:4] +: 16];
+    if ((drain_state_q == DRAIN_GROUP) && drain_final) begin
+      drain_group_q <= row_written[16*drain_row_q[6:4] +: 16];
     end
     if (drain_state_q == DRAIN_PREP) begin
       drain_row_written_q <= drain_group_q[drain_row_q[3:0]];
     end
   end
 
-  assign clear_next = (drain_state_q == DRAIN_SEND) && (drain_seq_q == 3'd4);
-
-  // Beats 0..3 leave at steps 2..5, from the two read registers in turn
-  assign drain_valid = (drain_state_q == DRAIN_SEND) && (drain_seq_q >= 3'd2);
+  assign drain_valid = (drain_state_q == DRAIN_SEND) && drain_seq_q[3];
   assign drain_data  = drain_row_written_q ? read_data_q[drain_seq_q[0]] : '0;
   assign drain_row   = drain_row_q;
+  assign drain_taken = drain_taken_q;
+  assign drain_clear = drain_take;
+  assign drained     = drained_q;
 
   assign busy = (drain_state_q != DRAIN_IDLE);
+
+  // ==========================================================================
+  // Interlock assertions
+  // ==========================================================================
+  // A row is taken only when final, and no write of the row lands between
+  // its take and its last beat. The next group writes a taken row no sooner
+  // than 25 cycles after the take, so any such write is the drained group's.
+  // Every write also finds the row's valid bit set, which the drain clears
+  // two cycles after the take and the next group sets again no sooner than
+  // three cycles after its decision.
+  always_ff @(posedge clk) begin
+    if (!local_rst) begin
+      assert (!((drain_take || ((drain_state_q == DRAIN_READY) && drain_grant)) && !drain_final))
+        else $error("apart: drain takes a row that is not final");
+      assert (!(write_valid_q[3] && drain_taken_q && (write_il_q == drain_row_q)))
+        else $error("apart: row written after its drain read");
+      assert (!(write_valid_q[3] && !row_written[write_il_q]))
+        else $error("apart: row written with its valid bit clear");
+      assert (!(drain_read && rmw_read))
+        else $error("apart: drain read in a slot with an update");
+    end
+  end
 
 endmodule

@@ -67,7 +67,7 @@ module csf_buf (
       if (wr_close && (wr_half_q == 1'(h))) begin
         count_q[h]     <= wr_addr_q;
         final_q[h]     <= in_last;
-        group_end_q[h] <= in_last && in_group_end;
+        group_end_q[h] <= in_group_end;
       end
     end
   end

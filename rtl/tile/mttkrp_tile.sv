@@ -26,6 +26,7 @@ module mttkrp_tile #(
   output logic         sts_block_done,
   output logic         sts_drain_done,
   output logic         sts_bank_stall,
+  output logic         sts_drain_hold,
   output logic         sts_busy,
   input  logic         scan_en,
   input  logic [7:0]   scan_in,
@@ -91,7 +92,7 @@ module mttkrp_tile #(
   // Control, reset and clock gates
   // ==========================================================================
   logic slot_valid;
-  logic group_wait;
+  logic drain_owed;
   logic apart_busy;
 
   tile_ctl #(.LANES(LANES)) u_ctl (
@@ -101,7 +102,7 @@ module mttkrp_tile #(
     .scan_en      (scan_en),
     .tile_busy    (tile_busy),
     .slot_valid   (slot_valid),
-    .group_wait   (group_wait),
+    .drain_owed   (drain_owed),
     .apart_busy   (apart_busy),
     .tile_clk     (tile_clk),
     .lanes_clk    (lanes_clk),
@@ -149,6 +150,13 @@ module mttkrp_tile #(
   // ==========================================================================
   logic [1:0]  half_loaded;
   logic        bank_hold;
+  logic [1:0]  drained;
+  logic [6:0]  drain_row_int;
+  logic        drain_taken;
+  logic        drain_clear;
+  logic [7:0]  pass_row;
+  logic [mttkrp_pkg::TILE_ROWS-1:0] row_written;
+  logic        row_first;
   logic        drain_done;
   logic        block_end;
   logic        block_end_half;
@@ -164,6 +172,7 @@ module mttkrp_tile #(
   logic        slot_slice_end;
   logic        retire;
   logic        bank_stall;
+  logic        drain_stall;
   logic        walker_busy;
 
   walker #(.LANES(LANES)) u_walker (
@@ -180,11 +189,17 @@ module mttkrp_tile #(
     .word_skip        (word_skip),
     .half_loaded      (half_loaded),
     .bank_hold        (bank_hold),
-    .drain_done       (drain_done),
+    .drained          (drained),
+    .drain_row        (drain_row_int),
+    .drain_taken      (drain_taken),
+    .drain_clear      (drain_clear),
+    .drain_owed       (drain_owed),
+    .pass_row         (pass_row),
+    .row_written      (row_written),
+    .row_first        (row_first),
     .block_end        (block_end),
     .block_end_half   (block_end_half),
     .block_done       (block_done),
-    .group_wait       (group_wait),
     .slot_valid       (slot_valid),
     .slot_value       (slot_value),
     .slot_kl          (slot_kl),
@@ -197,6 +212,7 @@ module mttkrp_tile #(
     .slot_slice_end   (slot_slice_end),
     .retire           (retire),
     .bank_stall       (bank_stall),
+    .drain_stall      (drain_stall),
     .busy             (walker_busy)
   );
 
@@ -287,7 +303,6 @@ module mttkrp_tile #(
   logic         drain_req_int;
   logic         drain_valid_int;
   logic [127:0] drain_data_int;
-  logic [6:0]   drain_row_int;
 
   apart #(.LANES(LANES)) u_apart (
     .clk         (apart_clk),
@@ -296,15 +311,21 @@ module mttkrp_tile #(
     .phase_hot   (phase_hot),
     .row_update  (row_update),
     .row_il      (row_il),
+    .row_first   (row_first),
     .o_word      (o_word),
     .o_valid     (o_valid),
     .o_index     (o_index),
-    .group_wait  (group_wait),
+    .drain_owed  (drain_owed),
+    .pass_row    (pass_row),
+    .row_written (row_written),
     .drain_grant (drain_grant_q),
     .drain_req   (drain_req_int),
     .drain_valid (drain_valid_int),
     .drain_data  (drain_data_int),
     .drain_row   (drain_row_int),
+    .drain_taken (drain_taken),
+    .drain_clear (drain_clear),
+    .drained     (drained),
     .drain_done  (drain_done),
     .busy        (apart_busy)
   );
@@ -321,6 +342,7 @@ module mttkrp_tile #(
       sts_block_done <= 1'b0;
       sts_drain_done <= 1'b0;
       sts_bank_stall <= 1'b0;
+      sts_drain_hold <= 1'b0;
       sts_busy       <= 1'b0;
     end else begin
       csf_credit     <= credit;
@@ -330,6 +352,7 @@ module mttkrp_tile #(
       sts_block_done <= block_done;
       sts_drain_done <= drain_done;
       sts_bank_stall <= bank_stall;
+      sts_drain_hold <= drain_stall;
       sts_busy       <= unit_busy;
     end
   end
@@ -348,6 +371,6 @@ module mttkrp_tile #(
   assign unit_busy = walker_busy || csf_busy || gather_busy || apart_busy || pipe_busy || bc_valid_q
                   || csf_valid_q;
   assign tile_busy = unit_busy || csf_credit || drain_valid || sts_retire || sts_block_done
-                  || sts_drain_done || sts_bank_stall || sts_busy;
+                  || sts_drain_done || sts_bank_stall || sts_drain_hold || sts_busy;
 
 endmodule

@@ -10,7 +10,7 @@ module tile_ctl #(
   input  logic                scan_en,
   input  logic                tile_busy,
   input  logic                slot_valid,
-  input  logic                group_wait,
+  input  logic                drain_owed,
   input  logic                apart_busy,
   output logic                tile_clk,
   output logic                lanes_clk,
@@ -166,7 +166,7 @@ module tile_ctl #(
     if (rst) begin
       apart_gate_q <= 1'b1;
     end else begin
-      apart_gate_q <= (apart_slots_q != 5'd0) || slot_valid || group_wait || apart_busy;
+      apart_gate_q <= (apart_slots_q != 5'd0) || slot_valid || drain_owed || apart_busy;
     end
   end
 

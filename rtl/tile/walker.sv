@@ -20,11 +20,17 @@ module walker #(
   output logic                        word_skip,
   input  logic [1:0]                  half_loaded,
   input  logic                        bank_hold,
-  input  logic                        drain_done,
+  input  logic [1:0]                  drained,
+  input  logic [6:0]                  drain_row,
+  input  logic                        drain_taken,
+  input  logic                        drain_clear,
+  output logic                        drain_owed,
+  output logic [7:0]                  pass_row,
+  output logic [mttkrp_pkg::TILE_ROWS-1:0] row_written,
+  output logic                        row_first,
   output logic                        block_end,
   output logic                        block_end_half,
   output logic                        block_done,
-  output logic                        group_wait,
   output logic                        slot_valid,
   output logic [15:0]                 slot_value,
   output logic [6:0]                  slot_kl,
@@ -37,20 +43,21 @@ module walker #(
   output logic                        slot_slice_end,
   output logic                        retire,
   output logic                        bank_stall,
+  output logic                        drain_stall,
   output logic                        busy
 );
 
   localparam int SLOT      = 16 / LANES;
   localparam int PH_DECIDE = SLOT - 1;
+  localparam int PH_LOOK   = SLOT - 2;
 
   // The last bank read of a block's final slot comes at most 12 cycles after
   // the walker leaves its segment
   localparam int DONE_DELAY = 16;
 
-  typedef enum logic [1:0] {
+  typedef enum logic {
     WAIT_BLOCK,
-    RUN,
-    WAIT_DRAIN
+    RUN
   } state_t;
 
   logic local_rst;
@@ -69,6 +76,39 @@ module walker #(
   logic [6:0] jl_q;
   logic       first_fiber_q;
   logic       first_nz_q;
+  logic       last_block_q;
+  logic       slice_seen_q;
+  logic [1:0] ended_q;
+
+  // ==========================================================================
+  // Drain position
+  // ==========================================================================
+  // ended_q counts the groups whose last block the walker has left and
+  // drained the groups whose drain is complete, both modulo 4. The walker is
+  // at most two groups ahead: one ahead it updates the next group under the
+  // interlock, two ahead it waits before the first block of group g + 2.
+  logic [1:0] lead;
+  logic       ahead;
+  logic       behind;
+  logic       row_pending;
+
+  assign lead        = ended_q - drained;
+  assign ahead       = (lead != 2'd0);
+  assign behind      = lead[1];
+  assign row_pending = (il_q > drain_row) || ((il_q == drain_row) && !drain_taken);
+  assign drain_owed  = ahead || last_block_q;
+
+  // Rows below pass_row have been passed in the last block of the group
+  // being drained
+  always_comb begin
+    if (ahead) begin
+      pass_row = 8'(mttkrp_pkg::TILE_ROWS);
+    end else if (last_block_q && slice_seen_q) begin
+      pass_row = {1'b0, il_q};
+    end else begin
+      pass_row = '0;
+    end
+  end
 
   // ==========================================================================
   // Head record
@@ -78,17 +118,23 @@ module walker #(
   logic        run_valid;
   logic        start;
   logic        nonzero_ready;
+  logic        drain_hold;
   logic        issue;
   logic        advance;
   logic        seg_end;
+  logic        group_end;
 
   // No wait state at a block start, so the next segment's slice and fiber
   // records fill the free cycles of the previous block's last slot
-  assign start         = (state_q == WAIT_BLOCK) && half_loaded[half_q] && !job_start;
+  assign start         = (state_q == WAIT_BLOCK) && half_loaded[half_q] && !job_start && !behind;
   assign record_type   = record_sel_q ? word_data[63:62] : word_data[31:30];
   assign record        = record_sel_q ? word_data[56:32] : word_data[24:0];
   assign run_valid     = ((state_q == RUN) || start) && word_valid;
   assign nonzero_ready = run_valid && (record_type == mttkrp_pkg::REC_NONZERO) && phase_hot[PH_DECIDE];
+
+  // A slot that ends a slice of the next group waits until the drain has
+  // taken that row
+  assign drain_hold = ahead && record[24] && row_pending;
 
   // A pad record skips the rest of its CSF half at once. When the half does
   // not end the segment, the next half holds only pads and is skipped too.
@@ -105,7 +151,7 @@ module walker #(
           advance = 1'b1;
         end
         mttkrp_pkg::REC_NONZERO: begin
-          issue   = nonzero_ready && !bank_hold;
+          issue   = nonzero_ready && !bank_hold && !drain_hold;
           advance = issue;
         end
         default: begin
@@ -115,15 +161,15 @@ module walker #(
     end
   end
 
-  assign word_pop = advance && record_sel_q;
-  assign seg_end  = (word_pop && word_last) || (word_skip && word_final);
+  assign word_pop  = advance && record_sel_q;
+  assign seg_end   = (word_pop && word_last) || (word_skip && word_final);
+  assign group_end = seg_end && (last_block_q || word_group_end);
 
   always_ff @(posedge clk) begin
     if (local_rst) begin
       state_q      <= WAIT_BLOCK;
       half_q       <= 1'b0;
       record_sel_q <= 1'b0;
-      group_wait   <= 1'b0;
     end else begin
       if (state_q == WAIT_BLOCK) begin
         if (job_start) begin
@@ -131,10 +177,6 @@ module walker #(
         end else if (run_valid) begin
           state_q <= RUN;
         end
-      end
-      if ((state_q == WAIT_DRAIN) && drain_done) begin
-        group_wait <= 1'b0;
-        state_q    <= WAIT_BLOCK;
       end
       if (word_skip) begin
         record_sel_q <= 1'b0;
@@ -144,12 +186,31 @@ module walker #(
       if (seg_end) begin
         half_q       <= !half_q;
         record_sel_q <= 1'b0;
-        if (word_group_end) begin
-          group_wait <= 1'b1;
-          state_q    <= WAIT_DRAIN;
-        end else begin
-          state_q <= WAIT_BLOCK;
+        state_q      <= WAIT_BLOCK;
+      end
+    end
+  end
+
+  // Every word of a group's last block carries the group end flag
+  always_ff @(posedge clk) begin
+    if (local_rst) begin
+      last_block_q <= 1'b0;
+      slice_seen_q <= 1'b0;
+      ended_q      <= '0;
+    end else begin
+      if (seg_end) begin
+        last_block_q <= 1'b0;
+        slice_seen_q <= 1'b0;
+      end else begin
+        if (run_valid && word_group_end) begin
+          last_block_q <= 1'b1;
         end
+        if (run_valid && (record_type == mttkrp_pkg::REC_SLICE)) begin
+          slice_seen_q <= 1'b1;
+        end
+      end
+      if (group_end) begin
+        ended_q <= ended_q + 2'd1;
       end
     end
   end
@@ -185,19 +246,91 @@ module walker #(
   end
 
   // ==========================================================================
+  // Row valid bits
+  // ==========================================================================
+  // A bit is set by the update that the walker decides, three cycles after
+  // the decision, and cleared two cycles after the drain takes the row's
+  // slot. Both go through registered two-level decodes (group of eight rows,
+  // row in group) that keep the 128 enables shallow.
+  logic [mttkrp_pkg::TILE_ROWS-1:0] row_written_q;
+  logic [15:0]                       set_group_q;
+  logic [7:0]                        set_row_q;
+  logic [15:0]                       clear_group_q;
+  logic [7:0]                        clear_row_q;
+  logic [15:0]                       look_group_q;
+
+  always_ff @(posedge clk) begin
+    if (local_rst) begin
+      set_group_q   <= '0;
+      clear_group_q <= '0;
+    end else begin
+      set_group_q   <= (retire && slot_slice_end) ? (16'd1 << slot_il[6:3]) : '0;
+      clear_group_q <= drain_clear ? (16'd1 << drain_row[6:3]) : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (retire && slot_slice_end) begin
+      set_row_q <= 8'd1 << slot_il[2:0];
+    end
+    if (drain_clear) begin
+      clear_row_q <= 8'd1 << drain_row[2:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (local_rst) begin
+      row_written_q <= '0;
+    end else begin
+      for (int r = 0; r < mttkrp_pkg::TILE_ROWS; r++) begin
+        if (set_group_q[r / 8] && set_row_q[r % 8]) begin
+          row_written_q[r] <= 1'b1;
+        end else if (clear_group_q[r / 8] && clear_row_q[r % 8]) begin
+          row_written_q[r] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign row_written = row_written_q;
+
+  // The bit of the slice's row is looked up in two steps, its group of
+  // sixteen one cycle ahead of the decision. An update of the same row in
+  // the slot before, or a drain clear in the same slot, has landed by then.
+  always_ff @(posedge clk) begin
+    if (phase_hot[PH_LOOK]) begin
+      look_group_q <= row_written_q[16*il_q[6:4] +: 16];
+    end
+  end
+
+  // The first-update flag reaches the A-partial row stage with its slot,
+  // which comes LANES slots after the decision, at the same phase
+  logic [LANES-1:0] first_pipe_q;
+
+  always_ff @(posedge clk) begin
+    if (phase_hot[PH_DECIDE]) begin
+      first_pipe_q <= {first_pipe_q[LANES-2:0], !look_group_q[il_q[3:0]]};
+    end
+  end
+
+  assign row_first = first_pipe_q[LANES-1];
+
+  // ==========================================================================
   // Slot registers
   // ==========================================================================
   always_ff @(posedge clk) begin
     if (local_rst) begin
-      slot_valid <= 1'b0;
-      retire     <= 1'b0;
-      bank_stall <= 1'b0;
+      slot_valid  <= 1'b0;
+      retire      <= 1'b0;
+      bank_stall  <= 1'b0;
+      drain_stall <= 1'b0;
     end else begin
       if (phase_hot[PH_DECIDE]) begin
         slot_valid <= issue;
       end
-      retire     <= issue;
-      bank_stall <= nonzero_ready && bank_hold;
+      retire      <= issue;
+      bank_stall  <= nonzero_ready && bank_hold;
+      drain_stall <= nonzero_ready && drain_hold;
     end
   end
 
@@ -249,6 +382,28 @@ module walker #(
   end
 
   assign busy = (state_q != WAIT_BLOCK) || slot_valid || (done_count_q[0] != 5'd0)
-             || (done_count_q[1] != 5'd0);
+             || (done_count_q[1] != 5'd0) || drain_owed;
+
+  // ==========================================================================
+  // Interlock assertions
+  // ==========================================================================
+  // D is the count of rows of the draining group whose drain read or zero
+  // grant has been taken. An update of the next group must stay below D, and
+  // an update of the draining group itself must never meet a row that the
+  // drain has already taken.
+  logic [7:0] taken_rows;
+
+  assign taken_rows = {1'b0, drain_row} + 8'(drain_taken);
+
+  always_ff @(posedge clk) begin
+    if (!local_rst) begin
+      assert (!(issue && record[24] && ahead && ({1'b0, il_q} >= taken_rows)))
+        else $error("walker: next group updates a row before its drain read");
+      assert (!(issue && record[24] && !ahead && ({1'b0, il_q} < taken_rows)))
+        else $error("walker: update of a row that the drain has already taken");
+      assert (lead != 2'd3)
+        else $error("walker: more than two groups ahead of the drain");
+    end
+  end
 
 endmodule

@@ -1,10 +1,13 @@
 // ============================================================================
 // ch_if.sv : channel port, credits, read tag FIFO and return
 // ============================================================================
-module ch_if (
+module ch_if
+  import mttkrp_pkg::*;
+(
   input  logic         clk,
   input  logic         aon_clk,
   input  logic         rst,
+  input  logic         start,
 
   output logic         ch_req_valid,
   output logic         ch_req_write,
@@ -24,6 +27,8 @@ module ch_if (
 
   input  logic         wr_want,
   output logic         wr_ok,
+  output logic         send_ok,
+  input  logic         send_urgent,
   input  logic         wr_req,
   input  logic [27:0]  wr_addr,
   input  logic         wr_beat_valid,
@@ -32,48 +37,96 @@ module ch_if (
   output logic         beat_valid,
   output logic         beat_index,
   output logic [6:0]   beat_tag,
-  output logic [255:0] beat_data
+  output logic [255:0] beat_data,
+
+  output logic         beat_error,
+  output logic         credit_error
 );
 
   // ==========================================================================
-  // Credits and link-up (free-running clock)
+  // Link-up (free-running clock)
   // ==========================================================================
   logic       link_up_q;
-  logic       req_credit_q;
-  logic       wr_credit_q;
-  logic [6:0] req_count;
-  logic [6:0] wr_count;
-  logic       req_avail;
-  logic       wr_avail;
-  logic       req_used;
-
-  assign req_avail = (req_count != 7'd0);
-  assign wr_avail  = (wr_count[6:1] != 6'd0);
-
-  // A drain row reserves its request slot and both beat credits when it is
-  // granted. A read waits in the cycle of a reservation and in the cycle in
-  // which the write request itself goes out.
-  assign wr_ok     = wr_want & req_avail & wr_avail;
-  assign rd_accept = rd_offer_valid & req_avail & ~wr_ok & ~wr_req;
-  assign req_used  = rd_accept | wr_ok;
+  logic [7:0] link_wait;
 
   always_ff @(posedge aon_clk) begin
     if (rst) begin
-      link_up_q    <= 1'b0;
-      req_credit_q <= 1'b0;
-      wr_credit_q  <= 1'b0;
-      req_count    <= 7'd0;
-      wr_count     <= 7'd0;
+      link_up_q <= 1'b0;
+      link_wait <= 8'd0;
     end else begin
-      link_up_q    <= 1'b1;
-      req_credit_q <= ch_req_credit;
-      wr_credit_q  <= ch_wr_credit;
-      req_count    <= req_count + {6'd0, req_credit_q} - {6'd0, req_used};
-      wr_count     <= wr_count + {6'd0, wr_credit_q} - {5'd0, wr_ok, 1'b0};
+      if (link_wait != 8'(LINK_WAIT)) begin
+        link_wait <= link_wait + 8'd1;
+      end
+      link_up_q <= (link_wait == 8'(LINK_WAIT));
     end
   end
 
   assign ch_link_up = link_up_q;
+
+  // ==========================================================================
+  // Credits (free-running clock)
+  // ==========================================================================
+  logic       req_credit_q;
+  logic       wr_credit_q;
+  logic [7:0] req_count;
+  logic [6:0] wr_count;
+  logic       req_avail;
+  logic       wr_avail;
+  logic       credit_over;
+  logic       credit_take;
+
+  assign req_avail = (req_count != 8'd0);
+  assign wr_avail  = (wr_count[6:1] != 6'd0);
+
+  // A pulse beyond the largest count is not counted, so the counter never
+  // passes REQ_CREDITS_MAX and the tag queue cannot fill.
+  assign credit_over = req_credit_q & (req_count == 8'(REQ_CREDITS_MAX)) & ~rd_accept & ~wr_ok;
+  assign credit_take = req_credit_q & ~credit_over;
+
+  always_ff @(posedge aon_clk) begin
+    if (rst) begin
+      req_credit_q <= 1'b0;
+      wr_credit_q  <= 1'b0;
+      req_count    <= 8'd0;
+      wr_count     <= 7'd0;
+    end else begin
+      req_credit_q <= ch_req_credit & link_up_q;
+      wr_credit_q  <= ch_wr_credit & link_up_q;
+      req_count    <= req_count + {7'd0, credit_take} - {7'd0, rd_accept} - {7'd0, wr_ok};
+      wr_count     <= wr_count + {6'd0, wr_credit_q} - {5'd0, wr_ok, 1'b0};
+    end
+  end
+
+  always_ff @(posedge aon_clk) begin
+    if (rst | start) begin
+      credit_error <= 1'b0;
+    end else if (credit_over) begin
+      credit_error <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Request order and rate
+  // ==========================================================================
+  // Reads go before drain writes, except a drain row that has waited too
+  // long, and the offer already puts tensor reads ahead of refill and header
+  // reads. A request of either kind blocks the
+  // next cycle. A write waits while a read holds a credit, even when the rate
+  // holds that read back, because the write would then delay it by two
+  // cycles. A drain grant leaves one credit to the offered read.
+  logic issued_q;
+
+  assign rd_accept = rd_offer_valid & req_avail & ~issued_q & ~wr_req & ~send_urgent;
+  assign send_ok   = ~(rd_offer_valid & req_avail) | send_urgent;
+  assign wr_ok     = wr_want & wr_avail & (req_count > {7'd0, rd_offer_valid});
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issued_q <= 1'b0;
+    end else begin
+      issued_q <= rd_accept | wr_req;
+    end
+  end
 
   // ==========================================================================
   // Request and write beat pins
@@ -105,6 +158,7 @@ module ch_if (
   // ==========================================================================
   // Read beat pins
   // ==========================================================================
+  // Beats are ignored while the link is down.
   logic         rd_valid_q;
   logic [255:0] rd_data_q;
 
@@ -112,7 +166,7 @@ module ch_if (
     if (rst) begin
       rd_valid_q <= 1'b0;
     end else begin
-      rd_valid_q <= ch_rd_valid;
+      rd_valid_q <= ch_rd_valid & link_up_q;
     end
   end
 
@@ -125,67 +179,108 @@ module ch_if (
   // ==========================================================================
   // Tag FIFO
   // ==========================================================================
-  // One entry per outstanding read. The controller grants at most 63 request
-  // credits, so 64 entries never fill.
-  logic [6:0]  tag_mem [64];
-  logic [5:0]  tag_wr_ptr;
-  logic [5:0]  tag_rd_ptr;
-  logic [5:0]  tag_rd_next;
+  // One entry per outstanding read. Pointers carry a wrap bit above the index.
+  // The entry is written a cycle after the accept, so that the write fans out
+  // to the 128 entries from registers. Its first beat comes far later.
+  logic [6:0]  tag_mem [TAG_ENTRIES];
+  logic        tag_write_q;
+  logic [6:0]  tag_index_q;
+  logic [6:0]  tag_data_q;
+  logic [7:0]  tag_wr_ptr;
+  logic [7:0]  tag_rd_ptr;
+  logic [7:0]  tag_rd_next;
+  logic [6:0]  head_index;
+  logic        tag_empty;
   logic        beat_q;
+  logic        beat_stray;
+  logic        beat_take;
   logic        tag_pop;
   logic [6:0]  head_q;
 
-  assign tag_pop = rd_valid_q & beat_q;
+  assign tag_empty  = (tag_wr_ptr == tag_rd_ptr);
+  assign beat_stray = rd_valid_q & ~beat_q & tag_empty;
+  assign beat_take  = rd_valid_q & ~beat_stray;
+  assign tag_pop    = rd_valid_q & beat_q;
+  assign head_index = tag_pop ? tag_rd_next[6:0] : tag_rd_ptr[6:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_write_q <= 1'b0;
+    end else begin
+      tag_write_q <= rd_accept;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rd_accept) begin
-      tag_mem[tag_wr_ptr] <= rd_offer_tag;
+      tag_index_q <= tag_wr_ptr[6:0];
+      tag_data_q  <= rd_offer_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_write_q) begin
+      tag_mem[tag_index_q] <= tag_data_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tag_wr_ptr  <= 6'd0;
-      tag_rd_ptr  <= 6'd0;
-      tag_rd_next <= 6'd1;
+      tag_wr_ptr  <= 8'd0;
+      tag_rd_ptr  <= 8'd0;
+      tag_rd_next <= 8'd1;
       beat_q      <= 1'b0;
     end else begin
       if (rd_accept) begin
-        tag_wr_ptr <= tag_wr_ptr + 6'd1;
+        tag_wr_ptr <= tag_wr_ptr + 8'd1;
       end
       if (tag_pop) begin
         tag_rd_ptr  <= tag_rd_next;
-        tag_rd_next <= tag_rd_next + 6'd1;
+        tag_rd_next <= tag_rd_next + 8'd1;
       end
-      if (rd_valid_q) begin
+      if (beat_take) begin
         beat_q <= ~beat_q;
       end
     end
   end
 
-  // The head is read a cycle ahead. A tag is written at least one edge before
+  // The head is read a cycle ahead. A tag is written at least two edges before
   // its first beat can reach the pin register, so the look-ahead entry is
   // always in place when the previous burst ends.
   always_ff @(posedge clk) begin
-    if (tag_pop) begin
-      head_q <= tag_mem[tag_rd_next];
-    end else begin
-      head_q <= tag_mem[tag_rd_ptr];
-    end
+    head_q <= tag_mem[head_index];
   end
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(rd_accept & (tag_wr_ptr + 6'd1 == tag_rd_ptr)))
-        else $error("ch_if: more reads outstanding than tag entries");
-      assert (!(rd_valid_q & (tag_wr_ptr == tag_rd_ptr)))
-        else $error("ch_if: read beat without an outstanding read");
+    if (rst | start) begin
+      beat_error <= 1'b0;
+    end else if (beat_stray) begin
+      beat_error <= 1'b1;
     end
   end
 
-  assign beat_valid = rd_valid_q;
+  assign beat_valid = beat_take;
   assign beat_index = beat_q;
   assign beat_tag   = head_q;
   assign beat_data  = rd_data_q;
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(issued_q & (rd_accept | wr_req)))
+        else $error("ch_if: requests in two consecutive cycles");
+      assert (!(rd_accept & (tag_wr_ptr[6:0] == tag_rd_ptr[6:0]) & (tag_wr_ptr[7] != tag_rd_ptr[7])))
+        else $error("ch_if: more reads outstanding than tag entries");
+    end
+  end
+
+  always_ff @(posedge aon_clk) begin
+    if (!rst) begin
+      assert (req_count <= 8'(REQ_CREDITS_MAX))
+        else $error("ch_if: request credits above %0d", REQ_CREDITS_MAX);
+    end
+  end
 
 endmodule

@@ -1,9 +1,10 @@
 // ============================================================================
-// csf_stream.sv : per-tile tensor word queues and half credits
+// csf_stream.sv : per-tile tensor word queues and stream ports
 // ============================================================================
 module csf_stream (
   input  logic              clk,
   input  logic              rst,
+  input  logic              start,
 
   input  logic [2:0]        row_tensor_valid,
   input  logic [2:0]        row_odd,
@@ -11,14 +12,14 @@ module csf_stream (
   input  logic [2:0]        row_group_end,
   input  logic [2:0][255:0] row_data,
 
-  input  logic [5:0]        reserve,
-  output logic [5:0]        room,
-
   input  logic [5:0]        csf_credit,
+  output logic [5:0]        half_credit,
   output logic [5:0]        csf_valid,
   output logic [5:0][63:0]  csf_data,
   output logic [5:0]        csf_last,
-  output logic [5:0]        csf_group_end
+  output logic [5:0]        csf_group_end,
+
+  output logic [5:0]        stream_error
 );
 
   for (genvar t = 0; t < 6; t++) begin : g_tile
@@ -33,10 +34,16 @@ module csf_stream (
     logic [1:0]   rd_ptr;
     logic [1:0]   word;
     logic [2:0]   count;
+    logic         arrive;
+    logic         full;
     logic         push;
     logic         pop;
 
-    assign push = row_tensor_valid[t/2] & (row_odd[t/2] == 1'(t % 2));
+    // A beat may enter the entry whose last word leaves in the same cycle.
+    // A beat that finds the queue full is dropped and flagged.
+    assign arrive = row_tensor_valid[t/2] & (row_odd[t/2] == 1'(t % 2));
+    assign full   = (count == 3'd4) & ~pop;
+    assign push   = arrive & ~full;
 
     always_ff @(posedge clk) begin
       if (push) begin
@@ -47,34 +54,15 @@ module csf_stream (
     end
 
     // ========================================================================
-    // Room: beats queued plus beats still on their way
+    // Word output
     // ========================================================================
-    // Two beats are reserved when a read for this tile enters the offer queue,
-    // so the queue never overflows however the channel returns data.
-    logic [2:0] reserved;
+    // Every word in the queue has its place in a CSF half reserved when its
+    // read was requested, so words leave at one a cycle as soon as they are in.
+    logic credit_q;
+    logic send;
+    logic segment_end;
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        reserved <= 3'd0;
-      end else begin
-        reserved <= reserved + {1'b0, reserve[t], 1'b0} - {2'd0, pop};
-      end
-    end
-
-    assign room[t] = (reserved <= 3'd2);
-
-    // ========================================================================
-    // Half credits and word output
-    // ========================================================================
-    logic       credit_q;
-    logic [1:0] credits;
-    logic [7:0] half_words;
-    logic       send;
-    logic       open_half;
-    logic       segment_end;
-
-    assign open_half   = (half_words == 8'd0);
-    assign send        = (count != 3'd0) & (~open_half | (credits != 2'd0));
+    assign send        = (count != 3'd0);
     assign pop         = send & (word == 2'd3);
     assign segment_end = entry_last[rd_ptr] & (word == 2'd3);
 
@@ -86,27 +74,7 @@ module csf_stream (
       end
     end
 
-    // Both halves of the tile buffer are free after a tile reset.
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        credits <= 2'd2;
-      end else begin
-        credits <= credits + {1'b0, credit_q} - {1'b0, send & open_half};
-      end
-    end
-
-    // A half closes at its 256th word or at the end of a segment.
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        half_words <= 8'd0;
-      end else if (send) begin
-        if (segment_end) begin
-          half_words <= 8'd0;
-        end else begin
-          half_words <= half_words + 8'd1;
-        end
-      end
-    end
+    assign half_credit[t] = credit_q;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -129,9 +97,10 @@ module csf_stream (
     end
 
     always_ff @(posedge clk) begin
-      if (!rst) begin
-        assert (!(push & (count == 3'd4)))
-          else $error("csf_stream: queue overflow on tile %0d", t);
+      if (rst | start) begin
+        stream_error[t] <= 1'b0;
+      end else if (arrive & full) begin
+        stream_error[t] <= 1'b1;
       end
     end
 
@@ -146,7 +115,7 @@ module csf_stream (
       end else begin
         csf_valid[t]     <= send;
         csf_last[t]      <= send & segment_end;
-        csf_group_end[t] <= send & segment_end & entry_group_end[rd_ptr];
+        csf_group_end[t] <= send & entry_group_end[rd_ptr];
       end
     end
 

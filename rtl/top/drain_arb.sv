@@ -19,6 +19,8 @@ module drain_arb (
 
   output logic              wr_want,
   input  logic              wr_ok,
+  input  logic              send_ok,
+  output logic              send_urgent,
   output logic              wr_req,
   output logic [27:0]       wr_addr,
   output logic              wr_beat_valid,
@@ -135,8 +137,8 @@ module drain_arb (
   // Send: request with channel beat 0, beat 1 in the next cycle
   // ==========================================================================
   // The sender picks a complete row one cycle ahead, so the wide select comes
-  // from a register. Channel beat 0 is tile beats 0 and 1, beat 1 tile beats
-  // 2 and 3.
+  // from a register, and only while no read is waiting for the request slot.
+  // Channel beat 0 is tile beats 0 and 1, beat 1 tile beats 2 and 3.
   logic       send_any;
   logic [5:0] send_pick;
   logic [5:0] send_tile;
@@ -144,7 +146,23 @@ module drain_arb (
   logic       send_second;
   logic       pick_now;
 
-  assign pick_now = ~send_first & send_any;
+  assign pick_now = ~send_first & send_any & send_ok;
+
+  // Reads go first, but a full row that has waited DRAIN_WAIT cycles takes
+  // the next request slot. Tensor reads at their pace would otherwise fill
+  // every slot for hundreds of cycles at a block start, and the rows of the
+  // next group's first block would wait on the interlock.
+  logic [2:0] send_wait;
+
+  always_ff @(posedge clk) begin
+    if (rst | pick_now | ~send_any | send_first) begin
+      send_wait <= 3'd0;
+    end else if (send_wait != 3'(mttkrp_pkg::DRAIN_WAIT)) begin
+      send_wait <= send_wait + 3'd1;
+    end
+  end
+
+  assign send_urgent = send_any & ~send_first & (send_wait == 3'(mttkrp_pkg::DRAIN_WAIT));
 
   rr_arbiter #(
     .N (6)

@@ -1,7 +1,9 @@
 // ============================================================================
 // fetch_sched.sv : job walk, header, refill and tensor read requests
 // ============================================================================
-module fetch_sched (
+module fetch_sched
+  import mttkrp_pkg::*;
+(
   input  logic         clk,
   input  logic         rst,
   input  logic         start,
@@ -22,15 +24,13 @@ module fetch_sched (
   input  logic         bc_last_sent,
   input  logic         drain_complete,
 
-  input  logic [5:0]   room,
-  output logic [5:0]   reserve,
+  input  logic [5:0]   half_credit,
 
   output logic         offer_valid,
   output logic [27:0]  offer_addr,
   output logic [6:0]   offer_tag,
   input  logic         offer_accept,
 
-  output logic         refill_active,
   output logic         job_done
 );
 
@@ -47,8 +47,13 @@ module fetch_sched (
   localparam logic [1:0] RF_RUN   = 2'd2;
 
   logic        running;
-  logic        offer_load;
   logic        take_refill;
+  logic        tensor_valid;
+  logic [27:0] tensor_addr;
+  logic [6:0]  tensor_tag;
+  logic        other_valid;
+  logic [27:0] other_addr;
+  logic [6:0]  other_tag;
   logic        take_header;
   logic        take_tensor;
 
@@ -198,14 +203,23 @@ module fetch_sched (
   logic        rf_first;
   logic        rf_pick_b;
   logic        rf_last;
+  logic [1:0]  rf_pace_c;
+  logic [1:0]  rf_pace_b;
+  logic        rf_ready_c;
+  logic        rf_ready_b;
+  logic        rf_ready;
 
   assign refill_take = (rf_state == RF_IDLE) & (hdr_state == HDR_FULL) & ~refill_taken & ~start;
   assign token_use   = (rf_state == RF_TOKEN) & (tokens != 2'd0);
 
   // C and B requests alternate, so that refill beats reach the two bank sets
-  // in turn. Once one set is complete the other continues alone.
-  assign rf_pick_b = (rf_c_left == 7'd0) | (rf_turn_b & (rf_b_left != 7'd0));
-  assign rf_last   = ((rf_c_left + rf_b_left) == 7'd1);
+  // in turn. Once one set is complete the other continues alone at one read
+  // in REFILL_PACE cycles at the pins, which its bank queues can absorb.
+  assign rf_ready_c = (rf_c_left != 7'd0) & (rf_pace_c == 2'd0);
+  assign rf_ready_b = (rf_b_left != 7'd0) & (rf_pace_b == 2'd0);
+  assign rf_ready   = rf_ready_c | rf_ready_b;
+  assign rf_pick_b  = rf_ready_b & (~rf_ready_c | rf_turn_b);
+  assign rf_last    = ((rf_c_left + rf_b_left) == 7'd1);
 
   always_ff @(posedge clk) begin
     if (rst | start) begin
@@ -255,9 +269,33 @@ module fetch_sched (
     end
   end
 
+  // Pace timers, loaded when a read of the set is issued
+  logic accept_factor;
+
+  assign accept_factor = offer_accept & ~tensor_valid & (other_tag[6:5] == KIND_FACTOR);
+
+  always_ff @(posedge clk) begin
+    if (rst | start) begin
+      rf_pace_c <= 2'd0;
+      rf_pace_b <= 2'd0;
+    end else begin
+      if (accept_factor & ~other_tag[3]) begin
+        rf_pace_c <= 2'(REFILL_PACE - 2);
+      end else if (rf_pace_c != 2'd0) begin
+        rf_pace_c <= rf_pace_c - 2'd1;
+      end
+      if (accept_factor & other_tag[3]) begin
+        rf_pace_b <= 2'(REFILL_PACE - 2);
+      end else if (rf_pace_b != 2'd0) begin
+        rf_pace_b <= rf_pace_b - 2'd1;
+      end
+    end
+  end
+
   // A refill is in flight from its first request until its last beat has
   // reached the tile port registers. Two refills can overlap.
   logic [1:0] refills_in_flight;
+  logic       refill_active;
 
   always_ff @(posedge clk) begin
     if (rst | start) begin
@@ -276,6 +314,7 @@ module fetch_sched (
   logic [5:0][27:0] seg_addr;
   logic [5:0][15:0] seg_left;
   logic [5:0]       seg_group_end;
+  logic [5:0]       reserve;
   logic [5:0]       eligible;
   logic             pick_any;
   logic [5:0]       pick_grant;
@@ -286,16 +325,59 @@ module fetch_sched (
 
   for (genvar t = 0; t < 6; t++) begin : g_seg
 
+    logic       seg_last;
+    logic       accept_tile;
+    logic [3:0] pace;
+    logic [1:0] half_credits;
+    logic       half_open;
+    logic [4:0] half_bursts;
+
     assign segment_take[t] = ~seg_active[t] & (hdr_state == HDR_FULL) & ~segment_taken[t] & tile_mask[t] & ~start;
-    assign eligible[t]     = seg_active[t] & room[t];
+    assign eligible[t]     = seg_active[t] & (half_open | (half_credits != 2'd0)) & (pace == 4'd0);
     assign reserve[t]      = take_tensor & pick_grant[t];
+    assign seg_last        = (seg_left[t] == 16'd1);
+    assign accept_tile     = offer_accept & tensor_valid & (tensor_tag[2:0] == 3'(t));
+
+    // One read of a tile in TENSOR_PACE cycles at the pins. The timer starts
+    // when the read is issued, and the offer register adds the last cycle.
+    always_ff @(posedge clk) begin
+      if (rst | start) begin
+        pace <= 4'd0;
+      end else if (accept_tile) begin
+        pace <= 4'(TENSOR_PACE - 2);
+      end else if (pace != 4'd0) begin
+        pace <= pace - 4'd1;
+      end
+    end
+
+    // CSF halves: a read takes the credit of the half it lands in when it is
+    // chosen, so every word has its place in the tile before it is requested.
+    // A half closes after 32 bursts or with the segment's last burst.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        half_credits <= 2'd2;
+        half_open    <= 1'b0;
+        half_bursts  <= 5'd0;
+      end else begin
+        half_credits <= half_credits + {1'b0, half_credit[t]} - {1'b0, reserve[t] & ~half_open};
+        if (reserve[t]) begin
+          if (seg_last | (half_bursts == 5'd31)) begin
+            half_open   <= 1'b0;
+            half_bursts <= 5'd0;
+          end else begin
+            half_open   <= 1'b1;
+            half_bursts <= half_bursts + 5'd1;
+          end
+        end
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (rst | start) begin
         seg_active[t] <= 1'b0;
       end else if (segment_take[t]) begin
         seg_active[t] <= 1'b1;
-      end else if (reserve[t] & (seg_left[t] == 16'd1)) begin
+      end else if (reserve[t] & seg_last) begin
         seg_active[t] <= 1'b0;
       end
     end
@@ -338,65 +420,55 @@ module fetch_sched (
   end
 
   // ==========================================================================
-  // Read request offer queue
+  // Read request offer registers
   // ==========================================================================
-  // Two entries, so that a new request is chosen from registered state only
-  // and the channel's accept does not reach back into the schedulers.
+  // One register for tensor reads and one for refill and header reads, each
+  // loaded only while empty, so that a new request is chosen from registered
+  // state and the channel's accept does not reach back into the schedulers.
+  // A tensor read is offered first and passes a waiting refill or header read.
   // Tag: [6:5] kind, [4] last burst, [3] B bank set or group end, [2:0] tile
-  logic [27:0] queue_addr [2];
-  logic [6:0]  queue_tag  [2];
-  logic [1:0]  queue_count;
-  logic        queue_wr_ptr;
-  logic        queue_rd_ptr;
-  logic        queue_push;
-  logic [27:0] next_addr;
-  logic [6:0]  next_tag;
+  logic        other_load;
 
-  assign offer_load  = (queue_count != 2'd2);
-  assign take_tensor = offer_load & pick_any;
-  assign take_refill = offer_load & ~take_tensor & (rf_state == RF_RUN);
-  assign take_header = offer_load & ~take_refill & ~take_tensor & running & hdr_more & (hdr_state == HDR_EMPTY);
-  assign queue_push  = take_refill | take_header | take_tensor;
-
-  always_comb begin
-    if (take_refill) begin
-      next_addr = rf_pick_b ? rf_b_addr : rf_c_addr;
-      next_tag  = {KIND_FACTOR, rf_last, rf_pick_b, 3'd0};
-    end else if (take_header) begin
-      next_addr = hdr_addr;
-      next_tag  = {KIND_HEADER, 5'd0};
-    end else begin
-      next_addr = pick_addr;
-      next_tag  = {KIND_TENSOR, pick_last, pick_group_end, pick};
-    end
-  end
+  assign take_tensor = ~tensor_valid & pick_any;
+  assign take_refill = ~other_valid & (rf_state == RF_RUN) & rf_ready;
+  assign take_header = ~other_valid & ~take_refill & running & hdr_more & (hdr_state == HDR_EMPTY);
+  assign other_load  = take_refill | take_header;
 
   always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_addr[queue_wr_ptr] <= next_addr;
-      queue_tag[queue_wr_ptr]  <= next_tag;
+    if (take_tensor) begin
+      tensor_addr <= pick_addr;
+      tensor_tag  <= {KIND_TENSOR, pick_last, pick_group_end, pick};
+    end
+    if (take_refill) begin
+      other_addr <= rf_pick_b ? rf_b_addr : rf_c_addr;
+      other_tag  <= {KIND_FACTOR, rf_last, rf_pick_b, 3'd0};
+    end else if (take_header) begin
+      other_addr <= hdr_addr;
+      other_tag  <= {KIND_HEADER, 5'd0};
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst | start) begin
-      queue_count  <= 2'd0;
-      queue_wr_ptr <= 1'b0;
-      queue_rd_ptr <= 1'b0;
+      tensor_valid <= 1'b0;
+      other_valid  <= 1'b0;
     end else begin
-      if (queue_push) begin
-        queue_wr_ptr <= ~queue_wr_ptr;
+      if (take_tensor) begin
+        tensor_valid <= 1'b1;
+      end else if (offer_accept & tensor_valid) begin
+        tensor_valid <= 1'b0;
       end
-      if (offer_accept) begin
-        queue_rd_ptr <= ~queue_rd_ptr;
+      if (other_load) begin
+        other_valid <= 1'b1;
+      end else if (offer_accept & ~tensor_valid) begin
+        other_valid <= 1'b0;
       end
-      queue_count <= queue_count + {1'b0, queue_push} - {1'b0, offer_accept};
     end
   end
 
-  assign offer_valid = (queue_count != 2'd0);
-  assign offer_addr  = queue_addr[queue_rd_ptr];
-  assign offer_tag   = queue_tag[queue_rd_ptr];
+  assign offer_valid = tensor_valid | other_valid;
+  assign offer_addr  = tensor_valid ? tensor_addr : other_addr;
+  assign offer_tag   = tensor_valid ? tensor_tag : other_tag;
 
   // ==========================================================================
   // Job end

@@ -77,6 +77,7 @@ module mttkrp_cluster (
   logic        perf_hit;
   logic        job_done;
   logic        link_up;
+  logic [13:0] ch_errors;
   logic        start;
   logic [27:0] tensor_base;
   logic [27:0] a_base;
@@ -117,6 +118,7 @@ module mttkrp_cluster (
     .perf_hit    (perf_hit),
     .job_done    (job_done),
     .link_up     (link_up),
+    .ch_errors   (ch_errors),
     .start       (start),
     .busy        (busy),
     .tile_mask   (tile_mask),
@@ -135,6 +137,8 @@ module mttkrp_cluster (
   logic         rd_accept;
   logic         wr_want;
   logic         wr_ok;
+  logic         send_ok;
+  logic         send_urgent;
   logic         wr_req;
   logic [27:0]  wr_addr;
   logic         wr_beat_valid;
@@ -143,13 +147,18 @@ module mttkrp_cluster (
   logic         beat_index;
   logic [6:0]   beat_tag;
   logic [255:0] beat_data;
+  logic         beat_error;
+  logic         credit_error;
+  logic [5:0]   stream_error;
 
-  assign link_up = ch_link_up;
+  assign link_up   = ch_link_up;
+  assign ch_errors = {stream_error, 6'd0, credit_error, beat_error};
 
   ch_if u_ch_if (
     .clk            (core_gclk),
     .aon_clk        (core_clk),
     .rst            (unit_reset[2]),
+    .start          (start),
     .ch_req_valid   (ch_req_valid),
     .ch_req_write   (ch_req_write),
     .ch_req_addr    (ch_req_addr),
@@ -166,6 +175,8 @@ module mttkrp_cluster (
     .rd_accept      (rd_accept),
     .wr_want        (wr_want),
     .wr_ok          (wr_ok),
+    .send_ok        (send_ok),
+    .send_urgent    (send_urgent),
     .wr_req         (wr_req),
     .wr_addr        (wr_addr),
     .wr_beat_valid  (wr_beat_valid),
@@ -173,7 +184,9 @@ module mttkrp_cluster (
     .beat_valid     (beat_valid),
     .beat_index     (beat_index),
     .beat_tag       (beat_tag),
-    .beat_data      (beat_data)
+    .beat_data      (beat_data),
+    .beat_error     (beat_error),
+    .credit_error   (credit_error)
   );
 
   // ==========================================================================
@@ -184,9 +197,7 @@ module mttkrp_cluster (
   logic [5:0] tile_busy;
   logic       bc_last_sent;
   logic       drain_complete;
-  logic [5:0] room;
-  logic [5:0] reserve;
-  logic       refill_active;
+  logic [5:0] half_credit;
 
   fetch_sched u_fetch_sched (
     .clk            (core_gclk),
@@ -203,13 +214,11 @@ module mttkrp_cluster (
     .block_done     (block_done),
     .bc_last_sent   (bc_last_sent),
     .drain_complete (drain_complete),
-    .room           (room),
-    .reserve        (reserve),
+    .half_credit    (half_credit),
     .offer_valid    (rd_offer_valid),
     .offer_addr     (rd_offer_addr),
     .offer_tag      (rd_offer_tag),
     .offer_accept   (rd_accept),
-    .refill_active  (refill_active),
     .job_done       (job_done)
   );
 
@@ -257,18 +266,19 @@ module mttkrp_cluster (
   csf_stream u_csf_stream (
     .clk           (core_gclk),
     .rst           (unit_reset[5]),
+    .start         (start),
     .row_tensor_valid (row_tensor_valid),
     .row_odd          (row_odd),
     .row_last         (row_last),
     .row_group_end    (row_group_end),
     .row_data         (row_data),
-    .reserve       (reserve),
-    .room          (room),
     .csf_credit    (csf_credit),
+    .half_credit   (half_credit),
     .csf_valid     (csf_valid),
     .csf_data      (csf_data),
     .csf_last      (csf_last),
-    .csf_group_end (csf_group_end)
+    .csf_group_end (csf_group_end),
+    .stream_error  (stream_error)
   );
 
   // ==========================================================================
@@ -296,6 +306,8 @@ module mttkrp_cluster (
     .tile_busy      (tile_busy),
     .wr_want        (wr_want),
     .wr_ok          (wr_ok),
+    .send_ok        (send_ok),
+    .send_urgent    (send_urgent),
     .wr_req         (wr_req),
     .wr_addr        (wr_addr),
     .wr_beat_valid  (wr_beat_valid),
@@ -310,6 +322,7 @@ module mttkrp_cluster (
   logic [5:0] sts_block_done;
   logic [5:0] sts_drain_done;
   logic [5:0] sts_bank_stall;
+  logic [5:0] sts_drain_hold;
   logic [5:0] sts_busy;
 
   perf_cnt #(
@@ -319,12 +332,12 @@ module mttkrp_cluster (
     .rst            (unit_reset[7]),
     .start          (start),
     .busy           (busy),
-    .refill_active  (refill_active),
     .read_beat      (beat_valid),
     .sts_retire     (sts_retire),
     .sts_block_done (sts_block_done),
     .sts_drain_done (sts_drain_done),
     .sts_bank_stall (sts_bank_stall),
+    .sts_drain_hold (sts_drain_hold),
     .sts_busy       (sts_busy),
     .block_done     (block_done),
     .drain_done     (drain_done),
@@ -368,6 +381,7 @@ module mttkrp_cluster (
     .sts_block_done (sts_block_done[0]),
     .sts_drain_done (sts_drain_done[0]),
     .sts_bank_stall (sts_bank_stall[0]),
+    .sts_drain_hold (sts_drain_hold[0]),
     .sts_busy       (sts_busy[0]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[7:0]),
@@ -397,6 +411,7 @@ module mttkrp_cluster (
     .sts_block_done (sts_block_done[1]),
     .sts_drain_done (sts_drain_done[1]),
     .sts_bank_stall (sts_bank_stall[1]),
+    .sts_drain_hold (sts_drain_hold[1]),
     .sts_busy       (sts_busy[1]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[15:8]),
@@ -426,6 +441,7 @@ module mttkrp_cluster (
     .sts_block_done (sts_block_done[2]),
     .sts_drain_done (sts_drain_done[2]),
     .sts_bank_stall (sts_bank_stall[2]),
+    .sts_drain_hold (sts_drain_hold[2]),
     .sts_busy       (sts_busy[2]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[23:16]),
@@ -455,6 +471,7 @@ module mttkrp_cluster (
     .sts_block_done (sts_block_done[3]),
     .sts_drain_done (sts_drain_done[3]),
     .sts_bank_stall (sts_bank_stall[3]),
+    .sts_drain_hold (sts_drain_hold[3]),
     .sts_busy       (sts_busy[3]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[31:24]),
@@ -484,6 +501,7 @@ module mttkrp_cluster (
     .sts_block_done (sts_block_done[4]),
     .sts_drain_done (sts_drain_done[4]),
     .sts_bank_stall (sts_bank_stall[4]),
+    .sts_drain_hold (sts_drain_hold[4]),
     .sts_busy       (sts_busy[4]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[39:32]),
@@ -513,6 +531,7 @@ module mttkrp_cluster (
     .sts_block_done (sts_block_done[5]),
     .sts_drain_done (sts_drain_done[5]),
     .sts_bank_stall (sts_bank_stall[5]),
+    .sts_drain_hold (sts_drain_hold[5]),
     .sts_busy       (sts_busy[5]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[47:40]),

@@ -10,13 +10,13 @@ module perf_cnt
   input  logic        rst,
   input  logic        start,
   input  logic        busy,
-  input  logic        refill_active,
   input  logic        read_beat,
 
   input  logic [5:0]  sts_retire,
   input  logic [5:0]  sts_block_done,
   input  logic [5:0]  sts_drain_done,
   input  logic [5:0]  sts_bank_stall,
+  input  logic [5:0]  sts_drain_hold,
   input  logic [5:0]  sts_busy,
 
   output logic [5:0]  block_done,
@@ -35,17 +35,20 @@ module perf_cnt
   // ==========================================================================
   logic [5:0] retire_q;
   logic [5:0] stall_q;
+  logic [5:0] hold_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       retire_q   <= 6'd0;
       stall_q    <= 6'd0;
+      hold_q     <= 6'd0;
       block_done <= 6'd0;
       drain_done <= 6'd0;
       tile_busy  <= 6'd0;
     end else begin
       retire_q   <= sts_retire;
       stall_q    <= sts_bank_stall;
+      hold_q     <= sts_drain_hold;
       block_done <= sts_block_done;
       drain_done <= sts_drain_done;
       tile_busy  <= sts_busy;
@@ -56,12 +59,13 @@ module perf_cnt
   // Per-tile counters
   // ==========================================================================
   // Counted cycles run from the first retire to SLOT cycles after the last,
-  // less the cycles with a refill in flight. The running count covers every
-  // such cycle since the first retire, and TILE_CYCLES copies it one cycle
-  // after each retire cycle and each of the SLOT-1 cycles that follow.
+  // less the slots held for a bank write queue. The running count covers
+  // every such cycle since the first retire, and TILE_CYCLES copies it one
+  // cycle after each retire cycle and each of the SLOT-1 cycles that follow.
   logic [31:0] retired  [6];
   logic [31:0] cycles   [6];
   logic [31:0] stalls   [6];
+  logic [31:0] holds    [6];
   logic [31:0] nonzeros [6];
   logic        clear;
 
@@ -79,9 +83,10 @@ module perf_cnt
     logic        slot_first;
     logic        slot_counted;
 
-    // Whole slots: the refill state in a slot's first cycle holds for all of it
+    // Whole slots: a bank hold is pulsed in the cycle where the held slot's
+    // retire would have been, so it marks the slot from its first cycle.
     assign slot_first = retire_q[t] | (slot_phase == 4'd0);
-    assign counted    = slot_first ? ~refill_active : slot_counted;
+    assign counted    = slot_first ? ~stall_q[t] : slot_counted;
     assign in_window  = retire_q[t] | (tail != 5'd0);
 
     always_ff @(posedge clk) begin
@@ -154,6 +159,15 @@ module perf_cnt
       .value (stalls[t])
     );
 
+    // A slot held for a bank write queue and the interlock at once counts
+    // as a bank hold only
+    event_counter u_holds (
+      .clk   (clk),
+      .clear (clear),
+      .count (busy & hold_q[t] & ~stall_q[t]),
+      .value (holds[t])
+    );
+
   end
 
   // ==========================================================================
@@ -198,6 +212,10 @@ module perf_cnt
       if (rd_addr == REG_TILE_BASE + REG_TILE_STRIDE * 8'(t) + 8'(TILE_NZ)) begin
         rd_hit  = 1'b1;
         rd_data = nonzeros[t];
+      end
+      if (rd_addr == REG_TILE_HOLDS + 8'(t)) begin
+        rd_hit  = 1'b1;
+        rd_data = holds[t];
       end
     end
     if (rd_addr == REG_READ_BEATS) begin
