@@ -86,8 +86,8 @@ The findings are listed in the following table.
      - The job's tail and drain (512 cycles a tile) have neither a refill nor a
        retire, so a perfect design reads about 1,385.
      - Each tile counts whole slots from its first retire to 16/LANES cycles
-       after its last, less slots that start with a refill in flight. A perfect
-       tile reads 250.
+       after its last. Since W2 only slots held for a bank write queue are
+       left out. A perfect tile reads 250.
      - ``+test=full_load`` prints each tile's retired count and counted cycles
        beside its figure.
      - now
@@ -261,9 +261,8 @@ The findings are listed in the following table.
 
 The specification as changed during implementation was reviewed in the
 same way, against the requirements and the reviewed plan. Findings V1 to V6
-are listed in the following table. V2, V3 and V4 stay open and are listed
-with their figures among the open points of the Batna-MTTKRP Cluster
-Specification, Section 16.
+are listed in the following table. V2, V3 and V4 were left open in the
+frozen RTL and are addressed by the changed plan, which Section 3 reviews.
 
 .. list-table:: Findings on the implementation changes
    :header-rows: 1
@@ -303,7 +302,11 @@ Specification, Section 16.
        buffer and the tile control. The full-load workload is one group.
      - No run with several groups measures the figure yet. The cluster runs
        ``apart_blocks`` and ``random`` cover the results of multi-group jobs.
-     - open
+     - open in the frozen RTL. Addressed by the changed plan (overlapped
+       drain and interlock, Batna-MTTKRP Cluster Specification, Sections 4.1,
+       7.2 and 7.3, and W1 to W3, W9 and W10). Covered by
+       ``+test=full_load``, four groups at 1,500 with no held slot, and
+       ``+test=drain_overlap,many_groups``
    * - V3
      - medium
      - Each tile holds or reserves at most four tensor beats, 128 B, and a
@@ -316,7 +319,11 @@ Specification, Section 16.
      - ``+test=low_density``, with the controller model's read latency of 36
        to 44 cycles, reads 1,292 (214 to 216 a tile) and shows the shortfall.
        The run does not check the figure.
-     - open
+     - open in the frozen RTL. Addressed by the changed plan (latency
+       rules, 128 request credits, CSF half reservation and paced tensor
+       reads, Batna-MTTKRP Cluster Specification, Sections 5.2 and 5.3, and
+       W6 and W7). Covered by ``+test=low_density``, 1,500 at 150 to 162
+       cycles
    * - V4
      - medium
      - A block with 64 C and 32 B row pairs sends its last C bursts back to
@@ -329,7 +336,11 @@ Specification, Section 16.
        inside a refill.
      - ``+test=refill`` (case ``refill_tail``) holds slots in every tile but
        does not check the figure against 250.
-     - open
+     - open in the frozen RTL. Addressed by the changed plan (paced refill
+       of one set, Batna-MTTKRP Cluster Specification, Section 4.4, and
+       bank-queue holds left out of the figure, W2 and W12). Covered by
+       ``+test=refill``, no bank-queue hold in ``refill_tail`` at a fixed
+       latency
    * - V5
      - low
      - For a grant at the tile pins in cycle G, ``drain_req`` rises again at
@@ -354,3 +365,309 @@ Specification, Section 16.
      - The ``func`` and ``scan_shift`` constraints of the cluster and the
        tile. Sign-off timing in both modes.
      - now in the constraints. Timing waits for the routed layout
+
+======================
+3 Changed plan
+======================
+
+The plan for the RTL round after the freeze covers a channel read latency
+of 150 cycles or more, the drain overlapped with the next group and the
+paced refill. It was reviewed in the same way, against the requirements and
+the Batna-MTTKRP Cluster Specification and the Batna-MTTKRP Interface
+Specification as changed, with every figure worked out from the documents
+and no RTL, bench or model read. Findings W1 to W13 are listed in the
+following table. The fixes are in the RTL and the specifications, in the
+form that the fix column gives where the RTL differs from the fix first
+proposed. The runs named are those of the cluster bench unless the tile
+bench is named, and the figures are from their logs at the RTL of this
+round.
+
+.. list-table:: Findings on the changed plan
+   :header-rows: 1
+   :widths: 5 7 24 24 26 14
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+     - Status
+   * - W1
+     - high
+     - At 300 nonzeros a tile a block (1,200 cycles) the two blocks around a
+       group change need 1,326 requests (300 tensor, 258 refill and header,
+       768 writes) in 1,200 request cycles. With drain writes ahead of refill
+       reads the next refill lands about 1,060 cycles late at each change, and
+       the job runs at about 1,290 a kcycle of wall clock while the figure
+       reads 1,500. With the refill ahead, the interlock holds about 510
+       cycles a tile a change instead.
+     - Requests go as tensor reads, refill and header reads, then drain
+       writes, with the waiting-row rule of I2. Blocks around a group change
+       must meet 2 x 6 N B / 64 + 2 x 129 + 768 <= 4 N, at least 324
+       nonzeros a tile at 4.4 B. The full-load job has four groups of four
+       blocks at 440 nonzeros a tile a block, within the segment bound of
+       I1. Batna-MTTKRP Cluster Specification, Sections 4.2, 5.2 and 15.
+     - ``+test=full_load`` reads 1,500 with no held and no idle slot in any
+       tile and prints the wall-clock rate, 1,424, beside the figure.
+       ``+test=group_change`` (two groups at 300) records 1,456, 52 to 81
+       held slots a tile and a wall-clock rate of 1,239. No run prints the
+       waits for a loaded bank half. The idle-slot count stands in for it.
+     - now
+   * - W2
+     - high
+     - A slot was not counted while a refill was in flight. At 150 cycles or
+       more the refill window covers about 710 of every 1,200 full-load cycles
+       and nearly all cycles near a group change. A walker that waits at each
+       block start for its refill runs at about 930 a kcycle and reads 1,500,
+       and in ``many_groups`` and ``low_density`` the windows overlap, so
+       ``TILE_CYCLES`` is close to 0.
+     - Every slot from a tile's first retire to 16/LANES cycles after its last
+       is counted, except slots held for a bank write queue, which is all that
+       a refill does to a tile. Interlock holds are counted in a new
+       ``TILE_HOLDS`` (0x2B + t) from a new tile output ``sts_drain_hold``.
+       Batna-MTTKRP Cluster Specification, Section 4.1, and Batna-MTTKRP
+       Interface Specification, Sections 5.1 and 7.1.
+     - Every cluster run checks that ``TILE_RETIRED`` equals ``TILE_NZ`` and
+       that the retired and held slots fit in ``TILE_CYCLES``.
+       ``+test=many_groups`` counts 95% of its cycles and reads 213 against
+       a channel bound of 232. ``refill_stall`` was not built, because a
+       read delayed by 300 cycles with in-order returns bunches the reads
+       behind it and overflows a stream queue instead of measuring lost
+       slots. It needs a fault that keeps the rules, such as credits
+       withheld. No run checks ``TILE_CYCLES`` against the bench's own count.
+     - partly. ``refill_stall`` and the own count are missing tests
+   * - W3
+     - high
+     - With one tile enabled, row 40's last update (slot at cycle 0) writes at
+       24 to 27. After a two-nonzero slice of row 41 the grant arrives at 18
+       and the drain reads row 40 at 21 to 24, before the write. If the valid
+       bit were set at the update's read or write, a grant could find it
+       clear, send the row as zeros and leave it set for the next group.
+     - A row is final 28 + 4k + 1 cycles after the walker passed it (33 at
+       LANES = 4), and ``drain_req`` rises 2 cycles later. The drain takes
+       only a slot with no update. The valid bits are held in the walker,
+       set 3 cycles after the update is decided, cleared 2 cycles after the
+       drain takes its slot, and tested at the decision from a register
+       loaded a cycle earlier. Batna-MTTKRP Cluster Specification, Sections
+       7.1 to 7.3, and Batna-MTTKRP Interface Specification, Sections 8.3
+       and 10.
+     - ``+test=drain_overlap`` case ``short_slice`` in the cluster and tile
+       benches compares every row. The bench cannot look inside the design,
+       so assertions in the A-partial buffer stand in for the bench
+       assertion: no write of a row lands between its drain take and its
+       last beat, the drain takes only a final row, and every write finds
+       the valid bit set.
+     - now. The bench assertion was not built, and the RTL assertions take
+       its place
+   * - W4
+     - medium
+     - The return of a write's request and beat slots was not specified. Six
+       tiles drain 0.43 rows a cycle, so 63 beat slots keep that rate only if
+       the controller frees them within 56 cycles. At about 150 cycles the
+       drain falls to 32 cycles a row a tile and holds the next group's first
+       block about 1,700 cycles a change.
+     - The controller returns a write's request slot and both beat slots
+       within 40 cycles of its last beat. At least 2 (6 + 22) = 56 beat slots
+       are needed, within the assumed 63. Writes hold request slots for less
+       time than reads, so ceil((L_max + 5) / 2) stands. Batna-MTTKRP
+       Interface Specification, Section 2.1, and Batna-MTTKRP Cluster
+       Specification, Section 5.3.
+     - The controller model returns write slots 1 to 40 cycles after the
+       last beat, by construction, and does not check that on itself.
+       ``+test=slow_channel`` returns them after exactly 40 cycles, at 238
+       to 250 cycles and 128 credits, and reads 1,500.
+     - now
+   * - W5
+     - medium
+     - The refill of block b+2 must land within block b+1. The smallest
+       long-fiber block of the budget, 83 nonzeros a tile, lasts 332 cycles,
+       not the 616 stated. Its 160 requests take 320 cycles, and the half is
+       loaded about 492 cycles after the block began, about 160 cycles late at
+       162 cycles.
+     - Latency condition 4 N >= 2 (R + 6 N B / 64 + 1) + L_max + 10, at least
+       133 nonzeros a tile for long fibers at 162 cycles and 160 at 250.
+       Section 4.4 corrected. Batna-MTTKRP Cluster Specification, Sections 4.2
+       and 4.4.
+     - ``+test=small_blocks``: ``small_blocks_140`` reads 1,500 with no idle
+       slot and fails below it, and ``small_blocks_90`` records 1,103 with
+       259 idle slots a tile. The waits for a loaded half are not printed,
+       and the idle slots stand in for them.
+     - now
+   * - W6
+     - medium
+     - A segment holds each slice at most once and il has 7 bits, so a tile
+       holds at most 128 lone nonzeros a block, 24 bursts. The stated 28
+       bursts at 250 cycles and 154 a tile cannot exist, and 24 bursts keep
+       the rate only up to 214 cycles. A block of 768 lone nonzeros with all
+       factor rows needs 17,832 B of reads against 16,384 B.
+     - The limits are stated: 128 lone nonzeros a tile a block, the rate up to
+       214 cycles, at most 57 row pairs a block for the budget at NUM_BLOCKS =
+       16 and 25 for the refill at 162 cycles. ``low_density`` is one group of
+       16 blocks with 24-burst segments and 12 C and 12 B row pairs a
+       block. Batna-MTTKRP Cluster Specification, Sections 4.2, 5.3 and 15.
+     - ``+test=low_density`` fails below 1,500, reads 1,500 and prints the
+       share of cycles counted, 0.749. The second case at 238 to 250 cycles
+       was not built.
+     - partly. The case at 250 cycles is a missing test
+   * - W7
+     - medium
+     - The beats of a read could be split. Tile 0's reads at 0, 12, 24 and 36
+       with latencies of 162, 152, 160 and 150 keep both latency rules, and a
+       late beat 1 of read 1 then brings five beats, 20 words, in five cycles
+       to a queue of four beats.
+     - The two beats of a read arrive on consecutive cycles, which restores
+       the queue bound and the credit count. Batna-MTTKRP Interface
+       Specification, Section 2.2, and Batna-MTTKRP Cluster Specification,
+       Section 5.3.
+     - The controller model sends the two beats on consecutive cycles. No
+       run is needed for the case that the rule forbids, and
+       ``+test=channel_error`` covers a controller that breaks the latency
+       rules. Every run checks that ``CH_ERRORS`` is 0.
+     - now
+   * - W8
+     - medium
+     - A read issued just before a one-cycle core reset returns 153 to 253
+       cycles later, after ``ch_link_up`` has risen at 71. Its beat sets
+       ``CH_ERRORS``, or after a quick restart is taken as the new header's
+       beat with no flag.
+     - ``ch_link_up`` rises 262 cycles after ``core_rst_n`` rises, for every
+       reset length, so it is low for at least L_max + 8 = 258 cycles. The
+       counter waits 192 cycles from the end of the reset stretch, because a
+       count through the reset would be unknown after power-up. Read beats
+       and credit pulses are ignored while the link is low. Batna-MTTKRP
+       Interface Specification, Sections 2.4, 9 and 11, and Batna-MTTKRP
+       Cluster Specification, Section 10.2.
+     - ``+test=core_reset``: a one-cycle reset with at least 78 reads
+       outstanding (81 in the recorded run), which the controller model
+       completes at their drawn latency, and an immediate job. No beat
+       arrives after ``ch_link_up`` rises, ``CH_ERRORS`` stays 0 and the
+       results match.
+     - now
+   * - W9
+     - medium
+     - The top granted a tile again once it had received the row's fourth
+       beat. With tensor reads ahead of drain writes a row can wait in the row
+       buffer for about 300 cycles at a block start, and the next row's beats
+       at G+19 to G+22 overwrite it.
+     - The top grants a tile only when its row buffer is empty, once the
+       previous row's write request and both beats have been sent.
+       Batna-MTTKRP Cluster Specification, Section 7.2, and Batna-MTTKRP
+       Interface Specification, Sections 8.3 and 10.
+     - ``drain_behind_tensor`` was not built, and no assertion checks the
+       grant, because the bench cannot see the row buffer. Every run with
+       several groups checks that each output row is written exactly once,
+       which an overwritten row would fail.
+     - partly. ``drain_behind_tensor`` and a grant assertion are missing
+       tests
+   * - W10
+     - medium
+     - A row could drain only after an update of a higher row. With tile 0's
+       last block holding one slice, row 120, of 300 nonzeros, rows 0 to 119
+       wait until about cycle 1,196. The drain then runs about 1,800 cycles
+       into the next group and holds it about 600 cycles, which the other
+       tiles lose at the next block.
+     - A row is final 28 + 4k + 1 cycles after the walker has read a higher
+       slice record in the last block or left its segment. The fix as first
+       decided would let a row with no update in the last block drain at
+       once, which misses the previous block's writes still landing in the
+       first 28 cycles of the last block, so every row waits the same delay.
+       Batna-MTTKRP Cluster Specification, Section 7.2.
+     - ``+test=drain_overlap`` case ``heavy_slice``, the last block of each
+       group holding one slice, row 120, of 390 nonzeros in every tile,
+       shows a ``TILE_HOLDS`` of 0 in every tile and reads 1,500.
+     - now
+   * - W11
+     - low
+     - A tensor read went before a drain write only at the head of the
+       in-order offer queue. With a refill read at the head and drain writes
+       at 0.43 requests a cycle, a tile of lone nonzeros falls from one read
+       in 12 cycles to about one in 26, 2.5 B a cycle against the 3 it needs.
+     - Two offer registers, one for tensor reads and one for refill and
+       header reads, with a tensor read always offered first, which gives
+       the same order at the pins as a two-entry queue in which a tensor read
+       passes. Drain writes go after the reads (W1). Batna-MTTKRP Cluster
+       Specification, Section 5.2, and Batna-MTTKRP Interface Specification,
+       Section 10.
+     - ``+test=low_density`` reads 1,500. The tensor read spacing at the pins
+       is not printed, and the run has one group, so drain writes beside
+       lone-nonzero reads are not exercised (Batna-MTTKRP Cluster
+       Specification, Section 16).
+     - partly. The spacing print is a missing test
+   * - W12
+     - low
+     - The refill window ended 8 cycles after ``bc_last`` and a full bank
+       queue empties in 6, so ``refill_tail`` read 250 with or without the
+       pacing of the refill and could not show it.
+     - None in the design. The run checks the pacing's own claim, no held
+       slot at a fixed latency. There is no refill window and no tail delay,
+       since W2 removed the refill exemption from the counter, and held
+       bank-queue slots are left out of the figure. Batna-MTTKRP Cluster
+       Specification, Sections 4.4 and 15.
+     - ``+test=refill`` case ``refill_tail`` at a fixed latency shows no
+       bank-queue hold in any tile, and at drawn latencies every tile reads
+       250 with up to two bank-queue holds.
+     - now
+   * - W13
+     - low
+     - ``drain_overlap`` had group 1 start with an update of row 127 and then
+       of rows 0 and 126. Slices of a segment come in ascending il, each at
+       most once, so these rows cannot follow one another in one block.
+     - Document correction. Group 1's first block holds only slice 127 and its
+       second block slices 0 and 126. Batna-MTTKRP Cluster Specification,
+       Section 15.
+     - ``+test=drain_overlap`` as corrected, with 323 to 331 interlock holds
+       in every tile, in the cluster and tile benches.
+     - now
+
+=========================
+4 Integration findings
+=========================
+
+The RTL of the changed plan was run on both benches, and two faults appeared
+that the review had not shown. Each was measured in the cluster bench with
+the full-load job at the assumed controller, fixed, and given the same
+review. They are listed in the following table.
+
+.. list-table:: Findings during integration
+   :header-rows: 1
+   :widths: 5 7 24 24 26 14
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+     - Status
+   * - I1
+     - high
+     - A tile's segment of one block took 31 to 37 bursts. The top closes a
+       CSF half after 32 bursts, so a longer segment closes the second half
+       with its tail. The next segment has no free half until the walker has
+       left the first one, and it arrives 12 n + L_max + 10 cycles later,
+       while only the tail is left to read, so the tile waits for it at
+       every block change. The full-load job read 1,204.
+     - A layout rule for the host: a tile's segment of one block must fit in
+       one CSF half, at most 32 bursts, 2,048 B with its padding. With the
+       group-change condition this bounds the block to about 325 to 450
+       nonzeros a tile at 4.4 B a nonzero. The full-load job uses fibers of
+       16 to 24 nonzeros and 440 nonzeros a tile a block, in segments of 30
+       to 31 bursts. Batna-MTTKRP Cluster Specification, Sections 4.2 and
+       15.
+     - ``+test=full_load`` reads 1,500 with no idle slot in any tile, and
+       ``+test=partial_load`` reads 500 on the same image.
+     - now
+   * - I2
+     - medium
+     - At each block start the six tiles' tensor reads, one in 12 cycles a
+       tile, fill every request slot for about 300 cycles. Drain writes,
+       last in the request order, waited that long, the drain fell behind
+       and the next group's first block met the interlock. The full-load job
+       held one slot in one tile and read 1,499.
+     - A drain row that has waited 4 cycles (DRAIN_WAIT) for the request
+       slot takes the next one ahead of the reads. While rows wait, writes
+       get at least one request in six cycles, and reads keep the other
+       request slots. Batna-MTTKRP Cluster Specification, Section 5.2, and
+       Batna-MTTKRP Interface Specification, Sections 2.1 and 10.
+     - ``+test=full_load`` and ``+test=slow_channel`` read 1,500 with no
+       interlock hold in any tile, and ``heavy_slice`` holds none.
+     - now

@@ -148,18 +148,95 @@ the clock must keep running after the release, because the core reset is
 stretched on ``core_clk``.
 
 The two resets are independent, and either order is allowed. A core reset
-alone takes ``ch_link_up`` low, and the channel controller must then drop
-the cluster's requests and partial write bursts and return its full credit
-counts after ``ch_link_up`` rises again. A ring reset alone loses only the
-flits held in the node, and a ring master must time out and read back before
-it repeats a write. The outcome at each port is given in the Batna-MTTKRP
-Interface Specification, Section 9.
+alone takes ``ch_link_up`` low, and the channel controller must then behave
+as Section 6.4 gives. A ring reset alone loses only the flits held in the
+node, and a ring master must time out and read back before it repeats a
+write. The outcome at each port is given in the Batna-MTTKRP Interface
+Specification, Section 9.
+
+======================
+6 Channel controller
+======================
+
+The cluster is designed for the chip's HBM3E channel controller under the
+rules below. The protocol is specified in the Batna-MTTKRP Interface
+Specification, Section 2, and the derivations of the counts are in the
+Batna-MTTKRP Cluster Specification, Section 5.3. The controller must confirm
+each rule, including its behaviour after a refresh (Section 11).
+
+6.1 Request rate
+----------------
+
+The cluster issues at most one request, read or write, in any two
+consecutive cycles, which is the channel's 32 B a cycle at 1.5 GHz. Each
+request names one 64-byte burst. The controller cannot stall the cluster,
+and it needs no rate limit of its own toward it.
+
+6.2 Read latency and beats
+--------------------------
+
+The latency of a read is counted from its request at the cluster's pins to
+its first beat at the pins. The controller must keep the following rules.
+
+- Every read's latency is between 150 and 250 cycles.
+- No read's latency is more than 12 cycles shorter than that of an earlier
+  read. Latency may rise at any time.
+- The two beats of a read arrive on consecutive cycles, beat 0 first, and
+  reads return in request order. Gaps fall only between reads.
+
+A controller that breaks a rule can overflow a tile's stream queue. The
+beat is then dropped, ``STATUS.ch_error`` and the tile's bit of
+``CH_ERRORS`` are set, and the host must reset the core. The cluster's
+throughput goal was measured at 150 to 162 cycles and at 238 to 250 cycles.
+
+6.3 Credits
+-----------
+
+The controller grants request slots and write-beat slots by credit pulses,
+at most one pulse of each kind a cycle. A read's request slot returns after
+its last beat. A write's request slot and both of its write-beat slots
+return within 40 cycles of the write's last beat. The counts that the
+controller must grant are given in the following table.
+
+.. list-table:: Credit counts
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Credit
+     - Count
+     - Condition
+   * - Request slots, latency up to 162 cycles
+     - at least 84
+     - ceil((L_max + 5) / 2)
+   * - Request slots, latency up to 250 cycles
+     - 128
+     - the most the cluster counts
+   * - Write-beat slots, turnaround up to 40 cycles
+     - at least 56
+     - 2 (6 + ceil((W_max + 4) / 2)), at most 127
+
+Fewer request slots leave the cluster correct but slower. A write request
+carries beat 0 in its own cycle and beat 1 in the next. A request credit
+pulse beyond 128 slots held is not counted and sets a flag of ``CH_ERRORS``.
+
+6.4 Link-up and core reset
+--------------------------
+
+``ch_link_up`` falls 5 cycles after ``core_rst_n`` falls and rises 262
+``core_clk`` cycles after ``core_rst_n`` rises, for every length of the
+reset, so it is low for at least 258 cycles. When it falls, the controller
+drops every request and partial write burst that it has not sent to the
+DRAM, and every credit it holds for the cluster. Reads already sent to the
+DRAM may complete at their latency. Their beats then arrive while
+``ch_link_up`` is low, and the cluster ignores them and every credit pulse
+until it rises. After the rise the controller returns its full credit
+counts.
 
 ===========
-6 Power
+7 Power
 ===========
 
-6.1 Supplies and bumps
+7.1 Supplies and bumps
 ----------------------
 
 The cluster has one supply pair, VDD at 0.7 V and VSS. Its power pins are
@@ -170,7 +247,7 @@ outline, so every copy must be placed at a multiple of the bump pitch in x
 and y from the bump grid's origin, or the analysis must be repeated for
 each offset.
 
-6.2 IR budget
+7.2 IR budget
 -------------
 
 The limit of 3% static drop per rail at 1.25 times full-load power is used
@@ -180,7 +257,7 @@ and the tiles as given in the Batna-MTTKRP Cluster Specification, Section
 power of a cluster, and the IR map, come with the first signed-off layout.
 
 =============
-7 Keep-out
+8 Keep-out
 =============
 
 A 30 x 30 um keep-out sits on the spine's axis with its centre a third of
@@ -191,10 +268,10 @@ process monitor in it.
 
 The cluster offers no signal route to the keep-out below M8, and it is
 surrounded by the cluster on every side. How the sensor and monitor signals
-reach the chip is still open (Section 10).
+reach the chip is still open (Section 11).
 
 =========
-8 Scan
+9 Scan
 =========
 
 Scan is full scan over 58 chains, which the tester drives through
@@ -208,7 +285,7 @@ the top's ten chains come from the first scan netlist with 58 chains. The
 contents of the SRAMs are not defined after a shift.
 
 ==================
-9 Port budgets
+10 Port budgets
 ==================
 
 Every channel and ring port is registered next to its pin. The outside
@@ -218,7 +295,7 @@ cluster's port registers. The drivers and loads that the timing assumes are
 given in the Batna-MTTKRP Interface Specification, Section 1.2.
 
 ==============
-10 Open items
+11 Open items
 ==============
 
 The items below are open for integration.
@@ -243,3 +320,9 @@ The items below are open for integration.
      - to be checked when the chip's bump grid is known
    * - SRAM layout
      - the GDS has none inside the macro outlines
+   * - Channel controller rules
+     - the controller must confirm the latency range, the 12-cycle rule and
+       the consecutive beats of Section 6.2 after a refresh as well, the
+       40-cycle write turnaround of Section 6.3, and that a read sent to the
+       DRAM before ``ch_link_up`` falls returns within 258 cycles of the
+       fall or is cancelled

@@ -222,16 +222,27 @@ Section 14.
 2.1 Requests and credits
 ------------------------
 
-The cluster issues at most one request a cycle. A request names one 64-byte
-burst by its burst address. A request uses one request credit, and a write
-request also uses two write-beat credits. The cluster keeps a 7-bit counter
-of each kind, cleared in reset, so it issues nothing until the controller
-has returned credits.
+The cluster issues at most one request in any two consecutive cycles, which
+is the channel rate. A request names one 64-byte burst by its burst address.
+A request uses one request credit, and a write request also uses two
+write-beat credits. The cluster keeps an 8-bit counter of request credits
+and a 7-bit counter of write-beat credits, cleared in reset, so it issues
+nothing until the controller has returned credits.
 
 - After ``ch_link_up`` rises, the controller returns its full credit counts
-  by pulses, at most 63 request slots and 63 write-beat slots.
+  by pulses, at most 128 request slots and 63 write-beat slots.
+- A controller whose longest read latency is L_max cycles must grant at
+  least ceil((L_max + 5) / 2) request slots, 84 at 162 cycles and 128 at 250
+  (Batna-MTTKRP Cluster Specification, Section 5.3). Fewer slots leave the
+  cluster correct but slower.
 - Each later pulse returns one slot. The controller sends at most one pulse
-  of each kind a cycle.
+  of each kind a cycle, and returns a read's slot after the read's last
+  beat.
+- The controller returns a write's request slot and both of its write-beat
+  slots within 40 cycles of the write's last beat. A controller whose
+  turnaround is at most W_max cycles must grant at least
+  2 (6 + ceil((W_max + 4) / 2)) write-beat slots, 56 at 40 cycles
+  (Batna-MTTKRP Cluster Specification, Section 5.3).
 - The credit pins are registered, so a slot returned in cycle n can be used
   by a request at the pins in cycle n + 3 at the earliest.
 - The cluster never has more requests issued than request credits received,
@@ -239,41 +250,67 @@ has returned credits.
   counted from the rise of ``ch_link_up``.
 
 A drain row reserves its request credit and both write-beat credits when it
-is granted inside the cluster. A read is not issued in the cycle of such a
-reservation, nor in the cycle of a write request.
+is granted inside the cluster, and at most six granted rows wait for their
+request. Requests go in the order tensor reads, refill and header reads,
+drain writes, among the requests that can be issued in the cycle, so a drain
+write goes whenever no read can. A row that has waited 4 cycles for the
+request slot goes ahead of the reads in the next one, so while rows wait at
+least one request in six cycles is a write.
 
 2.2 Reads
 ---------
 
 Each read returns two beats on ``ch_rd_valid`` and ``ch_rd_data``, beat 0
-then beat 1, in request order. Latency and gaps are the controller's, and
-the beats of one burst may be split by gaps. The controller cannot be
-stalled, so the cluster issues a read only when its destination (the header
-register, the broadcast or a tile's stream queue) has room for both beats.
-The cluster holds a tag for each read in flight in a queue of 64 entries,
-which the 63 request credits can never fill.
+then beat 1, in request order. The latency of a read is counted from its
+request at the pins to its beat 0 at the pins. The controller must keep the
+three rules below.
+
+- Every read's latency is between 150 and 250 cycles.
+- No read's latency is more than 12 cycles shorter than that of an earlier
+  read. Latency may rise at any time.
+- Beat 1 of a read is in the cycle after its beat 0. Gaps fall only between
+  reads.
+
+The controller cannot be stalled, so the cluster issues a read only when its
+destination has room for both beats. A header read waits for a free header
+register, and a tensor read has its eight words reserved in a CSF half of
+its tile before it is issued. Refill beats are always taken. The beats of a
+tile wait in its stream queue of four beats, which the three rules keep
+from overflowing. The cluster holds a tag for each read in flight in a
+queue of 128 entries, which the 128 request credits can never fill.
+
+A read beat that arrives with no read outstanding, and a tensor beat that
+finds its tile's stream queue full, are dropped and set a flag of
+``CH_ERRORS`` (Section 5.1). So does a request credit pulse beyond 128 slots
+held, which is not counted.
 
 2.3 Writes
 ----------
 
 A write request is ``ch_req_valid`` with ``ch_req_write`` high. Beat 0 is
 sent on ``ch_wr_valid`` and ``ch_wr_data`` in the request's cycle and beat 1
-in the next cycle. The next write request follows two cycles later at the
-earliest, and read requests may fill the cycles between. The cluster writes
-only output rows, one row a burst. A controller model should accept any
-timing in which the beats follow their requests in order, with the first
-beat in the request's cycle or later.
+in the next cycle. The next request of either kind follows two cycles later
+at the earliest. The cluster writes only output rows, one row a burst. A
+controller model should accept any timing in which the beats follow their
+requests in order, with the first beat in the request's cycle or later.
 
 2.4 Link-up
 -----------
 
-``ch_link_up`` is low while the core reset is asserted and stretched, and
-until the credit counters have been cleared after it. It falls 5 core cycles
-after ``core_rst_n`` falls and rises 70 core cycles after ``core_rst_n``
-rises, and then stays high until the next core reset. While it is low the
-controller sends no read beats and no credits. When it falls, the
-controller drops every request and partial write burst that it holds for
-the cluster.
+``ch_link_up`` falls 5 core cycles after ``core_rst_n`` falls and rises
+262 core cycles after ``core_rst_n`` rises, for every length of the reset.
+It then stays high until the next core reset. A counter in the top waits
+192 cycles from the end of the 64-cycle reset stretch, so the link is low
+for at least 258 cycles (L_max + 8) even after a reset of one cycle.
+
+When ``ch_link_up`` falls, the controller drops every request and partial
+write burst that it has not yet sent to the DRAM. Reads that it has already
+sent complete at their latency, and since a read issued before the fall
+returns its last beat at most L_max + 1 cycles after its request, every
+such beat arrives while ``ch_link_up`` is low. The cluster ignores read
+beats and credit pulses while ``ch_link_up`` is low, so these beats set no
+flag. The controller returns no credits until ``ch_link_up`` rises. A job
+started before then waits for the credits.
 
 =================
 3 Ring protocol
@@ -417,7 +454,8 @@ listed read as 0 and are ignored on write. The registers are listed below.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 busy, bit 1 done, bit 2 ``ch_link_up``
+     - bit 0 busy, bit 1 done, bit 2 ``ch_link_up``, bit 3 ``ch_error``
+       (any bit of ``CH_ERRORS``)
    * - 0x03
      - ``TENSOR_BASE``
      - RW
@@ -447,7 +485,7 @@ listed read as 0 and are ignored on write. The registers are listed below.
      - ``TILE_RETIRED``
      - RO
      - 0
-     - tile t, nonzeros retired in counted slots
+     - tile t, nonzeros retired in counted slots, all of the tile's
    * - 0x11 + 4t
      - ``TILE_CYCLES``
      - RO
@@ -457,7 +495,7 @@ listed read as 0 and are ignored on write. The registers are listed below.
      - ``TILE_STALLS``
      - RO
      - 0
-     - tile t, slots held for a bank write queue
+     - tile t, slots held for a bank write queue, not counted
    * - 0x13 + 4t
      - ``TILE_NZ``
      - RO
@@ -473,17 +511,31 @@ listed read as 0 and are ignored on write. The registers are listed below.
      - RO
      - 0
      - cycles from start to done
+   * - 0x2A
+     - ``CH_ERRORS``
+     - RO
+     - 0
+     - sticky channel errors: bit 0 read beat with no read outstanding,
+       bit 1 request credit beyond 128 slots held, bits 13:8 tensor beat
+       dropped at the full stream queue of tile t (bit 8 + t)
+   * - 0x2B + t
+     - ``TILE_HOLDS``
+     - RO
+     - 0
+     - tile t, slots held for the drain interlock, counted
 
-The tile index t runs from 0 to 5, so the tile counters fill 0x10 to 0x27.
-Counted slots and cycles are defined in the Batna-MTTKRP Cluster
-Specification, Section 4.1.
+The tile index t runs from 0 to 5, so the tile counters fill 0x10 to 0x27
+and 0x2B to 0x30. A slot held both for a bank write queue and for the drain
+interlock is counted in ``TILE_STALLS`` only. Counted slots and cycles are
+defined in the Batna-MTTKRP Cluster Specification, Section 4.1.
 
 5.2 Control and status
 ----------------------
 
 A write to ``CTRL`` with bit 0 set while the cluster is idle starts a job
 with the written tile mask, when the mask, ``NUM_GROUPS`` and ``NUM_BLOCKS``
-are all nonzero. It clears ``STATUS.done`` and every counter, and sets
+are all nonzero. It clears ``STATUS.done``, ``CH_ERRORS`` and every counter,
+and sets
 ``STATUS.busy`` in the next core cycle. The first channel request, the
 header of sequence 0, is at the pins 4 core cycles after the cycle in which
 the start is carried out, if a request credit is free. A write with bit 0
@@ -494,6 +546,12 @@ is no longer busy, and the last write beat of the job has been sent.
 The counters count only while ``STATUS.busy`` is high and hold their values
 after the job until the next start. They wrap at 2^32. The counters of a
 tile left out of the mask stay 0.
+
+A bit of ``CH_ERRORS`` is set in the cycle of the error and holds until the
+next start or core reset. It means that the channel controller has broken
+the rules of Section 2. The job's results are then undefined and it may not
+end, so the host resets the core before the next job. A channel error does
+not change the ring's error responses.
 
 5.3 Errors
 ----------
@@ -597,6 +655,10 @@ The records of a segment follow these rules.
 - Slices appear in ascending il, each at most once in a segment.
 - A segment is at least one burst long. A tile with no nonzeros in a block
   gets one burst of pad records.
+- A segment should be at most 32 bursts long, so that it fits in one CSF
+  half. A longer segment is read correctly, but the tile then waits for
+  the next segment at every block change (Batna-MTTKRP Cluster
+  Specification, Section 4.2).
 
 6.4 Output rows
 ---------------
@@ -679,7 +741,8 @@ ports are listed in the following table.
    * - ``csf_group_end``
      - in
      - 1
-     - with ``csf_last``, the block is the group's last and a drain follows
+     - with every word of a segment, the block is the group's last and its
+       rows are drained as the walker passes them
    * - ``csf_credit``
      - out
      - 1
@@ -687,8 +750,8 @@ ports are listed in the following table.
    * - ``drain_req``
      - out
      - 1
-     - a row is ready to drain, low after each grant until the next row is
-       ready
+     - the next row is final and ready to drain, low after each grant until
+       the next row is final
    * - ``drain_grant``
      - in
      - 1
@@ -696,7 +759,8 @@ ports are listed in the following table.
    * - ``drain_valid``
      - out
      - 1
-     - drain beat, four on consecutive cycles for each grant
+     - drain beat, four on consecutive cycles for each grant, the first at
+       least 5 cycles after it and with no upper bound
    * - ``drain_data``
      - out
      - 128
@@ -722,6 +786,12 @@ ports are listed in the following table.
      - out
      - 1
      - one pulse for each slot held for a bank write queue
+   * - ``sts_drain_hold``
+     - out
+     - 1
+     - one pulse for each slot held for the drain interlock. A slot held for
+       a bank write queue as well pulses both this pin and
+       ``sts_bank_stall``
    * - ``sts_busy``
      - out
      - 1
@@ -765,6 +835,13 @@ closed. Each half prefetches into its own four-word queue as soon as it is
 closed, and the tile pulses ``csf_credit`` as soon as the last word of the
 half has been read from the macro.
 
+The top takes a half's credit when it chooses the first burst that lands in
+the half, before that burst is requested, and it requests words
+only into halves whose credit it holds. The words then reach the tile pins
+at most one a cycle, in segment order, whenever the channel returns them.
+``csf_group_end`` is high with every word of a segment of a group's last
+block and low with every other word.
+
 A pad record ends the segment at once. The walker skips the rest of the
 half, and the tile returns the half's credit at that point if its last word
 has not been read yet. When the half does not end the segment, the next half
@@ -786,15 +863,36 @@ of ``cfg_enable`` resets the tile's block parity.
 8.3 Drain
 ---------
 
-The tile raises ``drain_req`` 28 + 4k cycles (k = 4/LANES) after the walker
-has left a segment with ``csf_group_end``, once every read-modify-write of
-the group has been written. Each ``drain_grant`` takes one row, rows 0 to
-127 in order. For a grant in cycle G the tile sends four beats on
-``drain_valid`` in cycles G + 5 to G + 8. ``drain_req`` is low from cycle
-G + 3 and rises again for the next row in cycle G + 11. The top grants the
-same tile again only after it has received that row's fourth beat.
-``sts_drain_done`` follows the last beat of the 128th row, and the tile
-starts the next group's first block only after that row has been sent.
+The tile drains the rows of a group in order, rows 0 to 127, one row for
+each ``drain_grant``, while the walker goes through the group's last block.
+The walker has passed a row once it has read the slice record of a higher
+row in the last block's segment, or has left that segment. The row is final
+28 + 4k + 1 cycles after it was passed (k = 4/LANES), 33 cycles at
+LANES = 4 and 37 at LANES = 2. The tile samples the passed row and ages one
+sample at a time, so the drain trails the walker by 33 to 66 cycles at
+LANES = 4. The tile looks up the valid bit of the next row in order in the
+2 cycles after the row is final, and ``drain_req`` is high at the pins a
+cycle later.
+
+For a grant in cycle G the tile sends four beats on ``drain_valid`` on
+consecutive cycles. The first beat is in cycle G + 5 to G + 4 + 16/LANES,
+by the slot phase, when the first slot that the drain read can take has no
+update, and in cycle G + 5 for a row sent as zeros. It comes 16/LANES
+cycles later for each slot with an update that the drain waits for, so
+when every slot is an update it can come hundreds of cycles after the
+grant, about 440 in a last block of lone nonzeros. The top accepts the
+beats at any delay. ``drain_req`` is low from cycle G + 3 and rises again
+for the next row 3 cycles after the row's last beat at the earliest. The top
+holds one row buffer for each tile and grants a tile only when that buffer
+is empty, once the previous row's write request and both write beats have
+been sent on the channel. ``sts_drain_done`` pulses after the last beat of
+row 127.
+
+The tile starts the next group's first block without waiting for the drain.
+Until the drain is complete it holds each slot that would update a row of
+the next group not yet drained, and pulses ``sts_drain_hold`` for it. While
+two groups are undrained, the first block of group g + 2 waits until the
+drain of group g is complete.
 
 8.4 Enable
 ----------
@@ -823,10 +921,18 @@ The delays from each reset edge to the ports are given in Section 11.
      - low through the reset and stretch and until a job starts
      - unchanged
    * - ``ch_link_up``
-     - low, rises once the credit counters are cleared after the stretch
+     - low, rises 262 cycles after ``core_rst_n`` rises, at least 258
+       cycles after it fell
      - unchanged
    * - ``ch_rd_*``, credits
-     - ignored while ``ch_link_up`` is low, none expected
+     - ignored while ``ch_link_up`` is low. Beats of reads issued before the
+       reset arrive in that time at their latency and set no flag. The tag queue, the
+       stream queues and every reservation of a CSF half are emptied, so no
+       beat of a read issued before the reset is expected after
+       ``ch_link_up`` rises
+     - unchanged
+   * - ``STATUS.ch_error``, ``CH_ERRORS``
+     - cleared
      - unchanged
    * - ``ring_in_ready``
      - unchanged
@@ -859,7 +965,9 @@ It sees the reset end at most 70 ``core_clk`` cycles and 2 ``ring_clk``
 cycles after ``core_rst_n`` rises (66.7 ns at the nominal clocks), and every
 own request taken from then on is carried out. A request taken earlier is
 refused. A credit pulse in the first cycle after
-``ch_link_up`` rises is counted. A flit offered at the first edge with
+``ch_link_up`` rises is counted, and so are the full 128 request slots
+returned on consecutive cycles after it. A read beat while ``ch_link_up`` is
+low is ignored and sets no error flag. A flit offered at the first edge with
 ``ring_in_ready`` high is taken.
 
 ==============================
@@ -884,22 +992,53 @@ in the following table, or the order is stated to be free.
      - The second update takes the first sum, from the adder output at
        LANES = 4 and from the macro at LANES = 2, with no wait. The result is
        A = (A + O(b)) + O(b+1), in block order.
-   * - Drain and a pending write of the same row
-     - The drain starts only after every write of the group, so it sends the
-       final sum.
-   * - Next group or new job and an undrained row
-     - A tile starts the next group only after its 128th row has been sent,
-       and a start is refused while the job is busy. Neither can meet an
+   * - Drain read and the group's last update of one row
+     - The row is final 28 + 4k + 1 cycles after the walker has passed it
+       in the group's last block, and it is passed only after its last
+       update was decided and no earlier than the block's start. The drain
+       reads the final sum after its last write, including a write of the
+       previous block, and it tests the valid bit after every update of the
+       group has set it.
+   * - Drain read and an update in one slot
+     - The drain takes only a slot with no update, and waits for one. The
+       update is never delayed.
+   * - Drain read, last update and the next group's first update on one row
+     - In that order. An update sets the valid bit 3 cycles after the
+       walker decides it and tests it at the decision. The drain clears it
+       2 cycles after it takes its slot for the row, and D passes the row in
+       the cycle after the take. The next group's update is held until D has
+       passed the row, and its decision tests a valid-bit register loaded
+       after the clear, so it finds the bit clear and writes O. The drain
+       sends the group's final sum.
+   * - Drain grant and a row waiting in the top's row buffer of the tile
+     - The top grants a tile only when its row buffer is empty, so a row is
+       never overwritten. The tile waits for the grant.
+   * - New job and an undrained row
+     - A start is refused while the job is busy, so a new job never meets an
        undrained row.
    * - Credit returned in the cycle of an issue
      - Both take effect, so nothing is lost. A returned credit is counted
        after its port register. This holds for request credits, write-beat
        credits and ``csf_credit``.
-   * - Drain write and read request in one cycle
-     - The write goes first. A read waits in the cycle of a drain
-       reservation and of a write request.
-   * - Tensor, refill and header reads in one cycle
-     - Tensor reads go first, then refill reads, then header reads.
+   * - Tensor read, drain write, refill read and header read waiting at
+       once
+     - Tensor read, then refill or header read, then drain write, one
+       request in two cycles at most. A tensor read waits in its own offer
+       register and passes a refill or header read that waits in the other.
+       A drain row that has waited 4 cycles goes ahead of both in the next
+       request slot. A request that cannot be issued for want of a credit
+       does not hold back the others.
+   * - Two tensor reads of one tile, or two refill reads of one bank set
+     - At least 12 cycles apart at the pins for a tile, and at least 4
+       cycles apart for a bank set.
+   * - Tensor beat for a tile whose stream queue is full
+     - Cannot occur while the controller keeps the latency rules. Otherwise
+       the beat is dropped and the tile's ``CH_ERRORS`` bit is set.
+   * - Read beat with no read outstanding, or a credit beyond 128
+     - Dropped or not counted, and the bit of ``CH_ERRORS`` is set.
+   * - Read beat of a read issued before a core reset
+     - It arrives at its latency while ``ch_link_up`` is low, which lasts
+       at least 258 cycles, and is ignored without a flag.
    * - CSF half switch
      - The walker reads a half only once closed, and the tile returns its
        credit when its last word has been read from the macro or a pad has
@@ -962,8 +1101,9 @@ to the edge after which the output has its new value.
      - ``core_clk``
    * - 2
      - ``core_rst_n`` rise to the tile ``core_rst_n`` port high (end of the
-       64-cycle stretch), and to ``ch_link_up`` high
-     - 69, 70
+       64-cycle stretch), and to ``ch_link_up`` high, for every length of
+       the reset
+     - 69, 262
      - ``core_clk``
    * - 3
      - ``ring_rst_n`` fall to ``ring_in_ready`` and ``ring_out_valid`` low
@@ -998,12 +1138,14 @@ to the edge after which the output has its new value.
      - 1
      - ``core_clk``
    * - 10
-     - ``drain_grant`` to the first ``drain_valid`` beat at the tile
-     - 5
+     - ``drain_grant`` to the first ``drain_valid`` beat at the tile, when
+       the drain takes a slot with no update, and for a row sent as zeros.
+       Each slot with an update that the drain waits for adds 16/LANES
+     - 5 to 4 + 16/LANES, and 5
      - ``core_clk``
    * - 11
      - ``drain_grant`` at the tile to the row's write request at the
-       channel pins
+       channel pins, at the earliest
      - 12
      - ``core_clk``
    * - 12
@@ -1014,4 +1156,9 @@ to the edge after which the output has its new value.
      - channel read beat in its pin register to the top register that
        drives the tile pins
      - 3
+     - ``core_clk``
+   * - 14
+     - ``csf_credit`` at the tile pins to the first tensor request at the
+       channel pins for that half, with a credit free
+     - 4
      - ``core_clk``

@@ -129,23 +129,26 @@ The top units are listed in the following table.
    * - Unit
      - Function
    * - ``ch_if``
-     - request and write pins, credit counters and link-up, a tag queue of
-       64 entries for the reads in flight, and the read beat register that
-       steers each beat by its tag
+     - request and write pins, credit counters and the link-up counter, the
+       request order and rate, a tag queue of 128 entries for the reads in
+       flight, the read beat register that steers each beat by its tag, and
+       the channel error flags
    * - ``fetch_sched``
-     - walks the job, reads each sequence's header, and offers the factor
-       row reads (C and B alternating) and each enabled tile's segment reads
-       to the channel through a two-entry offer queue
+     - walks the job, reads each sequence's header, reserves each tensor
+       read's words in a CSF half of its tile, paces each tile's tensor reads
+       and each bank set's refill reads, and offers the reads to the channel
+       from two offer registers, one for tensor reads and one for refill and
+       header reads
    * - ``bcast``
      - read beat path up the spine, registered at the foot of the spine, in
        one stage for each pair of tiles (0 and 1, 2 and 3, 4 and 5) and at
        each tile's port register, with an enable for each tile
    * - ``csf_stream``
-     - one stream queue of four beats for each tile, with the tile's two
-       CSF half credits
+     - one stream queue of four beats for each tile, which passes the words
+       of reserved reads to the tile at one word a cycle
    * - ``drain_arb``
-     - round robin over the six drain ports, a row buffer for each tile and
-       the write sender
+     - round robin over the six drain ports, a row buffer for each tile, and
+       the write sender with its wait counter for rows held back by reads
    * - ``ring_node``
      - register ring node in ``ring_clk`` with a reset-aware request and
        acknowledge crossing to the core registers
@@ -170,8 +173,9 @@ only control-heavy unit.
    * - Unit
      - Function
    * - ``walker``
-     - steps through slice, fiber and nonzero records in the CSF buffer and
-       issues one nonzero a slot
+     - steps through slice, fiber and nonzero records in the CSF buffer,
+       issues one nonzero a slot, and holds the row valid bits and the drain
+       interlock
    * - ``csf_buf``
      - two 256x64 halves, one filled from the stream while the walker reads
        the other, with a read engine and a four-word queue for each half
@@ -202,10 +206,11 @@ b+2 can be fetched only once every enabled tile has finished block b,
 because one broadcast serves all tiles and the half of block b is then free.
 
 Slices (i) are cut into slice groups of 768 rows, 128 for each tile. A tile
-accumulates its 128 output rows over all blocks of a group and then drains
-them. The sequence index of a (group, block) pair is s = g x NUM_BLOCKS + b,
-and factor half s mod 2 holds the rows of sequence s. Every job starts at
-half 0.
+accumulates its 128 output rows over all blocks of a group. Each row is
+drained once the walker has passed its slice in the group's last block,
+while the tile goes on with the next group (Section 7.2). The sequence
+index of a (group, block) pair is s = g x NUM_BLOCKS + b, and factor half
+s mod 2 holds the rows of sequence s. Every job starts at half 0.
 
 3.4 Slot and bank access
 ------------------------
@@ -303,32 +308,53 @@ the rules of Section 6.1, the lanes never stall and no result changes.
 
 The sustained rate is reported as ``nonzeros_per_kcycle``, which is 1000
 times the nonzeros retired per counted cycle, summed over the enabled tiles.
-The top counts each tile's retire pulses at its status port register, in
-whole slots, as follows.
+The requirement states the tile rate for the time when no refill is in
+flight. In this design a refill reaches a tile only through its bank write
+queues (Section 4.4), so the slots held for a bank write queue are the only
+slots of the window left out. The top counts each tile's status pulses at
+its port register, in whole slots, by the rules below.
 
-- A refill is in flight from the cycle in which its first read request
-  enters the offer queue to the cycle in which its ``bc_last`` beat reaches
-  the top's tile port register. Two refills can be in flight at once.
 - A tile's slots start at each retire pulse and then every 16/LANES cycles.
-  A slot is counted when the tile has retired at least once in the job and
-  no refill is in flight in the slot's first cycle.
-- ``TILE_CYCLES`` holds the counted cycles up to 16/LANES cycles after the
-  tile's last retire, and ``TILE_RETIRED`` the nonzeros retired in counted
-  slots. Counters count only while the job is busy.
+  The tile's window runs from its first retire of the job to 16/LANES
+  cycles after its last, across every group.
+- A slot in the window is counted unless it is held for a bank write queue
+  (``sts_bank_stall``). Slots held for the drain interlock
+  (``sts_drain_hold``, Section 7.3), slots waiting for a loaded bank half or
+  a segment word, and every other bubble are counted, whether or not a
+  refill is in flight.
+- ``TILE_CYCLES`` holds 16/LANES cycles for each counted slot and
+  ``TILE_RETIRED`` the nonzeros retired in counted slots, which are all of
+  the tile's nonzeros. ``TILE_STALLS`` counts the slots held for a bank write
+  queue and ``TILE_HOLDS`` those held for the drain interlock. A slot held
+  for both pulses both pins and is counted in ``TILE_STALLS`` only. Counters
+  count only while the job is busy.
+- The job's start before the first retire, and the drain after the last
+  retire, are not counted.
 
 A tile that retires a nonzero in every counted slot reads exactly 250 at
 LANES = 4, so the cluster figure of a perfect design is 1,500, which is the
-goal. Slots lost to an unbalanced layout (Section 4.3) are counted, and the
-job's tail and final drain are not.
+goal. A design that never waits for a bank half, a segment word or the
+interlock reads exactly 1,500 on the full-load job, whose blocks meet the
+conditions of Section 4.2. Slots lost to an unbalanced layout (Section 4.3),
+to a late refill or to a late segment are counted.
 
-The drain between two groups of a job is counted. A tile starts the next
-group only after its last row has been sent, and a group's drain takes about
-1,860 cycles at six tiles (Section 7.2). Each tile then counts about 1,820
-cycles a group with no retire, so a job of many groups of n nonzeros a tile
-reads about 6,000 n / (4 n + 1,820) at LANES = 4. That is 1,448 at
-n = 12,800 and about 820 for a one-block group at the smallest block size of
-Section 4.2. The full-load workload is therefore one slice group, and the
-overlap of the drain with the next group is an open point (Section 16).
+The drain of a group overlaps the next group, and a tile holds a slot only
+when the next group updates a row that has not yet been drained. A row is
+drained at most every 14 cycles a tile, starting 33 to 66 cycles after the
+walker passes its slice in the group's last block (Section 7.2). If the
+group's last block
+and the next group's first block each take T cycles of walker time and
+sweep their rows at an even pace, the drain stays ahead of the next
+group's updates when
+
+    2 T >= 14 x 128 = 1,792 cycles
+
+which is T of at least 896 cycles, or 224 nonzeros a tile a block at
+LANES = 4. The drain's writes also need their share of the channel around
+the group change, which Section 4.2 adds as a condition on the block size.
+The full-load workload holds 440 nonzeros a tile a block (1,760 cycles), so
+the drain stays ahead even at 27 cycles a row. Blocks shorter than this
+around a group change hold slots, and the loss is counted.
 
 4.2 Channel budget
 ------------------
@@ -354,16 +380,18 @@ is given in the following table.
    * - Output rows, a share of one group's 6 x 128 rows of 64 B
      - 49,152 / NUM_BLOCKS
 
-At peak the cluster retires 1.5 nonzeros a cycle and the channel carries
-32 B a cycle, so a block keeps the channel within its budget when
+Reads and writes share the channel's 32 B a cycle, and the cluster issues at
+most one request, read or write, in any two consecutive cycles (Section
+5.2). At peak the cluster retires 1.5 nonzeros a cycle, so a block keeps the
+channel within its budget when
 
     64 + 8,192 + 360 + 4 (N + F + S) + 49,152 / NUM_BLOCKS <= 21.3 N
 
-The same condition lets the refill of block b+2 arrive while the tiles
-compute block b+1. The smallest block that meets it is given below for large
-NUM_BLOCKS.
+This condition bounds the bandwidth only. The smallest block that meets it
+is given below for large NUM_BLOCKS, with every block holding 128 B rows and
+128 C rows.
 
-.. list-table:: Smallest block at peak rate
+.. list-table:: Smallest block within the channel budget
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -375,26 +403,117 @@ NUM_BLOCKS.
      - 4
      - 497
      - 83
+   * - Full-load tensor (Section 15)
+     - 4.4
+     - 509
+     - 85
    * - Lone nonzeros (F = S = N)
      - 12
      - 923
-     - 154
+     - 154, more than a tile holds
 
-With a single block a group, the drain's share adds 2,836 nonzeros to the
-first line and 5,266 to the second. These sizes keep the channel within its
-budget only. The drain itself is not overlapped with the next group's work
-(Section 4.1), and the channel controller's read latency comes on top
-(Section 5.2), so a full-load workload keeps its blocks well above these
-sizes. A layout in which each slice's fragment of a block costs its own
-burst would need up to 96 B a cycle at low density, which is why the
-segments are contiguous.
+A segment holds each slice at most once and il has 7 bits, so a tile holds
+at most 128 lone nonzeros a block (Section 5.3). A block of 768 lone
+nonzeros needs 17,832 B of reads with all its factor rows, against the
+16,384 B that 512 cycles carry. It meets the budget only with few factor
+rows, at most 57 row pairs in all at NUM_BLOCKS = 16. With a single block a
+group, the output rows add 2,836 nonzeros to the long-fiber block, and a
+one-block group of lone nonzeros never meets the budget. A job of one-block
+groups below these sizes is bound by the channel, and its figure is at most
+32,000 / B, where B is its total traffic in bytes a nonzero. A layout in
+which each slice's fragment of a block costs its own burst would need up to
+96 B a cycle at low density, which is why the segments are contiguous.
+
+The refill of block b+2 starts once every tile has finished block b, so it
+must land while the tiles compute block b+1. Its R refill reads and one
+header go behind the tensor reads of block b+2's segments, which start at
+the same time (Section 5.2), and its half is loaded L_max + 10 cycles after
+its last request (the latency, the second beat, the spine and the bank
+queues). At LANES = 4, for blocks of N nonzeros a tile at B bytes a nonzero,
+the refill lands in time when
+
+    4 N >= 2 (R + 6 N B / 64 + 1) + L_max + 10
+
+With all 128 refill reads this is at least 133 nonzeros a tile for long
+fibers at 162 cycles, and 160 at 250 cycles. The smallest long-fiber block
+of the budget, 83 a tile, lasts 332 cycles and would start about 160 cycles
+late at 162 cycles. A block of 128 lone nonzeros a tile lasts 512 cycles and
+sends 144 tensor reads, so its refill lands in time at 162 cycles only with
+R of at most 25. At 250 cycles it is late in every case, since the header
+and the tensor reads alone take it 38 cycles past the block. The paced
+refill of a block with 64 C and 1 B row pairs (Section 4.4) ends its
+requests 254 cycles after its first, which is inside the 258 request cycles
+of a full refill, so the condition covers it.
+
+The output rows of a group are written while the tiles compute the group's
+last block and the next group's first block. Drain writes go after reads
+(Section 5.2) and take the request cycles that the reads leave, and a row
+that has waited 4 cycles takes the next one. Two
+blocks of 4 N cycles each give 4 N request cycles, which must carry the
+tensor reads of both blocks, two refills with their headers and the group's
+768 row writes:
+
+    2 x 6 N B / 64 + 2 x 129 + 768 <= 4 N
+
+At the full-load tensor's 4.4 B a nonzero this is 0.83 N + 1,026 <= 4 N,
+which is at least 324 nonzeros a tile a block, and at 4 B it is 316. At 300
+nonzeros a tile a block the two blocks need 1,326 requests in 1,200 request
+cycles. The refill still lands in time, but the drain falls behind and the
+next group's first block holds slots. The ``group_change`` run of the
+cluster bench (Section 15) holds 52 to 81 slots a tile at its one change
+and reads 1,456, with a wall-clock rate of 1,239 (Batna-MTTKRP Design
+Review, Section 3, W1). The full-load workload holds 440 nonzeros a tile a
+block, where the two blocks carry about 1,400 requests (370 tensor reads,
+258 refill and header reads and 768 writes) in 1,760 request cycles. That is
+14.0 B a cycle of writes, 6.7 B of tensor reads and 4.7 B of refill and
+headers, 25.4 B of the 32.
+
+A tile's segment of one block must also fit in one CSF half, at most 32
+bursts or 2,048 B with its padding. The top closes a half after 32 bursts or
+with the segment's last burst (Section 5.2), so a longer segment fills one
+half and closes the other with its tail. The next segment then has no free
+half until the walker has left the first one, and it arrives 12 n + L_max +
+10 cycles later (Section 5.3), while the walker has only the tail left to
+read. The tile therefore waits for the next segment at every block change.
+With segments of 31 to 37 bursts the full-load job read 1,204 in the
+cluster bench. At about 4.4 B a nonzero one half holds about 450 nonzeros,
+so with the group-change condition a block of a job with several groups
+holds between about 325 and 450 nonzeros a tile. The smallest blocks a tile
+under each condition are given in the following table, at LANES = 4 with
+all 128 refill reads.
+
+.. list-table:: Smallest block a tile at LANES = 4
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Condition
+     - Long fibers, 4 B
+     - Full-load tensor, 4.4 B
+   * - Channel budget, large NUM_BLOCKS
+     - 83
+     - 85
+   * - Refill in time at 162 cycles
+     - 133
+     - 136
+   * - Refill in time at 250 cycles
+     - 160
+     - 164
+   * - Drain loop around a group change (Section 4.1)
+     - 224
+     - 224
+   * - Channel around a group change
+     - 316
+     - 324
+
+The full-load workload's 440 nonzeros a tile a block meet every line, and
+its segments of 30 to 31 bursts each fit in one CSF half.
 
 4.3 Balancing rule
 ------------------
 
 Block b+2 cannot be refilled until the slowest tile has finished block b, so
-a tile that runs ahead by more than one block waits with no refill in
-flight, and that wait is counted. With one tile holding three times the
+a tile that runs ahead by more than one block waits for its bank half, and
+that wait is counted. With one tile holding three times the
 others' nonzeros in alternate blocks the figure falls to about 875.
 
 The host therefore assigns the slices of each group to tiles so that the
@@ -419,20 +538,41 @@ the lanes read one bank of each set in every cycle. Lane reads win. A beat
 is written straight into a bank when the bank's queue is empty and the bank
 is not read in that cycle, and otherwise waits in the queue. Each bank has a
 queue of four words that empties in the bank's free cycles. At LANES = 4 a
-bank has three free cycles a slot. The fetch scheduler alternates C and B
-requests while both remain, so each set receives at most two beats in four
-cycles and its queues peak at one word.
+bank has three free cycles a slot, so a full queue is empty 6 cycles after
+its last word arrives.
+
+The fetch scheduler issues the refill reads of one bank set at most once in
+four cycles at the pins. While both sets have reads left, C and B alternate
+at one request in two cycles, which meets this pace. When one set is done,
+the other continues alone at one read in four cycles, and the request
+cycles between go to other reads. Each set therefore receives two beats in
+four cycles at most when the controller answers at a fixed latency, and its
+queues peak at one word.
 
 The walker holds a slot, and pulses ``sts_bank_stall``, when any C queue
 holds three words or more or any B queue two or more. The counts are
 registered and include the lane reads that can still land on the bank
 before the held slot would have read it. The B limit is lower because the B
 reads of a slot come four cycles after its C reads. Held slots are counted
-in ``TILE_STALLS``, and with interleaved bursts no slot is held. When a
-block has more row pairs in one set than in the other, the last bursts of
-that set arrive back to back and the walker holds slots. The queues still
-hold words when ``bc_last`` ends the refill window, so one or more held
-slots can fall after it and are counted in the rate figure (Section 16).
+in ``TILE_STALLS`` and left out of the rate figure (Section 4.1). A slot
+held for both a bank queue and the drain interlock pulses both pins and is
+counted as held for the bank queue. Interleaved C and B reads never hold a slot, whatever
+the latency, because the other set's beats lie between two beats of one set
+in request order. A set that continues alone can still arrive in bunches,
+because the controller may answer a read up to 12 cycles sooner than an
+earlier one (Section 5.3). Up to four of its reads, eight beats, can then
+arrive back to back, which raises a bank queue by two words, and a slot can
+be held. Such a slot starts at most 6 cycles after the set's last beat. At
+a fixed latency a paced set never holds a slot.
+
+Pacing the longer set costs a 2-bit timer for each set in the fetch
+scheduler. The refill of a block with 64 C and 1 B row pairs then takes
+about 254 request cycles instead of 128. The refill of block b+2 runs while
+the tiles compute block b+1, so it arrives in time only in blocks that meet
+the latency condition of Section 4.2, which covers the paced refill. The
+smallest long-fiber block of the budget lasts 332 cycles, and a block of
+that size is too short at a latency of 150 cycles or more. The free request
+cycles go to other reads, so no channel bandwidth is lost.
 
 A half of the banks counts as loaded once its ``bc_last`` beat has arrived
 and no write to that half remains in a queue. The walker starts a block in
@@ -470,21 +610,47 @@ A job runs as follows.
    ``NUM_BLOCKS``, then ``CTRL`` with the tile mask and start.
 2. For each sequence index the top reads the header, refills the free factor
    half and streams each enabled tile its segment.
-3. After the last block of a group each tile drains its 128 rows, and the top
-   writes them to the A region. A tile starts the next group's first block
-   only after its last row has been sent.
+3. During the last block of a group each tile drains its rows in ascending
+   order as the walker passes them, and the top writes them to the A region.
+   The tile starts the next group's first block as soon as its bank half is
+   loaded and its segment has arrived. An update of a row that has not been
+   drained yet waits (Section 7.2).
 4. After the last group's drain ``STATUS.busy`` falls and ``STATUS.done`` is
    set.
 
 5.2 Request order
 -----------------
 
-The fetch scheduler chooses one read a cycle from registered state and puts
-it into a two-entry offer queue, from which the channel interface issues it
-when a request credit is free. Tensor reads go first, then refill reads,
-then header reads. Tensor reads go before refills because a segment that
-arrives late stalls its tile at the block change, while a refill runs a
-block ahead of the tiles.
+The fetch scheduler chooses reads from registered state into two offer
+registers, one for tensor reads and one for refill and header reads. Each
+register is loaded only while it is empty. The channel interface issues at
+most one request, read or write, in any two consecutive cycles, and only
+when a request credit is free. One request in two cycles is the channel
+rate, so the cluster never asks the controller for more than the channel
+carries.
+
+Requests go in the order tensor reads, refill and header reads, drain
+writes. The order applies among the requests that can be issued in the
+cycle, so a drain write goes whenever no read can. The tensor register is
+offered first whenever it holds a read, so a tensor read passes a refill or
+header read that waits in the other register. Tensor reads go first because
+a word that arrives late can stall a counted slot. Refill and header reads
+come next because a late refill stops every tile at the next block change,
+while a late row holds only the next group's update of that row. Headers
+run one sequence ahead of the refills.
+
+A drain row that is complete in its row buffer and has waited 4 cycles
+(DRAIN_WAIT) for the request slot takes the next one ahead of the reads. At
+each block start the six tiles' tensor reads, one in 12 cycles a tile, fill
+every request slot for about 300 cycles, and without this rule the drain
+fell behind and the next group's first block met the interlock. In the
+full-load job one slot of one tile was held and the figure read 1,499. With
+the rule the drain sends at least one row in every six cycles while rows
+wait, and the reads keep the other request slots.
+
+A drain grant reserves the row's request credit and both write-beat credits
+(Section 5.3). It is given only when a request credit remains for the read
+that is offered at the time.
 
 The reads of each kind are limited as shown in the following table.
 
@@ -495,28 +661,147 @@ The reads of each kind are limited as shown in the following table.
    * - Reads
      - Offered when
    * - tensor
-     - the tile's segment has bursts left and its stream queue of four beats
-       has room, with at most two beats held or reserved. A read reserves
-       two beats when it enters the offer queue. The queue passes words to
-       the tile only while the tile holds the credit of the half they fill.
+     - the tile's segment has bursts left, the top holds the credit of the
+       CSF half in which the next burst lands, and the tile's previous tensor
+       read was issued at the pins at least 12 cycles earlier. The read
+       reserves its eight words in that half when it enters the offer
+       register.
    * - refill
-     - a refill token is free. Two tokens are free at the start of a job,
-       and one returns each time every enabled tile has pulsed
-       ``sts_block_done``
+     - a refill token is free, and the previous refill read of the same bank
+       set was issued at the pins at least 4 cycles earlier. Two tokens are
+       free at the start of a job, and one returns each time every enabled
+       tile has pulsed ``sts_block_done``
    * - header
      - the refill and every enabled tile's segment of the previous header
        have started, so headers run one sequence ahead of the refills
 
-The design assumes a channel controller read latency of at most 32 core
-cycles (about 21 ns) from the request at the pins to the first beat. A pair
-of tensor beats stays reserved for that latency and about 10 cycles more,
-through the pin register, the stream queue and eight words at one a cycle.
-The four beats of a tile's stream queue, 128 B, then cover a round trip of
-about 42 cycles at the 3 B a cycle that lone nonzeros need. At a longer
-latency a tile of lone nonzeros waits for its stream (about 85% of its rate
-at 40 cycles), and above about 118 cycles even long fibers starve. Larger
-blocks do not help, because the limit is the reads in flight for each tile
-(Section 16).
+Burst k of a segment lands in word 8 (k mod 32) of the tile's CSF half
+h0 + floor(k/32), counted in turn from the half h0 that follows the previous
+segment's last half. The top closes a half after its 32nd burst or with the
+segment's last burst, so the next segment starts in a new half. It holds a
+half from the choice of its first burst until the tile's ``csf_credit``
+pulse for it, and the tile returns a
+half's credit as in Section 8. Every word that reaches the tile therefore
+has its place in a half before it was requested, and the top needs no data
+buffer beyond the stream queues.
+
+5.3 Read latency, credits and reads in flight
+---------------------------------------------
+
+The read latency is counted from the cycle in which a read request is at
+the cluster's pins to the cycle in which its first beat is at the pins. An
+HBM3E channel behind its controller answers in about 100 ns, which is 150
+core cycles. The design covers the latencies below, and the controller must
+keep three rules.
+
+- Every read's latency is between 150 and 250 cycles.
+- No read is answered more than 12 cycles sooner, counted from its request,
+  than an earlier read. Latency may rise at any time.
+- The two beats of a read arrive on consecutive cycles. Gaps fall only
+  between reads.
+
+A request credit returns after the read's last beat. With the credit pulse
+registered at the pins, a credit is out of use for L + 5 cycles at a latency
+of L, so at one request in two cycles the controller must grant at least
+ceil((L_max + 5) / 2) request credits, where L_max is the longest latency
+it gives. The cluster counts up to 128.
+
+A drain write reserves its request slot and both write-beat slots at the
+grant of its row, and the controller returns all three within 40 cycles of
+the write's last beat (Batna-MTTKRP Interface Specification, Section 2.1).
+A write's slots are therefore out of use from the grant until at most 44
+cycles after its request. At most six granted rows wait for their request,
+one in each tile's row buffer (Section 7.2), and a waiting row goes out in
+any request cycle in which no read can, or after 4 cycles of waiting
+(Section 5.2). Because 44 cycles is
+less than the L + 5 of a read, a mix of reads and writes needs no more
+request slots than reads alone, and ceil((L_max + 5) / 2) still keeps one
+request in two cycles. The write-beat slots must cover the six waiting rows
+and the rows issued in the last 44 cycles, at most 22 at the channel rate,
+so a controller whose turnaround is at most W_max cycles must grant at least
+2 (6 + ceil((W_max + 4) / 2)) write-beat slots. The figures are given in the
+following table.
+
+.. list-table:: Reads in flight
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Assumed controller
+     - 150 to 162 cycles
+     - 100 ns, and the 12 cycles of variation allowed
+   * - Request credits at the assumed controller
+     - at least 84
+     - (162 + 5) / 2, 5,376 B in flight
+   * - Request credits at 250 cycles
+     - 128
+     - (250 + 5) / 2, 8,192 B in flight, the most the cluster counts
+   * - Tag queue
+     - 128 entries of 7 bits
+     - one for each credit, so it never fills
+   * - Write turnaround
+     - at most 40 cycles
+     - a write's last beat to the return of its request slot and both
+       write-beat slots
+   * - Write-beat slots
+     - at least 56
+     - 2 (6 + 22), six waiting rows and 22 rows issued in 44 cycles. The
+       assumed controller's 63 cover a turnaround of up to 46 cycles
+   * - Tensor reads in flight a tile
+     - at most ceil((L_max + 5) / 12)
+     - one read in 12 cycles, 14 reads (896 B) at 162 and 22 (1,408 B) at
+       250, and never more than the 64 bursts of two CSF halves
+   * - Tensor rate a tile
+     - at most 5.3 B a cycle
+     - 64 B in 12 cycles, against 3 B a cycle for lone nonzeros at LANES = 4
+   * - Stream queue
+     - four beats a tile
+     - two reads of one tile back to back, each with consecutive beats
+
+A beat carries four words, and a tile takes one word a cycle, so the beats
+of a tile wait in its stream queue of four beats. Two reads of one tile are
+at least 12 cycles apart at the pins, so by the second rule their first
+beats can arrive back to back at most, and the reads before and after them
+arrive at least 12 cycles from them. When reads k and k + m of a tile
+(m at least 1) have arrived, the queue has sent at least 12 (m - 1) words of
+their 8 (m + 1), so it holds at most 16 words, four beats, and it never
+overflows. The bound depends on no latency limit other than the 12 cycles
+of variation, and on the two beats of each read arriving on consecutive
+cycles. With a gap inside a read, five beats of one tile can arrive in five
+cycles within the other rules. A controller that breaks a rule can fill a
+queue. The beat that
+finds its queue full is then dropped, and ``STATUS.ch_error`` and the
+tile's bit of ``CH_ERRORS`` are set until the next start or core reset. The
+job's results are then undefined, and it may not end, so the host resets
+the core.
+
+A tile of lone nonzeros holds its rate when the next segment has arrived
+before the walker has read the current one. The next segment's half is free
+once the walker has left it, and its n bursts arrive 12 n + L_max + 10
+cycles later at most: 4 cycles from the credit pulse to the first request,
+12 cycles between requests, the latency and the last burst's beats, and 9
+cycles through the spine, the stream queue and the tile's port register.
+The walker reads a burst of lone nonzeros in 16/3 slots, 21.3 cycles at
+LANES = 4, so the rate holds for segments of n bursts when
+
+    12 n + L_max + 10 <= 21.3 n, that is n >= (L_max + 10) / 9.3
+
+This is 19 bursts (101 lone nonzeros a tile a block) at the assumed
+controller. A segment holds each slice at most once and il has 7 bits, so a
+tile holds at most 128 lone nonzeros a block, 384 records in 24 bursts,
+which the walker reads in 512 cycles. A segment of 24 bursts keeps the rate
+up to a latency of 214 cycles (12 x 24 + 214 + 10 = 512), and at 250 cycles
+it arrives 36 cycles after the walker needs it. The six tiles together read
+at one burst in two cycles at most, which the 84 credits cover at 162
+cycles. Lone nonzeros therefore run at the tile rate, 250 a tile and 1,500
+for the cluster at LANES = 4, at the assumed controller in segments of 19
+to 24 bursts, when their blocks also meet the refill condition of Section
+4.2 (at most 25 row pairs a block at 128 lone nonzeros a tile). Above 214
+cycles they run below the tile rate. Above 250 cycles, or with fewer
+credits, results stay correct and the read rate falls to C x 64 /
+(L_max + 5) B a cycle for C credits.
 
 ============
 6 Arithmetic
@@ -603,32 +888,131 @@ adder output instead of the macro, which closes a four-cycle loop. At
 LANES = 2 the first write lands before the second read. A read therefore
 never waits, and every update sees the previous one.
 
-Each row has a valid bit, cleared by reset and by the drain of its row. The
-first update of a row with its valid bit clear adds -0 in place of A, which
-writes O, and the drain sends zeros for a row whose bit is clear. This
-defines the start value of every row without clearing the macros.
+Each row has a valid bit, held in the walker, which is cleared by reset and
+by the drain of its row. The first update of a row with its valid bit clear
+adds -0 in place of A, which writes O, and the drain sends zeros for a row
+whose bit is clear. This defines the start value of every row without
+clearing the macros. The set and the clear each pass through a registered
+two-level decode (group of eight rows, then row) to keep the 128 enables
+shallow. The cycles of the valid bit are given in the following table, for
+an update decided at T-1 in a slot that starts at T, and for a drain that
+takes its slot in cycle X (k = 4/LANES).
+
+.. list-table:: Valid bit cycles
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Cycle
+   * - set by an update of the row
+     - from T+2, three cycles after the walker decides the update
+   * - tested by an update of the row
+     - at the decision in T-1, from a register that holds the row's group
+       of 16 bits, loaded in T-2. An update of the same row in the slot
+       before, and a drain clear in an earlier slot, are in it
+   * - cleared by the drain of the row
+     - from X+2, two cycles after the drain takes its slot. X is the
+       cycle before the drain's first macro read, T'+15+k for the slot T'
+       that it takes
+   * - tested by the drain
+     - in the two cycles after the row becomes final, before ``drain_req``
+       rises. A row whose bit is clear is sent as zeros, and its bit stays
+       clear
 
 7.2 Drain
 ---------
 
-The tile starts the drain 28 + 4k cycles (k = 4/LANES, so 32 at LANES = 4)
-after the walker has ended the group's last segment. The last write of the
-group lands at most 24 + 4k cycles after that point, so the drain always
-reads final sums. The tile then raises ``drain_req`` and sends rows 0 to 127
-in order, one for each grant. A row is read from the macros as two pairs of
-words two cycles apart, and a row never written in the group is sent as
-zeros without a read.
+Each tile drains its 128 rows of a group in ascending order, one row for
+each grant, and a row never written in the group is sent as zeros without a
+read. A row may be drained once its sum is final. The walker takes the
+slices of a segment in ascending il, each at most once, and updates a row
+once a block, in the slot of its slice's last nonzero. In the group's last
+block the walker has passed row il once it has read the slice record of a
+row above il in the block's segment, or has left the segment, so no update
+of row il follows. The row is final 28 + 4k + 1 cycles after the walker
+passed it, 33 cycles at LANES = 4 and 37 at LANES = 2 (k = 4/LANES).
 
-The drain rate is set by the loop between the tile and the top. For a grant
-at the tile pins in cycle G, ``drain_req`` rises again at G + 11, the top's
-port register holds it in G + 12, and a registered grant could reach the
-pins in G + 13 at the earliest. The top's grant path takes one cycle more
-than that, so a row takes 14 cycles. The write port needs 2 cycles a row, so
-six tiles together do not slow each other. The rates measured in the cluster
-bench are given in the following table, from a tile's first grant to its
-``sts_drain_done``.
+The delay covers two cases. The last write of an update lands 24 + 4k
+cycles after its decision, and a row is passed only after its last update
+was decided. A row that the last block does not update can still have the
+previous block's last write in flight in the first 28 cycles of the last
+block, and it is passed no earlier than the block's start. A rule that let
+such a row drain at once, without the delay, would send it without that
+write. A row that the last block does not hold is passed as soon as the
+walker reads the next slice record above it, and it does not wait for an
+update of a higher row.
 
-.. list-table:: Drain rate
+The tile samples the walker's pass row and ages one sample at a time. A new
+sample is taken only once the previous one has aged, so a pass row that
+moves in every slot still becomes final, and the drain trails the walker by
+33 to 66 cycles at LANES = 4. ``drain_req`` rises 2 cycles after the next
+row in order is final, once its valid bit has been looked up. The drain's
+first read of a row therefore comes after the row's last write, and the
+valid bit it tests is the one the group left.
+
+The tile learns that a block is the group's last from ``csf_group_end``,
+which the top sends with every word of that block's segment, so that the
+drain can follow the walker through the last block. The tile drains at most
+one group at a time, and a group's drain starts only after the previous
+group's drain is complete. ``sts_drain_done`` pulses after the last beat of
+row 127.
+
+The drain reads a row in the read cycles of a slot that holds no update,
+with word q read at T + 16 + k(q + 1), in the cycle where an update of that
+slot would read it. A drain read therefore never meets an update's read or
+write in a macro, and the row's four beats leave on consecutive cycles. The
+drain takes its slot in the cycle before its first read, T + 15 + k, where
+an update of the slot would issue its read. The port cycles of one
+A-partial macro are given in the following table, at LANES = 4, for a slot
+that starts at T.
+
+.. list-table:: A-partial macro cycles of one slot at LANES = 4
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Access
+     - Macro 0
+     - Macro 1
+   * - update read (words 0 to 3)
+     - T+17, T+19
+     - T+18, T+20
+   * - update write, seven cycles later
+     - T+24, T+26
+     - T+25, T+27
+   * - drain read, in a slot with no update
+     - T+17, T+19
+     - T+18, T+20
+
+A slot with an update uses two read and two write cycles of each macro, all
+four cycles of a slot when every slot ends a slice. Slots that end no slice
+and bubbles leave the read cycles free, so a drain row costs one such slot.
+With lone nonzeros every slot is an update, and the drain then waits for the
+end of the segment or for the interlock below to hold the walker. At
+LANES = 2 the same rule holds with eight-cycle slots.
+
+For a grant at the tile pins in cycle G, the first beat leaves in G + 5 to
+G + 4 + 16/LANES, by the slot phase, when the first slot the drain can use
+has no update, and at G + 5 for a row sent as zeros. Each slot with an
+update that the drain waits for delays the first beat by 16/LANES cycles,
+so when every slot is an update the beats can come hundreds of cycles after
+the grant, about 440 in a last block of lone nonzeros. The top accepts
+beats at any delay. ``drain_req`` is low from G + 3 and rises again 3
+cycles after the row's last beat at the earliest. The top's port register
+holds it a cycle later, and the top's grant path takes two cycles more, so
+a row takes at least 14 cycles a tile.
+
+The top holds one row buffer for each tile and grants a tile only when its
+buffer is empty, that is, when the previous row's write request and both
+write beats have been sent. Drain writes go after reads (Section 5.2), so a
+row can wait in its buffer while tensor reads fill the channel at a block
+start, and the tile's next grant waits with it. A row that has waited 4
+cycles takes the next request slot. The write port takes one request in two
+cycles, so six tiles draining at once use up to 0.43 requests a cycle of
+the 0.5 that the channel carries. The rates measured in the cluster bench
+before the drain overlapped the next group are given in the following
+table, from a tile's first grant to its ``sts_drain_done``.
+
+.. list-table:: Drain rate, serial drain
    :header-rows: 1
    :widths: 40 25 35
 
@@ -643,9 +1027,51 @@ bench are given in the following table, from a tile's first grant to its
      - 1,789 to 1,793 cycles a tile, about 1,860 from the first grant to
        the last tile's ``sts_drain_done``
 
-A tile starts the next group only after its 128th row has been sent. A start
-written to ``CTRL`` while a job is busy is refused, so a new job never meets
-an undrained row.
+7.3 Next group and drain interlock
+----------------------------------
+
+A tile starts the next group's first block as soon as its bank half is
+loaded and its segment is ready, while the previous group drains. The tile
+counts the rows of the draining group that have been taken, D, from 0 to
+128. D passes row il in the cycle after the drain takes its slot for the
+row, or in the cycle after the grant of a row sent as zeros. The walker
+tests the interlock when it decides a slot, together with the valid bit.
+Until the drain is complete, it holds every slot that would update a row il
+of the next group that D has not passed, and pulses ``sts_drain_hold`` for
+it. Other slots go on, because only updates touch the A-partial buffer. A
+slot that is also held for a bank write queue pulses ``sts_bank_stall`` as
+well, and the top counts it in ``TILE_STALLS`` only.
+
+The walker keeps two counts, modulo 4, of the groups whose last block it has
+left and of the groups whose drain is complete. While they differ by one
+it is updating the next group under the interlock. While they differ by
+two, two groups are undrained, and the first block of group g + 2 waits
+until the drain of group g is complete. The walker therefore never runs
+more than one group ahead of the drain.
+
+The order of events on one row il is therefore fixed, as follows.
+
+1. The last update of row il in group g writes its sum.
+2. The drain's first read of row il comes after that write, since the row
+   is final only 28 + 4k + 1 cycles after the walker passed it, and it was
+   passed after its last update was decided. The drain takes its slot for
+   the row, D passes il in the next cycle, and the row's valid bit is clear
+   two cycles after the take.
+3. The first update of row il in group g + 1 is decided only after D has
+   passed il, at the earliest in the next decision cycle, whose valid-bit
+   register is loaded after the clear. It finds the valid bit clear and
+   writes O.
+
+The drain thus sends the final sum of group g, and group g + 1 starts the
+row from its own first sum. Two updates of one row with a drain slot between
+them cannot occur in one group, and an update that follows a slot without an
+update reads the macro after the earlier write has landed, as at LANES = 2.
+A held slot is counted in the rate figure and in ``TILE_HOLDS`` (Section
+4.1), and the conditions under which no slot is held are derived in Sections
+4.1 and 4.2.
+
+A start written to ``CTRL`` while a job is busy is refused, so a new job
+never meets an undrained row.
 
 ==========
 8 Memories
@@ -818,10 +1244,20 @@ Batna-MTTKRP Interface Specification, Section 9.
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - The job, the tiles, the registers and the A-partial valid bits are
-       reset. ``ch_link_up`` falls, the channel controller drops every request
-       and partial write burst held for the cluster, and it returns its full
-       credit counts once ``ch_link_up`` rises again. An access that the ring
+     - The job, the tiles, the registers and the row valid bits are
+       reset, and so are the tag queue, the stream queues, the CSF half
+       reservations, the drain interlock and the channel error flags.
+       ``ch_link_up`` falls 5 cycles after ``core_rst_n`` falls and rises
+       262 cycles after ``core_rst_n`` rises, whatever the length of the
+       reset. A counter on the free-running clock waits 192 cycles from the
+       end of the reset stretch, because a count that ran through the reset
+       would be unknown after power-up. The link is therefore low for at
+       least 258 cycles, L_max + 8, and every beat of a read issued before
+       the reset arrives while the cluster ignores read beats and credit
+       pulses. The channel controller drops every request and partial write
+       burst that it has not yet sent to the DRAM, completes the reads it
+       has sent at their latency, and returns its full credit counts, up to
+       128 request slots, once ``ch_link_up`` rises again. An access that the ring
        had passed to the core is answered with an error response, whether or
        not the core had carried it out. A request for this cluster that
        reaches the ring node while its ring side sees the core in reset is
@@ -947,10 +1383,12 @@ need a reason from a report, a review or a failing test.
 12.2 Tile placement
 -------------------
 
-The tiles are placed in two columns, numbered from north to south, the west
-column first. West tiles are the tile layout as drawn, with all signal pins
-and the clock pin on its east edge. East tiles are its mirror image about
-the vertical axis.
+The tiles are placed in three rows of two, numbered from north to south,
+with the even tile of each row west of the spine. Each row therefore holds
+one pair of the broadcast stages (tiles 0 and 1, 2 and 3, 4 and 5). West
+tiles are the tile layout as drawn, with all signal pins and the clock pin
+on its east edge. East tiles are its mirror image about the vertical axis.
+The positions are given in the following table.
 
 .. list-table:: Tile positions
    :header-rows: 1
@@ -965,21 +1403,21 @@ the vertical axis.
      - west
      - R0
    * - ``u_tile_1``
-     - middle
-     - west
-     - R0
-   * - ``u_tile_2``
-     - south
-     - west
-     - R0
-   * - ``u_tile_3``
      - north
      - east
      - MY
-   * - ``u_tile_4``
+   * - ``u_tile_2``
+     - middle
+     - west
+     - R0
+   * - ``u_tile_3``
      - middle
      - east
      - MY
+   * - ``u_tile_4``
+     - south
+     - west
+     - R0
    * - ``u_tile_5``
      - south
      - east
@@ -1006,7 +1444,7 @@ the north row) are placed north of it.
 ------------------
 
 Stream and factor rows enter, and the drain leaves, on the spine-facing
-edge. The tile has 347 input pins (the clock included) and 151 output pins,
+edge. The tile has 347 input pins (the clock included) and 152 output pins,
 which fit on the 135 um edge at every fourth M4 track (96 um). A strip 18 um
 deep along that edge is kept free of macros for the pins, the clock entry
 and the port registers. The CSF buffer and the A-partial buffer sit in two
@@ -1169,10 +1607,14 @@ power workloads are defined in the following table.
    * - Workload
      - Definition
    * - Full load
-     - All six tiles enabled on a balanced layout of one slice group, whose
-       blocks meet the channel budget of Section 4.2. The bench prints
-       ``FIGURE nonzeros_per_kcycle`` and, for each tile, its figure, its
-       counted window and the channel beats read per nonzero.
+     - All six tiles enabled on a balanced layout of four slice groups of four
+       blocks, with exactly 440 nonzeros a tile in every block, in fibers of
+       16 to 24 nonzeros that take about 4.4 B of segment a nonzero, in
+       segments of 30 to 31 bursts. The blocks meet every condition of
+       Section 4.2, the segment bound included, and the drain condition of
+       Section 4.1. The job takes 28,160 cycles of walker time a tile. In
+       the cluster bench ``JOB_CYCLES`` is 29,668, which adds the start until
+       the first block's half is loaded and the final drain
    * - Partial load
      - The same load a tile as full load with tile mask 0x03, so that tiles
        0 and 1 are fed and four are gated.
@@ -1180,9 +1622,31 @@ power workloads are defined in the following table.
      - No job. The ring passes flits for other clusters, and this cluster's
        registers are read and written over the ring.
 
-The runs of the two benches are listed in the following table. Each is
-selected with ``+test=NAME``, and each compares every output row with the
-model.
+Every cluster run uses the assumed channel controller of Section 5.3
+unless the table says otherwise. The controller model answers each read at
+a latency drawn between 150 and 162 cycles, never more than 12 cycles sooner
+than an earlier read, with the two beats of a read on consecutive cycles. It
+returns a read's request credit after its last beat, and a write's request
+credit and both write-beat credits at a turnaround drawn from 1 to 40 cycles
+after the write's last beat. It grants 84 request credits and 63 write-beat
+credits, and returns them only while ``ch_link_up`` is high. Reads that it
+has accepted before ``ch_link_up`` falls complete at their drawn latency.
+The model checks the latency range and the 12-cycle rule on every read it
+answers, and it fails a run in which the cluster issues two requests in two
+consecutive cycles, a request without a request credit, a write without two
+write-beat credits, or a request while ``ch_link_up`` is low, and one in
+which a beat of a read issued before a core reset arrives after
+``ch_link_up`` has risen. The consecutive beats and the write turnaround
+hold by construction and are not checked again.
+
+After every job the cluster bench compares every output row with the model
+and checks that each row of an enabled tile was written exactly once and
+nothing else was written. It reads ``CH_ERRORS`` and fails unless it is 0,
+except in ``channel_error``, and checks that ``TILE_RETIRED`` equals
+``TILE_NZ``, that the retired and held slots fit in ``TILE_CYCLES`` and that
+``JOB_CYCLES`` lies between the bench's own bounds. The runs of the two
+benches are listed in the following table. Each is selected with
+``+test=NAME``.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -1193,10 +1657,18 @@ model.
      - Content
    * - ``full_load``
      - cluster, tile
-     - sustained workload, rate figure and power activity
+     - sustained workload, rate figure and power activity. The cluster
+       bench prints ``FIGURE nonzeros_per_kcycle`` and, for each tile, its
+       figure, its counted cycles, ``TILE_STALLS``, ``TILE_HOLDS``, its
+       other idle slots and the channel beats read per nonzero. It prints
+       the wall-clock rate, the sum of ``TILE_NZ`` x 1000 / ``JOB_CYCLES``,
+       beside the figure, and the share of cycles counted. The cluster run
+       fails below 1,500. It reads 1,500, with no held and no idle slot in
+       any tile, a wall-clock rate of 1,424 and at most 82 reads in flight
    * - ``partial_load``
      - cluster
-     - tile mask 0x03, with configuration writes refused while busy
+     - tile mask 0x03, with configuration writes refused while busy. It
+       reads 500, 250 in each of tiles 0 and 1
    * - ``idle``
      - cluster
      - ring traffic, reset values, refused and unmapped accesses
@@ -1204,22 +1676,47 @@ model.
      - cluster
      - a core reset of 5,000 ring cycles with flits for other clusters at
        one a ring cycle and own accesses refused within 3 ring cycles, then
-       reads across the release, the first taken after the ring side sees
-       the end being performed; a second own request refused while the first
-       is in progress; core resets across the ring crossing, then in
-       mid-traffic with reads outstanding and a write burst half sent, with
-       an access as soon as the ring side sees the reset end
+       reads across the release, of which the first taken after the ring
+       side sees the end must be performed. A second own request is refused
+       while the first is in progress, and core resets fall across the ring
+       crossing. Then a core reset of one cycle with at least 78 reads outstanding, which the
+       controller model completes at their drawn latencies, and a job as
+       soon as the ring side sees the reset end. No beat of the earlier
+       reads may arrive after ``ch_link_up`` rises, ``CH_ERRORS`` must stay
+       0 and the results must match. Last, core resets in mid-traffic with
+       reads outstanding and a write burst half sent, each followed by an
+       access as soon as the ring side sees the reset end
    * - ``ring_reset``
      - cluster
      - ring reset during a job with flits for other clusters and a write
        inside the node, then an access in the first ring cycle after it
    * - ``refill``
      - cluster, tile
-     - back-to-back refill beats, no slot held
+     - back-to-back refill beats, no slot held. Then blocks with 64 row
+       pairs in one set and 1 in the other (``refill_tail``), once with the
+       controller model at a fixed latency, where the cluster run fails when
+       ``TILE_STALLS`` is not 0, and once at drawn latencies, where it fails
+       when a tile reads below 250. Both read 1,500, the second with up to
+       two bank-queue holds a tile
+   * - ``small_blocks``
+     - cluster
+     - one group of eight blocks of long fibers (12 to 20 nonzeros), at 90
+       and then at 140 nonzeros a tile a block. ``small_blocks_140`` fails
+       below 1,500 and reads 1,500. ``small_blocks_90`` records its figure,
+       1,103 with 259 idle slots a tile, the waits for a late refill that
+       the condition of Section 4.2 predicts
+   * - ``group_change``
+     - cluster
+     - two groups of four blocks at 300 nonzeros a tile a block, below the
+       group-change condition of Section 4.2. The bench records the figure,
+       the held slots and the wall-clock rate, and does not fail on the
+       figure. It reads 1,456 with 52 to 81 held slots a tile and a
+       wall-clock rate of 1,239
    * - ``apart_blocks``
      - cluster, tile
      - a row updated at the end of one block and the start of the next,
-       and rows left untouched in a second group
+       rows left untouched in a second group (``empty_slices``), and groups
+       of three blocks (``odd_blocks``)
    * - ``special``
      - cluster, tile
      - special values (zeros, subnormals, infinities, NaN, range limits)
@@ -1228,13 +1725,85 @@ model.
      - one tile overloaded in alternate blocks, figure recorded
    * - ``low_density``
      - cluster
-     - lone nonzeros, channel beats read per nonzero
+     - one group of 16 blocks of lone nonzeros, 128 a tile a block in
+       segments of 24 bursts, with 12 C and 12 B row pairs a block. The
+       bench prints the channel beats read per nonzero and the share of
+       cycles counted, and the run fails below 1,500. It reads 1,500 with
+       0.44 read beats a nonzero
+   * - ``drain_overlap``
+     - cluster, tile
+     - two groups of two blocks. In group 0 every tile's last block ends
+       with an update of row 127 in its last slot and also updates rows 0
+       and 126. In group 1 the first block holds only slice 127 and the
+       second block slices 0 and 126, so that a drain read, the last update
+       and the next group's first update meet on one row. Every tile's
+       ``TILE_HOLDS`` must be above 0. Two more cases follow.
+       ``short_slice``, with tile 0 alone, has slices of eight nonzeros
+       followed by slices of one and two nonzeros in the last block and rows
+       whose only update of the group lies in that block. ``heavy_slice``
+       has the last block of each group hold one slice, row 120, of 390
+       nonzeros in every tile, and every tile's ``TILE_HOLDS`` must be 0.
+       The tile bench prints the range of first-beat delays, 5 to 13 cycles
+       after the grant in these cases
+   * - ``many_groups``
+     - cluster, tile
+     - 24 groups of one block with 40 to 120 nonzeros a tile, so that every
+       group change holds slots and each drain starts behind the previous
+       one. Every tile's ``TILE_HOLDS`` must be above 0. The figure, 213, is
+       printed against the channel bound of Section 4.2, 232
+   * - ``slow_channel``
+     - cluster
+     - the full-load image with the controller at the longest latency, the
+       fewest credits and the longest write turnaround allowed: latencies
+       from 238 to 250 cycles, 128 request credits and write slots returned
+       40 cycles after each write's last beat. The run fails below 1,500 and
+       reads 1,500, with a wall-clock rate of 1,415
+   * - ``channel_error``
+     - cluster
+     - the controller model holds one read of tile 0 and answers the reads
+       behind it back to back, against the latency rules.
+       ``STATUS.ch_error`` and the tile's ``CH_ERRORS`` bit must be set, a
+       core reset clears them, and a job in the first cycles after the
+       reset gives correct results
    * - ``random``
      - cluster, tile
-     - random case from ``+seed``, with gaps in the channel and the ring
+     - random case from ``+seed``, with gaps between channel reads and in
+       the ring
    * - ``small``
      - tile
      - a short case for first checks
+
+The bench cannot look inside the design, so the interlock rules are also
+checked by assertions in the RTL, which end any run of either bench that
+breaks them. The walker asserts that no update of the next group reaches a
+row that D has not passed, that no update of the draining group reaches a
+row that D has passed, and that it never runs more than two groups ahead of
+the drain. The A-partial buffer asserts that the drain takes only a final
+row, that no write of a row lands between its drain take and its last beat,
+that every write finds the row's valid bit set, and that a drain read never
+shares a slot with an update. The top asserts the request rate and the tag
+queue and credit limits. A full stream queue has no assertion. It sets the
+sticky bit of ``CH_ERRORS``, which every run checks.
+
+Some runs of the plan were not built, and their rules are covered only as
+stated below.
+
+- ``refill_stall`` (a controller delaying one read per block by 300 cycles)
+  was not built. With in-order returns the delay bunches the reads behind
+  the delayed one and overflows a stream queue instead of measuring lost
+  slots. A test of the counter needs a different fault, such as credits
+  withheld.
+- ``drain_behind_tensor`` was not built. No assertion checks that a tile is
+  never granted while its row buffer holds a row. The grant logic excludes
+  such a tile, and an overwritten row would show as a row written fewer
+  than once in any run with several groups.
+- The second ``low_density`` case at 238 to 250 cycles was not built.
+- No run prints a tile's cycles waiting for a loaded bank half. A late
+  half shows as idle slots in the counted window, which are 0 in
+  ``full_load`` and ``small_blocks_140``.
+- No run checks ``TILE_CYCLES`` against the bench's own count of cycles
+  from the first to the last retire.
+- No run prints each tile's tensor read spacing at the pins.
 
 The project's own scripts measure the power ratios, the share of gated flops,
 the SLVT share, tile utilization, channel widths, flat timing across the
@@ -1259,26 +1828,56 @@ The points below are open.
      - from the first routed tile
    * - flops in each top scan chain
      - from the first scan netlist with 58 chains
-   * - broadcast pair stages against the tile rows
-     - the stages serve tiles 0 and 1, 2 and 3, 4 and 5, while the placement
-       puts tiles 0 to 2 in the west column, so each pair stage feeds tiles
-       of two rows
    * - tiles of the partial load
-     - tiles 0 and 1 sit in the north and middle west positions, not beside
-       the channel
+     - tiles 0 and 1 form the north row, the farthest from the channel, so
+       the partial load's beats pass the whole length of the spine
    * - RTL at LANES = 2
      - the model covers it, and no bench run uses it
-   * - drain between groups (review finding V2)
-     - the next group waits for the drain, about 1,820 counted cycles a tile
-       a group, so multi-group jobs read below 1,500 (Section 4.1). An
-       overlapped drain, with the row valid bit as the interlock, is not
-       built
-   * - tensor reads in flight (review finding V3)
-     - the four-beat stream queue of each tile covers a controller read
-       latency of about 32 cycles for lone nonzeros (Section 5.2). A longer
-       latency needs more reads in flight for each tile
-   * - unequal C and B row pairs (review finding V4)
-     - a block with 64 C and 32 B row pairs holds slots after ``bc_last``,
-       so a tile reads at most about 248 and the cluster about 1,490. Pacing
-       the refill of the longer set, or ending the refill window when the
-       bank queues are empty, is not built
+   * - changed plan (review findings V2 to V4 and W1 to W13)
+     - implemented in the RTL, the cases and both benches, and every bench
+       run of both levels passes. The figures that Section 15 gives are
+       measured, and the other figures of Sections 4 and 5 are derived
+   * - ``refill_stall``
+     - not built. The counter without the refill exemption needs a test
+       with a fault that keeps the latency rules, such as request credits
+       withheld for a time, which lowers the figure by a predictable amount
+   * - ``drain_behind_tensor`` and its grant assertion
+     - not built. No check stops a grant to a tile whose row buffer holds a
+       row, apart from the row count of every multi-group run
+   * - ``low_density`` at 238 to 250 cycles
+     - not built, so the loss of lone nonzeros above 214 cycles is derived
+       only
+   * - bench assertions on the drain read and the row buffer
+     - the bench cannot look inside the design. Assertions in the walker and
+       the A-partial buffer stand in for the check that no drain read comes
+       before the row's last write (Section 15), and none for the grant
+   * - waits for a bank half, counted cycles and read spacing
+     - no run prints a tile's waits for a loaded half or its tensor read
+       spacing, and none checks ``TILE_CYCLES`` against the bench's own
+       count
+   * - channel controller rules
+     - the chip's channel controller must confirm that it answers within 150
+       to 250 cycles, never more than 12 cycles sooner than an earlier read,
+       including after a refresh, and with the two beats of a read on
+       consecutive cycles. A controller that returns reads delayed by a
+       refresh back to back breaks the second rule when the reads of one
+       tile lie close together in request order
+   * - controller write turnaround
+     - the controller must confirm that it returns a write's request slot
+       and both write-beat slots within 40 cycles of the write's last beat,
+       on which the write-beat count of Section 5.3 rests
+   * - reads in flight at a core reset
+     - the controller must confirm that every read it has sent to the DRAM
+       before ``ch_link_up`` falls returns its beats, or is cancelled,
+       within 258 cycles of the fall, the time ``ch_link_up`` stays low
+   * - drain with lone nonzeros over several groups
+     - when every slot of a group's last block ends a slice, the drain gets
+       no slot until the next group holds the walker, so the drain and the
+       next group then alternate, the held slots are counted, and drain
+       writes then share the channel with lone-nonzero tensor reads. No run
+       has lone nonzeros over a group change, so this loss is neither
+       derived nor measured (``low_density`` is one group)
+   * - power fixes
+     - the power breakdown of the three workloads on the final netlists was
+       not available when Sections 4, 5 and 7 were changed, so no fix from
+       it is specified yet
