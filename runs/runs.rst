@@ -117,3 +117,23 @@ of each run stands beside this table.
      - 0
      - 47,563
      - ``07_cluster_signoff.rst``
+   * - 9
+     - cluster
+     - grid with denser M7 and bundled M8 straps, whole sign-off of the frozen RTL
+     - +5.8 flow, -8.9 sign-off
+     - -0.014 ns sign-off
+     - +10.6 flow and sign-off
+     - 0
+     - 0
+     - 49,125
+     - ``08_cluster_ir.rst``
+   * - 10
+     - cluster bench
+     - RTL simulation of the RTL round at the assumed controller
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``09_rtl_round.rst``
