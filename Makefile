@@ -14,6 +14,7 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR             ?= $(PLATFORM_DIR)/lib/NLDM
 SIGNOFF_SDC_DIR     ?= /opt/signoff
 THREADS             ?= 8
+SIGNOFF_JOBS        ?= 8
 
 RTL_INCLUDES   ?=
 RTL_PARAMETERS ?=
@@ -68,16 +69,17 @@ equiv-tile: $(TILE_NETLIST)
 equiv-cluster: $(CLUSTER_NETLIST)
 	$(call prove,cluster,mttkrp_cluster,$(CLUSTER_NETLIST),core_clk ring_clk)
 
-# The routed netlists against the RTL, scan held in functional mode
+# Each routed netlist against its synthesized netlist, scan held in functional
+# mode. The routed netlist has to exist, so run the layout first.
 .PHONY: equiv-final equiv-final-tile equiv-final-cluster
 
 equiv-final: equiv-final-tile equiv-final-cluster
 
-equiv-final-tile: $(TILE_FINAL)
-	$(call prove,tile,mttkrp_tile,build/tile/final/final.v,core_clk)
+equiv-final-tile: $(TILE_FINAL) $(TILE_NETLIST)
+	$(call prove_final,tile,mttkrp_tile,build/tile/final/final.v,core_clk)
 
-equiv-final-cluster: $(CLUSTER_FINAL)
-	$(call prove,cluster,mttkrp_cluster,build/cluster/final/final.v,core_clk ring_clk)
+equiv-final-cluster: $(CLUSTER_FINAL) $(CLUSTER_NETLIST)
+	$(call prove_final,cluster,mttkrp_cluster,build/cluster/final/final.v,core_clk ring_clk)
 
 # ============================================================================
 # Sign-off
@@ -87,33 +89,39 @@ equiv-final-cluster: $(CLUSTER_FINAL)
         early-synth-cluster signoff signoff-tile signoff-cluster test model-test
 
 check-tile:
-	signoff run signoff/tile.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/tile-check \
+	  --only lock,design,bench,coverage,mutants
 
 check-cluster:
-	signoff run signoff/cluster.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/cluster.toml -j $(SIGNOFF_JOBS) --out build/signoff/cluster-check \
+	  --only lock,design,bench,coverage,mutants
 
 # Constraints and taps on the placed layout, or on the netlist alone
 early-tile: $(TILE)/place/place.odb
-	signoff run signoff/tile.toml --early $(TILE)/place/place.def
+	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/tile-early \
+	  --early $(TILE)/place/place.def
 
 early-cluster: $(CLUSTER)/place/place.odb
-	signoff run signoff/cluster.toml --early $(CLUSTER)/place/place.def
+	signoff run signoff/cluster.toml -j $(SIGNOFF_JOBS) --out build/signoff/cluster-early \
+	  --early $(CLUSTER)/place/place.def
 
 early-synth-tile: $(TILE_NETLIST)
-	signoff run signoff/tile.toml --early $(TILE_NETLIST)
+	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/tile-early \
+	  --early $(TILE_NETLIST)
 
 early-synth-cluster: $(CLUSTER_NETLIST)
-	signoff run signoff/cluster.toml --early $(CLUSTER_NETLIST)
+	signoff run signoff/cluster.toml -j $(SIGNOFF_JOBS) --out build/signoff/cluster-early \
+	  --early $(CLUSTER_NETLIST)
 
 # The cluster run needs the tile's own run to have passed on the same layout
 signoff: signoff-tile signoff-cluster
 	$(MAKE) -k checks
 
 signoff-tile: $(TILE_FINAL)
-	signoff run signoff/tile.toml
+	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS)
 
 signoff-cluster: signoff-tile $(CLUSTER_FINAL)
-	signoff run signoff/cluster.toml
+	signoff run signoff/cluster.toml -j $(SIGNOFF_JOBS)
 
 # ============================================================================
 # Own checks on the signed-off layouts
@@ -122,7 +130,7 @@ TILE_FINAL_NETLIST    := build/signoff/tile/layout/final.v
 CLUSTER_FINAL_NETLIST := build/signoff/cluster/layout/final.v
 
 .PHONY: checks check-slvt check-gating check-utilization check-scan check-reset-x \
-        check-power check-flat-timing
+        check-power check-sram-enables check-flat-timing ir-maps
 
 checks: check-slvt check-gating check-utilization check-scan check-reset-x check-power check-flat-timing
 
@@ -147,38 +155,102 @@ check-reset-x:
 	scripts/reset_x.sh tile $(TILE_FINAL_NETLIST)
 	scripts/reset_x.sh cluster $(CLUSTER_FINAL_NETLIST) $(TILE_FINAL_NETLIST)
 
-check-power:
-	python3 scripts/power_ratios.py --full cluster-full_load --partial cluster-partial_load --idle cluster-idle
+# Flat power of the three workloads from the gate-level bench on the final netlists
+check-power: parasitics-tile parasitics-cluster
+	python3 scripts/power_ratios.py --measure
+
+# Each SRAM enable against the accesses that the gate-level bench makes
+check-sram-enables:
+	python3 scripts/sram_enables.py --simulate
 
 check-flat-timing:
 	CORNER=SS sta -no_init -exit scripts/flat_timing.tcl
 	CORNER=FF sta -no_init -exit scripts/flat_timing.tcl
 
+# Static drop of each rail over the layout, at full load and at 1.25 x
+IR_MAP_RUNS ?= tile cluster
+
+ir-maps:
+	for run in $(IR_MAP_RUNS); do python3 scripts/ir_map.py $$run --out build/irmap || exit 1; done
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+# SPEF of each level's final layout at each corner, one router session a corner
+PARASITIC_CORNERS  := SS TT FF
+PARASITICS_THREADS ?= 4
+
+# $(1) level  $(2) environment
+define parasitics_rules
+$(LAYOUT_BUILD)/$(1)/parasitics/%.spef: $(LAYOUT_BUILD)/$(1)/final/final.odb scripts/parasitics.tcl flow/common/open.tcl
+	@test -n "$(PNR)" || { echo "PNR is not set: include the tools make file"; exit 1; }
+	@mkdir -p $$(@D)
+	@echo "parasitics: $(1) $$*"
+	@start=$$$$(date +%s); \
+	$(FLOW_ENV) PNR_THREADS=$(PARASITICS_THREADS) STAGE_DIR=$$(@D) PREVIOUS_DB=$$< SPEF_CORNER=$$* SPEF_FILE=$$@ $(2) \
+	  $(PNR) -exit scripts/parasitics.tcl > $$(@D)/$$*.log 2>&1 \
+	  || { tail -n 30 $$(@D)/$$*.log; rm -f $$@; exit 1; }; \
+	echo "$(1) parasitics $$*: $$$$(( $$$$(date +%s) - start )) s" | tee $$(@D)/runtime_$$*.txt
+	@test -s $$@ || { echo "$$@ was not written"; exit 1; }
+
+parasitics-$(1): $(foreach corner,$(PARASITIC_CORNERS),$(LAYOUT_BUILD)/$(1)/parasitics/$(corner).spef)
+endef
+
+$(eval $(call parasitics_rules,tile,))
+$(eval $(call parasitics_rules,cluster,$(CLUSTER_ENV)))
+
+.PHONY: parasitics parasitics-tile parasitics-cluster
+
+parasitics: parasitics-tile parasitics-cluster
+
 # ============================================================================
 # Hand-off views
 # ============================================================================
-# GDS, LEF, Liberty, netlist, SPEF and SDC of each level, taken from the final
-# layouts and from the sign-off run's extraction
-HANDOFF := build/handoff
+# GDS, LEF, Liberty at each corner, netlist, SPEF at each corner and the SDC
+# of each mode, taken from the final layouts and the abstract stages. The
+# SPEF is the first one newer than the level's final database of: the
+# level's shared extraction, the one that the abstract stage timed its views
+# with, the sign-off run's.
+HANDOFF    := build/handoff
+PYTHON_EXE ?= python3
 
-.PHONY: handoff
-
-handoff: $(TILE_FINAL) $(CLUSTER_FINAL) abstract-tile
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/tile $(HANDOFF)/cluster
-	cp build/tile/final/final.gds $(HANDOFF)/tile/mttkrp_tile.gds
-	cp build/tile/final/final.v $(HANDOFF)/tile/mttkrp_tile.v
-	cp build/tile/abstract/mttkrp_tile.lef build/tile/abstract/mttkrp_tile_*.lib $(HANDOFF)/tile/
-	cp constraints/tile_func.sdc constraints/tile_scan_shift.sdc $(HANDOFF)/tile/
-	cp build/cluster/final/final.gds $(HANDOFF)/cluster/mttkrp_cluster.gds
-	cp build/cluster/final/final.v $(HANDOFF)/cluster/mttkrp_cluster.v
-	cp constraints/cluster_func.sdc constraints/cluster_scan_shift.sdc $(HANDOFF)/cluster/
-	for level in tile cluster; do \
-	  for corner in SS TT FF; do \
-	    test -f build/signoff/$$level/parasitics/$$corner.spef || { echo "no $$corner parasitics for $$level: run make signoff first"; exit 1; }; \
-	    cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$$corner.spef; \
+#   $(1) level
+define handoff_level
+	mkdir -p $(HANDOFF)/$(1)
+	cp build/$(1)/final/final.gds $(HANDOFF)/$(1)/$(TOP_$(1)).gds
+	cp build/$(1)/final/final.v $(HANDOFF)/$(1)/$(TOP_$(1)).v
+	cp build/$(1)/abstract/$(TOP_$(1)).lef build/$(1)/abstract/$(TOP_$(1))_*.lib $(HANDOFF)/$(1)/
+	cp constraints/$(1)_func.sdc constraints/$(1)_scan_shift.sdc $(HANDOFF)/$(1)/
+	for corner in SS TT FF; do \
+	  spef=; \
+	  for candidate in build/$(1)/parasitics build/$(1)/abstract build/signoff/$(1)/parasitics; do \
+	    if [ -s $$candidate/$$corner.spef ] && [ $$candidate/$$corner.spef -nt build/$(1)/final/final.odb ]; then \
+	      spef=$$candidate/$$corner.spef; break; \
+	    fi; \
 	  done; \
+	  test -n "$$spef" || { echo "no $$corner parasitics of the final $(1) layout: run make parasitics-$(1)"; exit 1; }; \
+	  echo "$(1) $$corner.spef from $$spef"; \
+	  cp $$spef $(HANDOFF)/$(1)/$$corner.spef; \
 	done
+endef
+
+.PHONY: handoff check-views
+
+handoff: $(TILE_FINAL) $(CLUSTER_FINAL) abstract-tile abstract-cluster
+	rm -rf $(HANDOFF)
+	$(call handoff_level,tile)
+	$(call handoff_level,cluster)
 	ls -l $(HANDOFF)/tile $(HANDOFF)/cluster
+
+# Each level's views read back against its GDS, netlist and routed timing
+check-views:
+	@status=0; \
+	for level in tile cluster; do \
+	  mkdir -p build/views/$$level; \
+	  $(PYTHON_EXE) scripts/check_views.py $$level | tee build/views/$$level/check.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; \
+	exit $$status
 
 # ============================================================================
 # Continuous integration
@@ -196,7 +268,14 @@ flow-check: final-tile final-cluster
 	python3 scripts/check_flow.py tile
 	python3 scripts/check_flow.py cluster
 
-test: model-test check-faults check-tile check-cluster equiv flow-check early-tile early-cluster check-floorplan
+# The feed points of the cluster's IR analysis against the bump plan and the layout
+check-sources: $(CLUSTER_FINAL)
+	python3 scripts/power_sources.py --check
+
+# CI runs this with make -j, so that the benches, mutants and proofs overlap
+# the layout flow
+test: model-test check-faults check-tile check-cluster equiv flow-check equiv-final early-tile early-cluster \
+      check-floorplan check-sources
 
 # ============================================================================
 # Housekeeping

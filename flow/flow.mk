@@ -31,7 +31,7 @@ CLUSTER_ENV      = BLOCK_LEFS=$(TILE)/abstract/mttkrp_tile.lef \
                    BLOCK_LIBS_TT=$(TILE)/abstract/mttkrp_tile_TT.lib
 
 .PHONY: floorplan-tile place-tile cts-tile route-tile eco-tile final-tile abstract-tile \
-        floorplan-cluster place-cluster cts-cluster route-cluster eco-cluster final-cluster \
+        floorplan-cluster place-cluster cts-cluster route-cluster eco-cluster final-cluster abstract-cluster \
         pictures final-pictures check-floorplan layout-force
 
 # ============================================================================
@@ -151,12 +151,38 @@ $(eval $(call layout_stage,cluster,eco,$(CLUSTER)/route/route.odb,,SDC_FILE=$(CL
 $(eval $(call layout_stage,cluster,final,$(call routed_db,$(CLUSTER)),,SDC_FILE=$(CLUSTER_SDC) $(CLUSTER_ENV)))
 $(eval $(call final_files,cluster,$(CLUSTER),$(TILE)/abstract/mttkrp_tile.lef,$(TILE)/final/final.gds))
 
+# Abstract: the LEF, one timing view a corner and, while the level has no
+# shared extraction, the SPEF that each view was timed with
+CLUSTER_VIEWS       := $(CLUSTER)/abstract/mttkrp_cluster.lef $(CLUSTER)/abstract/mttkrp_cluster_SS.lib \
+                       $(CLUSTER)/abstract/mttkrp_cluster_FF.lib $(CLUSTER)/abstract/mttkrp_cluster_TT.lib
+CLUSTER_PARASITICS  := $(CLUSTER)/parasitics
+
+# The shared SPEF counts in the checksum but is no prerequisite, so that this
+# stage never starts the extraction of the level.
+$(CLUSTER)/abstract/inputs.md5: $(CLUSTER)/final/final.odb $(CLUSTER_SDC) $(TILE_VIEWS) \
+                                flow/cluster/abstract.tcl flow/cluster/settings.tcl $(FLOW_COMMON) layout-force
+	@mkdir -p $(@D)
+	@md5sum $(filter-out layout-force,$^) $(wildcard $(CLUSTER_PARASITICS)/*.spef) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CLUSTER_VIEWS) &: $(CLUSTER)/abstract/inputs.md5
+	@test -n "$(PNR)" || { echo "PNR is not set: include the tools make file"; exit 1; }
+	@for corner in SS FF TT; do \
+	  echo "layout: cluster abstract $$corner"; \
+	  $(FLOW_ENV) STAGE_DIR=$(@D) PREVIOUS_DB=$(CLUSTER)/final/final.odb SDC_FILE=$(CLUSTER_SDC) VIEW_CORNER=$$corner \
+	    PARASITICS_DIR=$(CLUSTER_PARASITICS) $(CLUSTER_ENV) \
+	    $(PNR) -exit flow/cluster/abstract.tcl > $(@D)/abstract_$$corner.log 2>&1 \
+	    || { tail -n 30 $(@D)/abstract_$$corner.log; exit 1; }; \
+	done
+	@for view in $(CLUSTER_VIEWS); do test -f $$view || { echo "missing $$view"; exit 1; }; done
+
 floorplan-cluster: $(CLUSTER)/scan/scan.odb
 place-cluster: $(CLUSTER)/place/place.odb
 cts-cluster: $(CLUSTER)/cts/cts.odb
 route-cluster: $(CLUSTER)/route/route.odb
 eco-cluster: $(CLUSTER)/eco/eco.odb
 final-cluster: $(CLUSTER)/final/final.def $(CLUSTER)/final/final.gds
+abstract-cluster: $(CLUSTER_VIEWS)
 
 # ============================================================================
 # Pictures and floorplan check

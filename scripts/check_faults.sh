@@ -36,10 +36,11 @@ expect gated_flops 1 python3 scripts/gated_flops.py tests/faults/ungated_flops.v
 
 expect utilization 1 python3 scripts/utilization.py tests/faults/utilization_low.def
 
-expect power_ratios 1 python3 scripts/power_ratios.py \
-  --full tests/faults/power_ratios/full_load.json \
-  --partial tests/faults/power_ratios/partial_load.json \
-  --idle tests/faults/power_ratios/idle.json
+expect power_ratios 1 python3 scripts/power_ratios.py --reports tests/faults/power_ratios/partial_high
+
+expect power_ratios_missing 2 python3 scripts/power_ratios.py --reports tests/faults/power_ratios/no_clock_line
+
+expect sram_enables 1 python3 scripts/sram_enables.py --logs tests/faults/sram_enables
 
 expect scan_shift 1 python3 scripts/scan_shift.py tile --netlist tests/faults/scan_cut_chain.v \
   --top scan_fault --out "$out/scan_shift"
@@ -50,6 +51,14 @@ expect flat_timing 2 env CLUSTER_RUN="$out/no_cluster_run" TILE_RUN="$out/no_til
   sta -no_init -exit scripts/flat_timing.tcl
 
 expect check_flow 1 python3 scripts/check_flow.py tile --reports tests/faults/flow_reports
+
+expect power_sources 1 python3 scripts/power_sources.py --check \
+  --toml tests/faults/power_sources/duplicate_point.toml --def tests/faults/power_sources/grid_429.def
+
+expect ir_map 2 python3 scripts/ir_map.py tests/faults/ir_map --level tile --out "$out/ir_map"
+
+expect check_views 1 "${PYTHON_EXE:-python3}" scripts/check_views.py tile --parts lef \
+  --lef tests/faults/views_pin_moved.lef --out "$out/views"
 
 echo "$caught passed, $missed failed"
 [ $missed -eq 0 ]
