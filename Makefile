@@ -79,7 +79,7 @@ equiv-final-tile: $(TILE_FINAL) $(TILE_NETLIST)
 	$(call prove_final,tile,mttkrp_tile,build/tile/final/final.v,core_clk)
 
 equiv-final-cluster: $(CLUSTER_FINAL) $(CLUSTER_NETLIST)
-	$(call prove_final,cluster,mttkrp_cluster,build/cluster/final/final.v,core_clk ring_clk)
+	$(call prove_final,cluster,mttkrp_cluster,build/cluster/final/final.v,core_clk ring_clk,mttkrp_tile 6)
 
 # ============================================================================
 # Sign-off
