@@ -45,6 +45,13 @@ if {$core_w < $least_w} {
   puts $outline_report "core width raised to the macro plan; utilization falls below target"
   set core_w $least_w
 }
+
+# The outline was frozen with the RTL, and later RTL keeps it
+if {$frozen_core_w < $least_w} {
+  error "frozen core width $frozen_core_w um is below the macro plan's $least_w um"
+}
+puts $outline_report [format "%-34s %10.3f um" "core width of the frozen outline" $frozen_core_w]
+set core_w $frozen_core_w
 set utilization [expr {($cell_area + $macro_area) / ($core_w * $core_h)}]
 puts $outline_report [format "%-34s %10.3f x %.3f um" "core" $core_w $core_h]
 puts $outline_report [format "%-34s %10.2f %%" "utilization" [expr {100.0 * $utilization}]]

@@ -9,6 +9,7 @@ set top_module          mttkrp_tile
 set target_utilization  0.63
 set utilization_margin  0.03        ;# placed cells against the target, repair buffers included
 set core_rows           500         ;# 135.0 um, three tiles and two channels per cluster side
+set frozen_core_w       185.814     ;# outline of the RTL freeze, 187.974 x 137.16 um with the margins
 set die_margin          1.08
 set spine_strip_depth   18.0        ;# macro-free depth, 15 um or more with rows wide enough for taps
 set macro_halo          2.0
