@@ -243,6 +243,8 @@ handoff: $(TILE_FINAL) $(CLUSTER_FINAL) abstract-tile abstract-cluster
 	ls -l $(HANDOFF)/tile $(HANDOFF)/cluster
 
 # Each level's views read back against its GDS, netlist and routed timing
+# The bad input, a tile LEF with one pin moved, is read against the built
+# views, so it runs here and not among the bad inputs of check-faults
 check-views:
 	@status=0; \
 	for level in tile cluster; do \
@@ -250,6 +252,13 @@ check-views:
 	  $(PYTHON_EXE) scripts/check_views.py $$level | tee build/views/$$level/check.log; \
 	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	done; \
+	$(PYTHON_EXE) scripts/check_views.py tile --parts lef --lef tests/faults/views_pin_moved.lef \
+	  --out build/views/fault > build/views/fault.log 2>&1; \
+	if [ $$? -eq 1 ] && grep -q '^FAIL' build/views/fault.log; then \
+	  echo "bad input caught: $$(grep '^FAIL' build/views/fault.log | tail -n 1)"; \
+	else \
+	  echo "FAIL: the moved pin of tests/faults/views_pin_moved.lef was not caught"; status=1; \
+	fi; \
 	exit $$status
 
 # ============================================================================

@@ -57,8 +57,5 @@ expect power_sources 1 python3 scripts/power_sources.py --check \
 
 expect ir_map 2 python3 scripts/ir_map.py tests/faults/ir_map --level tile --out "$out/ir_map"
 
-expect check_views 1 "${PYTHON_EXE:-python3}" scripts/check_views.py tile --parts lef \
-  --lef tests/faults/views_pin_moved.lef --out "$out/views"
-
 echo "$caught passed, $missed failed"
 [ $missed -eq 0 ]
