@@ -552,6 +552,7 @@ CASES = {
     "special": (6, case_special),
     "random_1": (7, case_random_1),
     "random_2": (8, case_random_2),
+    "random_3": (203, case_random_1),
     "unbalanced": (9, case_unbalanced),
     "low_density": (10, case_low_density),
     "empty_slices": (11, case_empty_slices),

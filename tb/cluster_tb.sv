@@ -1272,7 +1272,8 @@ module cluster_tb;
       "refill":        cases = '{"refill"};
       "apart_blocks":  cases = '{"apart_blocks", "empty_slices", "odd_blocks"};
       "special":       cases = '{"special"};
-      "random":        cases = '{$sformatf("random_%0d", seed)};
+      // The first random run also takes a second case of the dense kind
+      "random":        cases = seed == 1 ? '{"random_3", "random_1"} : '{$sformatf("random_%0d", seed)};
       "unbalanced":    cases = '{"unbalanced"};
       "low_density":   cases = '{"low_density"};
       "drain_overlap": cases = '{"drain_overlap", "short_slice", "heavy_slice"};
@@ -1351,7 +1352,10 @@ module cluster_tb;
           fail($sformatf("tile %0d held %0d slots for a bank queue behind a paced refill", t, tile_stalls[t]));
         end
       end
+      // A core reset first, so that the tiles' slot phases at the start,
+      // and the cycles of their bank holds, do not depend on the jobs before
       set_channel(LATENCY_MIN, LATENCY_SPREAD, REQ_CREDITS, 1);
+      idle_core_reset();
       run_case("refill_tail");
       for (int t = 0; t < TILES; t++) begin
         if (tile_mask[t] && 1000 * tile_retired[t] < 250 * lanes / 4 * tile_cycles[t]) begin

@@ -669,7 +669,9 @@ module tile_tb;
       end
     endcase
 
-    // The small case runs twice, with a tile reset in between while the tile gate is closed
+    // The small case runs twice, with a tile reset in between while the tile
+    // gate is closed. The reset lasts one cycle, because the tile stretches it
+    // and holds its gate open until every unit has seen it.
     if (test_name == "small") begin
       cases.push_back("small");
     end
@@ -677,10 +679,10 @@ module tile_tb;
       if (i > 0 && test_name == "small") begin
         phase      = "idle reset";
         core_rst_n = 1'b0;
-        repeat (20) @(negedge core_clk);
+        @(negedge core_clk);
         core_rst_n = 1'b1;
         credits    = 2;
-        repeat (8) @(negedge core_clk);
+        repeat (20) @(negedge core_clk);
       end
       run_case(cases[i]);
 

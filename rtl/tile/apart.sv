@@ -435,8 +435,19 @@ module apart #(
   // Every write also finds the row's valid bit set, which the drain clears
   // two cycles after the take and the next group sets again no sooner than
   // three cycles after its decision.
+  // Checks start after the first reset, since a two-state simulation powers
+  // up with arbitrary register values. The flag drives nothing but the
+  // checks, so synthesis removes it.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!local_rst) begin
+    if (local_rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!local_rst && checks_on) begin
       assert (!((drain_take || ((drain_state_q == DRAIN_READY) && drain_grant)) && !drain_final))
         else $error("apart: drain takes a row that is not final");
       assert (!(write_valid_q[3] && drain_taken_q && (write_il_q == drain_row_q)))

@@ -154,8 +154,19 @@ module csf_buf (
 
   // Only the walker's own half can finish: the other one stops DEPTH words
   // ahead, and every segment is at least one burst long
+  // Checks start after the first reset, since a two-state simulation powers
+  // up with arbitrary register values. The flag drives nothing but the
+  // checks, so synthesis removes it.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!local_rst) begin
+    if (local_rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!local_rst && checks_on) begin
       assert (!(finish[0] && finish[1]))
         else $error("csf_buf: both halves freed in one cycle");
     end

@@ -395,8 +395,19 @@ module walker #(
 
   assign taken_rows = {1'b0, drain_row} + 8'(drain_taken);
 
+  // Checks start after the first reset, since a two-state simulation powers
+  // up with arbitrary register values. The flag drives nothing but the
+  // checks, so synthesis removes it.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!local_rst) begin
+    if (local_rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!local_rst && checks_on) begin
       assert (!(issue && record[24] && ahead && ({1'b0, il_q} >= taken_rows)))
         else $error("walker: next group updates a row before its drain read");
       assert (!(issue && record[24] && !ahead && ({1'b0, il_q} < taken_rows)))

@@ -267,8 +267,19 @@ module ch_if
   // ==========================================================================
   // Checks
   // ==========================================================================
+  // Checks start after the first reset, since a two-state simulation powers
+  // up with arbitrary register values. The flag drives nothing but the
+  // checks, so synthesis removes it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge aon_clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_on) begin
       assert (!(issued_q & (rd_accept | wr_req)))
         else $error("ch_if: requests in two consecutive cycles");
       assert (!(rd_accept & (tag_wr_ptr[6:0] == tag_rd_ptr[6:0]) & (tag_wr_ptr[7] != tag_rd_ptr[7])))
@@ -277,7 +288,7 @@ module ch_if
   end
 
   always_ff @(posedge aon_clk) begin
-    if (!rst) begin
+    if (!rst && checks_on) begin
       assert (req_count <= 8'(REQ_CREDITS_MAX))
         else $error("ch_if: request credits above %0d", REQ_CREDITS_MAX);
     end
