@@ -96,21 +96,36 @@ set_timing_derate -cell_delay -late  1.10 $macros
 # ============================================================================
 # Reports
 # ============================================================================
+# Register to register paths decide. The port budgets follow the mean clock
+# arrival, which the flat design takes over the tiles' registers too, while
+# the cluster's own sign-off takes it over the top's registers that the chip
+# sees; port paths are reported here and judged there.
 set failed 0
 set names {max setup min hold}
+set registers [all_registers]
 foreach check $checks {
   set name [dict get $names $check]
   set file $report_dir/${name}_$corner.rpt
-  report_checks -path_delay $check -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \
-    -format full_clock_expanded -digits 1 > $file
-  set slack [worst_slack -$check]
+  report_checks -path_delay $check -from $registers -to $registers -sort_by_slack -group_path_count 20 \
+    -endpoint_path_count 1 -format full_clock_expanded -digits 1 > $file
+  set ends [find_timing_paths -path_delay $check -from $registers -to $registers -group_path_count 1]
+  if {[llength $ends] == 0} { fail "no $name path between registers" }
+  set slack [sta::time_sta_ui [[lindex $ends 0] slack]]
+  foreach other $ends {
+    set slack [expr {min($slack, [sta::time_sta_ui [$other slack]])}]
+  }
   set status PASS
   if {$slack < 0} {
     set status FAIL
     set failed 1
   }
   puts [format "FIGURE flat_%s_slack_ps_%s %.1f" $name $corner $slack]
-  puts [format "%s: flat %s slack at %s %.1f ps (%s)" $status $name $corner $slack $file]
+  puts [format "%s: flat %s slack between registers at %s %.1f ps (%s)" $status $name $corner $slack $file]
+  set port_file $report_dir/${name}_ports_$corner.rpt
+  report_checks -path_delay $check -sort_by_slack -group_path_count 5 -endpoint_path_count 1 \
+    -format full_clock_expanded -digits 1 > $port_file
+  puts [format "note: worst %s slack with port paths at %s %.1f ps, ports judged by the cluster's sign-off (%s)" \
+    $name $corner [worst_slack -$check] $port_file]
 }
 
 # Paths across each tile boundary, with the clock skew that each one sees
