@@ -1696,8 +1696,9 @@ benches are listed in the following table. Each is selected with
        pairs in one set and 1 in the other (``refill_tail``), once with the
        controller model at a fixed latency, where the cluster run fails when
        ``TILE_STALLS`` is not 0, and once at drawn latencies, where it fails
-       when a tile reads below 250. Both read 1,500, the second with up to
-       two bank-queue holds a tile
+       when a tile reads below 250. A core reset comes before the second,
+       so that the tiles' slot phases are fixed. Both read 1,500, the
+       second with up to three bank-queue holds a tile
    * - ``small_blocks``
      - cluster
      - one group of eight blocks of long fibers (12 to 20 nonzeros), at 90
@@ -1768,10 +1769,11 @@ benches are listed in the following table. Each is selected with
    * - ``random``
      - cluster, tile
      - random case from ``+seed``, with gaps between channel reads and in
-       the ring
+       the ring. Seed 1 runs the dense case ``random_3`` first
    * - ``small``
      - tile
-     - a short case for first checks
+     - a short case for first checks, twice, with an idle reset of one
+       cycle between the two
 
 The bench cannot look inside the design, so the interlock rules are also
 checked by assertions in the RTL, which end any run of either bench that
