@@ -1879,7 +1879,16 @@ The points below are open.
        writes then share the channel with lone-nonzero tensor reads. No run
        has lone nonzeros over a group change, so this loss is neither
        derived nor measured (``low_density`` is one group)
-   * - power fixes
-     - the power breakdown of the three workloads on the final netlists was
-       not available when Sections 4, 5 and 7 were changed, so no fix from
-       it is specified yet
+   * - power ratios and fixes
+     - partial load measured 66.0 mW and idle 2.6 mW of standard-cell power
+       at TT on the final tile netlist, while the full-load gate-level run
+       did not finish in its time limit, so neither ratio is measured. On
+       the frozen RTL the top kept 81% of its full-load power at partial
+       load, because the clock trees of the stream queues, the drain row
+       buffers and the broadcast stages run for the unfed tiles. A clock
+       gate for each tile's share of those units, enabled by the tile mask
+       while a job is busy, is the proposed fix
+   * - SRAM enables
+     - a CSF read enabled before a pad record skips the rest of its half is
+       dropped, which Section 8 does not allow. The read engine must stop
+       issuing reads of a half once the walker skips it

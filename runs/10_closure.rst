@@ -78,7 +78,27 @@ The tile was run whole again on commit 8279500, since the cluster's
      - 25,783 um2
      - 25,783 um2
 
-The cluster's whole run on commit 8279500 follows in Section 3.
+3. Cluster sign-off
+===================
+
+The cluster's whole run on commit 8279500, on the tile run above, gave:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 828 s
+   PASS  ir           2 of 2 items passed, 1719 s
+   SIGNOFF PASS cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup slack was +24.0 ps and hold slack +3.2 ps at FF, power at full load
+240.0 mW (an estimate, with each tile at its own run's 36.1 mW and
+typical-only SRAM views), and the die 192,264.7 um2. The own checks on the
+final netlists passed: scan shift through all 58 chains (72,103 flops,
+longest 1,867), the four-state reset simulation of both levels, SLVT 10.73%,
+gated flops 99.58%, and flat timing between registers (+15.9 ps setup at
+SS, +10.0 ps hold at FF, at least +34.6 ps hold through every tile
+boundary). The flat power check failed: its full-load gate-level run did not
+finish in 5,400 s, while partial load (66.0 mW) and idle (2.6 mW) did, so
+the ratios are not measured.
 
 4. Surviving mutants
 ====================

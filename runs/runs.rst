@@ -137,3 +137,23 @@ of each run stands beside this table.
      - n/a
      - n/a
      - ``09_rtl_round.rst``
+   * - 11
+     - tile, cluster
+     - first layouts of the RTL round, tile whole sign-off
+     - tile +37.5 sign-off, cluster +20.1 flow
+     - 0
+     - tile +9.4 sign-off, cluster +11.9 flow
+     - 0
+     - 0
+     - n/a
+     - ``10_closure.rst``
+   * - 12
+     - tile, cluster
+     - frozen outline, whole sign-off of both levels (SIGNOFF PASS)
+     - tile +17.8, cluster +24.0 sign-off
+     - 0
+     - tile +10.6, cluster +3.2 sign-off
+     - 0
+     - 0
+     - 41,978 a tile, 51,484 in the top
+     - ``10_closure.rst``

@@ -10,14 +10,16 @@ rows, broadcasts the rows to the tiles and writes the output rows back.
 
 ![Routed cluster](runs/cluster_routed.png)
 
-**Sign-off status: not signed off.** The tile gave `SIGNOFF PASS` in a whole
-sign-off run (run 7 in `runs/runs.rst`, commit 3dcb098). The cluster's whole
-run (run 8, layout of commit 3dcb098) passed 27 checks and failed static IR on
-VDD, 1.98% against 1.8%, and the exceptions item, which was read while the
-constraints' comments were being edited and passed in a rerun on the
-committed constraints (see `runs/07_cluster_signoff.rst`), so
-the cluster, and with it the design, is not signed off. The open items stand
-in `signoff/pending` and in the list at the end of this page.
+**Sign-off status: both levels give `SIGNOFF PASS` on commit 8279500** (run
+12 in `runs/runs.rst`): the tile with 28 checks passed and the cluster with
+29, from whole sign-off runs (`runs/signoff_tile.txt`,
+`runs/signoff_cluster.txt`). The RTL is that of the round after the freeze
+(channel read latency of 150 to 250 cycles, overlapped drain, refill pacing),
+laid out in the outlines of the freeze. Three items stay open in
+`signoff/pending` and in the list at the end of this page. The power ratios
+of the three workloads were not measured on the final netlists, because the
+full-load gate-level run did not finish in its time limit, so the project's
+own checks do not all pass and release 1.0 is not recorded.
 
 ## Targets and results
 
@@ -28,18 +30,19 @@ estimates.
 
 | Target | Measured |
 |---|---|
-| Setup at SS, 666.7 ps, 5% OCV, 20 ps uncertainty | tile +14.5 ps (run 7); cluster +28.2 ps (run 8); flat across the hierarchy +21.6 ps (own check, run 8) |
-| Hold at FF and SS, 8 ps uncertainty | tile +10.7 ps FF, +21.7 ps SS (run 7); cluster +7.8 ps (run 8); flat +14.7 ps at SS and +1.8 ps at FF (own check, run 8) |
-| Sustained rate, `nonzeros_per_kcycle` at least 1,500 | 1,500 (cluster bench `+test=full_load`, run 3) |
-| Channel ports 270 ps, ring ports 5.5 ns | port budgets held by the sign-off `sdc` check (run 8) |
-| About 340,000 cells and 72 SRAMs | 33,821 logic cells a tile and about 38,300 in the top, about 241,000 in all, 72 SRAMs (run 7, run 8); the design came out smaller at LANES = 4, the top of the accepted range |
-| Tile utilization 63% at RTL freeze | 62.99% (own check on the tile floorplan, run 7) |
-| Channels between tiles at most 12 um | 11.88 um (cluster floorplan and floorplan check, run 8) |
-| SLVT at most 25% of cells | tile 9.75%, cluster with six tiles 9.26% (own check on the final netlists, runs 7 and 8) |
-| Static IR at full load, tile 0.60%, cluster 1.80% | tile 0.445% (run 7); cluster VDD 1.98% (missed) and VSS 1.796% (run 8) |
-| Idle power at most 15%, partial load at most 45% of full load | not measured: the power runs of the partial-load and idle workloads are not set up |
-| At least 92% of flops behind clock gates | tile 99.93%, cluster with six tiles 99.58% (own check on the final netlists, runs 7 and 8) |
-| Scan chains of one clock, at most 2,000 flops | tile 8 chains, cluster 58 chains with 71,239 flops, longest 1,791; shift simulated through every chain (own check, runs 7 and 8) |
+| Setup at SS, 666.7 ps, 5% OCV, 20 ps uncertainty | tile +17.8 ps, cluster +24.0 ps (run 12); flat across the hierarchy, register to register, +15.9 ps (own check on the run 12 layouts with the router's extraction) |
+| Hold at FF and SS, 8 ps uncertainty | tile +10.6 ps FF, +28.2 ps SS; cluster +3.2 ps FF, +9.3 ps SS (run 12); flat +10.0 ps FF and +27.9 ps SS between registers, at least +34.6 ps FF through every tile boundary (own check) |
+| Sustained rate, `nonzeros_per_kcycle` at least 1,500, at a read latency of at least 150 cycles | 1,500 in `+test=full_load` (four groups of four blocks, 440 nonzeros a tile a block, latency 150 to 162 cycles, 84 credits; wall clock 1,424), 1,500 at 238 to 250 cycles with 128 credits (`slow_channel`), 1,500 with lone nonzeros (`low_density`) (cluster bench of the run 12 sign-off, run 10) |
+| Channel ports 270 ps, ring ports 5.5 ns | port budgets held by the sign-off `sdc` and `slack` checks (run 12) |
+| About 340,000 cells and 72 SRAMs | 35,107 synthesized cells a tile and 40,759 in the top, 251,393 in all; placed 41,978 a tile and 51,484 in the top, 303,352 in all; 72 SRAMs (run 12). LANES = 4, the top of the accepted range, and nothing was added to reach the estimate |
+| Tile utilization 63% at RTL freeze | 62.99% at the freeze (run 7); 63.23% for the RTL round in the frozen outline (own check, run 12) |
+| Die area at most 25,783 um2 (tile) and 192,266 um2 (cluster) | 25,782.5 um2 and 192,264.7 um2 (sign-off goals, run 12) |
+| Channels between tiles at most 12 um | 11.83 um (floorplan check, CI run of commit 4781bfb) |
+| SLVT at most 25% of cells | tile 11.51%, cluster with six tiles 10.73% (own check on the run 12 netlists) |
+| Static IR at full load, tile 0.60%, cluster 1.80% | tile 0.301% VDD, 0.283% VSS; cluster 1.17% VDD, 1.14% VSS (run 12; maps below) |
+| Idle power at most 15%, partial load at most 45% of full load | not measured: the full-load gate-level run timed out; partial load 66.0 mW and idle 2.6 mW of standard-cell power were measured (own check, run 12 tile netlist and the cluster netlist of the layout of commit 997ae29, before the scan chain change) |
+| At least 92% of flops behind clock gates | tile 99.93%, cluster with six tiles 99.58% (own check, run 12) |
+| Scan chains of one clock, at most 2,000 flops | tile 8 chains of 1,146; cluster 58 chains with 72,103 flops, longest 1,867; shift simulated through every chain (own check, run 12) |
 
 ## Build and test
 
@@ -47,22 +50,28 @@ Run every command from the repository root. Results go to `build/`.
 
 | Command | Result |
 |---|---|
-| `make test` | the test command: model self-tests, own checks on their bad inputs, bench, coverage and mutants at both levels, equivalence of the synthesized netlists, the full flow to routed GDS at both levels with its slack and router-marker check, early sign-off and the floorplan check |
+| `make test` | the test command: model self-tests, own checks on their bad inputs, bench, coverage and mutants at both levels, equivalence of the synthesized netlists against the RTL and of the routed netlists against the synthesized ones, the full flow to routed GDS at both levels with its slack and router-marker check, early sign-off, the floorplan check and the check of the cluster's feed points |
 | `make synth` | synthesized netlists of the tile and the cluster |
 | `make final-tile final-cluster` | routed databases and GDS of both levels |
-| `make signoff` | whole sign-off of the tile, then the cluster, then the own checks |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC in `build/handoff/` |
+| `make signoff` | whole sign-off of the tile, then the cluster, then the own checks (`make checks`) |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and SDC of each mode of both levels in `build/handoff/`; `make check-views` reads them back |
+| `make check-power` | flat gate-level power of the three workloads on the final netlists, with the breakdown by unit |
+| `make ir-maps` | static drop maps of each rail from the sign-off runs |
 
-`make signoff` takes about an hour and is kept outside CI.
+CI runs `make -j 3 test` (`.ci/run`). A clean clone with an empty home
+passed it in 21 minutes at commit 18dc1b7, and in 39 minutes at commit
+4781bfb, run at low priority beside a whole sign-off. `make signoff` takes about two hours
+and is kept outside CI.
 
 ## Tools
 
 The synthesis, place-and-route, simulation and equivalence tools, their
 versions and the step each one runs are listed in `tools/`. The build also
 needs the `signoff` command, which is the project's sign-off, OpenROAD for the
-layout pictures, KLayout for the GDS merge, Verilator, Python 3 with pytest,
-and the ASAP7 platform of the installed OpenROAD flow scripts (`FLOW_HOME`).
-No PDK file is copied into the repository.
+layout pictures, the flat timing and power runs, KLayout for the GDS merge,
+Verilator, Python 3 with pytest and matplotlib, and the ASAP7 platform of the
+installed OpenROAD flow scripts (`FLOW_HOME`). No PDK file is copied into the
+repository.
 
 ## Layout of the repository
 
@@ -73,32 +82,43 @@ No PDK file is copied into the repository.
 | `tb/` | cluster and tile testbenches, channel and ring models, FP unit bench |
 | `tests/cases/` | generated test cases; `tests/faults/` bad inputs of the own checks |
 | `constraints/` | SDC for each level and mode |
-| `flow/` | floorplan, power grid, placement, clock tree, routing, ECO and GDS stages |
-| `scripts/` | the project's own checks |
+| `flow/` | floorplan, power grid, placement, clock tree, routing, ECO, GDS and abstract stages |
+| `scripts/` | the project's own checks and generators |
 | `signoff/` | sign-off configurations, locked limits and open misses |
-| `doc/` | specification, interface, design review and integration notes |
+| `doc/` | specification, interface, design review, integration notes and IR maps |
 | `runs/` | table of runs, a record of each run that decided something, pictures and sign-off excerpts |
 | `tools/` | tool set-up, synthesis script, hooks and tool versions |
 
 ## Open
 
-- The power ratios (idle and partial load against full load) are not
-  measured. The sign-off power run uses the full-load workload, and a hardened
-  tile counts at the cluster with its own full-load power, so the other two
-  workloads need runs of their own.
-- Static IR on the cluster's VDD reads 1.98% against 1.8%, worst at the tile
-  centres. The top grid needs denser M7 straps and M6 to M7 vias over the
-  tiles, then another layout and sign-off run.
-- Flat timing across the hierarchy passes with little margin on hold at FF
-  (+1.8 ps, own check, run 8). Flat timing at SS, the scan shift and the
-  four-state reset simulations passed on the final netlists of both levels.
-- The equivalence tool proves the synthesized netlists equal to the RTL. On
-  the routed tile netlist it stopped inconclusive after 19 minutes, so the
-  routed netlists rest on the sign-off `equiv` and `rtl` checks.
-- The sustained rate holds for a job of one slice group. The next group waits
-  for the drain, so a job of many groups reads lower (second review, V2).
-- The tensor queue of four beats a tile covers a channel read latency of about
-  32 cycles (V3), and unequal C and B row-pair counts hold slots outside a
-  refill (V4).
+- Power ratios. The flat gate-level power run of the full-load workload
+  (29,700 core cycles) did not finish within the check's 5,400 s limit while
+  the sign-off runs shared the machine, so `make check-power` fails. Partial
+  load measured 66.0 mW and idle 2.6 mW of standard-cell power at TT. The
+  frozen RTL's full load measured 135.4 mW, so the partial-load ratio is at
+  risk; its breakdown shows the top's stream, drain and broadcast clock trees
+  running for the four unfed tiles. A gate for each tile's share of those
+  units is the proposed fix (Batna-MTTKRP Cluster Specification, Section 16).
+- SRAM enables. The check finds CSF reads that are enabled before a pad
+  record skips the rest of a half, and then dropped, which the specification
+  does not allow. The fix is in the CSF read engine and needs another RTL
+  round and layout.
+- The tile's `[[retimed]]` list stays at whole units. A list of five
+  registers passed the `rtl` check on the frozen RTL; on the RTL round the
+  check also differs on the gather's bank enables and leaves 17 lane points
+  undecided.
+- Hold at FF at the cluster has +3.2 ps of margin (run 12).
+- Tests not built: `refill_stall` (W2), `drain_behind_tensor` (W9) and the
+  second `low_density` case at 238 to 250 cycles (Batna-MTTKRP Design Review,
+  Section 3). Four mutants survive as invisible at the ports or unspecified,
+  and one (cluster 11) is open (`runs/10_closure.rst`).
+- The cluster's hand-off views read back with one timing arc 11.3 ps more
+  pessimistic than sign-off (within the 20 ps allowed on that side); the views
+  were checked on the frozen RTL's layout and not again on run 12.
 - The route of the thermal sensor and process monitor signals to their
   keep-out is left to the chip floorplan.
+
+![Cluster VDD static drop at full load](runs/cluster_ir_vdd.png)
+
+The maps of both rails at both levels are in `doc/`, drawn by
+`scripts/ir_map.py` from the run 12 sign-off voltages.
