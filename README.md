@@ -110,7 +110,7 @@ repository.
 - Hold at FF at the cluster has +3.2 ps of margin (run 12).
 - Tests not built: `refill_stall` (W2), `drain_behind_tensor` (W9) and the
   second `low_density` case at 238 to 250 cycles (Batna-MTTKRP Design Review,
-  Section 3). Four mutants survive as invisible at the ports or unspecified,
+  Section 3). Six mutants survive as invisible at the ports or unspecified,
   and one (cluster 11) is open (`runs/10_closure.rst`).
 - The cluster's hand-off views read back with one timing arc 11.3 ps more
   pessimistic than sign-off (within the 20 ps allowed on that side); the views
