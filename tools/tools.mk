@@ -115,9 +115,7 @@ endef
 EQUIV_FINAL_WALL_S ?= 600
 fill_cell_line      = '^ *(FILLER|TAPCELL)[A-Za-z0-9_]* +[^ ]+ +\(\);$$'
 
-# The cluster's layout stitches scan chains through top flops into the tiles,
-# so the boxes' scan_in pins, unread with scan_en at 0, are tied low in both.
-# $(call prove_final,LEVEL,TOP,NETLIST,CLOCKS[,BOX_MODULE COUNT])
+# $(call prove_final,LEVEL,TOP,NETLIST,CLOCKS)
 define prove_final
 	rm -rf $(call equiv_dir,$(1),equiv_final) && mkdir -p $(call equiv_dir,$(1),equiv_final)/in
 	cp build/$(1)/synth/reference.v.boxes $(call equiv_dir,$(1),equiv_final)/in/
@@ -126,10 +124,6 @@ define prove_final
 	grep -Ev $(fill_cell_line) $(3) \
 	  | python3 tools/drop_port.py --top $(2) --port scan_out /dev/stdin \
 	  $(call equiv_dir,$(1),equiv_final)/in/routed.v
-	$(if $(5),for copy in synth routed; do \
-	  python3 tools/tie_box_pin.py --module $(word 1,$(5)) --pin scan_in --expect $(word 2,$(5)) \
-	    $(call equiv_dir,$(1),equiv_final)/in/$$copy.v $(call equiv_dir,$(1),equiv_final)/in/$$copy.v || exit 1; \
-	done)
 	{ echo "input_paths:"; \
 	  echo "  - ['in/synth.v', 'in/reference.v.boxes']"; \
 	  echo "  - ['in/routed.v', 'in/reference.v.boxes']"; \
