@@ -79,7 +79,7 @@ equiv-final-tile: $(TILE_FINAL) $(TILE_NETLIST)
 	$(call prove_final,tile,mttkrp_tile,build/tile/final/final.v,core_clk)
 
 equiv-final-cluster: $(CLUSTER_FINAL) $(CLUSTER_NETLIST)
-	$(call prove_final,cluster,mttkrp_cluster,build/cluster/final/final.v,core_clk ring_clk,mttkrp_tile 6)
+	$(call prove_final,cluster,mttkrp_cluster,build/cluster/final/final.v,core_clk ring_clk)
 
 # ============================================================================
 # Sign-off
@@ -207,10 +207,8 @@ parasitics: parasitics-tile parasitics-cluster
 # Hand-off views
 # ============================================================================
 # GDS, LEF, Liberty at each corner, netlist, SPEF at each corner and the SDC
-# of each mode, taken from the final layouts and the abstract stages. The
-# SPEF is the first one newer than the level's final database of: the
-# level's shared extraction, the one that the abstract stage timed its views
-# with, the sign-off run's.
+# of each mode, taken from the final layouts, the abstract stages and the
+# level's extraction
 HANDOFF    := build/handoff
 PYTHON_EXE ?= python3
 
@@ -221,30 +219,20 @@ define handoff_level
 	cp build/$(1)/final/final.v $(HANDOFF)/$(1)/$(TOP_$(1)).v
 	cp build/$(1)/abstract/$(TOP_$(1)).lef build/$(1)/abstract/$(TOP_$(1))_*.lib $(HANDOFF)/$(1)/
 	cp constraints/$(1)_func.sdc constraints/$(1)_scan_shift.sdc $(HANDOFF)/$(1)/
-	for corner in SS TT FF; do \
-	  spef=; \
-	  for candidate in build/$(1)/parasitics build/$(1)/abstract build/signoff/$(1)/parasitics; do \
-	    if [ -s $$candidate/$$corner.spef ] && [ $$candidate/$$corner.spef -nt build/$(1)/final/final.odb ]; then \
-	      spef=$$candidate/$$corner.spef; break; \
-	    fi; \
-	  done; \
-	  test -n "$$spef" || { echo "no $$corner parasitics of the final $(1) layout: run make parasitics-$(1)"; exit 1; }; \
-	  echo "$(1) $$corner.spef from $$spef"; \
-	  cp $$spef $(HANDOFF)/$(1)/$$corner.spef; \
-	done
+	cp build/$(1)/parasitics/SS.spef build/$(1)/parasitics/TT.spef build/$(1)/parasitics/FF.spef $(HANDOFF)/$(1)/
 endef
 
 .PHONY: handoff check-views
 
-handoff: $(TILE_FINAL) $(CLUSTER_FINAL) abstract-tile abstract-cluster
+handoff: $(TILE_FINAL) $(CLUSTER_FINAL) abstract-tile abstract-cluster parasitics-tile parasitics-cluster
 	rm -rf $(HANDOFF)
 	$(call handoff_level,tile)
 	$(call handoff_level,cluster)
 	ls -l $(HANDOFF)/tile $(HANDOFF)/cluster
 
 # Each level's views read back against its GDS, netlist and routed timing
-# The bad input, a tile LEF with one pin moved, is read against the built
-# views, so it runs here and not among the bad inputs of check-faults
+# The bad input, the handed-off tile LEF with one pin moved, is made from the
+# built views, so it runs here and not among the bad inputs of check-faults
 check-views:
 	@status=0; \
 	for level in tile cluster; do \
@@ -252,12 +240,15 @@ check-views:
 	  $(PYTHON_EXE) scripts/check_views.py $$level | tee build/views/$$level/check.log; \
 	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	done; \
-	$(PYTHON_EXE) scripts/check_views.py tile --parts lef --lef tests/faults/views_pin_moved.lef \
+	mkdir -p build/views/fault; \
+	python3 scripts/lef_move_pin.py --pin 'drain_data[40]' $(HANDOFF)/tile/mttkrp_tile.lef \
+	  build/views/fault/pin_moved.lef || exit 1; \
+	$(PYTHON_EXE) scripts/check_views.py tile --parts lef --lef build/views/fault/pin_moved.lef \
 	  --out build/views/fault > build/views/fault.log 2>&1; \
 	if [ $$? -eq 1 ] && grep -q '^FAIL' build/views/fault.log; then \
 	  echo "bad input caught: $$(grep '^FAIL' build/views/fault.log | tail -n 1)"; \
 	else \
-	  echo "FAIL: the moved pin of tests/faults/views_pin_moved.lef was not caught"; status=1; \
+	  echo "FAIL: drain_data[40] moved in build/views/fault/pin_moved.lef was not caught"; status=1; \
 	fi; \
 	exit $$status
 

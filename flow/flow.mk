@@ -151,18 +151,19 @@ $(eval $(call layout_stage,cluster,eco,$(CLUSTER)/route/route.odb,,SDC_FILE=$(CL
 $(eval $(call layout_stage,cluster,final,$(call routed_db,$(CLUSTER)),,SDC_FILE=$(CLUSTER_SDC) $(CLUSTER_ENV)))
 $(eval $(call final_files,cluster,$(CLUSTER),$(TILE)/abstract/mttkrp_tile.lef,$(TILE)/final/final.gds))
 
-# Abstract: the LEF, one timing view a corner and, while the level has no
-# shared extraction, the SPEF that each view was timed with
+# Abstract: the LEF and one timing view a corner
 CLUSTER_VIEWS       := $(CLUSTER)/abstract/mttkrp_cluster.lef $(CLUSTER)/abstract/mttkrp_cluster_SS.lib \
                        $(CLUSTER)/abstract/mttkrp_cluster_FF.lib $(CLUSTER)/abstract/mttkrp_cluster_TT.lib
 CLUSTER_PARASITICS  := $(CLUSTER)/parasitics
 
-# The shared SPEF counts in the checksum but is no prerequisite, so that this
-# stage never starts the extraction of the level.
+# The views are timed with the level's own extraction, which the hand-off
+# copies too, so that views and SPEF agree
 $(CLUSTER)/abstract/inputs.md5: $(CLUSTER)/final/final.odb $(CLUSTER_SDC) $(TILE_VIEWS) \
+                                $(CLUSTER_PARASITICS)/SS.spef $(CLUSTER_PARASITICS)/TT.spef \
+                                $(CLUSTER_PARASITICS)/FF.spef \
                                 flow/cluster/abstract.tcl flow/cluster/settings.tcl $(FLOW_COMMON) layout-force
 	@mkdir -p $(@D)
-	@md5sum $(filter-out layout-force,$^) $(wildcard $(CLUSTER_PARASITICS)/*.spef) > $@.new
+	@md5sum $(filter-out layout-force,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(CLUSTER_VIEWS) &: $(CLUSTER)/abstract/inputs.md5

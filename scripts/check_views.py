@@ -19,10 +19,6 @@ TOP = {"tile": "mttkrp_tile", "cluster": "mttkrp_cluster"}
 CORNERS = ("SS", "TT", "FF")
 LEF_GRID_UM = 0.001
 TIMING_TOLERANCE_PS = 10.0
-# A view may be pessimistic by more, which costs the top margin only. The
-# router that writes the views and sta differ by 11 ps on one AO332 cell with
-# two inputs on one net, in a cluster input arc with 9 ns of slack.
-PESSIMISTIC_TOLERANCE_PS = 20.0
 
 # Ports under exceptions are left out of the timing comparison, which works
 # from the clock period: the raw resets have a set_max_delay and no hold, and
@@ -588,9 +584,7 @@ def check_timing(level, corner, library, cell, handoff, out, block_libs, count, 
             continue
         difference = expected - found
         rows.append((kind, name, clock, edge, expected, found, difference))
-        pessimistic = difference > 0 if kind in ("setup", "hold", "late") else difference < 0
-        limit = PESSIMISTIC_TOLERANCE_PS if pessimistic else TIMING_TOLERANCE_PS
-        if abs(difference) > limit:
+        if abs(difference) > TIMING_TOLERANCE_PS:
             failures.append(f"{corner}: {kind} {name} {edge} against {clock}: view {expected:.1f} ps, "
                             f"routed {found:.1f} ps, {difference:+.1f} ps")
         if kind not in worst or abs(difference) > abs(worst[kind][6]):
@@ -694,8 +688,7 @@ def main():
     if failures:
         print(f"FAIL {level} views: {len(failures)} mismatches, the first: {failures[0]}")
         return 1
-    within = (f"; timing within {TIMING_TOLERANCE_PS:.0f} ps, or {PESSIMISTIC_TOLERANCE_PS:.0f} ps on the pessimistic side"
-              if "timing" in parts else "")
+    within = f"; timing within {TIMING_TOLERANCE_PS:.0f} ps" if "timing" in parts else ""
     print(f"PASS {level} views: {', '.join(parts)} at {', '.join(corners)}{within}")
     return 0
 

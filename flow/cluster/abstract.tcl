@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract.tcl : cluster LEF abstract, timing view and SPEF
+# abstract.tcl : cluster LEF abstract and timing view of one corner
 # ============================================================================
 
 source $::env(FLOW_DIR)/common/open.tcl
@@ -25,22 +25,10 @@ close $view_sdc
 read_sdc $build/views.sdc
 set_layer_values
 
-# Parasitics
-# The shared extraction of the level is taken when it is newer than the
-# layout. Otherwise the stage extracts and keeps its SPEF beside the views,
-# and times from that same file, so that the view and the handed-off SPEF
-# agree. The hand-off picks its SPEF by the same rule.
-set shared_spef $::env(PARASITICS_DIR)/$corner.spef
-if {[file exists $shared_spef] && [file mtime $shared_spef] > [file mtime $::env(PREVIOUS_DB)]} {
-  set spef $shared_spef
-  file delete $build/$corner.spef
-} else {
-  set spef $build/$corner.spef
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
-}
+# Parasitics of the level's extraction, which the hand-off also carries
+set spef $::env(PARASITICS_DIR)/$corner.spef
+if {![file exists $spef]} { error "no $corner parasitics: $spef" }
 read_spef $spef
-puts "parasitics $corner: $spef"
 
 report_clock_latency -digits 1 > $build/reports/latency_$corner.rpt
 puts [exec cat $build/reports/latency_$corner.rpt]
