@@ -4,16 +4,8 @@
 # Run in sta once a workload: ACTIVITY names the SAIF of the workload's
 # window, REPORT_DIR the folder of its reports.
 
-proc fail {message} {
-  puts "ERROR: $message"
-  puts "FAIL: flat power"
-  exit 2
-}
-
-proc env_or {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
-  return $default
-}
+set check_title "flat power"
+source [file join [file dirname [info script]] flat_design.tcl]
 
 set platform        [env_or PLATFORM_DIR [env_or FLOW_HOME /opt/orfs/flow]/platforms/asap7]
 set cluster_netlist [env_or CLUSTER_NETLIST build/cluster/final/final.v]
@@ -31,15 +23,7 @@ if {$activity eq ""} { fail "ACTIVITY names no activity file" }
 # ============================================================================
 # Inputs
 # ============================================================================
-set libraries {}
-foreach vt {RVT LVT SLVT} {
-  lappend libraries $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
-  foreach family {AO OA SIMPLE} {
-    lappend libraries $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_TT_nldm_211120.lib.gz
-  }
-  lappend libraries $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz
-}
-lappend libraries $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeram_256x128.lib
+set libraries [corner_libraries $platform TT]
 
 foreach file [concat $libraries [list $cluster_netlist $tile_netlist $cluster_spef $tile_spef $sdc $activity]] {
   if {![file exists $file]} { fail "missing $file" }
@@ -49,32 +33,7 @@ file mkdir $report_dir
 # ============================================================================
 # Design
 # ============================================================================
-foreach library $libraries {
-  if {[catch {read_liberty $library} message]} { fail "cannot read $library: $message" }
-}
-
-# The tile netlist defines the module that the cluster netlist instantiates
-if {[catch {
-  read_verilog $tile_netlist
-  read_verilog $cluster_netlist
-  link_design mttkrp_cluster
-} message]} { fail "cannot link the cluster: $message" }
-
-set tiles [get_cells * -filter "ref_name == mttkrp_tile"]
-if {[llength $tiles] != $tile_count} {
-  fail "found [llength $tiles] tile instances, expected $tile_count"
-}
-
-# ============================================================================
-# Parasitics
-# ============================================================================
-if {[catch {read_spef $cluster_spef} message]} { fail "cannot read $cluster_spef: $message" }
-foreach tile $tiles {
-  set path [get_full_name $tile]
-  if {[catch {read_spef -path $path $tile_spef} message]} {
-    fail "cannot read $tile_spef for $path: $message"
-  }
-}
+set tiles [load_flat_design $libraries $cluster_netlist $tile_netlist $cluster_spef $tile_spef $tile_count]
 
 # ============================================================================
 # Constraints and activity

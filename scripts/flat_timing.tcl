@@ -4,16 +4,8 @@
 # Run once a corner in sta: CORNER=SS (setup and hold) or CORNER=FF (hold).
 # CLUSTER_RUN and TILE_RUN name the sign-off output folders of the two levels.
 
-proc fail {message} {
-  puts "ERROR: $message"
-  puts "FAIL: flat timing"
-  exit 2
-}
-
-proc env_or {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
-  return $default
-}
+set check_title "flat timing"
+source [file join [file dirname [info script]] flat_design.tcl]
 
 set corner      [env_or CORNER SS]
 set cluster_run [env_or CLUSTER_RUN build/signoff/cluster]
@@ -37,15 +29,7 @@ set tile_netlist    $tile_run/layout/final.v
 set cluster_spef    $cluster_run/parasitics/$corner.spef
 set tile_spef       $tile_run/parasitics/$corner.spef
 
-set libraries {}
-foreach vt {RVT LVT SLVT} {
-  lappend libraries $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  foreach family {AO OA SIMPLE} {
-    lappend libraries $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_211120.lib.gz
-  }
-  lappend libraries $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-}
-lappend libraries $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeram_256x128.lib
+set libraries [corner_libraries $platform $corner]
 
 foreach file [concat $libraries [list $cluster_netlist $tile_netlist $cluster_spef $tile_spef $sdc]] {
   if {![file exists $file]} { fail "missing $file" }
@@ -55,32 +39,7 @@ file mkdir $report_dir
 # ============================================================================
 # Design
 # ============================================================================
-foreach library $libraries {
-  if {[catch {read_liberty $library} message]} { fail "cannot read $library: $message" }
-}
-
-# The tile netlist defines the module that the cluster netlist instantiates
-if {[catch {
-  read_verilog $tile_netlist
-  read_verilog $cluster_netlist
-  link_design mttkrp_cluster
-} message]} { fail "cannot link the cluster: $message" }
-
-set tiles [get_cells * -filter "ref_name == mttkrp_tile"]
-if {[llength $tiles] != $tile_count} {
-  fail "found [llength $tiles] tile instances, expected $tile_count"
-}
-
-# ============================================================================
-# Parasitics
-# ============================================================================
-if {[catch {read_spef $cluster_spef} message]} { fail "cannot read $cluster_spef: $message" }
-foreach tile $tiles {
-  set path [get_full_name $tile]
-  if {[catch {read_spef -path $path $tile_spef} message]} {
-    fail "cannot read $tile_spef for $path: $message"
-  }
-}
+set tiles [load_flat_design $libraries $cluster_netlist $tile_netlist $cluster_spef $tile_spef $tile_count]
 
 # ============================================================================
 # Constraints
