@@ -3,6 +3,7 @@
   "files": [
     "rtl/mttkrp_pkg.sv",
     "rtl/lib/clock_gate.sv",
+    "rtl/lib/reset_seen.sv",
     "rtl/lib/sram_256x64.sv",
     "rtl/lib/sram_256x128.sv",
     "rtl/fp/*.sv",

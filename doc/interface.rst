@@ -842,10 +842,10 @@ at most one a cycle, in segment order, whenever the channel returns them.
 ``csf_group_end`` is high with every word of a segment of a group's last
 block and low with every other word.
 
-A pad record ends the segment at once. The walker skips the rest of the
-half, and the tile returns the half's credit at that point if its last word
-has not been read yet. When the half does not end the segment, the next half
-holds only pads and is skipped the same way.
+A pad record ends the segment at once. The tile reads the half only up to
+the first word that holds a pad, the walker skips the rest of the half, and
+the tile returns the half's credit at that point. When the half does not end
+the segment, the next half holds only pads and is skipped the same way.
 
 8.2 Refill
 ----------
@@ -1041,8 +1041,8 @@ in the following table, or the order is stated to be free.
        at least 258 cycles, and is ignored without a flag.
    * - CSF half switch
      - The walker reads a half only once closed, and the tile returns its
-       credit when its last word has been read from the macro or a pad has
-       ended the segment. The top writes a half only while it holds that
+       credit when its last word has been read from the macro or the walker
+       has skipped the pad that ends the segment. The top writes a half only while it holds that
        half's credit. Filling and reading never meet in one half.
    * - Ring write and core read of one register
      - The core reads the value before the write in the write's cycle and

@@ -1120,10 +1120,13 @@ next read.
 
 Each CSF half has its own read engine, which starts reading into the half's
 four-word queue as soon as the half is closed. The next segment's first
-words therefore wait beside the walker before it switches halves. The half's
-credit returns as soon as its last word has been read from the macro, or at
-once when a pad record ends the segment, since the rest of the half is never
-read.
+words therefore wait beside the walker before it switches halves. While a
+half is filled, the write side notes the first word that holds a pad record,
+and the half's reads end at that word, so no word behind the segment's end is
+read. A half without a pad returns its credit as soon as its last word has
+been read from the macro. A half ended by a pad returns it when the walker
+skips the pad. Returning it at the pad's read instead brings tensor requests
+forward against drain writes, and the ``full_load`` run then read 1,499.
 
 ==========
 9 Clocking

@@ -435,16 +435,13 @@ module apart #(
   // Every write also finds the row's valid bit set, which the drain clears
   // two cycles after the take and the next group sets again no sooner than
   // three cycles after its decision.
-  // Checks start after the first reset, since a two-state simulation powers
-  // up with arbitrary register values. The flag drives nothing but the
-  // checks, so synthesis removes it.
-  logic checks_on = 1'b0;
+  logic checks_on;
 
-  always_ff @(posedge clk) begin
-    if (local_rst) begin
-      checks_on <= 1'b1;
-    end
-  end
+  reset_seen u_reset_seen (
+    .clk  (clk),
+    .rst  (local_rst),
+    .seen (checks_on)
+  );
 
   always_ff @(posedge clk) begin
     if (!local_rst && checks_on) begin

@@ -37,6 +37,7 @@ module csf_buf (
   logic [1:0] issued_q;
   logic [7:0] count_q [2];
   logic [1:0] final_q;
+  logic [1:0] pad_end_q;
   logic [1:0] group_end_q;
 
   // ==========================================================================
@@ -46,26 +47,46 @@ module csf_buf (
   logic [7:0] wr_addr_q;
   logic       wr_close;
 
+  logic       wr_pad_q;
+  logic [7:0] wr_pad_addr_q;
+  logic       in_pad;
+
   assign wr_close = in_valid && (in_last || (wr_addr_q == 8'hFF));
+
+  // Pad records follow the last real record, so the half's reads end at the
+  // first word that holds one and nothing past the segment is read
+  assign in_pad = (in_data[31:30] == mttkrp_pkg::REC_PAD) || (in_data[63:62] == mttkrp_pkg::REC_PAD);
 
   always_ff @(posedge clk) begin
     if (local_rst) begin
       wr_half_q <= 1'b0;
       wr_addr_q <= '0;
+      wr_pad_q  <= 1'b0;
     end else if (in_valid) begin
       if (wr_close) begin
         wr_half_q <= !wr_half_q;
         wr_addr_q <= '0;
+        wr_pad_q  <= 1'b0;
       end else begin
         wr_addr_q <= wr_addr_q + 8'd1;
+        if (in_pad) begin
+          wr_pad_q <= 1'b1;
+        end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid && in_pad && !wr_pad_q) begin
+      wr_pad_addr_q <= wr_addr_q;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
       if (wr_close && (wr_half_q == 1'(h))) begin
-        count_q[h]     <= wr_addr_q;
+        count_q[h]     <= wr_pad_q ? wr_pad_addr_q : wr_addr_q;
+        pad_end_q[h]   <= wr_pad_q || in_pad;
         final_q[h]     <= in_last;
         group_end_q[h] <= in_group_end;
       end
@@ -99,6 +120,9 @@ module csf_buf (
   // next segment's first words wait beside the walker before it switches.
   // A half starts a new fill's reads only after the walker has left the old
   // one, so a queue never holds words of two fills.
+  // A half whose reads end at a pad is given back when the walker skips it,
+  // as before the reads were cut short. Returning it at the pad's read moved
+  // tensor requests ahead of drain writes and cost the full-load rate.
   logic [7:0] rd_addr_q [2];
   logic [1:0] inflight  [2];
   logic [1:0] rd_issue;
@@ -106,6 +130,7 @@ module csf_buf (
   logic [1:0] skip_half;
   logic [1:0] finish;
   logic [2:0] tag_valid_q [2];
+  logic       free_next_q;
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
@@ -114,7 +139,7 @@ module csf_buf (
                   && ({1'b0, queue_count_q[h]} + {2'b00, inflight[h]} < 4'(DEPTH));
       rd_end[h]    = (rd_addr_q[h] == count_q[h]);
       skip_half[h] = word_skip && (cur_q == 1'(h));
-      finish[h]    = (rd_issue[h] && rd_end[h]) || (skip_half[h] && !issued_q[h]);
+      finish[h]    = (rd_issue[h] && rd_end[h] && !pad_end_q[h]) || (skip_half[h] && pad_end_q[h]);
     end
   end
 
@@ -123,11 +148,15 @@ module csf_buf (
       for (int h = 0; h < 2; h++) begin
         rd_addr_q[h] <= '0;
       end
-      closed_q <= '0;
-      issued_q <= '0;
-      credit   <= 1'b0;
+      closed_q    <= '0;
+      issued_q    <= '0;
+      credit      <= 1'b0;
+      free_next_q <= 1'b0;
     end else begin
       credit <= finish[0] || finish[1];
+      if (finish[0] || finish[1]) begin
+        free_next_q <= !free_next_q;
+      end
       for (int h = 0; h < 2; h++) begin
         if (finish[h]) begin
           rd_addr_q[h] <= '0;
@@ -152,23 +181,26 @@ module csf_buf (
     end
   end
 
-  // Only the walker's own half can finish: the other one stops DEPTH words
-  // ahead, and every segment is at least one burst long
-  // Checks start after the first reset, since a two-state simulation powers
-  // up with arbitrary register values. The flag drives nothing but the
-  // checks, so synthesis removes it.
-  logic checks_on = 1'b0;
+  // Checks
+  logic checks_on;
 
-  always_ff @(posedge clk) begin
-    if (local_rst) begin
-      checks_on <= 1'b1;
-    end
-  end
+  reset_seen u_reset_seen (
+    .clk  (clk),
+    .rst  (local_rst),
+    .seen (checks_on)
+  );
 
   always_ff @(posedge clk) begin
     if (!local_rst && checks_on) begin
       assert (!(finish[0] && finish[1]))
         else $error("csf_buf: both halves freed in one cycle");
+      assert (!(finish[0] && free_next_q) && !(finish[1] && !free_next_q))
+        else $error("csf_buf: half freed out of fill order");
+      for (int h = 0; h < 2; h++) begin
+        assert (!(skip_half[h] && (!pad_end_q[h] || !issued_q[h] || (tag_valid_q[h] != 3'd0)
+                                   || (queue_count_q[h] != 3'd1))))
+          else $error("csf_buf: skip of half %0d drops a read", h);
+      end
     end
   end
 

@@ -395,16 +395,13 @@ module walker #(
 
   assign taken_rows = {1'b0, drain_row} + 8'(drain_taken);
 
-  // Checks start after the first reset, since a two-state simulation powers
-  // up with arbitrary register values. The flag drives nothing but the
-  // checks, so synthesis removes it.
-  logic checks_on = 1'b0;
+  logic checks_on;
 
-  always_ff @(posedge clk) begin
-    if (local_rst) begin
-      checks_on <= 1'b1;
-    end
-  end
+  reset_seen u_reset_seen (
+    .clk  (clk),
+    .rst  (local_rst),
+    .seen (checks_on)
+  );
 
   always_ff @(posedge clk) begin
     if (!local_rst && checks_on) begin

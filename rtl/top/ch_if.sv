@@ -267,16 +267,13 @@ module ch_if
   // ==========================================================================
   // Checks
   // ==========================================================================
-  // Checks start after the first reset, since a two-state simulation powers
-  // up with arbitrary register values. The flag drives nothing but the
-  // checks, so synthesis removes it.
-  logic checks_on = 1'b0;
+  logic checks_on;
 
-  always_ff @(posedge aon_clk) begin
-    if (rst) begin
-      checks_on <= 1'b1;
-    end
-  end
+  reset_seen u_reset_seen (
+    .clk  (aon_clk),
+    .rst  (rst),
+    .seen (checks_on)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst && checks_on) begin
