@@ -30,74 +30,28 @@ foreach inst [scan_flops] {
   }
 }
 
-# The top's own core chains are filled to scan_fill_flops. Flops beyond that
-# are drawn evenly along the spine and put at the head of the tile chain whose
-# entry pin is nearest in height, so that no chain passes the limit.
+# Every top core flop goes on the top's own chains. A top flop ahead of a
+# tile's scan_in would break the tile chain's start at its port, which the
+# rtl check of the sign-off fails, so an overflow stops here instead.
 set band [to_dbu $scan_band_height]
-set ordered [serpentine_order $core_flops $band]
-set spill [expr {max(0, [llength $ordered] - $top_core_chains * $scan_fill_flops)}]
-set top_part {}
-set spill_part {}
-set next_spill 0.0
-set step [expr {$spill > 0 ? double([llength $ordered]) / $spill : 0.0}]
-set index 0
-foreach inst $ordered {
-  if {$spill > 0 && $index >= $next_spill && [llength $spill_part] < $spill} {
-    lappend spill_part $inst
-    set next_spill [expr {$next_spill + $step}]
-  } else {
-    lappend top_part $inst
-  }
-  incr index
+set top_part [serpentine_order $core_flops $band]
+set top_room [expr {$top_core_chains * $scan_fill_flops}]
+if {[llength $top_part] > $top_room} {
+  error "[llength $top_part] top core flops, over the $top_room of $top_core_chains chains of $scan_fill_flops"
 }
 
+# Tile t owns ports 8t to 8t+7 and keeps its own chains
 set tiles [macro_instances $tile_master]
-set entries {}
-set tile_index 0
-foreach inst $tiles {
-  for {set c 0} {$c < $tile_chains} {incr c} {
-    set box [[$inst findITerm "scan_in\[$c\]"] getBBox]
-    lappend entries [list $tile_index $c [$box yMin] [$box xMin]]
-  }
-  incr tile_index
-}
-set entries [lsort -integer -index 2 [lsort -integer -index 3 $entries]]
-set by_height {}
-foreach inst $spill_part {
-  lassign [inst_center $inst] x y
-  lappend by_height [list $y $x $inst]
-}
-set by_height [lsort -integer -index 0 [lsort -integer -index 1 $by_height]]
-
-set heads [dict create]
-set total [llength $by_height]
-set groups [llength $entries]
-set position 0
-foreach entry $entries {
-  lassign $entry tile_index c
-  set group [lrange $by_height [expr {$total * $position / $groups}] [expr {$total * ($position + 1) / $groups - 1}]]
-  dict set heads $tile_index $c [serpentine_order [lmap item $group {lindex $item 2}] $band]
-  incr position
-}
-
-# Tile t owns ports 8t to 8t+7, each at most the tile's chain plus its head
 set tile_lengths [block_chain_lengths $::env(BLOCK_SCAN_REPORT)]
 set chain_report [open $build/reports/scan_chains.rpt w]
 set tile_index 0
 foreach inst $tiles {
   set first [expr {$tile_index * $tile_chains}]
-  set tile_heads {}
   for {set c 0} {$c < $tile_chains} {incr c} {
-    set head [dict get $heads $tile_index $c]
-    set length [expr {[llength $head] + [lindex $tile_lengths $c]}]
-    if {$length > $scan_max_flops} {
-      error "chain [expr {$first + $c}] holds $length flops, over $scan_max_flops"
-    }
-    lappend tile_heads $head
-    puts $chain_report [format "chain  %2d     %5d flops on core_clk, %4d at the top and %4d in %s" \
-      [expr {$first + $c}] $length [llength $head] [lindex $tile_lengths $c] [$inst getName]]
+    puts $chain_report [format "chain  %2d     %5d flops on core_clk in %s" \
+      [expr {$first + $c}] [lindex $tile_lengths $c] [$inst getName]]
   }
-  connect_block_chains $inst $tile_chains $first $tile_heads
+  connect_block_chains $inst $tile_chains $first
   incr tile_index
 }
 

@@ -55,7 +55,7 @@ set top_core_chains     9
 set top_core_first      48
 set top_ring_chain      57
 set scan_max_flops      2000
-set scan_fill_flops     1900        ;# top chain length before top flops go to the tile chains
+set scan_fill_flops     1900        ;# top core flops a top chain may hold
 set scan_band_height    10.0        ;# serpentine band for ordering by location
 set synchronizer_first  {*meta*}
 

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/common/views.tcl
 source $::env(FLOW_DIR)/tile/settings.tcl
 
 # One corner a session, so that no view takes another corner's delays
@@ -12,16 +13,7 @@ load_libraries $corner
 read_db $::env(PREVIOUS_DB)
 set ::clock_tree_built 1
 
-# The view is written without the port driving cells, which the timer would
-# otherwise fold into every arc of the view
-set source_sdc [open $::env(SDC_FILE)]
-set view_sdc [open $build/views.sdc w]
-foreach line [split [read $source_sdc] "\n"] {
-  if {![string match "*set_driving_cell*" $line]} { puts $view_sdc $line }
-}
-close $source_sdc
-close $view_sdc
-read_sdc $build/views.sdc
+read_view_sdc $::env(SDC_FILE) $build/views.sdc
 set_layer_values
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
