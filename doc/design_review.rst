@@ -623,7 +623,7 @@ round.
 4 Integration findings
 =========================
 
-The RTL of the changed plan was run on both benches, and two faults appeared
+The RTL of the changed plan was run on both benches, and faults appeared
 that the review had not shown. Each was measured in the cluster bench with
 the full-load job at the assumed controller, fixed, and given the same
 review. They are listed in the following table.
@@ -670,4 +670,20 @@ review. They are listed in the following table.
        Batna-MTTKRP Interface Specification, Sections 2.1 and 10.
      - ``+test=full_load`` and ``+test=slow_channel`` read 1,500 with no
        interlock hold in any tile, and ``heavy_slice`` holds none.
+     - now
+   * - I3
+     - low
+     - The gate-level SRAM enable check of the partial load found CSF reads
+       whose words never reached the walker (14 of 7,831 in tiles 0 and 1).
+       A half's read engine ran up to four words ahead of the walker, and
+       when the walker met a pad record it dropped the words behind it,
+       which breaks the rule that an enable asserts only for a used read.
+     - The write side notes the first word of a half that holds a pad
+       record, and the half's reads end there. A half ended by a pad
+       returns its credit at the walker's skip, as before. Returning it at
+       the pad's read brought tensor requests forward against drain writes,
+       and the full-load job read 1,499. Batna-MTTKRP Cluster Specification,
+       Section 8.
+     - An RTL assertion that a skip drops no read, in every run of both
+       benches. ``+test=full_load`` reads 1,500 with no interlock hold.
      - now
