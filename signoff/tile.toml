@@ -86,11 +86,13 @@ reason    = "next states that differ only in unobservable queue and slot states,
 # Power
 # ============================================================================
 # The fakeram Liberty charges one access at every clock edge, which gives
-# 2.0 mW for an enabled 256x64 at 1.5 GHz. A 256x128 draws 3.5 mW, so 1.5 mW
-# is added to each one. The enabled share is taken as 1 until the full-load
-# run on the final netlist measures it.
+# 2.0 mW for an enabled 256x64 at 1.5 GHz. A 256x128 draws 3.5 mW when
+# enabled, so 1.5 mW times its enabled share is added to each one. The
+# A-partial macros are enabled in at most 4.53% of the full-load window's
+# cycles (tile 2, RTL run of the cluster bench), which gives 0.068 mW,
+# rounded up to 0.07.
 [power]
 workload = "test=full_load"
 from_ns  = "window_start_ns"
 to_ns    = "window_end_ns"
-macro_mw.fakeram_256x128 = 1.5
+macro_mw.fakeram_256x128 = 0.07
