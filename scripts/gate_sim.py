@@ -27,6 +27,14 @@ WORKLOADS = ("full_load", "partial_load", "idle")
 BUILD_TIMEOUT_S = 5400
 RUN_TIMEOUT_S = 5400
 
+# Compiler optimisation of the model's per-cycle code, its set-up code and the
+# runtime library. On this 15-core machine a file of the cluster model took
+# 23 to 36 s to compile at -O0, -O1 and -O2 alike, so the per-cycle code is
+# optimised and only the set-up code, which runs once, is left at -O0.
+OPT_FAST = "-O2"
+OPT_SLOW = "-O0"
+OPT_RUNTIME = "-O2"
+
 PHYSICAL_INSTANCE = re.compile(r"^\s*(FILLER|TAPCELL|DECAP)\w*\s+\S+\s*\(\s*\)\s*;\s*$")
 CELL_NAME = re.compile(r"^\s*([A-Za-z][A-Za-z0-9_]*_ASAP7_75t_[A-Z]+)\s", re.MULTILINE)
 MODULE_NAME = re.compile(r"^\s*module\s+([A-Za-z_][A-Za-z0-9_]*)", re.MULTILINE)
@@ -206,7 +214,7 @@ def model_files():
     return files, provided
 
 
-def build(netlists, work, threads, jobs, verilator, activity, bench_root):
+def build(netlists, work, threads, jobs, verilator, activity, bench_root, optimisation=(OPT_FAST, OPT_SLOW, OPT_RUNTIME)):
     models, provided = model_files()
     netlists = simulation_netlists(netlists, work)
     cells = netlist_cells(netlists) - provided
@@ -230,6 +238,7 @@ def build(netlists, work, threads, jobs, verilator, activity, bench_root):
     stamp_path = os.path.join(work, "build.md5")
     stamp = "".join(f"{digest([path])} {path}\n" for path in sources + [harness, os.path.join(work, "hook.h")])
     stamp += f"threads {threads} activity {int(activity)}\n"
+    stamp += "optimisation " + " / ".join(optimisation) + "\n"
     binary = os.path.join(work, "obj", "gate_sim")
     if os.path.exists(binary) and os.path.exists(stamp_path) and open(stamp_path).read() == stamp:
         print(f"simulation model up to date: {binary}")
@@ -253,8 +262,10 @@ def build(netlists, work, threads, jobs, verilator, activity, bench_root):
              "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", BENCH_TOP,
              "--threads", str(threads), "--output-split-cfuncs", "1000",
              "-Mdir", obj, "-o", "gate_sim", harness] + sources
+    fast, slow, runtime = optimisation
     make = ["make", "-C", obj, "-f", f"V{BENCH_TOP}.mk", "-j", str(jobs),
-            "VM_USER_CFLAGS=-O0 -DVL_PRINTF=activity_printf", f"OPT_GLOBAL=-Os -include {hook}", "gate_sim"]
+            f"OPT_FAST={fast}", f"OPT_SLOW={slow}", f"OPT_GLOBAL={runtime} -include {hook}",
+            "VM_USER_CFLAGS=-DVL_PRINTF=activity_printf", "gate_sim"]
     started = time.time()
     with open(os.path.join(work, "build.log"), "w") as log:
         for command in (front, make):
@@ -367,6 +378,9 @@ def main():
     parser.add_argument("--threads", type=int, default=1, help="simulation threads")
     parser.add_argument("--jobs", type=int, default=4, help="compile jobs")
     parser.add_argument("--parallel", type=int, default=2, help="runs side by side")
+    parser.add_argument("--opt-fast", default=OPT_FAST, help="compiler optimisation of the model's per-cycle code")
+    parser.add_argument("--opt-slow", default=OPT_SLOW, help="compiler optimisation of the model's set-up code")
+    parser.add_argument("--opt-runtime", default=OPT_RUNTIME, help="compiler optimisation of the runtime library")
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--reuse", action="store_true", help="keep passed runs of the same model")
     parser.add_argument("--build-only", action="store_true", help="build the simulation model and run nothing")
@@ -389,7 +403,7 @@ def main():
     os.makedirs(work, exist_ok=True)
     try:
         binary, build_s, stamp = build([args.cluster, args.tile], work, args.threads, args.jobs, verilator, activity,
-                                       args.bench_root)
+                                       args.bench_root, (args.opt_fast, args.opt_slow, args.opt_runtime))
     except (SimulationError, OSError) as error:
         print(f"ERROR: {error}")
         print("FAIL: gate-level simulation could not run")
