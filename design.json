@@ -35,6 +35,7 @@
   "bench": {
     "top": "cluster_tb",
     "files": [
+      "tb/bench_pkg.sv",
       "tb/ch_ctrl_model.sv",
       "tb/ring_master.sv",
       "tb/cluster_tb.sv"
@@ -50,11 +51,11 @@
       "+test=idle",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=refill",
+      "+test=refill,refill_stall",
       "+test=apart_blocks,special,unbalanced",
       "+test=low_density,small_blocks",
       "+test=drain_overlap,many_groups",
-      "+test=group_change,slow_channel",
+      "+test=group_change,slow_channel,low_density_slow",
       "+test=random +seed=1",
       "+test=random,channel_error +seed=2"
     ],

@@ -25,6 +25,7 @@
   "bench": {
     "top": "tile_tb",
     "files": [
+      "tb/bench_pkg.sv",
       "tb/tile_tb.sv"
     ],
     "inc": [],

@@ -1762,6 +1762,21 @@ benches are listed in the following table. Each is selected with
        from 238 to 250 cycles, 128 request credits and write slots returned
        40 cycles after each write's last beat. The run fails below 1,500 and
        reads 1,500, with a wall-clock rate of 1,415
+   * - ``low_density_slow``
+     - cluster
+     - the ``low_density`` image with the controller of ``slow_channel``:
+       latencies from 238 to 250 cycles, 128 request credits and write
+       slots returned 40 cycles after each write's last beat. The run fails
+       below 1,308, the rate that the header chain below allows at 250
+       cycles, and reads 1,308 with 300 idle slots a tile
+   * - ``refill_stall``
+     - cluster
+     - the ``low_density`` image at the assumed controller, which returns no
+       request credit for 300 cycles after each header read and keeps every
+       latency rule. Every tile's ``TILE_STALLS`` and ``TILE_HOLDS`` must be
+       0, its idle slots must lie within 16 of the prediction below, and the
+       figure within 1% of it. It reads 1,222 with 465 idle slots a tile,
+       as predicted
    * - ``channel_error``
      - cluster
      - the controller model holds one read of tile 0 and answers the reads
@@ -1778,6 +1793,42 @@ benches are listed in the following table. Each is selected with
      - a short case for first checks, twice, with an idle reset of one
        cycle between the two
 
+Lone nonzeros at a long latency are bound by the chain of block headers.
+The header of sequence s + 1 is requested only once the refill and every
+segment of sequence s have started (Section 5.2), and the segments of
+s + 1 are requested only after that header has arrived. At the pins the
+first tensor read of a block follows its header request by L + 6 cycles.
+The block's T tensor reads then take every request slot, its R refill
+reads follow, and the next header goes after them, all at one request in
+two cycles. With credits for (L + 5) / 2 reads in flight a block therefore
+takes at most
+
+    P = L + 6 + 2 (T + R)
+
+cycles, and exactly P when the tensor reads leave no request slot free.
+The ``low_density`` blocks hold T = 144 (24 bursts a tile) and R = 24 (12 B
+and 12 C row pairs), so P is at most 504 cycles at 162, and the tiles keep
+their 512 cycles a block. At 250 cycles P is 592, and each of the 15 block
+changes after the first waits 80 cycles, 20 slots a tile. The counted
+window of a tile is then 16 x 512 + 15 x 80 = 9,392 cycles for 2,048
+nonzeros, which is 218 a tile and 1,308 for the cluster. The bound keeps
+lone nonzeros in blocks of this size at 1,500 only up to a latency of 170
+cycles, below the 214 cycles that the segment condition of Section 5.3
+gives alone.
+
+The ``refill_stall`` controller returns no request credit for H cycles
+after each header read. The previous block's reads hold nearly every
+credit at that time, so the block's reads go out once the hold ends, and
+the next header follows them. For holds of 250 cycles or more, each block
+change waits H + 2 (T + R) - 4 N cycles, where N is the nonzeros a tile a
+block, and every wait shows as idle slots in the counted window. At
+H = 300 this is 124 cycles a change, 465 idle slots a tile over the 15
+changes, and a figure of 6 x 1000 x 2,048 / (4 x (2,048 + 465)) = 1,222.
+The prediction was checked at holds of 250 to 500 cycles, where it matched
+within one slot. At a hold of 200 cycles the tiles lose 189 slots where
+the formula gives 90, and the bench fails (``+withhold=200`` selects that
+hold).
+
 The bench cannot look inside the design, so the interlock rules are also
 checked by assertions in the RTL, which end any run of either bench that
 breaks them. The walker asserts that no update of the next group reaches a
@@ -1793,16 +1844,14 @@ sticky bit of ``CH_ERRORS``, which every run checks.
 Some runs of the plan were not built, and their rules are covered only as
 stated below.
 
-- ``refill_stall`` (a controller delaying one read per block by 300 cycles)
-  was not built. With in-order returns the delay bunches the reads behind
-  the delayed one and overflows a stream queue instead of measuring lost
-  slots. A test of the counter needs a different fault, such as credits
-  withheld.
 - ``drain_behind_tensor`` was not built. No assertion checks that a tile is
   never granted while its row buffer holds a row. The grant logic excludes
   such a tile, and an overwritten row would show as a row written fewer
   than once in any run with several groups.
-- The second ``low_density`` case at 238 to 250 cycles was not built.
+- ``refill_stall`` was built with credits withheld after each header read
+  instead of one read delayed by 300 cycles. With in-order returns the
+  delayed read bunches the reads behind it and overflows a stream queue,
+  which ``channel_error`` covers.
 - No run prints a tile's cycles waiting for a loaded bank half. A late
   half shows as idle slots in the counted window, which are 0 in
   ``full_load`` and ``small_blocks_140``.
@@ -1843,15 +1892,17 @@ The points below are open.
        run of both levels passes. The figures that Section 15 gives are
        measured, and the other figures of Sections 4 and 5 are derived
    * - ``refill_stall``
-     - not built. The counter without the refill exemption needs a test
-       with a fault that keeps the latency rules, such as request credits
-       withheld for a time, which lowers the figure by a predictable amount
+     - built as credits withheld after each header read. The counted
+       window includes the waits, and the idle slots match the prediction
+       of Section 15 within one slot from holds of 250 cycles up
+   * - lone nonzeros above 170 cycles
+     - the header chain of Section 15 limits ``low_density`` to 1,308 at
+       250 cycles. Reading the next header before the refill of the
+       current sequence has started would shorten the chain, and is not
+       designed
    * - ``drain_behind_tensor`` and its grant assertion
      - not built. No check stops a grant to a tile whose row buffer holds a
        row, apart from the row count of every multi-group run
-   * - ``low_density`` at 238 to 250 cycles
-     - not built, so the loss of lone nonzeros above 214 cycles is derived
-       only
    * - bench assertions on the drain read and the row buffer
      - the bench cannot look inside the design. Assertions in the walker and
        the A-partial buffer stand in for the check that no drain read comes

@@ -19,7 +19,7 @@ from sram_enables import MonitorError, write_monitor
 
 CLUSTER_NETLIST = "build/cluster/final/final.v"
 TILE_NETLIST = "build/tile/final/final.v"
-BENCH_FILES = ["tb/ch_ctrl_model.sv", "tb/ring_master.sv", "tb/cluster_tb.sv"]
+BENCH_FILES = ["tb/bench_pkg.sv", "tb/ch_ctrl_model.sv", "tb/ring_master.sv", "tb/cluster_tb.sv"]
 BENCH_TOP = "cluster_tb"
 DUT_SCOPE = "TOP/cluster_tb/dut"
 WORKLOADS = ("full_load", "partial_load", "idle")

@@ -3,7 +3,9 @@
 // ============================================================================
 `timescale 1ns/1ps
 
-module ch_ctrl_model (
+module ch_ctrl_model
+  import bench_pkg::*;
+(
   input  logic         clk,
   input  logic         link_up,
   input  logic         req_valid,
@@ -16,8 +18,6 @@ module ch_ctrl_model (
   input  logic [255:0] wr_data,
   output logic         wr_credit
 );
-
-  localparam int MEM_BURSTS = 65536;
 
   // Latency rules of the cluster's read port
   localparam int LATENCY_LOW   = 150;
@@ -41,6 +41,9 @@ module ch_ctrl_model (
   int unsigned write_return_max;
   int unsigned hold_read;
   int unsigned hold_cycles;
+  int unsigned withhold_first;
+  int unsigned withhold_count;
+  int unsigned withhold_cycles;
   bit          checks_on;
 
   // ==========================================================================
@@ -65,6 +68,7 @@ module ch_ctrl_model (
   int unsigned last_write_beat_cycle;
   int unsigned last_request_cycle;
   int unsigned stale_beats;
+  int unsigned withholds;
 
   // ==========================================================================
   // Queues
@@ -92,6 +96,7 @@ module ch_ctrl_model (
   int unsigned  req_returns_pending;
   int unsigned  wr_returns_pending;
   int unsigned  latency_ceiling;
+  int unsigned  withhold_until;
   bit           link_seen;
 
   initial begin
@@ -105,6 +110,11 @@ module ch_ctrl_model (
     write_return_max      = WRITE_RETURN;
     hold_read             = 0;
     hold_cycles           = 0;
+    withhold_first        = 0;
+    withhold_count        = 0;
+    withhold_cycles       = 0;
+    withhold_until        = 0;
+    withholds             = 0;
     checks_on             = 1'b0;
     errors                = 0;
     rule_breaks           = 0;
@@ -146,19 +156,9 @@ module ch_ctrl_model (
   // ==========================================================================
   // Bench interface
   // ==========================================================================
-  function automatic int unsigned next_random();
-    random_state = random_state ^ (random_state << 13);
-    random_state = random_state ^ (random_state >> 17);
-    random_state = random_state ^ (random_state << 5);
-    return random_state;
-  endfunction
-
   task automatic configure(input int unsigned seed, input int unsigned gaps);
-    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
-    if (random_state == 0) begin
-      random_state = 1;
-    end
-    gap_percent = gaps;
+    random_state = seeded_state(32'h9E37_79B9, seed, 32'h0101_0101);
+    gap_percent  = gaps;
   endtask
 
   // Credit counts take effect at the next rise of link_up
@@ -176,6 +176,16 @@ module ch_ctrl_model (
     hold_read       = read_index;
     hold_cycles     = cycles;
     latency_ceiling = 0;
+  endtask
+
+  // A read of one of the count bursts from first, a block header, stops the
+  // request credit returns for the given cycles. Reads keep every latency rule.
+  task automatic set_withhold(input int unsigned first, input int unsigned count, input int unsigned cycles);
+    withhold_first  = first;
+    withhold_count  = count;
+    withhold_cycles = cycles;
+    withhold_until  = 0;
+    withholds       = 0;
   endtask
 
   task automatic clear_memory();
@@ -239,7 +249,7 @@ module ch_ctrl_model (
   // and a beat driven at that edge is at the pins in cycle c + 1, so a read
   // due at edge d has latency d + 1 - c.
   function automatic int unsigned draw_due(input int unsigned requested);
-    return requested + latency_min - 1 + (latency_spread > 0 ? next_random() % (latency_spread + 1) : 0);
+    return requested + latency_min - 1 + (latency_spread > 0 ? next_random(random_state) % (latency_spread + 1) : 0);
   endfunction
 
   task automatic check_latency(input read_entry_t entry);
@@ -293,6 +303,7 @@ module ch_ctrl_model (
       req_returns_pending = 0;
       wr_returns_pending  = 0;
       latency_ceiling     = 0;
+      withhold_until      = 0;
       if (req_valid) begin
         report_error("request while ch_link_up is low");
       end
@@ -346,6 +357,10 @@ module ch_ctrl_model (
           if (hold_cycles > 0 && job_reads == hold_read) begin
             read_queue[$].due += hold_cycles;
           end
+          if (withhold_cycles > 0 && req_addr >= withhold_first && req_addr < withhold_first + withhold_count) begin
+            withhold_until = cycle + withhold_cycles;
+            withholds++;
+          end
         end
       end
 
@@ -371,7 +386,7 @@ module ch_ctrl_model (
             writes_landed++;
             void'(write_queue.pop_front());
             write_returns.push_back(cycle + write_return_min +
-                                    next_random() % (write_return_max - write_return_min + 1));
+                                    next_random(random_state) % (write_return_max - write_return_min + 1));
           end
         end
       end
@@ -386,7 +401,7 @@ module ch_ctrl_model (
     // cycles. The controller cannot be stalled.
     if (read_queue.size() > 0) begin
       // A gap before beat 0 is drawn only while the read stays in its window
-      if (read_beat_index == 0 && cycle >= read_queue[0].due && (next_random() % 100) < gap_percent &&
+      if (read_beat_index == 0 && cycle >= read_queue[0].due && (next_random(random_state) % 100) < gap_percent &&
           cycle + 2 <= read_queue[0].requested + latency_min + latency_spread) begin
         read_queue[0].due = cycle + 1;
       end
@@ -415,12 +430,12 @@ module ch_ctrl_model (
 
     // Credit returns, one pulse of each kind a cycle, with random gaps
     if (link_up) begin
-      if (req_returns_pending > 0 && (next_random() % 100) >= gap_percent) begin
+      if (req_returns_pending > 0 && cycle >= withhold_until && (next_random(random_state) % 100) >= gap_percent) begin
         req_credit <= 1'b1;
         req_returns_pending--;
         req_credits_held++;
       end
-      if (wr_returns_pending > 0 && (next_random() % 100) >= gap_percent) begin
+      if (wr_returns_pending > 0 && (next_random(random_state) % 100) >= gap_percent) begin
         wr_credit <= 1'b1;
         wr_returns_pending--;
         wr_credits_held++;

@@ -5,6 +5,8 @@
 
 module cluster_tb;
 
+  import bench_pkg::*;
+
   // ==========================================================================
   // Register map
   // ==========================================================================
@@ -24,16 +26,6 @@ module cluster_tb;
 
   localparam logic [31:0] STATUS_IDLE = 32'h0000_0004;
 
-  // Error expectation codes of the ring master
-  localparam int EXPECT_OK  = 0;
-  localparam int EXPECT_ANY = 2;
-
-  localparam int TILES         = 6;
-  localparam int ROWS_PER_TILE = 128;
-  localparam int GROUP_ROWS    = TILES * ROWS_PER_TILE;
-  localparam int MEM_BURSTS    = 65536;
-  localparam int ERROR_LIMIT   = 20;
-
   // Assumed channel controller and the slowest one the design covers
   localparam int LATENCY_MIN      = 150;
   localparam int LATENCY_SPREAD   = 12;
@@ -42,6 +34,12 @@ module cluster_tb;
   localparam int SLOW_LATENCY_MIN = 238;
   localparam int SLOW_REQ_CREDITS = 128;
   localparam int WRITE_RETURN     = 40;
+
+  // Lone nonzeros at 238 to 250 cycles, bound by the header chain of each block
+  localparam int SLOW_LOW_DENSITY_LEAST = 1308;
+
+  // Request credits held back after each header read in refill_stall
+  localparam int STALL_CYCLES = 300;
 
   // ==========================================================================
   // Clocks and resets
@@ -152,6 +150,7 @@ module cluster_tb;
   int unsigned  rate_full;
   string        cases_dir;
   bit           channel_error_expected;
+  int unsigned  withhold_cycles;
 
   // Case data
   string        case_name;
@@ -217,6 +216,7 @@ module cluster_tb;
     figure            = 0;
     cases_dir         = "tests/cases/";
     channel_error_expected = 1'b0;
+    withhold_cycles   = STALL_CYCLES;
   end
 
   // ==========================================================================
@@ -245,13 +245,6 @@ module cluster_tb;
   // ==========================================================================
   // Utilities
   // ==========================================================================
-  function automatic int unsigned next_random();
-    random_state = random_state ^ (random_state << 13);
-    random_state = random_state ^ (random_state >> 17);
-    random_state = random_state ^ (random_state << 5);
-    return random_state;
-  endfunction
-
   task automatic fail(input string text);
     errors++;
     $display("BENCH FAIL %s: %s (core cycle %0d, %0t)", phase, text, core_cycle, $time);
@@ -268,12 +261,7 @@ module cluster_tb;
              u_channel.reads_accepted, u_channel.writes_landed, u_channel.max_reads_outstanding,
              u_channel.link_drops);
     total = errors + u_channel.errors + u_ring.errors;
-    if (total == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL %0d errors", total);
-      $error("cluster bench failed");
-    end
+    report_result("cluster", total);
     $finish;
   endtask
 
@@ -374,8 +362,8 @@ module cluster_tb;
     fork
       begin
         while (traffic_on) begin
-          u_ring.send_foreign(1 + next_random() % 2);
-          ring_cycles(3 + next_random() % 6);
+          u_ring.send_foreign(1 + next_random(random_state) % 2);
+          ring_cycles(3 + next_random(random_state) % 6);
         end
       end
     join_none
@@ -389,27 +377,6 @@ module cluster_tb;
   // ==========================================================================
   // Case files
   // ==========================================================================
-  function automatic int unsigned count_words(input string path);
-    int    file;
-    int    count;
-    string line;
-    count = 0;
-    file  = $fopen(path, "r");
-    if (file == 0) begin
-      return 0;
-    end
-    while (!$feof(file)) begin
-      line = "";
-      void'($fgets(line, file));
-      if (line.len() > 0 && line.substr(0, 0) != "/" && line.substr(0, 0) != "@" &&
-          line.substr(0, 0) != "\n") begin
-        count++;
-      end
-    end
-    $fclose(file);
-    return count;
-  endfunction
-
   task automatic load_case(input string name);
     string       directory;
     int unsigned words;
@@ -420,7 +387,7 @@ module cluster_tb;
     phase     = {"load ", name};
 
     words = count_words({directory, "job.hex"});
-    if (words < 13) begin
+    if (words < JOB_WORDS) begin
       fail($sformatf("%sjob.hex is missing or short (%0d words)", directory, words));
       finish_run();
     end
@@ -428,16 +395,16 @@ module cluster_tb;
       job[i] = '0;
     end
     $readmemh({directory, "job.hex"}, job);
-    tensor_base = job[0][27:0];
-    a_base      = job[1][27:0];
-    num_groups  = job[2];
-    num_blocks  = job[3];
-    tile_mask   = job[4][5:0];
-    nnz_total   = job[5];
-    a_rows      = job[12];
+    tensor_base = job[JOB_TENSOR_BASE][27:0];
+    a_base      = job[JOB_A_BASE][27:0];
+    num_groups  = job[JOB_NUM_GROUPS];
+    num_blocks  = job[JOB_NUM_BLOCKS];
+    tile_mask   = job[JOB_TILE_MASK][5:0];
+    nnz_total   = job[JOB_NNZ_TOTAL];
+    a_rows      = job[JOB_A_ROWS];
     sum         = 0;
     for (int t = 0; t < TILES; t++) begin
-      nnz_tile[t] = job[6 + t];
+      nnz_tile[t] = job[JOB_NNZ_TILE + t];
       sum += nnz_tile[t];
     end
     if (sum != nnz_total || num_groups == 0 || num_blocks == 0) begin
@@ -476,7 +443,7 @@ module cluster_tb;
       for (int t = 0; t < TILES; t++) begin
         logic [511:0] header;
         header = u_channel.mem[32'(tensor_base) + s];
-        segment_bursts[t] += header[32 * (5 + 2 * t) +: 16];
+        segment_bursts[t] += header[32 * header_segment_bursts(t) +: 16];
       end
     end
     $display("case %s: %0d groups of %0d blocks, tile mask %06b, %0d nonzeros", name, num_groups,
@@ -1046,7 +1013,7 @@ module cluster_tb;
 
     // Ring traffic alone
     for (int i = 0; i < 40; i++) begin
-      data = next_random();
+      data = next_random(random_state);
       steps.push_back('{1'b1, REG_SCRATCH, data, 1'b0});
       steps.push_back('{1'b0, REG_SCRATCH, data, 1'b0});
     end
@@ -1083,6 +1050,9 @@ module cluster_tb;
   // ==========================================================================
   task automatic run_case(input string name);
     load_case(name);
+    if (test_name == "refill_stall") begin
+      u_channel.set_withhold(32'(tensor_base), num_groups * num_blocks, withhold_cycles);
+    end
     if (test_name == "ring_reset") begin
       u_ring.write_register(REG_SCRATCH, 32'h600D_F00D, 1'b0);
     end
@@ -1107,6 +1077,48 @@ module cluster_tb;
     if (figure < least) begin
       fail($sformatf("nonzeros_per_kcycle %0d below %0d", figure, least));
     end
+  endtask
+
+  // Each header read stops the request credits for withhold_cycles, so the
+  // block's tensor and refill reads go out when the hold ends and the next
+  // header follows them. Every block change then waits for the hold plus two
+  // cycles a read, less the block's own slots.
+  task automatic check_credit_holds();
+    logic [511:0] header;
+    int unsigned  slot;
+    int unsigned  reads;
+    int           wait_cycles;
+    int           expected_slots;
+    int           slots;
+    real          expected_figure;
+    slot   = 16 / lanes;
+    header = u_channel.mem[32'(tensor_base)];
+    reads  = header[32 * HEADER_B_PAIRS +: 32] + header[32 * HEADER_C_PAIRS +: 32];
+    for (int t = 0; t < TILES; t++) begin
+      reads += header[32 * header_segment_bursts(t) +: 16];
+    end
+    wait_cycles     = int'(withhold_cycles) + 2 * int'(reads) - int'(slot * nnz_tile[0] / (num_groups * num_blocks));
+    expected_slots  = int'(num_groups * num_blocks - 1) * wait_cycles / int'(slot);
+    expected_figure = 0.0;
+    if (u_channel.withholds != num_groups * num_blocks) begin
+      fail($sformatf("%0d credit holds for %0d headers", u_channel.withholds, num_groups * num_blocks));
+    end
+    for (int t = 0; t < TILES; t++) begin
+      slots = int'(tile_cycles[t] / slot) - int'(tile_retired[t]) - int'(tile_holds[t]);
+      if (tile_stalls[t] != 0 || tile_holds[t] != 0) begin
+        fail($sformatf("tile %0d held %0d slots for a bank queue and %0d for the interlock behind credit holds", t,
+                       tile_stalls[t], tile_holds[t]));
+      end
+      if (slots > expected_slots + int'(num_blocks) || slots < expected_slots - int'(num_blocks)) begin
+        fail($sformatf("tile %0d has %0d idle slots, %0d expected within %0d", t, slots, expected_slots, num_blocks));
+      end
+      expected_figure += 1000.0 * real'(nnz_tile[t]) / real'(slot * (nnz_tile[t] + expected_slots));
+    end
+    if (real'(figure) > 1.01 * expected_figure || real'(figure) < 0.99 * expected_figure) begin
+      fail($sformatf("nonzeros_per_kcycle %0d, %0.0f expected within 1%%", figure, expected_figure));
+    end
+    $display("refill stall: %0d cycles of credit hold after each of %0d headers, %0d reads a block, %0d idle slots a tile and nonzeros_per_kcycle %0.0f expected",
+             withhold_cycles, u_channel.withholds, reads, expected_slots, expected_figure);
   endtask
 
   task automatic require_holds(input bit wanted);
@@ -1258,7 +1270,7 @@ module cluster_tb;
     phase = test_name;
     u_channel.configure(seed, test_name == "random" ? 20 : 3);
     u_ring.configure(seed, test_name == "random" ? 70 : test_name == "ring_reset" ? 50 : 100);
-    if (test_name == "slow_channel") begin
+    if (test_name == "slow_channel" || test_name == "low_density_slow") begin
       set_channel(SLOW_LATENCY_MIN, LATENCY_SPREAD, SLOW_REQ_CREDITS, WRITE_RETURN);
     end else begin
       set_channel(LATENCY_MIN, LATENCY_SPREAD, REQ_CREDITS, 1);
@@ -1275,7 +1287,7 @@ module cluster_tb;
       // The first random run also takes a second case of the dense kind
       "random":        cases = seed == 1 ? '{"random_3", "random_1"} : '{$sformatf("random_%0d", seed)};
       "unbalanced":    cases = '{"unbalanced"};
-      "low_density":   cases = '{"low_density"};
+      "low_density", "low_density_slow", "refill_stall": cases = '{"low_density"};
       "drain_overlap": cases = '{"drain_overlap", "short_slice", "heavy_slice"};
       "many_groups":   cases = '{"many_groups"};
       "group_change":  cases = '{"group_change"};
@@ -1287,7 +1299,8 @@ module cluster_tb;
     endcase
 
     traffic = test_name != "full_load" && test_name != "slow_channel" && test_name != "refill" &&
-              test_name != "low_density" && test_name != "small_blocks";
+              test_name != "low_density" && test_name != "small_blocks" && test_name != "low_density_slow" &&
+              test_name != "refill_stall";
     if (traffic) begin
       start_traffic();
     end
@@ -1317,6 +1330,15 @@ module cluster_tb;
       if (test_name == "slow_channel") begin
         $display("slow channel: nonzeros_per_kcycle %0d", figure);
         require_figure(375 * lanes);
+      end
+      if (test_name == "low_density_slow") begin
+        $display("FIGURE low_density_slow_nonzeros_per_kcycle %0d", figure);
+        require_figure(SLOW_LOW_DENSITY_LEAST);
+      end
+      if (test_name == "refill_stall") begin
+        $display("FIGURE refill_stall_nonzeros_per_kcycle %0d", figure);
+        check_credit_holds();
+        u_channel.set_withhold(0, 0, 0);
       end
       if (test_name == "low_density" || cases[i] == "small_blocks_140") begin
         require_figure(375 * lanes);
@@ -1380,9 +1402,9 @@ module cluster_tb;
     $timeformat(-9, 3, " ns", 0);
     list = "full_load";
     seed = 1;
-    void'($value$plusargs("test=%s", list));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("cases=%s", cases_dir));
+    read_run_plusargs(list, seed, cases_dir);
+    // Another hold time for refill_stall, whose prediction holds from 250 cycles
+    void'($value$plusargs("withhold=%d", withhold_cycles));
     from = 0;
     for (int i = 0; i <= list.len(); i++) begin
       if (i == list.len() || list.substr(i, i) == ",") begin

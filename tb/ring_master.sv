@@ -3,7 +3,9 @@
 // ============================================================================
 `timescale 1ns/1ps
 
-module ring_master #(
+module ring_master
+  import bench_pkg::*;
+#(
   parameter int TIMEOUT_CYCLES = 400,
   parameter int LOSS_LIMIT     = 4
 ) (
@@ -22,9 +24,6 @@ module ring_master #(
   localparam int RESP  = 63;
   localparam int WRITE = 62;
   localparam int ERROR = 61;
-
-  localparam int EXPECT_OK  = 0;
-  localparam int EXPECT_ANY = 2;
 
   // Own response bound with the downstream taking every flit
   localparam int ANSWER_LIMIT = 10;
@@ -108,18 +107,8 @@ module ring_master #(
     end
   end
 
-  function automatic int unsigned next_random();
-    random_state = random_state ^ (random_state << 13);
-    random_state = random_state ^ (random_state >> 17);
-    random_state = random_state ^ (random_state << 5);
-    return random_state;
-  endfunction
-
   task automatic configure(input int unsigned seed, input int unsigned ready_pct);
-    random_state = 32'h7F4A_7C15 ^ (seed * 32'h0001_0001);
-    if (random_state == 0) begin
-      random_state = 1;
-    end
+    random_state  = seeded_state(32'h7F4A_7C15, seed, 32'h0001_0001);
     ready_percent = ready_pct;
   endtask
 
@@ -239,7 +228,7 @@ module ring_master #(
         end
       end
     end
-    rx_ready <= !hold_ready && (next_random() % 100) < ready_percent;
+    rx_ready <= !hold_ready && (next_random(random_state) % 100) < ready_percent;
   end
 
   // ==========================================================================
@@ -327,10 +316,10 @@ module ring_master #(
     bit          resp;
     logic [4:0]  hops;
     for (int i = 0; i < count; i++) begin
-      resp = (next_random() % 3) == 0;
-      hops = resp ? 5'(next_random()) : 5'(1 + next_random() % 31);
-      flit = make_flit(resp, 1'(next_random()), resp ? 1'(next_random()) : 1'b0, hops,
-                       8'h80 | 8'(next_foreign_tag), 8'(next_random()), next_random());
+      resp = (next_random(random_state) % 3) == 0;
+      hops = resp ? 5'(next_random(random_state)) : 5'(1 + next_random(random_state) % 31);
+      flit = make_flit(resp, 1'(next_random(random_state)), resp ? 1'(next_random(random_state)) : 1'b0, hops,
+                       8'h80 | 8'(next_foreign_tag), 8'(next_random(random_state)), next_random(random_state));
       next_foreign_tag = (next_foreign_tag + 1) % 128;
       send_queue.push_back(flit);
     end

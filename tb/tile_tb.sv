@@ -5,12 +5,9 @@
 
 module tile_tb;
 
-  localparam int TILES         = 6;
-  localparam int ROWS_PER_TILE = 128;
-  localparam int GROUP_ROWS    = TILES * ROWS_PER_TILE;
-  localparam int HALF_WORDS    = 256;
-  localparam int MEM_BURSTS    = 65536;
-  localparam int ERROR_LIMIT   = 20;
+  import bench_pkg::*;
+
+  localparam int HALF_WORDS = 256;
 
   // ==========================================================================
   // Ports
@@ -182,15 +179,8 @@ module tile_tb;
   // ==========================================================================
   // Utilities
   // ==========================================================================
-  function automatic int unsigned next_random();
-    random_state = random_state ^ (random_state << 13);
-    random_state = random_state ^ (random_state >> 17);
-    random_state = random_state ^ (random_state << 5);
-    return random_state;
-  endfunction
-
   function automatic bit gap();
-    return (next_random() % 100) < gap_percent;
+    return (next_random(random_state) % 100) < gap_percent;
   endfunction
 
   task automatic fail(input string text);
@@ -199,35 +189,9 @@ module tile_tb;
   endtask
 
   task automatic finish_run();
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL %0d errors", errors);
-      $error("tile bench failed");
-    end
+    report_result("tile", errors);
     $finish;
   endtask
-
-  function automatic int unsigned count_words(input string path);
-    int    file;
-    int    count;
-    string line;
-    count = 0;
-    file  = $fopen(path, "r");
-    if (file == 0) begin
-      return 0;
-    end
-    while (!$feof(file)) begin
-      line = "";
-      void'($fgets(line, file));
-      if (line.len() > 0 && line.substr(0, 0) != "/" && line.substr(0, 0) != "@" &&
-          line.substr(0, 0) != "\n") begin
-        count++;
-      end
-    end
-    $fclose(file);
-    return count;
-  endfunction
 
   function automatic logic [31:0] header_word(input int unsigned sequence_index, input int unsigned word);
     return mem[tensor_base + sequence_index][32 * word +: 32];
@@ -291,16 +255,16 @@ module tile_tb;
     phase     = {"load ", name};
 
     words = count_words({directory, "job.hex"});
-    if (words < 13) begin
+    if (words < JOB_WORDS) begin
       fail($sformatf("%sjob.hex is missing or short (%0d words)", directory, words));
       finish_run();
     end
     $readmemh({directory, "job.hex"}, job);
-    tensor_base = job[0][27:0];
-    num_groups  = job[2];
-    num_blocks  = job[3];
-    tile_mask   = job[4][5:0];
-    a_rows      = job[12];
+    tensor_base = job[JOB_TENSOR_BASE][27:0];
+    num_groups  = job[JOB_NUM_GROUPS];
+    num_blocks  = job[JOB_NUM_BLOCKS];
+    tile_mask   = job[JOB_TILE_MASK][5:0];
+    a_rows      = job[JOB_A_ROWS];
     sequences   = num_groups * num_blocks;
     if (sequences == 0 || tile_mask == 0) begin
       fail($sformatf("%sjob.hex is inconsistent", directory));
@@ -347,7 +311,7 @@ module tile_tb;
         fail($sformatf("tile %0d is not enabled in %s", job_tiles[j], name));
         finish_run();
       end
-      nonzeros_expected += job[6 + job_tiles[j]];
+      nonzeros_expected += job[JOB_NNZ_TILE + job_tiles[j]];
     end
 
     words = count_words({directory, "expect.hex"});
@@ -369,7 +333,7 @@ module tile_tb;
   // With grouped refills, the odd blocks arrive slowly so that the walker must wait for bc_last
   task automatic send_row(input bit sel, input int unsigned sequence_index, input int unsigned row,
                           input logic [255:0] data, input bit last);
-    while (gap() || (grouped_refill && sequence_index % 2 == 1 && next_random() % 100 < 60)) begin
+    while (gap() || (grouped_refill && sequence_index % 2 == 1 && next_random(random_state) % 100 < 60)) begin
       @(negedge core_clk);
     end
     bc_valid = 1'b1;
@@ -394,10 +358,10 @@ module tile_tb;
       while (blocks_done < base + (s >= 2 ? s - 1 : 0)) begin
         @(negedge core_clk);
       end
-      b_address = header_word(s, 0);
-      b_pairs   = header_word(s, 1);
-      c_address = header_word(s, 2);
-      c_pairs   = header_word(s, 3);
+      b_address = header_word(s, HEADER_B_ADDRESS);
+      b_pairs   = header_word(s, HEADER_B_PAIRS);
+      c_address = header_word(s, HEADER_C_ADDRESS);
+      c_pairs   = header_word(s, HEADER_C_PAIRS);
       if (b_pairs < 1 || b_pairs > 64 || c_pairs < 1 || c_pairs > 64) begin
         fail($sformatf("header %0d holds %0d B and %0d C row pairs", s, b_pairs, c_pairs));
       end
@@ -439,8 +403,8 @@ module tile_tb;
     int unsigned bursts;
     int unsigned words;
     for (int unsigned s = 0; s < sequences; s++) begin
-      address = header_word(s, 4 + 2 * tile);
-      bursts  = header_word(s, 5 + 2 * tile);
+      address = header_word(s, header_segment_address(tile));
+      bursts  = header_word(s, header_segment_bursts(tile));
       if (bursts == 0) begin
         fail($sformatf("header %0d gives tile %0d an empty segment", s, tile));
       end
@@ -624,9 +588,7 @@ module tile_tb;
     $timeformat(-9, 3, " ns", 0);
     test_name = "full_load";
     seed      = 1;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("cases=%s", cases_dir));
+    read_run_plusargs(test_name, seed, cases_dir);
     #0.1;
     random_state = random_state ^ (seed * 32'h2F0B_1D63);
     $display("tile bench: test %s seed %0d core period %0.4f ns", test_name, seed, core_period_ns);
