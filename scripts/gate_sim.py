@@ -28,10 +28,12 @@ BUILD_TIMEOUT_S = 5400
 RUN_TIMEOUT_S = 5400
 
 # Compiler optimisation of the model's per-cycle code, its set-up code and the
-# runtime library. On this 15-core machine a file of the cluster model took
-# 23 to 36 s to compile at -O0, -O1 and -O2 alike, so the per-cycle code is
-# optimised and only the set-up code, which runs once, is left at -O0.
-OPT_FAST = "-O2"
+# runtime library, as measured on this 15-core machine. With one thread, -O1
+# ran full_load at 21 simulated ns a second, against 4.9 for -O0 throughout
+# on two threads, and its compile took about as many job-minutes. -O2 took a
+# quarter more compile time and ran at 17 ns a second. Most of a run is the
+# activity writer of the runtime library, which gets -O2.
+OPT_FAST = "-O1"
 OPT_SLOW = "-O0"
 OPT_RUNTIME = "-O2"
 
@@ -252,8 +254,8 @@ def build(netlists, work, threads, jobs, verilator, activity, bench_root, optimi
 
     # The front end and the compile run apart, so that the printf hook is
     # forced into the runtime library alone and the model keeps its
-    # precompiled header. Unoptimized code compiles several times faster,
-    # which outweighs its slower run over a few tens of thousands of cycles.
+    # precompiled header. VM_USER_CFLAGS comes after the OPT_ variables on
+    # every compile line, so it carries no optimisation flag of its own.
     hook = os.path.abspath(os.path.join(work, "hook.h"))
     obj = os.path.join(work, "obj")
     trace = ["--trace-saif", "--trace-underscore"] if activity else []

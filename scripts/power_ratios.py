@@ -251,11 +251,11 @@ def unit_sums(cells, mapping, tiles, macros):
 # ============================================================================
 # Measurement
 # ============================================================================
-def measure(out, cluster_netlist, tile_netlist, threads, bench_root):
+def measure(out, cluster_netlist, tile_netlist, threads, jobs, bench_root):
     started = time.time()
     status = subprocess.run([sys.executable, os.path.join(os.path.dirname(__file__), "gate_sim.py"),
                              *WORKLOADS, "--cluster", cluster_netlist, "--tile", tile_netlist,
-                             "--out", out, "--threads", str(threads), "--reuse",
+                             "--out", out, "--threads", str(threads), "--jobs", str(jobs), "--reuse",
                              "--bench-root", bench_root]).returncode
     simulated = time.time() - started
     if status == 2:
@@ -411,12 +411,13 @@ def main():
     parser.add_argument("--cluster", default=CLUSTER_NETLIST, help="cluster netlist")
     parser.add_argument("--tile", default=TILE_NETLIST, help="tile netlist")
     parser.add_argument("--threads", type=int, default=1, help="simulation threads")
+    parser.add_argument("--jobs", type=int, default=4, help="compile jobs of the simulation model")
     parser.add_argument("--bench-root", default=".", help="folder holding tb/ and tests/cases of the netlists' revision")
     args = parser.parse_args()
 
     try:
         if args.measure:
-            measure(args.reports, args.cluster, args.tile, args.threads, args.bench_root)
+            measure(args.reports, args.cluster, args.tile, args.threads, args.jobs, args.bench_root)
     except (MeasureError, OSError) as error:
         print(f"ERROR: {error}")
         print("FAIL: power ratios could not be measured")
