@@ -251,11 +251,12 @@ def unit_sums(cells, mapping, tiles, macros):
 # ============================================================================
 # Measurement
 # ============================================================================
-def measure(out, cluster_netlist, tile_netlist, threads, jobs, bench_root):
+def measure(out, cluster_netlist, tile_netlist, threads, jobs, optimisation, bench_root):
     started = time.time()
     status = subprocess.run([sys.executable, os.path.join(os.path.dirname(__file__), "gate_sim.py"),
                              *WORKLOADS, "--cluster", cluster_netlist, "--tile", tile_netlist,
                              "--out", out, "--threads", str(threads), "--jobs", str(jobs), "--reuse",
+                             *(f"--opt-{part}={value}" for part, value in optimisation.items() if value),
                              "--bench-root", bench_root]).returncode
     simulated = time.time() - started
     if status == 2:
@@ -412,12 +413,16 @@ def main():
     parser.add_argument("--tile", default=TILE_NETLIST, help="tile netlist")
     parser.add_argument("--threads", type=int, default=1, help="simulation threads")
     parser.add_argument("--jobs", type=int, default=4, help="compile jobs of the simulation model")
+    parser.add_argument("--opt-fast", help="compiler optimisation of the model's per-cycle code")
+    parser.add_argument("--opt-slow", help="compiler optimisation of the model's set-up code")
+    parser.add_argument("--opt-runtime", help="compiler optimisation of the runtime library")
     parser.add_argument("--bench-root", default=".", help="folder holding tb/ and tests/cases of the netlists' revision")
     args = parser.parse_args()
 
     try:
         if args.measure:
-            measure(args.reports, args.cluster, args.tile, args.threads, args.jobs, args.bench_root)
+            measure(args.reports, args.cluster, args.tile, args.threads, args.jobs,
+                    {"fast": args.opt_fast, "slow": args.opt_slow, "runtime": args.opt_runtime}, args.bench_root)
     except (MeasureError, OSError) as error:
         print(f"ERROR: {error}")
         print("FAIL: power ratios could not be measured")
