@@ -1699,7 +1699,8 @@ benches are listed in the following table. Each is selected with
        pairs in one set and 1 in the other (``refill_tail``), once with the
        controller model at a fixed latency, where the cluster run fails when
        ``TILE_STALLS`` is not 0, and once at drawn latencies, where it fails
-       when a tile reads below 250. A core reset comes before the second,
+       when a tile reads below 250 or holds no slot for a bank queue
+       (``TILE_STALLS`` of 0). A core reset comes before the second,
        so that the tiles' slot phases are fixed. Both read 1,500, the
        second with up to three bank-queue holds a tile
    * - ``small_blocks``

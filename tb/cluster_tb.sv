@@ -1384,6 +1384,11 @@ module cluster_tb;
           fail($sformatf("tile %0d reads %0d nonzeros a kcycle in refill tails", t,
                          1000 * tile_retired[t] / (tile_cycles[t] > 0 ? tile_cycles[t] : 1)));
         end
+        // Bunched refill beats fill a bank queue here, so every tile must
+        // have held a slot for it
+        if (tile_mask[t] && tile_stalls[t] == 0) begin
+          fail($sformatf("tile %0d held no slot for a full bank write queue in refill tails", t));
+        end
       end
     end
     if (traffic) begin
