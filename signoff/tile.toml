@@ -89,8 +89,8 @@ reason    = "next states that differ only in unobservable queue and slot states,
 # 2.0 mW for an enabled 256x64 at 1.5 GHz. A 256x128 draws 3.5 mW when
 # enabled, so 1.5 mW times its enabled share is added to each one. The
 # A-partial macros are enabled in at most 4.53% of the full-load window's
-# cycles (tile 2, RTL run of the cluster bench), which gives 0.068 mW,
-# rounded up to 0.07.
+# cycles (tile 2, SRAM enable check on the final netlists of run 13, and the
+# same in the RTL run), which gives 0.068 mW, rounded up to 0.07.
 [power]
 workload = "test=full_load"
 from_ns  = "window_start_ns"
