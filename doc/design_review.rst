@@ -430,12 +430,13 @@ round.
      - Every cluster run checks that ``TILE_RETIRED`` equals ``TILE_NZ`` and
        that the retired and held slots fit in ``TILE_CYCLES``.
        ``+test=many_groups`` counts 95% of its cycles and reads 213 against
-       a channel bound of 232. ``refill_stall`` was not built, because a
-       read delayed by 300 cycles with in-order returns bunches the reads
-       behind it and overflows a stream queue instead of measuring lost
-       slots. It needs a fault that keeps the rules, such as credits
-       withheld. No run checks ``TILE_CYCLES`` against the bench's own count.
-     - partly. ``refill_stall`` and the own count are missing tests
+       a channel bound of 232. ``+test=refill_stall`` withholds request
+       credits for 300 cycles after each header read, which keeps the
+       latency rules, and reads 1,222 with 465 idle slots a tile, as the
+       Batna-MTTKRP Cluster Specification, Section 15, predicts. No run
+       checks ``TILE_CYCLES`` against the bench's own count.
+     - partly. The own count is a missing test, and the prediction fails
+       at holds of 200 cycles
    * - W3
      - high
      - With one tile enabled, row 40's last update (slot at cycle 0) writes at
@@ -685,5 +686,7 @@ review. They are listed in the following table.
        and the full-load job read 1,499. Batna-MTTKRP Cluster Specification,
        Section 8.
      - An RTL assertion that a skip drops no read, in every run of both
-       benches. ``+test=full_load`` reads 1,500 with no interlock hold.
+       benches, and the gate-level SRAM enable check, which finds all
+       278,410 reads of the full and partial loads used. ``+test=full_load``
+       reads 1,500 with no interlock hold.
      - now

@@ -1521,6 +1521,62 @@ netlists with extracted parasitics at the typical corner. Idle power is at
 most 15% and partial-load power at most 45% of full load. SLVT cells are at
 most 25% of all cells. The workloads are defined in Section 15.
 
+The power of the release layouts (run 13 of the run record) is given in the
+following table, in mW. It was measured flat, with both levels' parasitics,
+over each workload's counted window (full load 1,063 to 20,953 ns, partial
+load 1,063 to 20,743 ns, idle 343 to 14,973 ns), with every pin annotated.
+The SRAM column is the macros' typical-only Liberty power, outside the
+ratios.
+
+.. list-table:: Standard-cell power at TT
+   :header-rows: 1
+   :widths: 16 11 9 9 10 10 10 9 8 8
+
+   * - Workload
+     - Cells
+     - Tiles
+     - Top
+     - Clock tree
+     - Sequential
+     - Combina\-tional
+     - Ratio
+     - Budget
+     - SRAM
+   * - Full load
+     - 161.4
+     - 136.7
+     - 24.6
+     - 63.0
+     - 62.0
+     - 36.4
+     - 100%
+     -
+     - 55.7
+   * - Partial load
+     - 66.7
+     - 46.6
+     - 20.1
+     - 30.5
+     - 23.1
+     - 13.1
+     - 41.3%
+     - 45%
+     - 24.9
+   * - Idle
+     - 2.5
+     - 1.0
+     - 1.4
+     - 1.7
+     - 0.36
+     - 0.44
+     - 1.5%
+     - 15%
+     - 9.3
+
+Leakage is 0.45, 0.52 and 0.55 mW of the three totals. The top keeps 81%
+of its full-load power at partial load, because the factor refill is the
+same for two tiles as for six.
+
 =================
 14 Timing budgets
 =================
@@ -1934,16 +1990,8 @@ The points below are open.
        writes then share the channel with lone-nonzero tensor reads. No run
        has lone nonzeros over a group change, so this loss is neither
        derived nor measured (``low_density`` is one group)
-   * - power ratios and fixes
-     - partial load measured 66.0 mW and idle 2.6 mW of standard-cell power
-       at TT on the final tile netlist, while the full-load gate-level run
-       did not finish in its time limit, so neither ratio is measured. On
-       the frozen RTL the top kept 81% of its full-load power at partial
-       load, because the clock trees of the stream queues, the drain row
-       buffers and the broadcast stages run for the unfed tiles. A clock
-       gate for each tile's share of those units, enabled by the tile mask
-       while a job is busy, is the proposed fix
-   * - SRAM enables
-     - a CSF read enabled before a pad record skips the rest of its half is
-       dropped, which Section 8 does not allow. The read engine must stop
-       issuing reads of a half once the walker skips it
+   * - partial-load margin
+     - the partial load reads 41.3% of full load against 45%. A clock gate
+       for each tile's share of the stream queues and the broadcast stages
+       would lower it; the factor refill stays the same for two tiles as
+       for six

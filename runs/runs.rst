@@ -157,3 +157,24 @@ of each run stands beside this table.
      - 0
      - 41,978 a tile, 51,484 in the top
      - ``10_closure.rst``
+   * - 13
+     - tile, cluster
+     - CSF read-engine fix, whole sign-off of both levels with ``--record``
+       (SIGNOFF PASS), gate-level power and SRAM enables
+     - tile +11.4, cluster +3.4 sign-off
+     - 0
+     - tile +10.1, cluster +11.1 sign-off
+     - 0
+     - 0
+     - 41,360 a tile, 52,851 in the top
+     - ``11_release.rst``
+   * - 14
+     - tile, cluster
+     - release 1.0, layout from a clean checkout and ``signoff run --release``
+     - see record
+     - 0
+     - see record
+     - 0
+     - 0
+     - see record
+     - ``11_release.rst``
