@@ -213,3 +213,21 @@ A clean clone of commit dd32c4d, with an empty build folder, was laid out
 with the committed flow at eight threads. Its final DEF and netlist of both
 levels are byte-identical to those of run 13, so the own checks of
 Sections 4 to 6 hold for the release layouts.
+
+``signoff run --release`` in that checkout gave, at both levels:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  mutants      2 of 2 items passed
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The figures equal those of run 13 (tile setup +11.4 ps, hold +10.1 ps, 33.2
+mW; cluster setup +3.4 ps, hold +11.1 ps, 223.5 mW). The cluster mutant 112
+is killed by the new bank-hold check, and the survivors are cluster 2, 11,
+12 and 90 and tile 6, 33 and 98. The power, SRAM-enable, SLVT, gating,
+utilization, scan, reset and flat-timing checks were run again in the same
+checkout and gave the figures of Sections 4 to 6. The views check failed
+again on the same arc.

@@ -170,11 +170,12 @@ of each run stands beside this table.
      - ``11_release.rst``
    * - 14
      - tile, cluster
-     - release 1.0, layout from a clean checkout and ``signoff run --release``
-     - see record
+     - release 1.0, layout from a clean checkout of dd32c4d and ``signoff
+       run --release`` (SIGNOFF PASS), own checks
+     - tile +11.4, cluster +3.4 sign-off
      - 0
-     - see record
+     - tile +10.1, cluster +11.1 sign-off
      - 0
      - 0
-     - see record
+     - 41,360 a tile, 52,851 in the top
      - ``11_release.rst``

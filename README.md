@@ -10,16 +10,14 @@ rows, broadcasts the rows to the tiles and writes the output rows back.
 
 ![Routed cluster](runs/cluster_routed.png)
 
-**Sign-off status: both levels give `SIGNOFF PASS` on commit 8279500** (run
-12 in `runs/runs.rst`): the tile with 28 checks passed and the cluster with
-29, from whole sign-off runs (`runs/signoff_tile.txt`,
-`runs/signoff_cluster.txt`). The RTL is that of the round after the freeze
-(channel read latency of 150 to 250 cycles, overlapped drain, refill pacing),
-laid out in the outlines of the freeze. Three items stay open in
-`signoff/pending` and in the list at the end of this page. The power ratios
-of the three workloads were not measured on the final netlists, because the
-full-load gate-level run did not finish in its time limit, so the project's
-own checks do not all pass and release 1.0 is not recorded.
+**Release 1.0: both levels give `SIGNOFF PASS` in `signoff run --release`
+on commit dd32c4d** (run 14 in `runs/runs.rst`, laid out from a clean
+checkout of that commit): the tile with 29 checks passed and the cluster
+with 30 (`runs/signoff_tile.txt`, `runs/signoff_cluster.txt`). Every target
+below is met. The project's own checks, run in the same checkout, pass but
+one, the read-back of the cluster's Liberty view, which is 0.9 ps outside
+its own tolerance on one ring input and is listed in `signoff/pending` and
+under Open below.
 
 ## Targets and results
 
@@ -30,19 +28,43 @@ estimates.
 
 | Target | Measured |
 |---|---|
-| Setup at SS, 666.7 ps, 5% OCV, 20 ps uncertainty | tile +17.8 ps, cluster +24.0 ps (run 12); flat across the hierarchy, register to register, +15.9 ps (own check on the run 12 layouts with the router's extraction) |
-| Hold at FF and SS, 8 ps uncertainty | tile +10.6 ps FF, +28.2 ps SS; cluster +3.2 ps FF, +9.3 ps SS (run 12); flat +10.0 ps FF and +27.9 ps SS between registers, at least +34.6 ps FF through every tile boundary (own check) |
-| Sustained rate, `nonzeros_per_kcycle` at least 1,500, at a read latency of at least 150 cycles | 1,500 in `+test=full_load` (four groups of four blocks, 440 nonzeros a tile a block, latency 150 to 162 cycles, 84 credits; wall clock 1,424), 1,500 at 238 to 250 cycles with 128 credits (`slow_channel`), 1,500 with lone nonzeros (`low_density`) (cluster bench of the run 12 sign-off, run 10) |
-| Channel ports 270 ps, ring ports 5.5 ns | port budgets held by the sign-off `sdc` and `slack` checks (run 12) |
-| About 340,000 cells and 72 SRAMs | 35,107 synthesized cells a tile and 40,759 in the top, 251,393 in all; placed 41,978 a tile and 51,484 in the top, 303,352 in all; 72 SRAMs (run 12). LANES = 4, the top of the accepted range, and nothing was added to reach the estimate |
-| Tile utilization 63% at RTL freeze | 62.99% at the freeze (run 7); 63.23% for the RTL round in the frozen outline (own check, run 12) |
-| Die area at most 25,783 um2 (tile) and 192,266 um2 (cluster) | 25,782.5 um2 and 192,264.7 um2 (sign-off goals, run 12) |
-| Channels between tiles at most 12 um | 11.83 um (floorplan check, CI run of commit 4781bfb) |
-| SLVT at most 25% of cells | tile 11.51%, cluster with six tiles 10.73% (own check on the run 12 netlists) |
-| Static IR at full load, tile 0.60%, cluster 1.80% | tile 0.301% VDD, 0.283% VSS; cluster 1.17% VDD, 1.14% VSS (run 12; maps below) |
-| Idle power at most 15%, partial load at most 45% of full load | not measured: the full-load gate-level run timed out; partial load 66.0 mW and idle 2.6 mW of standard-cell power were measured (own check, run 12 tile netlist and the cluster netlist of the layout of commit 997ae29, before the scan chain change) |
-| At least 92% of flops behind clock gates | tile 99.93%, cluster with six tiles 99.58% (own check, run 12) |
-| Scan chains of one clock, at most 2,000 flops | tile 8 chains of 1,146; cluster 58 chains with 72,103 flops, longest 1,867; shift simulated through every chain (own check, run 12) |
+| Setup at SS, 666.7 ps, 5% OCV, 20 ps uncertainty | tile +11.4 ps, cluster +3.4 ps on the channel input `ch_rd_data[10]` (run 14); flat across the hierarchy, register to register, +12.0 ps (own check on the run 14 layouts with the router's extraction) |
+| Hold at FF and SS, 8 ps uncertainty | tile +10.1 ps FF, +25.7 ps SS; cluster +11.1 ps FF, +28.1 ps SS (run 14); flat between registers +10.1 ps FF and +25.7 ps SS (own check, run 14) |
+| Sustained rate, `nonzeros_per_kcycle` at least 1,500, at a read latency of at least 150 cycles | 1,500 in `+test=full_load` (four groups of four blocks, 440 nonzeros a tile a block, latency 150 to 162 cycles, 84 credits; wall clock 1,424), 1,500 at 238 to 250 cycles with 128 credits (`slow_channel`), 1,500 with lone nonzeros at 150 to 162 cycles (`low_density`) (cluster bench of run 14) |
+| Channel ports 270 ps, ring ports 5.5 ns | port budgets held by the sign-off `sdc` and `slack` checks (run 14) |
+| About 340,000 cells and 72 SRAMs | 34,200 synthesized cells a tile and 40,759 in the top, 245,959 in all; placed 41,360 a tile and 52,851 in the top, 300,011 in all; 72 SRAMs (run 14). LANES = 4, the top of the accepted range, and nothing was added to reach the estimate |
+| Tile utilization 63% at RTL freeze | 62.99% at the freeze (run 7); 63.08% for the release in the frozen outline (own check, run 14) |
+| Die area at most 25,783 um2 (tile) and 192,266 um2 (cluster) | 25,782.5 um2 and 192,264.7 um2 (sign-off goals, run 14) |
+| Channels between tiles at most 12 um | 11.83 um (floorplan check, CI run of commit 8ac68ac) |
+| SLVT at most 25% of cells | tile 9.47%, cluster with six tiles 8.70% (own check, run 14) |
+| Static IR at full load, tile 0.60%, cluster 1.80% | tile 0.375% VDD, 0.275% VSS; cluster 1.33% VDD, 1.12% VSS (run 14; maps below) |
+| Idle power at most 15%, partial load at most 45% of full load | idle 1.55%, partial load 41.33% of 161.4 mW (own check, run 14; table below) |
+| SRAM enables only in cycles that access them | every read of the 72 macros carries used data and no enable asserts in idle, on the final netlists at full and partial load (own check, run 14) |
+| At least 92% of flops behind clock gates | tile 99.93%, cluster with six tiles 99.58% (own check, run 14) |
+| Scan chains of one clock, at most 2,000 flops | tile 8 chains of 1,147 or 1,148; cluster 58 chains with 72,169 flops, longest 1,867; shift simulated through every chain (own check, run 14) |
+
+## Power by workload
+
+The power of the three workloads was measured on the final netlists of run
+14, the release layouts, flat with both levels' extracted parasitics, at
+the typical corner, from the cluster bench's activity in its counted window
+(full load 1,063 to 20,953 ns, partial load with tiles 0 and 1 fed 1,063 to
+20,743 ns, idle with ring traffic only 343 to 14,973 ns), with every pin
+annotated. The figures are given in the following table, in mW.
+
+| Workload | Standard cells | Tiles | Top | Clock tree | Sequential | Combinational | Leakage | Ratio | Budget | SRAM (estimate) |
+|---|---|---|---|---|---|---|---|---|---|---|
+| Full load | 161.4 | 136.7 | 24.6 | 63.0 | 62.0 | 36.4 | 0.45 | 100% | | 55.7 |
+| Partial load | 66.7 | 46.6 | 20.1 | 30.5 | 23.1 | 13.1 | 0.52 | 41.3% | 45% | 24.9 |
+| Idle | 2.5 | 1.0 | 1.4 | 1.7 | 0.36 | 0.44 | 0.55 | 1.5% | 15% | 9.3 |
+
+The clock tree, sequential, combinational and leakage columns split the
+standard-cell total, and the leakage is included in the other three as
+well. The SRAM column is the macros' typical-only Liberty power and stays
+outside the ratios. The top keeps 81% of its full-load power at partial
+load, because the factor refill is the same for two tiles as for six and
+the spine's clock trees run while any tile is fed. `make check-power`
+prints the breakdown by unit.
 
 ## Build and test
 
@@ -54,14 +76,16 @@ Run every command from the repository root. Results go to `build/`.
 | `make synth` | synthesized netlists of the tile and the cluster |
 | `make final-tile final-cluster` | routed databases and GDS of both levels |
 | `make signoff` | whole sign-off of the tile, then the cluster, then the own checks (`make checks`) |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and SDC of each mode of both levels in `build/handoff/`; `make check-views` reads them back (both levels passed on the layouts of commit 8279500, worst timing arc 1.5 ps from the routed design) |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and SDC of each mode of both levels in `build/handoff/`; `make check-views` reads them back (see Open) |
 | `make check-power` | flat gate-level power of the three workloads on the final netlists, with the breakdown by unit |
+| `make check-sram-enables` | each SRAM enable against the reads and writes of the gate-level bench |
 | `make ir-maps` | static drop maps of each rail from the sign-off runs |
 
 CI runs `make -j 3 test` (`.ci/run`). A clean clone with an empty home
-passed it in 21 minutes at commit 18dc1b7, and in 39 minutes at commit
-4781bfb, run at low priority beside a whole sign-off. `make signoff` takes about two hours
-and is kept outside CI.
+passed it in 20 minutes at commit 8ac68ac, at low priority beside the
+gate-level power runs. A whole sign-off takes about 20 minutes for the tile
+and an hour for the cluster, and the gate-level power check about 45
+minutes, so `make signoff` is kept outside CI.
 
 ## Tools
 
@@ -89,34 +113,72 @@ repository.
 | `runs/` | table of runs, a record of each run that decided something, pictures and sign-off excerpts |
 | `tools/` | tool set-up, synthesis script, hooks and tool versions |
 
+## Release 1.0
+
+Release 1.0 is commit dd32c4d, tagged `v1.0`. From a clean checkout of that
+commit both levels were laid out, and `signoff run --release` gave
+`SIGNOFF PASS` for the tile and the cluster (run 14), with the figures of
+the table above and every recorded figure within 2% of `runs/signoff.csv`.
+The layouts are byte-identical to those of run 13, and the own checks were
+run on them in the same checkout (`runs/11_release.rst`). Later commits
+change only documents, run records and pictures.
+
 ## Open
 
-- Power ratios. The flat gate-level power run of the full-load workload
-  (29,700 core cycles) did not finish within the check's 5,400 s limit while
-  the sign-off runs shared the machine, so `make check-power` fails. Partial
-  load measured 66.0 mW and idle 2.6 mW of standard-cell power at TT. The
-  frozen RTL's full load measured 135.4 mW, so the partial-load ratio is at
-  risk; its breakdown shows the top's stream, drain and broadcast clock trees
-  running for the four unfed tiles. A gate for each tile's share of those
-  units is the proposed fix (Batna-MTTKRP Cluster Specification, Section 16).
-- SRAM enables. The check finds CSF reads that are enabled before a pad
-  record skips the rest of a half, and then dropped (14 of 7,831 CSF reads of
-  the fed tiles in the RTL round's partial-load run; no enable in idle),
-  which the specification does not allow. The fix is in the CSF read engine and needs another RTL
-  round and layout.
+- The views check (`make check-views`) fails on one arc. The cluster's
+  Liberty view asks 10.9 ps more setup of `ring_out_ready` at SS than the
+  routed cluster, against the check's 10 ps (7.3 ps at TT, 5.6 ps at FF,
+  every other arc of both levels within 1 ps). The view is pessimistic, on
+  an input with a 5.5 ns budget, and the cause was not found.
+- The cluster's setup margin at SS is +3.4 ps, on the channel inputs, whose
+  paths carry hold buffers. The flow's timer gives +20.5 ps for them,
+  because it counts the input budget from another clock reference.
+- The partial-load ratio, 41.3%, is 3.7 points under its budget. The top
+  keeps 81% of its full-load power at partial load.
+- Lone nonzeros keep 1,500 only up to 170 cycles of read latency, because
+  each block's header waits for the previous block's refill reads; at 238
+  to 250 cycles `low_density_slow` reads 1,308 (Batna-MTTKRP Cluster
+  Specification, Sections 15 and 16).
+- `drain_behind_tensor` (W9) was not built, and no assertion checks that a
+  tile is never granted while its row buffer holds a row.
+- `refill_stall` matches its prediction for credit holds of 250 cycles and
+  more. At 200 cycles the tiles lose 189 slots where the formula gives 90,
+  and the cause was not found.
 - The tile's `[[retimed]]` list stays at whole units. A list of five
   registers passed the `rtl` check on the frozen RTL; on the RTL round the
   check also differs on the gather's bank enables and leaves 17 lane points
   undecided.
-- Hold at FF at the cluster has +3.2 ps of margin (run 12).
-- Tests not built: `refill_stall` (W2), `drain_behind_tensor` (W9) and the
-  second `low_density` case at 238 to 250 cycles (Batna-MTTKRP Design Review,
-  Section 3). Six mutants survive as invisible at the ports or unspecified,
-  and one (cluster 11) is open (`runs/10_closure.rst`).
+- Mutants that survive the release benches: tile 6, 33 and 98, cluster 2,
+  11, 12 and 90 (`runs/10_closure.rst`, `runs/11_release.rst`). Cluster 12
+  (a row final a few cycles after the walker passed it) has no case that
+  shows it. The others change only macro power, the order of rows on the
+  channel, the cluster gate's timing or an unspecified latency, or one
+  row update that only an RTL assertion sees.
+- The hand-off LEF obstructs every layer over the whole outline, the
+  keep-out included, and the hand-off SDC loads a procedure of the sign-off
+  installation, so it does not load on its own (Batna-MTTKRP Integration
+  Notes, Section 11).
 - The route of the thermal sensor and process monitor signals to their
   keep-out is left to the chip floorplan.
 
 ![Cluster VDD static drop at full load](runs/cluster_ir_vdd.png)
 
 The maps of both rails at both levels are in `doc/`, drawn by
-`scripts/ir_map.py` from the run 12 sign-off voltages.
+`scripts/ir_map.py` from the run 14 sign-off voltages at full-load power;
+the drops at 1.25 times full load follow by scaling. The worst drops are
+given in the following table.
+
+| Level and rail | Full load | 1.25 x full load | Worst point |
+|---|---|---|---|
+| Cluster VDD | 9.30 mV (1.33%) | 1.66% | `u_bcast.bc_data[1025]` at (192.2, 93.7) um, in the spine |
+| Cluster VSS | 7.87 mV (1.12%) | 1.41% | a clock leaf buffer at (192.8, 73.4) um, in the spine |
+| Tile VDD | 2.63 mV (0.375%) | 0.47% | a clock buffer at (149.6, 118.5) um |
+| Tile VSS | 1.93 mV (0.275%) | 0.34% | a clock leaf buffer at (53.7, 86.9) um |
+
+At the cluster, sign-off takes each hardened tile as one load of its own
+run's full-load power, joined to the middle and both ends of each of its
+M6 supply straps, and reports one voltage a tile. The drop inside a tile,
+from its pins to its cells, comes from the tile's own run and adds to the
+cluster's, as the Batna-MTTKRP Cluster Specification, Section 13.2, splits
+the budget. How a tile's current spreads over its straps is left out at the
+cluster (`runs/08_cluster_ir.rst`).
