@@ -112,8 +112,8 @@ The tile's power fell with the A-partial surcharge (2 x 1.43 mW). The
 cluster's worst setup path is now a channel input, ``ch_rd_data[10]`` to its
 port register, at +3.4 ps. Its input budget of 270 ps is counted from the
 mean clock arrival at the port registers, and three hold buffers sit on the
-path. The flow's timer gave +20.5 ps for the same layout, because it does
-not count the port budget from the same reference.
+path. The flow's timer gave +20.5 ps for the same layout, and the
+difference on these port paths was not traced.
 
 4. Own checks
 =============

@@ -58,9 +58,8 @@ annotated. The figures are given in the following table, in mW.
 | Partial load | 66.7 | 46.6 | 20.1 | 30.5 | 23.1 | 13.1 | 0.52 | 41.3% | 45% | 24.9 |
 | Idle | 2.5 | 1.0 | 1.4 | 1.7 | 0.36 | 0.44 | 0.55 | 1.5% | 15% | 9.3 |
 
-The clock tree, sequential, combinational and leakage columns split the
-standard-cell total, and the leakage is included in the other three as
-well. The SRAM column is the macros' typical-only Liberty power and stays
+The clock-tree, sequential and combinational columns add up to the
+standard-cell total, and each includes its share of the leakage column. The SRAM column is the macros' typical-only Liberty power and stays
 outside the ratios. The top keeps 81% of its full-load power at partial
 load, because the factor refill is the same for two tiles as for six and
 the spine's clock trees run while any tile is fed. `make check-power`
@@ -119,9 +118,11 @@ Release 1.0 is commit dd32c4d, tagged `v1.0`. From a clean checkout of that
 commit both levels were laid out, and `signoff run --release` gave
 `SIGNOFF PASS` for the tile and the cluster (run 14), with the figures of
 the table above and every recorded figure within 2% of `runs/signoff.csv`.
-The layouts are byte-identical to those of run 13, and the own checks were
-run on them in the same checkout (`runs/11_release.rst`). Later commits
-change only documents, run records and pictures.
+The layouts are byte-identical to those of run 13. The two release runs
+stand in for the plain whole runs of `make signoff`, and the own checks of
+`make checks`, the SRAM-enable check and the views check were run after
+them in the same checkout (`runs/11_release.rst`). Later commits change
+only documents, run records and pictures.
 
 ## Open
 
@@ -131,8 +132,8 @@ change only documents, run records and pictures.
   every other arc of both levels within 1 ps). The view is pessimistic, on
   an input with a 5.5 ns budget, and the cause was not found.
 - The cluster's setup margin at SS is +3.4 ps, on the channel inputs, whose
-  paths carry hold buffers. The flow's timer gives +20.5 ps for them,
-  because it counts the input budget from another clock reference.
+  paths carry hold buffers. The flow's timer gives +20.5 ps for the same
+  layout, and the difference on these port paths was not traced.
 - The partial-load ratio, 41.3%, is 3.7 points under its budget. The top
   keeps 81% of its full-load power at partial load.
 - Lone nonzeros keep 1,500 only up to 170 cycles of read latency, because
