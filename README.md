@@ -141,7 +141,10 @@ only documents, run records and pictures.
   to 250 cycles `low_density_slow` reads 1,308 (Batna-MTTKRP Cluster
   Specification, Sections 15 and 16).
 - `drain_behind_tensor` (W9) was not built, and no assertion checks that a
-  tile is never granted while its row buffer holds a row.
+  tile is never granted while its row buffer holds a row. No run checks
+  `TILE_CYCLES` against the bench's own count (W2), prints a tile's waits
+  for a loaded bank half or its tensor read spacing (Batna-MTTKRP Cluster
+  Specification, Section 15).
 - `refill_stall` matches its prediction for credit holds of 250 cycles and
   more. At 200 cycles the tiles lose 189 slots where the formula gives 90,
   and the cause was not found.
