@@ -82,7 +82,7 @@ Run every command from the repository root. Results go to `build/`.
 
 CI runs `make -j 3 test` (`.ci/run`). A clean clone with an empty home
 passed it in 20 minutes at commit 8ac68ac, at low priority beside the
-gate-level power runs. A whole sign-off takes about 20 minutes for the tile
+gate-level power runs, and in 19 minutes at commit dc09c78. A whole sign-off takes about 20 minutes for the tile
 and an hour for the cluster, and the gate-level power check about 45
 minutes, so `make signoff` is kept outside CI.
 
