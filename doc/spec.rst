@@ -1538,7 +1538,7 @@ ratios.
      - Top
      - Clock tree
      - Sequential
-     - Combina\-tional
+     - Combinational
      - Ratio
      - Budget
      - SRAM

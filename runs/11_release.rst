@@ -132,6 +132,9 @@ below.
    PASS: scan shift through 58 chains
    PASS: no control output of mttkrp_tile is unknown after reset
    PASS: no control output of mttkrp_cluster is unknown after reset
+   PASS: flat setup slack between registers at SS 12.0 ps
+   PASS: flat hold slack between registers at SS 25.7 ps
+   PASS: flat hold slack between registers at FF 10.1 ps
 
 The views check failed on one arc of the cluster:
 

@@ -22,7 +22,9 @@ under Open below.
 ## Targets and results
 
 The targets are those of the Batna-MTTKRP Cluster Specification. Each figure
-names the run in `runs/runs.rst` that made it. Power and IR rest on the SRAMs'
+names the run in `runs/runs.rst` that made it: run 14 is the release run on
+commit dd32c4d, run 13 the whole runs on commit ccec139 with the same
+layouts, and run 7 the tile sign-off of the RTL frozen at commit 1947893. Power and IR rest on the SRAMs'
 typical-only views and the specification's SRAM estimates, so they are
 estimates.
 
