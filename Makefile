@@ -85,7 +85,7 @@ equiv-final-cluster: $(CLUSTER_FINAL) $(CLUSTER_NETLIST)
 # Sign-off
 # ============================================================================
 # Design rules and the bench on the RTL, one level a target
-.PHONY: check-faults flow-check check-tile check-cluster early-tile early-cluster early-synth-tile \
+.PHONY: check-faults check-tile-ports flow-check check-tile check-cluster early-tile early-cluster early-synth-tile \
         early-synth-cluster signoff signoff-tile signoff-cluster test model-test
 
 check-tile:
@@ -263,6 +263,11 @@ model-test:
 check-faults:
 	scripts/check_faults.sh
 
+# Every cluster bench run with the tile ports monitored: TILE_CYCLES against
+# the bench's own count, waits for a bank half, row buffers and grants
+check-tile-ports:
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/tile_ports.sh
+
 # The routed flow at every level, failing on negative slack or a router marker
 flow-check: final-tile final-cluster
 	python3 scripts/check_flow.py tile
@@ -275,7 +280,7 @@ check-sources: $(CLUSTER_FINAL)
 # CI runs this with make -j, so that the benches, mutants and proofs overlap
 # the layout flow
 test: model-test check-faults check-tile check-cluster equiv flow-check equiv-final early-tile early-cluster \
-      check-floorplan check-sources
+      check-floorplan check-sources check-tile-ports
 
 # ============================================================================
 # Housekeeping

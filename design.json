@@ -52,9 +52,9 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=refill,refill_stall",
-      "+test=apart_blocks,special,unbalanced",
+      "+test=apart_blocks,special,unbalanced,drain_behind_tensor",
       "+test=low_density,small_blocks",
-      "+test=drain_overlap,many_groups",
+      "+test=drain_overlap,many_groups,final_delay",
       "+test=group_change,slow_channel,low_density_slow",
       "+test=random +seed=1",
       "+test=random,channel_error +seed=2"

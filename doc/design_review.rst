@@ -410,8 +410,9 @@ round.
      - ``+test=full_load`` reads 1,500 with no held and no idle slot in any
        tile and prints the wall-clock rate, 1,424, beside the figure.
        ``+test=group_change`` (two groups at 300) records 1,456, 52 to 81
-       held slots a tile and a wall-clock rate of 1,239. No run prints the
-       waits for a loaded bank half. The idle-slot count stands in for it.
+       held slots a tile and a wall-clock rate of 1,239. The own check
+       ``make check-tile-ports`` finds no cycle waiting for a loaded bank
+       half in any tile of ``full_load``.
      - now
    * - W2
      - high
@@ -433,10 +434,11 @@ round.
        a channel bound of 232. ``+test=refill_stall`` withholds request
        credits for 300 cycles after each header read, which keeps the
        latency rules, and reads 1,222 with 465 idle slots a tile, as the
-       Batna-MTTKRP Cluster Specification, Section 15, predicts. No run
-       checks ``TILE_CYCLES`` against the bench's own count.
-     - partly. The own count is a missing test, and the prediction fails
-       at holds of 200 cycles
+       Batna-MTTKRP Cluster Specification, Section 15, predicts. The own
+       check ``make check-tile-ports`` counts each tile's cycles from its
+       retire and bank-hold pulses in every cluster run and finds
+       ``TILE_CYCLES`` equal to that count in every tile of every job.
+     - partly. The prediction fails at holds of 200 cycles
    * - W3
      - high
      - With one tile enabled, row 40's last update (slot at cycle 0) writes at
@@ -457,7 +459,10 @@ round.
        so assertions in the A-partial buffer stand in for the bench
        assertion: no write of a row lands between its drain take and its
        last beat, the drain takes only a final row, and every write finds
-       the valid bit set.
+       the valid bit set. ``+test=final_delay`` checks the final delay at
+       the ports: group 1's update of row 127, passed at the end of group
+       0, must be held in at least 10 slots in every tile, and is held in
+       12. A row final a few cycles after it was passed holds 7.
      - now. The bench assertion was not built, and the RTL assertions take
        its place
    * - W4
@@ -491,8 +496,9 @@ round.
        and 4.4.
      - ``+test=small_blocks``: ``small_blocks_140`` reads 1,500 with no idle
        slot and fails below it, and ``small_blocks_90`` records 1,103 with
-       259 idle slots a tile. The waits for a loaded half are not printed,
-       and the idle slots stand in for them.
+       259 idle slots a tile. The own check ``make check-tile-ports``
+       prints 882 cycles a tile waiting for a loaded half in
+       ``small_blocks_90`` and none in ``small_blocks_140``.
      - now
    * - W6
      - medium
@@ -554,12 +560,17 @@ round.
        previous row's write request and both beats have been sent.
        Batna-MTTKRP Cluster Specification, Section 7.2, and Batna-MTTKRP
        Interface Specification, Sections 8.3 and 10.
-     - ``drain_behind_tensor`` was not built, and no assertion checks the
-       grant, because the bench cannot see the row buffer. Every run with
-       several groups checks that each output row is written exactly once,
-       which an overwritten row would fail.
-     - partly. ``drain_behind_tensor`` and a grant assertion are missing
-       tests
+     - ``+test=drain_behind_tensor`` drains rows 0 to 126 of every tile
+       while all six read their next segment at a block start, and compares
+       every row. The own check ``make check-tile-ports`` binds a monitor to
+       the tile ports and fails a grant that comes before the tile's
+       previous row has left the channel pins, in every cluster run. A drain
+       arbiter that grants once the row buffer holds four beats fails both.
+       Rows wait up to 31 cycles in the row buffer in
+       ``drain_behind_tensor`` and 33 in ``group_change``, not 300, since
+       the waiting-row rule of I2.
+     - now. The grant check runs at the tile ports in the own check, not in
+       the sign-off bench
    * - W10
      - medium
      - A row could drain only after an update of a higher row. With tile 0's
@@ -589,11 +600,13 @@ round.
        passes. Drain writes go after the reads (W1). Batna-MTTKRP Cluster
        Specification, Section 5.2, and Batna-MTTKRP Interface Specification,
        Section 10.
-     - ``+test=low_density`` reads 1,500. The tensor read spacing at the pins
-       is not printed, and the run has one group, so drain writes beside
-       lone-nonzero reads are not exercised (Batna-MTTKRP Cluster
-       Specification, Section 16).
-     - partly. The spacing print is a missing test
+     - ``+test=low_density`` reads 1,500. Every cluster run prints each
+       tile's tensor reads at the pins and fails when two are less than 12
+       cycles apart. In ``low_density`` 368 of a tile's 384 reads come 12 or
+       13 cycles after its previous one. The run has one group, so drain
+       writes beside lone-nonzero reads are not exercised (Batna-MTTKRP
+       Cluster Specification, Section 16).
+     - partly. Drain writes beside lone-nonzero reads are not exercised
    * - W12
      - low
      - The refill window ended 8 cycles after ``bc_last`` and a full bank

@@ -1703,7 +1703,10 @@ and checks that each row of an enabled tile was written exactly once and
 nothing else was written. It reads ``CH_ERRORS`` and fails unless it is 0,
 except in ``channel_error``, and checks that ``TILE_RETIRED`` equals
 ``TILE_NZ``, that the retired and held slots fit in ``TILE_CYCLES`` and that
-``JOB_CYCLES`` lies between the bench's own bounds. The runs of the two
+``JOB_CYCLES`` lies between the bench's own bounds. It also tells each
+enabled tile's tensor reads at the pins by their segment addresses, prints
+their number and closest spacing, and fails a run in which two reads of one
+tile are less than 12 cycles apart (Section 5.2). The runs of the two
 benches are listed in the following table. Each is selected with
 ``+test=NAME``.
 
@@ -1812,6 +1815,22 @@ benches are listed in the following table. Each is selected with
        group change holds slots and each drain starts behind the previous
        one. Every tile's ``TILE_HOLDS`` must be above 0. The figure, 213, is
        printed against the channel bound of Section 4.2, 232
+   * - ``final_delay``
+     - cluster
+     - two groups of two blocks. Every tile ends group 0 with slices 125
+       (700 - 20 t nonzeros), 126 (24) and 127 (7), and group 1 opens with
+       a block that holds only slice 127 with one nonzero, whose update
+       waits for the drain of row 127. Every tile's ``TILE_HOLDS`` must be
+       at least 10, the bound derived below. It reads 12 in every tile
+   * - ``drain_behind_tensor``
+     - cluster
+     - two groups of two blocks. The last block of group 0 holds only slice
+       127, with 480 nonzeros, so rows 0 to 126 of every tile drain while
+       all six tiles read their segments of 30 bursts for group 1 and the
+       top reads that block's refill. The reads go first, so finished rows
+       wait in the row buffers, and a grant that let the next row's beats
+       overwrite one would leave a row wrong or unwritten. It reads 1,500
+       with no held slot
    * - ``slow_channel``
      - cluster
      - the full-load image with the controller at the longest latency, the
@@ -1873,6 +1892,22 @@ lone nonzeros in blocks of this size at 1,500 only up to a latency of 170
 cycles, below the 214 cycles that the segment condition of Section 5.3
 gives alone.
 
+In ``final_delay`` the walker passes row 127 of group 0 when it leaves the
+segment, at least one cycle after the decision D of the row's last update.
+The row is final 33 cycles after it was passed (Section 7.2), ``drain_req``
+is high at the pins 3 cycles later, the top's port register and grant path
+take 3 more, and the tile's port register and the drain's take add one
+cycle before D passes the row in the next. D therefore passes row 127 no
+sooner than D + 42. The first slot of group 1 can be decided at D + 4,
+because its bank half and its segment of one burst arrive during the long
+last block, and its only nonzero updates row 127, so the slots decided at
+D + 4 to D + 40 are held, 10 at least. A row that became final a few
+cycles after it was passed would let the drain take row 127 up to 29
+cycles sooner, and the tile would hold fewer. Rows 0 to 124 are passed
+together at the start of the last block, so that block's segment spans two
+CSF halves to give the drain time for them, and the tiles end group 0 80
+cycles apart, so that each drains its last rows while the channel is quiet.
+
 The ``refill_stall`` controller returns no request credit for H cycles
 after each header read. The previous block's reads hold nearly every
 credit at that time, so the block's reads go out once the hold ends, and
@@ -1898,23 +1933,112 @@ shares a slot with an update. The top asserts the request rate and the tag
 queue and credit limits. A full stream queue has no assertion. It sets the
 sticky bit of ``CH_ERRORS``, which every run checks.
 
+The cluster bench does not reach inside the design, so the checks that
+need a tile's ports run in the project's own check ``make
+check-tile-ports``. It builds the same bench with a monitor bound to the
+ports of every tile and runs every bench run of the sign-off configuration.
+For each job and enabled tile it checks that ``TILE_RETIRED`` equals the
+tile's retire pulses and that ``TILE_CYCLES`` equals the bench's own count,
+the cycles from the first to the last ``sts_retire`` pulse and one slot,
+less one slot for each ``sts_bank_stall`` pulse between them. It fails a run
+in which a tile is granted a row before the second write beat of its
+previous row has left the channel pins, the top's rule for its row buffers
+(Section 7.2). It prints the cycles from each ``sts_block_done`` to the last
+refill beat (``bc_last``) of the next block's half and to the first word of
+the next segment, where these come later, and the longest time a row stayed
+in its row buffer, from its fourth beat at the tile pins to its write
+request. On a drain arbiter that grants a tile again once its row buffer
+holds four beats, the fault of W9 in the Batna-MTTKRP Design Review, every
+run with a job fails.
+
+The own check on the RTL of release 1.1 found ``TILE_CYCLES`` equal to the
+own count in every tile of every job, every grant at least one cycle after
+the previous row's last write beat, and every tile's tensor reads at least
+12 cycles apart. The other figures of the main cases are given in the
+following table, as ranges over the enabled tiles.
+
+.. list-table:: Tile figures at the ports
+   :header-rows: 1
+   :widths: 22 12 20 20 26
+
+   * - Case (run)
+     - Block changes
+     - Waiting for a loaded half, cycles a tile
+     - Longest wait in a row buffer, cycles
+     - Tensor reads a tile, and those 12 or 13 cycles after the previous
+   * - ``full_load``
+     - 15
+     - 0
+     - 26 to 30
+     - 493 to 496, 310 to 311
+   * - ``partial_load``
+     - 15
+     - 0
+     - 12
+     - 493 to 495, 418 to 419
+   * - ``low_density``
+     - 15
+     - 0
+     - 4 to 14
+     - 384, 368
+   * - ``low_density`` (``low_density_slow``)
+     - 15
+     - 855
+     - 4 to 14
+     - 384, 368
+   * - ``low_density`` (``refill_stall``)
+     - 15
+     - 1,545
+     - 4 to 14
+     - 384, 353 to 368
+   * - ``small_blocks_90``
+     - 7
+     - 882
+     - 6 to 10
+     - 56, 48
+   * - ``small_blocks_140``
+     - 7
+     - 0
+     - 6 to 12
+     - 80, 69 to 72
+   * - ``group_change``
+     - 7
+     - 0
+     - 26 to 33
+     - 168, 109 to 117
+   * - ``heavy_slice``
+     - 3
+     - 0
+     - 26 to 33
+     - 111 to 112, 57 to 58
+   * - ``drain_behind_tensor``
+     - 3
+     - 0
+     - 26 to 31
+     - 89, 54 to 55
+   * - ``final_delay``
+     - 3
+     - 1,151 to 1,551
+     - 14 to 19
+     - 52 to 58, 48 to 54
+
+No case waited for a segment word in these runs but ``final_delay``, 92 to
+99 cycles a tile. The wait for a loaded half ends at the half's last refill
+beat, so it leaves out the bank queues and the block's first slot, which
+the idle slots include (259 a tile in ``small_blocks_90``, 1,036 cycles).
+A row waits in its buffer for tens of cycles, not the 300 of the first
+design, because a row that has waited 4 cycles takes the next request slot
+(Section 5.2). In ``final_delay`` the tiles end group 0 at different
+times, and the faster ones wait for the slowest before group 1's last
+block is refilled.
+
 Some runs of the plan were not built, and their rules are covered only as
 stated below.
 
-- ``drain_behind_tensor`` was not built. No assertion checks that a tile is
-  never granted while its row buffer holds a row. The grant logic excludes
-  such a tile, and an overwritten row would show as a row written fewer
-  than once in any run with several groups.
 - ``refill_stall`` was built with credits withheld after each header read
   instead of one read delayed by 300 cycles. With in-order returns the
   delayed read bunches the reads behind it and overflows a stream queue,
   which ``channel_error`` covers.
-- No run prints a tile's cycles waiting for a loaded bank half. A late
-  half shows as idle slots in the counted window, which are 0 in
-  ``full_load`` and ``small_blocks_140``.
-- No run checks ``TILE_CYCLES`` against the bench's own count of cycles
-  from the first to the last retire.
-- No run prints each tile's tensor read spacing at the pins.
 
 The project's own scripts measure the power ratios, the share of gated flops,
 the SLVT share, tile utilization, channel widths, flat timing across the
@@ -1957,17 +2081,19 @@ The points below are open.
        250 cycles. Reading the next header before the refill of the
        current sequence has started would shorten the chain, and is not
        designed
-   * - ``drain_behind_tensor`` and its grant assertion
-     - not built. No check stops a grant to a tile whose row buffer holds a
-       row, apart from the row count of every multi-group run
-   * - bench assertions on the drain read and the row buffer
+   * - grant check of the row buffers
+     - made at the tile ports by the own check ``make check-tile-ports``,
+       not by the sign-off bench, which does not reach inside the design
+       (Section 15). ``drain_behind_tensor`` in the sign-off bench sees an
+       overwritten row only as a row written wrong or not at all
+   * - bench assertions on the drain read
      - the bench cannot look inside the design. Assertions in the walker and
        the A-partial buffer stand in for the check that no drain read comes
-       before the row's last write (Section 15), and none for the grant
-   * - waits for a bank half, counted cycles and read spacing
-     - no run prints a tile's waits for a loaded half or its tensor read
-       spacing, and none checks ``TILE_CYCLES`` against the bench's own
-       count
+       before the row's last write (Section 15)
+   * - waits for a bank half and counted cycles
+     - printed and checked at the tile ports by the own check only. The
+       sign-off bench prints each tile's tensor read spacing and fails
+       below 12 cycles, but counts neither the cycles nor the waits itself
    * - channel controller rules
      - the chip's channel controller must confirm that it answers within 150
        to 250 cycles, never more than 12 cycles sooner than an earlier read,

@@ -542,6 +542,48 @@ def case_stream_burst(rng):
                     tile_mask=0b000001, balance=False)
 
 
+def case_final_delay(rng):
+    # Every tile ends group 0 with slices 125 (700 - 20 t nonzeros), 126 (24)
+    # and 127 (7), so the drain has caught up with the walker when row 127
+    # is passed at the segment end. The segment spans two CSF halves, because
+    # a half holds too few nonzeros to cover the drain of rows 0 to 124. The
+    # tiles end group 0 80 cycles apart, so the channel is quiet while each
+    # drains its last rows. Group 1 opens with a block of row 127 alone,
+    # one nonzero, whose update waits for the drain of row 127.
+    shape = (2 * GROUP_ROWS, 128, 256)
+    blocks = block_list(shape)
+    taken = set()
+    nonzeros = []
+    for tile in range(TILES):
+        nonzeros += exact_fill(rng, tile_slices(tile, 0, range(125)), blocks[0], 40, (1, 4), 3, taken)
+        nonzeros += exact_fill(rng, tile_slices(tile, 0, [125]), blocks[1], 700 - 20 * tile, (96, 128), 3, taken)
+        nonzeros += exact_fill(rng, tile_slices(tile, 0, [126]), blocks[1], 24, (12, 12), 3, taken)
+        nonzeros += exact_fill(rng, tile_slices(tile, 0, [127]), blocks[1], 7, (7, 7), 3, taken)
+        nonzeros += exact_fill(rng, tile_slices(tile, 1, [127]), blocks[0], 1, (1, 1), 3, taken)
+        nonzeros += exact_fill(rng, tile_slices(tile, 1, range(127)), blocks[1], 40, (1, 4), 3, taken)
+    return "Final delay: the drain waits at row 127, passed at the end of group 0, while group 1 updates it at once.", \
+        build_image(shape, nonzeros, random_rows(rng, 128, 3), random_rows(rng, 256, 3), balance=False)
+
+
+def case_drain_behind_tensor(rng):
+    # The last block of group 0 holds only slice 127 of every tile, so rows 0
+    # to 126 are final from its start and drain while each tile reads its
+    # segment of group 1's first block at one read in 12 cycles and the top
+    # reads that block's refill. The reads go first, so finished rows wait in
+    # the row buffers.
+    shape = (2 * GROUP_ROWS, 128, 256)
+    blocks = block_list(shape)
+    taken = set()
+    nonzeros = []
+    for tile in range(TILES):
+        nonzeros += exact_fill(rng, tile_slices(tile, 0, range(127)), blocks[0], 300, (8, 16), 3, taken)
+        nonzeros += exact_fill(rng, tile_slices(tile, 0, [127]), blocks[1], 480, (96, 128), 3, taken)
+        nonzeros += exact_fill(rng, tile_slices(tile, 1), blocks[0], 440, (16, 24), 3, taken)
+        nonzeros += exact_fill(rng, tile_slices(tile, 1), blocks[1], 40, (1, 4), 3, taken)
+    return "Drain behind tensor reads: rows 0 to 126 drain while every tile reads its next segment.", \
+        build_image(shape, nonzeros, random_rows(rng, 128, 3), random_rows(rng, 256, 3), balance=False)
+
+
 CASES = {
     "full_load": (1, case_full_load),
     "partial_load": (1, case_partial_load),
@@ -566,6 +608,8 @@ CASES = {
     "heavy_slice": (19, case_heavy_slice),
     "small_blocks_90": (20, case_small_blocks_90),
     "small_blocks_140": (21, case_small_blocks_140),
+    "final_delay": (31, case_final_delay),
+    "drain_behind_tensor": (32, case_drain_behind_tensor),
 }
 
 

@@ -57,5 +57,7 @@ expect power_sources 1 python3 scripts/power_sources.py --check \
 
 expect ir_map 2 python3 scripts/ir_map.py tests/faults/ir_map --level tile --out "$out/ir_map"
 
+expect tile_ports 1 scripts/tile_ports.sh --out "$out/tile_ports" --patch tests/faults/drain_grant/early_grant.patch
+
 echo "$caught passed, $missed failed"
 [ $missed -eq 0 ]

@@ -109,4 +109,46 @@ package bench_pkg;
     end
   endfunction
 
+  // ==========================================================================
+  // Tile port events
+  // ==========================================================================
+  // Times of events at the tile ports, appended by tile_port_monitor when it
+  // is bound to the tiles, and of the bench's own events at the channel
+  // pins. The cluster bench clears them at each job start.
+  typedef enum int {
+    EVENT_RETIRE,
+    EVENT_BANK_STALL,
+    EVENT_BLOCK_DONE,
+    EVENT_HALF_LOADED,
+    EVENT_SEGMENT,
+    EVENT_GRANT,
+    EVENT_ROW_END,
+    EVENT_TENSOR_READ,
+    EVENT_WRITE_REQUEST,
+    EVENT_WRITE_END
+  } tile_event_kind_t;
+
+  typedef struct {
+    tile_event_kind_t kind;
+    int               tile;
+    realtime          at;
+  } tile_event_t;
+
+  int unsigned port_monitors;
+  tile_event_t tile_events [$];
+
+  function automatic void add_tile_event(input tile_event_kind_t kind, input int tile, input realtime at);
+    tile_events.push_back('{kind: kind, tile: tile, at: at});
+  endfunction
+
+  // Times of one kind of event of one tile, in order
+  function automatic void tile_event_times(input tile_event_kind_t kind, input int tile, ref realtime times [$]);
+    times.delete();
+    foreach (tile_events[i]) begin
+      if (tile_events[i].kind == kind && tile_events[i].tile == tile) begin
+        times.push_back(tile_events[i].at);
+      end
+    end
+  endfunction
+
 endpackage

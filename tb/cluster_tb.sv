@@ -467,6 +467,7 @@ module cluster_tb;
 
   task automatic start_job();
     phase = {"run ", case_name};
+    watch_tiles();
     u_channel.clear_write_counts();
     u_channel.mark_job_start();
     beats_at_start    = u_channel.beats_sent;
@@ -1071,6 +1072,7 @@ module cluster_tb;
     $display("FIGURE window_end_ns %0d", longint'($time));
     check_memory();
     check_counters();
+    check_tile_figures();
   endtask
 
   task automatic require_figure(input int unsigned least);
@@ -1289,6 +1291,8 @@ module cluster_tb;
       "unbalanced":    cases = '{"unbalanced"};
       "low_density", "low_density_slow", "refill_stall": cases = '{"low_density"};
       "drain_overlap": cases = '{"drain_overlap", "short_slice", "heavy_slice"};
+      "final_delay":   cases = '{"final_delay"};
+      "drain_behind_tensor": cases = '{"drain_behind_tensor"};
       "many_groups":   cases = '{"many_groups"};
       "group_change":  cases = '{"group_change"};
       "small_blocks":  cases = '{"small_blocks_90", "small_blocks_140"};
@@ -1349,6 +1353,9 @@ module cluster_tb;
       if (cases[i] == "heavy_slice") begin
         require_holds(1'b0);
       end
+      if (cases[i] == "final_delay") begin
+        check_final_delay();
+      end
       if (cases[i] == "many_groups") begin
         $display("many groups: nonzeros_per_kcycle %0d against the channel bound of %0.0f", figure,
                  1000.0 * real'(nnz_total) / real'(read_beats + 2 * num_groups * $countones(tile_mask) * ROWS_PER_TILE));
@@ -1393,6 +1400,229 @@ module cluster_tb;
     end
     if (traffic) begin
       stop_traffic();
+    end
+  endtask
+
+  // ==========================================================================
+  // Tile figures at the channel and tile ports
+  // ==========================================================================
+  // Segment bursts of each tile, for telling its tensor reads at the pins
+  int unsigned segment_first [$];
+  int unsigned segment_end   [$];
+  int          segment_tile  [$];
+  int          write_tiles   [$];
+  int unsigned write_beats;
+  bit          tiles_watched;
+  real         cycle_ns;
+
+  initial begin
+    tiles_watched = 1'b0;
+    write_beats   = 0;
+    cycle_ns      = 0.0;
+    @(posedge core_clk);
+    cycle_ns = $realtime;
+    @(posedge core_clk);
+    cycle_ns = $realtime - cycle_ns;
+  end
+
+  function automatic int cycles_between(input realtime from, input realtime to);
+    return int'((to - from) / cycle_ns);
+  endfunction
+
+  function automatic int read_tile(input logic [27:0] address);
+    foreach (segment_tile[i]) begin
+      if (32'(address) >= segment_first[i] && 32'(address) < segment_end[i]) begin
+        return segment_tile[i];
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic watch_tiles();
+    logic [511:0] header;
+    tile_events.delete();
+    segment_first.delete();
+    segment_end.delete();
+    segment_tile.delete();
+    for (int unsigned s = 0; s < num_groups * num_blocks; s++) begin
+      header = u_channel.mem[32'(tensor_base) + s];
+      for (int t = 0; t < TILES; t++) begin
+        segment_first.push_back(header[32 * header_segment_address(t) +: 28]);
+        segment_end.push_back(header[32 * header_segment_address(t) +: 28] +
+                              header[32 * header_segment_bursts(t) +: 16]);
+        segment_tile.push_back(t);
+      end
+    end
+    write_tiles.delete();
+    write_beats   = 0;
+    tiles_watched = 1'b1;
+  endtask
+
+  // Tensor reads, write requests and second write beats of each tile
+  always @(posedge core_clk) begin
+    int tile;
+    if (tiles_watched && ch_link_up === 1'b1) begin
+      if (ch_req_valid === 1'b1 && ch_req_write === 1'b0) begin
+        tile = read_tile(ch_req_addr);
+        if (tile >= 0) begin
+          add_tile_event(EVENT_TENSOR_READ, tile, $realtime);
+        end
+      end
+      if (ch_req_valid === 1'b1 && ch_req_write === 1'b1) begin
+        tile = int'(((32'(ch_req_addr) - 32'(a_base)) % GROUP_ROWS) / ROWS_PER_TILE);
+        add_tile_event(EVENT_WRITE_REQUEST, tile, $realtime);
+        write_tiles.push_back(tile);
+      end
+      if (ch_wr_valid === 1'b1) begin
+        write_beats++;
+        if (write_beats % 2 == 0 && write_tiles.size() > 0) begin
+          add_tile_event(EVENT_WRITE_END, write_tiles.pop_front(), $realtime);
+        end
+      end
+    end
+  end
+
+  // Read spacing of each tile at the pins, and with the tile ports
+  // monitored, TILE_CYCLES against the bench's own count, the waits for a
+  // loaded bank half and for a segment word, and each row's time in its
+  // row buffer. A tile is granted only once its previous row's second
+  // write beat has left the pins.
+  task automatic check_tile_figures();
+    realtime reads [$];
+    realtime retires [$];
+    realtime stalls [$];
+    realtime dones [$];
+    realtime halves [$];
+    realtime segments [$];
+    realtime grants [$];
+    realtime row_ends [$];
+    realtime requests [$];
+    realtime write_ends [$];
+    int      slot;
+    int      spacing;
+    int      closest;
+    int      at_rate;
+    int      own_cycles;
+    int      half_wait;
+    int      segment_wait;
+    int      buffer_wait;
+    int      grant_lead;
+    int      longest_wait;
+    int      least_lead;
+    slot = 16 / lanes;
+    for (int t = 0; t < TILES; t++) begin
+      if (!tile_mask[t]) begin
+        continue;
+      end
+      tile_event_times(EVENT_TENSOR_READ, t, reads);
+      closest = 0;
+      at_rate = 0;
+      for (int r = 1; r < reads.size(); r++) begin
+        spacing = cycles_between(reads[r - 1], reads[r]);
+        if (r == 1 || spacing < closest) begin
+          closest = spacing;
+        end
+        if (spacing <= 13) begin
+          at_rate++;
+        end
+      end
+      if (reads.size() > 1 && closest < 12) begin
+        fail($sformatf("tile %0d has two tensor reads %0d cycles apart at the pins", t, closest));
+      end
+      $display("tile %0d: %0d tensor reads, at least %0d cycles apart, %0d of them 12 or 13 cycles after the last",
+               t, reads.size(), closest, at_rate);
+    end
+
+    if (port_monitors != TILES) begin
+      $display("note: tile ports not monitored, so TILE_CYCLES is not counted again and the waits and row buffers are not measured");
+      return;
+    end
+    for (int t = 0; t < TILES; t++) begin
+      if (!tile_mask[t]) begin
+        continue;
+      end
+      tile_event_times(EVENT_RETIRE, t, retires);
+      tile_event_times(EVENT_BANK_STALL, t, stalls);
+      tile_event_times(EVENT_BLOCK_DONE, t, dones);
+      tile_event_times(EVENT_HALF_LOADED, t, halves);
+      tile_event_times(EVENT_SEGMENT, t, segments);
+      tile_event_times(EVENT_GRANT, t, grants);
+      tile_event_times(EVENT_ROW_END, t, row_ends);
+      tile_event_times(EVENT_WRITE_REQUEST, t, requests);
+      tile_event_times(EVENT_WRITE_END, t, write_ends);
+
+      // Own count: the retire window in whole slots, less the bank-queue holds in it
+      own_cycles = 0;
+      if (retires.size() > 0) begin
+        own_cycles = cycles_between(retires[0], retires[$]) + slot;
+        foreach (stalls[i]) begin
+          if (stalls[i] >= retires[0] && stalls[i] <= retires[$]) begin
+            own_cycles -= slot;
+          end
+        end
+      end
+      if (retires.size() != tile_retired[t] || own_cycles != int'(tile_cycles[t])) begin
+        fail($sformatf("tile %0d: TILE_CYCLES %0d and TILE_RETIRED %0d, the bench counts %0d cycles and %0d retires",
+                       t, tile_cycles[t], tile_retired[t], own_cycles, retires.size()));
+      end
+
+      // Block changes: the next half's last refill beat and the next segment's first word
+      half_wait    = 0;
+      segment_wait = 0;
+      for (int b = 0; b + 1 < dones.size(); b++) begin
+        if (b + 1 < halves.size() && halves[b + 1] > dones[b]) begin
+          half_wait += cycles_between(dones[b], halves[b + 1]);
+        end
+        if (b + 1 < segments.size() && segments[b + 1] > dones[b]) begin
+          segment_wait += cycles_between(dones[b], segments[b + 1]);
+        end
+      end
+
+      // Row buffers: row k is granted only after row k - 1 has left the pins
+      longest_wait = 0;
+      least_lead   = 0;
+      if (grants.size() != write_ends.size() || row_ends.size() != requests.size()) begin
+        fail($sformatf("tile %0d: %0d grants and %0d rows of four beats, %0d write requests and %0d writes sent",
+                       t, grants.size(), row_ends.size(), requests.size(), write_ends.size()));
+      end
+      for (int k = 0; k < row_ends.size() && k < requests.size(); k++) begin
+        buffer_wait = cycles_between(row_ends[k], requests[k]);
+        if (buffer_wait > longest_wait) begin
+          longest_wait = buffer_wait;
+        end
+      end
+      for (int k = 1; k < grants.size() && k <= write_ends.size(); k++) begin
+        grant_lead = cycles_between(write_ends[k - 1], grants[k]);
+        if (k == 1 || grant_lead < least_lead) begin
+          least_lead = grant_lead;
+        end
+        if (grants[k] <= write_ends[k - 1]) begin
+          fail($sformatf("tile %0d granted its row %0d of the job while its row buffer held the row before (%0d cycles after that row's last write beat)",
+                         t, k, grant_lead));
+          break;
+        end
+      end
+      $display("tile %0d: TILE_CYCLES %0d, own count %0d; %0d cycles waiting for a loaded bank half and %0d for a segment word over %0d block changes; rows held in the row buffer up to %0d cycles, each grant at least %0d cycles after the previous row's last write beat",
+               t, tile_cycles[t], own_cycles, half_wait, segment_wait, dones.size() > 0 ? dones.size() - 1 : 0,
+               longest_wait, least_lead);
+    end
+  endtask
+
+  // ==========================================================================
+  // Final delay and rows behind the tensor reads
+  // ==========================================================================
+  // In final_delay group 1 opens with an update of row 127 in the slot after
+  // group 0's last decision, which updated the same row. The row is final 33
+  // cycles after the walker passed it, and the request, grant and take of
+  // its drain add at least 9 more, so every tile holds at least 10 slots.
+  localparam int FINAL_DELAY_HOLDS = 10;
+
+  task automatic check_final_delay();
+    for (int t = 0; t < TILES; t++) begin
+      if (tile_mask[t] && tile_holds[t] < FINAL_DELAY_HOLDS) begin
+        fail($sformatf("tile %0d held %0d slots for the drain of row 127, at least %0d expected", t, tile_holds[t],
+                       FINAL_DELAY_HOLDS));
+      end
     end
   endtask
 

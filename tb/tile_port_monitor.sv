@@ -1,0 +1,89 @@
+// ============================================================================
+// tile_port_monitor.sv : tile port events for the cluster bench
+// ============================================================================
+`timescale 1ns/1ps
+
+module tile_port_monitor (
+  input logic core_clk,
+  input logic cfg_enable,
+  input logic bc_valid,
+  input logic bc_last,
+  input logic csf_valid,
+  input logic csf_last,
+  input logic drain_grant,
+  input logic drain_valid,
+  input logic sts_retire,
+  input logic sts_block_done,
+  input logic sts_bank_stall
+);
+
+  import bench_pkg::*;
+
+  // Tile number from the instance name u_tile_N
+  int tile;
+  bit segment_open;
+  int beats;
+
+  initial begin
+    string path;
+    tile = -1;
+    path = $sformatf("%m");
+    for (int i = 0; i + 7 < path.len(); i++) begin
+      if (path.substr(i, i + 6) == "u_tile_") begin
+        tile = path.getc(i + 7) - "0";
+      end
+    end
+    if (tile < 0 || tile >= TILES) begin
+      $error("tile port monitor in %s, which is not a tile of the cluster", path);
+    end else begin
+      port_monitors++;
+    end
+    segment_open = 1'b0;
+    beats        = 0;
+  end
+
+  // Inputs are sampled at the clock edge, so every event is stamped one edge
+  // after the port changed, the channel's events as well
+  always @(posedge core_clk) begin
+    if (tile >= 0 && tile < TILES) begin
+      if (cfg_enable !== 1'b1) begin
+        segment_open = 1'b0;
+        beats        = 0;
+      end
+      if (sts_retire === 1'b1) begin
+        add_tile_event(EVENT_RETIRE, tile, $realtime);
+      end
+      if (sts_bank_stall === 1'b1) begin
+        add_tile_event(EVENT_BANK_STALL, tile, $realtime);
+      end
+      if (sts_block_done === 1'b1) begin
+        add_tile_event(EVENT_BLOCK_DONE, tile, $realtime);
+      end
+      if (bc_valid === 1'b1 && bc_last === 1'b1) begin
+        add_tile_event(EVENT_HALF_LOADED, tile, $realtime);
+      end
+
+      // First word of each segment
+      if (csf_valid === 1'b1) begin
+        if (!segment_open) begin
+          add_tile_event(EVENT_SEGMENT, tile, $realtime);
+        end
+        segment_open = csf_last !== 1'b1;
+      end
+
+      if (drain_grant === 1'b1) begin
+        add_tile_event(EVENT_GRANT, tile, $realtime);
+        beats = 0;
+      end
+      if (drain_valid === 1'b1) begin
+        beats++;
+        if (beats == 4) begin
+          add_tile_event(EVENT_ROW_END, tile, $realtime);
+        end
+      end
+    end
+  end
+
+endmodule
+
+bind mttkrp_tile tile_port_monitor u_port_monitor (.*);

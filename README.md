@@ -73,13 +73,14 @@ Run every command from the repository root. Results go to `build/`.
 
 | Command | Result |
 |---|---|
-| `make test` | the test command: model self-tests, own checks on their bad inputs, bench, coverage and mutants at both levels, equivalence of the synthesized netlists against the RTL and of the routed netlists against the synthesized ones, the full flow to routed GDS at both levels with its slack and router-marker check, early sign-off, the floorplan check and the check of the cluster's feed points |
+| `make test` | the test command: model self-tests, own checks on their bad inputs, bench, coverage and mutants at both levels, the cluster bench with the tile ports monitored, equivalence of the synthesized netlists against the RTL and of the routed netlists against the synthesized ones, the full flow to routed GDS at both levels with its slack and router-marker check, early sign-off, the floorplan check and the check of the cluster's feed points |
 | `make synth` | synthesized netlists of the tile and the cluster |
 | `make final-tile final-cluster` | routed databases and GDS of both levels |
 | `make signoff` | whole sign-off of the tile, then the cluster, then the own checks (`make checks`) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and SDC of each mode of both levels in `build/handoff/`; `make check-views` reads them back (see Open) |
 | `make check-power` | flat gate-level power of the three workloads on the final netlists, with the breakdown by unit |
 | `make check-sram-enables` | each SRAM enable against the reads and writes of the gate-level bench |
+| `make check-tile-ports` | every cluster bench run with a monitor on the tile ports: `TILE_CYCLES` against the bench's own count, the row-buffer grant rule, waits for a loaded bank half |
 | `make ir-maps` | static drop maps of each rail from the sign-off runs |
 
 CI runs `make -j 3 test` (`.ci/run`). A clean clone with an empty home
@@ -142,11 +143,12 @@ only documents, run records and pictures.
   each block's header waits for the previous block's refill reads; at 238
   to 250 cycles `low_density_slow` reads 1,308 (Batna-MTTKRP Cluster
   Specification, Sections 15 and 16).
-- `drain_behind_tensor` (W9) was not built, and no assertion checks that a
-  tile is never granted while its row buffer holds a row. No run checks
-  `TILE_CYCLES` against the bench's own count (W2), prints a tile's waits
-  for a loaded bank half or its tensor read spacing (Batna-MTTKRP Cluster
-  Specification, Section 15).
+- The row-buffer grant rule (W9), `TILE_CYCLES` against the bench's own
+  count (W2) and each tile's waits for a loaded bank half are checked at the
+  tile ports by the own check `make check-tile-ports`, and not by the
+  sign-off bench, which does not reach inside the design. The sign-off
+  bench runs `drain_behind_tensor` and prints each tile's tensor read
+  spacing (Batna-MTTKRP Cluster Specification, Section 15).
 - `refill_stall` matches its prediction for credit holds of 250 cycles and
   more. At 200 cycles the tiles lose 189 slots where the formula gives 90,
   and the cause was not found.
@@ -155,11 +157,13 @@ only documents, run records and pictures.
   check also differs on the gather's bank enables and leaves 17 lane points
   undecided.
 - Mutants that survive the release benches: tile 6, 33 and 98, cluster 2,
-  11, 12 and 90 (`runs/10_closure.rst`, `runs/11_release.rst`). Cluster 12
-  (a row final a few cycles after the walker passed it) has no case that
-  shows it. The others change only macro power, the order of rows on the
-  channel, the cluster gate's timing or an unspecified latency, or one
-  row update that only an RTL assertion sees.
+  11 and 90 (`runs/10_closure.rst`, `runs/11_release.rst`). Cluster 12 (a
+  row final a few cycles after the walker passed it) survived release 1.0
+  and is caught by `final_delay`, in which tile 4 then holds 7 slots against
+  the 10 that the final delay requires (cluster mutants check of the
+  release 1.1 bench, 28 of 30 caught). The others change only macro
+  power, the order of rows on the channel, the cluster gate's timing or an
+  unspecified latency, or one row update that only an RTL assertion sees.
 - The hand-off LEF obstructs every layer over the whole outline, the
   keep-out included, and the hand-off SDC loads a procedure of the sign-off
   installation, so it does not load on its own (Batna-MTTKRP Integration
