@@ -53,11 +53,11 @@
       "+test=ring_reset",
       "+test=refill,refill_stall",
       "+test=apart_blocks,special,unbalanced",
-      "+test=low_density,small_blocks",
+      "+test=low_density,small_blocks,low_density_groups",
       "+test=drain_overlap,many_groups",
       "+test=group_change,slow_channel,low_density_slow",
       "+test=random +seed=1",
-      "+test=random,channel_error +seed=2"
+      "+test=random,channel_error,refresh +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -433,10 +433,11 @@ round.
        a channel bound of 232. ``+test=refill_stall`` withholds request
        credits for 300 cycles after each header read, which keeps the
        latency rules, and reads 1,222 with 465 idle slots a tile, as the
-       Batna-MTTKRP Cluster Specification, Section 15, predicts. No run
+       Batna-MTTKRP Cluster Specification, Section 15, predicts. At 200
+       cycles, where a header can overtake a refill once, it reads 1,436
+       with 90 idle slots, within the derived 90 to 212. No run
        checks ``TILE_CYCLES`` against the bench's own count.
-     - partly. The own count is a missing test, and the prediction fails
-       at holds of 200 cycles
+     - partly. The own count is a missing test
    * - W3
      - high
      - With one tile enabled, row 40's last update (slot at cycle 0) writes at
@@ -589,10 +590,11 @@ round.
        passes. Drain writes go after the reads (W1). Batna-MTTKRP Cluster
        Specification, Section 5.2, and Batna-MTTKRP Interface Specification,
        Section 10.
-     - ``+test=low_density`` reads 1,500. The tensor read spacing at the pins
-       is not printed, and the run has one group, so drain writes beside
-       lone-nonzero reads are not exercised (Batna-MTTKRP Cluster
-       Specification, Section 16).
+     - ``+test=low_density`` reads 1,500. ``+test=low_density_groups``
+       has drain writes beside lone-nonzero reads at a group change, and
+       holds 451 to 456 slots a tile against at least 384 derived
+       (Batna-MTTKRP Cluster Specification, Section 15). The tensor read
+       spacing at the pins is not printed.
      - partly. The spacing print is a missing test
    * - W12
      - low
@@ -690,3 +692,18 @@ review. They are listed in the following table.
        278,410 reads of the full and partial loads used. ``+test=full_load``
        reads 1,500 with no interlock hold.
      - now
+   * - I4
+     - medium
+     - A controller that holds every read for 500 cycles (a refresh) and
+       then answers the held reads back to back breaks the latency rules.
+       With lone nonzeros at tiles 0 and 1 the two tiles' reads, 6 cycles
+       apart at the pins, come back 4 cycles apart, about 19 beats a tile
+       are dropped at full stream queues and the job does not end.
+     - None in the design, whose outcome is specified. The controller must
+       hold request credits, not reads, during a refresh. Batna-MTTKRP
+       Cluster Specification, Sections 5.3 and 15, and Batna-MTTKRP
+       Integration Notes, Section 6.2.
+     - ``+test=refresh``: ``partial_load`` and ``full_load`` keep every
+       queue and match, and the lone-nonzero case sets ``CH_ERRORS`` to
+       0x300, after which a core reset and a job are clean.
+     - now. The chip's controller must confirm the rule

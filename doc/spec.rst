@@ -672,8 +672,10 @@ The reads of each kind are limited as shown in the following table.
        free at the start of a job, and one returns each time every enabled
        tile has pulsed ``sts_block_done``
    * - header
-     - the refill and every enabled tile's segment of the previous header
-       have started, so headers run one sequence ahead of the refills
+     - the refill engine and every enabled tile's segment engine have
+       taken the previous header's work, so headers run one sequence ahead
+       of the refills. A refill counts as taken while it still waits for
+       its token, and a segment while it waits for a CSF half
 
 Burst k of a segment lands in word 8 (k mod 32) of the tile's CSF half
 h0 + floor(k/32), counted in turn from the half h0 that follows the previous
@@ -776,6 +778,17 @@ finds its queue full is then dropped, and ``STATUS.ch_error`` and the
 tile's bit of ``CH_ERRORS`` are set until the next start or core reset. The
 job's results are then undefined, and it may not end, so the host resets
 the core.
+
+A refresh must keep these rules. A controller that holds accepted reads
+through a refresh and then answers them back to back at the channel rate
+breaks the first two, and with lone nonzeros at two tiles it overflows
+both stream queues (Section 15). During a refresh the controller must
+therefore hold request credits, not reads. It returns no request credit
+from the time at which a read could no longer be answered within the
+rules before the refresh, answers every read that it has accepted within
+them, and returns the held credits after the refresh. The cluster then
+only waits, results stay correct, and a credit hold of H cycles costs the
+throughput that Section 15 derives for ``refill_stall``.
 
 A tile of lone nonzeros holds its rate when the next segment has arrived
 before the walker has read the current one. The next segment's half is free
@@ -1691,17 +1704,18 @@ after the write's last beat. It grants 84 request credits and 63 write-beat
 credits, and returns them only while ``ch_link_up`` is high. Reads that it
 has accepted before ``ch_link_up`` falls complete at their drawn latency.
 The model checks the latency range and the 12-cycle rule on every read it
-answers, and it fails a run in which the cluster issues two requests in two
-consecutive cycles, a request without a request credit, a write without two
-write-beat credits, or a request while ``ch_link_up`` is low, and one in
-which a beat of a read issued before a core reset arrives after
-``ch_link_up`` has risen. The consecutive beats and the write turnaround
-hold by construction and are not checked again.
+answers, except in the fault modes of ``channel_error`` and ``refresh``,
+which break them on purpose, and it fails a run in which the cluster issues
+two requests in two consecutive cycles, a request without a request credit,
+a write without two write-beat credits, or a request while ``ch_link_up``
+is low, and one in which a beat of a read issued before a core reset
+arrives after ``ch_link_up`` has risen. The consecutive beats and the write
+turnaround hold by construction and are not checked again.
 
 After every job the cluster bench compares every output row with the model
 and checks that each row of an enabled tile was written exactly once and
 nothing else was written. It reads ``CH_ERRORS`` and fails unless it is 0,
-except in ``channel_error``, and checks that ``TILE_RETIRED`` equals
+except in ``channel_error`` and ``refresh``, and checks that ``TILE_RETIRED`` equals
 ``TILE_NZ``, that the retired and held slots fit in ``TILE_CYCLES`` and that
 ``JOB_CYCLES`` lies between the bench's own bounds. The runs of the two
 benches are listed in the following table. Each is selected with
@@ -1830,10 +1844,23 @@ benches are listed in the following table. Each is selected with
      - cluster
      - the ``low_density`` image at the assumed controller, which returns no
        request credit for 300 cycles after each header read and keeps every
-       latency rule. Every tile's ``TILE_STALLS`` and ``TILE_HOLDS`` must be
-       0, its idle slots must lie within 16 of the prediction below, and the
-       figure within 1% of it. It reads 1,222 with 465 idle slots a tile,
-       as predicted
+       latency rule, then again at 200 cycles. Every tile's ``TILE_STALLS``
+       and ``TILE_HOLDS`` must be 0, and its idle slots and the figure must
+       lie within the prediction below. It reads 1,222 with 465 idle slots a
+       tile at 300 cycles, as predicted, and 1,436 with 90 at 200 cycles,
+       where 90 to 212 are predicted
+   * - ``low_density_groups``
+     - cluster
+     - two groups of four ``low_density`` blocks, so that the group changes
+       with lone nonzeros. Every tile must hold at least 384 slots, as
+       derived below. It reads 1,038 with 451 to 456 held slots a tile
+   * - ``refresh``
+     - cluster
+     - a 500-cycle refresh that holds every read and then answers the held
+       reads back to back, in ``partial_load``, ``full_load`` and the
+       ``low_density`` image at tiles 0 and 1. The first two keep every
+       queue and match. The third sets ``CH_ERRORS`` to 0x300 and does not
+       end, as described below, and a core reset and a job follow it
    * - ``channel_error``
      - cluster
      - the controller model holds one read of tile 0 and answers the reads
@@ -1852,7 +1879,7 @@ benches are listed in the following table. Each is selected with
 
 Lone nonzeros at a long latency are bound by the chain of block headers.
 The header of sequence s + 1 is requested only once the refill and every
-segment of sequence s have started (Section 5.2), and the segments of
+segment of sequence s have been taken up (Section 5.2), and the segments of
 s + 1 are requested only after that header has arrived. At the pins the
 first tensor read of a block follows its header request by L + 6 cycles.
 The block's T tensor reads then take every request slot, its R refill
@@ -1876,15 +1903,88 @@ gives alone.
 The ``refill_stall`` controller returns no request credit for H cycles
 after each header read. The previous block's reads hold nearly every
 credit at that time, so the block's reads go out once the hold ends, and
-the next header follows them. For holds of 250 cycles or more, each block
-change waits H + 2 (T + R) - 4 N cycles, where N is the nonzeros a tile a
-block, and every wait shows as idle slots in the counted window. At
-H = 300 this is 124 cycles a change, 465 idle slots a tile over the 15
-changes, and a figure of 6 x 1000 x 2,048 / (4 x (2,048 + 465)) = 1,222.
-The prediction was checked at holds of 250 to 500 cycles, where it matched
-within one slot. At a hold of 200 cycles the tiles lose 189 slots where
-the formula gives 90, and the bench fails (``+withhold=200`` selects that
-hold).
+the next header follows them. Block s + 1 therefore arrives
+
+    P = H + 2 (T + R)
+
+cycles after block s, where T and R are the tensor and refill reads of
+block s + 1, and each block change waits W = P - 4 N cycles when W is
+positive, where N is the tile's nonzeros in block s. Every wait shows as
+idle slots in the counted window. At H = 300 this is 124 cycles a change,
+465 idle slots a tile over the 15 changes, and a figure of 6 x 1000 x
+2,048 / (4 x (2,048 + 465)) = 1,222. The run reads 1,222 with 465 idle
+slots a tile, and trials at holds of 210 to 500 cycles (``+withhold``)
+matched within one slot.
+
+That order needs the refill token of block s + 1 when header s + 1 lands,
+that is, the tiles must have finished block s - 1 by then. Block s - 1
+starts when its refill has landed, L + 26 cycles after the refill's last
+request in the ``refill_stall`` runs, and ends 4 N cycles later. Header
+s + 1 leaves P cycles after that request, right behind the refill of
+block s, and lands L + 1 cycles later. The token is therefore in time
+when W is at least about 26 cycles plus the latency of the refill read
+less that of the header, which is certain from 38 cycles with latencies
+drawn over 12 cycles. A job at W = 24 missed it by 2 cycles. With
+less margin the refill engine can still wait for its token when the next
+header is chosen. The header then takes the offer register for refill
+and header reads first (Section 5.2), and the refill of block s + 1 waits
+for that header's hold and for the tensor reads of block s + 2, H + 2 T
+cycles more. This happens at most once in a job, since afterwards each
+header leaves before the refill it precedes is ready, and the period
+stays P. The tiles win part of it back, because the two changes after it
+and the last block, which has no header behind it, do not wait, so over
+C block changes the loss is about
+
+    (C - 3) W + H + 2 T
+
+cycles, 194 slots a tile at H = 200 against 90 without the overtaking.
+The run at H = 200 lost 189 slots in one job (``+withhold=200``) and 90 in
+another, with W = 24 cycles, inside the margin. The bench therefore
+checks the idle slots against the first formula within 16 slots when W is
+at least 38 cycles, and otherwise between that figure and (H + 2 T) / 4
+slots more, 212 at H = 200. Trials at holds of 150 to 200 cycles lost 25
+to 189 slots a tile, inside these bounds.
+
+With lone nonzeros every slot of a group's last block updates a row, so
+the drain gets no slot in that block (Section 7.2). The next group's first
+block updates its rows in ascending order, one a slot, and each update
+waits until D has passed its row (Section 7.3). A row is then drained only
+in a slot that the walker holds, and a tile's drain takes at least 14
+cycles a row. A drain read starts only in the read cycles of a slot, so
+the loop takes at least four slots at LANES = 4, one of which is the row's
+update. The first block of the next group therefore holds at least three
+slots a row, 384 a tile, and a group change of lone nonzeros costs at
+least 1,536 cycles a tile. The six tiles drain together beside that
+block's reads, 768 writes and 168 reads in about 2,300 cycles, and a row
+that waits for the write port (Section 5.2) lengthens the loop. The
+``low_density_groups`` run, two groups of four ``low_density`` blocks,
+holds 451 to 456 slots a tile at its one change, 3.5 a row, and reads
+1,038 with a wall-clock rate of 709, where the one-group ``low_density``
+job reads 1,500. A job of G groups of such blocks loses about 450 (G - 1)
+slots a tile. The bench fails when a tile holds fewer than 384.
+
+The ``refresh`` run holds every read for 500 cycles (333 ns), 3,000
+cycles after the start, and the controller model then answers the held
+reads in request order at one beat a cycle, at latencies of up to 662
+cycles. That breaks the first two rules of Section 5.3, because the later
+reads come back sooner, counted from their requests, than the ones held
+longest. In ``partial_load`` (56 reads held) and ``full_load`` (84 held)
+the reads of one tile were requested with refill reads or other tiles'
+reads between them, so they still arrive at least 12 cycles apart. The
+fullest stream queue then holds 13 words by the bench's count at the
+pins, no beat is dropped, ``CH_ERRORS`` stays 0, the figures stay 500 and
+1,500 with ``JOB_CYCLES`` within 7 cycles of a run without the refresh,
+and every row matches. The held reads of the ``low_density`` image with
+tile mask 0x03 are the two tiles' tensor reads, 6 cycles apart at the
+pins, which come back 4 cycles apart. Each tile's queue fills, about 19
+beats a tile find it full and are dropped, ``CH_ERRORS`` reads 0x300 and
+``STATUS`` 0x0000000D (busy, ``ch_link_up`` and ``ch_error``), and the
+job does not end. The host sees ``STATUS.ch_error`` and never
+``STATUS.done``, and resets the core, after which ``CH_ERRORS`` reads 0
+and the next job is exact. This is the outcome that Section 5.3
+specifies, and the run fails if the lone-nonzero case drops no beat, if
+a tile outside the mask is flagged, or if a job without a channel error
+does not end or differs.
 
 The bench cannot look inside the design, so the interlock rules are also
 checked by assertions in the RTL, which end any run of either bench that
@@ -1950,8 +2050,10 @@ The points below are open.
        measured, and the other figures of Sections 4 and 5 are derived
    * - ``refill_stall``
      - built as credits withheld after each header read. The counted
-       window includes the waits, and the idle slots match the prediction
-       of Section 15 within one slot from holds of 250 cycles up
+       window includes the waits, and the idle slots match the first
+       prediction of Section 15 within one slot from holds of 210 cycles
+       up. Below a margin of 38 cycles a header can overtake a refill once,
+       and the bench then checks only the bounds of Section 15
    * - lone nonzeros above 170 cycles
      - the header chain of Section 15 limits ``low_density`` to 1,308 at
        250 cycles. Reading the next header before the refill of the
@@ -1971,10 +2073,11 @@ The points below are open.
    * - channel controller rules
      - the chip's channel controller must confirm that it answers within 150
        to 250 cycles, never more than 12 cycles sooner than an earlier read,
-       including after a refresh, and with the two beats of a read on
-       consecutive cycles. A controller that returns reads delayed by a
-       refresh back to back breaks the second rule when the reads of one
-       tile lie close together in request order
+       and with the two beats of a read on consecutive cycles, and that it
+       holds request credits rather than reads during a refresh (Section
+       5.3). A controller that returns reads held by a refresh back to back
+       overflows the stream queues of lone nonzeros at two tiles
+       (``refresh``, Section 15)
    * - controller write turnaround
      - the controller must confirm that it returns a write's request slot
        and both write-beat slots within 40 cycles of the write's last beat,
@@ -1986,10 +2089,11 @@ The points below are open.
    * - drain with lone nonzeros over several groups
      - when every slot of a group's last block ends a slice, the drain gets
        no slot until the next group holds the walker, so the drain and the
-       next group then alternate, the held slots are counted, and drain
-       writes then share the channel with lone-nonzero tensor reads. No run
-       has lone nonzeros over a group change, so this loss is neither
-       derived nor measured (``low_density`` is one group)
+       next group then alternate. Section 15 derives at least 384 held
+       slots a tile a change, and ``low_density_groups`` holds 451 to 456
+       and reads 1,038. Draining rows in the slots that the last block
+       leaves free is not possible with lone nonzeros, and no change is
+       designed
    * - partial-load margin
      - the partial load reads 41.3% of full load against 45%. A clock gate
        for each tile's share of the stream queues and the broadcast stages

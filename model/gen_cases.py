@@ -542,6 +542,21 @@ def case_stream_burst(rng):
                     tile_mask=0b000001, balance=False)
 
 
+def case_low_density_groups(rng):
+    # The low_density records over two groups of four blocks, so that a group
+    # changes while every slot of the last block ends a slice
+    shape = (2 * GROUP_ROWS, 48, 48)
+    nonzeros = []
+    for i in range(shape[0]):
+        for b_start, b_rows, c_start, c_rows in block_list(shape, 24):
+            nonzeros.append((i, b_start + rng.randrange(b_rows), c_start + rng.randrange(c_rows),
+                             random_value(rng, 3)))
+    return "Low density over a group change: two groups of four blocks of lone nonzeros, 128 a tile " \
+        "a block in segments of 24 bursts.", \
+        build_image(shape, nonzeros, random_rows(rng, shape[1], 3), random_rows(rng, shape[2], 3),
+                    block_rows=24)
+
+
 CASES = {
     "full_load": (1, case_full_load),
     "partial_load": (1, case_partial_load),
@@ -566,6 +581,7 @@ CASES = {
     "heavy_slice": (19, case_heavy_slice),
     "small_blocks_90": (20, case_small_blocks_90),
     "small_blocks_140": (21, case_small_blocks_140),
+    "low_density_groups": (22, case_low_density_groups),
 }
 
 

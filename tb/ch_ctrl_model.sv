@@ -44,6 +44,8 @@ module ch_ctrl_model
   int unsigned withhold_first;
   int unsigned withhold_count;
   int unsigned withhold_cycles;
+  int unsigned refresh_start;
+  int unsigned refresh_cycles;
   bit          checks_on;
 
   // ==========================================================================
@@ -69,6 +71,8 @@ module ch_ctrl_model
   int unsigned last_request_cycle;
   int unsigned stale_beats;
   int unsigned withholds;
+  int unsigned refresh_held;
+  int unsigned refresh_last_beat;
 
   // ==========================================================================
   // Queues
@@ -115,6 +119,10 @@ module ch_ctrl_model
     withhold_cycles       = 0;
     withhold_until        = 0;
     withholds             = 0;
+    refresh_start         = 0;
+    refresh_cycles        = 0;
+    refresh_held          = 0;
+    refresh_last_beat     = 0;
     checks_on             = 1'b0;
     errors                = 0;
     rule_breaks           = 0;
@@ -188,6 +196,21 @@ module ch_ctrl_model
     withholds       = 0;
   endtask
 
+  // A refresh from the given cycle on sends no read beat for the given
+  // cycles. The reads held by it then follow in request order, back to back.
+  task automatic set_refresh(input int unsigned start, input int unsigned cycles);
+    refresh_start     = start;
+    refresh_cycles    = cycles;
+    refresh_held      = 0;
+    refresh_last_beat = 0;
+    latency_ceiling   = 0;
+    rule_breaks       = 0;
+  endtask
+
+  function automatic bit in_refresh();
+    return refresh_cycles > 0 && cycle >= refresh_start && cycle < refresh_start + refresh_cycles;
+  endfunction
+
   task automatic clear_memory();
     for (int i = 0; i < MEM_BURSTS; i++) begin
       mem[i] = '0;
@@ -217,7 +240,7 @@ module ch_ctrl_model
   // A broken latency rule is the model's own fault, expected only in a fault mode
   task automatic rule_broken(input string text);
     rule_breaks++;
-    if (hold_cycles == 0) begin
+    if (hold_cycles == 0 && refresh_cycles == 0) begin
       report_error(text);
     end else if (rule_breaks <= 3) begin
       $display("channel fault mode: %s (cycle %0d)", text, cycle);
@@ -399,7 +422,15 @@ module ch_ctrl_model
 
     // Read beats in request order, the two beats of a read on consecutive
     // cycles. The controller cannot be stalled.
-    if (read_queue.size() > 0) begin
+    if (in_refresh()) begin
+      foreach (read_queue[i]) begin
+        if (read_queue[i].due <= cycle) begin
+          read_queue[i].due = refresh_start + refresh_cycles;
+          refresh_held++;
+        end
+      end
+    end
+    if (read_queue.size() > 0 && !(in_refresh() && read_beat_index == 0)) begin
       // A gap before beat 0 is drawn only while the read stays in its window
       if (read_beat_index == 0 && cycle >= read_queue[0].due && (next_random(random_state) % 100) < gap_percent &&
           cycle + 2 <= read_queue[0].requested + latency_min + latency_spread) begin
@@ -421,6 +452,9 @@ module ch_ctrl_model
         rd_data         <= mem[read_queue[0].addr][511:256];
         read_beat_index = 0;
         beats_sent++;
+        if (refresh_cycles > 0 && read_queue[0].due == refresh_start + refresh_cycles) begin
+          refresh_last_beat = cycle;
+        end
         if (!read_queue[0].stale && link_up) begin
           req_returns_pending++;
         end

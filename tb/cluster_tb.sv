@@ -41,6 +41,14 @@ module cluster_tb;
   // Request credits held back after each header read in refill_stall
   localparam int STALL_CYCLES = 300;
 
+  // A shorter hold, and the cycles by which the tiles must leave block s-1
+  // before header s+1 lands at equal latencies, from refill_stall
+  localparam int STALL_SHORT_CYCLES = 200;
+  localparam int TOKEN_MARGIN       = 26;
+
+  // Held slots of one lone-nonzero group change, three for each of 128 rows
+  localparam int LONE_DRAIN_HOLDS = 384;
+
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
@@ -1082,43 +1090,85 @@ module cluster_tb;
   // Each header read stops the request credits for withhold_cycles, so the
   // block's tensor and refill reads go out when the hold ends and the next
   // header follows them. Every block change then waits for the hold plus two
-  // cycles a read, less the block's own slots.
+  // cycles a read of the next block, less the block's own slots. That order
+  // holds while the tiles have left block s-1 before header s+1 lands, so
+  // that refill s+1 finds its token. With less margin the next header can
+  // take the offer register first, once, and refill s+1 then also waits for
+  // that header's hold and the next block's tensor reads.
   task automatic check_credit_holds();
     logic [511:0] header;
     int unsigned  slot;
-    int unsigned  reads;
+    int unsigned  blocks;
+    int unsigned  reads [$];
+    int unsigned  tensor_reads;
+    int           margin;
+    int           least_margin;
     int           wait_cycles;
-    int           expected_slots;
+    int           expected_slots [0:TILES-1];
+    int           overtake_slots;
     int           slots;
+    bit           exact;
     real          expected_figure;
-    slot   = 16 / lanes;
-    header = u_channel.mem[32'(tensor_base)];
-    reads  = header[32 * HEADER_B_PAIRS +: 32] + header[32 * HEADER_C_PAIRS +: 32];
-    for (int t = 0; t < TILES; t++) begin
-      reads += header[32 * header_segment_bursts(t) +: 16];
+    real          lowest_figure;
+    slot         = 16 / lanes;
+    blocks       = num_groups * num_blocks;
+    tensor_reads = 0;
+    for (int unsigned s = 0; s < blocks; s++) begin
+      header = u_channel.mem[32'(tensor_base) + s];
+      reads.push_back(header[32 * HEADER_B_PAIRS +: 32] + header[32 * HEADER_C_PAIRS +: 32]);
+      for (int t = 0; t < TILES; t++) begin
+        reads[s] += header[32 * header_segment_bursts(t) +: 16];
+        tensor_reads += header[32 * header_segment_bursts(t) +: 16];
+      end
     end
-    wait_cycles     = int'(withhold_cycles) + 2 * int'(reads) - int'(slot * nnz_tile[0] / (num_groups * num_blocks));
-    expected_slots  = int'(num_groups * num_blocks - 1) * wait_cycles / int'(slot);
+
+    // Waits of each tile at the mean block of its own nonzeros
+    least_margin = 1 << 30;
+    for (int t = 0; t < TILES; t++) begin
+      expected_slots[t] = 0;
+      for (int unsigned s = 1; s < blocks; s++) begin
+        margin = int'(withhold_cycles) + 2 * int'(reads[s]) - int'(slot * nnz_tile[t] / blocks);
+        if (tile_mask[t] && margin < least_margin) begin
+          least_margin = margin;
+        end
+        wait_cycles = margin > 0 ? margin : 0;
+        expected_slots[t] += wait_cycles;
+      end
+      expected_slots[t] = expected_slots[t] / int'(slot);
+    end
+    exact          = least_margin >= TOKEN_MARGIN + LATENCY_SPREAD;
+    overtake_slots = exact ? 0 : (int'(withhold_cycles) + 2 * int'(tensor_reads / blocks)) / int'(slot);
+
     expected_figure = 0.0;
-    if (u_channel.withholds != num_groups * num_blocks) begin
-      fail($sformatf("%0d credit holds for %0d headers", u_channel.withholds, num_groups * num_blocks));
+    lowest_figure   = 0.0;
+    if (u_channel.withholds != blocks) begin
+      fail($sformatf("%0d credit holds for %0d headers", u_channel.withholds, blocks));
     end
     for (int t = 0; t < TILES; t++) begin
+      if (!tile_mask[t]) begin
+        continue;
+      end
       slots = int'(tile_cycles[t] / slot) - int'(tile_retired[t]) - int'(tile_holds[t]);
       if (tile_stalls[t] != 0 || tile_holds[t] != 0) begin
         fail($sformatf("tile %0d held %0d slots for a bank queue and %0d for the interlock behind credit holds", t,
                        tile_stalls[t], tile_holds[t]));
       end
-      if (slots > expected_slots + int'(num_blocks) || slots < expected_slots - int'(num_blocks)) begin
-        fail($sformatf("tile %0d has %0d idle slots, %0d expected within %0d", t, slots, expected_slots, num_blocks));
+      if (slots > expected_slots[t] + overtake_slots + int'(num_blocks) ||
+          slots < expected_slots[t] - int'(num_blocks)) begin
+        fail($sformatf("tile %0d has %0d idle slots, %0d to %0d expected within %0d", t, slots, expected_slots[t],
+                       expected_slots[t] + overtake_slots, num_blocks));
       end
-      expected_figure += 1000.0 * real'(nnz_tile[t]) / real'(slot * (nnz_tile[t] + expected_slots));
+      expected_figure += 1000.0 * real'(nnz_tile[t]) / real'(slot * (nnz_tile[t] + expected_slots[t]));
+      lowest_figure   += 1000.0 * real'(nnz_tile[t]) / real'(slot * (nnz_tile[t] + expected_slots[t] + overtake_slots));
     end
-    if (real'(figure) > 1.01 * expected_figure || real'(figure) < 0.99 * expected_figure) begin
-      fail($sformatf("nonzeros_per_kcycle %0d, %0.0f expected within 1%%", figure, expected_figure));
+    if (real'(figure) > 1.01 * expected_figure || real'(figure) < 0.99 * lowest_figure) begin
+      fail($sformatf("nonzeros_per_kcycle %0d, %0.0f to %0.0f expected within 1%%", figure, lowest_figure,
+                     expected_figure));
     end
-    $display("refill stall: %0d cycles of credit hold after each of %0d headers, %0d reads a block, %0d idle slots a tile and nonzeros_per_kcycle %0.0f expected",
-             withhold_cycles, u_channel.withholds, reads, expected_slots, expected_figure);
+    $display("refill stall: %0d cycles of credit hold after each of %0d headers, %0d reads in block 1, %0d idle slots in tile 0 and nonzeros_per_kcycle %0.0f expected, least margin %0d cycles%s",
+             withhold_cycles, u_channel.withholds, reads[blocks > 1 ? 1 : 0], expected_slots[0], expected_figure,
+             least_margin, exact ? "" : $sformatf(", up to %0d more slots and a figure down to %0.0f where a header overtakes a refill",
+                                                  overtake_slots, lowest_figure));
   endtask
 
   task automatic require_holds(input bit wanted);
@@ -1262,6 +1312,203 @@ module cluster_tb;
   endtask
 
   // ==========================================================================
+  // Refresh: reads held, then answered back to back
+  // ==========================================================================
+  localparam int REFRESH_CYCLES = 500;
+  localparam int REFRESH_DELAY  = 3000;
+  localparam int REFRESH_WAIT   = 4000;
+  localparam int REFRESH_LIMIT  = 60000;
+
+  int          burst_tile [0:MEM_BURSTS-1];
+  logic [27:0] read_order [$];
+  bit          refresh_watch;
+  bit          refresh_track;
+  int unsigned refresh_words [0:TILES-1];
+  int unsigned refresh_drops [0:TILES-1];
+  int unsigned refresh_peak [0:TILES-1];
+
+  int unsigned refresh_delay;
+
+  // Another refresh time for a trial with +refresh_delay
+  initial begin
+    refresh_watch = 1'b0;
+    refresh_track = 1'b0;
+    refresh_delay = REFRESH_DELAY;
+    void'($value$plusargs("refresh_delay=%d", refresh_delay));
+  end
+
+  // Tile of every tensor burst of the loaded case, -1 for other bursts
+  task automatic map_segments();
+    logic [511:0] header;
+    int unsigned  first;
+    int unsigned  length;
+    for (int i = 0; i < MEM_BURSTS; i++) begin
+      burst_tile[i] = -1;
+    end
+    for (int unsigned s = 0; s < num_groups * num_blocks; s++) begin
+      header = u_channel.mem[32'(tensor_base) + s];
+      for (int t = 0; t < TILES; t++) begin
+        first  = header[32 * header_segment_address(t) +: 28];
+        length = header[32 * header_segment_bursts(t) +: 16];
+        for (int unsigned b = first; b < first + length && b < MEM_BURSTS; b++) begin
+          burst_tile[b] = t;
+        end
+      end
+    end
+  endtask
+
+  // Stream queue of each tile as the pins show it: four words a tensor beat
+  // in, one word a cycle out, sixteen words held at most. Its pipeline lies
+  // outside the count, so a drop it finds is an estimate.
+  always @(posedge core_clk) begin
+    logic [27:0] address;
+    if (!ch_link_up || !refresh_track) begin
+      read_order.delete();
+    end else begin
+      if (ch_req_valid && !ch_req_write) begin
+        read_order.push_back(ch_req_addr);
+      end
+      for (int t = 0; t < TILES; t++) begin
+        if (refresh_words[t] > 0) begin
+          refresh_words[t]--;
+        end
+      end
+      if (ch_rd_valid && read_order.size() > 0) begin
+        address = read_order[0];
+        if (refresh_watch && burst_tile[address] >= 0) begin
+          if (refresh_words[burst_tile[address]] + 4 > 16) begin
+            refresh_drops[burst_tile[address]]++;
+          end else begin
+            refresh_words[burst_tile[address]] += 4;
+          end
+          if (refresh_words[burst_tile[address]] > refresh_peak[burst_tile[address]]) begin
+            refresh_peak[burst_tile[address]] = refresh_words[burst_tile[address]];
+          end
+        end
+        if (u_channel.read_beat_index == 0) begin
+          void'(read_order.pop_front());
+        end
+      end
+    end
+  end
+
+  // A refresh in mid-job holds every read for REFRESH_CYCLES, and the
+  // controller then answers the held reads in request order at the channel
+  // rate, against the 12-cycle rule. The host sees STATUS and CH_ERRORS.
+  task automatic refresh_run(input string name, input logic [5:0] mask, input bit drop_expected);
+    logic [31:0] status;
+    logic [31:0] errors_read;
+    bit          error;
+    bit          answered;
+    bit          ended;
+    int unsigned drops;
+    longint      limit;
+    longint      refresh_at;
+    logic [5:0]  drop_tiles;
+    load_case(name);
+    map_segments();
+    if (mask != 6'h0) begin
+      tile_mask = mask;
+    end
+    for (int t = 0; t < TILES; t++) begin
+      refresh_words[t] = 0;
+      refresh_drops[t] = 0;
+      refresh_peak[t]  = 0;
+    end
+    program_job();
+    refresh_track = 1'b1;
+    start_job();
+    phase = {"refresh ", name};
+    while (core_cycle < start_cycle + refresh_delay) begin
+      @(posedge core_clk);
+    end
+    refresh_at = core_cycle;
+    u_channel.set_refresh(u_channel.cycle + 1, REFRESH_CYCLES);
+    refresh_watch = 1'b1;
+
+    // Poll as a host does, until the job ends or the wait runs out
+    status = '0;
+    limit  = start_cycle + REFRESH_LIMIT;
+    while (status[1] !== 1'b1 && core_cycle < limit) begin
+      u_ring.access(1'b0, REG_STATUS, '0, EXPECT_OK, 1'b0, '0, 1'b0, status, error, answered);
+      if (core_cycle > refresh_at + REFRESH_CYCLES && status[3] === 1'b1 && limit > core_cycle + REFRESH_WAIT) begin
+        limit = core_cycle + REFRESH_WAIT;
+      end
+    end
+    ended         = status[1] === 1'b1;
+    refresh_watch = 1'b0;
+    refresh_track = 1'b0;
+    done_cycle    = core_cycle;
+    u_ring.read_register(REG_CH_ERRORS, errors_read, 1'b0);
+    drops      = 0;
+    drop_tiles = '0;
+    for (int t = 0; t < TILES; t++) begin
+      drops += refresh_drops[t];
+      drop_tiles[t] = refresh_drops[t] > 0;
+      if (tile_mask[t]) begin
+        $display("refresh %s: tile %0d stream queue peak %0d words, %0d beats into a full queue by the pin timing, CH_ERRORS bit %0d",
+                 name, t, refresh_peak[t], refresh_drops[t], errors_read[8 + t]);
+      end
+    end
+    $display("refresh %s: %0d reads held %0d cycles from job cycle %0d, answered back to back until job cycle %0d, latency up to %0d cycles",
+             name, u_channel.refresh_held, REFRESH_CYCLES, refresh_at - start_cycle,
+             longint'(u_channel.refresh_last_beat) - longint'(u_channel.cycle) + core_cycle - start_cycle,
+             u_channel.max_latency_seen);
+    if (ended) begin
+      $display("refresh %s: STATUS 0x%08h, CH_ERRORS 0x%08h, job ended after %0d cycles", name, status, errors_read,
+               core_cycle - start_cycle);
+    end else begin
+      $display("refresh %s: STATUS 0x%08h, CH_ERRORS 0x%08h, job still busy after %0d cycles", name, status,
+               errors_read, core_cycle - start_cycle);
+    end
+
+    // What the specification promises of a dropped beat
+    if (u_channel.rule_breaks == 0) begin
+      fail("the refresh kept the latency rules");
+    end
+    if (drop_expected && errors_read[13:8] == 6'h0) begin
+      fail("no stream queue overflow after a refresh with lone nonzeros at two tiles");
+    end
+    if (errors_read[13:8] != 6'h0 && status[3] !== 1'b1) begin
+      fail("CH_ERRORS set without STATUS.ch_error");
+    end
+    if ((errors_read[13:8] & ~tile_mask) != 6'h0) begin
+      fail($sformatf("CH_ERRORS 0x%08h names a tile outside the mask", errors_read));
+    end
+    if (errors_read[13:8] != drop_tiles) begin
+      $display("note: the pin estimate puts beats into a full queue in tiles %06b, CH_ERRORS in %06b",
+               drop_tiles, errors_read[13:8]);
+    end
+    if (errors_read == 32'h0) begin
+      u_channel.set_refresh(0, 0);
+      if (!ended) begin
+        fail("job did not end after a refresh with no channel error");
+      end else begin
+        job_active = 1'b0;
+        check_memory();
+        check_counters();
+      end
+      return;
+    end
+
+    // The host resets the core after a channel error, then starts again
+    #(core_period_ns * 0.37);
+    phase      = {"core reset after a refresh ", name};
+    core_rst_n = 1'b0;
+    core_cycles(20);
+    job_active = 1'b0;
+    u_channel.set_refresh(0, 0);
+    #(core_period_ns * 0.52);
+    core_rst_n = 1'b1;
+    #(ring_side_lag());
+    wait_link();
+    u_ring.check_register(REG_CH_ERRORS, 32'h0, 1'b0);
+    u_ring.check_register(REG_STATUS, STATUS_IDLE, 1'b0);
+    phase = {"job after a refresh ", name};
+    run_case("small");
+  endtask
+
+  // ==========================================================================
   // Runs
   // ==========================================================================
   task automatic run_test();
@@ -1292,6 +1539,8 @@ module cluster_tb;
       "many_groups":   cases = '{"many_groups"};
       "group_change":  cases = '{"group_change"};
       "small_blocks":  cases = '{"small_blocks_90", "small_blocks_140"};
+      "low_density_groups": cases = '{"low_density_groups"};
+      "refresh":       cases.delete();
       default: begin
         fail({"unknown test ", test_name});
         finish_run();
@@ -1319,6 +1568,11 @@ module cluster_tb;
     end
     if (test_name == "channel_error") begin
       channel_error_run();
+    end
+    if (test_name == "refresh") begin
+      refresh_run("partial_load", 6'h0, 1'b0);
+      refresh_run("full_load", 6'h0, 1'b0);
+      refresh_run("low_density", 6'h03, 1'b1);
     end
 
     foreach (cases[i]) begin
@@ -1362,6 +1616,29 @@ module cluster_tb;
           fail($sformatf("tile %0d held %0d slots for a full bank write queue", t, tile_stalls[t]));
         end
       end
+    end
+
+    // A shorter hold, at which a header can overtake a refill once
+    if (test_name == "refill_stall" && !$test$plusargs("withhold")) begin
+      withhold_cycles = STALL_SHORT_CYCLES;
+      run_case("low_density");
+      $display("refill stall: nonzeros_per_kcycle %0d at a hold of %0d cycles", figure, withhold_cycles);
+      check_credit_holds();
+      u_channel.set_withhold(0, 0, 0);
+      withhold_cycles = STALL_CYCLES;
+    end
+
+    // With lone nonzeros the drain takes a slot only when the walker holds
+    // one, and a row takes at least 14 cycles, four slots, a tile
+    if (test_name == "low_density_groups") begin
+      for (int t = 0; t < TILES; t++) begin
+        if (tile_mask[t] && tile_holds[t] < LONE_DRAIN_HOLDS) begin
+          fail($sformatf("tile %0d held %0d slots at a lone-nonzero group change, at least %0d expected", t,
+                         tile_holds[t], LONE_DRAIN_HOLDS));
+        end
+      end
+      $display("lone group change: nonzeros_per_kcycle %0d, wall clock %0.0f a kcycle, %0d held slots in tile 0 against at least %0d",
+               figure, 1000.0 * real'(nnz_total) / real'(job_cycles), tile_holds[0], LONE_DRAIN_HOLDS);
     end
 
     // The paced refill tail keeps every bank queue low at a fixed latency,

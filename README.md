@@ -147,9 +147,18 @@ only documents, run records and pictures.
   `TILE_CYCLES` against the bench's own count (W2), prints a tile's waits
   for a loaded bank half or its tensor read spacing (Batna-MTTKRP Cluster
   Specification, Section 15).
-- `refill_stall` matches its prediction for credit holds of 250 cycles and
-  more. At 200 cycles the tiles lose 189 slots where the formula gives 90,
-  and the cause was not found.
+- `refill_stall` matches its prediction within one slot for credit holds
+  of 210 cycles and more. Below a margin of 38 cycles a header can overtake
+  a refill once, and the bench checks only the derived bounds (90 to 212
+  idle slots a tile at 200 cycles, where jobs lost 189 and 90).
+- A group change with lone nonzeros holds about 450 slots a tile, because
+  the drain gets no slot in a last block whose every slot updates a row;
+  `low_density_groups` reads 1,038 (Batna-MTTKRP Cluster Specification,
+  Section 15).
+- The chip's channel controller must hold request credits, not reads,
+  during a refresh. Held reads answered back to back overflow the stream
+  queues of lone nonzeros at two tiles (`refresh`, Batna-MTTKRP Integration
+  Notes, Section 6.2).
 - The tile's `[[retimed]]` list stays at whole units. A list of five
   registers passed the `rtl` check on the frozen RTL; on the RTL round the
   check also differs on the gather's bank enables and leaves 17 lane points
