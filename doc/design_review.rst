@@ -434,11 +434,14 @@ round.
        a channel bound of 232. ``+test=refill_stall`` withholds request
        credits for 300 cycles after each header read, which keeps the
        latency rules, and reads 1,222 with 465 idle slots a tile, as the
-       Batna-MTTKRP Cluster Specification, Section 15, predicts. The own
+       Batna-MTTKRP Cluster Specification, Section 15, predicts. At 200
+       cycles, where a header can overtake a refill once, it reads 1,436
+       with 90 idle slots, within the derived 90 to 212. The own
        check ``make check-tile-ports`` counts each tile's cycles from its
        retire and bank-hold pulses in every cluster run and finds
        ``TILE_CYCLES`` equal to that count in every tile of every job.
-     - partly. The prediction fails at holds of 200 cycles
+     - now. The overtaking loss below a 38-cycle margin is checked
+       against bounds only
    * - W3
      - high
      - With one tile enabled, row 40's last update (slot at cycle 0) writes at
@@ -603,10 +606,11 @@ round.
      - ``+test=low_density`` reads 1,500. Every cluster run prints each
        tile's tensor reads at the pins and fails when two are less than 12
        cycles apart. In ``low_density`` 368 of a tile's 384 reads come 12 or
-       13 cycles after its previous one. The run has one group, so drain
-       writes beside lone-nonzero reads are not exercised (Batna-MTTKRP
-       Cluster Specification, Section 16).
-     - partly. Drain writes beside lone-nonzero reads are not exercised
+       13 cycles after its previous one. ``+test=low_density_groups``
+       has drain writes beside lone-nonzero reads at a group change, and
+       holds 451 to 456 slots a tile against at least 384 derived
+       (Batna-MTTKRP Cluster Specification, Section 15).
+     - now. Only the lower bound of the held slots is derived
    * - W12
      - low
      - The refill window ended 8 cycles after ``bc_last`` and a full bank
@@ -703,3 +707,18 @@ review. They are listed in the following table.
        278,410 reads of the full and partial loads used. ``+test=full_load``
        reads 1,500 with no interlock hold.
      - now
+   * - I4
+     - medium
+     - A controller that holds every read for 500 cycles (a refresh) and
+       then answers the held reads back to back breaks the latency rules.
+       With lone nonzeros at tiles 0 and 1 the two tiles' reads, 6 cycles
+       apart at the pins, come back 4 cycles apart, about 19 beats a tile
+       are dropped at full stream queues and the job does not end.
+     - None in the design, whose outcome is specified. The controller must
+       hold request credits, not reads, during a refresh. Batna-MTTKRP
+       Cluster Specification, Sections 5.3 and 15, and Batna-MTTKRP
+       Integration Notes, Section 6.2.
+     - ``+test=refresh``: ``partial_load`` and ``full_load`` keep every
+       queue and match, and the lone-nonzero case sets ``CH_ERRORS`` to
+       0x300, after which a core reset and a job are clean.
+     - now. The chip's controller must confirm the rule

@@ -582,6 +582,19 @@ def case_drain_behind_tensor(rng):
         nonzeros += exact_fill(rng, tile_slices(tile, 1), blocks[1], 40, (1, 4), 3, taken)
     return "Drain behind tensor reads: rows 0 to 126 drain while every tile reads its next segment.", \
         build_image(shape, nonzeros, random_rows(rng, 128, 3), random_rows(rng, 256, 3), balance=False)
+def case_low_density_groups(rng):
+    # The low_density records over two groups of four blocks, so that a group
+    # changes while every slot of the last block ends a slice
+    shape = (2 * GROUP_ROWS, 48, 48)
+    nonzeros = []
+    for i in range(shape[0]):
+        for b_start, b_rows, c_start, c_rows in block_list(shape, 24):
+            nonzeros.append((i, b_start + rng.randrange(b_rows), c_start + rng.randrange(c_rows),
+                             random_value(rng, 3)))
+    return "Low density over a group change: two groups of four blocks of lone nonzeros, 128 a tile " \
+        "a block in segments of 24 bursts.", \
+        build_image(shape, nonzeros, random_rows(rng, shape[1], 3), random_rows(rng, shape[2], 3),
+                    block_rows=24)
 
 
 CASES = {
@@ -610,6 +623,7 @@ CASES = {
     "small_blocks_140": (21, case_small_blocks_140),
     "final_delay": (31, case_final_delay),
     "drain_behind_tensor": (32, case_drain_behind_tensor),
+    "low_density_groups": (22, case_low_density_groups),
 }
 
 
