@@ -207,10 +207,12 @@ parasitics: parasitics-tile parasitics-cluster
 # Hand-off views
 # ============================================================================
 # GDS, LEF, Liberty at each corner, netlist, SPEF at each corner and the SDC
-# of each mode, taken from the final layouts, the abstract stages and the
-# level's extraction
-HANDOFF    := build/handoff
-PYTHON_EXE ?= python3
+# of each mode at each corner, taken from the final layouts, the abstract
+# stages and the level's extraction. The SDC takes its clock arrivals from the
+# sign-off run, so the hand-off follows the sign-off.
+HANDOFF     := build/handoff
+SIGNOFF_RUN ?= build/signoff
+PYTHON_EXE  ?= python3
 
 #   $(1) level
 define handoff_level
@@ -218,11 +220,17 @@ define handoff_level
 	cp build/$(1)/final/final.gds $(HANDOFF)/$(1)/$(TOP_$(1)).gds
 	cp build/$(1)/final/final.v $(HANDOFF)/$(1)/$(TOP_$(1)).v
 	cp build/$(1)/abstract/$(TOP_$(1)).lef build/$(1)/abstract/$(TOP_$(1))_*.lib $(HANDOFF)/$(1)/
-	cp constraints/$(1)_func.sdc constraints/$(1)_scan_shift.sdc $(HANDOFF)/$(1)/
+	mkdir -p $(HANDOFF)-sdc
+	for corner in SS TT FF; do \
+	  HANDOFF_LEVEL=$(1) HANDOFF_TOP=$(TOP_$(1)) HANDOFF_CORNER=$$corner HANDOFF_RUN=$(SIGNOFF_RUN)/$(1) \
+	  HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_BLOCK_LIBS="$(if $(filter cluster,$(1)),$(TILE)/abstract/mttkrp_tile_$$corner.lib)" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) sta -no_init -exit scripts/handoff_sdc.tcl > $(HANDOFF)-sdc/$(1)_$$corner.log 2>&1 \
+	  || { grep -v '^Warning' $(HANDOFF)-sdc/$(1)_$$corner.log | tail -n 5; exit 1; }; \
+	done
 	cp build/$(1)/parasitics/SS.spef build/$(1)/parasitics/TT.spef build/$(1)/parasitics/FF.spef $(HANDOFF)/$(1)/
 endef
 
-.PHONY: handoff check-views
+.PHONY: handoff check-views check-handoff-sdc
 
 handoff: $(TILE_FINAL) $(CLUSTER_FINAL) abstract-tile abstract-cluster parasitics-tile parasitics-cluster
 	rm -rf $(HANDOFF)
@@ -250,6 +258,40 @@ check-views:
 	else \
 	  echo "FAIL: drain_data[40] moved in build/views/fault/pin_moved.lef was not caught"; status=1; \
 	fi; \
+	exit $$status
+
+# Each mode's hand-off SDC in a fresh timer with the hand-off views alone,
+# against the port slacks of the sign-off run that gave its arrivals: setup at
+# SS, hold at SS and FF. The bad inputs, the tile SDC with one arrival 20 ps
+# late and the constraints as committed, which source the sign-off helper,
+# are made from the hand-off, so they run here and not in check-faults.
+HANDOFF_CHECK := build/handoff_check
+
+#   $(1) level  $(2) mode  $(3) corner  $(4) sides  $(5) SDC  $(6) name
+handoff_sdc_check = CHECK_LEVEL=$(1) CHECK_TOP=mttkrp_$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SIDES="$(4)" \
+  CHECK_HANDOFF=$(HANDOFF)/$(1) CHECK_SDC=$(5) CHECK_RUN=$(SIGNOFF_RUN)/$(1) CHECK_OUT=$(HANDOFF_CHECK)/$(6).txt \
+  CHECK_LIBS=$(HANDOFF_CHECK)/liberty \
+  PLATFORM_DIR=$(PLATFORM_DIR) sta -no_init -exit scripts/check_handoff_sdc.tcl > $(HANDOFF_CHECK)/$(6).log 2>&1
+
+check-handoff-sdc:
+	@mkdir -p $(HANDOFF_CHECK); status=0; \
+	for level in tile cluster; do for mode in func scan_shift; do for corner in SS FF; do \
+	  name=$${level}_$${mode}_$${corner}; sides=min; [ $$corner = SS ] && sides="max min"; \
+	  $(call handoff_sdc_check,$$level,$$mode,$$corner,$$sides,$(HANDOFF)/$$level/$$name.sdc,$$name) || status=1; \
+	  grep '^check_handoff_sdc:' $(HANDOFF_CHECK)/$$name.log \
+	    || { echo "check_handoff_sdc: FAIL $$name: the check stopped, see $(HANDOFF_CHECK)/$$name.log"; status=1; }; \
+	done; done; done; \
+	awk '$$1 == "set" && $$2 == "core_clk_late" { $$3 += 20 } { print }' $(HANDOFF)/tile/tile_func_SS.sdc \
+	  > $(HANDOFF_CHECK)/late_arrival.sdc; \
+	for fault in $(HANDOFF_CHECK)/late_arrival.sdc constraints/tile_func.sdc; do \
+	  name=fault_$$(basename $$fault .sdc); \
+	  $(call handoff_sdc_check,tile,func,SS,max min,$$fault,$$name); \
+	  if [ $$? -eq 1 ] && grep -q '^check_handoff_sdc: FAIL' $(HANDOFF_CHECK)/$$name.log; then \
+	    echo "bad input caught: $$(grep '^check_handoff_sdc: FAIL' $(HANDOFF_CHECK)/$$name.log)"; \
+	  else \
+	    echo "FAIL: the bad input $$fault was not caught"; status=1; \
+	  fi; \
+	done; \
 	exit $$status
 
 # ============================================================================

@@ -51,13 +51,98 @@ hand-off target collects them from the final layouts of both levels.
    * - SPEF
      - parasitics of the routed cluster and of the tile, one file a corner
    * - SDC
-     - ``func`` and ``scan_shift``, one file a mode
+     - ``func`` and ``scan_shift`` at SS, TT and FF, one file a mode and
+       corner, for the cluster and for the tile (Section 2.1)
 
 The SRAM macros are the kit's fakeram abstracts, which have a LEF and a
 typical Liberty view but no layout. The GDS therefore has no layout inside
 the macro outlines, and the layout of the memories that the chip uses takes
 their place. Figures that rest on the macros' typical-only views are
 estimates.
+
+2.1 Constraints
+---------------
+
+The hand-off holds one SDC file for each level, mode and corner, named
+``LEVEL_MODE_CORNER.sdc`` (for example ``cluster_func_SS.sdc``). Each file
+holds the clocks with their uncertainty, the case analysis of the mode, the
+5% OCV derates, the port drivers and loads, the port budgets and the timing
+exceptions of the committed constraints. The clocks are propagated, since
+the layout is routed. A file sources nothing and reads no variable, so it
+loads alone in a timer with the netlist, the SPEF of the same corner, the
+kit's cell Liberty of that corner, the fakeram views and, for the cluster,
+the tile's Liberty view of that corner. The following commands load the
+cluster at SS in OpenSTA.
+
+.. code-block:: tcl
+
+   read_liberty ...                  ;# kit cells at SS and the fakeram views
+   read_liberty mttkrp_tile_SS.lib
+   read_verilog mttkrp_cluster.v
+   link_design mttkrp_cluster
+   read_spef SS.spef
+   read_sdc cluster_func_SS.sdc
+
+The port budgets count from the clock arrival at the registers (Section
+4.3). The committed constraints measure that arrival on the layout while
+they are read, with a procedure of the sign-off installation, and refer the
+budgets to the register whose arrival is nearest the mean. In the hand-off
+files the arrival of that register is written as numbers, the late arrival
+for ``-max`` and the early arrival for ``-min``, derates included. An input
+delay is the budget plus the arrival, and an output delay is the budget
+less the arrival. ``scripts/handoff_sdc.tcl`` measures the arrivals on the
+sign-off run's netlist and parasitics at each corner, and ``make handoff``
+writes the files after the sign-off. Each file names its run, the digest of
+the layout's DEF and the reference registers in its header.
+
+The arrivals measured on the sign-off runs of run 14, on the layouts of
+release 1.0, are given in the following table.
+
+.. list-table:: Clock arrival at the reference registers (ps, late / early)
+   :header-rows: 1
+   :widths: 16 16 23 23 22
+
+   * - Level
+     - Clock
+     - SS
+     - TT
+     - FF
+   * - tile
+     - ``core_clk``
+     - 271.691 / 228.251
+     - 197.535 / 166.892
+     - 157.346 / 132.712
+   * - cluster
+     - ``core_clk``
+     - 604.709 / 528.301
+     - 457.485 / 400.722
+     - 374.120 / 328.015
+   * - cluster
+     - ``ring_clk``
+     - 230.980 / 201.478
+     - 176.105 / 153.963
+     - 144.944 / 127.141
+
+The late and early arrivals of the cluster's ``core_clk`` differ by 76 ps at
+SS. Written as their mean, the arrival moved the input port slacks by 15 to
+38 ps from the sign-off's.
+
+In ``scan_shift`` every clock gate's test enable is held at 1. OpenSTA then
+drops the kit's clock gate arc from ``CLK`` to ``GCLK`` on a falling edge,
+whose condition is ``(ENA) + (!ENA * SE)``, and leaves every register behind
+a gate untimed. ``scan_shift`` must therefore be timed with that condition
+removed from the sequential libraries, as the sign-off does.
+
+``make check-handoff-sdc`` loads each mode's file at SS and FF in a fresh
+timer with the hand-off views alone, times every port line of the sign-off
+run (setup at SS, hold at SS and FF) and fails on a difference over 2 ps.
+The SPEF of the hand-off comes from the router's extraction, which differs
+from the sign-off's. With it the port slacks differ from the sign-off's by
+up to 63.2 ps at SS and 34.1 ps at FF on the cluster and by up to 14.2 ps
+on the tile, the cluster's channel inputs read down to -12.9 ps of setup
+slack at SS, and the check fails. With the sign-off run's SPEF in its place,
+the files reproduce the sign-off's port slacks to within 0.01 ps at both
+levels, in both modes and at both corners.
 
 =====================
 3 Outline and pins
@@ -285,8 +370,9 @@ Section 7.
 Every channel and ring port is registered next to its pin. The outside
 delays that the chip must meet are given in the Batna-MTTKRP Cluster
 Specification, Section 14, counted from the mean clock arrival at the
-cluster's port registers. The drivers and loads that the timing assumes are
-given in the Batna-MTTKRP Interface Specification, Section 1.2.
+cluster's port registers. The hand-off SDC gives that arrival as numbers
+(Section 2.1). The drivers and loads that the timing assumes are given in
+the Batna-MTTKRP Interface Specification, Section 1.2.
 
 ==========
 5 Resets

@@ -112,7 +112,8 @@ $(eval $(call layout_stage,tile,final,$(call routed_db,$(TILE)),,SDC_FILE=$(TILE
 $(eval $(call final_files,tile,$(TILE),,))
 
 # Abstract: the LEF and one timing view a corner, each corner in its own session
-$(TILE)/abstract/inputs.md5: $(TILE)/final/final.odb $(TILE_SDC) flow/tile/abstract.tcl flow/tile/settings.tcl $(FLOW_COMMON) layout-force
+$(TILE)/abstract/inputs.md5: $(TILE)/final/final.odb $(TILE_SDC) flow/tile/abstract.tcl flow/tile/settings.tcl $(FLOW_COMMON) \
+                             $(TOOL_HOOKS)/views.tcl layout-force
 	@mkdir -p $(@D)
 	@md5sum $(filter-out layout-force,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -161,7 +162,8 @@ CLUSTER_PARASITICS  := $(CLUSTER)/parasitics
 $(CLUSTER)/abstract/inputs.md5: $(CLUSTER)/final/final.odb $(CLUSTER_SDC) $(TILE_VIEWS) \
                                 $(CLUSTER_PARASITICS)/SS.spef $(CLUSTER_PARASITICS)/TT.spef \
                                 $(CLUSTER_PARASITICS)/FF.spef \
-                                flow/cluster/abstract.tcl flow/cluster/settings.tcl $(FLOW_COMMON) layout-force
+                                flow/cluster/abstract.tcl flow/cluster/settings.tcl $(FLOW_COMMON) \
+                                $(TOOL_HOOKS)/views.tcl layout-force
 	@mkdir -p $(@D)
 	@md5sum $(filter-out layout-force,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

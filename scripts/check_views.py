@@ -500,7 +500,7 @@ def run_sta(level, corner, handoff, out, arcs, block_libs):
                VIEWS_TOP=TOP[level], VIEWS_CORNER=corner,
                VIEWS_NETLIST=str(handoff / f"{TOP[level]}.v"),
                VIEWS_SPEF=str(handoff / f"{corner}.spef"),
-               VIEWS_SDC=str(handoff / f"{level}_func.sdc"),
+               VIEWS_SDC=str(handoff / f"{level}_func_{corner}.sdc"),
                VIEWS_BLOCK_LIBS=" ".join(str(lib) for lib in block_libs),
                VIEWS_ARCS=str(arc_file), VIEWS_OUT=str(results))
     env.setdefault("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
@@ -560,7 +560,7 @@ def check_timing(level, corner, library, cell, handoff, out, block_libs, count, 
     if not view:
         raise Unchecked(f"{corner}: the Liberty has no port arcs")
     view = sample(view, count)
-    derates = cell_derates(handoff / f"{level}_func.sdc")
+    derates = cell_derates(handoff / f"{level}_func_{corner}.sdc")
     measured = run_sta(level, corner, handoff, out, view, block_libs)
     rows = []
     worst = {}
@@ -632,8 +632,8 @@ def main():
     failures = []
     report = []
     try:
-        views = [handoff / f"{top}.gds", handoff / f"{top}.lef", handoff / f"{top}.v",
-                 handoff / f"{level}_func.sdc", handoff / f"{level}_scan_shift.sdc"]
+        views = [handoff / f"{top}.gds", handoff / f"{top}.lef", handoff / f"{top}.v"]
+        views += [handoff / f"{level}_{mode}_{corner}.sdc" for mode in ("func", "scan_shift") for corner in CORNERS]
         views += [handoff / f"{top}_{corner}.lib" for corner in CORNERS]
         views += [handoff / f"{corner}.spef" for corner in CORNERS]
         missing = [str(view) for view in views if not view.is_file() or view.stat().st_size == 0]

@@ -26,7 +26,7 @@ read_spef $::env(VIEWS_SPEF)
 # Constraints without budgets
 # The views were written without the port driving cells, so the routed design
 # is timed the same way. The port budgets are dropped while the SDC is read,
-# because budgets at a reference pin can be neither replaced nor unset.
+# and each compared port gets a zero delay on its clock below.
 set source_sdc [open $::env(VIEWS_SDC)]
 set view_sdc [open $::env(VIEWS_OUT).sdc w]
 foreach line [split [read $source_sdc] "\n"] {
@@ -35,7 +35,6 @@ foreach line [split [read $source_sdc] "\n"] {
 close $source_sdc
 close $view_sdc
 
-set ::clock_tree_built 1
 rename set_input_delay  budget_set_input_delay
 rename set_output_delay budget_set_output_delay
 proc set_input_delay  {args} {}

@@ -21,6 +21,7 @@ set_layer_values
 set spef $::env(PARASITICS_DIR)/$corner.spef
 if {![file exists $spef]} { error "no $corner parasitics: $spef" }
 read_spef $spef
+source $::env(TOOL_HOOKS)/views.tcl
 
 report_clock_latency -digits 1 > $build/reports/latency_$corner.rpt
 puts [exec cat $build/reports/latency_$corner.rpt]

@@ -16,6 +16,7 @@ set ::clock_tree_built 1
 read_view_sdc $::env(SDC_FILE) $build/views.sdc
 set_layer_values
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+source $::env(TOOL_HOOKS)/views.tcl
 
 # The clock insertion delay goes into the view, and the cluster's tree
 # clocks each tile pin that much earlier

@@ -77,7 +77,8 @@ Run every command from the repository root. Results go to `build/`.
 | `make synth` | synthesized netlists of the tile and the cluster |
 | `make final-tile final-cluster` | routed databases and GDS of both levels |
 | `make signoff` | whole sign-off of the tile, then the cluster, then the own checks (`make checks`) |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and SDC of each mode of both levels in `build/handoff/`; `make check-views` reads them back (see Open) |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and SDC of each mode and corner of both levels in `build/handoff/`, after the sign-off, whose clock arrivals the SDC carries; `make check-views` reads the views back |
+| `make check-handoff-sdc` | each hand-off SDC in a fresh timer with the hand-off views alone, its port slacks against the sign-off run's (see Open) |
 | `make check-power` | flat gate-level power of the three workloads on the final netlists, with the breakdown by unit |
 | `make check-sram-enables` | each SRAM enable against the reads and writes of the gate-level bench |
 | `make ir-maps` | static drop maps of each rail from the sign-off runs |
@@ -128,11 +129,12 @@ only documents, run records and pictures.
 
 ## Open
 
-- The views check (`make check-views`) fails on one arc. The cluster's
-  Liberty view asks 10.9 ps more setup of `ring_out_ready` at SS than the
-  routed cluster, against the check's 10 ps (7.3 ps at TT, 5.6 ps at FF,
-  every other arc of both levels within 1 ps). The view is pessimistic, on
-  an input with a 5.5 ns budget, and the cause was not found.
+- The hand-off SDC check (`make check-handoff-sdc`) fails because the
+  hand-off SPEF is the router's extraction and the sign-off extracts its
+  own. With the hand-off SPEF the port slacks differ from the sign-off's by
+  up to 63.2 ps at SS on the cluster and 14.2 ps on the tile, and the
+  cluster's channel inputs read down to -12.9 ps at SS. With the sign-off
+  run's SPEF in its place every file matches to within 0.01 ps.
 - The cluster's setup margin at SS is +3.4 ps, on the channel inputs, whose
   paths carry hold buffers. The flow's timer gives +20.5 ps for the same
   layout, and the difference on these port paths was not traced.
