@@ -176,19 +176,18 @@ ir-maps:
 # ============================================================================
 # Parasitics
 # ============================================================================
-# SPEF of each level's final layout at each corner, one router session a corner
+# SPEF of each level's final layout at each corner, one session a corner
 PARASITIC_CORNERS  := SS TT FF
 PARASITICS_THREADS ?= 4
 
 # $(1) level  $(2) environment
 define parasitics_rules
-$(LAYOUT_BUILD)/$(1)/parasitics/%.spef: $(LAYOUT_BUILD)/$(1)/final/final.odb scripts/parasitics.tcl flow/common/open.tcl
-	@test -n "$(PNR)" || { echo "PNR is not set: include the tools make file"; exit 1; }
+$(LAYOUT_BUILD)/$(1)/parasitics/%.spef: $(LAYOUT_BUILD)/$(1)/final/final.def scripts/parasitics.tcl flow/common/open.tcl
 	@mkdir -p $$(@D)
 	@echo "parasitics: $(1) $$*"
 	@start=$$$$(date +%s); \
-	$(FLOW_ENV) PNR_THREADS=$(PARASITICS_THREADS) STAGE_DIR=$$(@D) PREVIOUS_DB=$$< SPEF_CORNER=$$* SPEF_FILE=$$@ $(2) \
-	  $(PNR) -exit scripts/parasitics.tcl > $$(@D)/$$*.log 2>&1 \
+	$(FLOW_ENV) PNR_THREADS=$(PARASITICS_THREADS) STAGE_DIR=$$(@D) DEF_FILE=$$< SPEF_CORNER=$$* SPEF_FILE=$$@ $(2) \
+	  $(OPENROAD) -no_splash -no_init -exit scripts/parasitics.tcl > $$(@D)/$$*.log 2>&1 \
 	  || { tail -n 30 $$(@D)/$$*.log; rm -f $$@; exit 1; }; \
 	echo "$(1) parasitics $$*: $$$$(( $$$$(date +%s) - start )) s" | tee $$(@D)/runtime_$$*.txt
 	@test -s $$@ || { echo "$$@ was not written"; exit 1; }
