@@ -111,8 +111,13 @@ $(eval $(call layout_stage,tile,eco,$(TILE)/route/route.odb,,SDC_FILE=$(TILE_SDC
 $(eval $(call layout_stage,tile,final,$(call routed_db,$(TILE)),,SDC_FILE=$(TILE_SDC)))
 $(eval $(call final_files,tile,$(TILE),,))
 
-# Abstract: the LEF and one timing view a corner, each corner in its own session
-$(TILE)/abstract/inputs.md5: $(TILE)/final/final.odb $(TILE_SDC) flow/tile/abstract.tcl flow/tile/settings.tcl $(FLOW_COMMON) \
+# Abstract: the LEF and one timing view a corner, each corner in its own
+# session, timed with the level's extraction as the cluster's views are
+TILE_PARASITICS := $(TILE)/parasitics
+
+$(TILE)/abstract/inputs.md5: $(TILE)/final/final.odb $(TILE_SDC) \
+                             $(TILE_PARASITICS)/SS.spef $(TILE_PARASITICS)/TT.spef $(TILE_PARASITICS)/FF.spef \
+                             flow/tile/abstract.tcl flow/tile/settings.tcl $(FLOW_COMMON) \
                              $(TOOL_HOOKS)/views.tcl layout-force
 	@mkdir -p $(@D)
 	@md5sum $(filter-out layout-force,$^) > $@.new
@@ -123,7 +128,7 @@ $(TILE_VIEWS) &: $(TILE)/abstract/inputs.md5
 	@for corner in SS FF TT; do \
 	  echo "layout: tile abstract $$corner"; \
 	  $(FLOW_ENV) STAGE_DIR=$(@D) PREVIOUS_DB=$(TILE)/final/final.odb SDC_FILE=$(TILE_SDC) VIEW_CORNER=$$corner \
-	    $(PNR) -exit flow/tile/abstract.tcl > $(@D)/abstract_$$corner.log 2>&1 \
+	    PARASITICS_DIR=$(TILE_PARASITICS) $(PNR) -exit flow/tile/abstract.tcl > $(@D)/abstract_$$corner.log 2>&1 \
 	    || { tail -n 30 $(@D)/abstract_$$corner.log; exit 1; }; \
 	done
 	@for view in $(TILE_VIEWS); do test -f $$view || { echo "missing $$view"; exit 1; }; done

@@ -15,7 +15,11 @@ set ::clock_tree_built 1
 
 read_view_sdc $::env(SDC_FILE) $build/views.sdc
 set_layer_values
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+
+# Parasitics of the level's extraction, which the hand-off also carries
+set spef $::env(PARASITICS_DIR)/$corner.spef
+if {![file exists $spef]} { error "no $corner parasitics: $spef" }
+read_spef $spef
 source $::env(TOOL_HOOKS)/views.tcl
 
 # The clock insertion delay goes into the view, and the cluster's tree
