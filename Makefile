@@ -217,10 +217,28 @@ define handoff_level
 	mkdir -p $(HANDOFF)/$(1)
 	cp build/$(1)/final/final.gds $(HANDOFF)/$(1)/$(TOP_$(1)).gds
 	cp build/$(1)/final/final.v $(HANDOFF)/$(1)/$(TOP_$(1)).v
-	cp build/$(1)/abstract/$(TOP_$(1)).lef build/$(1)/abstract/$(TOP_$(1))_*.lib $(HANDOFF)/$(1)/
+	cp build/$(1)/handoff_lef/$(TOP_$(1)).lef build/$(1)/abstract/$(TOP_$(1))_*.lib $(HANDOFF)/$(1)/
 	cp constraints/$(1)_func.sdc constraints/$(1)_scan_shift.sdc $(HANDOFF)/$(1)/
 	cp build/$(1)/parasitics/SS.spef build/$(1)/parasitics/TT.spef build/$(1)/parasitics/FF.spef $(HANDOFF)/$(1)/
 endef
+
+# The hand-off LEF of each level is drawn per layer from its GDS, with the
+# pins of the flow's abstract. The cluster layout keeps reading the flow's
+# own tile abstract.
+#   $(1) level
+define handoff_lef_rule
+build/$(1)/handoff_lef/$(TOP_$(1)).lef: build/$(1)/final/final.gds build/$(1)/final/final.def \
+                                        build/$(1)/abstract/$(TOP_$(1)).lef scripts/handoff_lef.py \
+                                        scripts/layout_shapes.py
+	@mkdir -p $$(@D)
+	$(PYTHON_EXE) scripts/handoff_lef.py --top $(TOP_$(1)) --gds build/$(1)/final/final.gds \
+	  --def build/$(1)/final/final.def --abstract build/$(1)/abstract/$(TOP_$(1)).lef --out $$@
+endef
+
+$(eval $(call handoff_lef_rule,tile))
+$(eval $(call handoff_lef_rule,cluster))
+
+handoff: build/tile/handoff_lef/mttkrp_tile.lef build/cluster/handoff_lef/mttkrp_cluster.lef
 
 .PHONY: handoff check-views
 
@@ -249,6 +267,23 @@ check-views:
 	  echo "bad input caught: $$(grep '^FAIL' build/views/fault.log | tail -n 1)"; \
 	else \
 	  echo "FAIL: drain_data[40] moved in build/views/fault/pin_moved.lef was not caught"; status=1; \
+	fi; \
+	for level in tile cluster; do \
+	  top=mttkrp_$$level; open_layers=$$([ $$level = cluster ] && echo M1 M2 M3 M4 M5 M6 M7); \
+	  $(PYTHON_EXE) scripts/check_lef.py --top $$top --lef $(HANDOFF)/$$level/$$top.lef \
+	    --gds $(HANDOFF)/$$level/$$top.gds --def build/$$level/final/final.def --open-layers $$open_layers \
+	    | tee build/views/$$level/lef.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; \
+	awk '{ print } /^  SIZE/ { size = $$2 " " $$4 } /^  OBS/ { print "    LAYER M6 ;"; print "      RECT 0 0 " size " ;" }' \
+	  $(HANDOFF)/cluster/mttkrp_cluster.lef > build/views/fault/m6_closed.lef; \
+	$(PYTHON_EXE) scripts/check_lef.py --top mttkrp_cluster --lef build/views/fault/m6_closed.lef \
+	  --gds $(HANDOFF)/cluster/mttkrp_cluster.gds --def build/cluster/final/final.def \
+	  > build/views/fault_lef.log 2>&1; \
+	if [ $$? -eq 1 ] && grep -q '^FAIL M6: obstruction in the opening' build/views/fault_lef.log; then \
+	  echo "bad input caught: $$(grep '^FAIL M6: obstruction in the opening' build/views/fault_lef.log | head -n 1)"; \
+	else \
+	  echo "FAIL: the outline-wide M6 obstruction in build/views/fault/m6_closed.lef was not caught"; status=1; \
 	fi; \
 	exit $$status
 

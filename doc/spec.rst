@@ -1426,8 +1426,8 @@ The positions are given in the following table.
      - east
      - MY
 
-12.3 Keep-out
--------------
+12.3 Keep-out and sensor corridor
+---------------------------------
 
 A 30 x 30 um keep-out for the thermal sensor and process monitor sits on the
 spine with its centre a third of the way down from the north edge. It has
@@ -1442,6 +1442,45 @@ About 730 signal wires pass the keep-out, 267 for the broadcast and about
 straps, so the crossing is at about 40% of its tracks. The grid beside the
 keep-out is thinner, and the busiest spine registers (the broadcast stage of
 the north row) are placed north of it.
+
+The chip wires the sensor and the monitor through a corridor that runs west
+from the keep-out to the west edge, along the channel between the north and
+middle tile rows. The corridor must carry at least 32 signals on two routing
+layers at twice the minimum pitch. It uses M4 and M6, the horizontal layers
+below M7, and lies between two pairs of M6 straps, which leave 4.73 um free
+in the channel. Its size is derived in the following table.
+
+.. list-table:: Sensor corridor
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Item
+     - Value
+     - Derivation
+   * - Signals
+     - at least 32
+     - the sensor's and the monitor's wiring, on two layers at twice the
+       minimum pitch
+   * - Height
+     - 2.70 um
+     - 16 M6 wires at 128 nm need 2.05 um, rounded up to ten rows
+   * - Tracks
+     - 28 on M4, 21 on M6
+     - 2.70 um at 96 nm and 128 nm
+   * - Length
+     - 204.24 um
+     - from the west edge to the keep-out, past a tile and the spine's
+       west strip
+
+The west side was chosen because the routing around the keep-out is tightest
+on its east side, and because the channel carries no wiring of the top
+beyond the spine, since every tile pin faces the spine. The pins of the
+cluster's west edge lie in the ring channel, more than 130 um further south.
+The cluster routes nothing of its own on M4 and M6 inside the corridor, and
+no rows are placed under it, because the M1 and M2 rails there would have
+no via stack to the M5 straps. Straps and wires on M5 and M7 cross it, and
+no M6 strap is cut. The cost of the corridor was measured on layouts with
+and without it, as the run records give.
 
 12.4 Inside a tile
 ------------------

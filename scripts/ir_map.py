@@ -136,8 +136,9 @@ def read_def(path, masters):
                         name, master, x, y, orient = match.groups()
                         instances.append((name, master, int(x), int(y), orient))
                 elif section == "BLOCKAGES":
+                    # The sensor corridor is blocked on M4 and M6 only, the keep-out down to M1
                     match = LAYER_BLOCKAGE.match(line)
-                    if match:
+                    if match and match.group(1) == "M1":
                         keepouts.add(tuple(int(value) for value in match.groups()[1:]))
                 elif section == "PINS":
                     match = PIN_NET.match(line)

@@ -69,6 +69,8 @@ if {[llength $tiles] != 2 * $tiles_per_side} {
   error "expected [expr {2 * $tiles_per_side}] $tile_master instances, found [llength $tiles]"
 }
 set east_x [expr {$core_x1 - $tile_w}]
+set row_bottom [dict create]
+set row_top [dict create]
 set slot 0
 foreach inst $tiles {
   set column [expr {$slot % 2}]
@@ -86,6 +88,8 @@ foreach inst $tiles {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus LOCKED
   set box [$inst getBBox]
+  dict set row_bottom $row [microns [$box yMin]]
+  dict set row_top $row [microns [$box yMax]]
   puts [format "  %-24s %-3s at %8.3f %8.3f" [$inst getName] $orient [microns [$box xMin]] [microns [$box yMin]]]
   incr slot
 }
@@ -114,39 +118,73 @@ foreach layer $keepout_layers {
 puts [format "keep-out %.3f %.3f %.3f %.3f" {*}$keepout]
 
 # ============================================================================
+# Sensor corridor
+# ============================================================================
+
+# The chip routes the sensor and monitor wires from the keep-out to the
+# cluster edge along the channel between two tile rows. The cluster keeps
+# its own wires off the corridor's layers there.
+set corridor_y0 [expr {[dict get $row_top $corridor_channel] + $corridor_inset}]
+set corridor_y1 [expr {$corridor_y0 + $corridor_height}]
+if {$corridor_y1 > [dict get $row_bottom [expr {$corridor_channel + 1}]]} {
+  error "sensor corridor leaves its channel"
+}
+if {$corridor_y0 < [lindex $keepout 1] || $corridor_y1 > [lindex $keepout 3]} {
+  error "sensor corridor misses the keep-out"
+}
+if {$corridor_side eq "west"} {
+  set corridor [list 0.0 $corridor_y0 [lindex $keepout 0] $corridor_y1]
+} else {
+  set corridor [list [lindex $keepout 2] $corridor_y0 $die_side $corridor_y1]
+}
+set corridor_dbu [lmap value $corridor {to_dbu $value}]
+foreach layer $corridor_layers {
+  odb::dbObstruction_create $block [$tech findLayer $layer] {*}$corridor_dbu
+}
+puts [format "corridor %.3f %.3f %.3f %.3f on %s" {*}$corridor [join $corridor_layers]]
+
+# ============================================================================
 # Rows and taps
 # ============================================================================
 
-# Rows are split around the keep-out before the taps go in, because tapcell
-# cuts rows only around instances. The rows stop short of the obstruction,
-# since a rail along its edge is cut by it and leaves the cells beside it open.
-set margin [to_dbu $keepout_row_margin]
-lassign $obstruction_dbu box_x0 box_y0 box_x1 box_y1
-set box_x0 [expr {$box_x0 - $margin}]
-set box_y0 [expr {$box_y0 - $margin}]
-set box_x1 [expr {$box_x1 + $margin}]
-set box_y1 [expr {$box_y1 + $margin}]
-foreach row [$block getRows] {
-  set row_box [$row getBBox]
-  if {[$row_box yMax] <= $box_y0 || [$row_box yMin] >= $box_y1} { continue }
-  set row_site [$row getSite]
-  set step     [$row_site getWidth]
-  set name     [$row getName]
-  set orient   [$row getOrient]
-  set x0       [$row_box xMin]
-  set x1       [$row_box xMax]
-  set y        [$row_box yMin]
-  odb::dbRow_destroy $row
-  set west_sites [expr {($box_x0 - $x0) / $step}]
-  if {$west_sites > 0} {
-    odb::dbRow_create $block ${name}_west $row_site $x0 $y $orient HORIZONTAL $west_sites $step
-  }
-  set east_x [expr {$x0 + (($box_x1 - $x0 + $step - 1) / $step) * $step}]
-  set east_sites [expr {($x1 - $east_x) / $step}]
-  if {$east_sites > 0} {
-    odb::dbRow_create $block ${name}_east $row_site $east_x $y $orient HORIZONTAL $east_sites $step
+# Rows are split around the keep-out and the corridor before the taps go in,
+# because tapcell cuts rows only around instances. The rows stop short of the
+# keep-out obstruction, since a rail along its edge is cut by it and leaves
+# the cells beside it open. Under the corridor no row is left, because the
+# rails there would have no via stack to the M5 straps.
+proc cut_rows {block box margin} {
+  lassign $box box_x0 box_y0 box_x1 box_y1
+  set box_x0 [expr {$box_x0 - $margin}]
+  set box_y0 [expr {$box_y0 - $margin}]
+  set box_x1 [expr {$box_x1 + $margin}]
+  set box_y1 [expr {$box_y1 + $margin}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $box_y0 || [$row_box yMin] >= $box_y1} { continue }
+    if {[$row_box xMax] <= $box_x0 || [$row_box xMin] >= $box_x1} { continue }
+    set row_site [$row getSite]
+    set step     [$row_site getWidth]
+    set name     [$row getName]
+    set orient   [$row getOrient]
+    set x0       [$row_box xMin]
+    set x1       [$row_box xMax]
+    set y        [$row_box yMin]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($box_x0 - $x0) / $step}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $row_site $x0 $y $orient HORIZONTAL $west_sites $step
+    }
+    set east_x [expr {$x0 + (($box_x1 - $x0 + $step - 1) / $step) * $step}]
+    set east_sites [expr {($x1 - $east_x) / $step}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $row_site $east_x $y $orient HORIZONTAL $east_sites $step
+    }
   }
 }
+
+set margin [to_dbu $keepout_row_margin]
+cut_rows $block $obstruction_dbu $margin
+cut_rows $block $corridor_dbu $margin
 
 set tap_cell TAPCELL_ASAP7_75t_R
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

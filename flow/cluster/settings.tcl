@@ -22,6 +22,11 @@ set keepout_layers      {M1 M2 M3 M4 M5 M6 M7}
 set keepout_wire_margin 1.0         ;# obstruction beyond the keep-out, since straps end on their own grid
 set keepout_row_margin  0.54        ;# rows end two row heights clear of the obstruction
 set ring_channel        0           ;# channel between tile rows 0 and 1, counted from the south
+set corridor_channel    1           ;# sensor corridor, between tile rows 1 and 2
+set corridor_side       west
+set corridor_layers     {M4 M6}
+set corridor_height     2.70        ;# 21 M6 and 28 M4 tracks at twice the minimum pitch
+set corridor_inset      1.44        ;# above the channel's south edge, midway between its M6 strap pairs
 
 # ============================================================================
 # Pins

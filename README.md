@@ -160,12 +160,8 @@ only documents, run records and pictures.
   shows it. The others change only macro power, the order of rows on the
   channel, the cluster gate's timing or an unspecified latency, or one
   row update that only an RTL assertion sees.
-- The hand-off LEF obstructs every layer over the whole outline, the
-  keep-out included, and the hand-off SDC loads a procedure of the sign-off
-  installation, so it does not load on its own (Batna-MTTKRP Integration
-  Notes, Section 11).
-- The route of the thermal sensor and process monitor signals to their
-  keep-out is left to the chip floorplan.
+- The hand-off SDC loads a procedure of the sign-off installation, so it
+  does not load on its own (Batna-MTTKRP Integration Notes, Section 11).
 
 ![Cluster VDD static drop at full load](runs/cluster_ir_vdd.png)
 
