@@ -39,8 +39,8 @@ hand-off target collects them from the final layouts of both levels.
    * - GDS
      - cluster layout with the tiles merged
    * - LEF
-     - outline, signal pins, supply straps on M9, and an obstruction over
-       the whole outline on M1 to M9
+     - outline, signal pins, supply straps on M9, and obstructions drawn
+       for each layer from the GDS on a 0.5 um grid (Section 8.4)
    * - Liberty
      - timing of the cluster ports at SS (0.63 V, 100 C), TT (0.70 V, 25 C)
        and FF (0.77 V, 0 C), one file a corner, with the clock insertion
@@ -604,22 +604,48 @@ up inside the cluster, from the bumps down, and is split between the cluster
 and the tiles as given in the Batna-MTTKRP Cluster Specification, Section
 13.2. Drop in the package and the bumps is outside this budget.
 
-8.4 Keep-out
-------------
+8.4 Keep-out and corridor
+-------------------------
 
 A 30 x 30 um keep-out for the chip's thermal sensor and process monitor is
 centred on the spine's axis at (219.24, 292.34) um, 146.1 um below the
-north edge. The layout places no cells within 1 um of it and has routing
-blockages there on M1 to M7, and the routed cluster has no signal wire in
-it. Only the supply grid crosses it, with one VDD strap on M9 (x 225.28 um)
-and M8 straps of both rails. The pads of one VDD bump (225.28, 275.28) and
-one VSS bump (200.28, 300.28) overlap it in plan and connect on M9 only.
+north edge. The sensor and monitor are placed inside it, and their wiring
+leaves through a corridor to the west edge of the cluster. Both are given in
+the following table, in the cluster's own coordinates.
 
-The cluster offers no signal route to the keep-out below M8, and it is
-surrounded by the cluster on every side. The LEF obstructs M1 to M9 over
-the whole outline, keep-out included, so at the chip level nothing routes
-over the cluster and the keep-out shows no opening. How the sensor and
-monitor are placed and connected is still open (Section 11).
+.. list-table:: Keep-out and corridor
+   :header-rows: 1
+   :widths: 18 34 18 30
+
+   * - Area
+     - Box (um)
+     - Open layers
+     - Crossed by
+   * - Keep-out
+     - (204.24, 277.34) to (234.24, 307.34)
+     - M1 to M7
+     - M8 straps of both rails and one VDD strap on M9 (x 225.28 um)
+   * - Corridor
+     - (0, 289.32) to (204.24, 292.02)
+     - M4, M6
+     - cluster wires and straps on M5 and M7
+
+The cluster has no cell within 1 um of the keep-out, and no cell, wire or
+via on M1 to M7 inside it. Inside the corridor it has no row and no metal on
+M4 and M6. The corridor holds 28 M4 tracks and 21 M6 tracks at twice the
+minimum pitch (96 and 128 nm), 49 signals in all, against the
+specification's 32. The chip may route the signal wires of the sensor
+and the monitor on M4 and M6 in the corridor, and place and route anything
+below M8 inside the keep-out. A wire keeps its layer along the corridor,
+because the cluster's own wires and straps cross it on M5 and M7. The M8
+straps over the keep-out are shown as obstructions, not as pins.
+
+The pads of one VDD bump (225.28, 275.28) and one VSS bump (200.28, 300.28)
+overlap the keep-out in plan and connect on M9 only. The LEF shows the
+openings. Its obstructions on M1 to M9 are drawn from the GDS on a 0.5 um
+grid, with the pins kept clear by one routing pitch, so every metal of the
+layout lies under an obstruction or a pin. The M9 straps are the supply
+pins. The openings and the corridor come from the layout of run 15.
 
 =========
 9 Scan
@@ -732,9 +758,6 @@ The items below are open for integration.
 
    * - Item
      - Status
-   * - Sensor and monitor in the keep-out
-     - placement and connections to be agreed with the chip floorplan. The
-       LEF shows no opening over the keep-out
    * - Bump grid
      - the placement of Section 8.2 follows the cluster's own bump plan and
        is to be checked against the chip's bump grid
