@@ -111,7 +111,8 @@ endef
 # reader of the gate's enable, which the control rule refuses. Gates are
 # therefore read as enables with the control rule off, and clock glitches are
 # left to timing. Fill and tap cells have no pins and come off the copy, so
-# that nothing else can be dropped or guessed unseen.
+# that nothing else can be dropped or guessed unseen. Spare cells come off as
+# well, because their registers have no partner in the synthesized netlist.
 EQUIV_FINAL_WALL_S ?= 600
 fill_cell_line      = '^ *(FILLER|TAPCELL)[A-Za-z0-9_]* +[^ ]+ +\(\);$$'
 
@@ -121,7 +122,7 @@ define prove_final
 	cp build/$(1)/synth/reference.v.boxes $(call equiv_dir,$(1),equiv_final)/in/
 	python3 tools/drop_port.py --top $(2) --port scan_out \
 	  build/$(1)/synth/synth.v $(call equiv_dir,$(1),equiv_final)/in/synth.v
-	grep -Ev $(fill_cell_line) $(3) \
+	grep -Ev $(fill_cell_line) $(3) | python3 tools/drop_spares.py /dev/stdin /dev/stdout \
 	  | python3 tools/drop_port.py --top $(2) --port scan_out /dev/stdin \
 	  $(call equiv_dir,$(1),equiv_final)/in/routed.v
 	{ echo "input_paths:"; \
