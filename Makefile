@@ -85,7 +85,7 @@ equiv-final-cluster: $(CLUSTER_FINAL) $(CLUSTER_NETLIST)
 # Sign-off
 # ============================================================================
 # Design rules and the bench on the RTL, one level a target
-.PHONY: check-faults flow-check check-tile check-cluster early-tile early-cluster early-synth-tile \
+.PHONY: check-faults flow-check check-spares check-tile check-cluster early-tile early-cluster early-synth-tile \
         early-synth-cluster signoff signoff-tile signoff-cluster test model-test
 
 check-tile:
@@ -263,10 +263,17 @@ model-test:
 check-faults:
 	scripts/check_faults.sh
 
-# The routed flow at every level, failing on negative slack or a router marker
+# The routed flow at every level, failing on negative slack or a router marker,
+# and the spare islands of each level
 flow-check: final-tile final-cluster
 	python3 scripts/check_flow.py tile
 	python3 scripts/check_flow.py cluster
+	$(MAKE) check-spares
+
+# Island list beside each level's final reports
+check-spares:
+	python3 scripts/spare_islands.py tile
+	python3 scripts/spare_islands.py cluster
 
 # The feed points of the cluster's IR analysis against the bump plan and the layout
 check-sources: $(CLUSTER_FINAL)

@@ -1464,6 +1464,16 @@ input on the west edge and the ring output on the east edge. Sides and
 layers are given in the Batna-MTTKRP Integration Notes. Tiles route signals
 on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
 
+12.6 Spare cells
+----------------
+
+Each level carries islands of spare cells for metal-only fixes, about 1% of
+its placed cells, and every placed cell must lie within 50 um of the centre
+of an island. Spare cells are named with the prefix ``spare_``, have their
+inputs tied and their outputs open, and are counted apart from the
+design's cells. Their mix and use are given in the Batna-MTTKRP Integration
+Notes.
+
 ===========================
 13 Power grid and IR drop
 ===========================

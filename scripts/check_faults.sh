@@ -34,6 +34,8 @@ expect slvt_share 1 python3 scripts/slvt_share.py tests/faults/slvt_heavy.v
 
 expect gated_flops 1 python3 scripts/gated_flops.py tests/faults/ungated_flops.v
 
+expect gated_flops_spare_named 1 python3 scripts/gated_flops.py tests/faults/spare_named_flops.v
+
 expect utilization 1 python3 scripts/utilization.py tests/faults/utilization_low.def
 
 expect power_ratios 1 python3 scripts/power_ratios.py --reports tests/faults/power_ratios/partial_high
@@ -56,6 +58,9 @@ expect power_sources 1 python3 scripts/power_sources.py --check \
   --toml tests/faults/power_sources/duplicate_point.toml --def tests/faults/power_sources/grid_429.def
 
 expect ir_map 2 python3 scripts/ir_map.py tests/faults/ir_map --level tile --out "$out/ir_map"
+
+expect spare_islands 1 python3 scripts/spare_islands.py tile --def tests/faults/spare_islands/used_spare.def \
+  --settings tests/faults/spare_islands/settings.tcl --out "$out/spare_islands.rpt"
 
 echo "$caught passed, $missed failed"
 [ $missed -eq 0 ]

@@ -223,7 +223,10 @@ def check_utilization(layout, macros, settings, findings):
     units = layout["units"]
     cells = 0.0
     blocks = 0.0
-    for component in layout["components"].values():
+    for name, component in layout["components"].items():
+        # Spare cells are added after the outline is sized and count apart
+        if name.startswith("spare_"):
+            continue
         macro = macros.get(component["master"])
         if macro is None:
             findings.fail("utilization", f"no LEF for {component['master']}")
@@ -556,7 +559,12 @@ def check_chains(layout, macros, settings, findings, level, block_def):
             problems.append(f"chain {index} ends on synchronizer stage {flops[-1]}")
         lengths.append(length)
 
-    scan_total = sum(1 for component in layout["components"].values() if SCAN_FLOP.match(component["master"]))
+    # Spare flops, with the scan output open, stay off the chains
+    spares = sum(1 for name, component in layout["components"].items()
+                 if SCAN_FLOP.match(component["master"]) and name.startswith("spare_")
+                 and tracer.pin_net.get((name, "QN")) is None)
+    scan_total = sum(1 for component in layout["components"].values()
+                     if SCAN_FLOP.match(component["master"])) - spares
     if top_flops != scan_total:
         problems.append(f"chains hold {top_flops} of {scan_total} scan flops")
     if tiles and block_lengths is None:
@@ -564,7 +572,8 @@ def check_chains(layout, macros, settings, findings, level, block_def):
     for problem in problems:
         findings.fail("chains", problem)
     if not problems:
-        findings.note("chains", f"{chains} chains, {scan_total} flops at this level, longest chain {max(lengths, default=0)}")
+        findings.note("chains", f"{chains} chains, {scan_total} flops at this level, longest chain "
+                      f"{max(lengths, default=0)}, {spares} spare flops apart")
 
 
 # ============================================================================

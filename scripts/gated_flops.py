@@ -14,6 +14,7 @@ LIMIT_PCT = 92.0
 GROUP = re.compile(r"\[.*|\$.*")
 GATED = "gated"
 UNGATED = "ungated"
+SPARE = "spare"
 
 
 class Tracer:
@@ -88,6 +89,8 @@ class Tracer:
                             continue
                         kind, where = self.trace(module, net)
                     counts[(kind, "" if kind == GATED else where, inst.name)] += count
+            elif is_flop(inst.cell) and self.design.is_spare(module, inst):
+                counts[(SPARE, "", group)] += 1
             elif is_flop(inst.cell):
                 clock = inst.pins.get("CLK")
                 if not clock:
@@ -117,14 +120,17 @@ def main():
     for cell, count in sorted(black_boxes.items()):
         print(f"note: {count} instances of {cell} have no netlist here and their flops are not counted")
 
-    total = sum(counts.values())
+    spares = sum(n for (kind, _, _), n in counts.items() if kind == SPARE)
+    if spares:
+        print(f"note: {spares} spare flops are left out")
+    total = sum(n for (kind, _, _), n in counts.items() if kind != SPARE)
     if total == 0:
         fail("no flop found below " + top.name)
     gated = sum(n for (kind, _, _), n in counts.items() if kind == GATED)
 
     ungated = Counter()
     for (kind, where, group), count in counts.items():
-        if kind != GATED:
+        if kind not in (GATED, SPARE):
             ungated[(group, where)] += count
     print(f"top {top.name}: {total} flops, {gated} behind a clock gate")
     for (group, where), count in ungated.most_common(12):

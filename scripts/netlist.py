@@ -58,6 +58,10 @@ def is_inverter(cell):
     return is_std_cell(cell) and cell.startswith(("INV", "CKINV"))
 
 
+# Spare cells are named with this prefix and drive nothing but other spares
+SPARE_PREFIX = "spare_"
+
+
 class Instance:
     __slots__ = ("cell", "name", "pins")
 
@@ -450,6 +454,37 @@ class Design:
                 yield path, inst
             else:
                 yield from self.leaves(child, path + "/")
+
+    # Leaf paths of the spare cells below a module. A cell under the spare
+    # prefix whose output reaches a cell of the design is design logic.
+    def spares(self, module, prefix=""):
+        found = set()
+        for inst in module.instances:
+            child = self.modules.get(inst.cell)
+            path = prefix + inst.name
+            if child is not None:
+                found |= self.spares(child, path + "/")
+            elif self.is_spare(module, inst):
+                found.add(path)
+        return found
+
+    @staticmethod
+    def is_spare(module, inst):
+        if not inst.name.lstrip("\\").startswith(SPARE_PREFIX):
+            return False
+        for pin, bits in inst.pins.items():
+            if pin not in CELL_OUTPUTS:
+                continue
+            for net in bits:
+                if is_constant(net):
+                    continue
+                base = net.split("[")[0]
+                if module.directions.get(base) in ("output", "inout"):
+                    return False
+                for load, _, _ in module.loads(net):
+                    if not load.name.lstrip("\\").startswith(SPARE_PREFIX):
+                        return False
+        return True
 
     def black_boxes(self, module):
         seen = {}

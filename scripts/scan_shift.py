@@ -101,8 +101,9 @@ class Walker:
             net = output[0]
 
 
-def scan_flop_count(design, top):
-    return sum(1 for _, inst in design.leaves(top) if is_flop(inst.cell) and "SI" in inst.pins)
+def scan_flop_count(design, top, spares):
+    return sum(1 for path, inst in design.leaves(top)
+               if is_flop(inst.cell) and "SI" in inst.pins and path not in spares)
 
 
 # ============================================================================
@@ -256,8 +257,14 @@ def main():
             broken.append(f"chain {index}: {len(flops)} flops, over {MAX_CHAIN}")
         chains[index] = (len(flops), int(inverted))
 
-    total = scan_flop_count(design, top)
-    plain = sum(1 for _, inst in design.leaves(top) if is_flop(inst.cell) and "SI" not in inst.pins)
+    # Spare flops have their scan pins tied and stay off the chains
+    spares = design.spares(top)
+    spare_flops = sum(1 for path, inst in design.leaves(top) if path in spares and is_flop(inst.cell))
+    if spare_flops:
+        print(f"note: {spare_flops} spare flops are on no chain")
+    total = scan_flop_count(design, top, spares)
+    plain = sum(1 for path, inst in design.leaves(top)
+                if is_flop(inst.cell) and "SI" not in inst.pins and path not in spares)
     if plain:
         print(f"note: {plain} flops without a scan input, such as reset synchronizer stages, are on no chain")
     stitched = sum(length for length, _ in chains.values())

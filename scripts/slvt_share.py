@@ -23,12 +23,15 @@ def main():
     except (NetlistError, OSError) as error:
         fail(error)
 
-    # Macros, hardened blocks left as black boxes, taps, fill and decap are left out
+    # Macros, hardened blocks left as black boxes, taps, fill, decap and spares are left out
+    spares = design.spares(top)
     flavours = Counter()
     excluded = Counter()
-    for _, inst in design.leaves(top):
+    for path, inst in design.leaves(top):
         vt = cell_vt(inst.cell)
-        if vt is None:
+        if path in spares:
+            excluded["spare cells"] += 1
+        elif vt is None:
             excluded[inst.cell] += 1
         elif is_physical_only(inst.cell):
             excluded[inst.cell.split("_")[0]] += 1

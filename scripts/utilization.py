@@ -77,7 +77,8 @@ def read_def(path):
                 match = COMPONENT.match(line)
                 if not match:
                     raise ValueError(f"unread component: {line.strip()}")
-                components.append(match.group(2))
+                if not match.group(1).startswith("spare_"):
+                    components.append(match.group(2))
     if units is None:
         raise ValueError("no UNITS line")
     return units, rows, components
@@ -117,7 +118,7 @@ def main():
         x_high, y_high = max(x_high, x + span_x), max(y_high, y + span_y)
     core = (x_high - x_low) * (y_high - y_low)
 
-    # Taps, fill and decap are physical cells only and are left out
+    # Taps, fill and decap are physical cells only and are left out, as are spares
     areas = Counter()
     counts = Counter()
     missing = Counter()

@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/common/outline.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/common/reports.tcl
 source $::env(FLOW_DIR)/common/repair.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 source $::env(FLOW_DIR)/cluster/settings.tcl
 open_stage
 
@@ -72,6 +73,10 @@ puts [exec cat $build/reports/scan_chains.rpt]
 # ============================================================================
 
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Spares join after the chains are stitched, so that none is on a chain
+insert_spares $spare_prefix $spare_pitch $spare_bin_cells $spare_reach $spare_mix $spare_tie_cell
+
 estimate_parasitics -placement
 report_stage global_place
 

@@ -81,6 +81,20 @@ set port_register_most  2           ;# registers of one port, two behind a skid 
 set port_buffer_cell    BUFx2_ASAP7_75t_R
 
 # ============================================================================
+# Spares
+# ============================================================================
+set spare_prefix        spare_
+set spare_pitch         40.0        ;# um, one island for each bin of this side
+set spare_bin_cells     50          ;# a bin with fewer placed cells gets no island of its own
+set spare_reach         40.0        ;# um from every placed cell to an island, before legalization
+set spare_tie_cell      TIELOx1_ASAP7_75t_R
+set spare_mix           {SDFHx1_ASAP7_75t_R  2  AND2x2_ASAP7_75t_R  1  NAND2x1_ASAP7_75t_R 1
+                         NOR2x1_ASAP7_75t_R  1  NAND3x1_ASAP7_75t_R 1  NOR3x1_ASAP7_75t_R  1
+                         AOI21x1_ASAP7_75t_R 1  OAI21x1_ASAP7_75t_R 1  AOI22x1_ASAP7_75t_R 1
+                         OAI22x1_ASAP7_75t_R 1  INVx2_ASAP7_75t_R   1  BUFx4_ASAP7_75t_R   1
+                         TIEHIx1_ASAP7_75t_R 1}
+
+# ============================================================================
 # Clock tree
 # ============================================================================
 set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

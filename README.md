@@ -73,7 +73,7 @@ Run every command from the repository root. Results go to `build/`.
 
 | Command | Result |
 |---|---|
-| `make test` | the test command: model self-tests, own checks on their bad inputs, bench, coverage and mutants at both levels, equivalence of the synthesized netlists against the RTL and of the routed netlists against the synthesized ones, the full flow to routed GDS at both levels with its slack and router-marker check, early sign-off, the floorplan check and the check of the cluster's feed points |
+| `make test` | the test command: model self-tests, own checks on their bad inputs, bench, coverage and mutants at both levels, equivalence of the synthesized netlists against the RTL and of the routed netlists against the synthesized ones, the full flow to routed GDS at both levels with its slack, router-marker and spare-island checks, early sign-off, the floorplan check and the check of the cluster's feed points |
 | `make synth` | synthesized netlists of the tile and the cluster |
 | `make final-tile final-cluster` | routed databases and GDS of both levels |
 | `make signoff` | whole sign-off of the tile, then the cluster, then the own checks (`make checks`) |
@@ -81,6 +81,7 @@ Run every command from the repository root. Results go to `build/`.
 | `make check-power` | flat gate-level power of the three workloads on the final netlists, with the breakdown by unit |
 | `make check-sram-enables` | each SRAM enable against the reads and writes of the gate-level bench |
 | `make ir-maps` | static drop maps of each rail from the sign-off runs |
+| `make check-spares` | spare-cell islands of each level's final layout, listed in `build/LEVEL/final/reports/spare_islands.rpt` and checked for reach, mix and tied inputs |
 
 CI runs `make -j 3 test` (`.ci/run`). A clean clone with an empty home
 passed it in 20 minutes at commit 8ac68ac, at low priority beside the
