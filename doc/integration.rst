@@ -412,7 +412,7 @@ The cluster is designed for the chip's HBM3E channel controller under the
 rules below. The protocol is specified in the Batna-MTTKRP Interface
 Specification, Section 2, and the derivations of the counts are in the
 Batna-MTTKRP Cluster Specification, Section 5.3. The controller must confirm
-each rule, including its behaviour after a refresh (Section 11).
+each rule, including its behaviour after a refresh (Section 12).
 
 6.1 Request rate
 ----------------
@@ -746,8 +746,144 @@ the IR analysis draws its currents from it. The static drop at full load is at m
 cells, and a tile adds at most 0.38% and 0.28% from its pins to its cells.
 The sum, 1.70% on VDD, is 2.13% at 1.25 times full load, against 3%.
 
+================
+11 Spare cells
+================
+
+Both levels carry islands of spare cells, so that a functional fix found
+after tape-out can be made in the metal layers alone. Each island holds the
+cells in the following table, placed together in two rows. Every input of
+an island's cells is tied to the island's tie-low cell and every output is
+left open.
+
+.. list-table:: Cells of one spare island
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - scan flop with an inverting output and no reset
+   * - ``AND2x2_ASAP7_75t_R``
+     - 1
+     - synchronous reset ahead of a spare flop's D, or a plain AND
+   * - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 1 each
+     - two-input gates
+   * - ``NAND3x1_ASAP7_75t_R``, ``NOR3x1_ASAP7_75t_R``
+     - 1 each
+     - three-input gates
+   * - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``,
+       ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``
+     - 1 each
+     - complex gates
+   * - ``INVx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``
+     - 1 each
+     - inversion, and a driver for a moved or split net
+   * - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+     - constant 1 for a fix, output open
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - ties every input of the island
+
+11.1 Islands
+------------
+
+The islands of each level are listed in the following table, from the
+trial layout of both levels with spares that precedes the release 1.1 run.
+The last column is the distance from the farthest placed cell to the centre
+of its nearest island, against the 50 um of the Batna-MTTKRP Cluster
+Specification, Section 12.6. At the cluster the islands lie in the spine,
+in the channels between the tile rows and in the rows along the north and
+south edges. The tiles are hard blocks with islands of their own.
+
+.. list-table:: Spare islands by level
+   :header-rows: 1
+   :widths: 16 14 16 22 32
+
+   * - Level
+     - Islands
+     - Spare cells
+     - Share of placed cells
+     - Farthest cell from an island
+   * - tile
+     - 32
+     - 480
+     - 1.16% of 41,386
+     - 23.8 um
+   * - cluster top
+     - 39
+     - 585
+     - 1.15% of 50,925
+     - 41.5 um
+
+``make check-spares`` lists every island of a level from its final DEF in
+``build/LEVEL/final/reports/spare_islands.rpt``, with its centre, its cells
+by type, and the nearest leaf clock net of each clock with the clock gate
+behind which that net lies. It also fails if a placed cell lies beyond the
+limit, if an island lacks a cell of its mix, or if a spare has an input
+that is not tied or an output that drives anything.
+
+11.2 Clocks of the spare flops
+------------------------------
+
+The clock, D, scan input and scan enable of each spare flop are tied low,
+so the flop is not on the clock tree and not on a scan chain. A spare flop
+on the tree would toggle its clock pin every cycle for nothing, count as an
+ungated flop, and fix the clock and gate of the later fix in advance. A fix
+at the cluster top can need ``core_clk`` behind any of its gates, or
+``ring_clk``. The metal fix therefore connects the flop's clock pin to the
+leaf clock net of the wanted clock and gate nearest the island, as the
+island list names it. That adds one clock pin to an existing leaf, and the
+timing of the patched layout must confirm the leaf's skew and slew.
+
+No scan flop of ASAP7 has a reset. A reset is made as in the design, as a
+synchronous reset on D through the island's AND2 with the synchronized
+active-low reset, and a set through the NAND2 with the data inverted
+(D = NAND(NOT d, set_n)). A spare flop
+stays off the scan chains unless the fix cuts one chain between two flops
+of the same clock and inserts it there, which lengthens that chain by one.
+Off the chains, the flop is not controlled in capture, and the test
+patterns must treat it as unknown.
+
+11.3 A metal fix
+----------------
+
+A fix is made on the routed database of the level. The spares' cells stay
+where they are, and only their connections change. For each spare used,
+the input pins to be driven are taken off the tie-low net and joined to
+their signals, the output is joined to the net it drives, and the inputs
+left over stay tied. The nets whose pins changed lose their wires and are
+routed again with the incremental global route and the detailed router,
+then the level is extracted, timed and signed off again. A fix that
+changes a register uses a spare flop of an island near the logic, since a
+long clock or data connection costs timing.
+
+The layout flow creates the islands in the placement stage, after the scan
+chains are stitched and the timing-driven global placement has run, and
+legalizes them with the design's cells. An island goes to the cell nearest
+the centre of each square of 30 um (tile) or 40 um (cluster) that holds at
+least 50 placed cells, and another to any cell or port still more than
+40 um from every island, since port registers and buffers are moved to
+their pins later. The spare gates and ties carry dont_touch, so that design
+repair, timing repair and the ECO stage neither size, buffer nor remove
+them. The spare flops carry none, because the clock tree builder stops on
+a flop with dont_touch, and they have no timing path that repair could act
+on. The island list confirms on the final layout that every island still
+holds its whole mix.
+
+The project's own checks count the spare cells apart from the design's
+cells. The SLVT share, the share of gated flops, the scan chains and the
+utilization leave out every cell named with the prefix ``spare_`` whose
+outputs reach nothing but other spares. The cell counts in the layout
+stages' reports include them. The routed netlist is proved equal to the
+synthesized one with the spare cells taken off.
+
 ==============
-11 Open items
+12 Open items
 ==============
 
 The items below are open for integration.
@@ -761,11 +897,6 @@ The items below are open for integration.
    * - Bump grid
      - the placement of Section 8.2 follows the cluster's own bump plan and
        is to be checked against the chip's bump grid
-   * - Port budgets of the SDC
-     - the SDC of each mode sets the outside delays against the mean clock
-       arrival through a procedure of the sign-off installation, so it does
-       not load on its own at the chip level. The Liberty views carry the
-       same timing
    * - SRAM layout
      - the GDS has none inside the macro outlines
    * - Channel controller rules

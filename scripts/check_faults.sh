@@ -34,6 +34,8 @@ expect slvt_share 1 python3 scripts/slvt_share.py tests/faults/slvt_heavy.v
 
 expect gated_flops 1 python3 scripts/gated_flops.py tests/faults/ungated_flops.v
 
+expect gated_flops_spare_named 1 python3 scripts/gated_flops.py tests/faults/spare_named_flops.v
+
 expect utilization 1 python3 scripts/utilization.py tests/faults/utilization_low.def
 
 expect power_ratios 1 python3 scripts/power_ratios.py --reports tests/faults/power_ratios/partial_high
@@ -58,6 +60,8 @@ expect power_sources 1 python3 scripts/power_sources.py --check \
 expect ir_map 2 python3 scripts/ir_map.py tests/faults/ir_map --level tile --out "$out/ir_map"
 
 expect tile_ports 1 scripts/tile_ports.sh --out "$out/tile_ports" --patch tests/faults/drain_grant/early_grant.patch
+expect spare_islands 1 python3 scripts/spare_islands.py tile --def tests/faults/spare_islands/used_spare.def \
+  --settings tests/faults/spare_islands/settings.tcl --out "$out/spare_islands.rpt"
 
 echo "$caught passed, $missed failed"
 [ $missed -eq 0 ]
