@@ -42,9 +42,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr root_only -clone_clock_gates
 
+# Port budgets follow the tree's mean arrival, so the SDC is read again once
+# the tree's wires are estimated
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
 report_clock_tree cts_tree
 report_tile_pins cts_tree
 

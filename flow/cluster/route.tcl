@@ -21,6 +21,8 @@ foreach {layer adjustment} $route_adjustments {
 
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+# Port budgets follow the mean clock arrival on these wires
+read_sdc $::env(SDC_FILE)
 report_corners global_route
 
 global_route -start_incremental

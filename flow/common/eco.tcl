@@ -34,7 +34,9 @@ proc legalize_changed {before} {
   return $changed
 }
 
-# Parasitics of the sign-off run where given, else the router's own extraction
+# Parasitics of the sign-off run where given, else the router's own extraction.
+# The constraints are read again after it, because the port budgets count
+# from the mean clock arrival on the extracted wires.
 proc eco_parasitics {corners} {
   global platform
   if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
@@ -44,6 +46,7 @@ proc eco_parasitics {corners} {
   } else {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
   }
+  read_sdc $::env(SDC_FILE)
 }
 
 # A routed database can stop the detailed router on a pin without access
@@ -65,6 +68,31 @@ proc route_changes {drc_file iterations} {
   detailed_route -output_drc $drc_file -droute_end_iter $iterations
 }
 
+# Hold repair on global routes pads the port paths against a tree that
+# extraction shows shorter, and every pad costs setup at SS. A hold buffer on
+# a port path whose setup slack is under the goal is taken out where its hold
+# slack, less the most that one buffer holds at FF, still meets the margin.
+# Hold repair afterwards puts back whatever falls short.
+proc remove_spare_hold_buffers {ports hold_margin buffer_hold setup_goal} {
+  set candidates {}
+  foreach cell [get_fanout -from [get_ports $ports] -flat -only_cells] {
+    if {[string match hold* [get_full_name $cell]]} { lappend candidates [get_full_name $cell] }
+  }
+  set removed 0
+  foreach name [lsort -dictionary -unique $candidates] {
+    set output [get_pins -quiet $name/Y]
+    if {[llength $output] != 1} { continue }
+    set hold  [get_property $output slack_min]
+    set setup [get_property $output slack_max]
+    if {$hold - $buffer_hold >= $hold_margin && $setup < $setup_goal} {
+      remove_buffers [get_cells $name]
+      incr removed
+    }
+  }
+  puts "hold buffers taken out of port paths: $removed of [llength $candidates]"
+  return $removed
+}
+
 # One round: repair on extracted parasitics, legalize, route the touched nets
 proc eco_round {round corners setup_margin hold_margin slew_margin iterations} {
   global build
@@ -73,6 +101,9 @@ proc eco_round {round corners setup_margin hold_margin slew_margin iterations} {
   set before [cell_masters]
 
   global_route -start_incremental
+  if {[info exists ::eco_port_paths]} {
+    remove_spare_hold_buffers $::eco_port_paths $hold_margin $::eco_hold_buffer_ps $::eco_port_setup_ps
+  }
   repair_design_ports_free scan_en -slew_margin $slew_margin -cap_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin

@@ -23,6 +23,8 @@ proc count_markers {file} {
 proc report_routed {name} {
   global build platform
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  # Port budgets follow the mean clock arrival on the extracted wires
+  read_sdc $::env(SDC_FILE)
   detailed_route -check_only -output_drc $build/reports/$name.drc.rpt
   report_corners $name
   report_clock_tree $name

@@ -86,7 +86,7 @@ set route_time_limit_s  2400
 # ECO
 # ============================================================================
 set eco_rounds          1
-set eco_setup_margin_ps 5.0
+set eco_setup_margin_ps 25.0        ;# sign-off's extraction reads the broadcast inputs about 10 ps slower
 set eco_hold_margin_ps  5.0
 
 # ============================================================================
