@@ -179,3 +179,47 @@ of each run stands beside this table.
      - 0
      - 41,360 a tile, 52,851 in the top
      - ``11_release.rst``
+   * - 15
+     - cluster
+     - layout with the sensor corridor, sign-off ir, grid, placement, slack
+       and clocks only, per-layer hand-off LEF of both levels
+     - cluster +19.0 sign-off
+     - 0
+     - cluster +8.7 sign-off
+     - 0
+     - 0
+     - 51,270 in the top
+     - ``12_corridor.rst``
+   * - 16
+     - tile, cluster
+     - port paths: constraints read after extraction, surplus hold buffers
+       off the channel inputs, ECO margins; sign-off timing groups only
+     - tile +22.7 on the inputs, cluster +24.9 sign-off
+     - 0
+     - tile +10.1, cluster +10.8 sign-off
+     - 0
+     - 0
+     - 52,466 in the top
+     - ``13_port_paths.rst``
+   * - 17
+     - tile, cluster
+     - timing views and hand-off SDC on the run 14 layouts, views check and
+       hand-off SDC check, extraction in OpenROAD
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as run 14
+     - ``14_views_sdc.rst``
+   * - 18
+     - tile, cluster
+     - spare-cell islands on the release scripts, whole tile sign-off (SIGNOFF
+       PASS), 15 cluster groups
+     - tile +24.3, cluster +31.2 sign-off
+     - 0
+     - tile +9.9, cluster +11.7 sign-off
+     - 0
+     - 0
+     - 41,386 a tile, 50,925 in the top
+     - ``15_spares.rst``

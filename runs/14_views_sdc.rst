@@ -1,9 +1,9 @@
 .. ============================================================================
-.. 13_views_sdc.rst : timing views fix and stand-alone hand-off SDC
+.. 14_views_sdc.rst : timing views fix and stand-alone hand-off SDC
 .. ============================================================================
 
 ==========================================================
-Run 15: timing views and the hand-off SDC of release 1.1
+Run 17: timing views and the hand-off SDC of release 1.1
 ==========================================================
 
 1. Views check
@@ -116,7 +116,8 @@ The output arcs, late and early, stayed within 1.4 ps and did not change.
    PASS tile views: lef, liberty, timing at SS, TT, FF; timing within 10 ps
 
 The row ``views_ring_out_ready`` is taken out of ``signoff/pending``, and
-the row ``handoff_sdc_spef`` of Section 2.2 takes its place.
+the row ``handoff_sdc_spef`` of Section 2.2 took its place until the
+extraction change of Section 2.3.
 
 2. Hand-off SDC
 ===============
@@ -221,6 +222,19 @@ these are 59 bits of ``ch_rd_data``, whose port registers' worst paths start
 at ``ch_rd_valid`` or at inner registers, and ``scan_en``, which the case
 analysis holds.
 
+2.3 Extraction
+--------------
+
+The sign-off extracts each level with OpenROAD from the final DEF, with the
+platform's cut resistances, while the flow's parasitics step ran the
+router's own extraction on its database with the same rules file.
+``scripts/parasitics.tcl`` now reads the final DEF in OpenROAD, sets the cut
+resistances of the platform's RC settings and extracts there. On the run 14
+layouts the SPEF of each corner equals the sign-off's to the byte, the date
+line aside, at both levels (commit d26bc4d). The tile's timing views now
+read this extraction too, as the cluster's did, instead of the router's
+estimate. The row ``handoff_sdc_spef`` is taken out of ``signoff/pending``.
+
 3. Not checked
 ==============
 
@@ -234,6 +248,6 @@ analysis holds.
 - The comparison of every port of the views ran as ``check_views.py cluster
   --ports 1000`` outside ``make``. ``make check-views`` samples eight ports
   of each direction and clock, as before.
-- The hand-off SPEF was not changed. Either the hand-off copies the sign-off
-  run's SPEF, with the views timed on it too, or the flow's extraction is
-  made to agree with the sign-off's.
+- The SDC check was not run again on the run 14 layouts after the
+  extraction change of Section 2.3. It runs on the release 1.1 layouts
+  (``16_release_1_1.rst``).

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. 14_port_paths.rst : port paths in the flow and at sign-off
+.. 13_port_paths.rst : port paths in the flow and at sign-off
 .. ============================================================================
 
 ===============================================
-Run 15: port paths in the flow and at sign-off
+Run 16: port paths in the flow and at sign-off
 ===============================================
 
 1. Cause
@@ -137,9 +137,9 @@ flow's timer on the new layout with sign-off's SPEF, read for each corner.
    * - Class and check
      - Run 14 flow
      - Run 14 sign-off
-     - Run 15 flow
-     - Run 15 flow, sign-off SPEF
-     - Run 15 sign-off
+     - Run 16 flow
+     - Run 16 flow, sign-off SPEF
+     - Run 16 sign-off
    * - Channel in, setup SS
      - +20.5
      - +3.4
@@ -211,7 +211,7 @@ The hold buffers and cells of the cluster are given below.
 
    * - Figure
      - Run 14
-     - Run 15
+     - Run 16
    * - Hold buffers on channel input paths
      - 788
      - 454
