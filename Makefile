@@ -227,6 +227,7 @@ define handoff_level
 	  || { grep -v '^Warning' $(HANDOFF)-sdc/$(1)_$$corner.log | tail -n 5; exit 1; }; \
 	done
 	cp build/$(1)/parasitics/SS.spef build/$(1)/parasitics/TT.spef build/$(1)/parasitics/FF.spef $(HANDOFF)/$(1)/
+	python3 scripts/spare_islands.py $(1) --out $(HANDOFF)/$(1)/spare_islands.rpt > /dev/null
 endef
 
 # The hand-off LEF of each level is drawn per layer from its GDS, with the

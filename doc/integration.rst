@@ -792,13 +792,13 @@ left open.
 11.1 Islands
 ------------
 
-The islands of each level are listed in the following table, from the
-trial layout of both levels with spares that precedes the release 1.1 run.
-The last column is the distance from the farthest placed cell to the centre
-of its nearest island, against the 50 um of the Batna-MTTKRP Cluster
-Specification, Section 12.6. At the cluster the islands lie in the spine,
-in the channels between the tile rows and in the rows along the north and
-south edges. The tiles are hard blocks with islands of their own.
+The islands of each level are summarised in the following table, from the
+release 1.1 layouts (run 19). The last column is the distance from the
+farthest placed cell to the centre of its nearest island, against the 50 um
+of the Batna-MTTKRP Cluster Specification, Section 12.6. At the cluster the
+islands lie in the spine, in the channels between the tile rows and in the
+rows along the north and south edges. The tiles are hard blocks with
+islands of their own.
 
 .. list-table:: Spare islands by level
    :header-rows: 1
@@ -812,13 +812,23 @@ south edges. The tiles are hard blocks with islands of their own.
    * - tile
      - 32
      - 480
-     - 1.16% of 41,386
+     - 1.16% of 41,384
      - 23.8 um
    * - cluster top
-     - 39
-     - 585
-     - 1.15% of 50,925
-     - 41.5 um
+     - 41
+     - 615
+     - 1.20% of 51,198
+     - 34.5 um
+
+Each island is listed in the tables below with its centre in the level's
+own coordinates, the distance to its farthest placed cell, and the nearest
+leaf clock net of each clock with the clock gate behind it and its
+distance. The tables are generated from the final layouts by
+``scripts/spare_islands.py LEVEL --rst``.
+
+.. include:: spare_islands_tile.rst
+
+.. include:: spare_islands_cluster.rst
 
 ``make check-spares`` lists every island of a level from its final DEF in
 ``build/LEVEL/final/reports/spare_islands.rpt``, with its centre, its cells

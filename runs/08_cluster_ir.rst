@@ -2,9 +2,9 @@
 .. 08_cluster_ir.rst : cluster static IR on VDD and the baseline sign-off
 .. ============================================================================
 
-=====================================================
+======================================================
 Run 9: cluster static IR and the frozen RTL's sign-off
-=====================================================
+======================================================
 
 Run 8 missed static IR on VDD at the cluster by 0.18 points:
 
