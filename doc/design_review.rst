@@ -722,3 +722,80 @@ review. They are listed in the following table.
        queue and match, and the lone-nonzero case sets ``CH_ERRORS`` to
        0x300, after which a core reset and a job are clean.
      - now. The chip's controller must confirm the rule
+
+=========================
+5 Release 1.1 review
+=========================
+
+The sensor corridor and the spare-cell islands of release 1.1 were reviewed
+as the plan was, by a reviewer who had no part in them and read only the
+requirements, the specification and the integration notes with the
+settings and scripts they cite. The findings are listed in the following
+table.
+
+.. list-table:: Findings on the corridor and the spare cells
+   :header-rows: 1
+   :widths: 5 7 24 24 26 14
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+     - Status
+   * - S1
+     - medium
+     - The sensor and monitor in the keep-out have no supply. The cluster's
+       supply pins are its M9 straps; VDD has one at x 225.28 um over the
+       keep-out, but both VSS straps (x 200.28 and 250.28 um) end outside
+       it, and the M8 straps that cross it are obstructions in the LEF, so
+       the chip can reach VSS only along the 204 um corridor.
+     - Not fixed in release 1.1, whose layouts were frozen for sign-off
+       when the finding came. The fix is to make the M8 straps (at least
+       those over the keep-out) supply pins of the layout and the LEF, and
+       to give the sensor's current in the IR budget. Batna-MTTKRP
+       Integration Notes, Sections 8.4 and 12.
+     - none yet
+     - open
+   * - S2
+     - medium
+     - The spare flop has only ``QN``. The reset recipe D = AND2(d, rst_n)
+       gives ``QN`` = 1 in reset and NOT d after it, so a missed reset on a
+       valid flag, fixed as written, leaves the flag set.
+     - The recipe now gives D = NAND2(d, rst_n) for a bit that reads 0
+       after reset and D = NOR2(d, NOT rst_n) for one that reads 1, and
+       names ``QN`` as the output. Batna-MTTKRP Integration Notes,
+       Section 11.2.
+     - document only; no metal fix was made
+     - now
+   * - S3
+     - medium
+     - A reset added on D is never captured behind a register-level clock
+       gate whose enable is low during reset, so the flop stays unknown.
+     - A fix on such a group also forces the gate's enable during reset,
+       or uses a leaf behind the unit gates only, and the four-state reset
+       simulation of the patched netlist confirms it. Batna-MTTKRP
+       Integration Notes, Section 11.2.
+     - the four-state reset simulation, on a patched netlist
+     - now
+   * - S4
+     - low
+     - A used spare flop left off the scan chains is unknown in every
+       capture cycle; as a clock-gate enable it blanks about 9,139 flops of
+       a tile.
+     - A used spare flop joins the chain of its clock, one flop longer.
+       Batna-MTTKRP Integration Notes, Section 11.2.
+     - the scan shift simulation, on a patched netlist
+     - now
+   * - S5
+     - low
+     - The corridor's edges (y 289.32 and 292.02 um) are off the LEF's
+       0.5 um obstruction grid, so an obstruction snapped outward would
+       narrow the opening to 45 tracks.
+     - None needed. The LEF generator subtracts each layer's blockage after
+       snapping, so the opening on M4 and M6 contains the corridor's box
+       exactly (at x = 200 um the LEF is open from 289.32 to 292.50 um on
+       M4 and from 288.50 to 292.02 um on M6), and the 49 tracks stand.
+     - the LEF read-back in ``make check-views``, which fails on an
+       obstruction in an opening
+     - now

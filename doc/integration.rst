@@ -850,14 +850,25 @@ leaf clock net of the wanted clock and gate nearest the island, as the
 island list names it. That adds one clock pin to an existing leaf, and the
 timing of the patched layout must confirm the leaf's skew and slew.
 
-No scan flop of ASAP7 has a reset. A reset is made as in the design, as a
-synchronous reset on D through the island's AND2 with the synchronized
-active-low reset, and a set through the NAND2 with the data inverted
-(D = NAND(NOT d, set_n)). A spare flop
-stays off the scan chains unless the fix cuts one chain between two flops
-of the same clock and inserts it there, which lengthens that chain by one.
-Off the chains, the flop is not controlled in capture, and the test
-patterns must treat it as unknown.
+The spare flop's only output is ``QN``, the inverse of the value captured
+from D. No scan flop of ASAP7 has a reset, so a reset is made on D as in
+the design, with the synchronized active-low reset. A bit that must read 0
+at ``QN`` after reset takes D = NAND2(d, rst_n), with ``d`` the true data,
+and one that must read 1 takes D = NOR2(d, NOT rst_n) or D = AND2(NOT d,
+rst_n). A reset on D is captured only if the flop's clock pulses during the
+reset. The cluster, tile and unit clock gates are open during reset, but a
+gate that follows a register group's own enable is not, so a fix on such a
+group also forces that gate's enable during reset (EN' = NAND2(NOT EN,
+rst_n)), or connects the spare flop to a leaf behind the unit gates only.
+The four-state reset simulation of the patched netlist confirms the value.
+
+A spare flop that is used joins the scan chain of its clock: its scan enable
+goes to the nearest ``scan_en`` net and its scan input and output are
+spliced between two flops of one chain of the same clock, which lengthens
+that chain by one (the longest cluster chain holds 1,867 flops of the 2,000
+allowed). A used flop left off the chains is unknown in every capture
+cycle, and where it drives a clock-gate enable it blanks every flop behind
+that gate.
 
 11.3 A metal fix
 ----------------
@@ -909,6 +920,14 @@ The items below are open for integration.
        is to be checked against the chip's bump grid
    * - SRAM layout
      - the GDS has none inside the macro outlines
+   * - Supply of the sensor and monitor
+     - the keep-out is open on M1 to M7 and its corridor carries signals
+       only. The M8 straps over it are obstructions and no VSS strap of M9
+       crosses it, so the sensor has no VSS connection and VDD only by
+       vias from the M9 strap at x 225.28 um through the M8 obstruction.
+       The M8 straps over the keep-out are to become supply pins of the
+       layout and the LEF in the next layout (Batna-MTTKRP Design Review,
+       finding S1)
    * - Channel controller rules
      - the controller must confirm the latency range, the 12-cycle rule and
        the consecutive beats of Section 6.2, that it holds request credits
