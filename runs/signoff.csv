@@ -5,32 +5,32 @@ cluster,bench_nonzeros_per_kcycle,1500
 cluster,bench_refill_stall_nonzeros_per_kcycle,1222
 cluster,bench_window_end_ns,20953
 cluster,bench_window_start_ns,1063
-cluster,cell_area_um2,10239.8
+cluster,cell_area_um2,10151.8
 cluster,core_area_um2,190375
 cluster,die_area_um2,192265
 cluster,excepted_endpoints,1040
 cluster,exceptions,22
-cluster,hold_slack_ns,0.011066
+cluster,hold_slack_ns,0.009827
 cluster,max_delays_ns,10.6667
 cluster,multicycles,29
 cluster,period_ns,0.6667
-cluster,power_mw,223.545
-cluster,setup_slack_ns,0.00343
+cluster,power_mw,225.571
+cluster,setup_slack_ns,0.032439
 cluster,synth_cells,40759
-cluster,timed_endpoints,79622
-cluster,wire_length_um,780037
+cluster,timed_endpoints,79008
+cluster,wire_length_um,779211
 tile,bench_window_end_ns,19012
 tile,bench_window_start_ns,24
-tile,cell_area_um2,6686.93
+tile,cell_area_um2,6790.84
 tile,core_area_um2,25084.9
 tile,die_area_um2,25782.5
 tile,excepted_endpoints,32
 tile,exceptions,6
-tile,hold_slack_ns,0.010128
+tile,hold_slack_ns,0.009855
 tile,multicycles,29
 tile,period_ns,0.6667
-tile,power_mw,33.1962
-tile,setup_slack_ns,0.011428
+tile,power_mw,33.6484
+tile,setup_slack_ns,0.028434
 tile,synth_cells,34200
-tile,timed_endpoints,41090
-tile,wire_length_um,333893
+tile,timed_endpoints,41080
+tile,wire_length_um,332369
