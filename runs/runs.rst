@@ -223,3 +223,25 @@ of each run stands beside this table.
      - 0
      - 41,386 a tile, 50,925 in the top
      - ``15_spares.rst``
+   * - 19
+     - tile, cluster
+     - release 1.1 layouts (corridor, port paths, spares), whole sign-off of
+       both levels with ``--record`` (SIGNOFF PASS), own checks
+     - tile +28.4, cluster +32.4 sign-off
+     - 0
+     - tile +9.9, cluster +9.8 sign-off
+     - 0
+     - 0
+     - 41,864 a tile, 51,813 in the top, spares included
+     - ``16_release_1_1.rst``
+   * - 20
+     - tile, cluster
+     - release 1.1, layout from a clean checkout of 748cdfd and ``signoff
+       run --release``
+     - as run 19
+     - 0
+     - as run 19
+     - 0
+     - 0
+     - as run 19
+     - ``16_release_1_1.rst``

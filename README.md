@@ -10,45 +10,46 @@ rows, broadcasts the rows to the tiles and writes the output rows back.
 
 ![Routed cluster](runs/cluster_routed.png)
 
-**Release 1.0: both levels give `SIGNOFF PASS` in `signoff run --release`
-on commit dd32c4d** (run 14 in `runs/runs.rst`, laid out from a clean
+**Release 1.1: both levels give `SIGNOFF PASS` in `signoff run --release`
+on commit 748cdfd** (run 20 in `runs/runs.rst`, laid out from a clean
 checkout of that commit): the tile with 29 checks passed and the cluster
-with 30 (`runs/signoff_tile.txt`, `runs/signoff_cluster.txt`). Every target
-below is met. The project's own checks, run in the same checkout, pass but
-one, the read-back of the cluster's Liberty view, which is 0.9 ps outside
-its own tolerance on one ring input and is listed in `signoff/pending` and
-under Open below.
+with RUN20_CLUSTER (`runs/signoff_tile.txt`, `runs/signoff_cluster.txt`).
+Every target below is met, and the project's own checks pass. Release 1.1
+opens the sensor keep-out and a corridor to it in a LEF drawn per layer,
+hands off an SDC that loads on its own, brings the flow's port paths to
+the sign-off's with at least 10 ps of margin, and adds spare-cell islands at
+both levels (Release 1.1 below).
 
 ## Targets and results
 
 The targets are those of the Batna-MTTKRP Cluster Specification. Each figure
-names the run in `runs/runs.rst` that made it: run 14 is the release run on
-commit dd32c4d, run 13 the whole runs on commit ccec139 with the same
-layouts, and run 7 the tile sign-off of the RTL frozen at commit 1947893. Power and IR rest on the SRAMs'
-typical-only views and the specification's SRAM estimates, so they are
-estimates.
+names the run in `runs/runs.rst` that made it: run 20 is the release run on
+commit 748cdfd, run 19 the whole runs with `--record` on the same layouts,
+on which the own checks ran, and run 7 the tile sign-off of the RTL frozen
+at commit 1947893. Power and IR rest on the SRAMs' typical-only views and
+the specification's SRAM estimates, so they are estimates.
 
 | Target | Measured |
 |---|---|
-| Setup at SS, 666.7 ps, 5% OCV, 20 ps uncertainty | tile +11.4 ps, cluster +3.4 ps on the channel input `ch_rd_data[10]` (run 14); flat across the hierarchy, register to register, +12.0 ps (own check on the run 14 layouts with the router's extraction) |
-| Hold at FF and SS, 8 ps uncertainty | tile +10.1 ps FF, +25.7 ps SS; cluster +11.1 ps FF, +28.1 ps SS (run 14); flat between registers +10.1 ps FF and +25.7 ps SS (own check, run 14) |
-| Sustained rate, `nonzeros_per_kcycle` at least 1,500, at a read latency of at least 150 cycles | 1,500 in `+test=full_load` (four groups of four blocks, 440 nonzeros a tile a block, latency 150 to 162 cycles, 84 credits; wall clock 1,424), 1,500 at 238 to 250 cycles with 128 credits (`slow_channel`), 1,500 with lone nonzeros at 150 to 162 cycles (`low_density`) (cluster bench of run 14) |
-| Channel ports 270 ps, ring ports 5.5 ns | port budgets held by the sign-off `sdc` and `slack` checks (run 14) |
-| About 340,000 cells and 72 SRAMs | 34,200 synthesized cells a tile and 40,759 in the top, 245,959 in all; placed 41,360 a tile and 52,851 in the top, 300,011 in all; 72 SRAMs (run 14). LANES = 4, the top of the accepted range, and nothing was added to reach the estimate |
-| Tile utilization 63% at RTL freeze | 62.99% at the freeze (run 7); 63.08% for the release in the frozen outline (own check, run 14) |
-| Die area at most 25,783 um2 (tile) and 192,266 um2 (cluster) | 25,782.5 um2 and 192,264.7 um2 (sign-off goals, run 14) |
-| Channels between tiles at most 12 um | 11.83 um (floorplan check, CI run of commit 8ac68ac) |
-| SLVT at most 25% of cells | tile 9.47%, cluster with six tiles 8.70% (own check, run 14) |
-| Static IR at full load, tile 0.60%, cluster 1.80% | tile 0.375% VDD, 0.275% VSS; cluster 1.33% VDD, 1.12% VSS (run 14; maps below) |
-| Idle power at most 15%, partial load at most 45% of full load | idle 1.55%, partial load 41.33% of 161.4 mW (own check, run 14; table below) |
-| SRAM enables only in cycles that access them | every read of the 72 macros carries used data and no enable asserts in idle, on the final netlists at full and partial load (own check, run 14) |
-| At least 92% of flops behind clock gates | tile 99.93%, cluster with six tiles 99.58% (own check, run 14) |
-| Scan chains of one clock, at most 2,000 flops | tile 8 chains of 1,147 or 1,148; cluster 58 chains with 72,169 flops, longest 1,867; shift simulated through every chain (own check, run 14) |
+| Setup at SS, 666.7 ps, 5% OCV, 20 ps uncertainty | tile +28.4 ps, cluster +32.4 ps (runs 19 and 20); every channel, ring and tile port path +10 ps or more, the channel inputs +32.4 ps (run 19); flat across the hierarchy, register to register, +30.9 ps (own check, run 19 layouts) |
+| Hold at FF and SS, 8 ps uncertainty | tile +9.9 ps FF, +24.3 ps SS; cluster +9.8 ps FF, +21.7 ps SS, the channel inputs +10.1 ps FF (runs 19 and 20); flat between registers +9.8 ps FF and +21.7 ps SS (own check, run 19 layouts) |
+| Sustained rate, `nonzeros_per_kcycle` at least 1,500, at a read latency of at least 150 cycles | 1,500 in `+test=full_load` (four groups of four blocks, 440 nonzeros a tile a block, latency 150 to 162 cycles, 84 credits; wall clock 1,424), 1,500 at 238 to 250 cycles with 128 credits (`slow_channel`), 1,500 with lone nonzeros at 150 to 162 cycles (`low_density`) (cluster bench of run 20) |
+| Channel ports 270 ps, ring ports 5.5 ns | port budgets held by the sign-off `sdc` and `slack` checks (run 20) |
+| About 340,000 cells and 72 SRAMs | 34,200 synthesized cells a tile and 40,759 in the top, 245,951 in all; placed 41,864 a tile and 51,813 in the top, 302,997 in all, of which 3,495 are spare cells (480 a tile, 615 in the top); 72 SRAMs (run 20). LANES = 4, the top of the accepted range, and nothing was added to reach the estimate |
+| Tile utilization 63% at RTL freeze | 62.99% at the freeze (run 7); 63.08% in the frozen outline, spares left out (own check, run 19 layouts) |
+| Die area at most 25,783 um2 (tile) and 192,266 um2 (cluster) | 25,782.5 um2 and 192,264.7 um2 (sign-off goals, run 20) |
+| Channels between tiles at most 12 um | 11.83 um (floorplan check, CI run of commit 29c5d39) |
+| SLVT at most 25% of cells | tile 13.86%, cluster with six tiles 13.12% (own check, run 19 layouts) |
+| Static IR at full load, tile 0.60%, cluster 1.80% | tile 0.306% VDD, 0.318% VSS; cluster 1.471% VDD, 1.092% VSS (run 19; maps below) |
+| Idle power at most 15%, partial load at most 45% of full load | idle 1.57%, partial load 40.98% of 161.6 mW (own check, run 19 layouts; table below) |
+| SRAM enables only in cycles that access them | every read of the 72 macros carries used data (278,410 of 278,410) and no enable asserts in idle, on the final netlists at full and partial load; the A-partial macros are enabled in at most 4.5% of the full-load window (own check, run 19 layouts) |
+| At least 92% of flops behind clock gates | tile 99.93%, cluster with six tiles 99.58%, spares left out (own check, run 19 layouts) |
+| Scan chains of one clock, at most 2,000 flops | tile 8 chains of 1,147 or 1,148; cluster 58 chains with 72,169 flops, longest 1,867; shift simulated through every chain, spare flops on no chain (own check, run 19 layouts) |
 
 ## Power by workload
 
 The power of the three workloads was measured on the final netlists of run
-14, the release layouts, flat with both levels' extracted parasitics, at
+19, the release 1.1 layouts, flat with both levels' extracted parasitics, at
 the typical corner, from the cluster bench's activity in its counted window
 (full load 1,063 to 20,953 ns, partial load with tiles 0 and 1 fed 1,063 to
 20,743 ns, idle with ring traffic only 343 to 14,973 ns), with every pin
@@ -56,9 +57,9 @@ annotated. The figures are given in the following table, in mW.
 
 | Workload | Standard cells | Tiles | Top | Clock tree | Sequential | Combinational | Leakage | Ratio | Budget | SRAM (estimate) |
 |---|---|---|---|---|---|---|---|---|---|---|
-| Full load | 161.4 | 136.7 | 24.6 | 63.0 | 62.0 | 36.4 | 0.45 | 100% | | 55.7 |
-| Partial load | 66.7 | 46.6 | 20.1 | 30.5 | 23.1 | 13.1 | 0.52 | 41.3% | 45% | 24.9 |
-| Idle | 2.5 | 1.0 | 1.4 | 1.7 | 0.36 | 0.44 | 0.55 | 1.5% | 15% | 9.3 |
+| Full load | 161.6 | 137.9 | 23.7 | 62.1 | 62.7 | 36.9 | 0.60 | 100% | | 55.7 |
+| Partial load | 66.2 | 47.0 | 19.2 | 29.5 | 23.4 | 13.4 | 0.71 | 41.0% | 45% | 24.9 |
+| Idle | 2.5 | 1.1 | 1.4 | 1.5 | 0.39 | 0.65 | 0.77 | 1.6% | 15% | 9.3 |
 
 The clock-tree, sequential and combinational columns add up to the
 standard-cell total, and each includes its share of the leakage column. The SRAM column is the macros' typical-only Liberty power and stays
@@ -78,7 +79,7 @@ Run every command from the repository root. Results go to `build/`.
 | `make final-tile final-cluster` | routed databases and GDS of both levels |
 | `make signoff` | whole sign-off of the tile, then the cluster, then the own checks (`make checks`) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and SDC of each mode and corner of both levels in `build/handoff/`, after the sign-off, whose clock arrivals the SDC carries; `make check-views` reads the views back |
-| `make check-handoff-sdc` | each hand-off SDC in a fresh timer with the hand-off views alone, its port slacks against the sign-off run's (see Open) |
+| `make check-handoff-sdc` | each hand-off SDC in a fresh timer with the hand-off views alone, its port slacks against the sign-off run's |
 | `make check-power` | flat gate-level power of the three workloads on the final netlists, with the breakdown by unit |
 | `make check-sram-enables` | each SRAM enable against the reads and writes of the gate-level bench |
 | `make check-tile-ports` | every cluster bench run with a monitor on the tile ports: `TILE_CYCLES` against the bench's own count, the row-buffer grant rule, waits for a loaded bank half |
@@ -86,8 +87,9 @@ Run every command from the repository root. Results go to `build/`.
 | `make check-spares` | spare-cell islands of each level's final layout, listed in `build/LEVEL/final/reports/spare_islands.rpt` and checked for reach, mix and tied inputs |
 
 CI runs `make -j 3 test` (`.ci/run`). A clean clone with an empty home
-passed it in 20 minutes at commit 8ac68ac, at low priority beside the
-gate-level power runs, and in 19 minutes at commit dc09c78. A whole sign-off takes about 20 minutes for the tile
+passed it in 19 minutes at commit 29c5d39, at low priority beside the
+sign-off of run 19 (the later commits before the release change run
+records, documents, the islands' table generator and the recorded figures). A whole sign-off takes about 20 minutes for the tile
 and an hour for the cluster, and the gate-level power check about 45
 minutes, so `make signoff` is kept outside CI.
 
@@ -117,13 +119,56 @@ repository.
 | `runs/` | table of runs, a record of each run that decided something, pictures and sign-off excerpts |
 | `tools/` | tool set-up, synthesis script, hooks and tool versions |
 
+## Release 1.1
+
+Release 1.1 is commit 748cdfd, tagged `v1.1`. From a clean checkout of that
+commit both levels were laid out, and `signoff run --release` gave
+`SIGNOFF PASS` for the tile and the cluster (run 20), with every recorded
+figure within 2% of `runs/signoff.csv`. The final DEF and netlist of each
+level are byte-identical to those of run 19, whose whole runs with
+`--record` stand in for the plain runs of `make signoff`; the own checks of
+`make checks`, the SRAM-enable check, the views check, the hand-off SDC
+check and the IR maps ran on the run 19 layouts (`runs/16_release_1_1.rst`).
+Later commits change only documents, run records and pictures. The changes
+since release 1.0 are listed below.
+
+- Sensor corridor from the keep-out's west side to the west edge on M4 and
+  M6, 49 tracks at twice the minimum pitch against the 32 that the
+  specification asks (Batna-MTTKRP Integration Notes, Section 8.4;
+  `runs/12_corridor.rst`).
+- Hand-off LEF drawn per layer from the GDS, with the keep-out open on M1
+  to M7 and the corridor on M4 and M6, read back layer by layer against the
+  GDS in `make check-views`.
+- Hand-off SDC of each level, mode and corner with the clock arrivals
+  written as numbers from the sign-off run, loaded alone in a fresh timer by
+  `make check-handoff-sdc`, whose port slacks match sign-off's within
+  0.01 ps. The parasitics of the final layouts are extracted as sign-off
+  extracts them, byte for byte (`runs/14_views_sdc.rst`).
+- The views check passes on both levels: the 10.9 ps on `ring_out_ready`
+  came from the router's timer counting two inputs of one gate on the same
+  net as switching together.
+- The flow reads the constraints again once the wires have parasitics, takes
+  surplus hold buffers off the channel inputs and keeps ECO margin for its
+  extraction; the channel inputs went from +3.4 to +32.4 ps of setup at SS
+  (`runs/13_port_paths.rst`).
+- Spare-cell islands at both levels, 1.2% of the placed cells, every cell
+  within 35 um of an island, listed in the integration notes, Section 11
+  (`runs/15_spares.rst`).
+- Bench runs `drain_behind_tensor`, `final_delay` (which kills cluster
+  mutant 12), `low_density_groups` and `refresh`; `refill_stall` at
+  200-cycle holds against a derived bound; and the own check `make
+  check-tile-ports` for the grant rule, `TILE_CYCLES` against the bench's
+  own count, and the waits for a bank half.
+
+Release 1.0 (commit dd32c4d, tag `v1.0`) stays buildable from its commit.
+
 ## Release 1.0
 
 Release 1.0 is commit dd32c4d, tagged `v1.0`. From a clean checkout of that
 commit both levels were laid out, and `signoff run --release` gave
 `SIGNOFF PASS` for the tile and the cluster (run 14), with the figures of
-the table above and every recorded figure within 2% of `runs/signoff.csv`.
-The layouts are byte-identical to those of run 13. The two release runs
+`runs/11_release.rst` and every recorded figure within 2% of the `runs/signoff.csv` of that
+commit. The layouts are byte-identical to those of run 13. The two release runs
 stand in for the plain whole runs of `make signoff`, and the own checks of
 `make checks`, the SRAM-enable check and the views check were run after
 them in the same checkout (`runs/11_release.rst`). Later commits change
@@ -131,16 +176,16 @@ only documents, run records and pictures.
 
 ## Open
 
-- The hand-off SDC check (`make check-handoff-sdc`) fails because the
-  hand-off SPEF is the router's extraction and the sign-off extracts its
-  own. With the hand-off SPEF the port slacks differ from the sign-off's by
-  up to 63.2 ps at SS on the cluster and 14.2 ps on the tile, and the
-  cluster's channel inputs read down to -12.9 ps at SS. With the sign-off
-  run's SPEF in its place every file matches to within 0.01 ps.
-- The cluster's setup margin at SS is +3.4 ps, on the channel inputs, whose
-  paths carry hold buffers. The flow's timer gives +20.5 ps for the same
-  layout, and the difference on these port paths was not traced.
-- The partial-load ratio, 41.3%, is 3.7 points under its budget. The top
+- The sensor and monitor in the keep-out have no VSS connection and reach
+  VDD only through the M8 obstruction, because the M8 straps over the
+  keep-out are obstructions in the LEF and no VSS strap of M9 crosses it
+  (Batna-MTTKRP Design Review, finding S1). The M8 straps over the keep-out
+  are to become supply pins in the next layout.
+- The flow's stages still time with the router's extraction, which reads the
+  channel inputs' hold at FF 8 ps better than sign-off; those inputs end at
+  +10.1 ps of hold at FF, the least margin of any port path
+  (`runs/16_release_1_1.rst`).
+- The partial-load ratio, 41.0%, is 4.0 points under its budget. The top
   keeps 81% of its full-load power at partial load.
 - Lone nonzeros keep 1,500 only up to 170 cycles of read latency, because
   each block's header waits for the previous block's refill reads; at 238
@@ -158,8 +203,9 @@ only documents, run records and pictures.
   idle slots a tile at 200 cycles, where jobs lost 189 and 90).
 - A group change with lone nonzeros holds about 450 slots a tile, because
   the drain gets no slot in a last block whose every slot updates a row;
-  `low_density_groups` reads 1,038 (Batna-MTTKRP Cluster Specification,
-  Section 15).
+  `low_density_groups` reads 1,038 against a derived bound of 384 held
+  slots a tile, of which only the bound is derived (Batna-MTTKRP Cluster
+  Specification, Section 15).
 - The chip's channel controller must hold request credits, not reads,
   during a refresh. Held reads answered back to back overflow the stream
   queues of lone nonzeros at two tiles (`refresh`, Batna-MTTKRP Integration
@@ -169,27 +215,32 @@ only documents, run records and pictures.
   check also differs on the gather's bank enables and leaves 17 lane points
   undecided.
 - Mutants that survive the release benches: tile 6, 33 and 98, cluster 2,
-  11 and 90 (`runs/10_closure.rst`, `runs/11_release.rst`). Cluster 12 (a
-  row final a few cycles after the walker passed it) survived release 1.0
-  and is caught by `final_delay`, in which tile 4 then holds 7 slots against
-  the 10 that the final delay requires (cluster mutants check of the
-  release 1.1 bench, 28 of 30 caught). The others change only macro
-  power, the order of rows on the channel, the cluster gate's timing or an
-  unspecified latency, or one row update that only an RTL assertion sees.
+  11 and 90 (runs 19 and 20). Cluster 12 (a row final a few cycles after the
+  walker passed it) survived release 1.0 and is caught by `final_delay`.
+  The others change only macro power, the order of rows on the channel, the
+  cluster gate's timing or an unspecified latency, or one row update that
+  only an RTL assertion sees.
+- The SLVT share of the tile rose from 9.47% to 13.86%, because the route
+  stage's sizing swapped more cells on the new placement; it stays under
+  25%.
+- The cluster's power grid asks for three M8 straps under each bump row and
+  the layouts have two, the middle one missing; static IR passes with them.
+- No metal fix has been made with the spare cells, and no chip router has
+  read the hand-off LEF or routed the corridor.
 
 ![Cluster VDD static drop at full load](runs/cluster_ir_vdd.png)
 
 The maps of both rails at both levels are in `doc/`, drawn by
-`scripts/ir_map.py` from the run 14 sign-off voltages at full-load power;
+`scripts/ir_map.py` from the run 19 sign-off voltages at full-load power;
 the drops at 1.25 times full load follow by scaling. The worst drops are
 given in the following table.
 
 | Level and rail | Full load | 1.25 x full load | Worst point |
 |---|---|---|---|
-| Cluster VDD | 9.30 mV (1.33%) | 1.66% | `u_bcast.bc_data[1025]` at (192.2, 93.7) um, in the spine |
-| Cluster VSS | 7.87 mV (1.12%) | 1.41% | a clock leaf buffer at (192.8, 73.4) um, in the spine |
-| Tile VDD | 2.63 mV (0.375%) | 0.47% | a clock buffer at (149.6, 118.5) um |
-| Tile VSS | 1.93 mV (0.275%) | 0.34% | a clock leaf buffer at (53.7, 86.9) um |
+| Cluster VDD | 10.30 mV (1.471%) | 1.839% | a filler at (191.6, 127.7) um, in the spine |
+| Cluster VSS | 7.65 mV (1.092%) | 1.365% | a filler at (191.5, 127.4) um, in the spine |
+| Tile VDD | 2.14 mV (0.306%) | 0.382% | a filler at (110.8, 75.9) um |
+| Tile VSS | 2.23 mV (0.318%) | 0.398% | a clock buffer at (110.8, 75.6) um |
 
 At the cluster, sign-off takes each hardened tile as one load of its own
 run's full-load power, joined to the middle and both ends of each of its
