@@ -20,8 +20,8 @@ internal to it and need no handling at the chip level.
 
 The function and the ports are described in the Batna-MTTKRP Cluster
 Specification and the Batna-MTTKRP Interface Specification. Every figure
-below that is read from a layout comes from the routed cluster of run 13
-and its views.
+below that is read from a layout comes from the routed cluster of run 19
+(release 1.1) and its views, unless a section names another run.
 
 ==========
 2 Views
@@ -95,8 +95,8 @@ sign-off run's netlist and parasitics at each corner, and ``make handoff``
 writes the files after the sign-off. Each file names its run, the digest of
 the layout's DEF and the reference registers in its header.
 
-The arrivals measured on the sign-off runs of run 14, on the layouts of
-release 1.0, are given in the following table.
+The arrivals measured on the sign-off runs of run 19, on the layouts of
+release 1.1, are given in the following table.
 
 .. list-table:: Clock arrival at the reference registers (ps, late / early)
    :header-rows: 1
@@ -109,23 +109,23 @@ release 1.0, are given in the following table.
      - FF
    * - tile
      - ``core_clk``
-     - 271.691 / 228.251
-     - 197.535 / 166.892
-     - 157.346 / 132.712
+     - 294.428 / 254.981
+     - 215.747 / 184.654
+     - 171.656 / 146.876
    * - cluster
      - ``core_clk``
-     - 604.709 / 528.301
-     - 457.485 / 400.722
-     - 374.120 / 328.015
+     - 582.609 / 508.122
+     - 434.533 / 379.824
+     - 351.928 / 307.797
    * - cluster
      - ``ring_clk``
-     - 230.980 / 201.478
-     - 176.105 / 153.963
-     - 144.944 / 127.141
+     - 243.593 / 211.489
+     - 185.948 / 161.942
+     - 153.041 / 133.657
 
-The late and early arrivals of the cluster's ``core_clk`` differ by 76 ps at
-SS. Written as their mean, the arrival moved the input port slacks by 15 to
-38 ps from the sign-off's.
+The late and early arrivals of the cluster's ``core_clk`` differ by 74 ps at
+SS. Written as their mean, the arrival of release 1.0 moved the input port
+slacks by 15 to 38 ps from the sign-off's (run 17).
 
 In ``scan_shift`` every clock gate's test enable is held at 1. OpenSTA then
 drops the kit's clock gate arc from ``CLK`` to ``GCLK`` on a falling edge,
@@ -136,13 +136,9 @@ removed from the sequential libraries, as the sign-off does.
 ``make check-handoff-sdc`` loads each mode's file at SS and FF in a fresh
 timer with the hand-off views alone, times every port line of the sign-off
 run (setup at SS, hold at SS and FF) and fails on a difference over 2 ps.
-The SPEF of the hand-off comes from the router's extraction, which differs
-from the sign-off's. With it the port slacks differ from the sign-off's by
-up to 63.2 ps at SS and 34.1 ps at FF on the cluster and by up to 14.2 ps
-on the tile, the cluster's channel inputs read down to -12.9 ps of setup
-slack at SS, and the check fails. With the sign-off run's SPEF in its place,
-the files reproduce the sign-off's port slacks to within 0.01 ps at both
-levels, in both modes and at both corners.
+The SPEF of the hand-off is extracted as the sign-off extracts it, and on
+the run 19 layouts the files reproduce the sign-off's port slacks to within
+0.01 ps at both levels, in both modes and at both corners.
 
 =====================
 3 Outline and pins
@@ -324,32 +320,32 @@ to 32 ps at a transition of 300 ps.
      - ``ring_clk`` min
      - ``ring_clk`` max
    * - SS
-     - 462.2
-     - 532.3
-     - 192.9
-     - 213.3
+     - 449.6
+     - 537.1
+     - 207.7
+     - 241.0
    * - TT
-     - 347.0
-     - 409.4
-     - 147.8
-     - 163.9
+     - 342.4
+     - 410.7
+     - 159.9
+     - 191.4
    * - FF
-     - 280.0
-     - 337.2
-     - 121.6
-     - 134.5
+     - 279.4
+     - 343.8
+     - 131.7
+     - 161.3
 
 The clock latency reports of the same layout, which carry the 5% OCV
-derate, put the latest ``core_clk`` register at 553.8 ps at SS, in the
-spine, and the tiles' clock pins from 240.2 ps. Each tile's own tree then
-adds 202.9 to 240.5 ps at SS, as the tile's views give it.
+derate, put the latest ``core_clk`` register at 559.4 ps at SS, in the
+spine, and the tiles' clock pins from 205.0 ps. Each tile's own tree then
+adds 187.8 to 247.7 ps at SS, as the tile's views give it.
 
 4.2 Chip clock tree
 -------------------
 
 The port timing of the views counts from the edge at the cluster's clock
-pins and includes the insertion delay. At SS a channel output changes up to
-797 ps after the edge at ``core_clk``, and a channel input must be held up
+pins and includes the insertion delay. On the views of release 1.0 (run 13),
+at SS a channel output changes up to 797 ps after the edge at ``core_clk``, and a channel input must be held up
 to 408 ps after it. A chip tree that delivers one edge to ``core_clk`` and
 to the channel controller's registers at the same time therefore fails both
 setup and hold. The chip's tree must treat ``core_clk`` as a sink with the
@@ -706,8 +702,8 @@ is the rest. Idle power must be at most 15% and partial-load power at most
 macros at the estimates of the Batna-MTTKRP Cluster Specification, Section
 13.3.
 
-The power of each workload on the layout of run 13 is given in the following
-table.
+The power of each workload on the layouts of run 19 (release 1.1) is given
+in the following table.
 
 .. list-table:: Standard-cell power at TT
    :header-rows: 1
@@ -720,31 +716,32 @@ table.
      - Ratio to full load
      - Budget
    * - Full load
-     - 161.4
-     - 136.7
-     - 24.6
+     - 161.6
+     - 137.9
+     - 23.7
      - 100%
      - reference
    * - Partial load (two tiles fed)
-     - 66.7
-     - 46.6
-     - 20.1
-     - 41.3%
+     - 66.2
+     - 47.0
+     - 19.2
+     - 41.0%
      - at most 45%
    * - Idle (ring traffic only)
      - 2.5
-     - 1.0
+     - 1.1
      - 1.4
-     - 1.5%
+     - 1.6%
      - at most 15%
 
 The macros' typical-only Liberty adds 55.7 mW at full load. The sign-off's
-own estimate of full-load power, 223.5 mW, comes from its own run of the
+own estimate of full-load power, 225.6 mW, comes from its own run of the
 bench without cell delays and includes the A-partial macros' surcharge, and
-the IR analysis draws its currents from it. The static drop at full load is at most
-1.33% on VDD and 1.12% on VSS from the bumps to the tile pins and the top's
-cells, and a tile adds at most 0.38% and 0.28% from its pins to its cells.
-The sum, 1.70% on VDD, is 2.13% at 1.25 times full load, against 3%.
+the IR analysis draws its currents from it. The static drop at full load is
+at most 1.47% on VDD and 1.09% on VSS from the bumps to the tile pins and
+the top's cells, and a tile adds at most 0.31% and 0.32% from its pins to
+its cells (run 19). The sum, 1.78% on VDD, is 2.22% at 1.25 times full
+load, against 3%.
 
 ================
 11 Spare cells

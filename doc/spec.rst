@@ -1583,7 +1583,7 @@ netlists with extracted parasitics at the typical corner. Idle power is at
 most 15% and partial-load power at most 45% of full load. SLVT cells are at
 most 25% of all cells. The workloads are defined in Section 15.
 
-The power of the release layouts (run 13 of the run record) is given in the
+The power of the release 1.1 layouts (run 19 of the run record) is given in the
 following table, in mW. It was measured flat, with both levels' parasitics,
 over each workload's counted window (full load 1,063 to 20,953 ns, partial
 load 1,063 to 20,743 ns, idle 343 to 14,973 ns), with every pin annotated.
@@ -1605,37 +1605,37 @@ ratios.
      - Budget
      - SRAM
    * - Full load
-     - 161.4
-     - 136.7
-     - 24.6
-     - 63.0
-     - 62.0
-     - 36.4
+     - 161.6
+     - 137.9
+     - 23.7
+     - 62.1
+     - 62.7
+     - 36.9
      - 100%
      -
      - 55.7
    * - Partial load
-     - 66.7
-     - 46.6
-     - 20.1
-     - 30.5
-     - 23.1
-     - 13.1
-     - 41.3%
+     - 66.2
+     - 47.0
+     - 19.2
+     - 29.5
+     - 23.4
+     - 13.4
+     - 41.0%
      - 45%
      - 24.9
    * - Idle
      - 2.5
-     - 1.0
+     - 1.1
      - 1.4
-     - 1.7
-     - 0.36
-     - 0.44
-     - 1.5%
+     - 1.5
+     - 0.39
+     - 0.65
+     - 1.6%
      - 15%
      - 9.3
 
-Leakage is 0.45, 0.52 and 0.55 mW of the three totals. The top keeps 81%
+Leakage is 0.60, 0.71 and 0.77 mW of the three totals. The top keeps 81%
 of its full-load power at partial load, because the factor refill is the
 same for two tiles as for six.
 
@@ -2270,7 +2270,7 @@ The points below are open.
        leaves free is not possible with lone nonzeros, and no change is
        designed
    * - partial-load margin
-     - the partial load reads 41.3% of full load against 45%. A clock gate
+     - the partial load reads 41.0% of full load against 45%. A clock gate
        for each tile's share of the stream queues and the broadcast stages
        would lower it; the factor refill stays the same for two tiles as
        for six
