@@ -344,17 +344,21 @@ adds 187.8 to 247.7 ps at SS, as the tile's views give it.
 -------------------
 
 The port timing of the views counts from the edge at the cluster's clock
-pins and includes the insertion delay. On the views of release 1.0 (run 13),
-at SS a channel output changes up to 797 ps after the edge at ``core_clk``, and a channel input must be held up
-to 408 ps after it. A chip tree that delivers one edge to ``core_clk`` and
+pins and includes the insertion delay. On the views of the release 1.1
+layouts (runs 19 and 20), at SS a channel output changes up to 798 ps after
+the edge at ``core_clk`` into its 4 fF load, and a channel input must be
+held up to 458 ps after it (``ch_rd_data[227]``), for a transition of 20 ps
+at the clock and data pins, as ``scripts/view_arcs.py`` reads the SS view.
+The hold figure is 50 ps above release 1.0's 408 ps. The channel inputs now
+carry fewer hold buffers (``runs/13_port_paths.rst``); the rise was not
+traced term by term. A chip tree that delivers one edge to ``core_clk`` and
 to the channel controller's registers at the same time therefore fails both
 setup and hold. The chip's tree must treat ``core_clk`` as a sink with the
 insertion delay of the views and deliver the edge there that much earlier
-than at the controller's registers, so that the controller and the
-cluster's port registers are clocked together. Skew left between them comes
-out of the controller's 270 ps budget (Section 4.3), and jitter must stay
-within the 20 ps setup and 8 ps hold uncertainty with which the cluster was
-timed.
+than at the controller's registers, so that the controller and the cluster's
+port registers are clocked together. Skew left between them comes out of the
+controller's 270 ps budget (Section 4.3), and jitter must stay within the 20
+ps setup and 8 ps hold uncertainty with which the cluster was timed.
 
 ``ring_clk`` needs no balancing against the channel. The skew between the
 ``ring_clk`` pins of neighbouring clusters must stay within the margins of
@@ -502,7 +506,8 @@ for the route between them and the skew of their clocks. The layout uses far
 less than its budget, and the chip should time each link with the Liberty
 views of both ends. The worst arcs of each link are given in the following
 table, for a transition of 20 ps at the clock and data pins and the 10 fF
-load with which the ring outputs were timed.
+load with which the ring outputs were timed, read from the views of the
+release 1.1 layouts (runs 19 and 20) by ``scripts/view_arcs.py``.
 
 .. list-table:: Ring link timing (ps)
    :header-rows: 1
@@ -516,33 +521,33 @@ load with which the ring outputs were timed.
      - Hold, FF
      - Hold margin
    * - ``ring_out_valid`` to ``ring_in_valid``
-     - 666.2
-     - 797.8
-     - 8,516
-     - 339.1
-     - -27.7
-     - 358.8
+     - 684.2
+     - 761.3
+     - 8,534
+     - 352.9
+     - -20.1
+     - 365.0
    * - ``ring_out_data`` to ``ring_in_data``
-     - 742.9
-     - 360.2
-     - 8,877
-     - 299.8
-     - -10.4
-     - 302.2
+     - 768.9
+     - 337.8
+     - 8,873
+     - 299.9
+     - 14.1
+     - 277.8
    * - ``ring_in_ready`` to ``ring_out_ready``
-     - 726.7
-     - 664.7
-     - 8,589
-     - 366.3
-     - -7.5
-     - 365.8
+     - 616.1
+     - 590.9
+     - 8,773
+     - 328.7
+     - 18.5
+     - 302.2
 
 The time left at SS is the 10 ns period less the two arcs and the 20 ps
 setup uncertainty. It must hold the route between the clusters and any lag
 of the sending cluster's ``ring_clk`` behind the receiving one's. The hold
 margin at FF, after the 8 ps hold uncertainty, is the most by which the
 receiving cluster's ``ring_clk`` may lag the sending one's with a route of
-no delay. Note that ``ring_in_data`` pins present up to 27 fF, which the
+no delay. Note that ``ring_in_data`` pins present up to 28 fF, which the
 driver of the link must carry besides its route.
 
 ==============================
