@@ -21,8 +21,18 @@ Run 19 is the whole sign-off of both levels with ``--record`` on commit
 719ec22, whose layouts were built at eight threads in the working build.
 Run 20 is the release: a clean clone of commit 748cdfd, which adds only the
 recorded figures, laid out from an empty build folder, then ``signoff run
---release`` for the tile and the cluster. The final DEF and netlist of each
-level in run 20 are byte-identical to those of run 19.
+--release`` for the tile and the cluster. A first attempt laid both levels
+out with final DEFs and netlists byte-identical to those of run 19, and the
+tile gave ``SIGNOFF PASS``; the session ended before the cluster's run
+gave a verdict, and that build was lost with the machine. Run 20 was then
+made whole on a new machine: a clean clone of 748cdfd, both levels laid
+out at eight threads from an empty build folder in 5 minutes, the tile's
+``signoff run --release`` (29 passed, 14 minutes) and the cluster's (30
+passed, 60 minutes). Every figure that the two runs print equals the one
+that run 19 recorded (``runs/signoff.csv``), to the printed digit; run
+19's files were gone, so the repeat's layouts were not compared with them
+byte for byte. The excerpts ``runs/signoff_tile.txt`` and
+``runs/signoff_cluster.txt`` are from this run.
 
 2. Sign-off
 ===========
@@ -164,7 +174,7 @@ setup at SS and of hold at FF at sign-off.
 =============
 
 The own checks ran in the working build on the layouts of run 19, which
-run 20 reproduced byte for byte. Their results are given in the following
+the first attempt of run 20 reproduced byte for byte. Their results are given in the following
 table.
 
 .. list-table:: Own checks on the release 1.1 layouts

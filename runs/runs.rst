@@ -237,7 +237,9 @@ of each run stands beside this table.
    * - 20
      - tile, cluster
      - release 1.1, layout from a clean checkout of 748cdfd and ``signoff
-       run --release``
+       run --release`` (SIGNOFF PASS, tile 29 and cluster 30 passed), made
+       whole on a new machine after the first attempt's cluster run was cut
+       off
      - as run 19
      - 0
      - as run 19

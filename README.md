@@ -13,7 +13,7 @@ rows, broadcasts the rows to the tiles and writes the output rows back.
 **Release 1.1: both levels give `SIGNOFF PASS` in `signoff run --release`
 on commit 748cdfd** (run 20 in `runs/runs.rst`, laid out from a clean
 checkout of that commit): the tile with 29 checks passed and the cluster
-with RUN20_CLUSTER (`runs/signoff_tile.txt`, `runs/signoff_cluster.txt`).
+with 30 (`runs/signoff_tile.txt`, `runs/signoff_cluster.txt`).
 Every target below is met, and the project's own checks pass. Release 1.1
 opens the sensor keep-out and a corridor to it in a LEF drawn per layer,
 hands off an SDC that loads on its own, brings the flow's port paths to
@@ -124,13 +124,17 @@ repository.
 Release 1.1 is commit 748cdfd, tagged `v1.1`. From a clean checkout of that
 commit both levels were laid out, and `signoff run --release` gave
 `SIGNOFF PASS` for the tile and the cluster (run 20), with every recorded
-figure within 2% of `runs/signoff.csv`. The final DEF and netlist of each
-level are byte-identical to those of run 19, whose whole runs with
+figure within 2% of `runs/signoff.csv` (every printed figure equal to it).
+The final DEF and netlist of each level in the first attempt of run 20,
+whose cluster run was cut off before its verdict, are byte-identical to
+those of run 19; run 20 was then repeated whole from a clean clone on a new
+machine (`runs/16_release_1_1.rst`). The whole runs of run 19 with
 `--record` stand in for the plain runs of `make signoff`; the own checks of
 `make checks`, the SRAM-enable check, the views check, the hand-off SDC
 check and the IR maps ran on the run 19 layouts (`runs/16_release_1_1.rst`).
-Later commits change only documents, run records and pictures. The changes
-since release 1.0 are listed below.
+Later commits change only documents, run records, pictures and one
+generator of document figures (`scripts/view_arcs.py`). The changes since
+release 1.0 are listed below.
 
 - Sensor corridor from the keep-out's west side to the west edge on M4 and
   M6, 49 tracks at twice the minimum pitch against the 32 that the
