@@ -5,89 +5,76 @@
 """Print the worst arcs of the ports that match each pattern in a Liberty
 timing view written by the layout's abstract stage.
 
-Each table is read at a transition of 20 ps at the clock and data pins, and
-output delays at the load given by --load (fF). For every pattern, timing
-type and table kind the largest and smallest value and their pins are
-printed. The integration notes' figures of the chip clock tree and of the
-ring link are read this way from the views of the release layouts.
+Tables are read at a transition of 20 ps at the clock and data pins, and
+output delays at the load given by --load (fF), with the Liberty reader of
+the views check. For every pattern, arc and edge the largest and smallest
+value and their pins are printed; an output's late arcs give its latest
+change and its early arcs its earliest. The integration notes' figures of
+the chip clock tree and of the ring link are read this way from the views
+of the release layouts.
 
     view_arcs.py --load 4 build/cluster/abstract/mttkrp_cluster_SS.lib '^ch_'
 
-A view with no pin that matches a pattern, or a table that can't be read,
-stops the script with an error.
+A pattern that matches no arc, or a view that can't be read, stops the
+script with an error.
 """
 import argparse
 import re
 import sys
+from pathlib import Path
 
-import numpy as np
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_views import Unchecked, liberty_cell, liberty_ports, read_liberty, table_value  # noqa: E402
 
-TRANSITION = 20.0
-
-
-def templates(text):
-    result = {}
-    for match in re.finditer(r'lu_table_template\((\w+)\)\s*\{(.*?)\}', text, re.S):
-        result[match.group(1)] = [[float(v) for v in idx.split(',')]
-                                  for idx in re.findall(r'index_\d\("([^"]*)"\)', match.group(2))]
-    return result
+TRANSITION_PS = 20.0
+TOP = re.compile(r"mttkrp_(tile|cluster)")
 
 
-def lookup(index, rows, x, y):
-    values = np.array(rows, dtype=float)
-    if len(index) == 1:
-        return float(np.interp(y, index[0], values.flatten()))
-    values = values.reshape(len(index[0]), len(index[1]))
-    column = [np.interp(y, index[1], row) for row in values]
-    return float(np.interp(x, index[0], column))
-
-
-def arcs(text, load):
-    tmpl = templates(text)
-    pins = list(re.finditer(r'\n    pin\("([^"]+)"\)\s*\{', text))
-    for n, pin in enumerate(pins):
-        end = pins[n + 1].start() if n + 1 < len(pins) else len(text)
-        body = text[pin.end():end]
-        for group in re.finditer(r'timing\(\)\s*\{(.*?)\n      \}', body, re.S):
-            block = group.group(1)
-            related = re.search(r'related_pin : "([^"]+)"', block)
-            kind = re.search(r'timing_type : (\w+)', block)
-            if not related or not kind:
-                continue
-            for table in re.finditer(r'(\w+)\((\w+)\)\s*\{\s*values\(([^;]*)\);', block, re.S):
-                name, template, values = table.groups()
-                rows = [[float(v) for v in r.split(',')] for r in re.findall(r'"([^"]*)"', values)]
-                if not rows:
-                    sys.exit(f'view_arcs: empty table {name} on {pin.group(1)}')
-                if template == 'scalar':
-                    value = rows[0][0]
-                elif template in tmpl:
-                    y = load if name.startswith('cell') or name.endswith('transition') else TRANSITION
-                    value = lookup(tmpl[template], rows, TRANSITION, y)
-                else:
-                    sys.exit(f'view_arcs: unknown template {template} on {pin.group(1)}')
-                yield pin.group(1), related.group(1), kind.group(1), name, value
+def arcs(library, pins, load):
+    """(pin, arc, edge, value) for each timing table of the view's pins."""
+    inputs = {"related_pin_transition": TRANSITION_PS, "constrained_pin_transition": TRANSITION_PS,
+              "input_net_transition": TRANSITION_PS, "total_output_net_capacitance": load}
+    for name, pin in pins.items():
+        for timing in pin.find("timing"):
+            kind = timing.attrs.get("timing_type")
+            if kind in ("setup_rising", "hold_rising"):
+                for edge in ("rise", "fall"):
+                    for table in timing.find(f"{edge}_constraint"):
+                        yield name, kind, edge, table_value(library, table, inputs)
+            elif kind == "rising_edge":
+                which = "early" if "sdf_cond" in timing.attrs else "late"
+                for edge in ("rise", "fall"):
+                    for table in timing.find(f"cell_{edge}"):
+                        yield name, f"output_{which}", edge, table_value(library, table, inputs)
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split('\n')[0])
-    parser.add_argument('--load', type=float, required=True, help='output load in fF')
-    parser.add_argument('view')
-    parser.add_argument('patterns', nargs='+')
+    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser.add_argument("--load", type=float, required=True, help="output load in fF")
+    parser.add_argument("view")
+    parser.add_argument("patterns", nargs="+")
     args = parser.parse_args()
-    found = list(arcs(open(args.view).read(), args.load))
+    try:
+        library = read_liberty(args.view)
+        cells = [cell.name() for cell in library.find("cell") if TOP.fullmatch(cell.name())]
+        if len(cells) != 1:
+            raise Unchecked(f"{args.view}: {len(cells)} level cells")
+        _, pins = liberty_ports(library, liberty_cell(library, cells[0], args.view))
+        found = list(arcs(library, pins, args.load))
+    except (Unchecked, KeyError, ValueError, IndexError) as error:
+        sys.exit(f"view_arcs: {error}")
     for pattern in args.patterns:
-        chosen = [a for a in found if re.match(pattern, a[0])]
+        chosen = [arc for arc in found if re.match(pattern, arc[0])]
         if not chosen:
-            sys.exit(f'view_arcs: no arc on a pin matching {pattern}')
-        for kind in sorted({a[2] for a in chosen}):
-            for table in sorted({a[3] for a in chosen if a[2] == kind}):
-                group = [a for a in chosen if a[2] == kind and a[3] == table]
-                high = max(group, key=lambda a: a[4])
-                low = min(group, key=lambda a: a[4])
-                print(f'{pattern} {kind} {table} max {high[4]:.1f} {high[0]} '
-                      f'min {low[4]:.1f} {low[0]}')
+            sys.exit(f"view_arcs: no arc on a pin matching {pattern}")
+        for kind in sorted({arc[1] for arc in chosen}):
+            for edge in ("rise", "fall"):
+                group = [arc for arc in chosen if arc[1] == kind and arc[2] == edge]
+                if group:
+                    high = max(group, key=lambda arc: arc[3])
+                    low = min(group, key=lambda arc: arc[3])
+                    print(f"{pattern} {kind} {edge} max {high[3]:.1f} {high[0]} min {low[3]:.1f} {low[0]}")
 
 
-if __name__ == '__main__':
+if __name__ == "__main__":
     main()
