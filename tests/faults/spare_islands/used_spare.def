@@ -1,3 +1,6 @@
+# ============================================================================
+# used_spare.def : bad input of the spare-island check (hand-made, see README.rst)
+# ============================================================================
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
