@@ -24,8 +24,8 @@ both levels (Release 1.1 below).
 
 The targets are those of the Batna-MTTKRP Cluster Specification. Each figure
 names the run in `runs/runs.rst` that made it: run 20 is the release run on
-commit 748cdfd, run 19 the whole runs with `--record` on the same layouts,
-on which the own checks ran, and run 7 the tile sign-off of the RTL frozen
+commit 748cdfd, run 19 the whole runs with `--record` on commit 719ec22,
+whose layouts are the same and on which the own checks ran, and run 7 the tile sign-off of the RTL frozen
 at commit 1947893. Power and IR rest on the SRAMs' typical-only views and
 the specification's SRAM estimates, so they are estimates.
 
