@@ -23,8 +23,8 @@ Run 20 is the release: a clean clone of commit 748cdfd, which adds only the
 recorded figures, laid out from an empty build folder, then ``signoff run
 --release`` for the tile and the cluster. A first attempt laid both levels
 out with final DEFs and netlists byte-identical to those of run 19, and the
-tile gave ``SIGNOFF PASS``; the session ended before the cluster's run
-gave a verdict, and that build was lost with the machine. Run 20 was then
+tile gave ``SIGNOFF PASS``; the cluster's run was cut off before its
+verdict, and that build was lost with the machine. Run 20 was then
 made whole on a new machine: a clean clone of 748cdfd, both levels laid
 out at eight threads from an empty build folder in 5 minutes, the tile's
 ``signoff run --release`` (29 passed, 14 minutes) and the cluster's (30
@@ -173,9 +173,9 @@ setup at SS and of hold at FF at sign-off.
 4. Own checks
 =============
 
-The own checks ran in the working build on the layouts of run 19, which
-the first attempt of run 20 reproduced byte for byte. Their results are given in the following
-table.
+The own checks ran in the working build on the layouts of run 19, which the
+first attempt of run 20 reproduced byte for byte. Their results are given in
+the following table.
 
 .. list-table:: Own checks on the release 1.1 layouts
    :header-rows: 1
