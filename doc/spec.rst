@@ -131,8 +131,14 @@ The top units are listed in the following table.
    * - ``ch_if``
      - request and write pins, credit counters and the link-up counter, the
        request order and rate, a tag queue of 128 entries for the reads in
-       flight, the read beat register that steers each beat by its tag, and
-       the channel error flags
+       flight, the read beat register, and the channel error flags. A
+       landing queue of 16 beats behind the read beat register grants the
+       controller one read-beat credit on ``ch_rd_credit`` for each free
+       entry, and releases beats into the spine in request order, each one
+       steered by its tag once its destination has room: a tensor beat
+       while its tile holds fewer than four beats in the spine and the
+       stream queue, a refill beat at most two in four cycles for its bank
+       set, and a header beat at once (Section 5.3)
    * - ``fetch_sched``
      - walks the job, reads each sequence's header, reserves each tensor
        read's words in a CSF half of its tile, paces each tile's tensor reads
@@ -427,20 +433,20 @@ which each slice's fragment of a block costs its own burst would need up to
 The refill of block b+2 starts once every tile has finished block b, so it
 must land while the tiles compute block b+1. Its R refill reads and one
 header go behind the tensor reads of block b+2's segments, which start at
-the same time (Section 5.2), and its half is loaded L_max + 10 cycles after
-its last request (the latency, the second beat, the spine and the bank
-queues). At LANES = 4, for blocks of N nonzeros a tile at B bytes a nonzero,
+the same time (Section 5.2), and its half is loaded L_max + 11 cycles after
+its last request (the latency, the second beat, the landing queue, the spine
+and the bank queues). At LANES = 4, for blocks of N nonzeros a tile at B bytes a nonzero,
 the refill lands in time when
 
-    4 N >= 2 (R + 6 N B / 64 + 1) + L_max + 10
+    4 N >= 2 (R + 6 N B / 64 + 1) + L_max + 11
 
 With all 128 refill reads this is at least 133 nonzeros a tile for long
 fibers at 162 cycles, and 160 at 250 cycles. The smallest long-fiber block
 of the budget, 83 a tile, lasts 332 cycles and would start about 160 cycles
 late at 162 cycles. A block of 128 lone nonzeros a tile lasts 512 cycles and
 sends 144 tensor reads, so its refill lands in time at 162 cycles only with
-R of at most 25. At 250 cycles it is late in every case, since the header
-and the tensor reads alone take it 38 cycles past the block. The paced
+R of at most 24. At 250 cycles it is late in every case, since the header
+and the tensor reads alone take it 39 cycles past the block. The paced
 refill of a block with 64 C and 1 B row pairs (Section 4.4) ends its
 requests 254 cycles after its first, which is inside the 258 request cycles
 of a full refill, so the condition covers it.
@@ -473,7 +479,7 @@ bursts or 2,048 B with its padding. The top closes a half after 32 bursts or
 with the segment's last burst (Section 5.2), so a longer segment fills one
 half and closes the other with its tail. The next segment then has no free
 half until the walker has left the first one, and it arrives 12 n + L_max +
-10 cycles later (Section 5.3), while the walker has only the tail left to
+11 cycles later (Section 5.3), while the walker has only the tail left to
 read. The tile therefore waits for the next segment at every block change.
 With segments of 31 to 37 bursts the full-load job read 1,204 in the
 cluster bench. At about 4.4 B a nonzero one half holds about 450 nonzeros,
@@ -549,6 +555,13 @@ cycles between go to other reads. Each set therefore receives two beats in
 four cycles at most when the controller answers at a fixed latency, and its
 queues peak at one word.
 
+The landing queue keeps this pace whatever the controller does, as
+Section 5.3 gives. It releases a refill beat only when fewer than two beats of the same
+set have left it in the three cycles before, so a set receives at most two
+beats in any four cycles, the pattern of the paced refill at a fixed
+latency. Beats that the controller returns in a bunch wait in the landing
+queue instead of the bank queues, and every bank queue peaks at one word.
+
 The walker holds a slot, and pulses ``sts_bank_stall``, when any C queue
 holds three words or more or any B queue two or more. The counts are
 registered and include the lane reads that can still land on the bank
@@ -556,14 +569,9 @@ before the held slot would have read it. The B limit is lower because the B
 reads of a slot come four cycles after its C reads. Held slots are counted
 in ``TILE_STALLS`` and left out of the rate figure (Section 4.1). A slot
 held for both a bank queue and the drain interlock pulses both pins and is
-counted as held for the bank queue. Interleaved C and B reads never hold a slot, whatever
-the latency, because the other set's beats lie between two beats of one set
-in request order. A set that continues alone can still arrive in bunches,
-because the controller may answer a read up to 12 cycles sooner than an
-earlier one (Section 5.3). Up to four of its reads, eight beats, can then
-arrive back to back, which raises a bank queue by two words, and a slot can
-be held. Such a slot starts at most 6 cycles after the set's last beat. At
-a fixed latency a paced set never holds a slot.
+counted as held for the bank queue. A set paced as above never holds a
+slot, so no slot is held for a bank queue at any return timing, and the hold
+stays as a guard.
 
 Pacing the longer set costs a 2-bit timer for each set in the fetch
 scheduler. The refill of a block with 64 C and 1 B row pairs then takes
@@ -685,7 +693,7 @@ half from the choice of its first burst until the tile's ``csf_credit``
 pulse for it, and the tile returns a
 half's credit as in Section 8. Every word that reaches the tile therefore
 has its place in a half before it was requested, and the top needs no data
-buffer beyond the stream queues.
+buffer beyond the landing queue and the stream queues.
 
 5.3 Read latency, credits and reads in flight
 ---------------------------------------------
@@ -693,20 +701,140 @@ buffer beyond the stream queues.
 The read latency is counted from the cycle in which a read request is at
 the cluster's pins to the cycle in which its first beat is at the pins. An
 HBM3E channel behind its controller answers in about 100 ns, which is 150
-core cycles. The design covers the latencies below, and the controller must
-keep three rules.
+core cycles, and later after a refresh or a row miss. The cluster is
+correct for every return timing that the rules below allow, and the
+controller must keep them.
 
-- Every read's latency is between 150 and 250 cycles.
-- No read is answered more than 12 cycles sooner, counted from its request,
-  than an earlier read. Latency may rise at any time.
-- The two beats of a read arrive on consecutive cycles. Gaps fall only
-  between reads.
+- Reads are answered in request order, each with two beats, beat 0 then
+  beat 1.
+- Every read's latency is at least 150 cycles. It has no upper bound, and
+  gaps may fall anywhere, between the two beats of a read as well.
+- At most one beat is sent in a cycle, and a beat is sent only while the
+  controller holds a read-beat credit. A credit covers one beat.
+- Request credits and write-beat credits are used as the Batna-MTTKRP
+  Interface Specification, Section 2.1, gives.
+- When ``ch_link_up`` falls, the controller discards every accepted read
+  that it has not answered, and every read-beat credit it holds. Once
+  ``ch_link_up`` has risen again it sends no beat of a read issued before
+  the fall.
+
+The tag of a read is written into the tag queue in the cycle after its
+request, far inside the 150 cycles, and the figures below assume that
+minimum.
+
+Read beats pass from their pin register into a landing queue of 16 beats of
+256 bits (LAND_BEATS) in ``ch_if``, which releases them into the foot
+register of the spine in request order, at most one a cycle. The cluster
+grants the controller one read-beat credit, by a one-cycle pulse on
+``ch_rd_credit``, for each entry that is neither occupied nor already
+granted. After ``ch_link_up`` rises it pulses 16 credits on 16 consecutive
+cycles, and afterwards one for each entry released. The occupied entries,
+the credits held by the controller and the entries not yet granted add up
+to 16 at all times, so a beat sent against a credit always finds an entry.
+The head beat leaves when its destination has room, as given in the
+following table.
+
+.. list-table:: Release of the head beat
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Head beat
+     - Released when
+   * - tensor beat of tile t
+     - the tile's reservation count is below 4. The count rises when a beat
+       of the tile is released and falls one cycle after ``csf_stream``
+       pops one of its beats, so it never counts fewer beats than the spine
+       and the tile's stream queue hold, and the stream queue of four beats
+       cannot overflow
+   * - refill beat of bank set C or B
+     - fewer than two beats of the same set were released in the three
+       cycles before, so a set receives at most two beats in any four
+       cycles (Section 4.4)
+   * - header beat
+     - at once, because a header read is issued only into a free header
+       register
+   * - beat with no read outstanding
+     - at once. It is dropped and sets bit 0 of ``CH_ERRORS``
+
+No beat waits for ever. A stream queue sends its tile a word in every cycle
+in which it holds one, whatever the tile does, because every word has its
+place in a CSF half reserved before its read was issued (Section 5.2). The
+pacing of a bank set lapses within three cycles, and a header beat leaves
+at once. A beat that waits holds back the beats behind it, which costs time
+only. At a fixed latency no beat waits, because a tile's reads are at least
+12 cycles apart at the pins and a bank set's refill reads at least 4. The
+landing queue adds one cycle from the pins to the spine, which the figures
+of Sections 4 and 5 include.
+
+The credit loop sets the rate of the queue. An entry released in cycle n is
+granted again by a pulse that is at the pins in cycle n + 2. Let D be the
+number of cycles from a credit pulse at the pins to the beat that the
+controller sends against it at the pins, at least 1. The beat is in the pin
+register in cycle n + 3 + D and in the landing queue in cycle n + 4 + D,
+when it can be released. An entry therefore carries at most one beat in
+D + 4 cycles, and the queue passes at most 16 / (D + 4) beats a cycle. The
+channel rate of one beat a cycle needs
+
+    16 >= D + 4, that is D <= 12 cycles
+
+The full-load job reads 11.4 B a cycle on average (Section 4.2), 0.36 beat
+a cycle, which the queue carries up to D = 40. Lone nonzeros read 0.44 beat
+a nonzero, 0.66 beat a cycle at 1,500 nonzeros a kcycle, which it carries
+up to D = 20. The rate of 1,500 needs more than the average, however. At
+each block start the six tiles' tensor reads take every request slot, the
+header chain of lone nonzeros (Section 15) has only a few cycles of slack
+a block, and the catch-up after a hold runs at one beat a cycle. A
+controller that sends a beat within 12 cycles of the credit for it gives
+every figure of this specification. A slower one gives exact results at a
+lower rate.
+
+The mechanism lies in the top, and the tile is unchanged. Its cost is given
+in the following table, with the cells estimated before synthesis.
+
+.. list-table:: Cost of the landing queue
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Item
+     - Flops
+     - Cells
+   * - Entries, 16 x 256 bits
+     - 4,096
+     - 4,096 flops and a clock gate for each entry
+   * - Read multiplexer, 16 to 1 for 256 bits
+     - 0
+     - about 3,800
+   * - Pointers, occupancy, credit counts and the credit pin register
+     - about 30
+     - about 200
+   * - Reservation counts, 6 x 3 bits
+     - 18
+     - about 60
+   * - Release history of each bank set, 2 x 3 bits
+     - 6
+     - about 20
+   * - Cluster pins
+     - \-
+     - one output, ``ch_rd_credit``
+
+That is about 4,150 flops and 8,200 cells, a fifth of the top's 38,000
+cells. The alternative keeps the controller free of credits and reserves
+landing space at issue for every word of every read in flight. A tile
+keeps up to 22 tensor reads in flight at 250 cycles, one in 12 cycles over
+L + 5 cycles, which is 176 words of 64 bits, and six tiles need 67,584
+flops, about 68,000. That is sixteen times the landing queue, and with
+the top's own cells it passes the top's locked ceiling of 76,000 cells. It would
+also hold only the reads that it reserved for, while the landing queue
+holds any return timing with 16 entries.
 
 A request credit returns after the read's last beat. With the credit pulse
 registered at the pins, a credit is out of use for L + 5 cycles at a latency
-of L, so at one request in two cycles the controller must grant at least
-ceil((L_max + 5) / 2) request credits, where L_max is the longest latency
-it gives. The cluster counts up to 128.
+of L when the two beats of a read follow each other, so to keep one request
+in two cycles the controller grants at least ceil((L_max + 5) / 2) request
+credits, where L_max is the longest latency it gives. The cluster counts up
+to 128, which keep the channel rate up to a latency of 250 cycles. L_max is
+a throughput figure and not a rule. Beyond it the results stay exact, and
+the read rate falls to C x 64 / (L + 5) B a cycle for C credits.
 
 A drain write reserves its request slot and both write-beat slots at the
 grant of its row, and the controller returns all three within 40 cycles of
@@ -733,7 +861,7 @@ following table.
      - Derivation
    * - Assumed controller
      - 150 to 162 cycles
-     - 100 ns, and the 12 cycles of variation allowed
+     - 100 ns, with 12 cycles of variation
    * - Request credits at the assumed controller
      - at least 84
      - (162 + 5) / 2, 5,376 B in flight
@@ -743,6 +871,9 @@ following table.
    * - Tag queue
      - 128 entries of 7 bits
      - one for each credit, so it never fills
+   * - Landing queue
+     - 16 beats
+     - 16 >= D + 4 at D of up to 12 cycles
    * - Write turnaround
      - at most 40 cycles
      - a write's last beat to the return of its request slot and both
@@ -760,61 +891,85 @@ following table.
      - 64 B in 12 cycles, against 3 B a cycle for lone nonzeros at LANES = 4
    * - Stream queue
      - four beats a tile
-     - two reads of one tile back to back, each with consecutive beats
+     - filled only as far as the tile's reservation count allows
 
 A beat carries four words, and a tile takes one word a cycle, so the beats
-of a tile wait in its stream queue of four beats. Two reads of one tile are
-at least 12 cycles apart at the pins, so by the second rule their first
-beats can arrive back to back at most, and the reads before and after them
-arrive at least 12 cycles from them. When reads k and k + m of a tile
-(m at least 1) have arrived, the queue has sent at least 12 (m - 1) words of
-their 8 (m + 1), so it holds at most 16 words, four beats, and it never
-overflows. The bound depends on no latency limit other than the 12 cycles
-of variation, and on the two beats of each read arriving on consecutive
-cycles. With a gap inside a read, five beats of one tile can arrive in five
-cycles within the other rules. A controller that breaks a rule can fill a
-queue. The beat that
-finds its queue full is then dropped, and ``STATUS.ch_error`` and the
-tile's bit of ``CH_ERRORS`` are set until the next start or core reset. The
-job's results are then undefined, and it may not end, so the host resets
-the core.
+of a tile wait in its stream queue of four beats, which the release rule
+keeps from overflowing. Bits 13:8 of ``CH_ERRORS``, one for each tile's
+stream queue, stay as a guard and cannot set while the controller keeps the
+rules above.
 
-A refresh must keep these rules. A controller that holds accepted reads
-through a refresh and then answers them back to back at the channel rate
-breaks the first two, and with lone nonzeros at two tiles it overflows
-both stream queues (Section 15). During a refresh the controller must
-therefore hold request credits, not reads. It returns no request credit
-from the time at which a read could no longer be answered within the
-rules before the refresh, answers every read that it has accepted within
-them, and returns the held credits after the refresh. The cluster then
-only waits, results stay correct, and a credit hold of H cycles costs the
-throughput that Section 15 derives for ``refill_stall``.
+A beat that arrives while the cluster counts no read-beat credit held by
+the controller breaks the protocol. It is dropped, and bit 2 of
+``CH_ERRORS`` and ``STATUS.ch_error`` are set until the next start or core
+reset. The beats behind it are then steered by the wrong tags, so the job's
+results are undefined and it may not end, and the host resets the core.
+
+The controller may hold reads as long as it needs, through a refresh for
+example, and then answer them back to back. The held beats wait in the
+controller until it holds credits for them, so the results stay exact and
+the job ends. Section 15 derives the time that such a hold costs.
 
 A tile of lone nonzeros holds its rate when the next segment has arrived
 before the walker has read the current one. The next segment's half is free
-once the walker has left it, and its n bursts arrive 12 n + L_max + 10
+once the walker has left it, and its n bursts arrive 12 n + L_max + 11
 cycles later at most: 4 cycles from the credit pulse to the first request,
-12 cycles between requests, the latency and the last burst's beats, and 9
-cycles through the spine, the stream queue and the tile's port register.
-The walker reads a burst of lone nonzeros in 16/3 slots, 21.3 cycles at
-LANES = 4, so the rate holds for segments of n bursts when
+12 cycles between requests, the latency and the last burst's beats, and 10
+cycles through the landing queue, the spine, the stream queue and the
+tile's port register. The walker reads a burst of lone nonzeros in 16/3
+slots, 21.3 cycles at LANES = 4, so the rate holds for segments of n bursts
+when
 
-    12 n + L_max + 10 <= 21.3 n, that is n >= (L_max + 10) / 9.3
+    12 n + L_max + 11 <= 21.3 n, that is n >= (L_max + 11) / 9.3
 
 This is 19 bursts (101 lone nonzeros a tile a block) at the assumed
 controller. A segment holds each slice at most once and il has 7 bits, so a
 tile holds at most 128 lone nonzeros a block, 384 records in 24 bursts,
 which the walker reads in 512 cycles. A segment of 24 bursts keeps the rate
-up to a latency of 214 cycles (12 x 24 + 214 + 10 = 512), and at 250 cycles
-it arrives 36 cycles after the walker needs it. The six tiles together read
+up to a latency of 213 cycles (12 x 24 + 213 + 11 = 512), and at 250 cycles
+it arrives 37 cycles after the walker needs it. The six tiles together read
 at one burst in two cycles at most, which the 84 credits cover at 162
 cycles. Lone nonzeros therefore run at the tile rate, 250 a tile and 1,500
 for the cluster at LANES = 4, at the assumed controller in segments of 19
 to 24 bursts, when their blocks also meet the refill condition of Section
-4.2 (at most 25 row pairs a block at 128 lone nonzeros a tile). Above 214
-cycles they run below the tile rate. Above 250 cycles, or with fewer
-credits, results stay correct and the read rate falls to C x 64 /
-(L_max + 5) B a cycle for C credits.
+4.2 (at most 24 row pairs a block at 128 lone nonzeros a tile). Above 213
+cycles they run below the tile rate, and the header chain of Section 15
+lowers that bound further for blocks with refills.
+
+Beats and credits in flight at a reset or at the end of a job are handled
+as given in the following table.
+
+.. list-table:: Beats and credits at reset, link-up and job boundaries
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Event
+     - Outcome
+   * - core reset
+     - The landing queue, the tag queue, the reservation counts and the
+       read-beat credit counts are cleared, and ``ch_rd_credit`` is low.
+       ``ch_link_up`` falls 5 cycles after ``core_rst_n`` falls and rises
+       262 cycles after it rises (Section 10.2). At the fall the controller
+       discards the reads it has not answered, the beats it holds for them
+       and its read-beat credits. Beats and credit pulses at the pins while
+       ``ch_link_up`` is low are ignored and set no flag. From the cycle
+       after the rise the cluster pulses its 16 credits, and no beat of a
+       read issued before the fall arrives from then on
+   * - ``ch_link_up`` falling
+     - only with a core reset, because the cluster drives it
+   * - tile reset
+     - tiles are reset only with the core, since each tile's
+       ``core_rst_n`` follows the core reset. A tile outside the mask gets
+       no tensor read and so no tensor beat
+   * - abort
+     - the cluster has no abort. The host stops a job by a core reset, and
+       a start while busy is refused
+   * - end of a job
+     - every read of a job carries words that its tiles need, so every
+       read has been answered and released before ``STATUS.done`` is set.
+       Between jobs the landing queue is empty and the controller holds all
+       16 credits. The cluster clock gate stays open while the landing
+       queue holds a beat (Section 9.2)
 
 ============
 6 Arithmetic
@@ -1176,8 +1331,8 @@ listed in the following table, from the root down.
      - Enable
      - Stops
    * - Cluster
-     - reset, a busy job or a register access, and three cycles after the
-       last of these
+     - reset, a busy job, a register access or a beat in the landing
+       queue, and three cycles after the last of these
      - all core logic but the always-on set
    * - Tile
      - ``cfg_enable``, the tile's own reset and stretch, or the tile still
@@ -1199,7 +1354,10 @@ The tile's enable and reset port registers run on the tile's free-running
 clock ahead of the tile gate, because a register behind a closed gate could
 not carry the signal that reopens it. The cluster gate stays open three
 cycles past its last cause, so that the top's status port registers sample
-the tiles' pulses back to zero before the clock stops. The test enable of
+the tiles' pulses back to zero before the clock stops. The landing queue
+keeps the gate open while it holds a beat, so that a beat taken in the last
+cycles of a job, a stray one included, is released and its entry granted
+again before the clock stops. The test enable of
 every gate follows ``scan_en``. At least 92% of all flops must sit behind a
 gate. The first tile synthesis has 99.9% of its flops behind one.
 
@@ -1261,19 +1419,24 @@ Batna-MTTKRP Interface Specification, Section 9.
      - Effect
    * - ``core_rst_n``
      - The job, the tiles, the registers and the row valid bits are
-       reset, and so are the tag queue, the stream queues, the CSF half
-       reservations, the drain interlock and the channel error flags.
-       ``ch_link_up`` falls 5 cycles after ``core_rst_n`` falls and rises
-       262 cycles after ``core_rst_n`` rises, whatever the length of the
-       reset. A counter on the free-running clock waits 192 cycles from the
-       end of the reset stretch, because a count that ran through the reset
-       would be unknown after power-up. The link is therefore low for at
-       least 258 cycles, L_max + 8, and every beat of a read issued before
-       the reset arrives while the cluster ignores read beats and credit
-       pulses. The channel controller drops every request and partial write
-       burst that it has not yet sent to the DRAM, completes the reads it
-       has sent at their latency, and returns its full credit counts, up to
-       128 request slots, once ``ch_link_up`` rises again. An access that the ring
+       reset, and so are the tag queue, the landing queue, the read-beat
+       credit counts, the reservation counts, the stream queues, the CSF
+       half reservations, the drain interlock and the channel error flags,
+       and ``ch_rd_credit`` is low. ``ch_link_up`` falls 5 cycles after
+       ``core_rst_n`` falls and rises 262 cycles after ``core_rst_n``
+       rises, whatever the length of the reset. A counter on the
+       free-running clock waits 192 cycles from the end of the reset
+       stretch, because a count that ran through the reset would be
+       unknown after power-up, so the link is low for at least 258 cycles.
+       When it falls, the channel controller drops every request and
+       partial write burst that it has not yet sent to the DRAM, and
+       discards every accepted read that it has not answered and its
+       read-beat credits. It sends no beat of a read issued before the fall
+       once the link has risen, and the cluster ignores read beats and
+       credit pulses while the link is low. Once ``ch_link_up`` rises again
+       the controller returns its full credit counts, up to 128 request
+       slots, and the cluster grants its 16 read-beat credits (Section
+       5.3). An access that the ring
        had passed to the core is answered with an error response, whether or
        not the core had carried it out. A request for this cluster that
        reaches the ring node while its ring side sees the core in reset is
@@ -1682,6 +1845,9 @@ The 350 ps outside a tile port covers the spine register at the tile row and
 its route of up to about 100 um to the farthest pin. The tile keeps the rest
 for its input buffer, its port register or gate enable, and its output
 buffer. The minimum input and output delay is 0 at every port.
+``ch_rd_credit`` is a channel output like the others, driven by a register
+next to its pin on the free-running clock, with the 270 ps output budget
+of the ``ch_*`` ports.
 
 In ``func`` ``scan_en`` is held low and is set to 0 by case analysis, so
 the test enable of every clock gate and the scan enable of every scan flop
@@ -1744,27 +1910,36 @@ power workloads are defined in the following table.
        registers are read and written over the ring.
 
 Every cluster run uses the assumed channel controller of Section 5.3
-unless the table says otherwise. The controller model answers each read at
-a latency drawn between 150 and 162 cycles, never more than 12 cycles sooner
-than an earlier read, with the two beats of a read on consecutive cycles. It
-returns a read's request credit after its last beat, and a write's request
-credit and both write-beat credits at a turnaround drawn from 1 to 40 cycles
-after the write's last beat. It grants 84 request credits and 63 write-beat
-credits, and returns them only while ``ch_link_up`` is high. Reads that it
-has accepted before ``ch_link_up`` falls complete at their drawn latency.
-The model checks the latency range and the 12-cycle rule on every read it
-answers, except in the fault modes of ``channel_error`` and ``refresh``,
-which break them on purpose, and it fails a run in which the cluster issues
-two requests in two consecutive cycles, a request without a request credit,
-a write without two write-beat credits, or a request while ``ch_link_up``
-is low, and one in which a beat of a read issued before a core reset
-arrives after ``ch_link_up`` has risen. The consecutive beats and the write
-turnaround hold by construction and are not checked again.
+unless the table says otherwise. The controller model answers the reads in
+request order at a latency drawn between 150 and 162 cycles, never more
+than 12 cycles sooner than an earlier read, with the two beats of a read on
+consecutive cycles while it holds credits for them. It sends a beat only
+against a read-beat credit, one cycle after the credit's pulse at the
+earliest, and holds the beats that it has no credit for. It returns a
+read's request credit after its last beat, and a write's request credit and
+both write-beat credits at a turnaround drawn from 1 to 40 cycles after the
+write's last beat. It grants 84 request credits and 63 write-beat credits,
+and returns them only while ``ch_link_up`` is high. Reads that it has
+accepted before ``ch_link_up`` falls complete at their drawn latency while
+the link is low, and it drops its read-beat credits at the fall. The model
+checks the request order and the 150-cycle minimum on every read it
+answers, except in the fault modes of ``channel_error``, which break the
+protocol on purpose. It fails a run in which the cluster issues two
+requests in two consecutive cycles, a request without a request credit, a
+write without two write-beat credits, or a request while ``ch_link_up`` is
+low, one in which a beat of a read issued before a core reset arrives after
+``ch_link_up`` has risen, and one in which the model holds more than 16
+read-beat credits, ``ch_rd_credit`` pulses while ``ch_link_up`` is low, or
+the 16 pulses after a rise of ``ch_link_up`` are not on the 16 cycles that
+follow it. The write turnaround holds by construction and is not checked
+again.
 
 After every job the cluster bench compares every output row with the model
 and checks that each row of an enabled tile was written exactly once and
 nothing else was written. It reads ``CH_ERRORS`` and fails unless it is 0,
-except in ``channel_error`` and ``refresh``, and checks that ``TILE_RETIRED`` equals
+except in ``channel_error``. Every beat that the cluster drops sets a bit
+of ``CH_ERRORS``, so this check also shows that no beat was dropped. The
+bench checks that ``TILE_RETIRED`` equals
 ``TILE_NZ``, that the retired and held slots fit in ``TILE_CYCLES`` and that
 ``JOB_CYCLES`` lies between the bench's own bounds. It also tells each
 enabled tile's tensor reads at the pins by their segment addresses, prints
@@ -1819,12 +1994,12 @@ benches are listed in the following table. Each is selected with
      - cluster, tile
      - back-to-back refill beats, no slot held. Then blocks with 64 row
        pairs in one set and 1 in the other (``refill_tail``), once with the
-       controller model at a fixed latency, where the cluster run fails when
-       ``TILE_STALLS`` is not 0, and once at drawn latencies, where it fails
-       when a tile reads below 250 or holds no slot for a bank queue
-       (``TILE_STALLS`` of 0). A core reset comes before the second,
-       so that the tiles' slot phases are fixed. Both read 1,500, the
-       second with up to three bank-queue holds a tile
+       controller model at a fixed latency and once at drawn latencies,
+       after a core reset so that the tiles' slot phases are fixed. The
+       cluster run fails when a tile reads below 250 or ``TILE_STALLS`` is
+       not 0, since the landing queue paces each bank set (Section 4.4).
+       Release 1.1, without the landing queue, read 1,500 in both, with up
+       to three bank-queue holds a tile at drawn latencies
    * - ``small_blocks``
      - cluster
      - one group of eight blocks of long fibers (12 to 20 nonzeros), at 90
@@ -1896,23 +2071,25 @@ benches are listed in the following table. Each is selected with
        with no held slot
    * - ``slow_channel``
      - cluster
-     - the full-load image with the controller at the longest latency, the
-       fewest credits and the longest write turnaround allowed: latencies
-       from 238 to 250 cycles, 128 request credits and write slots returned
-       40 cycles after each write's last beat. The run fails below 1,500 and
-       reads 1,500, with a wall-clock rate of 1,415
+     - the full-load image with the controller at the longest latency that
+       128 request credits keep at the channel rate and the longest write
+       turnaround allowed: latencies from 238 to 250 cycles, 128 request
+       credits and write slots returned 40 cycles after each write's last
+       beat. The run fails below 1,500 and reads 1,500, with a wall-clock
+       rate of 1,415
    * - ``low_density_slow``
      - cluster
      - the ``low_density`` image with the controller of ``slow_channel``:
        latencies from 238 to 250 cycles, 128 request credits and write
        slots returned 40 cycles after each write's last beat. The run fails
-       below 1,308, the rate that the header chain below allows at 250
-       cycles, and reads 1,308 with 300 idle slots a tile
+       below 1,306, the rate that the header chain below allows at 250
+       cycles with the landing queue's cycle. Release 1.1 read 1,308 with
+       300 idle slots a tile
    * - ``refill_stall``
      - cluster
      - the ``low_density`` image at the assumed controller, which returns no
-       request credit for 300 cycles after each header read and keeps every
-       latency rule, then again at 200 cycles. Every tile's ``TILE_STALLS``
+       request credit for 300 cycles after each header read, then again at
+       200 cycles. Every tile's ``TILE_STALLS``
        and ``TILE_HOLDS`` must be 0, and its idle slots and the figure must
        lie within the prediction below. It reads 1,222 with 465 idle slots a
        tile at 300 cycles, as predicted, and 1,436 with 90 at 200 cycles,
@@ -1922,20 +2099,60 @@ benches are listed in the following table. Each is selected with
      - two groups of four ``low_density`` blocks, so that the group changes
        with lone nonzeros. Every tile must hold at least 384 slots, as
        derived below. It reads 1,038 with 451 to 456 held slots a tile
-   * - ``refresh``
+   * - ``refresh_500``
      - cluster
-     - a 500-cycle refresh that holds every read and then answers the held
-       reads back to back, in ``partial_load``, ``full_load`` and the
-       ``low_density`` image at tiles 0 and 1. The first two keep every
-       queue and match. The third sets ``CH_ERRORS`` to 0x300 and does not
-       end, as described below, and a core reset and a job follow it
+     - 3,000 cycles after the start the controller model holds every answer
+       for 500 cycles, then answers the held reads back to back at one beat
+       a cycle, in ``full_load``, ``partial_load`` and the ``low_density``
+       image with tile mask 0x03. Each job must end with exact results and
+       ``CH_ERRORS`` at 0, and its ``JOB_CYCLES`` may exceed that of the
+       same image without the hold by at most 668 cycles, the bound derived
+       below. The bench prints the excess and the figure
+   * - ``refresh_1000``
+     - cluster
+     - as ``refresh_500`` with a hold of 1,000 cycles and a bound of 1,168
+       cycles
+   * - ``latency_spread``
+     - cluster
+     - a latency drawn for each read between 150 and 400 cycles, answered in
+       request order, so that a read waits behind every earlier one, in the
+       same three images. Each job must end with exact results and
+       ``CH_ERRORS`` at 0. The figure is recorded
+   * - ``beat_delay``
+     - cluster
+     - the controller model holds each beat for a random 0 to 30 cycles
+       beyond the first cycle in which its credits allow it, between the two beats of a read as well, in
+       the same three images. Each job must end with exact results and
+       ``CH_ERRORS`` at 0. The figure is recorded
+   * - ``reset_in_flight``
+     - cluster
+     - a core reset during the catch-up of a 500-cycle hold, while the
+       controller model holds beats for want of credits and at least 8
+       beats that it has sent have not had their credits returned, in
+       ``full_load`` and the ``low_density`` image with tile mask 0x03.
+       No beat of a read issued before the reset may arrive after
+       ``ch_link_up`` rises, the 16 credit pulses must follow the rise,
+       and a job started as soon as the ring side sees the reset end must
+       end with exact results and ``CH_ERRORS`` at 0
+   * - ``link_drop``
+     - cluster
+     - ``ch_link_up`` falls with beats in flight, by a core reset during a
+       job in the same two images. The model sends a beat in every cycle
+       up to the fall, and while the link is low it sends the beats of
+       reads that it had sent to the DRAM and pulses its request and
+       write-beat credits. None of these may set a flag or count as a
+       credit. The cluster must pulse ``ch_rd_credit`` on the 16 cycles
+       after the rise, a beat sent in the cycle after the first pulse must
+       be taken, and a new job must end with exact results and
+       ``CH_ERRORS`` at 0
    * - ``channel_error``
      - cluster
-     - the controller model holds one read of tile 0 and answers the reads
-       behind it back to back, against the latency rules.
-       ``STATUS.ch_error`` and the tile's ``CH_ERRORS`` bit must be set, a
-       core reset clears them, and a job in the first cycles after the
-       reset gives correct results
+     - the controller model sends one beat without a read-beat credit in a
+       ``low_density`` job. Bit 2 of ``CH_ERRORS`` and ``STATUS.ch_error``
+       must be set, a core reset clears them, and a job in the first cycles
+       after the reset gives correct results. Then the model sends a beat
+       against a credit after the last read of a job has been answered,
+       which must set bit 0 alone, with the same reset and job after it
    * - ``random``
      - cluster, tile
      - random case from ``+seed``, with gaps between channel reads and in
@@ -1945,28 +2162,35 @@ benches are listed in the following table. Each is selected with
      - a short case for first checks, twice, with an idle reset of one
        cycle between the two
 
+The runs from ``refresh_500`` to ``link_drop``, and ``channel_error`` as
+given here, are written for the landing queue of release 1.2 and have not
+been run. Every figure that the table gives as read was measured on the
+RTL of release 1.1, before the landing queue. The derivations of Sections
+4 and 5 keep the figures of 1,500 with the landing queue's cycle, and the
+threshold of ``low_density_slow`` follows the header chain below.
+
 Lone nonzeros at a long latency are bound by the chain of block headers.
 The header of sequence s + 1 is requested only once the refill and every
 segment of sequence s have been taken up (Section 5.2), and the segments of
 s + 1 are requested only after that header has arrived. At the pins the
-first tensor read of a block follows its header request by L + 6 cycles.
+first tensor read of a block follows its header request by L + 7 cycles,
+one of them in the landing queue.
 The block's T tensor reads then take every request slot, its R refill
 reads follow, and the next header goes after them, all at one request in
 two cycles. With credits for (L + 5) / 2 reads in flight a block therefore
 takes at most
 
-    P = L + 6 + 2 (T + R)
+    P = L + 7 + 2 (T + R)
 
 cycles, and exactly P when the tensor reads leave no request slot free.
 The ``low_density`` blocks hold T = 144 (24 bursts a tile) and R = 24 (12 B
-and 12 C row pairs), so P is at most 504 cycles at 162, and the tiles keep
-their 512 cycles a block. At 250 cycles P is 592, and each of the 15 block
-changes after the first waits 80 cycles, 20 slots a tile. The counted
-window of a tile is then 16 x 512 + 15 x 80 = 9,392 cycles for 2,048
-nonzeros, which is 218 a tile and 1,308 for the cluster. The bound keeps
-lone nonzeros in blocks of this size at 1,500 only up to a latency of 170
-cycles, below the 214 cycles that the segment condition of Section 5.3
-gives alone.
+and 12 C row pairs), so P is at most 505 cycles at 162, and the tiles keep
+their 512 cycles a block. At 250 cycles P is 593, and each of the 15 block
+changes after the first waits 81 cycles. The counted window of a tile is
+then 16 x 512 + 15 x 81 = 9,407 cycles for 2,048 nonzeros, which is 217.7 a
+tile and 1,306 for the cluster. The bound keeps lone nonzeros in blocks of
+this size at 1,500 only up to a latency of 169 cycles, below the 213 cycles
+that the segment condition of Section 5.3 gives alone.
 
 In ``final_delay`` the walker passes row 127 of group 0 when it leaves the
 segment, at least one cycle after the decision D of the row's last update.
@@ -2002,10 +2226,10 @@ matched within one slot.
 
 That order needs the refill token of block s + 1 when header s + 1 lands,
 that is, the tiles must have finished block s - 1 by then. Block s - 1
-starts when its refill has landed, L + 26 cycles after the refill's last
+starts when its refill has landed, L + 27 cycles after the refill's last
 request in the ``refill_stall`` runs, and ends 4 N cycles later. Header
 s + 1 leaves P cycles after that request, right behind the refill of
-block s, and lands L + 1 cycles later. The token is therefore in time
+block s, and lands L + 2 cycles later. The token is therefore in time
 when W is at least about 26 cycles plus the latency of the refill read
 less that of the header, which is certain from 38 cycles with latencies
 drawn over 12 cycles. A job at W = 24 missed it by 2 cycles. With
@@ -2047,28 +2271,32 @@ holds 451 to 456 slots a tile at its one change, 3.5 a row, and reads
 job reads 1,500. A job of G groups of such blocks loses about 450 (G - 1)
 slots a tile. The bench fails when a tile holds fewer than 384.
 
-The ``refresh`` run holds every read for 500 cycles (333 ns), 3,000
-cycles after the start, and the controller model then answers the held
-reads in request order at one beat a cycle, at latencies of up to 662
-cycles. That breaks the first two rules of Section 5.3, because the later
-reads come back sooner, counted from their requests, than the ones held
-longest. In ``partial_load`` (56 reads held) and ``full_load`` (84 held)
-the reads of one tile were requested with refill reads or other tiles'
-reads between them, so they still arrive at least 12 cycles apart. The
-fullest stream queue then holds 13 words by the bench's count at the
-pins, no beat is dropped, ``CH_ERRORS`` stays 0, the figures stay 500 and
-1,500 with ``JOB_CYCLES`` within 7 cycles of a run without the refresh,
-and every row matches. The held reads of the ``low_density`` image with
-tile mask 0x03 are the two tiles' tensor reads, 6 cycles apart at the
-pins, which come back 4 cycles apart. Each tile's queue fills, about 19
-beats a tile find it full and are dropped, ``CH_ERRORS`` reads 0x300 and
-``STATUS`` 0x0000000D (busy, ``ch_link_up`` and ``ch_error``), and the
-job does not end. The host sees ``STATUS.ch_error`` and never
-``STATUS.done``, and resets the core, after which ``CH_ERRORS`` reads 0
-and the next job is exact. This is the outcome that Section 5.3
-specifies, and the run fails if the lone-nonzero case drops no beat, if
-a tile outside the mask is flagged, or if a job without a channel error
-does not end or differs.
+The ``refresh_500`` and ``refresh_1000`` runs hold every answer for H
+cycles from a cycle t0 and then answer the held reads back to back. During
+the hold the cluster goes on issuing requests until its C request credits
+are in use, and then waits, so at most C reads, 2C beats, are outstanding
+when the hold ends. The controller then sends them at one beat a cycle,
+which the landing queue passes when each beat follows its credit within 12
+cycles (Section 5.3), so the last of them arrives by t0 + H + 2C. A beat
+that arrives in cycle t0 or later without the hold therefore arrives at
+most H + 2C cycles later with it, and so does every request credit
+returned after it and every request that waits for one. The job ends at
+most
+
+    H + 2 C
+
+cycles later, less what the tiles' loaded CSF and bank halves cover during
+the hold. With the 84 credits of the assumed controller this is 668 cycles
+at H = 500 and 1,168 at H = 1,000, against which the runs check
+``JOB_CYCLES``. A tile's counted window grows by at most (H + 2C) / 4 slots
+at LANES = 4, so the full-load figure stays at least 6 x 1000 x 7,040 /
+(28,160 + 668) = 1,465 at H = 500 and 1,440 at H = 1,000. A beat that
+the release rules hold back in the catch-up, where writes lay between two
+reads of one tile or of one bank set at request time, adds a few cycles.
+In release 1.1 the 500-cycle hold left ``JOB_CYCLES`` of the full and
+partial loads within 7 cycles of the run without it, since the loaded
+halves covered it, while lone nonzeros at two tiles overflowed both stream
+queues, which the release rule of Section 5.3 now prevents.
 
 The bench cannot look inside the design, so the interlock rules are also
 checked by assertions in the RTL, which end any run of either bench that
@@ -2079,8 +2307,10 @@ the drain. The A-partial buffer asserts that the drain takes only a final
 row, that no write of a row lands between its drain take and its last beat,
 that every write finds the row's valid bit set, and that a drain read never
 shares a slot with an update. The top asserts the request rate and the tag
-queue and credit limits. A full stream queue has no assertion. It sets the
-sticky bit of ``CH_ERRORS``, which every run checks.
+queue and credit limits, and that the occupied landing entries, the
+read-beat credits held by the controller and the entries not yet granted
+add up to 16. A full stream queue has no assertion. It sets the sticky bit
+of ``CH_ERRORS``, which every run checks.
 
 The cluster bench does not reach inside the design, so the checks that
 need a tile's ports run in the project's own check ``make
@@ -2185,9 +2415,9 @@ Some runs of the plan were not built, and their rules are covered only as
 stated below.
 
 - ``refill_stall`` was built with credits withheld after each header read
-  instead of one read delayed by 300 cycles. With in-order returns the
-  delayed read bunches the reads behind it and overflows a stream queue,
-  which ``channel_error`` covers.
+  instead of one read delayed by 300 cycles. A delayed read that holds
+  back the reads behind it is covered by ``refresh_500`` and
+  ``latency_spread``.
 
 The project's own scripts measure the power ratios, the share of gated flops,
 the SLVT share, tile utilization, channel widths, flat timing across the
@@ -2227,8 +2457,8 @@ The points below are open.
        prediction of Section 15 within one slot from holds of 210 cycles
        up. Below a margin of 38 cycles a header can overtake a refill once,
        and the bench then checks only the bounds of Section 15
-   * - lone nonzeros above 170 cycles
-     - the header chain of Section 15 limits ``low_density`` to 1,308 at
+   * - lone nonzeros above 169 cycles
+     - the header chain of Section 15 limits ``low_density`` to 1,306 at
        250 cycles. Reading the next header before the refill of the
        current sequence has started would shorten the chain, and is not
        designed
@@ -2246,21 +2476,29 @@ The points below are open.
        sign-off bench prints each tile's tensor read spacing and fails
        below 12 cycles, but counts neither the cycles nor the waits itself
    * - channel controller rules
-     - the chip's channel controller must confirm that it answers within 150
-       to 250 cycles, never more than 12 cycles sooner than an earlier read,
-       and with the two beats of a read on consecutive cycles, and that it
-       holds request credits rather than reads during a refresh (Section
-       5.3). A controller that returns reads held by a refresh back to back
-       overflows the stream queues of lone nonzeros at two tiles
-       (``refresh``, Section 15)
+     - the chip's channel controller must confirm that it answers reads in
+       request order, each at a latency of at least 150 cycles with two
+       beats in order, sends at most one beat a cycle and only against a
+       read-beat credit, and keeps the link-up rule of Section 5.3. The
+       figures of 1,500 also need it to send a beat within 12 cycles of its
+       credit, and latencies of at most 250 cycles at 128 request credits.
+       Beyond these the results stay exact at a lower rate
    * - controller write turnaround
      - the controller must confirm that it returns a write's request slot
        and both write-beat slots within 40 cycles of the write's last beat,
        on which the write-beat count of Section 5.3 rests
    * - reads in flight at a core reset
-     - the controller must confirm that every read it has sent to the DRAM
-       before ``ch_link_up`` falls returns its beats, or is cancelled,
-       within 258 cycles of the fall, the time ``ch_link_up`` stays low
+     - the controller must confirm that it discards every accepted read
+       that it has not answered when ``ch_link_up`` falls, with its
+       read-beat credits, and sends no beat of such a read after the rise,
+       however long the read takes in the DRAM
+   * - landing queue and read-beat credits
+     - specified for release 1.2 ahead of its RTL. The runs from
+       ``refresh_500`` to ``link_drop`` and the new ``channel_error`` are
+       not built, and the figures of Sections 4, 5 and 15 that include the
+       landing queue's cycle are derived, not measured. The constraints
+       and the layout settings list the channel ports by name and do not
+       yet hold ``ch_rd_credit``
    * - drain with lone nonzeros over several groups
      - when every slot of a group's last block ends a slice, the drain gets
        no slot until the next group holds the walker, so the drain and the
