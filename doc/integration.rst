@@ -412,7 +412,7 @@ The cluster is designed for the chip's HBM3E channel controller under the
 rules below. The protocol is specified in the Batna-MTTKRP Interface
 Specification, Section 2, and the derivations of the counts are in the
 Batna-MTTKRP Cluster Specification, Section 5.3. The controller must confirm
-each rule, including its behaviour after a refresh (Section 12).
+each rule (Section 12).
 
 6.1 Request rate
 ----------------
@@ -426,31 +426,35 @@ and it needs no rate limit of its own toward it.
 --------------------------
 
 The latency of a read is counted from its request at the cluster's pins to
-its first beat at the pins. The controller must keep the following rules.
+its first beat at the pins. The cluster takes read beats into a landing
+queue of 16 beats and grants the controller one beat for each pulse of its
+output ``ch_rd_credit``. The controller must keep the following rules.
 
-- Every read's latency is between 150 and 250 cycles.
-- No read's latency is more than 12 cycles shorter than that of an earlier
-  read. Latency may rise at any time.
-- The two beats of a read arrive on consecutive cycles, beat 0 first, and
-  reads return in request order. Gaps fall only between reads.
+- Reads are answered in request order, each with two beats, beat 0 first.
+- Every read's latency is at least 150 cycles.
+- At most one beat is sent in a cycle, and only while the controller holds
+  a read-beat credit, from the cycle after the credit's pulse. Each beat
+  uses one credit, and the controller holds the beats for which it has
+  none.
 
-A controller that breaks a rule can overflow a tile's stream queue. The
-beat is then dropped, ``STATUS.ch_error`` and the tile's bit of
-``CH_ERRORS`` are set, and the host must reset the core. The cluster's
-throughput goal was measured at 150 to 162 cycles and at 238 to 250 cycles.
+Nothing else about the timing of the beats is required. A latency has no
+upper bound, a gap may fall between any two beats, those of one read
+included, and held reads may be answered back to back, after a refresh for
+example. The controller therefore needs no special handling of refresh
+toward the cluster. A hold of H cycles costs a job at most about H cycles
+plus the catch-up of the held beats at one beat a cycle (Batna-MTTKRP
+Cluster Specification, Section 15).
 
-A refresh must keep these rules. During a refresh the controller must
-hold request credits, not reads. It stops returning request credits early
-enough that every read it has accepted is answered within the rules before
-the refresh, and returns the held credits after it. It must never hold an
-accepted read through a refresh and then answer the held reads back to
-back. The cluster bench's ``refresh`` run does that with a 500-cycle hold.
-The full and partial loads still end with correct results, but lone
-nonzeros at two tiles lose about 19 beats a tile, ``CH_ERRORS`` reads
-0x300, ``STATUS`` shows ``ch_error`` while ``done`` never rises, and only a
-core reset clears it (Batna-MTTKRP Cluster Specification, Section 15).
-Withheld credits only slow the cluster, by the amount that the
-specification derives for ``refill_stall``.
+The throughput goal rests on two figures that are not rules. The
+controller should send a beat within 12 cycles of the credit for it, so
+that the 16 entries carry one beat a cycle, and its latency should stay
+within 250 cycles, which the 128 request slots cover at the channel rate.
+The goal was measured at latencies of 150 to 162 cycles and 238 to 250
+cycles on release 1.1. A slower controller gives exact results at a lower
+rate.
+
+A beat sent without a credit is dropped, ``STATUS.ch_error`` and bit 2 of
+``CH_ERRORS`` are set, and the host must reset the core.
 
 6.3 Credits
 -----------
@@ -458,8 +462,8 @@ specification derives for ``refill_stall``.
 The controller grants request slots and write-beat slots by credit pulses,
 at most one pulse of each kind a cycle. A read's request slot returns after
 its last beat. A write's request slot and both of its write-beat slots
-return within 40 cycles of the write's last beat. The counts that the
-controller must grant are given in the following table.
+return within 40 cycles of the write's last beat. The cluster grants read
+beats the other way. The counts are given in the following table.
 
 .. list-table:: Credit counts
    :header-rows: 1
@@ -477,6 +481,10 @@ controller must grant are given in the following table.
    * - Write-beat slots, turnaround up to 40 cycles
      - 56 to 63
      - at least 2 (6 + ceil((W_max + 4) / 2))
+   * - Read beats, granted by the cluster
+     - 16
+     - pulsed on 16 consecutive cycles after ``ch_link_up`` rises, then one
+       for each beat that leaves the landing queue
 
 Fewer request slots leave the cluster correct but slower. A write request
 carries beat 0 in its own cycle and beat 1 in the next. A request credit
@@ -489,11 +497,15 @@ pulse beyond 128 slots held is not counted and sets a flag of ``CH_ERRORS``.
 ``core_clk`` cycles after ``core_rst_n`` rises, for every length of the
 reset, so it is low for at least 258 cycles. When it falls, the controller
 drops every request and partial write burst that it has not sent to the
-DRAM, and every credit it holds for the cluster. Reads already sent to the
-DRAM may complete at their latency. Their beats then arrive while
-``ch_link_up`` is low, and the cluster ignores them and every credit pulse
-until it rises. After the rise the controller returns its full credit
-counts.
+DRAM and every request and write-beat credit it holds for the cluster. It
+also discards every accepted read that it has not answered, with the beats
+it holds for it, and every read-beat credit it holds. Once ``ch_link_up``
+has risen again it must send no beat of a read issued before the fall,
+however long that read takes in the DRAM. The cluster ignores beats and
+credit pulses while ``ch_link_up`` is low, so beats of such reads may still
+arrive in that time. After the rise the controller returns its full credit
+counts, and the cluster pulses its 16 read-beat credits from the next
+cycle.
 
 =====================
 7 Ring link
@@ -931,8 +943,10 @@ The items below are open for integration.
        layout and the LEF in the next layout (Batna-MTTKRP Design Review,
        finding S1)
    * - Channel controller rules
-     - the controller must confirm the latency range, the 12-cycle rule and
-       the consecutive beats of Section 6.2, that it holds request credits
-       rather than reads during a refresh, the 40-cycle write turnaround of
-       Section 6.3, and that a read sent to the DRAM before ``ch_link_up``
-       falls returns within 258 cycles of the fall or is cancelled
+     - the controller must confirm the request order, the 150-cycle minimum
+       latency and the read-beat credits of Section 6.2, the 40-cycle write
+       turnaround of Section 6.3, and that it sends no beat of a read
+       issued before a fall of ``ch_link_up`` after the rise (Section 6.4).
+       The landing queue and ``ch_rd_credit`` are specified for release 1.2
+       and are not yet in the RTL, the layout or the views of this
+       document

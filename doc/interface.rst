@@ -94,6 +94,12 @@ high except the two resets.
      - core
      - south
      - read beat, beat 0 holds bytes 0 to 31 of the burst
+   * - ``ch_rd_credit``
+     - out
+     - 1
+     - core
+     - south
+     - pulse, one read beat granted
    * - ``ch_wr_valid``
      - out
      - 1
@@ -193,7 +199,7 @@ following table.
    * - ``core_clk``, ``ring_clk``
      - BUFx4_ASAP7_75t_R
      - \-
-   * - ``ch_req_credit``, ``ch_rd_*``, ``ch_wr_credit``
+   * - ``ch_req_credit``, ``ch_rd_valid``, ``ch_rd_data``, ``ch_wr_credit``
      - BUFx4_ASAP7_75t_R
      - \-
    * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``
@@ -202,7 +208,8 @@ following table.
    * - ``core_rst_n``, ``ring_rst_n``, ``scan_en``, ``scan_in``
      - BUFx2_ASAP7_75t_R
      - \-
-   * - ``ch_req_*``, ``ch_wr_valid``, ``ch_wr_data``, ``ch_link_up``
+   * - ``ch_req_*``, ``ch_rd_credit``, ``ch_wr_valid``, ``ch_wr_data``,
+       ``ch_link_up``
      - \-
      - 4 fF
    * - ``ring_in_ready``, ``ring_out_valid``, ``ring_out_data``
@@ -227,14 +234,16 @@ is the channel rate. A request names one 64-byte burst by its burst address.
 A request uses one request credit, and a write request also uses two
 write-beat credits. The cluster keeps an 8-bit counter of request credits
 and a 7-bit counter of write-beat credits, cleared in reset, so it issues
-nothing until the controller has returned credits.
+nothing until the controller has returned credits. Read-beat credits go from
+the cluster to the controller and are given in Section 2.2.
 
 - After ``ch_link_up`` rises, the controller returns its full credit counts
   by pulses, at most 128 request slots and 63 write-beat slots.
-- A controller whose longest read latency is L_max cycles must grant at
-  least ceil((L_max + 5) / 2) request slots, 84 at 162 cycles and 128 at 250
-  (Batna-MTTKRP Cluster Specification, Section 5.3). Fewer slots leave the
-  cluster correct but slower.
+- To keep the channel rate, a controller whose longest read latency is
+  L_max cycles grants at least ceil((L_max + 5) / 2) request slots, 84 at
+  162 cycles and 128 at 250 (Batna-MTTKRP Cluster Specification, Section
+  5.3). Fewer slots, or longer latencies, leave the cluster correct but
+  slower.
 - Each later pulse returns one slot. The controller sends at most one pulse
   of each kind a cycle, and returns a read's slot after the read's last
   beat.
@@ -262,27 +271,69 @@ least one request in six cycles is a write.
 
 Each read returns two beats on ``ch_rd_valid`` and ``ch_rd_data``, beat 0
 then beat 1, in request order. The latency of a read is counted from its
-request at the pins to its beat 0 at the pins. The controller must keep the
-three rules below.
+request at the pins to its beat 0 at the pins. The cluster takes read beats
+into a landing queue of 16 beats and controls them by read-beat credits,
+each a one-cycle pulse on ``ch_rd_credit`` that grants the controller one
+beat.
 
-- Every read's latency is between 150 and 250 cycles.
-- No read's latency is more than 12 cycles shorter than that of an earlier
-  read. Latency may rise at any time.
-- Beat 1 of a read is in the cycle after its beat 0. Gaps fall only between
-  reads.
+- From the cycle after ``ch_link_up`` rises, the cluster pulses
+  ``ch_rd_credit`` on 16 consecutive cycles. Afterwards it pulses once for
+  each beat that leaves the landing queue, 2 cycles after the beat has
+  left.
+- The controller sends a beat only while it holds a credit, at the
+  earliest in the cycle after the credit's pulse, and each beat uses one
+  credit. It holds the beats for which it has no credit.
+- The cluster never grants more than 16 credits that the controller has not
+  used.
 
-The controller cannot be stalled, so the cluster issues a read only when its
-destination has room for both beats. A header read waits for a free header
-register, and a tensor read has its eight words reserved in a CSF half of
-its tile before it is issued. Refill beats are always taken. The beats of a
-tile wait in its stream queue of four beats, which the three rules keep
-from overflowing. The cluster holds a tag for each read in flight in a
-queue of 128 entries, which the 128 request credits can never fill.
+The controller must keep the rules below, and every timing that they allow
+gives exact results.
 
-A read beat that arrives with no read outstanding, and a tensor beat that
-finds its tile's stream queue full, are dropped and set a flag of
-``CH_ERRORS`` (Section 5.1). So does a request credit pulse beyond 128 slots
-held, which is not counted.
+- Reads are answered in request order, with beat 0 before beat 1.
+- Every read's latency is at least 150 cycles. There is no upper bound,
+  and a gap may fall anywhere, between the two beats of a read as well.
+- At most one beat is sent in a cycle, and only against a read-beat
+  credit.
+- Request credits and write-beat credits are used as Section 2.1 gives, and
+  ``ch_link_up`` as Section 2.4 gives.
+
+The landing queue releases beats into the cluster in request order, at most
+one a cycle, each once its destination has room. The rules of release are
+given in the Batna-MTTKRP Cluster Specification, Section 5.3. A header read
+waits for a free header register, and a tensor read has its eight words
+reserved in a CSF half of its tile before it is issued. The cluster holds a
+tag for each read in flight in a queue of 128 entries, which the 128 request
+credits can never fill. The throughput that a controller gives depends on
+its latency and on the cycles from a credit to the beat sent against it,
+and the figures of 1,500 nonzeros a kcycle need a beat within 12 cycles of
+its credit (Batna-MTTKRP Cluster Specification, Section 5.3).
+
+The cases that break the protocol, and their outcome, are given in the
+following table. Each sets its bit of ``CH_ERRORS`` and ``STATUS.ch_error``
+(Section 5.1). The job's results are then undefined and it may not end, so
+the host resets the core.
+
+.. list-table:: Channel protocol breaches
+   :header-rows: 1
+   :widths: 46 38 16
+
+   * - Case
+     - Outcome
+     - ``CH_ERRORS``
+   * - read beat while the cluster counts no read-beat credit held by the
+       controller
+     - dropped at the pins
+     - bit 2
+   * - read beat with no read outstanding
+     - released from the landing queue and dropped
+     - bit 0
+   * - request credit pulse beyond 128 slots held
+     - not counted
+     - bit 1
+
+A tensor beat that found its tile's stream queue full would be dropped and
+set bit 8 + t. The release rule keeps the stream queues from filling, so
+these bits cannot set while the controller keeps the rules above.
 
 2.3 Writes
 ----------
@@ -301,15 +352,19 @@ requests in order, with the first beat in the request's cycle or later.
 262 core cycles after ``core_rst_n`` rises, for every length of the reset.
 It then stays high until the next core reset. A counter in the top waits
 192 cycles from the end of the 64-cycle reset stretch, so the link is low
-for at least 258 cycles (L_max + 8) even after a reset of one cycle.
+for at least 258 cycles even after a reset of one cycle.
 
 When ``ch_link_up`` falls, the controller drops every request and partial
-write burst that it has not yet sent to the DRAM. Reads that it has already
-sent complete at their latency, and since a read issued before the fall
-returns its last beat at most L_max + 1 cycles after its request, every
-such beat arrives while ``ch_link_up`` is low. The cluster ignores read
-beats and credit pulses while ``ch_link_up`` is low, so these beats set no
-flag. The controller returns no credits until ``ch_link_up`` rises. A job
+write burst that it has not yet sent to the DRAM. It discards every
+accepted read that it has not answered, with the beats it holds for it,
+and every read-beat credit that it holds. Once ``ch_link_up`` has risen
+again it sends no beat of a read issued before the fall, however long that
+read takes in the DRAM. The cluster ignores read beats and request and
+write-beat credit pulses while ``ch_link_up`` is low, so a beat that the
+controller sends in that time sets no flag. ``ch_rd_credit`` is low from 4
+cycles after ``core_rst_n`` falls until the cycle after ``ch_link_up``
+rises. The controller returns no credits until ``ch_link_up`` rises, and
+the cluster then grants its 16 read-beat credits (Section 2.2). A job
 started before then waits for the credits.
 
 =================
@@ -516,8 +571,10 @@ listed read as 0 and are ignored on write. The registers are listed below.
      - RO
      - 0
      - sticky channel errors: bit 0 read beat with no read outstanding,
-       bit 1 request credit beyond 128 slots held, bits 13:8 tensor beat
-       dropped at the full stream queue of tile t (bit 8 + t)
+       bit 1 request credit beyond 128 slots held, bit 2 read beat with no
+       read-beat credit held by the controller, bits 13:8 tensor beat
+       dropped at the full stream queue of tile t (bit 8 + t), which cannot
+       set while the controller keeps the rules of Section 2.2
    * - 0x2B + t
      - ``TILE_HOLDS``
      - RO
@@ -924,12 +981,16 @@ The delays from each reset edge to the ports are given in Section 11.
      - low, rises 262 cycles after ``core_rst_n`` rises, at least 258
        cycles after it fell
      - unchanged
-   * - ``ch_rd_*``, credits
+   * - ``ch_rd_valid``, ``ch_rd_data``, credits
      - ignored while ``ch_link_up`` is low. Beats of reads issued before the
-       reset arrive in that time at their latency and set no flag. The tag queue, the
-       stream queues and every reservation of a CSF half are emptied, so no
-       beat of a read issued before the reset is expected after
-       ``ch_link_up`` rises
+       reset may arrive in that time and set no flag. The tag queue, the
+       landing queue, the stream queues, the reservation counts and every
+       reservation of a CSF half are emptied, and the controller sends no
+       beat of a read issued before the reset after ``ch_link_up`` rises
+     - unchanged
+   * - ``ch_rd_credit``
+     - low from 4 cycles after ``core_rst_n`` falls. From the cycle after
+       ``ch_link_up`` rises it pulses on 16 consecutive cycles
      - unchanged
    * - ``STATUS.ch_error``, ``CH_ERRORS``
      - cleared
@@ -967,7 +1028,8 @@ own request taken from then on is carried out. A request taken earlier is
 refused. A credit pulse in the first cycle after
 ``ch_link_up`` rises is counted, and so are the full 128 request slots
 returned on consecutive cycles after it. A read beat while ``ch_link_up`` is
-low is ignored and sets no error flag. A flit offered at the first edge with
+low is ignored and sets no error flag. A read beat in the cycle after the
+first ``ch_rd_credit`` pulse is taken. A flit offered at the first edge with
 ``ring_in_ready`` high is taken.
 
 ==============================
@@ -1031,14 +1093,28 @@ in the following table, or the order is stated to be free.
    * - Two tensor reads of one tile, or two refill reads of one bank set
      - At least 12 cycles apart at the pins for a tile, and at least 4
        cycles apart for a bank set.
-   * - Tensor beat for a tile whose stream queue is full
-     - Cannot occur while the controller keeps the latency rules. Otherwise
-       the beat is dropped and the tile's ``CH_ERRORS`` bit is set.
+   * - Tensor beat for a tile that holds four beats in the spine and its
+       stream queue
+     - The beat waits at the head of the landing queue, and the beats
+       behind it wait too, until the tile's stream queue has sent a beat.
+       The stream queue never overflows.
+   * - Refill beat for a bank set that has had two beats in the three
+       cycles before
+     - The beat waits at the head of the landing queue until the set has
+       had at most one beat in the last three cycles, so a set gets at most
+       two beats in any four cycles.
+   * - Read beat with no read-beat credit held by the controller
+     - Dropped at the pins, and bit 2 of ``CH_ERRORS`` is set.
    * - Read beat with no read outstanding, or a credit beyond 128
      - Dropped or not counted, and the bit of ``CH_ERRORS`` is set.
+   * - Read beat at the pins in the cycle of a ``ch_rd_credit`` pulse
+     - The beat uses a credit that the controller held before the pulse,
+       or breaks the protocol (bit 2). The pulse's own credit can be used
+       from the next cycle.
    * - Read beat of a read issued before a core reset
-     - It arrives at its latency while ``ch_link_up`` is low, which lasts
-       at least 258 cycles, and is ignored without a flag.
+     - The controller discards the read when ``ch_link_up`` falls. A beat
+       that still arrives while ``ch_link_up`` is low is ignored without a
+       flag, and none arrives after the rise.
    * - CSF half switch
      - The walker reads a half only once closed, and the tile returns its
        credit when its last word has been read from the macro or the walker
@@ -1072,8 +1148,9 @@ in the following table, or the order is stated to be free.
      - Round robin over the tiles. Output rows of different tiles may reach
        the channel in any order, and each tile's rows go in ascending order.
    * - Read beats for several destinations
-     - Beats return in request order and are steered by the order of the
-       requests.
+     - Beats return in request order, leave the landing queue in that order
+       and are steered by the order of the requests. A beat that waits for
+       its destination holds back the beats behind it.
    * - ``bc_last`` and the first word of a segment
      - The walker starts the block when it has both, and their order is
        free.
@@ -1095,8 +1172,8 @@ to the edge after which the output has its new value.
      - Cycles
      - Clock
    * - 1
-     - ``core_rst_n`` fall to the tile ``core_rst_n`` port low, and to
-       ``ch_link_up`` low
+     - ``core_rst_n`` fall to the tile ``core_rst_n`` port low and
+       ``ch_rd_credit`` low, and to ``ch_link_up`` low
      - 4, 5
      - ``core_clk``
    * - 2
@@ -1154,11 +1231,26 @@ to the edge after which the output has its new value.
      - ``core_clk``
    * - 13
      - channel read beat in its pin register to the top register that
-       drives the tile pins
-     - 3
+       drives the tile pins, when the landing queue releases it at once
+     - 4
      - ``core_clk``
    * - 14
      - ``csf_credit`` at the tile pins to the first tensor request at the
        channel pins for that half, with a credit free
      - 4
+     - ``core_clk``
+   * - 15
+     - ``ch_link_up`` high at the pins to the first of its 16
+       ``ch_rd_credit`` pulses
+     - 1
+     - ``core_clk``
+   * - 16
+     - read beat leaving the landing queue to the ``ch_rd_credit`` pulse
+       that grants its entry again, at the pins
+     - 2
+     - ``core_clk``
+   * - 17
+     - read beat at the pins to its release from the landing queue, at the
+       earliest
+     - 2
      - ``core_clk``
