@@ -799,3 +799,170 @@ table.
      - the LEF read-back in ``make check-views``, which fails on an
        obstruction in an opening
      - now
+
+=========================
+6 Release 1.2 review
+=========================
+
+The read-beat credits and the landing queue of release 1.2 were reviewed by
+a reviewer who had no part in them and read only the requirements, the
+Batna-MTTKRP Cluster Specification, the Batna-MTTKRP Interface
+Specification and the Batna-MTTKRP Integration Notes. No RTL, bench or
+model was read or run, so every figure below is worked out from those
+documents. The runs named are those of the Batna-MTTKRP Cluster
+Specification, Section 15, or new runs proposed here. The findings are
+listed in the following table.
+
+.. list-table:: Findings on the read-beat credits and the landing queue
+   :header-rows: 1
+   :widths: 5 7 24 24 26 14
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+     - Status
+   * - C1
+     - high
+     - A read's request credit returns once the controller has sent its
+       last beat, but its tag leaves the tag queue only when that beat
+       leaves the landing queue. ``partial_load`` at a controller with 128
+       request credits and latencies drawn from 150 to 400 cycles is short
+       of credits and reuses each one at once. A bunch of returns that
+       holds the reads of tiles 0 and 1 in turn, with nothing between
+       them, brings each tile two beats in four cycles against the one it
+       takes, so its reservation count reaches 4 within about 20 cycles
+       and the head waits. The 16 entries then hold the last beats of up
+       to 8 reads whose credits are back in use, and the cluster needs 136
+       tags in a queue of 128. The Batna-MTTKRP Interface Specification,
+       Section 2.2, states that 128 credits can never fill it.
+     - Issue a read only while the tag queue has a free entry, and make
+       the queue 144 entries deep, so that the condition does not bind at
+       128 credits (128 plus the 8 reads that can wait in the landing
+       queue). Correct the tag queue row of the Batna-MTTKRP Cluster
+       Specification, Section 5.3, and the Interface Specification,
+       Section 2.2.
+     - ``latency_spread`` repeated with 128 request credits in
+       ``partial_load``. The bench prints the most tags held, and the
+       RTL's tag queue assertion ends the run on an overflow.
+     - open
+   * - C2
+     - medium
+     - The top's nine core chains hold 16,803 flops (1,867 a chain)
+       against a capacity of 18,000 at 2,000 a chain. The landing queue
+       adds about 4,150 scan flops, 4,096 of them in its entries, which
+       gives 20,953 flops in the top, or 2,328 a chain on nine chains. At
+       least 11 top chains are needed, but the cost table of Section 5.3
+       lists only the ``ch_rd_credit`` pin.
+     - Give the top 11 core chains of about 1,905 flops, with two more
+       ``scan_in`` and ``scan_out`` pins on the south edge and 60 chains
+       in all. Add the pins to the cost table, to the chain table of the
+       Cluster Specification, Section 11, to the port list of the
+       Interface Specification and to the Integration Notes, Section 9.
+     - The scan shift simulation through every chain and the CI check of
+       the chains, on the first scan netlist with the landing queue.
+     - open
+   * - C3
+     - medium
+     - The read beat pin register is not in the always-on set (Section
+       9.1), and the cluster gate closes three cycles after its last
+       cause. After a core reset the top logic is released at 69 cycles
+       and ``ch_link_up`` rises at 262, so the 16 credit pulses go out
+       with the gate closed unless a register access has opened it. A
+       beat that the controller sends between jobs against one of those
+       credits, such as the stray beat of ``channel_error`` sent after
+       ``STATUS.done``, is not captured. Bit 0 is not set, and whether
+       its credit is granted again depends on which credit counts sit
+       behind the gate, which the specification does not say. Section
+       9.2 covers only a beat already in the landing queue.
+     - Place the ``ch_rd_valid`` pin flop, the count of credits held by
+       the controller, the count of entries not yet granted, the pulse
+       sequencer and bits 0 and 2 of ``CH_ERRORS`` in the always-on set.
+       A beat at the pin register while the gate is closed is dropped
+       with bit 0, because no read can be outstanding then, and its
+       entry is granted again. Name these items in Section 9.1.
+     - ``channel_error`` extended by a stray beat 100 cycles after
+       ``STATUS.done`` with no register access near it. Bit 0 alone must
+       be set, and the controller model must hold 16 credits at the next
+       start.
+     - open
+   * - C4
+     - medium
+     - A controller that stops answering, through a lost read or a hang,
+       breaks no rule that the cluster can see, because Section 5.3 gives
+       the latency no upper bound. With 84 reads outstanding in
+       ``full_load`` the job waits for ever, ``STATUS.busy`` stays 1 and
+       no bit of ``CH_ERRORS`` is set. The host cannot tell the hang from
+       a slow controller and has no bound from which to choose a time-out.
+       The breach table of the Interface Specification, Section 2.2, gives
+       no outcome for it.
+     - Add a read watchdog, a 16-bit count of the cycles in which reads are
+       outstanding and no beat arrives, cleared by each beat. At 65,535
+       cycles (43.7 us, far above a refresh) it sets a new bit 3 of
+       ``CH_ERRORS`` and ``STATUS.ch_error``, and the host resets the
+       core as for the other breaches. Add the case to the breach table
+       and the host's rule to the Integration Notes, Section 6.2.
+     - New run ``controller_stall``. The model stops answering 3,000
+       cycles into ``full_load``, bit 3 must set 65,535 cycles after the
+       last beat and not in ``refresh_1000``, and a core reset and a job
+       after it must be exact.
+     - open
+   * - C5
+     - low
+     - ``link_drop`` and the Interface Specification, Section 9, require a
+       beat sent in the cycle after the first ``ch_rd_credit`` pulse to be
+       taken. No read can be outstanding then, because no request goes out
+       while ``ch_link_up`` is low and a read takes at least 150 cycles, so
+       the beat is always a stray beat with bit 0, which the run does not
+       expect. With the link up at the pins in cycle R, the beat is at the
+       pins in R + 2 and leaves the landing queue in R + 4, and its credit
+       is due 2 cycles later, in R + 6, in the middle of the pulses of R + 1
+       to R + 16. One of the two rules that the controller model checks is
+       then broken.
+     - State that such a beat is dropped with bit 0 alone and its entry
+       granted after the 16 pulses. Grant a credit in any cycle in which an
+       entry is neither occupied nor granted and no pulse of the train is
+       due, and give latency 16 of the Interface Specification, Section 11,
+       as 2 cycles at the earliest. In ``link_drop``, test the first read of
+       a job started as soon as the ring side sees the reset end, with its
+       beat sent in the first cycle that its credit allows.
+     - ``link_drop`` as changed, with a stray beat in R + 2 that must set
+       bit 0 alone and a 17th pulse after the train.
+     - open
+   * - C6
+     - low
+     - In the catch-up of ``refresh_500`` on the ``low_density`` image
+       with tile mask 0x03, the held tensor reads of tiles 0 and 1
+       alternate, 6 cycles apart at the pins, and come back as beats of
+       tile 0, 0, 1, 1 and so on. Each tile takes one beat in four
+       cycles, so the landing queue releases them at half a beat a cycle.
+       The last of the 2C = 168 held beats can then arrive up to 168
+       cycles after
+       t0 + H + 2C, not by it, and the release waits are far more than
+       the few cycles that Section 15 allows. The Integration Notes,
+       Section 6.2, repeat the catch-up at one beat a cycle. The
+       ``JOB_CYCLES`` bound of 668 cycles is probably still met, since
+       each tile takes words faster than its walker uses them (one word a
+       cycle against 0.375), but the derivation does not show it.
+     - Bound the catch-up by the release rate, at most E / 4 tensor beats
+       a cycle for E enabled tiles, so that the last held beat arrives by
+       t0 + H + 4C at E = 2. Derive the ``JOB_CYCLES`` bound from the
+       walkers' need for words rather than from the last beat, and
+       correct the Integration Notes, Section 6.2.
+     - ``refresh_500`` and ``refresh_1000``, with the bench printing the
+       cycle of the last held beat beside the ``JOB_CYCLES`` excess.
+     - open
+
+The derivations that carry the landing queue's cycle were recomputed and
+agree with the specification. They are the refill and segment conditions
+(L_max + 11, at most 24 row pairs, 213 cycles), the header chain (505 and
+593 cycles, 1,306 and 169 cycles), the queue's rate (16 >= D + 4, and D up
+to 40 and 20 at the average loads), the hold bounds of 668 and 1,168
+cycles with the figures of 1,465 and 1,440, and the cost of about 4,150
+flops and 8,200 cells. At the assumed controller a tile's fifth beat comes
+at least 12 cycles after its first four, so no head beat waits. No deadlock
+was found. A held head beat waits only for a stream queue that drains into
+CSF space reserved before its read was issued, for the pacing of a bank
+set, which lapses within three cycles, or for nothing. None of these waits
+for a later beat, a request credit or a CSF half credit.
