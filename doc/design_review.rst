@@ -837,16 +837,17 @@ listed in the following table.
        to 8 reads whose credits are back in use, and the cluster needs 136
        tags in a queue of 128. The Batna-MTTKRP Interface Specification,
        Section 2.2, states that 128 credits can never fill it.
-     - Issue a read only while the tag queue has a free entry, and make
-       the queue 144 entries deep, so that the condition does not bind at
-       128 credits (128 plus the 8 reads that can wait in the landing
-       queue). Correct the tag queue row of the Batna-MTTKRP Cluster
-       Specification, Section 5.3, and the Interface Specification,
-       Section 2.2.
+     - Not needed as proposed. The tag queue is read as each beat reaches
+       the pin register, and the beat enters the landing queue with its
+       tag and beat index, so a read's tag leaves with its last beat at the
+       pin register, before the controller can return its request credit.
+       The 128 entries then cover the 128 request credits whatever the
+       landing queue holds. Batna-MTTKRP Cluster Specification, Section
+       5.3, and Interface Specification, Section 2.2, say so.
      - ``latency_spread`` repeated with 128 request credits in
        ``partial_load``. The bench prints the most tags held, and the
        RTL's tag queue assertion ends the run on an overflow.
-     - open
+     - fixed in the specification and the RTL
    * - C2
      - medium
      - The top's nine core chains hold 16,803 flops (1,867 a chain)
@@ -855,14 +856,15 @@ listed in the following table.
        gives 20,953 flops in the top, or 2,328 a chain on nine chains. At
        least 11 top chains are needed, but the cost table of Section 5.3
        lists only the ``ch_rd_credit`` pin.
-     - Give the top 11 core chains of about 1,905 flops, with two more
-       ``scan_in`` and ``scan_out`` pins on the south edge and 60 chains
-       in all. Add the pins to the cost table, to the chain table of the
-       Cluster Specification, Section 11, to the port list of the
-       Interface Specification and to the Integration Notes, Section 9.
+     - The top has twelve core chains (48 to 59) of at most 1,900 flops
+       and the ring chain is 60, so ``scan_in`` and ``scan_out`` are 61
+       bits wide. The first layout with the landing queue held 21,098 top
+       core flops, over the 17,100 that nine chains of 1,900 hold.
+       Batna-MTTKRP Cluster Specification, Sections 5.3 and 11, and
+       Interface Specification, Section 1.1.
      - The scan shift simulation through every chain and the CI check of
        the chains, on the first scan netlist with the landing queue.
-     - open
+     - fixed in the specification, RTL, constraints and layout
    * - C3
      - medium
      - The read beat pin register is not in the always-on set (Section
@@ -876,17 +878,17 @@ listed in the following table.
        its credit is granted again depends on which credit counts sit
        behind the gate, which the specification does not say. Section
        9.2 covers only a beat already in the landing queue.
-     - Place the ``ch_rd_valid`` pin flop, the count of credits held by
-       the controller, the count of entries not yet granted, the pulse
-       sequencer and bits 0 and 2 of ``CH_ERRORS`` in the always-on set.
-       A beat at the pin register while the gate is closed is dropped
-       with bit 0, because no read can be outstanding then, and its
-       entry is granted again. Name these items in Section 9.1.
+     - The beat valid register, the landing queue's pointers, the credit
+       counts, the ``ch_rd_credit`` register and bit 2 run on the
+       free-running clock, and a beat in the valid register holds the
+       cluster gate open for the next edge, at which a stray beat sets bit
+       0 and its entry is granted again. Only the data of such a beat is
+       not captured. Batna-MTTKRP Cluster Specification, Section 5.3.
      - ``channel_error`` extended by a stray beat 100 cycles after
        ``STATUS.done`` with no register access near it. Bit 0 alone must
        be set, and the controller model must hold 16 credits at the next
        start.
-     - open
+     - fixed in the specification and the RTL
    * - C4
      - medium
      - A controller that stops answering, through a lost read or a hang,
@@ -897,17 +899,16 @@ listed in the following table.
        a slow controller and has no bound from which to choose a time-out.
        The breach table of the Interface Specification, Section 2.2, gives
        no outcome for it.
-     - Add a read watchdog, a 16-bit count of the cycles in which reads are
-       outstanding and no beat arrives, cleared by each beat. At 65,535
-       cycles (43.7 us, far above a refresh) it sets a new bit 3 of
-       ``CH_ERRORS`` and ``STATUS.ch_error``, and the host resets the
-       core as for the other breaches. Add the case to the breach table
-       and the host's rule to the Integration Notes, Section 6.2.
+     - No watchdog is added. A controller's latency has no upper bound by
+       the requirement of this release, so no time-out in the cluster can
+       tell a hang from a long hold. The host reads ``READ_BEATS`` twice
+       over a time of its own choice and resets the core.
+       Batna-MTTKRP Cluster Specification, Section 5.3.
      - New run ``controller_stall``. The model stops answering 3,000
        cycles into ``full_load``, bit 3 must set 65,535 cycles after the
        last beat and not in ``refresh_1000``, and a core reset and a job
        after it must be exact.
-     - open
+     - rule stated, no RTL
    * - C5
      - low
      - ``link_drop`` and the Interface Specification, Section 9, require a
@@ -920,16 +921,15 @@ listed in the following table.
        is due 2 cycles later, in R + 6, in the middle of the pulses of R + 1
        to R + 16. One of the two rules that the controller model checks is
        then broken.
-     - State that such a beat is dropped with bit 0 alone and its entry
-       granted after the 16 pulses. Grant a credit in any cycle in which an
-       entry is neither occupied nor granted and no pulse of the train is
-       due, and give latency 16 of the Interface Specification, Section 11,
-       as 2 cycles at the earliest. In ``link_drop``, test the first read of
-       a job started as soon as the ring side sees the reset end, with its
-       beat sent in the first cycle that its credit allows.
+     - The interface now states that a beat in the cycle after the first
+       pulse is counted against that credit and, with no read
+       outstanding, is a stray beat with bit 0. Entries waiting to be
+       granted are granted one a cycle in turn, so the stray beat's entry
+       is granted after the train, and latency 16 is 2 cycles at the
+       earliest. ``link_drop`` no longer asks for such a beat.
      - ``link_drop`` as changed, with a stray beat in R + 2 that must set
        bit 0 alone and a 17th pulse after the train.
-     - open
+     - fixed in the specification
    * - C6
      - low
      - In the catch-up of ``refresh_500`` on the ``low_density`` image
@@ -945,14 +945,14 @@ listed in the following table.
        ``JOB_CYCLES`` bound of 668 cycles is probably still met, since
        each tile takes words faster than its walker uses them (one word a
        cycle against 0.375), but the derivation does not show it.
-     - Bound the catch-up by the release rate, at most E / 4 tensor beats
-       a cycle for E enabled tiles, so that the last held beat arrives by
-       t0 + H + 4C at E = 2. Derive the ``JOB_CYCLES`` bound from the
-       walkers' need for words rather than from the last beat, and
-       correct the Integration Notes, Section 6.2.
+     - The catch-up is bounded by the release rate, k / 4 tensor beats a
+       cycle with k tiles fed, so the job ends at most H + 2C max(1, 4/k)
+       cycles later: 668 and 1,168 with six tiles, 836 and 1,336 with two.
+       Batna-MTTKRP Cluster Specification, Section 15, and Integration
+       Notes, Section 6.
      - ``refresh_500`` and ``refresh_1000``, with the bench printing the
        cycle of the last held beat beside the ``JOB_CYCLES`` excess.
-     - open
+     - fixed in the specification
 
 The derivations that carry the landing queue's cycle were recomputed and
 agree with the specification. They are the refill and segment conditions

@@ -442,8 +442,9 @@ upper bound, a gap may fall between any two beats, those of one read
 included, and held reads may be answered back to back, after a refresh for
 example. The controller therefore needs no special handling of refresh
 toward the cluster. A hold of H cycles costs a job at most about H cycles
-plus the catch-up of the held beats at one beat a cycle (Batna-MTTKRP
-Cluster Specification, Section 15).
+plus the catch-up of the held beats, at one beat a cycle when six tiles
+are fed and at the fed tiles' rate when fewer are (Batna-MTTKRP Cluster
+Specification, Section 15).
 
 The throughput goal rests on two figures that are not rules. The
 controller should send a beat within 12 cycles of the credit for it, so

@@ -168,19 +168,19 @@ high except the two resets.
      - scan shift enable, also opens every clock gate
    * - ``scan_in``
      - in
-     - 58
+     - 61
      - core, ring
      - south
-     - chain inputs, chain 57 on ``ring_clk``
+     - chain inputs, chain 60 on ``ring_clk``
    * - ``scan_out``
      - out
-     - 58
+     - 61
      - core, ring
      - south
      - chain outputs, tied to 0 in the RTL and stitched in the layout
 
 Chains 0 to 47 belong to the tiles, with chain c of tile t at index 8t + c.
-Chains 48 to 56 hold the top's ``core_clk`` flops and chain 57 the ring
+Chains 48 to 59 hold the top's ``core_clk`` flops and chain 60 the ring
 node. Every chain holds at most 2,000 flops.
 
 1.2 Drivers and loads
@@ -302,8 +302,10 @@ one a cycle, each once its destination has room. The rules of release are
 given in the Batna-MTTKRP Cluster Specification, Section 5.3. A header read
 waits for a free header register, and a tensor read has its eight words
 reserved in a CSF half of its tile before it is issued. The cluster holds a
-tag for each read in flight in a queue of 128 entries, which the 128 request
-credits can never fill. The throughput that a controller gives depends on
+tag for each read in flight in a queue of 128 entries. A tag leaves the
+queue when the read's last beat reaches the cluster's pin register, before
+the controller can return the read's request credit, so the 128 request
+credits can never fill it. The throughput that a controller gives depends on
 its latency and on the cycles from a credit to the beat sent against it,
 and the figures of 1,500 nonzeros a kcycle need a beat within 12 cycles of
 its credit (Batna-MTTKRP Cluster Specification, Section 5.3).
@@ -1029,7 +1031,8 @@ refused. A credit pulse in the first cycle after
 ``ch_link_up`` rises is counted, and so are the full 128 request slots
 returned on consecutive cycles after it. A read beat while ``ch_link_up`` is
 low is ignored and sets no error flag. A read beat in the cycle after the
-first ``ch_rd_credit`` pulse is taken. A flit offered at the first edge with
+first ``ch_rd_credit`` pulse is counted against that credit, and with no
+read outstanding it is a stray beat (bit 0). A flit offered at the first edge with
 ``ring_in_ready`` high is taken.
 
 ==============================
@@ -1246,7 +1249,8 @@ to the edge after which the output has its new value.
      - ``core_clk``
    * - 16
      - read beat leaving the landing queue to the ``ch_rd_credit`` pulse
-       that grants its entry again, at the pins
+       that grants its entry again, at the pins, at the earliest. Entries
+       waiting to be granted are granted one a cycle in turn
      - 2
      - ``core_clk``
    * - 17

@@ -720,7 +720,21 @@ controller must keep them.
 
 The tag of a read is written into the tag queue in the cycle after its
 request, far inside the 150 cycles, and the figures below assume that
-minimum.
+minimum. The tag queue is read as each beat reaches the pin register, and
+the beat enters the landing queue with its tag and beat index, so a read's
+tag leaves the tag queue with its last beat at the pin register. The
+controller returns the read's request credit after that beat, so the tag
+queue holds at most one entry for each request credit whatever the landing
+queue holds.
+
+The beat valid register, the landing queue's pointers and occupancy, the
+read-beat credit counts, the ``ch_rd_credit`` register and bit 2 of
+``CH_ERRORS`` are in the always-on set. A beat in the valid register, or
+in the landing queue, holds the cluster clock gate open for the next edge,
+at which the tag queue steers it and bit 0 is set for a stray beat. A beat
+that arrives while the cluster is idle is therefore seen, counted against
+its credit and flagged. Only its data, which is dropped in any case, is
+not captured.
 
 Read beats pass from their pin register into a landing queue of 16 beats of
 256 bits (LAND_BEATS) in ``ch_if``, which releases them into the foot
@@ -815,7 +829,8 @@ in the following table, with the cells estimated before synthesis.
      - about 20
    * - Cluster pins
      - \-
-     - one output, ``ch_rd_credit``
+     - one output, ``ch_rd_credit``, and three more ``scan_in`` and
+       ``scan_out`` pairs for the top's three added core chains (Section 11)
 
 That is about 4,150 flops and 8,200 cells, a fifth of the top's 38,000
 cells. The alternative keeps the controller free of credits and reserves
@@ -870,7 +885,8 @@ following table.
      - (250 + 5) / 2, 8,192 B in flight, the most the cluster counts
    * - Tag queue
      - 128 entries of 7 bits
-     - one for each credit, so it never fills
+     - one for each request credit, since a tag leaves at the pin register
+       and its beat carries it into the landing queue, so it never fills
    * - Landing queue
      - 16 beats
      - 16 >= D + 4 at D of up to 12 cycles
@@ -908,7 +924,11 @@ results are undefined and it may not end, and the host resets the core.
 The controller may hold reads as long as it needs, through a refresh for
 example, and then answer them back to back. The held beats wait in the
 controller until it holds credits for them, so the results stay exact and
-the job ends. Section 15 derives the time that such a hold costs.
+the job ends. Section 15 derives the time that such a hold costs. Because
+latency has no upper bound, the cluster sets no flag for a controller that
+stops answering, and ``STATUS.busy`` stays high. The host detects it by
+reading ``READ_BEATS`` twice over a time of its own choice, and stops the
+job by a core reset.
 
 A tile of lone nonzeros holds its rate when the next segment has arrived
 before the walker has read the current one. The next segment's half is free
@@ -1476,7 +1496,7 @@ ends on a synchronizer's first stage. Chains are stitched by location after
 the first global placement. SRAM contents are not defined after a shift,
 because the macros are clocked while scan data drives their enables.
 
-The cluster has 58 chains, assigned as shown below.
+The cluster has 61 chains, assigned as shown below.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -1490,18 +1510,20 @@ The cluster has 58 chains, assigned as shown below.
      - ``core_clk``
      - tile t, chain c at 8t + c
      - about 1,105 a chain (tile placement)
-   * - 48 to 56
+   * - 48 to 59
      - ``core_clk``
      - top
-     - at most 2,000 a chain, 18,000 in all
-   * - 57
+     - at most 1,900 a chain, 22,800 in all
+   * - 60
      - ``ring_clk``
      - ring node
      - at most 2,000
 
-The top has about 16,400 registers. The first placement stitched the top's
-core flops ahead of the tile chains, 72 to 73 on each, because the top then
-had only seven core chains. The nine core chains of the top replace that.
+The top has about 21,100 core flops with the landing queue of release 1.2.
+The first placement stitched the top's core flops ahead of the tile chains,
+72 to 73 on each, because the top then had only seven core chains, and
+release 1.1 had nine. The landing queue's 4,200 flops took the top past the
+17,100 that nine chains of 1,900 hold, so release 1.2 has twelve.
 
 =============
 12 Floorplan
@@ -2106,12 +2128,13 @@ benches are listed in the following table. Each is selected with
        a cycle, in ``full_load``, ``partial_load`` and the ``low_density``
        image with tile mask 0x03. Each job must end with exact results and
        ``CH_ERRORS`` at 0, and its ``JOB_CYCLES`` may exceed that of the
-       same image without the hold by at most 668 cycles, the bound derived
-       below. The bench prints the excess and the figure
+       same image without the hold by at most the bound derived below, 668
+       cycles with six tiles fed and 836 with two. The bench prints the
+       excess and the figure
    * - ``refresh_1000``
      - cluster
-     - as ``refresh_500`` with a hold of 1,000 cycles and a bound of 1,168
-       cycles
+     - as ``refresh_500`` with a hold of 1,000 cycles and bounds of 1,168
+       and 1,336 cycles
    * - ``latency_spread``
      - cluster
      - a latency drawn for each read between 150 and 400 cycles, answered in
@@ -2142,8 +2165,7 @@ benches are listed in the following table. Each is selected with
        reads that it had sent to the DRAM and pulses its request and
        write-beat credits. None of these may set a flag or count as a
        credit. The cluster must pulse ``ch_rd_credit`` on the 16 cycles
-       after the rise, a beat sent in the cycle after the first pulse must
-       be taken, and a new job must end with exact results and
+       after the rise, and a new job must end with exact results and
        ``CH_ERRORS`` at 0
    * - ``channel_error``
      - cluster
@@ -2275,20 +2297,23 @@ The ``refresh_500`` and ``refresh_1000`` runs hold every answer for H
 cycles from a cycle t0 and then answer the held reads back to back. During
 the hold the cluster goes on issuing requests until its C request credits
 are in use, and then waits, so at most C reads, 2C beats, are outstanding
-when the hold ends. The controller then sends them at one beat a cycle,
-which the landing queue passes when each beat follows its credit within 12
-cycles (Section 5.3), so the last of them arrives by t0 + H + 2C. A beat
-that arrives in cycle t0 or later without the hold therefore arrives at
-most H + 2C cycles later with it, and so does every request credit
-returned after it and every request that waits for one. The job ends at
-most
+when the hold ends. The controller then sends them as fast as the landing
+queue releases them. The queue passes one beat a cycle when each beat
+follows its credit within 12 cycles (Section 5.3) and the head beat never
+waits, but a tile takes only one beat in four cycles, so with k tiles fed
+the tensor beats leave at k / 4 beat a cycle at most. The last held beat
+therefore arrives by t0 + H + 2C max(1, 4/k). A beat that arrives in cycle
+t0 or later without the hold arrives at most that much later with it, and
+so does every request credit returned after it and every request that
+waits for one. The job ends at most
 
-    H + 2 C
+    H + 2 C max(1, 4 / k)
 
 cycles later, less what the tiles' loaded CSF and bank halves cover during
 the hold. With the 84 credits of the assumed controller this is 668 cycles
-at H = 500 and 1,168 at H = 1,000, against which the runs check
-``JOB_CYCLES``. A tile's counted window grows by at most (H + 2C) / 4 slots
+at H = 500 and 1,168 at H = 1,000 with six tiles fed (``full_load``), and
+836 and 1,336 with two (``partial_load`` and lone nonzeros at tiles 0 and
+1), against which the runs check ``JOB_CYCLES``. A tile's counted window grows by at most (H + 2C) / 4 slots
 at LANES = 4, so the full-load figure stays at least 6 x 1000 x 7,040 /
 (28,160 + 668) = 1,465 at H = 500 and 1,440 at H = 1,000. A beat that
 the release rules hold back in the catch-up, where writes lay between two
