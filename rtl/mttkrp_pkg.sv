@@ -18,10 +18,11 @@ package mttkrp_pkg;
   localparam int TENSOR_PACE     = 12;
   localparam int REFILL_PACE     = 4;
   localparam int DRAIN_WAIT      = 4;
+  localparam int LAND_BEATS      = 16;
+  localparam int STREAM_BEATS    = 4;
 
-  // Extra cycles that ch_link_up stays low after the reset stretch. The
-  // shortest core reset then keeps the link down for 258 cycles, so that
-  // every beat of a read issued before the reset arrives while it is down.
+  // Extra cycles that ch_link_up stays low after the reset stretch, so that
+  // the shortest core reset keeps the link down for 258 cycles
   localparam int LINK_WAIT       = 192;
 
   // ==========================================================================

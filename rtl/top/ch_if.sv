@@ -15,6 +15,7 @@ module ch_if
   input  logic         ch_req_credit,
   input  logic         ch_rd_valid,
   input  logic [255:0] ch_rd_data,
+  output logic         ch_rd_credit,
   output logic         ch_wr_valid,
   output logic [255:0] ch_wr_data,
   input  logic         ch_wr_credit,
@@ -34,13 +35,17 @@ module ch_if
   input  logic         wr_beat_valid,
   input  logic [255:0] wr_beat_data,
 
+  input  logic [5:0]   stream_pop,
+  output logic         land_busy,
+
   output logic         beat_valid,
   output logic         beat_index,
   output logic [6:0]   beat_tag,
   output logic [255:0] beat_data,
 
   output logic         beat_error,
-  output logic         credit_error
+  output logic         credit_error,
+  output logic         beat_credit_error
 );
 
   // ==========================================================================
@@ -158,11 +163,13 @@ module ch_if
   // ==========================================================================
   // Read beat pins
   // ==========================================================================
-  // Beats are ignored while the link is down.
+  // Beats are ignored while the link is down. The valid register runs on the
+  // free-running clock with the beat credits, and the data register on the
+  // core clock, which the landing queue keeps open while it holds a beat.
   logic         rd_valid_q;
   logic [255:0] rd_data_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge aon_clk) begin
     if (rst) begin
       rd_valid_q <= 1'b0;
     end else begin
@@ -177,11 +184,55 @@ module ch_if
   end
 
   // ==========================================================================
+  // Read beat credits (free-running clock)
+  // ==========================================================================
+  // Every landing entry is either free and not yet granted, granted and held
+  // by the controller, or occupied, so the sum of the three stays LAND_BEATS.
+  // A beat that arrives while the controller holds no credit would break that
+  // sum, so it is dropped and flagged.
+  logic       rd_credit_q;
+  logic [4:0] ungranted;
+  logic [4:0] held;
+  logic       grant;
+  logic       land_write;
+  logic       land_breach;
+  logic       release_beat;
+
+  assign grant       = link_up_q & (ungranted != 5'd0);
+  assign land_write  = rd_valid_q & (held != 5'd0);
+  assign land_breach = rd_valid_q & (held == 5'd0);
+
+  always_ff @(posedge aon_clk) begin
+    if (rst) begin
+      rd_credit_q <= 1'b0;
+      ungranted   <= 5'(LAND_BEATS);
+      held        <= 5'd0;
+    end else begin
+      rd_credit_q <= grant;
+      ungranted   <= ungranted - {4'd0, grant} + {4'd0, release_beat};
+      held        <= held + {4'd0, grant} - {4'd0, land_write};
+    end
+  end
+
+  assign ch_rd_credit = rd_credit_q;
+
+  always_ff @(posedge aon_clk) begin
+    if (rst | start) begin
+      beat_credit_error <= 1'b0;
+    end else if (land_breach) begin
+      beat_credit_error <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
   // Tag FIFO
   // ==========================================================================
   // One entry per outstanding read. Pointers carry a wrap bit above the index.
   // The entry is written a cycle after the accept, so that the write fans out
-  // to the 128 entries from registers. Its first beat comes far later.
+  // to the 128 entries from registers. Its first beat comes far later. A
+  // read's tag leaves with its last beat at the pin register, before the
+  // controller can return the read's request credit, so the 128 entries
+  // still cover every request credit.
   logic [6:0]  tag_mem [TAG_ENTRIES];
   logic        tag_write_q;
   logic [6:0]  tag_index_q;
@@ -251,6 +302,110 @@ module ch_if
     head_q <= tag_mem[head_index];
   end
 
+  // ==========================================================================
+  // Landing queue
+  // ==========================================================================
+  // Each entry holds a beat with its tag and beat index. A stray beat takes
+  // an entry too, so that its credit comes back when it is dropped.
+  logic [255:0] land_data [LAND_BEATS];
+  logic [6:0]   land_tag [LAND_BEATS];
+  logic         land_index [LAND_BEATS];
+  logic         land_stray [LAND_BEATS];
+  logic [3:0]   land_wr_ptr;
+  logic [3:0]   land_rd_ptr;
+  logic [4:0]   land_count;
+  logic         land_head;
+
+  assign land_head = (land_count != 5'd0);
+  assign land_busy = rd_valid_q | land_head;
+
+  always_ff @(posedge clk) begin
+    if (land_write) begin
+      land_data[land_wr_ptr]  <= rd_data_q;
+      land_tag[land_wr_ptr]   <= head_q;
+      land_index[land_wr_ptr] <= beat_q;
+      land_stray[land_wr_ptr] <= beat_stray;
+    end
+  end
+
+  always_ff @(posedge aon_clk) begin
+    if (rst) begin
+      land_wr_ptr <= 4'd0;
+      land_rd_ptr <= 4'd0;
+      land_count  <= 5'd0;
+    end else begin
+      if (land_write) begin
+        land_wr_ptr <= land_wr_ptr + 4'd1;
+      end
+      if (release_beat) begin
+        land_rd_ptr <= land_rd_ptr + 4'd1;
+      end
+      land_count <= land_count + {4'd0, land_write} - {4'd0, release_beat};
+    end
+  end
+
+  // ==========================================================================
+  // Release into the spine
+  // ==========================================================================
+  // The head beat leaves the landing queue in request order once its
+  // destination has room. A tensor beat needs a place among the STREAM_BEATS
+  // that its tile's stream queue holds, counting beats still on the way up
+  // the spine. A bank set takes at most two refill beats in any four cycles,
+  // the pattern that the paced refill gives at a fixed latency, so that no
+  // bank queue holds more than one word. A header beat always has its
+  // register. A stray beat is dropped.
+  localparam logic [1:0] KIND_FACTOR = 2'd1;
+  localparam logic [1:0] KIND_TENSOR = 2'd2;
+
+  logic [5:0][2:0] stream_taken;
+  logic [1:0][2:0] set_recent;
+  logic [6:0]      out_tag;
+  logic            out_stray;
+  logic            out_tensor;
+  logic            out_factor;
+  logic            out_room;
+  logic            deliver;
+
+  assign out_tag    = land_tag[land_rd_ptr];
+  assign out_stray  = land_stray[land_rd_ptr];
+  assign out_tensor = (out_tag[6:5] == KIND_TENSOR);
+  assign out_factor = (out_tag[6:5] == KIND_FACTOR);
+
+  always_comb begin
+    out_room = 1'b1;
+    if (out_tensor) begin
+      out_room = (stream_taken[out_tag[2:0]] != 3'(STREAM_BEATS));
+    end else if (out_factor) begin
+      out_room = ($countones(set_recent[out_tag[3]]) < 2);
+    end
+  end
+
+  assign release_beat = land_head & (out_stray | out_room);
+  assign deliver      = release_beat & ~out_stray;
+
+  for (genvar t = 0; t < 6; t++) begin : g_stream_taken
+    logic take;
+
+    assign take = deliver & out_tensor & (out_tag[2:0] == 3'(t));
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        stream_taken[t] <= 3'd0;
+      end else begin
+        stream_taken[t] <= stream_taken[t] + {2'd0, take} - {2'd0, stream_pop[t]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      set_recent <= '0;
+    end else begin
+      set_recent[0] <= {set_recent[0][1:0], deliver & out_factor & ~out_tag[3]};
+      set_recent[1] <= {set_recent[1][1:0], deliver & out_factor & out_tag[3]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst | start) begin
       beat_error <= 1'b0;
@@ -259,10 +414,10 @@ module ch_if
     end
   end
 
-  assign beat_valid = beat_take;
-  assign beat_index = beat_q;
-  assign beat_tag   = head_q;
-  assign beat_data  = rd_data_q;
+  assign beat_valid = deliver;
+  assign beat_index = land_index[land_rd_ptr];
+  assign beat_tag   = out_tag;
+  assign beat_data  = land_data[land_rd_ptr];
 
   // ==========================================================================
   // Checks
@@ -288,6 +443,17 @@ module ch_if
     if (!rst && checks_on) begin
       assert (req_count <= 8'(REQ_CREDITS_MAX))
         else $error("ch_if: request credits above %0d", REQ_CREDITS_MAX);
+      assert (6'(ungranted) + 6'(held) + 6'(land_count) == 6'(LAND_BEATS))
+        else $error("ch_if: landing entries and read beat credits disagree");
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_on) begin
+      for (int t = 0; t < 6; t++) begin
+        assert (stream_taken[t] <= 3'(STREAM_BEATS))
+          else $error("ch_if: tile %0d stream places above %0d", t, STREAM_BEATS);
+      end
     end
   end
 

@@ -9,6 +9,7 @@ module clk_rst (
   input  logic       scan_en,
   input  logic       busy,
   input  logic       access_go,
+  input  logic       land_busy,
   input  logic [5:0] tile_mask,
   output logic       core_gclk,
   output logic [7:0] unit_reset,
@@ -86,10 +87,12 @@ module clk_rst (
   logic [1:0] gate_hold;
   logic       gate_enable;
 
-  assign gate_cause = core_reset | busy | access_go;
+  assign gate_cause = core_reset | busy | access_go | land_busy;
 
   // The gate stays open three cycles after the last cause, so that the pulse
-  // port registers sample the idle tile outputs before the clock stops.
+  // port registers sample the idle tile outputs before the clock stops. It is
+  // also open while the channel port holds a read beat, whose landing queue
+  // and release run on this clock and its credits on the free-running one.
   always_ff @(posedge core_clk) begin
     if (gate_cause) begin
       gate_hold <= 2'd3;

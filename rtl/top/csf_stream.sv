@@ -18,6 +18,7 @@ module csf_stream (
   output logic [5:0][63:0]  csf_data,
   output logic [5:0]        csf_last,
   output logic [5:0]        csf_group_end,
+  output logic [5:0]        stream_pop,
 
   output logic [5:0]        stream_error
 );
@@ -40,7 +41,9 @@ module csf_stream (
     logic         pop;
 
     // A beat may enter the entry whose last word leaves in the same cycle.
-    // A beat that finds the queue full is dropped and flagged.
+    // The channel port releases a tile's beat only into a free place, so a
+    // beat that finds the queue full is a fault, and it is dropped and
+    // flagged.
     assign arrive = row_tensor_valid[t/2] & (row_odd[t/2] == 1'(t % 2));
     assign full   = (count == 3'd4) & ~pop;
     assign push   = arrive & ~full;
@@ -75,6 +78,15 @@ module csf_stream (
     end
 
     assign half_credit[t] = credit_q;
+
+    // Freed places go back to the channel port
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        stream_pop[t] <= 1'b0;
+      end else begin
+        stream_pop[t] <= pop;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin

@@ -13,6 +13,7 @@ module mttkrp_cluster (
   input  logic         ch_req_credit,
   input  logic         ch_rd_valid,
   input  logic [255:0] ch_rd_data,
+  output logic         ch_rd_credit,
   output logic         ch_wr_valid,
   output logic [255:0] ch_wr_data,
   input  logic         ch_wr_credit,
@@ -48,6 +49,7 @@ module mttkrp_cluster (
   logic       busy;
   logic       acc_go;
   logic [5:0] tile_mask;
+  logic       land_busy;
 
   clk_rst u_clk_rst (
     .core_clk    (core_clk),
@@ -57,6 +59,7 @@ module mttkrp_cluster (
     .scan_en     (scan_en),
     .busy        (busy),
     .access_go   (acc_go),
+    .land_busy   (land_busy),
     .tile_mask   (tile_mask),
     .core_gclk   (core_gclk),
     .unit_reset  (unit_reset),
@@ -149,10 +152,12 @@ module mttkrp_cluster (
   logic [255:0] beat_data;
   logic         beat_error;
   logic         credit_error;
+  logic         beat_credit_error;
   logic [5:0]   stream_error;
+  logic [5:0]   stream_pop;
 
   assign link_up   = ch_link_up;
-  assign ch_errors = {stream_error, 6'd0, credit_error, beat_error};
+  assign ch_errors = {stream_error, 5'd0, beat_credit_error, credit_error, beat_error};
 
   ch_if u_ch_if (
     .clk            (core_gclk),
@@ -165,6 +170,7 @@ module mttkrp_cluster (
     .ch_req_credit  (ch_req_credit),
     .ch_rd_valid    (ch_rd_valid),
     .ch_rd_data     (ch_rd_data),
+    .ch_rd_credit   (ch_rd_credit),
     .ch_wr_valid    (ch_wr_valid),
     .ch_wr_data     (ch_wr_data),
     .ch_wr_credit   (ch_wr_credit),
@@ -181,12 +187,15 @@ module mttkrp_cluster (
     .wr_addr        (wr_addr),
     .wr_beat_valid  (wr_beat_valid),
     .wr_beat_data   (wr_beat_data),
+    .stream_pop     (stream_pop),
+    .land_busy      (land_busy),
     .beat_valid     (beat_valid),
     .beat_index     (beat_index),
     .beat_tag       (beat_tag),
     .beat_data      (beat_data),
     .beat_error     (beat_error),
-    .credit_error   (credit_error)
+    .credit_error   (credit_error),
+    .beat_credit_error (beat_credit_error)
   );
 
   // ==========================================================================
@@ -278,6 +287,7 @@ module mttkrp_cluster (
     .csf_data      (csf_data),
     .csf_last      (csf_last),
     .csf_group_end (csf_group_end),
+    .stream_pop    (stream_pop),
     .stream_error  (stream_error)
   );
 
