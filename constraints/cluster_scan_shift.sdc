@@ -32,7 +32,7 @@ set_timing_derate -late  1.05 -net_delay
 # The channel controller abuts the south edge. Ring outputs drive a long
 # route to the neighbouring cluster.
 set ch_in      [get_ports {ch_req_credit ch_rd_valid ch_rd_data* ch_wr_credit}]
-set ch_out     [get_ports {ch_req_valid ch_req_write ch_req_addr* ch_wr_valid ch_wr_data* ch_link_up}]
+set ch_out     [get_ports {ch_req_valid ch_req_write ch_req_addr* ch_rd_credit ch_wr_valid ch_wr_data* ch_link_up}]
 set ring_in    [get_ports {ring_in_valid ring_in_data* ring_out_ready}]
 set ring_out   [get_ports {ring_in_ready ring_out_valid ring_out_data*}]
 set reset_in   [get_ports {core_rst_n ring_rst_n}]

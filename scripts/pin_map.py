@@ -9,6 +9,7 @@ import sys
 
 # First match wins, so the credit pulses leave the request and write groups
 GROUPS = (
+    ("ch_rd_credit", "ch_rd_credit"),
     ("ch_*_credit", "ch_req_credit, ch_wr_credit"),
     ("ch_link_up", "ch_link_up"),
     ("ch_req_*", "ch_req_valid, ch_req_write, ch_req_addr"),

@@ -62,7 +62,7 @@ EOF
   cluster)
     top=mttkrp_cluster
     design=design.json
-    controls=(ch_req_valid ch_req_write ch_wr_valid ch_link_up ring_in_ready ring_out_valid)
+    controls=(ch_req_valid ch_req_write ch_rd_credit ch_wr_valid ch_link_up ring_in_ready ring_out_valid)
     ports=$(cat <<'EOF'
   logic         core_clk;
   logic         core_rst_n;
@@ -74,6 +74,7 @@ EOF
   logic         ch_req_credit;
   logic         ch_rd_valid;
   logic [255:0] ch_rd_data;
+  wire          ch_rd_credit;
   wire          ch_wr_valid;
   wire  [255:0] ch_wr_data;
   logic         ch_wr_credit;

@@ -79,7 +79,7 @@ set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 # ============================================================================
 # The read data registers stay with the placer, because the raw ch_rd_valid
 # enables all 256 of them and cannot reach a row of them along the pins
-set port_register_ports {ch_req_* ch_wr_* ch_link_up ring_in_* ring_out_*}
+set port_register_ports {ch_req_* ch_rd_credit ch_wr_* ch_link_up ring_in_* ring_out_*}
 set port_register_inset 1.0         ;# um inside the core edge
 set port_register_depth 3           ;# cells between a port and its register
 set port_register_most  2           ;# registers of one port, two behind a skid buffer
@@ -125,7 +125,7 @@ set route_time_limit_s  3600
 set eco_rounds          1
 set eco_setup_margin_ps 30.0        ;# sign-off's extraction reads the channel inputs about 12 ps slower
 set eco_hold_margin_ps  5.0
-set eco_port_paths      {ch_rd_* ch_req_credit ch_wr_credit}
+set eco_port_paths      {ch_rd_valid ch_rd_data* ch_req_credit ch_wr_credit}
 set eco_port_setup_ps   40.0        ;# surplus hold buffers leave port paths below this
 set eco_hold_buffer_ps  25.0        ;# most that one hold buffer and its wire hold at FF
 
