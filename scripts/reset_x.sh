@@ -86,8 +86,8 @@ EOF
   wire  [63:0]  ring_out_data;
   logic         ring_out_ready;
   logic         scan_en;
-  logic [57:0]  scan_in;
-  wire  [57:0]  scan_out;
+  logic [60:0]  scan_in;
+  wire  [60:0]  scan_out;
 EOF
 )
     inputs=(ch_req_credit ch_rd_valid ch_rd_data ch_wr_credit ring_in_valid ring_in_data ring_out_ready scan_en scan_in)

@@ -78,8 +78,8 @@ module cluster_tb;
   logic [63:0]  ring_out_data;
   logic         ring_out_ready;
   logic         scan_en;
-  logic [57:0]  scan_in;
-  logic [57:0]  scan_out;
+  logic [60:0]  scan_in;
+  logic [60:0]  scan_out;
 
   mttkrp_cluster dut (
     .core_clk       (core_clk),

@@ -56,9 +56,9 @@ set ring_spacing        0.5
 # Scan
 # ============================================================================
 set tile_chains         8
-set top_core_chains     9
+set top_core_chains     12
 set top_core_first      48
-set top_ring_chain      57
+set top_ring_chain      60
 set scan_max_flops      2000
 set scan_fill_flops     1900        ;# top core flops a top chain may hold
 set scan_band_height    10.0        ;# serpentine band for ordering by location

@@ -27,11 +27,11 @@ module mttkrp_cluster (
   input  logic         ring_out_ready,
 
   input  logic         scan_en,
-  // Chains 48 to 57 belong to the top and are connected in layout
+  // Chains 48 to 60 belong to the top and are connected in layout
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [57:0]  scan_in,
+  input  logic [60:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [57:0]  scan_out
+  output logic [60:0]  scan_out
 );
 
   // The tiles are hardened once and placed six times, so they take the lane
@@ -366,7 +366,7 @@ module mttkrp_cluster (
   logic [5:0][7:0] tile_scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign scan_out = 58'd0;
+  assign scan_out = 61'd0;
 
   mttkrp_tile u_tile_0 (
     .core_clk       (core_clk),
