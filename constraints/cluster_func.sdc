@@ -80,10 +80,10 @@ set_output_delay {*}$ring_outside -min 0    $ring_out
 # ============================================================================
 # Scan ports
 # ============================================================================
-# Chains 0 to 56 shift on core_clk, chain 57 on ring_clk.
+# Chains 0 to 59 shift on core_clk, chain 60 on ring_clk.
 set core_scan_in  {}
 set core_scan_out {}
-for {set chain 0} {$chain < 57} {incr chain} {
+for {set chain 0} {$chain < 60} {incr chain} {
   lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
@@ -94,10 +94,10 @@ set_input_delay  {*}$core_outside -max 2000 $core_scan_in
 set_input_delay  {*}$core_outside -min 0    $core_scan_in
 set_output_delay {*}$core_outside -max 2000 $core_scan_out
 set_output_delay {*}$core_outside -min 0    $core_scan_out
-set_input_delay  {*}$ring_outside -max 2000 [get_ports {scan_in[57]}]
-set_input_delay  {*}$ring_outside -min 0    [get_ports {scan_in[57]}]
-set_output_delay {*}$ring_outside -max 2000 [get_ports {scan_out[57]}]
-set_output_delay {*}$ring_outside -min 0    [get_ports {scan_out[57]}]
+set_input_delay  {*}$ring_outside -max 2000 [get_ports {scan_in[60]}]
+set_input_delay  {*}$ring_outside -min 0    [get_ports {scan_in[60]}]
+set_output_delay {*}$ring_outside -max 2000 [get_ports {scan_out[60]}]
+set_output_delay {*}$ring_outside -min 0    [get_ports {scan_out[60]}]
 
 # Shift data is never captured with scan_en low, and the shift paths are
 # timed in scan_shift instead. The equivalence proof of each netlist holds
