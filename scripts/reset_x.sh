@@ -62,7 +62,7 @@ EOF
   cluster)
     top=mttkrp_cluster
     design=design.json
-    controls=(ch_req_valid ch_req_write ch_wr_valid ch_link_up ring_in_ready ring_out_valid)
+    controls=(ch_req_valid ch_req_write ch_rd_credit ch_wr_valid ch_link_up ring_in_ready ring_out_valid)
     ports=$(cat <<'EOF'
   logic         core_clk;
   logic         core_rst_n;
@@ -74,6 +74,7 @@ EOF
   logic         ch_req_credit;
   logic         ch_rd_valid;
   logic [255:0] ch_rd_data;
+  wire          ch_rd_credit;
   wire          ch_wr_valid;
   wire  [255:0] ch_wr_data;
   logic         ch_wr_credit;
@@ -85,8 +86,8 @@ EOF
   wire  [63:0]  ring_out_data;
   logic         ring_out_ready;
   logic         scan_en;
-  logic [57:0]  scan_in;
-  wire  [57:0]  scan_out;
+  logic [60:0]  scan_in;
+  wire  [60:0]  scan_out;
 EOF
 )
     inputs=(ch_req_credit ch_rd_valid ch_rd_data ch_wr_credit ring_in_valid ring_in_data ring_out_ready scan_en scan_in)
