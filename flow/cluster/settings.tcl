@@ -129,6 +129,9 @@ set eco_port_paths      {ch_rd_* ch_req_credit ch_wr_credit}
 set eco_port_setup_ps   40.0        ;# surplus hold buffers leave port paths below this
 set eco_hold_buffer_ps  25.0        ;# most that one hold buffer and its wire hold at FF
 
+# Port groups of the reports by name, each port joining by its direction
+set port_path_groups    {channel ch_* ring {ring_in_* ring_out_*}}
+
 # ============================================================================
 # Fill
 # ============================================================================

@@ -98,6 +98,7 @@ proc eco_round {round corners setup_margin hold_margin slew_margin iterations} {
   global build
   eco_parasitics $corners
   report_corners eco_${round}_before
+  report_eco_ports eco_${round}_before
   set before [cell_masters]
 
   global_route -start_incremental
@@ -114,4 +115,12 @@ proc eco_round {round corners setup_margin hold_margin slew_margin iterations} {
   route_changes $build/reports/eco_${round}.drc.rpt $iterations
   eco_parasitics $corners
   report_corners eco_${round}_after
+  report_eco_ports eco_${round}_after
+}
+
+# Port paths where the level's settings name the groups
+proc report_eco_ports {name} {
+  if {[info exists ::port_path_groups]} {
+    report_port_paths $name $::port_path_groups $::tile_master
+  }
 }

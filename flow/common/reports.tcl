@@ -90,3 +90,64 @@ proc report_tile_pins {name} {
   close $file
   puts [exec cat $build/reports/$name.block_clock.rpt]
 }
+
+# ============================================================================
+# Port paths
+# ============================================================================
+
+# Worst path of one kind among those that the options select, as
+# {slack startpoint endpoint}, or empty where none is timed
+proc worst_path {kind corner args} {
+  set corner_option [expr {$corner eq "" ? {} : [list -corner $corner]}]
+  set worst {}
+  foreach path [find_timing_paths -path_delay $kind {*}$corner_option -group_path_count 1 {*}$args] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $path startpoint]] \
+                   [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  return $worst
+}
+
+# Port paths by group, setup at SS and hold at FF. Ports join their group by
+# name pattern and direction, and block pins by the block's master, so that
+# new pins are reported without a change here. An empty corner times the
+# only corner of the session.
+proc report_port_paths {name port_groups block_master {setup_corner SS} {hold_corner FF}} {
+  global build
+  set selections {}
+  foreach {group patterns} $port_groups {
+    set inputs  [get_ports -quiet -filter "direction == input" $patterns]
+    set outputs [get_ports -quiet -filter "direction == output" $patterns]
+    if {[llength $inputs]}  { lappend selections "$group in"  [llength $inputs]  [list -from $inputs] }
+    if {[llength $outputs]} { lappend selections "$group out" [llength $outputs] [list -to $outputs] }
+  }
+
+  # Clock pins of the blocks start paths and are not port paths of their own
+  set blocks [get_cells -quiet -filter "ref_name == $block_master" *]
+  set block_inputs {}
+  foreach pin [get_pins -quiet -of_objects $blocks -filter "direction == input"] {
+    if {![llength [get_property $pin clocks]]} { lappend block_inputs $pin }
+  }
+  set block_outputs [get_pins -quiet -of_objects $blocks -filter "direction == output"]
+  if {[llength $block_inputs]}  { lappend selections "$block_master in"  [llength $block_inputs]  [list -to $block_inputs] }
+  if {[llength $block_outputs]} { lappend selections "$block_master out" [llength $block_outputs] [list -through $block_outputs] }
+
+  set file [open $build/reports/$name.port_paths.rpt w]
+  puts $file [format "%-18s %5s  %-9s %9s  %s" group pins check "slack ps" "worst path"]
+  foreach {group count options} $selections {
+    foreach {kind corner check} [list max $setup_corner setup min $hold_corner hold] {
+      set label [expr {$corner eq "" ? $check : "$check $corner"}]
+      set worst [worst_path $kind $corner {*}$options]
+      if {$worst eq ""} {
+        puts $file [format "%-18s %5d  %-9s %9s" $group $count $label "untimed"]
+        continue
+      }
+      lassign $worst slack start end
+      puts $file [format "%-18s %5d  %-9s %9.1f  %s -> %s" $group $count $label $slack $start $end]
+    }
+  }
+  close $file
+  puts [exec cat $build/reports/$name.port_paths.rpt]
+}
