@@ -75,7 +75,8 @@ proc route_changes {drc_file iterations} {
 # Hold repair afterwards puts back whatever falls short.
 proc remove_spare_hold_buffers {ports hold_margin buffer_hold setup_goal} {
   set candidates {}
-  foreach cell [get_fanout -from [get_ports $ports] -flat -only_cells] {
+  set inputs [get_ports -quiet -filter "direction == input" $ports]
+  foreach cell [get_fanout -from $inputs -flat -only_cells] {
     if {[string match hold* [get_full_name $cell]]} { lappend candidates [get_full_name $cell] }
   }
   set removed 0
