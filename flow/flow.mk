@@ -153,7 +153,9 @@ $(eval $(call layout_stage,cluster,place,$(CLUSTER)/scan/scan.odb,$(TILE)/place/
 
 $(eval $(call layout_stage,cluster,cts,$(CLUSTER)/place/place.odb,,SDC_FILE=$(CLUSTER_SDC) $(CLUSTER_ENV)))
 $(eval $(call layout_stage,cluster,route,$(CLUSTER)/cts/cts.odb,,SDC_FILE=$(CLUSTER_SDC) $(CLUSTER_ENV)))
-$(eval $(call layout_stage,cluster,eco,$(CLUSTER)/route/route.odb,,SDC_FILE=$(CLUSTER_SDC) $(CLUSTER_ENV)))
+# The ECO times on the sign-off's extraction, which OpenROAD runs on a DEF
+CLUSTER_ECO_ENV = SDC_FILE=$(CLUSTER_SDC) $(CLUSTER_ENV) OPENROAD=$(OPENROAD) PARASITICS_SCRIPT=scripts/parasitics.tcl
+$(eval $(call layout_stage,cluster,eco,$(CLUSTER)/route/route.odb,scripts/parasitics.tcl,$(CLUSTER_ECO_ENV)))
 $(eval $(call layout_stage,cluster,final,$(call routed_db,$(CLUSTER)),,SDC_FILE=$(CLUSTER_SDC) $(CLUSTER_ENV)))
 $(eval $(call final_files,cluster,$(CLUSTER),$(TILE)/abstract/mttkrp_tile.lef,$(TILE)/final/final.gds))
 

@@ -123,8 +123,9 @@ set route_time_limit_s  3600
 # ECO
 # ============================================================================
 set eco_rounds          1
-set eco_setup_margin_ps 30.0        ;# sign-off's extraction reads the channel inputs about 12 ps slower
-set eco_hold_margin_ps  5.0
+set eco_extraction      signoff
+set eco_setup_margin_ps 15.0        ;# port paths need 10 ps at sign-off
+set eco_hold_margin_ps  12.0        ;# 10 ps that port paths need at sign-off, and 2 for the ECO's own routes
 set eco_port_paths      {ch_*}      ;# inputs among these
 set eco_port_setup_ps   40.0        ;# surplus hold buffers leave port paths below this
 set eco_hold_buffer_ps  25.0        ;# most that one hold buffer and its wire hold at FF

@@ -34,15 +34,33 @@ proc legalize_changed {before} {
   return $changed
 }
 
-# Parasitics of the sign-off run where given, else the router's own extraction.
-# The constraints are read again after it, because the port budgets count
-# from the mean clock arrival on the extracted wires.
-proc eco_parasitics {corners} {
+# The sign-off extracts with OpenROAD from a DEF of the layout, and reads the
+# channel inputs' hold about 8 ps worse at FF than the router's extraction.
+# With eco_extraction set to signoff the round writes its layout as a DEF and
+# extracts it there, with the script that extracts the final layouts. The
+# platform's rules hold one model, so one file serves every corner.
+proc signoff_parasitics {corners tag} {
+  global build
+  set def_file $build/$tag.def
+  set spef_file $build/$tag.spef
+  write_def $def_file
+  set ::env(DEF_FILE)    $def_file
+  set ::env(SPEF_FILE)   $spef_file
+  set ::env(SPEF_CORNER) [lindex $corners 0]
+  set start [clock seconds]
+  exec $::env(OPENROAD) -no_splash -no_init -exit $::env(PARASITICS_SCRIPT) >& $build/$tag.extraction.log
+  puts "sign-off extraction of $tag: [expr {[clock seconds] - $start}] s"
+  foreach corner $corners {
+    read_spef -corner $corner $spef_file
+  }
+}
+
+# The constraints are read again after extraction, because the port budgets
+# count from the mean clock arrival on the extracted wires
+proc eco_parasitics {corners tag} {
   global platform
-  if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
-    foreach corner $corners {
-      read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
-    }
+  if {[info exists ::eco_extraction] && $::eco_extraction eq "signoff"} {
+    signoff_parasitics $corners $tag
   } else {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
   }
@@ -97,7 +115,7 @@ proc remove_spare_hold_buffers {ports hold_margin buffer_hold setup_goal} {
 # One round: repair on extracted parasitics, legalize, route the touched nets
 proc eco_round {round corners setup_margin hold_margin slew_margin iterations} {
   global build
-  eco_parasitics $corners
+  eco_parasitics $corners eco_${round}_before
   report_corners eco_${round}_before
   report_eco_ports eco_${round}_before
   set before [cell_masters]
@@ -114,7 +132,7 @@ proc eco_round {round corners setup_margin hold_margin slew_margin iterations} {
   puts "eco round $round: $moved cells new or resized"
 
   route_changes $build/reports/eco_${round}.drc.rpt $iterations
-  eco_parasitics $corners
+  eco_parasitics $corners eco_${round}_after
   report_corners eco_${round}_after
   report_eco_ports eco_${round}_after
 }
