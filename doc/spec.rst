@@ -1705,6 +1705,11 @@ for the output register's update. A registered ready at both ends of a link
 with a two-entry skid buffer can lose a flit, which is why the sender uses
 the ready it sees.
 
+Every channel, ring and tile port path keeps at least 10 ps of setup at SS
+and of hold at FF at sign-off. The timing ECO on the routed cluster is timed
+on the sign-off's extraction and repairs to a setup margin of 15 ps and a
+hold margin of 12 ps, which leaves 2 ps for the wires of its own buffers.
+
 Flat timing across the hierarchy is run at SS and FF on the routed cluster
 with each tile's own parasitics, because the tile Liberty hides the
 interaction of the two trees. After placement with ideal clocks the setup

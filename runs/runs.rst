@@ -247,3 +247,14 @@ of each run stands beside this table.
      - 0
      - as run 19
      - ``16_release_1_1.rst``
+   * - 21
+     - cluster
+     - ECO on the sign-off's extraction, hold margin 12 ps, routed to GDS,
+       sign-off ``slack`` only
+     - +27.1 sign-off
+     - 0
+     - +13.8 sign-off
+     - 0
+     - 0
+     - 54,390 in the top
+     - ``17_eco_extraction.rst``
