@@ -68,7 +68,9 @@ set bump_spacing [expr {$bump_pitch / 2 - $grid_top_width}]
 set bump_offset  [expr {$bump_pitch / 2 - $grid_top_width / 2}]
 # A hardened tile draws its current through the M8 rows to the bump columns,
 # and a single 1.6 um strap a row dropped 10 mV over that run, so each row is
-# a bundle of straps (M8 is at most 2 um wide).
+# a bundle of straps (M8 is at most 2 um wide). The generator drops a strap
+# without a message when it lies 2.0 um or less from one of its own net, so
+# the bundle is counted once the grid is built.
 foreach shift $m8_bundle_shifts {
   add_pdn_stripe -grid cluster -layer M8 -width $grid_top_width -spacing $bump_spacing -pitch $bump_pitch \
     -offset [expr {$bump_offset + $shift}] -starts_with POWER
@@ -96,4 +98,30 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# ============================================================================
+# M8 bundles
+# ============================================================================
+
+# The die is square, so each net has as many bump rows as M9 straps
+foreach net_name {VDD VSS} {
+  set rows {}
+  set columns {}
+  foreach wire [[[design_block] findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} { continue }
+      switch [[$box getTechLayer] getName] {
+        M8 { lappend rows [expr {[$box yMin] + [$box yMax]}] }
+        M9 { lappend columns [expr {[$box xMin] + [$box xMax]}] }
+      }
+    }
+  }
+  set expected [expr {[llength [lsort -unique $columns]] * [llength $m8_bundle_shifts]}]
+  set found [llength [lsort -unique $rows]]
+  puts "$net_name: $found M8 straps, [llength [lsort -unique $columns]] M9 straps"
+  if {$found != $expected} {
+    error "$net_name has $found M8 straps where the bundles ask for $expected"
+  }
+}
+
 save_stage pdn

@@ -45,7 +45,7 @@ set grid_m6_pitch       5.4
 set grid_m7_width       0.544
 set grid_m7_pitch       5.4         ;# two straps of each net over every tile column of 5.4 um
 set grid_top_width      1.6         ;# M8 and M9
-set m8_bundle_shifts     {-3.2 0 3.2} ;# three M8 straps of each net under every bump row
+set m8_bundle_shifts     {-3.8 0 3.8} ;# three M8 straps of each net under every bump row, 2.2 um between them
 set bump_pitch          50.0        ;# each rail, VDD and VSS offset by half
 set m6_m7_cut_pitch     0.078
 set m8_m9_cut_pitch     0.114
