@@ -54,7 +54,9 @@ add_pdn_connect -grid keepout_ring -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 # Spine and channel grid with the upper mesh
 # ============================================================================
 
-define_pdn_grid -name cluster -voltage_domains CORE -pins M9
+# The M8 straps are pins as well as the M9 ones, because only M8 brings VSS
+# over the sensor keep-out, and the chip joins the sensor's supply there
+define_pdn_grid -name cluster -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid cluster -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid cluster -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid cluster -layer M5 -width $grid_m5_width -spacing 0.072 -pitch $grid_m5_pitch -offset 0.300
