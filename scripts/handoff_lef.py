@@ -89,9 +89,19 @@ def main():
         opening = nm_region([box for name, box in layout["blockages"] if name == layer])
         pins = nm_region(pin_boxes.get(layer, []))
         clearance = int(round(rules[layer]["pitch"] * 1000))
-        boxes = rectangles(obstruction(regions[layer], grid, outline, opening, pins, clearance))
+        region = obstruction(regions[layer], grid, outline, opening, pins, clearance)
+        boxes = rectangles(region)
         if boxes:
             obstructions[layer] = boxes
+
+        # The chip joins the keep-out's own supply to the grid over it, which an
+        # obstruction there would forbid, so every metal over it must be a pin
+        blocked = region & keepouts
+        if not blocked.is_empty():
+            box = next(blocked.each()).bbox()
+            print(f"FAIL {layer}: metal over the keep-out that is no pin of {os.path.basename(args.abstract)}, "
+                  f"such as ({um(box.left)} {um(box.bottom)} {um(box.right)} {um(box.top)})")
+            return 1
 
     # Other layers of the flow's abstract, over the outline less the keep-outs,
     # which are the blockages that reach down to M1
