@@ -257,8 +257,10 @@ handoff: $(TILE_FINAL) $(CLUSTER_FINAL) abstract-tile abstract-cluster parasitic
 	ls -l $(HANDOFF)/tile $(HANDOFF)/cluster
 
 # Each level's views read back against its GDS, netlist and routed timing
-# The bad input, the handed-off tile LEF with one pin moved, is made from the
-# built views, so it runs here and not among the bad inputs of check-faults
+# The bad inputs are made from the built views, so they run here and not
+# among the bad inputs of check-faults: the handed-off tile LEF with one pin
+# moved, the cluster LEF closed on M6, and the cluster LEF with its M8 supply
+# straps turned into obstructions, as release 1.1 had them
 check-views:
 	@status=0; \
 	for level in tile cluster; do \
@@ -292,6 +294,16 @@ check-views:
 	  echo "bad input caught: $$(grep '^FAIL M6: obstruction in the opening' build/views/fault_lef.log | head -n 1)"; \
 	else \
 	  echo "FAIL: the outline-wide M6 obstruction in build/views/fault/m6_closed.lef was not caught"; status=1; \
+	fi; \
+	$(PYTHON_EXE) scripts/lef_pin_layer_obs.py --pin VDD --pin VSS --layer M8 \
+	  $(HANDOFF)/cluster/mttkrp_cluster.lef build/views/fault/m8_obstructed.lef || exit 1; \
+	$(PYTHON_EXE) scripts/check_lef.py --top mttkrp_cluster --lef build/views/fault/m8_obstructed.lef \
+	  --gds $(HANDOFF)/cluster/mttkrp_cluster.gds --def build/cluster/final/final.def \
+	  > build/views/fault_supply.log 2>&1; \
+	if [ $$? -eq 1 ] && grep -q '^FAIL supply: VSS' build/views/fault_supply.log; then \
+	  echo "bad input caught: $$(grep '^FAIL supply: VSS' build/views/fault_supply.log | head -n 1)"; \
+	else \
+	  echo "FAIL: the supply M8 straps obstructed in build/views/fault/m8_obstructed.lef were not caught"; status=1; \
 	fi; \
 	exit $$status
 

@@ -132,6 +132,41 @@ def main():
         if layer not in opened:
             failures.append(f"FAIL {layer}: the layout has no routing blockage to keep open")
 
+    # Supply pins, and over each keep-out a pin of both rails with no other metal
+    supplies = {use: sorted(name for name, pin in lef["pins"].items() if pin["use"] == use)
+                for use in ("POWER", "GROUND")}
+    for use, names in supplies.items():
+        if not names:
+            failures.append(f"FAIL supply: no pin with USE {use}")
+    keepouts = [box for name, box in layout["blockages"] if name == "M1"]
+    for box in keepouts:
+        keepout = nm_region([box])
+        problems = 0
+        for use, names in supplies.items():
+            for name in names:
+                shapes = nm_region([shape for layer, shape in lef["pins"][name]["shapes"]])
+                if (shapes & keepout).is_empty():
+                    failures.append(f"FAIL supply: {name} (USE {use}) has no pin shape over the keep-out {box}")
+                    problems += 1
+        covered = 0
+        for layer in METALS:
+            pins = nm_region([shape for pin in lef["pins"].values() if pin["use"] in supplies
+                              for name, shape in pin["shapes"] if name == layer])
+            other = (regions[layer] & keepout) - pins
+            other = other.sized(-SLIVER_NM).sized(SLIVER_NM)
+            if not other.is_empty():
+                failures.append(f"FAIL supply: {layer} metal over the keep-out {box} is not a supply pin, "
+                                f"such as {first_box(other)}")
+                problems += 1
+            blocked = nm_region([shape for name, shape in lef["obs"] if name == layer]) & keepout.sized(-SLIVER_NM)
+            if not blocked.is_empty():
+                failures.append(f"FAIL supply: {layer} obstruction over the keep-out {box} at {first_box(blocked)}")
+                problems += 1
+            covered += (pins & keepout).count()
+        if not problems:
+            names = " and ".join(name for names in supplies.values() for name in names)
+            notes.append(f"supply: {names} reach the keep-out {box} as pins, {covered} pin pieces over it")
+
     for line in notes + failures:
         print(line)
     verdict = "FAIL" if failures else "PASS"
