@@ -248,7 +248,7 @@ $(eval $(call handoff_lef_rule,cluster))
 
 handoff: build/tile/handoff_lef/mttkrp_tile.lef build/cluster/handoff_lef/mttkrp_cluster.lef
 
-.PHONY: handoff check-views check-handoff-sdc
+.PHONY: handoff check-views check-handoff-sdc sensor-trial
 
 handoff: $(TILE_FINAL) $(CLUSTER_FINAL) abstract-tile abstract-cluster parasitics-tile parasitics-cluster
 	rm -rf $(HANDOFF)
@@ -306,6 +306,20 @@ check-views:
 	  echo "FAIL: the supply M8 straps obstructed in build/views/fault/m8_obstructed.lef were not caught"; status=1; \
 	fi; \
 	exit $$status
+
+# Chip-level trial of the keep-out: a stand-in sensor in the keep-out of the
+# cluster's hand-off LEF, its signals routed along the corridor to the west
+# edge and its supply joined to the cluster's pins over it. The boxes are
+# those of the integration notes.
+SENSOR_TRIAL := build/sensor_trial
+
+sensor-trial: build/cluster/handoff_lef/mttkrp_cluster.lef
+	@mkdir -p $(SENSOR_TRIAL)
+	$(FLOW_ENV) STAGE_DIR=$(SENSOR_TRIAL) CLUSTER_LEF=$< \
+	  KEEPOUT_BOX="204.24 277.34 234.24 307.34" CORRIDOR_BOX="0 289.32 204.24 292.02" \
+	  $(PNR) -exit scripts/sensor_trial.tcl > $(SENSOR_TRIAL)/trial.log 2>&1 \
+	  || { tail -n 30 $(SENSOR_TRIAL)/trial.log; exit 1; }
+	@cat $(SENSOR_TRIAL)/sensor_trial.rpt
 
 # Each mode's hand-off SDC in a fresh timer with the hand-off views alone,
 # against the port slacks of the sign-off run that gave its arrivals: setup at
