@@ -1536,11 +1536,35 @@ Notes.
 The tile grid uses M1 rails with M2 and M5 straps and M6 straps, and its
 supply pins are on M6. The top's M7 straps cross the tiles, join their M6
 pins and ring the keep-out. M8 and M9 carry power from the bumps in 1.6 um
-straps, one for each rail every 50 um. Each rail has its own bump array at a
-50 um pitch, and the VDD and VSS arrays are offset by 25 um in x and in y.
-Each bump feeds the M9 straps under its 16 um pad, and these strap segments
-are the feed points for IR analysis. A rail with only every other bump of a
-shared 50 um grid would see about twice the drop.
+straps. Each rail has its own bump array at a 50 um pitch, and the VDD and
+VSS arrays are offset by 25 um in x and in y. Each bump column has one M9
+strap of its rail, and each bump row three M8 straps of its rail, 3.8 um
+apart. The tiles' current runs along the M8 rows to the bump columns, and
+with one strap a row M8 held most of the cluster's drop. Each bump feeds the
+M9 straps under its 16 um pad, and these strap segments are the feed points
+for IR analysis. A rail with only every other bump of a shared 50 um grid
+would see about twice the drop.
+
+The M8 and M9 straps are the cluster's supply pins. Over the sensor
+keep-out VDD has one M8 and one M9 strap and VSS three M8 straps, so the
+chip can join the supply of the sensor and the monitor to both rails there.
+
+The static drop at full load of the cluster with three M8 straps a row is
+given in the following table, against the layout with two (run 21).
+
+.. list-table:: Cluster static drop at full load
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Grid
+     - VDD
+     - VSS
+   * - Two M8 straps a row (release 1.1)
+     - 1.471%
+     - 1.092%
+   * - Three M8 straps a row
+     - 1.119%
+     - 1.018%
 
 13.2 IR budget
 --------------
