@@ -558,25 +558,40 @@ driver of the link must carry besides its route.
 ---------------
 
 The cluster has one supply pair, VDD at 0.7 V and VSS. The LEF gives each
-rail as M9 straps 1.6 um wide, which run from y 1.07 to 437.41 um. The
-straps are given in the following table.
+rail as its M9 straps, which run from y 1.07 to 437.41 um, and its M8
+straps, which run from x 1.08 to 437.40 um. Both widths are 1.6 um. Every
+bump row has three M8 straps of its rail, 3.8 um apart. The pins are given
+in the following table.
 
 .. list-table:: Supply pins
    :header-rows: 1
-   :widths: 20 20 40 20
+   :widths: 12 10 14 34 30
 
    * - Net
+     - Layer
      - Straps
-     - Strap centres, x (um)
+     - Strap centres (um)
      - Pitch (um)
    * - VDD
+     - M9
      - 9
-     - 25.28 to 425.28
+     - x = 25.28 to 425.28
+     - 50
+   * - VDD
+     - M8
+     - 27
+     - y = 25.28 + 50j and 3.8 um either side, j = 0 to 8
+     - 50 a bundle
+   * - VSS
+     - M9
+     - 8
+     - x = 50.28 to 400.28
      - 50
    * - VSS
-     - 8
-     - 50.28 to 400.28
-     - 50
+     - M8
+     - 24
+     - y = 50.28 + 50j and 3.8 um either side, j = 0 to 7
+     - 50 a bundle
 
 8.2 Bumps and placement
 -----------------------
@@ -625,7 +640,8 @@ the following table, in the cluster's own coordinates.
    * - Keep-out
      - (204.24, 277.34) to (234.24, 307.34)
      - M1 to M7
-     - M8 straps of both rails and one VDD strap on M9 (x 225.28 um)
+     - supply pins: VDD on M8 (y 279.08 um) and M9 (x 225.28 um), VSS on
+       M8 (y 296.48, 300.28 and 304.08 um)
    * - Corridor
      - (0, 289.32) to (204.24, 292.02)
      - M4, M6
@@ -638,15 +654,24 @@ minimum pitch (96 and 128 nm), 49 signals in all, against the
 specification's 32. The chip may route the signal wires of the sensor
 and the monitor on M4 and M6 in the corridor, and place and route anything
 below M8 inside the keep-out. A wire keeps its layer along the corridor,
-because the cluster's own wires and straps cross it on M5 and M7. The M8
-straps over the keep-out are shown as obstructions, not as pins.
+because the cluster's own wires and straps cross it on M5 and M7.
+
+The sensor and the monitor take their supply from the cluster's pins over
+the keep-out. Both rails cross it on M8, and VDD also on M9, as the table
+above gives, and the LEF has no obstruction on any layer inside it. The
+chip joins a supply strap of its own on M7 to the M8 pin of the same net
+with V7 vias where the two cross. The chip-level trial of run 21 placed a
+30 x 30 um stand-in with 32 signal pins in the keep-out, routed its signals
+along the corridor to the west edge and joined its M7 straps to the M8 pins,
+with no marker from the router (run 21).
 
 The pads of one VDD bump (225.28, 275.28) and one VSS bump (200.28, 300.28)
 overlap the keep-out in plan and connect on M9 only. The LEF shows the
 openings. Its obstructions on M1 to M9 are drawn from the GDS on a 0.5 um
 grid, with the pins kept clear by one routing pitch, so every metal of the
-layout lies under an obstruction or a pin. The M9 straps are the supply
-pins. The openings and the corridor come from the layout of run 15.
+layout lies under an obstruction or a pin. The M8 and M9 straps are the
+supply pins. The openings and the corridor come from the layout of run 15,
+and the supply pins from that of run 21.
 
 =========
 9 Scan
@@ -922,14 +947,11 @@ The items below are open for integration.
        is to be checked against the chip's bump grid
    * - SRAM layout
      - the GDS has none inside the macro outlines
-   * - Supply of the sensor and monitor
-     - the keep-out is open on M1 to M7 and its corridor carries signals
-       only. The M8 straps over it are obstructions and no VSS strap of M9
-       crosses it, so the sensor has no VSS connection and VDD only by
-       vias from the M9 strap at x 225.28 um through the M8 obstruction.
-       The M8 straps over the keep-out are to become supply pins of the
-       layout and the LEF in the next layout (Batna-MTTKRP Design Review,
-       finding S1)
+   * - Current of the sensor and monitor
+     - the IR analysis draws no current inside the keep-out, because the
+       sensor's and the monitor's supply currents are not known. The chip
+       must give them so that the cluster's drop can be checked with that
+       load on the M8 straps over the keep-out
    * - Channel controller rules
      - the controller must confirm the latency range, the 12-cycle rule and
        the consecutive beats of Section 6.2, that it holds request credits
