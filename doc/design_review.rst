@@ -750,13 +750,18 @@ table.
        keep-out, but both VSS straps (x 200.28 and 250.28 um) end outside
        it, and the M8 straps that cross it are obstructions in the LEF, so
        the chip can reach VSS only along the 204 um corridor.
-     - Not fixed in release 1.1, whose layouts were frozen for sign-off
-       when the finding came. The fix is to make the M8 straps (at least
-       those over the keep-out) supply pins of the layout and the LEF, and
-       to give the sensor's current in the IR budget. Batna-MTTKRP
-       Integration Notes, Sections 8.4 and 12.
-     - none yet
-     - open
+     - The grid stage makes every M8 strap a supply pin beside the M9
+       straps, so VDD reaches the keep-out on M8 (y 279.08 um) and M9 and
+       VSS on three M8 straps, and the LEF has no obstruction inside it. The
+       LEF generator stops on metal over the keep-out that is not a pin.
+       The sensor's current stays outside the IR analysis until the chip
+       gives it. Batna-MTTKRP Integration Notes, Sections 8.1, 8.4 and 12.
+     - the LEF read-back in ``make check-views``, which fails a LEF whose
+       rails have no pin over the keep-out or whose M8 straps there are
+       obstructions; the chip-level trial ``make sensor-trial`` (run 21),
+       which joins a stand-in sensor's supply to the M8 pins and routes its
+       32 signals with no router marker
+     - now
    * - S2
      - medium
      - The spare flop has only ``QN``. The reset recipe D = AND2(d, rst_n)

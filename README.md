@@ -180,11 +180,13 @@ only documents, run records and pictures.
 
 ## Open
 
-- The sensor and monitor in the keep-out have no VSS connection and reach
-  VDD only through the M8 obstruction, because the M8 straps over the
-  keep-out are obstructions in the LEF and no VSS strap of M9 crosses it
-  (Batna-MTTKRP Design Review, finding S1). The M8 straps over the keep-out
-  are to become supply pins in the next layout.
+- The release 1.1 LEF gives the sensor and monitor in the keep-out no VSS
+  pin (Batna-MTTKRP Design Review, finding S1). The layout of run 21 makes
+  the M8 straps supply pins, so both rails reach the keep-out as pins, and
+  a chip-level trial joined a stand-in sensor's supply and routed its 32
+  signals with no router marker (`runs/17_sensor_supply.rst`). That layout
+  has not been signed off, and the sensor's current is still outside the
+  IR analysis.
 - The flow's stages still time with the router's extraction, which reads the
   channel inputs' hold at FF 8 ps better than sign-off; those inputs end at
   +10.1 ps of hold at FF, the least margin of any port path
@@ -227,10 +229,12 @@ only documents, run records and pictures.
 - The SLVT share of the tile rose from 9.47% to 13.86%, because the route
   stage's sizing swapped more cells on the new placement; it stays under
   25%.
-- The cluster's power grid asks for three M8 straps under each bump row and
-  the layouts have two, the middle one missing; static IR passes with them.
-- No metal fix has been made with the spare cells, and no chip router has
-  read the hand-off LEF or routed the corridor.
+- The release 1.1 cluster has two M8 straps under each bump row where its
+  grid asks for three, because the grid generator dropped the middle one.
+  With the straps 3.8 um apart the layout of run 21 has all three, and
+  sign-off's IR check reads 1.119% on VDD and 1.018% on VSS against 1.471%
+  and 1.092%.
+- No metal fix has been made with the spare cells.
 
 ![Cluster VDD static drop at full load](runs/cluster_ir_vdd.png)
 
