@@ -247,3 +247,15 @@ of each run stands beside this table.
      - 0
      - as run 19
      - ``16_release_1_1.rst``
+   * - 21
+     - cluster
+     - third M8 strap a bump row and M8 supply pins, route, GDS, hand-off
+       LEF, sign-off ``ir`` only (VDD 1.119%, VSS 1.018%), chip-level trial
+       of the keep-out (0 router markers)
+     - +31.7 flow
+     - 0
+     - +10.3 flow
+     - 0
+     - 0
+     - 52,132 in the top
+     - ``17_sensor_supply.rst``
