@@ -263,7 +263,7 @@ $(eval $(call handoff_lef_rule,cluster))
 
 handoff: build/tile/handoff_lef/mttkrp_tile.lef build/cluster/handoff_lef/mttkrp_cluster.lef
 
-.PHONY: handoff check-views check-handoff-sdc
+.PHONY: handoff check-views check-handoff-sdc sensor-trial
 
 handoff: $(TILE_FINAL) $(CLUSTER_FINAL) abstract-tile abstract-cluster parasitics-tile parasitics-cluster
 	rm -rf $(HANDOFF)
@@ -272,8 +272,10 @@ handoff: $(TILE_FINAL) $(CLUSTER_FINAL) abstract-tile abstract-cluster parasitic
 	ls -l $(HANDOFF)/tile $(HANDOFF)/cluster
 
 # Each level's views read back against its GDS, netlist and routed timing
-# The bad input, the handed-off tile LEF with one pin moved, is made from the
-# built views, so it runs here and not among the bad inputs of check-faults
+# The bad inputs are made from the built views, so they run here and not
+# among the bad inputs of check-faults: the handed-off tile LEF with one pin
+# moved, the cluster LEF closed on M6, and the cluster LEF with its M8 supply
+# straps turned into obstructions, as release 1.1 had them
 check-views:
 	@status=0; \
 	for level in tile cluster; do \
@@ -308,7 +310,31 @@ check-views:
 	else \
 	  echo "FAIL: the outline-wide M6 obstruction in build/views/fault/m6_closed.lef was not caught"; status=1; \
 	fi; \
+	$(PYTHON_EXE) scripts/lef_pin_layer_obs.py --pin VDD --pin VSS --layer M8 \
+	  $(HANDOFF)/cluster/mttkrp_cluster.lef build/views/fault/m8_obstructed.lef || exit 1; \
+	$(PYTHON_EXE) scripts/check_lef.py --top mttkrp_cluster --lef build/views/fault/m8_obstructed.lef \
+	  --gds $(HANDOFF)/cluster/mttkrp_cluster.gds --def build/cluster/final/final.def \
+	  > build/views/fault_supply.log 2>&1; \
+	if [ $$? -eq 1 ] && grep -q '^FAIL supply: VSS' build/views/fault_supply.log; then \
+	  echo "bad input caught: $$(grep '^FAIL supply: VSS' build/views/fault_supply.log | head -n 1)"; \
+	else \
+	  echo "FAIL: the supply M8 straps obstructed in build/views/fault/m8_obstructed.lef were not caught"; status=1; \
+	fi; \
 	exit $$status
+
+# Chip-level trial of the keep-out: a stand-in sensor in the keep-out of the
+# cluster's hand-off LEF, its signals routed along the corridor to the west
+# edge and its supply joined to the cluster's pins over it. The boxes are
+# those of the integration notes.
+SENSOR_TRIAL := build/sensor_trial
+
+sensor-trial: build/cluster/handoff_lef/mttkrp_cluster.lef
+	@mkdir -p $(SENSOR_TRIAL)
+	$(FLOW_ENV) STAGE_DIR=$(SENSOR_TRIAL) CLUSTER_LEF=$< \
+	  KEEPOUT_BOX="204.24 277.34 234.24 307.34" CORRIDOR_BOX="0 289.32 204.24 292.02" \
+	  $(PNR) -exit scripts/sensor_trial.tcl > $(SENSOR_TRIAL)/trial.log 2>&1 \
+	  || { tail -n 30 $(SENSOR_TRIAL)/trial.log; exit 1; }
+	@cat $(SENSOR_TRIAL)/sensor_trial.rpt
 
 # Each mode's hand-off SDC in a fresh timer with the hand-off views alone,
 # against the port slacks of the sign-off run that gave its arrivals: setup at
