@@ -26,6 +26,7 @@
     "top": "tile_tb",
     "files": [
       "tb/bench_pkg.sv",
+      "tb/sram_use_monitor.sv",
       "tb/tile_tb.sv"
     ],
     "inc": [],
