@@ -799,3 +799,93 @@ table.
      - the LEF read-back in ``make check-views``, which fails on an
        obstruction in an opening
      - now
+
+================================
+6 Mutant survivors, release 1.1
+================================
+
+The mutants check of release 1.1 left three survivors at each level. Each
+was given a bench check where a rule of the specifications fixes its
+behaviour at the ports or at the SRAM pins, and otherwise the rule that
+leaves its behaviour free is named. Mutant numbers are those of the
+release 1.1 RTL and move when the RTL changes, so each row also says what
+the mutant changes. The survivors are listed in the following table.
+
+.. list-table:: Mutant survivors of release 1.1
+   :header-rows: 1
+   :widths: 5 7 24 24 26 14
+
+   * - ID
+     - Level
+     - Change
+     - Rule or reason
+     - Covered by
+     - Status
+   * - M1
+     - tile 6
+     - An A-partial write also enables the other macro, which reads a stale
+       address whose data nothing takes.
+     - An SRAM is enabled only in cycles that access it, and its reads
+       carry used data (Batna-MTTKRP Cluster Specification, Section 8).
+     - The A-partial use check at the macro pins in both benches, which
+       fails every tile run on the mutant.
+     - killed
+   * - M2
+     - tile 98
+     - The lane's fiber-valid flag leaves reset set, and the first slot
+       after a tile reset updates a row whose valid bit is clear.
+     - The spurious update writes a row that no drain reads and the next
+       first update overwrites, so the rows at the ports stay exact. The
+       write is never read, which the SRAM rule forbids.
+     - The A-partial use check, in ``+test=small`` of the tile bench, whose
+       idle reset comes between two jobs.
+     - killed
+   * - M3
+     - tile 33
+     - A bank write in its control register no longer keeps half 1 from
+       counting as loaded, so the half counts loaded one cycle early.
+     - A half counts as loaded once its ``bc_last`` beat has arrived and no
+       write to it remains in a bank queue (Batna-MTTKRP Interface
+       Specification, Section 8.2), which the mutant still meets. The write
+       lands in the macro in the cycle the half counts loaded, and the
+       block's first bank read comes later, so the results are unchanged.
+       Only the block start moves one cycle, and no latency of Section 11
+       fixes the start after ``bc_last``, because it depends on the bank
+       queues inside the tile.
+     - none; free by the specification
+     - not drawn in the later run
+   * - M4
+     - cluster 2
+     - The drain arbiter's round-robin pointer is wrong after a grant to
+       tile 3, so the tiles' rows are granted in another order.
+     - Output rows of different tiles may reach the channel in any order,
+       and each tile's rows keep ascending order (Batna-MTTKRP Interface
+       Specification, Section 10), which the mutant keeps. The grants are
+       inside the cluster, and every row is still written once.
+     - none; free by the specification
+     - survives
+   * - M5
+     - cluster 11
+     - The cluster clock gate stays open two cycles after its last cause
+       instead of three.
+     - The gate itself has no port. A top register that was left holding a
+       tile pulse when the clock stopped would count it again when the gate
+       reopens, and every cluster run reads the counters after each job
+       and in idle and passes on the mutant. Only the top's clock power
+       changes.
+     - none; the three cycles of Section 9.2 of the Batna-MTTKRP Cluster
+       Specification are margin that no port sees
+     - survives
+   * - M6
+     - cluster 90
+     - The drain's slot flag of tile 1 is stuck, so the A-partial macros
+       read the next drain row in every slot without an update.
+     - The same SRAM rule as M1. The extra reads repeat a row that no write
+       has changed since its last read.
+     - The A-partial use check, which fails every cluster run with a job on
+       the mutant.
+     - killed
+
+The row made final about three cycles after the walker has passed it,
+cluster 11 in the closure runs of the RTL round, is now mutant 12 and is
+killed by ``+test=final_delay``.

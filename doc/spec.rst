@@ -1092,7 +1092,12 @@ never meets an undrained row.
 
 Every SRAM is an ASAP7 fakeram macro behind a wrapper (``sram_256x64``,
 ``sram_256x128``). Its chip enable is asserted only in cycles that read or
-write it. The wrapper also gates the macro's clock with the same enable,
+write it, and every read carries data that is used. In the A-partial buffer
+a word read by an update is written back seven cycles later (Section 7.1),
+and a drain reads words 0 to 3 of its row on four consecutive cycles
+(Section 7.2). A word is written between any two reads of it, and a written
+word is read before it is written again, except by the update of the next
+slot, which takes A from the adder. The wrapper also gates the macro's clock with the same enable,
 because the macro's Liberty charges its read energy on every clock edge. The
 wrappers, the clock gate (``clock_gate``) and the synchronizers
 (``sync_2ff``, ``reset_sync``) are the only places where library cells are
@@ -2081,6 +2086,15 @@ that every write finds the row's valid bit set, and that a drain read never
 shares a slot with an update. The top asserts the request rate and the tag
 queue and credit limits. A full stream queue has no assertion. It sets the
 sticky bit of ``CH_ERRORS``, which every run checks.
+
+Both benches also watch the pins of every 256x128 macro, which keep their
+names in the RTL, the netlists and the flattened mutants, and check each
+A-partial read and write against the rules of Section 8. The check starts
+after the first reset, forgets every access from a core reset until 16
+cycles after it, and stops at a channel fault that drops tensor words until
+the next core reset, since the tile then runs on broken records. The gather
+and CSF macros are checked only on the final netlists, by ``make
+check-sram-enables``.
 
 The cluster bench does not reach inside the design, so the checks that
 need a tile's ports run in the project's own check ``make
