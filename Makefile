@@ -85,7 +85,7 @@ equiv-final-cluster: $(CLUSTER_FINAL) $(CLUSTER_NETLIST)
 # Sign-off
 # ============================================================================
 # Design rules and the bench on the RTL, one level a target
-.PHONY: check-faults check-tile-ports flow-check check-spares check-tile check-cluster early-tile early-cluster early-synth-tile \
+.PHONY: check-faults check-tile-ports check-sram-use flow-check check-spares check-tile check-cluster early-tile early-cluster early-synth-tile \
         early-synth-cluster signoff signoff-tile signoff-cluster test model-test
 
 check-tile:
@@ -345,6 +345,11 @@ check-faults:
 check-tile-ports:
 	SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/tile_ports.sh
 
+# Every run of both benches with the A-partial macro pins monitored: each
+# read written back or drained, each write read
+check-sram-use:
+	SIGNOFF_JOBS=4 scripts/sram_use.sh
+
 # The routed flow at every level, failing on negative slack or a router marker,
 # and the spare islands of each level
 flow-check: final-tile final-cluster
@@ -364,7 +369,7 @@ check-sources: $(CLUSTER_FINAL)
 # CI runs this with make -j, so that the benches, mutants and proofs overlap
 # the layout flow
 test: model-test check-faults check-tile check-cluster equiv flow-check equiv-final early-tile early-cluster \
-      check-floorplan check-sources check-tile-ports
+      check-floorplan check-sources check-tile-ports check-sram-use
 
 # ============================================================================
 # Housekeeping

@@ -36,7 +36,6 @@
     "top": "cluster_tb",
     "files": [
       "tb/bench_pkg.sv",
-      "tb/sram_use_monitor.sv",
       "tb/ch_ctrl_model.sv",
       "tb/ring_master.sv",
       "tb/cluster_tb.sv"

@@ -26,7 +26,6 @@
     "top": "tile_tb",
     "files": [
       "tb/bench_pkg.sv",
-      "tb/sram_use_monitor.sv",
       "tb/tile_tb.sv"
     ],
     "inc": [],

@@ -1329,10 +1329,6 @@ module cluster_tb;
   int unsigned refresh_drops [0:TILES-1];
   int unsigned refresh_peak [0:TILES-1];
 
-  // A-partial macro use, stopped by a channel fault that drops tensor words
-  sram_use_check #(.MACROS(12)) u_sram_use (.core_clk(core_clk), .core_rst_n(core_rst_n),
-                                            .suspend(channel_error_expected || refresh_drops.sum() > 0));
-
   int unsigned refresh_delay;
 
   // Another refresh time for a trial with +refresh_delay

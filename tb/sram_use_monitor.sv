@@ -202,9 +202,8 @@ module sram_use_check #(
     end
   endtask
 
-  // A channel fault that the bench injects can drop tensor words, after
-  // which the tile runs on broken records until the next core reset, so the
-  // check stops at the fault and starts again after that reset.
+  // The check stops at an injected channel fault and starts again after
+  // the next core reset.
   //
   // The tile reset follows the pin by a few cycles and is then stretched,
   // so every access is forgotten from the pin's fall until 16 cycles after
@@ -251,3 +250,15 @@ module sram_use_check #(
   end
 
 endmodule
+
+// ============================================================================
+// Checker in the bench
+// ============================================================================
+// A channel fault that the cluster bench injects can drop tensor words,
+// after which the tile runs on broken records until the next core reset
+`ifdef SRAM_USE_TILE_BENCH
+bind tile_tb sram_use_check #(.MACROS(2)) u_sram_use (.core_clk(core_clk), .core_rst_n(core_rst_n), .suspend(1'b0));
+`else
+bind cluster_tb sram_use_check #(.MACROS(12)) u_sram_use (.core_clk(core_clk), .core_rst_n(core_rst_n),
+                                                          .suspend(channel_error_expected || refresh_drops.sum() > 0));
+`endif

@@ -70,8 +70,6 @@ module tile_tb;
     .scan_out       (scan_out)
   );
 
-  sram_use_check #(.MACROS(2)) u_sram_use (.core_clk(core_clk), .core_rst_n(core_rst_n), .suspend(1'b0));
-
   // ==========================================================================
   // Bench state
   // ==========================================================================

@@ -83,6 +83,7 @@ Run every command from the repository root. Results go to `build/`.
 | `make check-power` | flat gate-level power of the three workloads on the final netlists, with the breakdown by unit |
 | `make check-sram-enables` | each SRAM enable against the reads and writes of the gate-level bench |
 | `make check-tile-ports` | every cluster bench run with a monitor on the tile ports: `TILE_CYCLES` against the bench's own count, the row-buffer grant rule, waits for a loaded bank half |
+| `make check-sram-use` | every run of both benches with a monitor on the A-partial macro pins: each read written back or drained, each written word read |
 | `make ir-maps` | static drop maps of each rail from the sign-off runs |
 | `make check-spares` | spare-cell islands of each level's final layout, listed in `build/LEVEL/final/reports/spare_islands.rpt` and checked for reach, mix and tied inputs |
 
