@@ -805,9 +805,12 @@ table.
 ================================
 
 The mutants check of release 1.1 left three survivors at each level. Each
-was given a bench check where a rule of the specifications fixes its
-behaviour at the ports or at the SRAM pins, and otherwise the rule that
-leaves its behaviour free is named. Mutant numbers are those of the
+was given a check where a rule of the specifications fixes its behaviour at
+the ports or at the SRAM pins, and otherwise the rule that leaves its
+behaviour free is named. The SRAM rule is checked at the macro pins, which
+the sign-off bench may not reach, so its check is the own check ``make
+check-sram-use`` and the sign-off mutants check still counts these
+mutants as survivors. Mutant numbers are those of the
 release 1.1 RTL and move when the RTL changes, so each row also says what
 the mutant changes. The survivors are listed in the following table.
 
@@ -827,9 +830,9 @@ the mutant changes. The survivors are listed in the following table.
        address whose data nothing takes.
      - An SRAM is enabled only in cycles that access it, and its reads
        carry used data (Batna-MTTKRP Cluster Specification, Section 8).
-     - The A-partial use check at the macro pins in both benches, which
-       fails every tile run on the mutant.
-     - killed
+     - ``make check-sram-use``, which fails every tile run on the mutant.
+       Its bad input in ``make check-faults`` is this mutant.
+     - killed in the own check
    * - M2
      - tile 98
      - The lane's fiber-valid flag leaves reset set, and the first slot
@@ -837,9 +840,9 @@ the mutant changes. The survivors are listed in the following table.
      - The spurious update writes a row that no drain reads and the next
        first update overwrites, so the rows at the ports stay exact. The
        write is never read, which the SRAM rule forbids.
-     - The A-partial use check, in ``+test=small`` of the tile bench, whose
+     - ``make check-sram-use``, in ``+test=small`` of the tile bench, whose
        idle reset comes between two jobs.
-     - killed
+     - killed in the own check
    * - M3
      - tile 33
      - A bank write in its control register no longer keeps half 1 from
@@ -853,7 +856,7 @@ the mutant changes. The survivors are listed in the following table.
        fixes the start after ``bc_last``, because it depends on the bank
        queues inside the tile.
      - none; free by the specification
-     - not drawn in the later run
+     - survives (by hand); no longer drawn
    * - M4
      - cluster 2
      - The drain arbiter's round-robin pointer is wrong after a grant to
@@ -882,10 +885,11 @@ the mutant changes. The survivors are listed in the following table.
        read the next drain row in every slot without an update.
      - The same SRAM rule as M1. The extra reads repeat a row that no write
        has changed since its last read.
-     - The A-partial use check, which fails every cluster run with a job on
-       the mutant.
-     - killed
+     - ``make check-sram-use``, which fails every tile run on the same
+       change.
+     - killed in the own check
 
 The row made final about three cycles after the walker has passed it,
-cluster 11 in the closure runs of the RTL round, is now mutant 12 and is
-killed by ``+test=final_delay``.
+cluster 11 in the closure runs of the RTL round, no longer survives. The
+nearest mutant of the release 1.1 draw, 12, a stuck bit in the wait compare
+of the pass-row sample, is killed by ``+test=final_delay``.

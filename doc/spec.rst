@@ -2087,9 +2087,11 @@ shares a slot with an update. The top asserts the request rate and the tag
 queue and credit limits. A full stream queue has no assertion. It sets the
 sticky bit of ``CH_ERRORS``, which every run checks.
 
-Both benches also watch the pins of every 256x128 macro, which keep their
-names in the RTL, the netlists and the flattened mutants, and check each
-A-partial read and write against the rules of Section 8. The check starts
+The use rules of the A-partial macros (Section 8) are checked at the macro
+pins by the project's own check ``make check-sram-use``, which builds both
+benches with a monitor bound to every 256x128 macro and runs every bench
+run of the sign-off configurations. The sign-off bench may not bind into the
+design, so its mutants check does not see this monitor. The check starts
 after the first reset, forgets every access from a core reset until 16
 cycles after it, and stops at a channel fault that drops tensor words until
 the next core reset, since the tile then runs on broken records. The gather

@@ -247,3 +247,13 @@ of each run stands beside this table.
      - 0
      - as run 19
      - ``16_release_1_1.rst``
+   * - 21
+     - both benches
+     - mutants of the release 1.1 RTL, A-partial use check at the macro pins
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``17_mutants_1_2.rst``
