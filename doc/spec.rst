@@ -1267,7 +1267,12 @@ never meets an undrained row.
 
 Every SRAM is an ASAP7 fakeram macro behind a wrapper (``sram_256x64``,
 ``sram_256x128``). Its chip enable is asserted only in cycles that read or
-write it. The wrapper also gates the macro's clock with the same enable,
+write it, and every read carries data that is used. In the A-partial buffer
+a word read by an update is written back seven cycles later (Section 7.1),
+and a drain reads words 0 to 3 of its row on four consecutive cycles
+(Section 7.2). A word is written between any two reads of it, and a written
+word is read before it is written again, except by the update of the next
+slot, which takes A from the adder. The wrapper also gates the macro's clock with the same enable,
 because the macro's Liberty charges its read energy on every clock edge. The
 wrappers, the clock gate (``clock_gate``) and the synchronizers
 (``sync_2ff``, ``reset_sync``) are the only places where library cells are
@@ -2365,6 +2370,17 @@ queue and credit limits, and that the occupied landing entries, the
 read-beat credits held by the controller and the entries not yet granted
 add up to 16. A full stream queue has no assertion. It sets the sticky bit
 of ``CH_ERRORS``, which every run checks.
+
+The use rules of the A-partial macros (Section 8) are checked at the macro
+pins by the project's own check ``make check-sram-use``, which builds both
+benches with a monitor bound to every 256x128 macro and runs every bench
+run of the sign-off configurations. The sign-off bench may not bind into the
+design, so its mutants check does not see this monitor. The check starts
+after the first reset, forgets every access from a core reset until 16
+cycles after it, and stops at a channel fault that drops tensor words until
+the next core reset, since the tile then runs on broken records. The gather
+and CSF macros are checked only on the final netlists, by ``make
+check-sram-enables``.
 
 The cluster bench does not reach inside the design, so the checks that
 need a tile's ports run in the project's own check ``make

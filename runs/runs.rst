@@ -270,3 +270,13 @@ of each run stands beside this table.
      - 0
      - 52,132 in the top
      - ``18_sensor_supply.rst``
+   * - 23
+     - both benches
+     - mutants of the release 1.1 RTL, A-partial use check at the macro pins
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``19_mutants_1_2.rst``
