@@ -1,5 +1,5 @@
 .. ============================================================================
-.. 17_sensor_supply.rst : sensor supply pins and the third M8 strap
+.. 18_sensor_supply.rst : sensor supply pins and the third M8 strap
 .. ============================================================================
 
 =====================================================

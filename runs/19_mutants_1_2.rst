@@ -1,5 +1,5 @@
 .. ============================================================================
-.. 17_mutants_1_2.rst : mutant survivors of release 1.1
+.. 19_mutants_1_2.rst : mutant survivors of release 1.1
 .. ============================================================================
 
 ==========================================
