@@ -14,16 +14,16 @@ module ch_ctrl_model
   output logic         req_credit,
   output logic         rd_valid,
   output logic [255:0] rd_data,
+  input  logic         rd_credit,
   input  logic         wr_valid,
   input  logic [255:0] wr_data,
   output logic         wr_credit
 );
 
-  // Latency rules of the cluster's read port
-  localparam int LATENCY_LOW   = 150;
-  localparam int LATENCY_HIGH  = 250;
-  localparam int LATENCY_DROP  = 12;
-  localparam int WRITE_RETURN  = 40;
+  // Read port protocol
+  localparam int LATENCY_LOW  = 150;
+  localparam int LAND_BEATS   = 16;
+  localparam int WRITE_RETURN = 40;
 
   logic [511:0] mem [0:MEM_BURSTS-1];
   int unsigned  write_count [0:MEM_BURSTS-1];
@@ -39,20 +39,23 @@ module ch_ctrl_model
   int unsigned wr_credits;
   int unsigned write_return_min;
   int unsigned write_return_max;
+  int unsigned reaction;
+  int unsigned skip_percent;
+  int unsigned hold_start;
   int unsigned hold_read;
   int unsigned hold_cycles;
   int unsigned withhold_first;
   int unsigned withhold_count;
   int unsigned withhold_cycles;
-  int unsigned refresh_start;
-  int unsigned refresh_cycles;
+  bit          breach_armed;
+  bit          stray_armed;
+  bit          late_beats;
   bit          checks_on;
 
   // ==========================================================================
   // Statistics
   // ==========================================================================
   int unsigned errors;
-  int unsigned rule_breaks;
   int unsigned cycle;
   int unsigned beats_sent;
   int unsigned reads_accepted;
@@ -60,19 +63,38 @@ module ch_ctrl_model
   int unsigned writes_landed;
   int unsigned link_drops;
   int unsigned dropped_reads;
+  int unsigned dropped_beats;
   bit          dropped_half_write;
   int unsigned max_reads_outstanding;
   int unsigned min_latency_seen;
   int unsigned max_latency_seen;
+  longint      latency_sum;
+  int unsigned latency_count;
   int unsigned job_requests;
   int unsigned job_reads;
   int unsigned first_request_cycle;
   int unsigned last_write_beat_cycle;
   int unsigned last_request_cycle;
   int unsigned stale_beats;
+  int unsigned late_sent;
   int unsigned withholds;
-  int unsigned refresh_held;
-  int unsigned refresh_last_beat;
+  int unsigned credits_received;
+  int unsigned credit_waits;
+  int unsigned skipped_beats;
+  int unsigned most_credits_held;
+  int unsigned breach_beats;
+  int unsigned breach_cycle;
+  int unsigned stray_beats;
+  int unsigned last_beat_cycle;
+  int unsigned beat_run;
+  int unsigned fall_beat_run;
+
+  // Hold in progress and its catch-up
+  bit          hold_begun;
+  int unsigned hold_from;
+  int unsigned hold_reads;
+  int unsigned hold_backlog;
+  int unsigned hold_caught_up;
 
   // ==========================================================================
   // Queues
@@ -81,6 +103,7 @@ module ch_ctrl_model
     logic [15:0] addr;
     int unsigned requested;
     int unsigned due;
+    int unsigned index;
     bit          stale;
   } read_entry_t;
 
@@ -93,14 +116,15 @@ module ch_ctrl_model
   read_entry_t  read_queue [$];
   write_entry_t write_queue [$];
   int unsigned  write_returns [$];
+  int unsigned  credit_ready [$];
   int unsigned  read_beat_index;
   int unsigned  req_credits_held;
   int unsigned  wr_credits_held;
   int unsigned  wr_beats_owed;
   int unsigned  req_returns_pending;
   int unsigned  wr_returns_pending;
-  int unsigned  latency_ceiling;
   int unsigned  withhold_until;
+  int unsigned  rise_cycle;
   bit           link_seen;
 
   initial begin
@@ -112,6 +136,9 @@ module ch_ctrl_model
     wr_credits            = 63;
     write_return_min      = 1;
     write_return_max      = WRITE_RETURN;
+    reaction              = 1;
+    skip_percent          = 0;
+    hold_start            = 0;
     hold_read             = 0;
     hold_cycles           = 0;
     withhold_first        = 0;
@@ -119,13 +146,11 @@ module ch_ctrl_model
     withhold_cycles       = 0;
     withhold_until        = 0;
     withholds             = 0;
-    refresh_start         = 0;
-    refresh_cycles        = 0;
-    refresh_held          = 0;
-    refresh_last_beat     = 0;
+    breach_armed          = 1'b0;
+    stray_armed           = 1'b0;
+    late_beats            = 1'b0;
     checks_on             = 1'b0;
     errors                = 0;
-    rule_breaks           = 0;
     cycle                 = 0;
     beats_sent            = 0;
     reads_accepted        = 0;
@@ -133,23 +158,42 @@ module ch_ctrl_model
     writes_landed         = 0;
     link_drops            = 0;
     dropped_reads         = 0;
+    dropped_beats         = 0;
     dropped_half_write    = 1'b0;
     max_reads_outstanding = 0;
     min_latency_seen      = 0;
     max_latency_seen      = 0;
+    latency_sum           = 0;
+    latency_count         = 0;
     job_requests          = 0;
     job_reads             = 0;
     first_request_cycle   = 0;
     last_write_beat_cycle = 0;
     last_request_cycle    = 0;
     stale_beats           = 0;
+    late_sent             = 0;
+    credits_received      = 0;
+    credit_waits          = 0;
+    skipped_beats         = 0;
+    most_credits_held     = 0;
+    breach_beats          = 0;
+    breach_cycle          = 0;
+    stray_beats           = 0;
+    last_beat_cycle       = 0;
+    beat_run              = 0;
+    fall_beat_run         = 0;
+    hold_begun            = 1'b0;
+    hold_from             = 0;
+    hold_reads            = 0;
+    hold_backlog          = 0;
+    hold_caught_up        = 0;
     read_beat_index       = 0;
     req_credits_held      = 0;
     wr_credits_held       = 0;
     wr_beats_owed         = 0;
     req_returns_pending   = 0;
     wr_returns_pending    = 0;
-    latency_ceiling       = 0;
+    rise_cycle            = 0;
     link_seen             = 1'b0;
     req_credit            = 1'b0;
     wr_credit             = 1'b0;
@@ -179,15 +223,32 @@ module ch_ctrl_model
     write_return_min = write_return_least;
   endtask
 
-  // Fault modes that break the latency rules on purpose
-  task automatic set_hold(input int unsigned read_index, input int unsigned cycles);
-    hold_read       = read_index;
-    hold_cycles     = cycles;
-    latency_ceiling = 0;
+  // Cycles from a read-beat credit at the pins to the earliest beat sent
+  // against it, and the chance of skipping a cycle in which a beat could go
+  task automatic set_beats(input int unsigned cycles, input int unsigned percent);
+    reaction     = cycles > 0 ? cycles : 1;
+    skip_percent = percent;
   endtask
 
+  // Every answer held for the given cycles, from a cycle of the model or
+  // from the answer of the job's read of that index, whichever is given
+  task automatic set_hold(input int unsigned start, input int unsigned read_index, input int unsigned cycles);
+    hold_start     = start;
+    hold_read      = read_index;
+    hold_cycles    = cycles;
+    hold_begun     = 1'b0;
+    hold_from      = 0;
+    hold_reads     = 0;
+    hold_backlog   = 0;
+    hold_caught_up = 0;
+  endtask
+
+  function automatic bit in_hold();
+    return hold_begun && cycle < hold_from + hold_cycles;
+  endfunction
+
   // A read of one of the count bursts from first, a block header, stops the
-  // request credit returns for the given cycles. Reads keep every latency rule.
+  // request credit returns for the given cycles
   task automatic set_withhold(input int unsigned first, input int unsigned count, input int unsigned cycles);
     withhold_first  = first;
     withhold_count  = count;
@@ -195,21 +256,6 @@ module ch_ctrl_model
     withhold_until  = 0;
     withholds       = 0;
   endtask
-
-  // A refresh from the given cycle on sends no read beat for the given
-  // cycles. The reads held by it then follow in request order, back to back.
-  task automatic set_refresh(input int unsigned start, input int unsigned cycles);
-    refresh_start     = start;
-    refresh_cycles    = cycles;
-    refresh_held      = 0;
-    refresh_last_beat = 0;
-    latency_ceiling   = 0;
-    rule_breaks       = 0;
-  endtask
-
-  function automatic bit in_refresh();
-    return refresh_cycles > 0 && cycle >= refresh_start && cycle < refresh_start + refresh_cycles;
-  endfunction
 
   task automatic clear_memory();
     for (int i = 0; i < MEM_BURSTS; i++) begin
@@ -224,8 +270,16 @@ module ch_ctrl_model
   endtask
 
   task automatic mark_job_start();
-    job_requests = 0;
-    job_reads    = 0;
+    job_requests          = 0;
+    job_reads             = 0;
+    min_latency_seen      = 0;
+    max_latency_seen      = 0;
+    latency_sum           = 0;
+    latency_count         = 0;
+    max_reads_outstanding = 0;
+    credit_waits          = 0;
+    skipped_beats         = 0;
+    most_credits_held     = 0;
   endtask
 
   // Outputs are not judged before the bench has applied the first reset
@@ -235,16 +289,6 @@ module ch_ctrl_model
     end
     errors++;
     $display("BENCH FAIL channel: %s (cycle %0d, %0t)", text, cycle, $time);
-  endtask
-
-  // A broken latency rule is the model's own fault, expected only in a fault mode
-  task automatic rule_broken(input string text);
-    rule_breaks++;
-    if (hold_cycles == 0 && refresh_cycles == 0) begin
-      report_error(text);
-    end else if (rule_breaks <= 3) begin
-      $display("channel fault mode: %s (cycle %0d)", text, cycle);
-    end
   endtask
 
   function automatic int unsigned reads_outstanding();
@@ -265,6 +309,34 @@ module ch_ctrl_model
     return 1'b0;
   endfunction
 
+  // Beats of accepted reads that are due and not yet sent
+  function automatic int unsigned beats_due();
+    int unsigned count;
+    count = 0;
+    foreach (read_queue[i]) begin
+      if (!read_queue[i].stale && (read_queue[i].due <= cycle || (i == 0 && read_beat_index == 1))) begin
+        count += i == 0 ? 2 - read_beat_index : 2;
+      end
+    end
+    return count;
+  endfunction
+
+  // Entries of the landing queue that hold a beat or wait to be granted again
+  function automatic int unsigned beats_landing();
+    return LAND_BEATS - credit_ready.size();
+  endfunction
+
+  function automatic int unsigned usable_credits();
+    int unsigned count;
+    count = 0;
+    foreach (credit_ready[i]) begin
+      if (credit_ready[i] <= cycle) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   // ==========================================================================
   // Read timing
   // ==========================================================================
@@ -275,18 +347,11 @@ module ch_ctrl_model
     return requested + latency_min - 1 + (latency_spread > 0 ? next_random(random_state) % (latency_spread + 1) : 0);
   endfunction
 
-  task automatic check_latency(input read_entry_t entry);
+  task automatic note_latency(input read_entry_t entry);
     int unsigned latency;
     latency = cycle + 1 - entry.requested;
-    if (latency < LATENCY_LOW || latency > LATENCY_HIGH) begin
-      rule_broken($sformatf("read latency %0d outside %0d to %0d", latency, LATENCY_LOW, LATENCY_HIGH));
-    end
-    if (latency + LATENCY_DROP < latency_ceiling) begin
-      rule_broken($sformatf("read latency %0d more than %0d below an earlier read's %0d", latency, LATENCY_DROP,
-                            latency_ceiling));
-    end
-    if (latency > latency_ceiling) begin
-      latency_ceiling = latency;
+    if (latency < LATENCY_LOW) begin
+      report_error($sformatf("model answered a read at latency %0d, below %0d", latency, LATENCY_LOW));
     end
     if (min_latency_seen == 0 || latency < min_latency_seen) begin
       min_latency_seen = latency;
@@ -294,6 +359,16 @@ module ch_ctrl_model
     if (latency > max_latency_seen) begin
       max_latency_seen = latency;
     end
+    latency_sum += latency;
+    latency_count++;
+  endtask
+
+  task automatic send_beat(input logic [255:0] data);
+    rd_valid <= 1'b1;
+    rd_data  <= data;
+    beats_sent++;
+    beat_run        = last_beat_cycle + 1 == cycle ? beat_run + 1 : 1;
+    last_beat_cycle = cycle;
   endtask
 
   // ==========================================================================
@@ -306,26 +381,33 @@ module ch_ctrl_model
     rd_valid   <= 1'b0;
 
     if (!link_up) begin
-      // Link down: drop writes and credits. A DRAM cannot cancel reads it has
-      // been sent, so they complete at their drawn latency and the cluster
-      // must ignore them.
+      // Link down: drop writes, credits and every read not yet answered. In
+      // the late-beat mode the reads already sent to the DRAM still return
+      // while the link is low, which the cluster must ignore.
       if (link_seen) begin
         link_drops++;
         dropped_reads      = reads_outstanding();
+        dropped_beats      = beats_due();
         dropped_half_write = write_half_sent();
-        foreach (read_queue[i]) begin
-          read_queue[i].stale = 1'b1;
+        fall_beat_run      = last_beat_cycle + 1 == cycle ? beat_run : 0;
+        if (late_beats) begin
+          foreach (read_queue[i]) begin
+            read_queue[i].stale = 1'b1;
+          end
+        end else begin
+          read_queue.delete();
+          read_beat_index = 0;
         end
       end
       link_seen = 1'b0;
       write_queue.delete();
       write_returns.delete();
+      credit_ready.delete();
       req_credits_held    = 0;
       wr_credits_held     = 0;
       wr_beats_owed       = 0;
       req_returns_pending = 0;
       wr_returns_pending  = 0;
-      latency_ceiling     = 0;
       withhold_until      = 0;
       if (req_valid) begin
         report_error("request while ch_link_up is low");
@@ -333,12 +415,48 @@ module ch_ctrl_model
       if (wr_valid) begin
         report_error("write beat while ch_link_up is low");
       end
+      if (rd_credit !== 1'b0) begin
+        report_error("ch_rd_credit not low while ch_link_up is low");
+      end
+      if (late_beats && cycle % 3 == 0) begin
+        req_credit <= 1'b1;
+        wr_credit  <= 1'b1;
+      end
     end else begin
       if (!link_seen) begin
+        // No beat of a read issued before the fall goes out from now on
+        while (read_queue.size() > 0 && read_queue[0].stale) begin
+          void'(read_queue.pop_front());
+          read_beat_index = 0;
+        end
         req_returns_pending = req_credits;
         wr_returns_pending  = wr_credits;
+        rise_cycle          = cycle;
       end
       link_seen = 1'b1;
+
+      // Read-beat credits: none in the rise cycle, then 16 in a row
+      if (rd_credit === 1'b1) begin
+        credit_ready.push_back(cycle + reaction - 1);
+        credits_received++;
+      end
+      if (cycle == rise_cycle && rd_credit !== 1'b0) begin
+        report_error("ch_rd_credit high in the cycle in which ch_link_up rises");
+      end
+      if (cycle > rise_cycle && cycle <= rise_cycle + LAND_BEATS && rd_credit !== 1'b1) begin
+        report_error($sformatf("ch_rd_credit low in cycle %0d after ch_link_up rose, where 16 pulses in a row are due",
+                               cycle - rise_cycle));
+      end
+      if (rd_credit !== 1'b0 && rd_credit !== 1'b1) begin
+        report_error("ch_rd_credit unknown while ch_link_up is high");
+      end
+      if (credit_ready.size() > LAND_BEATS) begin
+        report_error($sformatf("%0d read-beat credits held, more than the %0d landing entries", credit_ready.size(),
+                               LAND_BEATS));
+      end
+      if (credit_ready.size() > most_credits_held) begin
+        most_credits_held = credit_ready.size();
+      end
 
       // Requests: at most one in two cycles, each with a request credit
       if (req_valid) begin
@@ -370,15 +488,11 @@ module ch_ctrl_model
           writes_accepted++;
         end else begin
           job_reads++;
-          read_queue.push_back('{addr: req_addr[15:0], requested: cycle,
-                                 due: draw_due(cycle), stale: 1'b0});
+          read_queue.push_back('{addr: req_addr[15:0], requested: cycle, due: draw_due(cycle), index: job_reads,
+                                 stale: 1'b0});
           reads_accepted++;
           if (reads_outstanding() > max_reads_outstanding) begin
             max_reads_outstanding = reads_outstanding();
-          end
-          // The reads due while one is held follow it back to back
-          if (hold_cycles > 0 && job_reads == hold_read) begin
-            read_queue[$].due += hold_cycles;
           end
           if (withhold_cycles > 0 && req_addr >= withhold_first && req_addr < withhold_first + withhold_count) begin
             withhold_until = cycle + withhold_cycles;
@@ -420,46 +534,78 @@ module ch_ctrl_model
       end
     end
 
-    // Read beats in request order, the two beats of a read on consecutive
-    // cycles. The controller cannot be stalled.
-    if (in_refresh()) begin
-      foreach (read_queue[i]) begin
-        if (read_queue[i].due <= cycle) begin
-          read_queue[i].due = refresh_start + refresh_cycles;
-          refresh_held++;
-        end
+    // Hold of every answer, and the backlog that it leaves
+    if (hold_cycles > 0 && !hold_begun && link_up) begin
+      if ((hold_start > 0 && cycle >= hold_start) ||
+          (hold_read > 0 && read_queue.size() > 0 && read_queue[0].index == hold_read && read_beat_index == 0 &&
+           !read_queue[0].stale && cycle >= read_queue[0].due)) begin
+        hold_begun = 1'b1;
+        hold_from  = cycle;
       end
     end
-    if (read_queue.size() > 0 && !(in_refresh() && read_beat_index == 0)) begin
-      // A gap before beat 0 is drawn only while the read stays in its window
-      if (read_beat_index == 0 && cycle >= read_queue[0].due && (next_random(random_state) % 100) < gap_percent &&
+    if (hold_begun && hold_cycles > 0 && cycle == hold_from + hold_cycles) begin
+      hold_backlog   = beats_due();
+      hold_reads     = (hold_backlog + 1) / 2;
+      hold_caught_up = hold_backlog == 0 ? cycle : 0;
+    end
+
+    // Read beats in request order, each against a read-beat credit
+    if (read_queue.size() > 0 && !in_hold()) begin
+      if (read_beat_index == 0 && cycle >= read_queue[0].due && !read_queue[0].stale &&
+          (next_random(random_state) % 100) < gap_percent &&
           cycle + 2 <= read_queue[0].requested + latency_min + latency_spread) begin
         read_queue[0].due = cycle + 1;
       end
-      if (read_beat_index == 0 && cycle >= read_queue[0].due) begin
-        if (!read_queue[0].stale) begin
-          check_latency(read_queue[0]);
+      if (read_beat_index == 1 || cycle >= read_queue[0].due) begin
+        if (read_queue[0].stale) begin
+          if (link_up) begin
+            stale_beats++;
+            report_error("beat of a read issued before the core reset after ch_link_up rose");
+          end else begin
+            late_sent++;
+          end
+          send_beat(read_beat_index == 0 ? mem[read_queue[0].addr][255:0] : mem[read_queue[0].addr][511:256]);
+          read_beat_index = 1 - read_beat_index;
+          if (read_beat_index == 0) begin
+            void'(read_queue.pop_front());
+          end
         end else if (link_up) begin
-          stale_beats++;
-          report_error("beat of a read issued before the core reset arrives after ch_link_up rose");
+          if (usable_credits() == 0 && !(breach_armed && credit_ready.size() == 0)) begin
+            credit_waits++;
+          end else if (skip_percent > 0 && (next_random(random_state) % 100) < skip_percent) begin
+            skipped_beats++;
+          end else begin
+            if (usable_credits() > 0) begin
+              void'(credit_ready.pop_front());
+            end else begin
+              breach_armed = 1'b0;
+              breach_beats++;
+              breach_cycle = cycle;
+            end
+            if (read_beat_index == 0) begin
+              note_latency(read_queue[0]);
+            end
+            send_beat(read_beat_index == 0 ? mem[read_queue[0].addr][255:0] : mem[read_queue[0].addr][511:256]);
+            if (hold_backlog > 0) begin
+              hold_backlog--;
+              if (hold_backlog == 0) begin
+                hold_caught_up = cycle;
+              end
+            end
+            read_beat_index = 1 - read_beat_index;
+            if (read_beat_index == 0) begin
+              req_returns_pending++;
+              void'(read_queue.pop_front());
+            end
+          end
         end
-        rd_valid        <= 1'b1;
-        rd_data         <= mem[read_queue[0].addr][255:0];
-        read_beat_index = 1;
-        beats_sent++;
-      end else if (read_beat_index == 1) begin
-        rd_valid        <= 1'b1;
-        rd_data         <= mem[read_queue[0].addr][511:256];
-        read_beat_index = 0;
-        beats_sent++;
-        if (refresh_cycles > 0 && read_queue[0].due == refresh_start + refresh_cycles) begin
-          refresh_last_beat = cycle;
-        end
-        if (!read_queue[0].stale && link_up) begin
-          req_returns_pending++;
-        end
-        void'(read_queue.pop_front());
       end
+    end else if (read_queue.size() == 0 && stray_armed && link_up && usable_credits() > 0) begin
+      // A beat against a credit with no read outstanding
+      void'(credit_ready.pop_front());
+      stray_beats++;
+      stray_armed = 1'b0;
+      send_beat({8{32'h57A7_57A7}});
     end
 
     // Credit returns, one pulse of each kind a cycle, with random gaps
