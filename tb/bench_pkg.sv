@@ -137,6 +137,10 @@ package bench_pkg;
   int unsigned port_monitors;
   tile_event_t tile_events [$];
 
+  // Stream words and refill beats that reached each tile's ports
+  int unsigned stream_words [TILES];
+  int unsigned refill_beats [TILES];
+
   function automatic void add_tile_event(input tile_event_kind_t kind, input int tile, input realtime at);
     tile_events.push_back('{kind: kind, tile: tile, at: at});
   endfunction

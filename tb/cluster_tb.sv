@@ -36,7 +36,7 @@ module cluster_tb;
   localparam int WRITE_RETURN     = 40;
 
   // Lone nonzeros at 238 to 250 cycles, bound by the header chain of each block
-  localparam int SLOW_LOW_DENSITY_LEAST = 1308;
+  localparam int SLOW_LOW_DENSITY_LEAST = 1306;
 
   // Request credits held back after each header read in refill_stall
   localparam int STALL_CYCLES = 300;
@@ -44,7 +44,7 @@ module cluster_tb;
   // A shorter hold, and the cycles by which the tiles must leave block s-1
   // before header s+1 lands at equal latencies, from refill_stall
   localparam int STALL_SHORT_CYCLES = 200;
-  localparam int TOKEN_MARGIN       = 26;
+  localparam int TOKEN_MARGIN       = 27;
 
   // Held slots of one lone-nonzero group change, three for each of 128 rows
   localparam int LONE_DRAIN_HOLDS = 384;
@@ -67,6 +67,7 @@ module cluster_tb;
   logic         ch_req_credit;
   logic         ch_rd_valid;
   logic [255:0] ch_rd_data;
+  logic         ch_rd_credit;
   logic         ch_wr_valid;
   logic [255:0] ch_wr_data;
   logic         ch_wr_credit;
@@ -92,6 +93,7 @@ module cluster_tb;
     .ch_req_credit  (ch_req_credit),
     .ch_rd_valid    (ch_rd_valid),
     .ch_rd_data     (ch_rd_data),
+    .ch_rd_credit   (ch_rd_credit),
     .ch_wr_valid    (ch_wr_valid),
     .ch_wr_data     (ch_wr_data),
     .ch_wr_credit   (ch_wr_credit),
@@ -116,6 +118,7 @@ module cluster_tb;
     .req_credit (ch_req_credit),
     .rd_valid   (ch_rd_valid),
     .rd_data    (ch_rd_data),
+    .rd_credit  (ch_rd_credit),
     .wr_valid   (ch_wr_valid),
     .wr_data    (ch_wr_data),
     .wr_credit  (ch_wr_credit)
@@ -157,8 +160,30 @@ module cluster_tb;
   int unsigned  rate_cycles;
   int unsigned  rate_full;
   string        cases_dir;
-  bit           channel_error_expected;
   int unsigned  withhold_cycles;
+  logic [5:0]   mask_override;
+
+  // Cases of the run in progress, and how each job is driven
+  typedef enum int {
+    MODE_PLAIN,
+    MODE_BASELINE,
+    MODE_HOLD,
+    MODE_TIMED,
+    MODE_HELD_READ,
+    MODE_IN_FLIGHT,
+    MODE_LINK_DROP,
+    MODE_BREACH,
+    MODE_STRAY,
+    MODE_CLEAN
+  } job_mode_t;
+
+  string        cases [$];
+  logic [5:0]   case_masks [$];
+  job_mode_t    case_modes [$];
+  job_mode_t    job_mode;
+  int unsigned  hold_length;
+  longint       job_limit_cycles;
+  bit           job_ended;
 
   // Case data
   string        case_name;
@@ -223,8 +248,12 @@ module cluster_tb;
     requests_at_start = 0;
     figure            = 0;
     cases_dir         = "tests/cases/";
-    channel_error_expected = 1'b0;
     withhold_cycles   = STALL_CYCLES;
+    mask_override     = '0;
+    job_mode          = MODE_PLAIN;
+    hold_length       = 0;
+    job_limit_cycles  = 0;
+    job_ended         = 1'b0;
   end
 
   // ==========================================================================
@@ -309,7 +338,7 @@ module cluster_tb;
       core_reset_cycles = 0;
     end
     if (checks_on) begin
-      if ($isunknown({ch_req_valid, ch_wr_valid, ch_link_up})) begin
+      if ($isunknown({ch_req_valid, ch_wr_valid, ch_link_up, ch_rd_credit})) begin
         fail("unknown value on a channel control output");
       end
       if (core_reset_cycles > 6 && ch_link_up !== 1'b0) begin
@@ -420,6 +449,15 @@ module cluster_tb;
       finish_run();
     end
 
+    // Another tile mask for the same image, with the nonzeros of its tiles
+    if (mask_override != '0) begin
+      tile_mask = mask_override;
+      nnz_total = 0;
+      for (int t = 0; t < TILES; t++) begin
+        nnz_total += tile_mask[t] ? nnz_tile[t] : 0;
+      end
+    end
+
     words = count_words({directory, "mem.hex"});
     if (words == 0 || words > MEM_BURSTS) begin
       fail($sformatf("%smem.hex is missing or too long (%0d words)", directory, words));
@@ -491,7 +529,7 @@ module cluster_tb;
     bit          error;
     bit          answered;
     status = '0;
-    while (status[1] !== 1'b1) begin
+    while (status[1] !== 1'b1 && (job_limit_cycles == 0 || core_cycle < start_cycle + job_limit_cycles)) begin
       while (poll_pause) begin
         @(posedge ring_clk);
       end
@@ -501,6 +539,13 @@ module cluster_tb;
       end
     end
     done_cycle = core_cycle;
+    job_ended  = status[1] === 1'b1;
+    if (!job_ended) begin
+      fail($sformatf("job still busy %0d cycles after its start, limit %0d: STATUS 0x%08h, %0d reads outstanding, %0d beats due in the controller, %0d read-beat credits held",
+                     core_cycle - start_cycle, job_limit_cycles, status, u_channel.reads_outstanding(),
+                     u_channel.beats_due(), u_channel.credit_ready.size()));
+      return;
+    end
     job_active = 1'b0;
     if (status !== 32'h0000_0006) begin
       fail($sformatf("STATUS 0x%08h at job end", status));
@@ -573,7 +618,7 @@ module cluster_tb;
     u_ring.read_register(REG_READ_BEATS, read_beats, 1'b0);
     u_ring.read_register(REG_JOB_CYCLES, job_cycles, 1'b0);
     u_ring.read_register(REG_CH_ERRORS, ch_errors, 1'b0);
-    if (ch_errors !== 32'h0 && !channel_error_expected) begin
+    if (ch_errors !== 32'h0) begin
       fail($sformatf("CH_ERRORS 0x%08h after a job on a controller that keeps the rules", ch_errors));
     end
 
@@ -630,8 +675,10 @@ module cluster_tb;
              case_name, figure, job_cycles > 0 ? 1000.0 * real'(nnz_total) / real'(job_cycles) : 0.0,
              counted_share / real'($countones(tile_mask)), job_cycles, read_beats,
              nnz_total > 0 ? real'(read_beats) / real'(nnz_total) : 0.0);
-    $display("case %s: reads in flight at most %0d, latency %0d to %0d cycles", case_name,
-             u_channel.max_reads_outstanding, u_channel.min_latency_seen, u_channel.max_latency_seen);
+    $display("case %s: reads in flight at most %0d, latency %0d to %0d cycles, mean %0.1f; at most %0d read-beat credits held, a due beat waited for a credit in %0d cycles",
+             case_name, u_channel.max_reads_outstanding, u_channel.min_latency_seen, u_channel.max_latency_seen,
+             u_channel.latency_count > 0 ? real'(u_channel.latency_sum) / real'(u_channel.latency_count) : 0.0,
+             u_channel.most_credits_held, u_channel.credit_waits);
   endtask
 
   // ==========================================================================
@@ -1071,16 +1118,40 @@ module cluster_tb;
     if (test_name == "partial_load") begin
       busy_writes();
     end
+    if (job_mode inside {MODE_IN_FLIGHT, MODE_LINK_DROP, MODE_BREACH}) begin
+      disturb_job(name);
+      return;
+    end
+    case (job_mode)
+      MODE_HOLD:  job_limit_cycles = longint'(plain_cycles[plain_key(name)]) + hold_length +
+                                     2 * u_channel.req_credits + POLL_MARGIN;
+      MODE_TIMED: job_limit_cycles = job_limit();
+      MODE_HELD_READ: begin
+        job_limit_cycles = job_limit() + HELD_READ_CYCLES;
+        u_channel.set_hold(0, HELD_READ, HELD_READ_CYCLES);
+      end
+      default:    job_limit_cycles = 0;
+    endcase
     fork
       wait_done();
       if (test_name == "ring_reset") begin
         ring_reset_during_job();
       end
+      if (job_mode == MODE_HOLD) begin
+        start_hold(hold_length);
+      end
     join
     $display("FIGURE window_end_ns %0d", longint'($time));
+    if (!job_ended) begin
+      job_limit_cycles = 0;
+      core_reset_pulse({"after a hung ", name});
+      return;
+    end
     check_memory();
     check_counters();
     check_tile_figures();
+    report_job(name);
+    job_limit_cycles = 0;
   endtask
 
   task automatic require_figure(input int unsigned least);
@@ -1253,54 +1324,66 @@ module cluster_tb;
   endtask
 
   // ==========================================================================
-  // Channel error: reads of one tile back to back against the latency rules
+  // Controller timings that the read-beat credits must absorb
   // ==========================================================================
-  task automatic channel_error_run();
-    logic [31:0] status;
-    logic [31:0] errors_read;
-    bit          error;
-    bit          answered;
-    int unsigned polls;
-    int          first_tile;
-    load_case("stream_burst");
-    first_tile = -1;
-    for (int t = TILES - 1; t >= 0; t--) begin
-      if (tile_mask[t]) begin
-        first_tile = t;
+  localparam int HOLD_DELAY     = 3000;
+  localparam int SPREAD_MAX     = 400;
+  localparam int SKIP_PERCENT   = 50;
+  localparam int SLOW_REACTION  = 12;
+  localparam int LAND_BEATS     = 16;
+  localparam int ASSUMED_MAX    = LATENCY_MIN + LATENCY_SPREAD;
+  localparam int JOB_TAIL       = 3000;
+  localparam int POLL_MARGIN    = 200;
+  localparam int LANDING_WANTED = 8;
+  localparam int DROP_HOLD      = 300;
+  localparam int BREACH_HOLD    = 500;
+
+  // One read of tile 0 held, so that the reads behind it come back to back
+  localparam int HELD_READ        = 30;
+  localparam int HELD_READ_CYCLES = 60;
+
+  // Job cycles of each image without a hold, kept for the hold runs of the
+  // same simulation
+  int unsigned plain_cycles [string];
+  int unsigned plain_figure [string];
+
+  function automatic string plain_key(input string name);
+    return $sformatf("%s/%02h/%0d", name, tile_mask, u_channel.reaction);
+  endfunction
+
+  // Hang limit of a job: twice the busiest tile's walker time and the start
+  // and drain, slowed as the request credits' read rate falls with the
+  // longest latency and as beats are skipped
+  function automatic longint job_limit();
+    longint busiest;
+    longint limit;
+    int     latency_max;
+    busiest     = 0;
+    latency_max = u_channel.latency_min + u_channel.latency_spread;
+    for (int t = 0; t < TILES; t++) begin
+      if (tile_mask[t] && nnz_tile[t] > busiest) begin
+        busiest = nnz_tile[t];
       end
     end
-    u_channel.set_hold(30, 60);
-    channel_error_expected = 1'b1;
-    program_job();
-    start_job();
-    phase  = "channel error";
-    status = '0;
-    polls  = 0;
-    while (status[3] !== 1'b1 && status[1] !== 1'b1 && polls < 400) begin
-      u_ring.access(1'b0, REG_STATUS, '0, EXPECT_OK, 1'b0, '0, 1'b0, status, error, answered);
-      polls++;
+    limit = 2 * (busiest * (16 / lanes) + JOB_TAIL);
+    if (latency_max > ASSUMED_MAX) begin
+      limit = limit * (latency_max + 5) / (ASSUMED_MAX + 5);
     end
-    u_ring.read_register(REG_CH_ERRORS, errors_read, 1'b0);
-    $display("channel error: STATUS 0x%08h, CH_ERRORS 0x%08h after %0d polls, %0d latency rules broken by the model",
-             status, errors_read, polls, u_channel.rule_breaks);
-    if (u_channel.rule_breaks == 0) begin
-      fail("the fault mode of the channel model kept the latency rules");
-    end
-    if (status[3] !== 1'b1) begin
-      fail("STATUS.ch_error not set by a stream queue overflow");
-    end
-    if (first_tile < 0 || errors_read[8 + first_tile] !== 1'b1) begin
-      fail($sformatf("CH_ERRORS 0x%08h lacks the overflow bit of tile %0d", errors_read, first_tile));
-    end
+    return limit * 100 / (100 - u_channel.skip_percent) + 2 * u_channel.req_credits;
+  endfunction
 
-    // A core reset clears the flags, and a job started at once is exact
+  // Core reset of 20 cycles, then the state that a clean start needs, read
+  // as soon as the ring side sees the reset end
+  task automatic core_reset_pulse(input string label);
+    logic [31:0] status;
     #(core_period_ns * 0.37);
-    phase      = "core reset after a channel error";
+    phase      = {"core reset ", label};
     core_rst_n = 1'b0;
     core_cycles(20);
     job_active = 1'b0;
-    u_channel.set_hold(0, 0);
-    channel_error_expected = 1'b0;
+    u_channel.set_hold(0, 0, 0);
+    u_channel.breach_armed = 1'b0;
+    u_channel.stray_armed  = 1'b0;
     #(core_period_ns * 0.52);
     core_rst_n = 1'b1;
     #(ring_side_lag());
@@ -1309,213 +1392,212 @@ module cluster_tb;
     if (status[3:0] & 4'b1011) begin
       fail($sformatf("STATUS 0x%08h after the core reset", status));
     end
-    phase = "job after a channel error";
-    run_case("small");
+    phase = {"after ", label};
+  endtask
+
+  // Hold of every answer from HOLD_DELAY cycles after the start
+  task automatic start_hold(input int unsigned cycles);
+    while (core_cycle < start_cycle + HOLD_DELAY && job_active) begin
+      @(posedge core_clk);
+    end
+    u_channel.set_hold(u_channel.cycle + 1, 0, cycles);
   endtask
 
   // ==========================================================================
-  // Refresh: reads held, then answered back to back
+  // Job results by mode
   // ==========================================================================
-  localparam int REFRESH_CYCLES = 500;
-  localparam int REFRESH_DELAY  = 3000;
-  localparam int REFRESH_WAIT   = 4000;
-  localparam int REFRESH_LIMIT  = 60000;
+  // A hold of H cycles: the cluster goes on issuing reads until its C request
+  // credits are in use, so at most 2C beats wait when the hold ends, and they
+  // follow at one beat a cycle. Every later beat, credit and request moves by
+  // at most H + 2C cycles, and so does the job's end.
+  task automatic report_job(input string name);
+    string       key;
+    longint      lost;
+    int unsigned bound;
+    int unsigned caught_up;
+    logic [31:0] status;
+    logic [31:0] errors_read;
+    key = plain_key(name);
+    case (job_mode)
+      MODE_BASELINE: begin
+        plain_cycles[key] = job_cycles;
+        plain_figure[key] = figure;
+      end
+      MODE_HOLD: begin
+        bound     = hold_length + 2 * u_channel.req_credits;
+        lost      = longint'(job_cycles) - longint'(plain_cycles[key]);
+        caught_up = u_channel.hold_caught_up > u_channel.hold_from + hold_length ?
+                    u_channel.hold_caught_up - u_channel.hold_from - hold_length : 0;
+        $display("%s %s mask %06b: hold of %0d cycles from job cycle %0d, %0d reads held, caught up %0d cycles after the hold, reaction %0d cycles",
+                 test_name, name, tile_mask, hold_length, HOLD_DELAY, u_channel.hold_reads, caught_up,
+                 u_channel.reaction);
+        $display("%s %s mask %06b: JOB_CYCLES %0d against %0d without the hold, %0d cycles lost, bound H + 2C = %0d; nonzeros_per_kcycle %0d against %0d",
+                 test_name, name, tile_mask, job_cycles, plain_cycles[key], lost, bound, figure, plain_figure[key]);
+        if (u_channel.hold_reads == 0) begin
+          fail("the hold caught no read");
+        end
+        if (lost > longint'(bound)) begin
+          fail($sformatf("a hold of %0d cycles cost %0d cycles, more than H + 2C = %0d", hold_length, lost, bound));
+        end
+        u_channel.set_hold(0, 0, 0);
+      end
+      MODE_TIMED, MODE_HELD_READ: begin
+        if (job_mode == MODE_HELD_READ) begin
+          $display("%s %s: read %0d held %0d cycles, %0d reads answered back to back behind it", test_name, name,
+                   HELD_READ, HELD_READ_CYCLES, u_channel.hold_reads);
+          if (u_channel.hold_reads == 0) begin
+            fail("the held read kept no read behind it");
+          end
+          u_channel.set_hold(0, 0, 0);
+        end
+        $display("%s %s mask %06b: nonzeros_per_kcycle %0d, JOB_CYCLES %0d within %0d, latency %0d to %0d cycles, mean %0.1f, reaction %0d cycles, %0d of %0d beat cycles skipped",
+                 test_name, name, tile_mask, figure, job_cycles, job_limit_cycles, u_channel.min_latency_seen,
+                 u_channel.max_latency_seen,
+                 u_channel.latency_count > 0 ? real'(u_channel.latency_sum) / real'(u_channel.latency_count) : 0.0,
+                 u_channel.reaction, u_channel.skipped_beats, u_channel.skipped_beats + u_channel.beats_sent -
+                 beats_at_start);
+      end
 
-  int          burst_tile [0:MEM_BURSTS-1];
-  logic [27:0] read_order [$];
-  bit          refresh_watch;
-  bit          refresh_track;
-  int unsigned refresh_words [0:TILES-1];
-  int unsigned refresh_drops [0:TILES-1];
-  int unsigned refresh_peak [0:TILES-1];
-
-  int unsigned refresh_delay;
-
-  // Another refresh time for a trial with +refresh_delay
-  initial begin
-    refresh_watch = 1'b0;
-    refresh_track = 1'b0;
-    refresh_delay = REFRESH_DELAY;
-    void'($value$plusargs("refresh_delay=%d", refresh_delay));
-  end
-
-  // Tile of every tensor burst of the loaded case, -1 for other bursts
-  task automatic map_segments();
-    logic [511:0] header;
-    int unsigned  first;
-    int unsigned  length;
-    for (int i = 0; i < MEM_BURSTS; i++) begin
-      burst_tile[i] = -1;
-    end
-    for (int unsigned s = 0; s < num_groups * num_blocks; s++) begin
-      header = u_channel.mem[32'(tensor_base) + s];
-      for (int t = 0; t < TILES; t++) begin
-        first  = header[32 * header_segment_address(t) +: 28];
-        length = header[32 * header_segment_bursts(t) +: 16];
-        for (int unsigned b = first; b < first + length && b < MEM_BURSTS; b++) begin
-          burst_tile[b] = t;
+      // A beat against a credit after the job's last read
+      MODE_STRAY: begin
+        phase                 = "stray beat";
+        u_channel.stray_armed = 1'b1;
+        core_cycles(4 * LAND_BEATS);
+        u_ring.read_register(REG_CH_ERRORS, errors_read, 1'b0);
+        u_ring.read_register(REG_STATUS, status, 1'b0);
+        $display("%s: %0d stray beat against a credit after the job, STATUS 0x%08h, CH_ERRORS 0x%08h", test_name,
+                 u_channel.stray_beats, status, errors_read);
+        if (u_channel.stray_beats != 1) begin
+          fail("the controller model sent no stray beat");
+        end
+        if (errors_read !== 32'h1 || status[3] !== 1'b1) begin
+          fail($sformatf("CH_ERRORS 0x%08h and STATUS 0x%08h after a stray beat, bit 0 alone and ch_error expected",
+                         errors_read, status));
+        end
+        core_reset_pulse("after a stray beat");
+      end
+      MODE_CLEAN: begin
+        if (u_channel.stale_beats != 0) begin
+          fail($sformatf("%0d beats of reads from before the reset arrived after ch_link_up rose",
+                         u_channel.stale_beats));
         end
       end
-    end
+      default: ;
+    endcase
   endtask
 
-  // Stream queue of each tile as the pins show it: four words a tensor beat
-  // in, one word a cycle out, sixteen words held at most. Its pipeline lies
-  // outside the count, so a drop it finds is an estimate.
-  always @(posedge core_clk) begin
-    logic [27:0] address;
-    if (!ch_link_up || !refresh_track) begin
-      read_order.delete();
-    end else begin
-      if (ch_req_valid && !ch_req_write) begin
-        read_order.push_back(ch_req_addr);
-      end
-      for (int t = 0; t < TILES; t++) begin
-        if (refresh_words[t] > 0) begin
-          refresh_words[t]--;
-        end
-      end
-      if (ch_rd_valid && read_order.size() > 0) begin
-        address = read_order[0];
-        if (refresh_watch && burst_tile[address] >= 0) begin
-          if (refresh_words[burst_tile[address]] + 4 > 16) begin
-            refresh_drops[burst_tile[address]]++;
-          end else begin
-            refresh_words[burst_tile[address]] += 4;
-          end
-          if (refresh_words[burst_tile[address]] > refresh_peak[burst_tile[address]]) begin
-            refresh_peak[burst_tile[address]] = refresh_words[burst_tile[address]];
-          end
-        end
-        if (u_channel.read_beat_index == 0) begin
-          void'(read_order.pop_front());
-        end
-      end
-    end
-  end
-
-  // A refresh in mid-job holds every read for REFRESH_CYCLES, and the
-  // controller then answers the held reads in request order at the channel
-  // rate, against the 12-cycle rule. The host sees STATUS and CH_ERRORS.
-  task automatic refresh_run(input string name, input logic [5:0] mask, input bit drop_expected);
+  // ==========================================================================
+  // Jobs cut by a core reset or a protocol breach
+  // ==========================================================================
+  // Each starts with a hold, so that its catch-up brings beats back to back.
+  // reset_in_flight resets once the controller holds beats that it has no
+  // credit for while the cluster has not granted again the entries of at
+  // least 8 beats sent to it, 5 at full load. link_drop resets after beats on 8 cycles in a
+  // row with 32 more due, and the controller then returns the reads that it
+  // had sent to the DRAM while the link is low, with request and write-beat
+  // credit pulses, none of which may count. credit_breach sends one beat when
+  // it holds no credit, which lone nonzeros at two tiles bring about because
+  // their beats leave the landing queue slower than they arrive.
+  task automatic disturb_job(input string name);
+    longint      limit;
+    bit          caught;
+    int unsigned landing;
+    int unsigned waiting;
+    int unsigned most_landing;
+    int unsigned wanted;
     logic [31:0] status;
     logic [31:0] errors_read;
     bit          error;
     bit          answered;
-    bit          ended;
-    int unsigned drops;
-    longint      limit;
-    longint      refresh_at;
-    logic [5:0]  drop_tiles;
-    load_case(name);
-    map_segments();
-    if (mask != 6'h0) begin
-      tile_mask = mask;
-    end
-    for (int t = 0; t < TILES; t++) begin
-      refresh_words[t] = 0;
-      refresh_drops[t] = 0;
-      refresh_peak[t]  = 0;
-    end
-    program_job();
-    refresh_track = 1'b1;
-    start_job();
-    phase = {"refresh ", name};
-    while (core_cycle < start_cycle + refresh_delay) begin
+    phase = $sformatf("%s %s", test_name, name);
+    u_channel.late_beats = job_mode == MODE_LINK_DROP;
+    start_hold(job_mode == MODE_LINK_DROP ? DROP_HOLD : BREACH_HOLD);
+    while (!u_channel.hold_begun || u_channel.in_hold()) begin
       @(posedge core_clk);
     end
-    refresh_at = core_cycle;
-    u_channel.set_refresh(u_channel.cycle + 1, REFRESH_CYCLES);
-    refresh_watch = 1'b1;
 
-    // Poll as a host does, until the job ends or the wait runs out
-    status = '0;
-    limit  = start_cycle + REFRESH_LIMIT;
-    while (status[1] !== 1'b1 && core_cycle < limit) begin
-      u_ring.access(1'b0, REG_STATUS, '0, EXPECT_OK, 1'b0, '0, 1'b0, status, error, answered);
-      if (core_cycle > refresh_at + REFRESH_CYCLES && status[3] === 1'b1 && limit > core_cycle + REFRESH_WAIT) begin
-        limit = core_cycle + REFRESH_WAIT;
+    limit   = core_cycle + 4 * 2 * u_channel.req_credits;
+    caught  = 1'b0;
+    landing      = 0;
+    waiting      = 0;
+    most_landing = 0;
+
+    // Full-load beats leave the landing queue as they arrive, so the catch-up
+    // keeps only the credit loop's D + 4 entries ungranted, five at D = 1
+    wanted = name == "full_load" ? u_channel.reaction + 4 : LANDING_WANTED;
+    if (job_mode == MODE_BREACH) begin
+      u_channel.breach_armed = 1'b1;
+      status                 = '0;
+      while (status[3] !== 1'b1 && core_cycle < limit) begin
+        u_ring.access(1'b0, REG_STATUS, '0, EXPECT_OK, 1'b0, '0, 1'b0, status, error, answered);
       end
-    end
-    ended         = status[1] === 1'b1;
-    refresh_watch = 1'b0;
-    refresh_track = 1'b0;
-    done_cycle    = core_cycle;
-    u_ring.read_register(REG_CH_ERRORS, errors_read, 1'b0);
-    drops      = 0;
-    drop_tiles = '0;
-    for (int t = 0; t < TILES; t++) begin
-      drops += refresh_drops[t];
-      drop_tiles[t] = refresh_drops[t] > 0;
-      if (tile_mask[t]) begin
-        $display("refresh %s: tile %0d stream queue peak %0d words, %0d beats into a full queue by the pin timing, CH_ERRORS bit %0d",
-                 name, t, refresh_peak[t], refresh_drops[t], errors_read[8 + t]);
+      u_ring.read_register(REG_CH_ERRORS, errors_read, 1'b0);
+      $display("%s %s mask %06b: %0d beat without a credit %0d cycles after the hold, STATUS 0x%08h, CH_ERRORS 0x%08h",
+               test_name, name, tile_mask, u_channel.breach_beats,
+               u_channel.breach_cycle - u_channel.hold_from - BREACH_HOLD, status, errors_read);
+      if (u_channel.breach_beats != 1) begin
+        fail("the controller model found no cycle in which it held no credit");
       end
-    end
-    $display("refresh %s: %0d reads held %0d cycles from job cycle %0d, answered back to back until job cycle %0d, latency up to %0d cycles",
-             name, u_channel.refresh_held, REFRESH_CYCLES, refresh_at - start_cycle,
-             longint'(u_channel.refresh_last_beat) - longint'(u_channel.cycle) + core_cycle - start_cycle,
-             u_channel.max_latency_seen);
-    if (ended) begin
-      $display("refresh %s: STATUS 0x%08h, CH_ERRORS 0x%08h, job ended after %0d cycles", name, status, errors_read,
-               core_cycle - start_cycle);
+      if (status[3] !== 1'b1) begin
+        fail("STATUS.ch_error not set by a beat without a read-beat credit");
+      end
+      if (errors_read[2] !== 1'b1) begin
+        fail($sformatf("CH_ERRORS 0x%08h lacks bit 2 after a beat without a read-beat credit", errors_read));
+      end
     end else begin
-      $display("refresh %s: STATUS 0x%08h, CH_ERRORS 0x%08h, job still busy after %0d cycles", name, status,
-               errors_read, core_cycle - start_cycle);
-    end
-
-    // What the specification promises of a dropped beat
-    if (u_channel.rule_breaks == 0) begin
-      fail("the refresh kept the latency rules");
-    end
-    if (drop_expected && errors_read[13:8] == 6'h0) begin
-      fail("no stream queue overflow after a refresh with lone nonzeros at two tiles");
-    end
-    if (errors_read[13:8] != 6'h0 && status[3] !== 1'b1) begin
-      fail("CH_ERRORS set without STATUS.ch_error");
-    end
-    if ((errors_read[13:8] & ~tile_mask) != 6'h0) begin
-      fail($sformatf("CH_ERRORS 0x%08h names a tile outside the mask", errors_read));
-    end
-    if (errors_read[13:8] != drop_tiles) begin
-      $display("note: the pin estimate puts beats into a full queue in tiles %06b, CH_ERRORS in %06b",
-               drop_tiles, errors_read[13:8]);
-    end
-    if (errors_read == 32'h0) begin
-      u_channel.set_refresh(0, 0);
-      if (!ended) begin
-        fail("job did not end after a refresh with no channel error");
-      end else begin
-        job_active = 1'b0;
-        check_memory();
-        check_counters();
+      while (!caught && core_cycle < limit) begin
+        @(posedge core_clk);
+        #0.01;
+        landing = u_channel.beats_landing();
+        waiting = u_channel.beats_due();
+        if (job_mode == MODE_IN_FLIGHT) begin
+          if (waiting > u_channel.usable_credits() && landing > most_landing) begin
+            most_landing = landing;
+          end
+          caught = landing >= wanted && waiting > u_channel.usable_credits();
+        end else begin
+          caught = u_channel.beat_run >= 8 && waiting >= 2 * LAND_BEATS;
+        end
       end
-      return;
+      if (!caught) begin
+        fail(job_mode == MODE_IN_FLIGHT ?
+             $sformatf("the catch-up never left %0d beats ungranted while beats waited for credits, %0d at most",
+                       wanted, most_landing) :
+             "no run of 8 beats with 32 more due in the catch-up of a hold");
+      end
+      $display("%s %s mask %06b: core reset with %0d beats due in the controller, %0d usable credits, %0d beats sent and not granted again, %0d reads outstanding",
+               test_name, name, tile_mask, waiting, u_channel.usable_credits(), landing, u_channel.reads_outstanding());
     end
+    core_reset_pulse({test_name, " ", name});
 
-    // The host resets the core after a channel error, then starts again
-    #(core_period_ns * 0.37);
-    phase      = {"core reset after a refresh ", name};
-    core_rst_n = 1'b0;
-    core_cycles(20);
-    job_active = 1'b0;
-    u_channel.set_refresh(0, 0);
-    #(core_period_ns * 0.52);
-    core_rst_n = 1'b1;
-    #(ring_side_lag());
-    wait_link();
-    u_ring.check_register(REG_CH_ERRORS, 32'h0, 1'b0);
-    u_ring.check_register(REG_STATUS, STATUS_IDLE, 1'b0);
-    phase = {"job after a refresh ", name};
-    run_case("small");
+    if (job_mode == MODE_LINK_DROP) begin
+      wait_link();
+      u_channel.late_beats = 1'b0;
+      u_ring.check_register(REG_CH_ERRORS, 32'h0, 1'b0);
+      $display("%s %s mask %06b: ch_link_up fell after beats on %0d cycles in a row, with %0d reads and %0d beats due; %0d beats sent while the link was low",
+               test_name, name, tile_mask, u_channel.fall_beat_run, u_channel.dropped_reads,
+               u_channel.dropped_beats, u_channel.late_sent);
+      if (u_channel.fall_beat_run == 0) begin
+        fail("no beat in the cycle before ch_link_up fell");
+      end
+      if (u_channel.late_sent == 0) begin
+        fail("no beat sent while ch_link_up was low");
+      end
+    end
+  endtask
+
+  // Cases of a run, with their tile mask and mode
+  task automatic add_case(input string name, input logic [5:0] mask, input job_mode_t mode);
+    cases.push_back(name);
+    case_masks.push_back(mask);
+    case_modes.push_back(mode);
   endtask
 
   // ==========================================================================
   // Runs
   // ==========================================================================
   task automatic run_test();
-    string cases [$];
-    bit    traffic;
+    bit traffic;
     phase = test_name;
     u_channel.configure(seed, test_name == "random" ? 20 : 3);
     u_ring.configure(seed, test_name == "random" ? 70 : test_name == "ring_reset" ? 50 : 100);
@@ -1524,11 +1606,22 @@ module cluster_tb;
     end else begin
       set_channel(LATENCY_MIN, LATENCY_SPREAD, REQ_CREDITS, 1);
     end
+    u_channel.set_beats(1, 0);
+    mask_override = '0;
 
+    // Random runs draw the controller's reaction to a credit and skip beats
+    if (test_name == "random") begin
+      u_channel.set_beats(1 + next_random(random_state) % SLOW_REACTION, 10);
+    end
+
+    case_masks.delete();
+    case_modes.delete();
     case (test_name)
       "full_load", "slow_channel": cases = '{"full_load"};
       "partial_load":  cases = '{"partial_load"};
-      "idle", "core_reset", "channel_error": cases.delete();
+      "idle", "core_reset": cases.delete();
+      "refresh_500", "refresh_1000", "latency_spread", "beat_delay", "reset_in_flight", "link_drop",
+      "credit_breach": cases.delete();
       "ring_reset":    cases = '{"small"};
       "refill":        cases = '{"refill"};
       "apart_blocks":  cases = '{"apart_blocks", "empty_slices", "odd_blocks"};
@@ -1544,16 +1637,58 @@ module cluster_tb;
       "group_change":  cases = '{"group_change"};
       "small_blocks":  cases = '{"small_blocks_90", "small_blocks_140"};
       "low_density_groups": cases = '{"low_density_groups"};
-      "refresh":       cases.delete();
       default: begin
         fail({"unknown test ", test_name});
         finish_run();
       end
     endcase
 
-    traffic = test_name != "full_load" && test_name != "slow_channel" && test_name != "refill" &&
-              test_name != "low_density" && test_name != "small_blocks" && test_name != "low_density_slow" &&
-              test_name != "refill_stall";
+    // Holds of every answer, each after the same image without one
+    if (test_name == "refresh_500" || test_name == "refresh_1000") begin
+      hold_length = test_name == "refresh_500" ? 500 : 1000;
+      u_channel.set_beats(test_name == "refresh_500" ? 1 : SLOW_REACTION, 0);
+      add_case("full_load", 6'h0, MODE_BASELINE);
+      add_case("full_load", 6'h0, MODE_HOLD);
+      add_case("partial_load", 6'h0, MODE_BASELINE);
+      add_case("partial_load", 6'h0, MODE_HOLD);
+      add_case("low_density", 6'h03, MODE_BASELINE);
+      add_case("low_density", 6'h03, MODE_HOLD);
+    end
+
+    // Each read's latency drawn from 150 to 400 cycles and answered in
+    // order, or beats skipped at random at the slowest reaction to a credit
+    // that keeps the channel rate
+    if (test_name == "latency_spread" || test_name == "beat_delay") begin
+      if (test_name == "latency_spread") begin
+        set_channel(LATENCY_MIN, SPREAD_MAX - LATENCY_MIN, REQ_CREDITS, 1);
+      end else begin
+        u_channel.set_beats(SLOW_REACTION, SKIP_PERCENT);
+      end
+      add_case("full_load", 6'h0, MODE_TIMED);
+      add_case("partial_load", 6'h0, MODE_TIMED);
+      add_case("low_density", 6'h03, MODE_TIMED);
+      if (test_name == "latency_spread") begin
+        add_case("stream_burst", 6'h0, MODE_HELD_READ);
+      end
+    end
+
+    // Core resets with beats in flight, each followed by a short job
+    if (test_name == "reset_in_flight" || test_name == "link_drop") begin
+      add_case("full_load", 6'h0, test_name == "link_drop" ? MODE_LINK_DROP : MODE_IN_FLIGHT);
+      add_case("small", 6'h0, MODE_CLEAN);
+      add_case("low_density", 6'h03, test_name == "link_drop" ? MODE_LINK_DROP : MODE_IN_FLIGHT);
+      add_case("small", 6'h0, MODE_CLEAN);
+    end
+    if (test_name == "credit_breach") begin
+      add_case("low_density", 6'h03, MODE_BREACH);
+      add_case("small", 6'h0, MODE_CLEAN);
+      add_case("small", 6'h0, MODE_STRAY);
+      add_case("small", 6'h0, MODE_CLEAN);
+    end
+
+    traffic = !(test_name inside {"full_load", "slow_channel", "refill", "low_density", "small_blocks",
+                                  "low_density_slow", "refill_stall", "refresh_500", "refresh_1000",
+                                  "latency_spread", "beat_delay"});
     if (traffic) begin
       start_traffic();
     end
@@ -1570,17 +1705,13 @@ module cluster_tb;
       reset_with_reads();
       core_reset_trials();
     end
-    if (test_name == "channel_error") begin
-      channel_error_run();
-    end
-    if (test_name == "refresh") begin
-      refresh_run("partial_load", 6'h0, 1'b0);
-      refresh_run("full_load", 6'h0, 1'b0);
-      refresh_run("low_density", 6'h03, 1'b1);
-    end
 
     foreach (cases[i]) begin
+      mask_override = i < case_masks.size() ? case_masks[i] : '0;
+      job_mode      = i < case_modes.size() ? case_modes[i] : MODE_PLAIN;
       run_case(cases[i]);
+      mask_override = '0;
+      job_mode      = MODE_PLAIN;
       if (test_name == "full_load") begin
         $display("FIGURE nonzeros_per_kcycle %0d", figure);
         require_figure(375 * lanes);
@@ -1648,8 +1779,8 @@ module cluster_tb;
                figure, 1000.0 * real'(nnz_total) / real'(job_cycles), tile_holds[0], LONE_DRAIN_HOLDS);
     end
 
-    // The paced refill tail keeps every bank queue low at a fixed latency,
-    // and each tile at its rate when the latency varies
+    // The landing queue paces each bank set, so no bank queue holds a slot
+    // at a fixed latency or at drawn ones
     if (test_name == "refill") begin
       set_channel(LATENCY_MIN, 0, REQ_CREDITS, 1);
       run_case("refill_tail");
@@ -1668,10 +1799,9 @@ module cluster_tb;
           fail($sformatf("tile %0d reads %0d nonzeros a kcycle in refill tails", t,
                          1000 * tile_retired[t] / (tile_cycles[t] > 0 ? tile_cycles[t] : 1)));
         end
-        // Bunched refill beats fill a bank queue here, so every tile must
-        // have held a slot for it
-        if (tile_mask[t] && tile_stalls[t] == 0) begin
-          fail($sformatf("tile %0d held no slot for a full bank write queue in refill tails", t));
+        if (tile_mask[t] && tile_stalls[t] != 0) begin
+          fail($sformatf("tile %0d held %0d slots for a bank queue in refill tails at drawn latencies", t,
+                         tile_stalls[t]));
         end
       end
     end
@@ -1733,6 +1863,10 @@ module cluster_tb;
     write_tiles.delete();
     write_beats   = 0;
     tiles_watched = 1'b1;
+    for (int t = 0; t < TILES; t++) begin
+      stream_words[t] = 0;
+      refill_beats[t] = 0;
+    end
   endtask
 
   // Tensor reads, write requests and second write beats of each tile
@@ -1786,6 +1920,8 @@ module cluster_tb;
     int      grant_lead;
     int      longest_wait;
     int      least_lead;
+    int      refill_reads;
+    logic [511:0] header;
     slot = 16 / lanes;
     for (int t = 0; t < TILES; t++) begin
       if (!tile_mask[t]) begin
@@ -1808,6 +1944,12 @@ module cluster_tb;
       end
       $display("tile %0d: %0d tensor reads, at least %0d cycles apart, %0d of them 12 or 13 cycles after the last",
                t, reads.size(), closest, at_rate);
+    end
+
+    refill_reads = 0;
+    for (int unsigned s = 0; s < num_groups * num_blocks; s++) begin
+      header = u_channel.mem[32'(tensor_base) + s];
+      refill_reads += header[32 * HEADER_B_PAIRS +: 32] + header[32 * HEADER_C_PAIRS +: 32];
     end
 
     if (port_monitors != TILES) begin
@@ -1879,9 +2021,15 @@ module cluster_tb;
           break;
         end
       end
-      $display("tile %0d: TILE_CYCLES %0d, own count %0d; %0d cycles waiting for a loaded bank half and %0d for a segment word over %0d block changes; rows held in the row buffer up to %0d cycles, each grant at least %0d cycles after the previous row's last write beat",
+      // Every word of the tile's segments and every refill beat reached its ports
+      if (stream_words[t] != 8 * segment_bursts[t] || refill_beats[t] != 2 * refill_reads) begin
+        fail($sformatf("tile %0d took %0d stream words and %0d refill beats at its ports, %0d and %0d were read for it",
+                       t, stream_words[t], refill_beats[t], 8 * segment_bursts[t], 2 * refill_reads));
+      end
+
+      $display("tile %0d: TILE_CYCLES %0d, own count %0d; %0d cycles waiting for a loaded bank half and %0d for a segment word over %0d block changes; rows held in the row buffer up to %0d cycles, each grant at least %0d cycles after the previous row's last write beat; %0d stream words and %0d refill beats at the ports",
                t, tile_cycles[t], own_cycles, half_wait, segment_wait, dones.size() > 0 ? dones.size() - 1 : 0,
-               longest_wait, least_lead);
+               longest_wait, least_lead, stream_words[t], refill_beats[t]);
     end
   endtask
 

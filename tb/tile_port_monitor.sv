@@ -62,6 +62,12 @@ module tile_port_monitor (
       if (bc_valid === 1'b1 && bc_last === 1'b1) begin
         add_tile_event(EVENT_HALF_LOADED, tile, $realtime);
       end
+      if (bc_valid === 1'b1) begin
+        refill_beats[tile]++;
+      end
+      if (csf_valid === 1'b1) begin
+        stream_words[tile]++;
+      end
 
       // First word of each segment
       if (csf_valid === 1'b1) begin
