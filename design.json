@@ -47,17 +47,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=full_load",
-      "+test=partial_load",
-      "+test=idle",
+      "+test=partial_load,reset_in_flight",
+      "+test=idle,link_drop",
       "+test=core_reset",
-      "+test=ring_reset",
-      "+test=refill,refill_stall",
+      "+test=ring_reset,credit_breach",
+      "+test=refill,refill_stall,refresh_500",
       "+test=apart_blocks,special,unbalanced,drain_behind_tensor",
-      "+test=low_density,small_blocks,low_density_groups",
+      "+test=low_density,small_blocks,low_density_groups,refresh_1000",
       "+test=drain_overlap,many_groups,final_delay",
       "+test=group_change,slow_channel,low_density_slow",
-      "+test=random +seed=1",
-      "+test=random,channel_error,refresh +seed=2"
+      "+test=random,latency_spread +seed=1",
+      "+test=random,beat_delay +seed=2"
     ],
     "timescale": "1ns/1ps"
   },
