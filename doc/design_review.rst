@@ -531,8 +531,8 @@ round.
        Section 5.3.
      - The controller model sends the two beats on consecutive cycles. No
        run is needed for the case that the rule forbids, and
-       ``+test=channel_error`` covers a controller that breaks the latency
-       rules. Every run checks that ``CH_ERRORS`` is 0.
+       ``+test=credit_breach`` covers a controller that breaks the
+       protocol. Every run checks that ``CH_ERRORS`` is 0.
      - now
    * - W8
      - medium
@@ -714,14 +714,14 @@ review. They are listed in the following table.
        With lone nonzeros at tiles 0 and 1 the two tiles' reads, 6 cycles
        apart at the pins, come back 4 cycles apart, about 19 beats a tile
        are dropped at full stream queues and the job does not end.
-     - None in the design, whose outcome is specified. The controller must
-       hold request credits, not reads, during a refresh. Batna-MTTKRP
-       Cluster Specification, Sections 5.3 and 15, and Batna-MTTKRP
-       Integration Notes, Section 6.2.
-     - ``+test=refresh``: ``partial_load`` and ``full_load`` keep every
-       queue and match, and the lone-nonzero case sets ``CH_ERRORS`` to
-       0x300, after which a core reset and a job are clean.
-     - now. The chip's controller must confirm the rule
+     - Release 1.2 takes read beats into a landing queue of 16 beats and
+       grants each beat by a read-beat credit on ``ch_rd_credit``, so the
+       controller may hold reads through a refresh. Batna-MTTKRP Cluster
+       Specification, Sections 5.3 and 15.
+     - ``+test=refresh_500`` and ``+test=refresh_1000``: every image ends
+       exact with ``CH_ERRORS`` at 0, and the lone-nonzero case loses 384
+       and 884 cycles against the bounds of 668 and 1,168.
+     - now
 
 =========================
 5 Release 1.1 review

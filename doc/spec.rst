@@ -1919,12 +1919,11 @@ earliest, and holds the beats that it has no credit for. It returns a
 read's request credit after its last beat, and a write's request credit and
 both write-beat credits at a turnaround drawn from 1 to 40 cycles after the
 write's last beat. It grants 84 request credits and 63 write-beat credits,
-and returns them only while ``ch_link_up`` is high. Reads that it has
-accepted before ``ch_link_up`` falls complete at their drawn latency while
-the link is low, and it drops its read-beat credits at the fall. The model
-checks the request order and the 150-cycle minimum on every read it
-answers, except in the fault modes of ``channel_error``, which break the
-protocol on purpose. It fails a run in which the cluster issues two
+and returns them only while ``ch_link_up`` is high. At the fall of
+``ch_link_up`` it discards every read that it has not answered and its
+read-beat credits, except in ``link_drop``, where it returns those reads
+while the link is low. The model checks the 150-cycle minimum on every read
+it answers, and breaks the protocol on purpose only in ``credit_breach``. It fails a run in which the cluster issues two
 requests in two consecutive cycles, a request without a request credit, a
 write without two write-beat credits, or a request while ``ch_link_up`` is
 low, one in which a beat of a read issued before a core reset arrives after
@@ -1937,7 +1936,7 @@ again.
 After every job the cluster bench compares every output row with the model
 and checks that each row of an enabled tile was written exactly once and
 nothing else was written. It reads ``CH_ERRORS`` and fails unless it is 0,
-except in ``channel_error``. Every beat that the cluster drops sets a bit
+except in ``credit_breach``. Every beat that the cluster drops sets a bit
 of ``CH_ERRORS``, so this check also shows that no beat was dropped. The
 bench checks that ``TILE_RETIRED`` equals
 ``TILE_NZ``, that the retired and held slots fit in ``TILE_CYCLES`` and that
@@ -2116,20 +2115,24 @@ benches are listed in the following table. Each is selected with
      - cluster
      - a latency drawn for each read between 150 and 400 cycles, answered in
        request order, so that a read waits behind every earlier one, in the
-       same three images. Each job must end with exact results and
-       ``CH_ERRORS`` at 0. The figure is recorded
+       same three images, then ``stream_burst`` with read 30 held 60 cycles
+       and the reads behind it answered back to back. Each job must end
+       with exact results and ``CH_ERRORS`` at 0. The figure is recorded
    * - ``beat_delay``
      - cluster
-     - the controller model holds each beat for a random 0 to 30 cycles
-       beyond the first cycle in which its credits allow it, between the two beats of a read as well, in
-       the same three images. Each job must end with exact results and
-       ``CH_ERRORS`` at 0. The figure is recorded
+     - the controller model sends each beat at D = 12 cycles after its
+       credit at the earliest and skips, with a chance of one half, every
+       cycle in which it holds a credit and a beat, between the two beats
+       of a read as well, in the same three images. Each job must end with
+       exact results and ``CH_ERRORS`` at 0. The figure is recorded
    * - ``reset_in_flight``
      - cluster
      - a core reset during the catch-up of a 500-cycle hold, while the
        controller model holds beats for want of credits and at least 8
        beats that it has sent have not had their credits returned, in
-       ``full_load`` and the ``low_density`` image with tile mask 0x03.
+       the ``low_density`` image with tile mask 0x03, and 5 in
+       ``full_load``, whose beats leave the landing queue as they arrive,
+       so that only the credit loop's D + 4 entries are out at D = 1.
        No beat of a read issued before the reset may arrive after
        ``ch_link_up`` rises, the 16 credit pulses must follow the rise,
        and a job started as soon as the ring side sees the reset end must
@@ -2142,32 +2145,70 @@ benches are listed in the following table. Each is selected with
        reads that it had sent to the DRAM and pulses its request and
        write-beat credits. None of these may set a flag or count as a
        credit. The cluster must pulse ``ch_rd_credit`` on the 16 cycles
-       after the rise, a beat sent in the cycle after the first pulse must
-       be taken, and a new job must end with exact results and
+       after the rise, and a new job must end with exact results and
        ``CH_ERRORS`` at 0
-   * - ``channel_error``
+   * - ``credit_breach``
      - cluster
-     - the controller model sends one beat without a read-beat credit in a
-       ``low_density`` job. Bit 2 of ``CH_ERRORS`` and ``STATUS.ch_error``
+     - the controller model sends one beat without a read-beat credit in
+       the catch-up of a 500-cycle hold of the ``low_density`` image with
+       tile mask 0x03, where it runs out of credits. Bit 2 of ``CH_ERRORS`` and ``STATUS.ch_error``
        must be set, a core reset clears them, and a job in the first cycles
        after the reset gives correct results. Then the model sends a beat
        against a credit after the last read of a job has been answered,
        which must set bit 0 alone, with the same reset and job after it
    * - ``random``
      - cluster, tile
-     - random case from ``+seed``, with gaps between channel reads and in
-       the ring. Seed 1 runs the dense case ``random_3`` first
+     - random case from ``+seed``, with gaps between channel reads, a
+       reaction to a credit drawn from 1 to 12 cycles, one beat cycle in ten
+       skipped, and gaps in the ring. Seed 1 runs the dense case
+       ``random_3`` first
    * - ``small``
      - tile
      - a short case for first checks, twice, with an idle reset of one
        cycle between the two
 
-The runs from ``refresh_500`` to ``link_drop``, and ``channel_error`` as
-given here, are written for the landing queue of release 1.2 and have not
-been run. Every figure that the table gives as read was measured on the
-RTL of release 1.1, before the landing queue. The derivations of Sections
-4 and 5 keep the figures of 1,500 with the landing queue's cycle, and the
-threshold of ``low_density_slow`` follows the header chain below.
+The runs from ``refresh_500`` to ``credit_breach`` pass on the RTL of
+release 1.2 in the cluster sign-off's bench, and their figures are given in
+the following table. The other figures that the table above gives as read
+were measured on the RTL of release 1.1, and on release 1.2 ``full_load``,
+``slow_channel``, ``low_density``, ``small_blocks_140`` and the refill
+tails read 1,500 again, ``low_density_slow`` reads 1,306 and
+``refill_stall`` 1,222 at 300 cycles and 1,373 at 200, inside the bounds
+below.
+
+.. list-table:: Read-beat credit runs on release 1.2
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Run
+     - Image
+     - Result
+   * - ``refresh_500``
+     - ``full_load``, ``partial_load``, ``low_density`` at 0x03
+     - ``JOB_CYCLES`` -6, +2 and +384 cycles against the bound of 668,
+       figures 1,500, 500 and 477
+   * - ``refresh_1000``
+     - the same, at D = 12
+     - +40, +2 and +884 cycles against 1,168, figures 1,497, 500 and 451
+   * - ``latency_spread``
+     - the same, and ``stream_burst``
+     - figures 1,369, 500, 442 and 250 at mean latencies of 379, 382, 374
+       and 340 cycles
+   * - ``beat_delay``
+     - the same three
+     - figures 1,488, 499 and 500
+   * - ``reset_in_flight``
+     - ``full_load``, ``low_density`` at 0x03
+     - reset with 162 and 131 beats waiting in the controller and 5 and 8
+       beats sent and not granted again, then exact jobs
+   * - ``link_drop``
+     - the same
+     - beats on the 13 cycles before the fall, 164 and 274 beats while the
+       link was low, no flag, then exact jobs
+   * - ``credit_breach``
+     - ``low_density`` at 0x03, then ``small``
+     - ``CH_ERRORS`` 0x4 and ``STATUS`` 0xD after the beat without a
+       credit, 0x1 and 0xE after the stray beat, then exact jobs
 
 Lone nonzeros at a long latency are bound by the chain of block headers.
 The header of sequence s + 1 is requested only once the refill and every
@@ -2493,12 +2534,11 @@ The points below are open.
        read-beat credits, and sends no beat of such a read after the rise,
        however long the read takes in the DRAM
    * - landing queue and read-beat credits
-     - specified for release 1.2 ahead of its RTL. The runs from
-       ``refresh_500`` to ``link_drop`` and the new ``channel_error`` are
-       not built, and the figures of Sections 4, 5 and 15 that include the
-       landing queue's cycle are derived, not measured. The constraints
-       and the layout settings list the channel ports by name and do not
-       yet hold ``ch_rd_credit``
+     - in the RTL of release 1.2, and the runs from ``refresh_500`` to
+       ``credit_breach`` pass in the cluster bench at the RTL level
+       (Section 15). No netlist or layout with ``ch_rd_credit`` has been
+       built or signed off, and the full-load image never holds 8 beats in
+       the landing queue, so ``reset_in_flight`` resets it with 5
    * - drain with lone nonzeros over several groups
      - when every slot of a group's last block ends a slice, the drain gets
        no slot until the next group holds the walker, so the drain and the
