@@ -2161,13 +2161,13 @@ benches are listed in the following table. Each is selected with
        a cycle, in ``full_load``, ``partial_load`` and the ``low_density``
        image with tile mask 0x03. Each job must end with exact results and
        ``CH_ERRORS`` at 0, and its ``JOB_CYCLES`` may exceed that of the
-       same image without the hold by at most the bound derived below, 668
-       cycles with six tiles fed and 836 with two. The bench prints the
-       excess and the figure
+       same image without the hold by at most H + 2C, 668 cycles, which
+       is the bound derived below for six tiles fed and tighter than its
+       836 cycles for two. The bench prints the excess and the figure
    * - ``refresh_1000``
      - cluster
-     - as ``refresh_500`` with a hold of 1,000 cycles and bounds of 1,168
-       and 1,336 cycles
+     - as ``refresh_500`` with a hold of 1,000 cycles and a bound of 1,168
+       cycles
    * - ``latency_spread``
      - cluster
      - a latency drawn for each read between 150 and 400 cycles, answered in

@@ -185,7 +185,7 @@ only documents, run records and pictures.
   pin (Batna-MTTKRP Design Review, finding S1). The layout of run 22 makes
   the M8 straps supply pins, so both rails reach the keep-out as pins, and
   a chip-level trial joined a stand-in sensor's supply and routed its 32
-  signals with no router marker (`runs/17_sensor_supply.rst`). That layout
+  signals with no router marker (`runs/18_sensor_supply.rst`). That layout
   has not been signed off, and the sensor's current is still outside the
   IR analysis.
 - The flow's stages still time with the router's extraction, which reads the
