@@ -260,5 +260,5 @@ endmodule
 bind tile_tb sram_use_check #(.MACROS(2)) u_sram_use (.core_clk(core_clk), .core_rst_n(core_rst_n), .suspend(1'b0));
 `else
 bind cluster_tb sram_use_check #(.MACROS(12)) u_sram_use (.core_clk(core_clk), .core_rst_n(core_rst_n),
-                                                          .suspend(channel_error_expected || refresh_drops.sum() > 0));
+                                                          .suspend(u_channel.breach_beats > 0 || u_channel.stray_beats > 0));
 `endif
