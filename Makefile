@@ -381,15 +381,30 @@ model-test:
 check-faults:
 	scripts/check_faults.sh
 
+# Both benches built once with their monitors, every run logged for the
+# checks below
+MONITORED  := build/monitored
+BENCH_JOBS ?= 4
+
+.PHONY: monitored-cluster monitored-tile
+
+monitored-cluster:
+	BENCH_JOBS=$(BENCH_JOBS) scripts/monitored_bench.sh --level cluster --out $(MONITORED)/cluster \
+	  --monitor tb/tile_port_monitor.sv --monitor tb/sram_use_monitor.sv
+
+monitored-tile:
+	BENCH_JOBS=$(BENCH_JOBS) scripts/monitored_bench.sh --level tile --out $(MONITORED)/tile \
+	  --monitor tb/sram_use_monitor.sv
+
 # Every cluster bench run with the tile ports monitored: TILE_CYCLES against
 # the bench's own count, waits for a bank half, row buffers and grants
-check-tile-ports:
-	SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/tile_ports.sh
+check-tile-ports: monitored-cluster
+	scripts/tile_ports.sh --runs $(MONITORED)/cluster
 
 # Every run of both benches with the A-partial macro pins monitored: each
 # read written back or drained, each write read
-check-sram-use:
-	SIGNOFF_JOBS=4 scripts/sram_use.sh
+check-sram-use: monitored-cluster monitored-tile
+	scripts/sram_use.sh --runs $(MONITORED)
 
 # The routed flow at every level, failing on negative slack or a router marker,
 # and the spare islands of each level
@@ -408,9 +423,10 @@ check-sources: $(CLUSTER_FINAL)
 	python3 scripts/power_sources.py --check
 
 # CI runs this with make -j, so that the benches, mutants and proofs overlap
-# the layout flow
-test: model-test check-faults check-tile check-cluster equiv flow-check equiv-final early-tile early-cluster \
-      check-floorplan check-sources check-tile-ports check-sram-use
+# the layout flow. The cluster's mutants are the longest job and start first,
+# and the layout flow, the next longest chain, follows.
+test: check-cluster flow-check model-test check-faults check-tile check-tile-ports check-sram-use equiv \
+      equiv-final early-tile early-cluster check-floorplan check-sources
 
 # ============================================================================
 # Housekeeping
