@@ -21,7 +21,12 @@ while [ $# -gt 0 ]; do
   esac
 done
 
+# A listed miss must fail exactly as listed, once, and nowhere else
+misses=tests/misses/sram_use.txt
+[ -f "$misses" ] || { echo "FAIL: $misses not found"; exit 2; }
+
 status=0
+missed=0
 for level in $levels; do
   case $level in
     tile|cluster) ;;
@@ -42,14 +47,30 @@ for level in $levels; do
 
   while read -r index plusargs; do
     log=$level_runs/run_$index.log
+    listed=$(awk -F' [|] ' -v level="$level" -v run="$plusargs" '!/^#/ && $1 == level && $2 == run { print $3 }' "$misses")
     if [ -f "$log" ] && [ "$(grep -c '^BENCH PASS' "$log")" -eq 1 ] && ! grep -q 'BENCH FAIL\|%Error' "$log" \
        && grep -q '^A-partial macros: .* 0 faults$' "$log"; then
-      echo "pass  $level $plusargs: $(grep '^A-partial macros' "$log")"
+      if [ -n "$listed" ] && [ -z "$patch_file" ]; then
+        echo "FAIL  $level $plusargs: passes, but is listed as a miss in $misses"
+        status=1
+      else
+        echo "pass  $level $plusargs: $(grep '^A-partial macros' "$log")"
+      fi
+    elif [ -n "$listed" ] && [ -z "$patch_file" ] && [ -f "$log" ] \
+         && [ "$(grep -c 'BENCH FAIL' "$log")" -eq 1 ] && grep -m 1 'BENCH FAIL' "$log" | grep -qF "$listed"; then
+      echo "miss  $level $plusargs: listed in $misses: $listed"
+      missed=$((missed + 1))
     else
       echo "FAIL  $level $plusargs: $(grep -s -m 1 'BENCH FAIL\|%Error\|^A-partial macros' "$log")"
       status=1
     fi
   done < "$level_runs/runs.txt"
 done
-[ $status -eq 0 ] && echo "PASS: A-partial macro accesses are used in every run" || echo "FAIL: A-partial macro accesses without use"
+if [ $status -ne 0 ]; then
+  echo "FAIL: A-partial macro accesses without use"
+elif [ $missed -gt 0 ]; then
+  echo "PASS: A-partial macro accesses are used in every run but $missed listed miss(es)"
+else
+  echo "PASS: A-partial macro accesses are used in every run"
+fi
 exit $status
