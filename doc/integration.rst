@@ -690,7 +690,7 @@ and the supply pins from that of run 22.
 9 Scan
 =========
 
-Scan is full scan over 58 chains, which the tester drives through
+Scan is full scan over 61 chains, which the tester drives through
 ``scan_in`` and ``scan_out`` on the south edge. ``scan_en`` high selects
 shift and opens every clock gate, and both clocks then run at 10 ns. Capture
 cycles are timed as ``func``. The chain map and rules are given in the
@@ -712,21 +712,22 @@ the layout are given in the following table.
      - tile t, chain c at 8t + c
      - 1,147 or 1,148
      - 55,074
-   * - 48 to 56
+   * - 48 to 59
      - ``core_clk``
      - top
-     - 1,867
-     - 16,803
-   * - 57
+     - 1,758 or 1,759
+     - 21,098
+   * - 60
      - ``ring_clk``
      - ring node
      - 292
      - 292
 
-The longest chains are the top's nine core chains at 1,867 flops, within the
-limit of 2,000, and the shortest is the ring node's chain at 292. A load or
-unload therefore takes 1,867 shift cycles, 18.67 us at the 10 ns shift
-period. The tester must leave at least one shift period between a change of
+The longest chains are the top's twelve core chains at up to 1,759 flops,
+within the limit of 2,000, and the shortest is the ring node's chain at 292.
+A load or unload therefore takes 1,759 shift cycles, 17.59 us at the 10 ns
+shift period. The chain lengths are those of the release 1.2 layout (run
+24). The tester must leave at least one shift period between a change of
 ``scan_en`` and the next clock edge, because neither mode times that
 change. The contents of the SRAMs are not defined after a shift.
 
