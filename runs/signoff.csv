@@ -1,24 +1,24 @@
 name,figure,value
-cluster,bench_low_density_slow_nonzeros_per_kcycle,1308
+cluster,bench_low_density_slow_nonzeros_per_kcycle,1306
 cluster,bench_max_reads_in_flight,82
 cluster,bench_nonzeros_per_kcycle,1500
 cluster,bench_refill_stall_nonzeros_per_kcycle,1222
 cluster,bench_window_end_ns,20953
 cluster,bench_window_start_ns,1063
-cluster,cell_area_um2,10151.8
+cluster,cell_area_um2,12857.3
 cluster,core_area_um2,190375
 cluster,die_area_um2,192265
-cluster,excepted_endpoints,1040
+cluster,excepted_endpoints,1052
 cluster,exceptions,22
-cluster,hold_slack_ns,0.009827
+cluster,hold_slack_ns,0.013449
 cluster,max_delays_ns,10.6667
 cluster,multicycles,29
 cluster,period_ns,0.6667
-cluster,power_mw,225.571
-cluster,setup_slack_ns,0.032439
-cluster,synth_cells,40759
-cluster,timed_endpoints,79008
-cluster,wire_length_um,779211
+cluster,power_mw,28.4015
+cluster,setup_slack_ns,0.021546
+cluster,synth_cells,48241
+cluster,timed_endpoints,97742
+cluster,wire_length_um,920273
 tile,bench_window_end_ns,19012
 tile,bench_window_start_ns,24
 tile,cell_area_um2,6790.84
