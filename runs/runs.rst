@@ -280,3 +280,16 @@ of each run stands beside this table.
      - n/a
      - n/a
      - ``19_mutants_1_2.rst``
+   * - 24
+     - both
+     - release 1.2 RTL with the landing queue, both levels laid out at eight
+       threads, whole sign-off with ``--record``: tile ``SIGNOFF PASS``,
+       cluster ``SIGNOFF OPEN`` on the mutants check (25 of 30 caught), own
+       checks on the layouts
+     - +28.4 tile, +21.5 cluster, sign-off
+     - 0
+     - +9.9 tile, +13.4 cluster, sign-off
+     - 0
+     - 0
+     - 41,864 a tile, 66,983 in the top
+     - ``20_release_1_2.rst``

@@ -14,7 +14,7 @@ cluster,hold_slack_ns,0.013449
 cluster,max_delays_ns,10.6667
 cluster,multicycles,29
 cluster,period_ns,0.6667
-cluster,power_mw,28.4015
+cluster,power_mw,230.292
 cluster,setup_slack_ns,0.021546
 cluster,synth_cells,48241
 cluster,timed_endpoints,97742

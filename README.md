@@ -10,46 +10,51 @@ rows, broadcasts the rows to the tiles and writes the output rows back.
 
 ![Routed cluster](runs/cluster_routed.png)
 
-**Release 1.1: both levels give `SIGNOFF PASS` in `signoff run --release`
-on commit 748cdfd** (run 20 in `runs/runs.rst`, laid out from a clean
-checkout of that commit): the tile with 29 checks passed and the cluster
-with 30 (`runs/signoff_tile.txt`, `runs/signoff_cluster.txt`).
-Every target below is met, and the project's own checks pass. Release 1.1
-opens the sensor keep-out and a corridor to it in a LEF drawn per layer,
-hands off an SDC that loads on its own, brings the flow's port paths to
-the sign-off's with at least 10 ps of margin, and adds spare-cell islands at
-both levels (Release 1.1 below).
+**Release 1.1, commit 748cdfd, is the last release signed off**: both
+levels give `SIGNOFF PASS` in `signoff run --release` (run 20 in
+`runs/runs.rst`). **Release 1.2 is laid out and run through the whole
+sign-off, but not released** (run 24). It adds read-beat credits on a new
+pin, `ch_rd_credit`, and a landing queue, so that no return timing of the
+channel controller can drop a beat (Release 1.2 below). The tile gives
+`SIGNOFF PASS` with its release 1.1 layout unchanged. The cluster passes
+every check but the mutants check, which catches 25 of 30 mutants against
+85%, because the paced refill release leaves the bank-hold accounting
+unreachable at the cluster. That item is open in `signoff/pending`, so the
+cluster's verdict is `SIGNOFF OPEN` and no release run was made. Every
+other target below is met, and the project's own checks pass but one listed
+miss.
 
 ## Targets and results
 
 The targets are those of the Batna-MTTKRP Cluster Specification. Each figure
-names the run in `runs/runs.rst` that made it: run 20 is the release run on
-commit 748cdfd, run 19 the whole runs with `--record` on commit 719ec22,
-whose layouts are the same and on which the own checks ran, and run 7 the tile sign-off of the RTL frozen
-at commit 1947893. Power and IR rest on the SRAMs' typical-only views and
-the specification's SRAM estimates, so they are estimates.
+names the run in `runs/runs.rst` that made it: run 24 is the whole sign-off
+of the release 1.2 layouts with `--record`, on which the own checks ran,
+and run 7 the tile sign-off of the RTL frozen at commit 1947893. The
+figures of release 1.1 are in `runs/16_release_1_1.rst`. Power and IR rest
+on the SRAMs' typical-only views and the specification's SRAM estimates,
+so they are estimates.
 
 | Target | Measured |
 |---|---|
-| Setup at SS, 666.7 ps, 5% OCV, 20 ps uncertainty | tile +28.4 ps, cluster +32.4 ps (runs 19 and 20); every channel, ring and tile port path +10 ps or more, the channel inputs +32.4 ps (run 19); flat across the hierarchy, register to register, +30.9 ps (own check, run 19 layouts) |
-| Hold at FF and SS, 8 ps uncertainty | tile +9.9 ps FF, +24.3 ps SS; cluster +9.8 ps FF, +21.7 ps SS, the channel inputs +10.1 ps FF (runs 19 and 20); flat between registers +9.8 ps FF and +21.7 ps SS (own check, run 19 layouts) |
-| Sustained rate, `nonzeros_per_kcycle` at least 1,500, at a read latency of at least 150 cycles | 1,500 in `+test=full_load` (four groups of four blocks, 440 nonzeros a tile a block, latency 150 to 162 cycles, 84 credits; wall clock 1,424), 1,500 at 238 to 250 cycles with 128 credits (`slow_channel`), 1,500 with lone nonzeros at 150 to 162 cycles (`low_density`) (cluster bench of run 20) |
-| Channel ports 270 ps, ring ports 5.5 ns | port budgets held by the sign-off `sdc` and `slack` checks (run 20) |
-| About 340,000 cells and 72 SRAMs | 34,200 synthesized cells a tile and 40,759 in the top, 245,951 in all; placed 41,864 a tile and 51,813 in the top, 302,997 in all, of which 3,495 are spare cells (480 a tile, 615 in the top); 72 SRAMs (run 20). LANES = 4, the top of the accepted range, and nothing was added to reach the estimate |
-| Tile utilization 63% at RTL freeze | 62.99% at the freeze (run 7); 63.08% in the frozen outline, spares left out (own check, run 19 layouts) |
-| Die area at most 25,783 um2 (tile) and 192,266 um2 (cluster) | 25,782.5 um2 and 192,264.7 um2 (sign-off goals, run 20) |
-| Channels between tiles at most 12 um | 11.83 um (floorplan check, CI run of commit 29c5d39) |
-| SLVT at most 25% of cells | tile 13.86%, cluster with six tiles 13.12% (own check, run 19 layouts) |
-| Static IR at full load, tile 0.60%, cluster 1.80% | tile 0.306% VDD, 0.318% VSS; cluster 1.471% VDD, 1.092% VSS (run 19; maps below) |
-| Idle power at most 15%, partial load at most 45% of full load | idle 1.57%, partial load 40.98% of 161.6 mW (own check, run 19 layouts; table below) |
+| Setup at SS, 666.7 ps, 5% OCV, 20 ps uncertainty | tile +28.4 ps, cluster +21.5 ps (run 24); every channel, ring and tile port path +10 ps or more, the channel inputs +22.8 ps and the tile outputs +21.5 ps (run 24); flat across the hierarchy, register to register, +24.0 ps (own check, run 24 layouts) |
+| Hold at FF and SS, 8 ps uncertainty | tile +9.9 ps FF, +24.3 ps SS; cluster +13.4 ps FF, +36.6 ps SS, the channel inputs +18.7 ps FF (run 24); flat between registers +9.9 ps FF and +24.3 ps SS (own check, run 24 layouts) |
+| Sustained rate, `nonzeros_per_kcycle` at least 1,500, at a read latency of at least 150 cycles | 1,500 in `+test=full_load` (four groups of four blocks, 440 nonzeros a tile a block, latency 150 to 162 cycles, 84 credits), 1,500 at 238 to 250 cycles with 128 credits (`slow_channel`), 1,500 with lone nonzeros at 150 to 162 cycles (`low_density`); after a hold of 1,000 cycles of every answer 1,497 at full load (`refresh_1000`) (cluster bench of run 24) |
+| Channel ports 270 ps, ring ports 5.5 ns | port budgets held by the sign-off `sdc` and `slack` checks, `ch_rd_credit` included (run 24) |
+| About 340,000 cells and 72 SRAMs | 34,200 synthesized cells a tile and 48,241 in the top, 253,441 in all; placed 41,864 a tile and 66,983 in the top, 318,167 in all, of which 3,525 are spare cells (480 a tile, 645 in the top); 72 SRAMs (run 24). LANES = 4, the top of the accepted range, and nothing was added to reach the estimate |
+| Tile utilization 63% at RTL freeze | 62.99% at the freeze (run 7); 63.08% in the frozen outline, spares left out (own check, run 24 layouts) |
+| Die area at most 25,783 um2 (tile) and 192,266 um2 (cluster) | 25,782.5 um2 and 192,264.7 um2 (sign-off goals, run 24) |
+| Channels between tiles at most 12 um | 11.83 um (floorplan check, run 24 layouts) |
+| SLVT at most 25% of cells | tile 13.86%, cluster with six tiles 12.22% (own check, run 24 layouts) |
+| Static IR at full load, tile 0.60%, cluster 1.80% | tile 0.306% VDD, 0.318% VSS; cluster 1.48% VDD, 1.57% VSS (run 24; the maps below are of run 19) |
+| Idle power at most 15%, partial load at most 45% of full load | idle 1.69%, partial load 42.12% of 166.3 mW (own check, run 24 layouts; table below) |
 | SRAM enables only in cycles that access them | every read of the 72 macros carries used data (278,410 of 278,410) and no enable asserts in idle, on the final netlists at full and partial load; the A-partial macros are enabled in at most 4.5% of the full-load window (own check, run 19 layouts) |
-| At least 92% of flops behind clock gates | tile 99.93%, cluster with six tiles 99.58%, spares left out (own check, run 19 layouts) |
-| Scan chains of one clock, at most 2,000 flops | tile 8 chains of 1,147 or 1,148; cluster 58 chains with 72,169 flops, longest 1,867; shift simulated through every chain, spare flops on no chain (own check, run 19 layouts) |
+| At least 92% of flops behind clock gates | tile 99.93%, cluster with six tiles 99.58%, spares left out (own check, run 24 layouts) |
+| Scan chains of one clock, at most 2,000 flops | tile 8 chains of 1,147 or 1,148; cluster 61 chains with 76,464 flops, the top's longest 1,759; shift simulated through every chain, spare flops on no chain (own check, run 24 layouts) |
 
 ## Power by workload
 
 The power of the three workloads was measured on the final netlists of run
-19, the release 1.1 layouts, flat with both levels' extracted parasitics, at
+24, the release 1.2 layouts, flat with both levels' extracted parasitics, at
 the typical corner, from the cluster bench's activity in its counted window
 (full load 1,063 to 20,953 ns, partial load with tiles 0 and 1 fed 1,063 to
 20,743 ns, idle with ring traffic only 343 to 14,973 ns), with every pin
@@ -57,14 +62,14 @@ annotated. The figures are given in the following table, in mW.
 
 | Workload | Standard cells | Tiles | Top | Clock tree | Sequential | Combinational | Leakage | Ratio | Budget | SRAM (estimate) |
 |---|---|---|---|---|---|---|---|---|---|---|
-| Full load | 161.6 | 137.9 | 23.7 | 62.1 | 62.7 | 36.9 | 0.60 | 100% | | 55.7 |
-| Partial load | 66.2 | 47.0 | 19.2 | 29.5 | 23.4 | 13.4 | 0.71 | 41.0% | 45% | 24.9 |
-| Idle | 2.5 | 1.1 | 1.4 | 1.5 | 0.39 | 0.65 | 0.77 | 1.6% | 15% | 9.3 |
+| Full load | 166.3 | 137.9 | 28.4 | 65.0 | 63.4 | 38.0 | 0.59 | 100% | | 55.7 |
+| Partial load | 70.1 | 47.0 | 23.0 | 32.3 | 23.9 | 13.9 | 0.70 | 42.1% | 45% | 24.9 |
+| Idle | 2.8 | 1.1 | 1.7 | 1.8 | 0.42 | 0.64 | 0.77 | 1.7% | 15% | 9.3 |
 
 The clock-tree, sequential and combinational columns add up to the
 standard-cell total, and each includes its share of the leakage column. The SRAM column is the macros' typical-only Liberty power and stays
 outside the ratios. The top keeps 81% of its full-load power at partial
-load, because the factor refill is the same for two tiles as for six and
+load, the landing queue (`u_ch_if`, 8.0 mW at full load) 87%, because the factor refill is the same for two tiles as for six and
 the spine's clock trees run while any tile is fed. `make check-power`
 prints the breakdown by unit.
 
@@ -85,12 +90,16 @@ Run every command from the repository root. Results go to `build/`.
 | `make check-tile-ports` | every cluster bench run with a monitor on the tile ports: `TILE_CYCLES` against the bench's own count, the row-buffer grant rule, waits for a loaded bank half |
 | `make check-sram-use` | every run of both benches with a monitor on the A-partial macro pins: each read written back or drained, each written word read |
 | `make ir-maps` | static drop maps of each rail from the sign-off runs |
+| `make port-paths PORT_PATHS_RUN=DIR` | worst setup and hold of each port group (channel, ring, tile pins) from a sign-off run's parasitics |
+| `make sensor-trial` | chip-level trial of the keep-out: a stand-in sensor placed in the hand-off LEF's keep-out, its signals routed along the corridor and its supply joined to the cluster's pins, with the router's marker count |
 | `make check-spares` | spare-cell islands of each level's final layout, listed in `build/LEVEL/final/reports/spare_islands.rpt` and checked for reach, mix and tied inputs |
 
-CI runs `make -j 3 test` (`.ci/run`). A clean clone with an empty home
-passed it in 19 minutes at commit 29c5d39, at low priority beside the
-sign-off of run 19 (the later commits before the release change run
-records, documents, the islands' table generator and the recorded figures). A whole sign-off takes about 20 minutes for the tile
+CI runs `make -j 3 test` (`.ci/run`). The CI machine ran release 1.1's in
+16 minutes. The checks that run the cluster bench with monitors now share
+one build of it, compiled without C++ optimization, which took the two
+checks from 5 minutes 22 seconds to 1 minute 36 seconds on this machine
+under load. The whole CI of release 1.2 has not been timed on an idle
+machine. A whole sign-off takes about 20 minutes for the tile
 and an hour for the cluster, and the gate-level power check about 45
 minutes, so `make signoff` is kept outside CI.
 
@@ -119,6 +128,53 @@ repository.
 | `doc/` | specification, interface, design review, integration notes and IR maps |
 | `runs/` | table of runs, a record of each run that decided something, pictures and sign-off excerpts |
 | `tools/` | tool set-up, synthesis script, hooks and tool versions |
+
+## Release 1.2
+
+Release 1.2 makes the read port safe for every return timing. The cluster
+grants the channel controller one read beat for each pulse of a new pin,
+`ch_rd_credit`, and lands the beats in a queue of 16 beats in `ch_if`, from
+which they leave in request order only when their destination has room: a
+tile's stream queue for a tensor beat, a bank set paced to two beats in any
+four cycles for a refill beat, and the header register for a header beat.
+The controller holds the beats it has no credit for, so it may answer reads
+at any latency of 150 cycles or more, with gaps anywhere and back to back
+after a refresh, and no beat is dropped (Batna-MTTKRP Cluster
+Specification, Section 5.3; Batna-MTTKRP Interface Specification, Section
+2). The 12-cycle rule, the 250-cycle ceiling and the refresh obligation of
+release 1.1 are gone. The tile's RTL is unchanged, and its synthesized
+netlist and final DEF are byte-identical to those of release 1.1.
+
+- Specification, interface specification and integration notes rewritten
+  for the credits, with a review of the change before the RTL (Batna-MTTKRP
+  Design Review, Section 6, findings C1 to C6, all answered).
+- RTL of the landing queue, the credits and the release rules in the top
+  (4,096 data flops, 48,241 synthesized cells in the top against 40,759).
+  The top's core flops need twelve scan chains, so `scan_in` and `scan_out`
+  have 61 bits.
+- Bench: a controller model with credits and new runs `refresh_500`,
+  `refresh_1000`, `latency_spread`, `beat_delay`, `reset_in_flight`,
+  `link_drop` and `credit_breach`, each with no dropped beat, exact results
+  and the job's end (Batna-MTTKRP Cluster Specification, Section 15). The
+  old `refresh` run, which asserted the loss, is gone.
+- The sensor and monitor in the keep-out reach both supply rails: the M8
+  straps are supply pins of the layout and the hand-off LEF, checked by the
+  LEF read-back, and a chip-level trial (`make sensor-trial`) routes a
+  stand-in sensor through the corridor with no router marker
+  (`runs/18_sensor_supply.rst`).
+- The grid has its three M8 straps under each bump row; the grid generator
+  had dropped the middle one at 3.2 um spacing (`runs/18_sensor_supply.rst`).
+- The cluster's ECO repairs on the sign-off's own extraction, so the port
+  paths' margins are the flow's choice (`runs/17_eco_extraction.rst`).
+- The A-partial macros' use is checked at their pins in every bench run by
+  the own check `make check-sram-use` (`runs/19_mutants_1_2.rst`).
+
+Run 24 laid both levels out again from this release's RTL and ran the
+whole sign-off with `--record` (`runs/20_release_1_2.rst`): the tile gives
+`SIGNOFF PASS`, and the cluster `SIGNOFF OPEN` with the mutants check in
+`signoff/pending`. Release 1.2 is not tagged, and `signoff run --release`
+was not run, since it allows no open item. The views check, the hand-off
+SDC check and the chip-level trial were not run on the run 24 layouts.
 
 ## Release 1.1
 
@@ -181,61 +237,45 @@ only documents, run records and pictures.
 
 ## Open
 
-- The release 1.1 LEF gives the sensor and monitor in the keep-out no VSS
-  pin (Batna-MTTKRP Design Review, finding S1). The layout of run 22 makes
-  the M8 straps supply pins, so both rails reach the keep-out as pins, and
-  a chip-level trial joined a stand-in sensor's supply and routed its 32
-  signals with no router marker (`runs/18_sensor_supply.rst`). That layout
-  has not been signed off, and the sensor's current is still outside the
-  IR analysis.
-- The flow's stages still time with the router's extraction, which reads the
-  channel inputs' hold at FF 8 ps better than sign-off; those inputs end at
-  +10.1 ps of hold at FF, the least margin of any port path
-  (`runs/16_release_1_1.rst`).
-- The partial-load ratio, 41.0%, is 4.0 points under its budget. The top
-  keeps 81% of its full-load power at partial load.
-- Lone nonzeros keep 1,500 only up to 170 cycles of read latency, because
+- The cluster's mutants check catches 25 of 30 drawn mutants on the release
+  1.2 RTL, against 85% (`signoff/pending`, run 24). Survivors 16, 17 and 21
+  sit in the bank-hold accounting (`TILE_STALLS`, `sts_bank_stall`), which
+  no cluster run reaches since the landing queue paces refill beats; 2 and
+  11 change only the order of rows on the channel and the cluster gate's
+  third cycle, which the specifications leave free. Release 1.2 is not
+  signed off until this is closed.
+- The A-partial use check (`make check-sram-use`) fails once, as a listed
+  miss in `tests/misses/sram_use.txt`: after the core reset of
+  `reset_in_flight` in the full-load catch-up, a write to tile 1's
+  A-partial macro 0 is not read before the next job writes the word again.
+  Results stay exact, and the cause has not been traced.
+- The sensor's current is not in the IR analysis, and the views check, the
+  hand-off SDC check and the chip-level trial were not run on the run 24
+  layouts.
+- The partial-load ratio, 42.12%, is 2.9 points under its budget. The
+  landing queue keeps 87% of its full-load power at partial load.
+- Lone nonzeros keep 1,500 only up to 169 cycles of read latency, because
   each block's header waits for the previous block's refill reads; at 238
-  to 250 cycles `low_density_slow` reads 1,308 (Batna-MTTKRP Cluster
-  Specification, Sections 15 and 16).
+  to 250 cycles `low_density_slow` reads 1,306 (Batna-MTTKRP Cluster
+  Specification, Sections 15 and 16). Above 213 cycles a segment of 24
+  bursts arrives late even without refills.
+- A controller that stops answering sets no flag, since read latency has no
+  upper bound. The host watches `READ_BEATS` (Batna-MTTKRP Design Review,
+  finding C4).
 - The row-buffer grant rule (W9), `TILE_CYCLES` against the bench's own
   count (W2) and each tile's waits for a loaded bank half are checked at the
   tile ports by the own check `make check-tile-ports`, and not by the
-  sign-off bench, which does not reach inside the design. The sign-off
-  bench runs `drain_behind_tensor` and prints each tile's tensor read
-  spacing (Batna-MTTKRP Cluster Specification, Section 15).
-- `refill_stall` matches its prediction within one slot for credit holds
-  of 210 cycles and more. Below a margin of 38 cycles a header can overtake
-  a refill once, and the bench checks only the derived bounds (90 to 212
-  idle slots a tile at 200 cycles, where jobs lost 189 and 90).
-- A group change with lone nonzeros holds about 450 slots a tile, because
-  the drain gets no slot in a last block whose every slot updates a row;
-  `low_density_groups` reads 1,038 against a derived bound of 384 held
-  slots a tile, of which only the bound is derived (Batna-MTTKRP Cluster
-  Specification, Section 15).
-- The chip's channel controller must hold request credits, not reads,
-  during a refresh. Held reads answered back to back overflow the stream
-  queues of lone nonzeros at two tiles (`refresh`, Batna-MTTKRP Integration
-  Notes, Section 6.2).
-- The tile's `[[retimed]]` list stays at whole units. A list of five
-  registers passed the `rtl` check on the frozen RTL; on the RTL round the
-  check also differs on the gather's bank enables and leaves 17 lane points
-  undecided.
-- Mutants that survive the release benches: tile 6, 33 and 98, cluster 2,
-  11 and 90 (runs 19 and 20). Cluster 12 (a row final a few cycles after the
-  walker passed it) survived release 1.0 and is caught by `final_delay`.
-  The others change only macro power, the order of rows on the channel, the
-  cluster gate's timing or an unspecified latency, or one row update that
-  only an RTL assertion sees.
-- The SLVT share of the tile rose from 9.47% to 13.86%, because the route
-  stage's sizing swapped more cells on the new placement; it stays under
-  25%.
-- The release 1.1 cluster has two M8 straps under each bump row where its
-  grid asks for three, because the grid generator dropped the middle one.
-  With the straps 3.8 um apart the layout of run 22 has all three, and
-  sign-off's IR check reads 1.119% on VDD and 1.018% on VSS against 1.471%
-  and 1.092%.
-- No metal fix has been made with the spare cells.
+  sign-off bench, which does not reach inside the design.
+- `refill_stall` is checked against derived bounds only, and
+  `low_density_groups` against a derived lower bound of 384 held slots a
+  tile (Batna-MTTKRP Cluster Specification, Section 15).
+- The tile's `[[retimed]]` list stays at whole units.
+- Tile mutants 6, 33 and 98 survive the sign-off bench. The own check `make
+  check-sram-use` catches 6 and 98, and cluster 90, at the macro pins,
+  which the sign-off bench may not reach; 33 is free by the specifications
+  (`runs/19_mutants_1_2.rst`).
+- No metal fix has been made with the spare cells, and no chip router other
+  than the trial's has read the hand-off LEF.
 
 ![Cluster VDD static drop at full load](runs/cluster_ir_vdd.png)
 
