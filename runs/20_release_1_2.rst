@@ -154,6 +154,9 @@ following table.
      - LEF, Liberty and timing at SS, TT and FF of both levels within 10
        ps; both supply rails reach the keep-out as pins; the three bad
        inputs caught
+   * - Hand-off SDC (``make check-handoff-sdc``)
+     - every level, mode and corner within 2.0 ps of the sign-off's port
+       slacks; both bad inputs caught
    * - Chip-level trial (``make sensor-trial``)
      - 32 of 32 signals routed in the corridor, 0 router markers
    * - Equivalence, routed against synthesized

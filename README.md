@@ -173,8 +173,8 @@ Run 24 laid both levels out again from this release's RTL and ran the
 whole sign-off with `--record` (`runs/20_release_1_2.rst`): the tile gives
 `SIGNOFF PASS`, and the cluster `SIGNOFF OPEN` with the mutants check in
 `signoff/pending`. Release 1.2 is not tagged, and `signoff run --release`
-was not run, since it allows no open item. The views check and the
-chip-level trial pass on the run 24 layouts.
+was not run, since it allows no open item. The views check, the hand-off
+SDC check and the chip-level trial pass on the run 24 layouts.
 
 ## Release 1.1
 
