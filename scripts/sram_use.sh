@@ -21,7 +21,8 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-# A listed miss must fail exactly as listed, once, and nowhere else
+# A listed miss must fail exactly as listed, once, with the bench passing
+# otherwise, and nowhere else
 misses=tests/misses/sram_use.txt
 [ -f "$misses" ] || { echo "FAIL: $misses not found"; exit 2; }
 
@@ -57,7 +58,9 @@ for level in $levels; do
         echo "pass  $level $plusargs: $(grep '^A-partial macros' "$log")"
       fi
     elif [ -n "$listed" ] && [ -z "$patch_file" ] && [ -f "$log" ] \
-         && [ "$(grep -c 'BENCH FAIL' "$log")" -eq 1 ] && grep -m 1 'BENCH FAIL' "$log" | grep -qF "$listed"; then
+         && [ "$(grep -c '^BENCH PASS' "$log")" -eq 1 ] && grep -q '^A-partial macros: .* 1 faults$' "$log" \
+         && [ "$(grep -c 'BENCH FAIL' "$log")" -eq 1 ] && grep -m 1 'BENCH FAIL' "$log" | grep -qF "$listed" \
+         && [ "$(grep -c '%Error' "$log")" -eq "$(grep -c '%Error: sram_use_monitor\.sv' "$log")" ]; then
       echo "miss  $level $plusargs: listed in $misses: $listed"
       missed=$((missed + 1))
     else
