@@ -239,8 +239,7 @@ detailed_route -check_only -output_drc $build/check_drc.rpt
 # Trial report
 # ============================================================================
 
-# A routed signal must stay within the corridor's rows from the west edge to
-# the sensor
+# Router markers in a report
 proc count_markers {file_name} {
   if {![file exists $file_name]} { error "no router report $file_name" }
   set markers 0
@@ -251,6 +250,9 @@ proc count_markers {file_name} {
   close $drc
   return $markers
 }
+
+# A routed signal must stay within the corridor's rows from the west edge to
+# the sensor
 set routed 0
 set stray 0
 set corridor_lo [to_dbu [expr {$corridor_y0 - 0.1}]]
@@ -267,8 +269,12 @@ set report [open $build/sensor_trial.rpt w]
 puts $report [format "%-40s %s" "cluster abstract" $cluster_lef]
 puts $report [format "%-40s %d of %d" "signal nets routed" $routed $sensor_signals]
 puts $report [format "%-40s %d" "signal nets leaving the corridor rows" $stray]
-puts $report [format "%-40s %d" "router DRC markers after routing" [count_markers $build/route_drc.rpt]]
-puts $report [format "%-40s %d" "router DRC markers, whole trial" [count_markers $build/check_drc.rpt]]
+set route_markers [count_markers $build/route_drc.rpt]
+set trial_markers [count_markers $build/check_drc.rpt]
+puts $report [format "%-40s %d" "router DRC markers after routing" $route_markers]
+puts $report [format "%-40s %d" "router DRC markers, whole trial" $trial_markers]
 close $report
 puts [exec cat $build/sensor_trial.rpt]
 if {$routed != $sensor_signals} { error "only $routed of $sensor_signals sensor signals are routed" }
+if {$stray > 0} { error "$stray sensor signals leave the corridor rows" }
+if {$route_markers > 0 || $trial_markers > 0} { error "the router reports markers in the trial" }
