@@ -28,8 +28,12 @@ miss.
 
 The targets are those of the Batna-MTTKRP Cluster Specification. Each figure
 names the run in `runs/runs.rst` that made it: run 24 is the whole sign-off
-of the release 1.2 layouts with `--record`, on which the own checks ran,
-and run 7 the tile sign-off of the RTL frozen at commit 1947893. The
+of the release 1.2 layouts with `--record`, the tile's on commit f1b2248
+and the cluster's on commit fc6fad7 (the same RTL and layout scripts), on
+whose layouts the own checks ran, and run 7 the tile sign-off of the RTL
+frozen at commit 1947893. The port-path figures are read from `make
+port-paths` on the run 24 sign-off folder, which reports them and judges
+no limit. The
 figures of release 1.1 are in `runs/16_release_1_1.rst`. Power and IR rest
 on the SRAMs' typical-only views and the specification's SRAM estimates,
 so they are estimates.
@@ -274,6 +278,12 @@ only documents, run records and pictures.
   (`runs/19_mutants_1_2.rst`).
 - No metal fix has been made with the spare cells, and no chip router other
   than the trial's has read the hand-off LEF.
+- The record kinds of the read beats (`KIND_FACTOR`, `KIND_TENSOR`) are
+  declared again in `ch_if` beside `bcast` and `fetch_sched`, and the stream
+  queue's depth stands both as `STREAM_BEATS` in the package and as a
+  literal 4 in `csf_stream`; moving them into the package waits for the next
+  RTL change, since release 1.2's layouts were signed off on this RTL. The
+  chip-level trial keeps its own copy of the flow's router-marker count.
 
 ![Cluster VDD static drop at full load](runs/cluster_ir_vdd.png)
 
