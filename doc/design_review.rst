@@ -1034,11 +1034,19 @@ the mutant changes. The survivors are listed in the following table.
      - The drain arbiter's round-robin pointer is wrong after a grant to
        tile 3, so the tiles' rows are granted in another order.
      - Output rows of different tiles may reach the channel in any order,
-       and each tile's rows keep ascending order (Batna-MTTKRP Interface
-       Specification, Section 10), which the mutant keeps. The grants are
-       inside the cluster, and every row is still written once.
-     - none; free by the specification
-     - survives
+       and each tile's rows keep ascending order, but drain requests of
+       several tiles are served round robin over the tiles (Batna-MTTKRP
+       Interface Specification, Section 10). The mutant skips tile 3 after
+       a grant to tiles 0 to 2 and serves tile 3 again after itself, so it
+       breaks the round robin. The earlier runs grant with write-beat
+       credits to spare, so several rows wait in their buffers at once and
+       the sender's own round robin picks among them; that the order of
+       the pins then hides the grant order is reasoned from the RTL, not
+       traced.
+     - ``+test=drain_order`` (release 1.2): with one row's write-beat
+       credits at a time and every row final, the first 60 rows must go
+       in tile rotation. The mutant writes tile 4 third, after tile 2
+     - killed in the cluster bench
    * - M5
      - cluster 11
      - The cluster clock gate stays open two cycles after its last cause

@@ -2213,6 +2213,17 @@ benches are listed in the following table. Each is selected with
        after the reset gives correct results. Then the model sends a beat
        against a credit after the last read of a job has been answered,
        which must set bit 0 alone, with the same reset and job after it
+   * - ``drain_order``
+     - cluster
+     - round robin over the drain ports (Batna-MTTKRP Interface
+       Specification, Section 10) at the pins, in ``small``. The controller
+       model returns no write-beat credit until every tile has retired its
+       nonzeros and every tensor read has been answered, then waits 500
+       cycles, so that every row is final (Section 7.2), and lets only two
+       write-beat credits out at a time for the first 60 rows. One row is
+       then granted at a time while all six tiles request, and the first
+       60 row writes must go in tile rotation, each to the next tile after
+       the previous one. The job must end with exact results
    * - ``random``
      - cluster, tile
      - random case from ``+seed``, with gaps between channel reads, a

@@ -24,6 +24,7 @@ module ch_ctrl_model
   localparam int LATENCY_LOW  = 150;
   localparam int LAND_BEATS   = 16;
   localparam int WRITE_RETURN = 40;
+  localparam int WR_UNLIMITED = 1 << 30;
 
   logic [511:0] mem [0:MEM_BURSTS-1];
   int unsigned  write_count [0:MEM_BURSTS-1];
@@ -51,6 +52,7 @@ module ch_ctrl_model
   bit          stray_armed;
   bit          late_beats;
   bit          checks_on;
+  int unsigned wr_limit;
 
   // ==========================================================================
   // Statistics
@@ -148,6 +150,7 @@ module ch_ctrl_model
     withholds             = 0;
     breach_armed          = 1'b0;
     stray_armed           = 1'b0;
+    wr_limit              = WR_UNLIMITED;
     late_beats            = 1'b0;
     checks_on             = 1'b0;
     errors                = 0;
@@ -615,7 +618,10 @@ module ch_ctrl_model
         req_returns_pending--;
         req_credits_held++;
       end
-      if (wr_returns_pending > 0 && (next_random(random_state) % 100) >= gap_percent) begin
+      // A controller whose write buffer is nearly full lets only wr_limit
+      // write-beat slots out at a time, counting those still owed back
+      if (wr_returns_pending > 0 && wr_credits - wr_returns_pending < wr_limit &&
+          (next_random(random_state) % 100) >= gap_percent) begin
         wr_credit <= 1'b1;
         wr_returns_pending--;
         wr_credits_held++;

@@ -174,7 +174,8 @@ module cluster_tb;
     MODE_LINK_DROP,
     MODE_BREACH,
     MODE_STRAY,
-    MODE_CLEAN
+    MODE_CLEAN,
+    MODE_DRAIN_ORDER
   } job_mode_t;
 
   string        cases [$];
@@ -1122,6 +1123,9 @@ module cluster_tb;
       disturb_job(name);
       return;
     end
+    if (job_mode == MODE_DRAIN_ORDER) begin
+      open_writes_when_final();
+    end
     case (job_mode)
       MODE_HOLD:  job_limit_cycles = longint'(plain_cycles[plain_key(name)]) + hold_length +
                                      2 * u_channel.req_credits + POLL_MARGIN;
@@ -1281,6 +1285,95 @@ module cluster_tb;
              minimum, minimum + spread, requests, WR_CREDITS, write_return_least, WRITE_RETURN);
   endtask
 
+  // Drain order: the controller returns no write-beat slot until every tile
+  // has retired all its nonzeros and every tensor read of the job has been
+  // answered. The walker has then left each segment, every row is final
+  // 66 cycles later at most (Batna-MTTKRP Cluster Specification, Section
+  // 7.2), and its drain request is up when the slots come. Two slots then
+  // circulate for the first DRAIN_ORDER_ROWS rows, and all of them after.
+  task automatic open_writes_when_final();
+    logic [31:0] count;
+    bit          retired_all;
+    int unsigned bursts;
+    phase  = {"drain order ", case_name};
+    bursts = 0;
+    for (int t = 0; t < TILES; t++) begin
+      bursts += tile_mask[t] ? segment_bursts[t] : 0;
+    end
+    retired_all = 1'b0;
+    while (!retired_all) begin
+      if (core_cycle > start_cycle + DRAIN_ORDER_LIMIT) begin
+        fail($sformatf("tiles still retiring %0d cycles after the start with no write-beat slot", DRAIN_ORDER_LIMIT));
+        u_channel.wr_limit = u_channel.WR_UNLIMITED;
+        return;
+      end
+      retired_all = tensor_reads == bursts && u_channel.reads_outstanding() == 0;
+      for (int t = 0; t < TILES; t++) begin
+        if (tile_mask[t]) begin
+          u_ring.read_register(REG_TILE_BASE + 8'(4 * t + 3), count, 1'b0);
+          retired_all &= count == nnz_tile[t];
+        end
+      end
+    end
+    core_cycles(FINAL_WAIT);
+    if (write_order.size() != 0) begin
+      fail($sformatf("%0d write requests before any write-beat slot was returned", write_order.size()));
+    end
+    $display("drain order: two write-beat slots at a time from core cycle %0d, %0d cycles after the start",
+             core_cycle, core_cycle - start_cycle);
+    u_channel.wr_limit = ROW_WRITE_BEATS;
+    while (write_order.size() < DRAIN_ORDER_ROWS && core_cycle < start_cycle + DRAIN_ORDER_LIMIT) begin
+      core_cycles(1);
+    end
+    u_channel.wr_limit = u_channel.WR_UNLIMITED;
+  endtask
+
+  // The first DRAIN_ORDER_ROWS writes, each going to the next tile after the
+  // previous write's tile that still has rows left, and every row once
+  task automatic check_drain_order();
+    int unsigned left [TILES];
+    int unsigned total;
+    int          previous;
+    int          expected;
+    int          tile;
+    phase = "drain order";
+    total = 0;
+    for (int t = 0; t < TILES; t++) begin
+      left[t] = tile_mask[t] ? num_groups * ROWS_PER_TILE : 0;
+      total  += left[t];
+    end
+    previous = -1;
+    foreach (write_order[i]) begin
+      tile = write_order[i];
+      if (i >= DRAIN_ORDER_ROWS) begin
+        break;
+      end
+      if (tile < 0 || tile >= TILES || left[tile] == 0) begin
+        fail($sformatf("write %0d goes to tile %0d, which has no row left", i, tile));
+        return;
+      end
+      if (previous >= 0) begin
+        expected = previous;
+        do begin
+          expected = (expected + 1) % TILES;
+        end while (left[expected] == 0);
+        if (tile != expected) begin
+          fail($sformatf("write %0d goes to tile %0d after tile %0d, where round robin gives tile %0d", i, tile,
+                         previous, expected));
+          return;
+        end
+      end
+      left[tile]--;
+      previous = tile;
+    end
+    if (write_order.size() != total) begin
+      fail($sformatf("%0d row writes, %0d expected", write_order.size(), total));
+      return;
+    end
+    $display("drain order: the first %0d of %0d rows in tile rotation from tile %0d", DRAIN_ORDER_ROWS, total,
+             write_order.size() > 0 ? write_order[0] : -1);
+  endtask
+
   // ==========================================================================
   // Core reset with reads in flight, then a job at once
   // ==========================================================================
@@ -1340,6 +1433,10 @@ module cluster_tb;
 
   // One read of tile 0 held, so that the reads behind it come back to back
   localparam int HELD_READ        = 30;
+  localparam int ROW_WRITE_BEATS   = 2;
+  localparam int FINAL_WAIT        = 500;
+  localparam int DRAIN_ORDER_ROWS  = 60;
+  localparam int DRAIN_ORDER_LIMIT = 20000;
   localparam int HELD_READ_CYCLES = 60;
 
   // Job cycles of each image without a hold, kept for the hold runs of the
@@ -1621,7 +1718,7 @@ module cluster_tb;
       "partial_load":  cases = '{"partial_load"};
       "idle", "core_reset": cases.delete();
       "refresh_500", "refresh_1000", "latency_spread", "beat_delay", "reset_in_flight", "link_drop",
-      "credit_breach": cases.delete();
+      "credit_breach", "drain_order": cases.delete();
       "ring_reset":    cases = '{"small"};
       "refill":        cases = '{"refill"};
       "apart_blocks":  cases = '{"apart_blocks", "empty_slices", "odd_blocks"};
@@ -1688,7 +1785,7 @@ module cluster_tb;
 
     traffic = !(test_name inside {"full_load", "slow_channel", "refill", "low_density", "small_blocks",
                                   "low_density_slow", "refill_stall", "refresh_500", "refresh_1000",
-                                  "latency_spread", "beat_delay"});
+                                  "latency_spread", "beat_delay", "drain_order"});
     if (traffic) begin
       start_traffic();
     end
@@ -1756,6 +1853,20 @@ module cluster_tb;
       end
     end
 
+    // Round robin over the drain ports (Batna-MTTKRP Interface Specification,
+    // Section 10) at the pins. The controller returns no write-beat slot
+    // until every row is final, and then lets only one row's two slots out
+    // at a time, so one row is granted at a time and all six tiles request
+    // at every grant: the rows go in tile rotation.
+    if (test_name == "drain_order") begin
+      u_channel.wr_limit = 0;
+      idle_core_reset();
+      job_mode = MODE_DRAIN_ORDER;
+      run_case("small");
+      job_mode = MODE_PLAIN;
+      check_drain_order();
+    end
+
     // A shorter hold, at which a header can overtake a refill once
     if (test_name == "refill_stall" && !$test$plusargs("withhold")) begin
       withhold_cycles = STALL_SHORT_CYCLES;
@@ -1818,7 +1929,9 @@ module cluster_tb;
   int unsigned segment_end   [$];
   int          segment_tile  [$];
   int          write_tiles   [$];
+  int          write_order   [$];
   int unsigned write_beats;
+  int unsigned tensor_reads;
   bit          tiles_watched;
   real         cycle_ns;
 
@@ -1861,7 +1974,9 @@ module cluster_tb;
       end
     end
     write_tiles.delete();
+    write_order.delete();
     write_beats   = 0;
+    tensor_reads  = 0;
     tiles_watched = 1'b1;
     for (int t = 0; t < TILES; t++) begin
       stream_words[t] = 0;
@@ -1877,12 +1992,14 @@ module cluster_tb;
         tile = read_tile(ch_req_addr);
         if (tile >= 0) begin
           add_tile_event(EVENT_TENSOR_READ, tile, $realtime);
+          tensor_reads++;
         end
       end
       if (ch_req_valid === 1'b1 && ch_req_write === 1'b1) begin
         tile = int'(((32'(ch_req_addr) - 32'(a_base)) % GROUP_ROWS) / ROWS_PER_TILE);
         add_tile_event(EVENT_WRITE_REQUEST, tile, $realtime);
         write_tiles.push_back(tile);
+        write_order.push_back(tile);
       end
       if (ch_wr_valid === 1'b1) begin
         write_beats++;
