@@ -224,6 +224,13 @@ module sram_use_check #(
     end else if (quiet > 0) begin
       quiet <= quiet - 1;
       armed <= quiet == 1;
+
+      // A macro monitor that runs after this block at the reset edge still
+      // sees armed high and queues its access after the clear. The queue is
+      // emptied again here, so the outcome does not depend on process order.
+      if (quiet == 1) begin
+        clear();
+      end
       if (quiet == 1 && monitors != MACROS) begin
         fault($sformatf("%0d macros monitored, expected %0d", monitors, MACROS));
       end
