@@ -167,7 +167,8 @@ check-flat-timing:
 	CORNER=SS sta -no_init -exit scripts/flat_timing.tcl
 	CORNER=FF sta -no_init -exit scripts/flat_timing.tcl
 
-# Cluster port paths of a sign-off run by group, in the run's folder
+# Cluster port paths of a sign-off run by group, in the run's folder, each
+# group held to 10 ps of setup at SS and of hold at FF
 PORT_PATHS_RUN ?= build/signoff/cluster
 
 .PHONY: port-paths
@@ -179,8 +180,7 @@ port-paths:
 	  $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit scripts/port_paths.tcl \
 	    > $(PORT_PATHS_RUN)/port_paths_$$corner.log 2>&1 || { tail -n 20 $(PORT_PATHS_RUN)/port_paths_$$corner.log; exit 1; }; \
 	done
-	cat $(PORT_PATHS_RUN)/port_paths/reports/port_paths_SS.port_paths.rpt \
-	  $(PORT_PATHS_RUN)/port_paths/reports/port_paths_FF.port_paths.rpt
+	python3 scripts/port_margins.py $(PORT_PATHS_RUN)/port_paths/reports
 
 # Static drop of each rail over the layout, at full load and at 1.25 x
 IR_MAP_RUNS ?= tile cluster

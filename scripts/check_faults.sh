@@ -65,5 +65,7 @@ expect sram_use 1 scripts/sram_use.sh --out "$out/sram_use" --level tile \
 expect spare_islands 1 python3 scripts/spare_islands.py tile --def tests/faults/spare_islands/used_spare.def \
   --settings tests/faults/spare_islands/settings.tcl --out "$out/spare_islands.rpt"
 
+expect port_margins 1 python3 scripts/port_margins.py tests/faults/port_paths
+
 echo "$caught passed, $missed failed"
 [ $missed -eq 0 ]

@@ -32,8 +32,8 @@ of the release 1.2 layouts with `--record`, the tile's on commit f1b2248
 and the cluster's on commit fc6fad7 (the same RTL and layout scripts), on
 whose layouts the own checks ran, and run 7 the tile sign-off of the RTL
 frozen at commit 1947893. The port-path figures are read from `make
-port-paths` on the run 24 sign-off folder, which reports them and judges
-no limit. The
+port-paths` on the run 24 sign-off folder. It now holds each port group to
+10 ps, and on that folder every group passes. The
 figures of release 1.1 are in `runs/16_release_1_1.rst`. Power and IR rest
 on the SRAMs' typical-only views and the specification's SRAM estimates,
 so they are estimates.
@@ -94,7 +94,7 @@ Run every command from the repository root. Results go to `build/`.
 | `make check-tile-ports` | every cluster bench run with a monitor on the tile ports: `TILE_CYCLES` against the bench's own count, the row-buffer grant rule, waits for a loaded bank half |
 | `make check-sram-use` | every run of both benches with a monitor on the A-partial macro pins: each read written back or drained, each written word read |
 | `make ir-maps` | static drop maps of each rail from the sign-off runs |
-| `make port-paths PORT_PATHS_RUN=DIR` | worst setup and hold of each port group (channel, ring, tile pins) from a sign-off run's parasitics |
+| `make port-paths PORT_PATHS_RUN=DIR` | worst setup and hold of each port group (channel, ring, tile pins) from a sign-off run's parasitics, each group held to 10 ps of setup at SS and of hold at FF |
 | `make sensor-trial` | chip-level trial of the keep-out: a stand-in sensor placed in the hand-off LEF's keep-out, its signals routed along the corridor and its supply joined to the cluster's pins, with the router's marker count |
 | `make check-spares` | spare-cell islands of each level's final layout, listed in `build/LEVEL/final/reports/spare_islands.rpt` and checked for reach, mix and tied inputs |
 
