@@ -1073,3 +1073,63 @@ The row made final about three cycles after the walker has passed it,
 cluster 11 in the closure runs of the RTL round, no longer survives. The
 nearest mutant of the release 1.1 draw, 12, a stuck bit in the wait compare
 of the pass-row sample, is killed by ``+test=final_delay``.
+
+================================
+8 Mutant survivors, release 1.2
+================================
+
+The release 1.2 RTL draws the same cluster mutants 2, 11 and 90 as release
+1.1, and three new survivors in the bank-hold accounting. With
+``+test=drain_order`` the cluster benches catch 26 of the 30 mutants of
+the whole draw and 19 of the 20 of the control draw. The survivors are
+listed in the following table.
+
+.. list-table:: Mutant survivors of release 1.2
+   :header-rows: 1
+   :widths: 5 7 24 24 26 14
+
+   * - ID
+     - Level
+     - Change
+     - Rule or reason
+     - Covered by
+     - Status
+   * - M4
+     - cluster 2
+     - As in Section 7.
+     - Round robin over the tiles.
+     - ``+test=drain_order``
+     - killed in the cluster bench
+   * - M5
+     - cluster 11
+     - As in Section 7.
+     - As in Section 7.
+     - none
+     - survives
+   * - M6
+     - cluster 90
+     - As in Section 7.
+     - As in Section 7.
+     - ``make check-sram-use``
+     - killed in the own check
+   * - M7
+     - cluster 16, 17 and 21
+     - The carry flag of tile 0's bank-hold counter is inverted (16),
+       ``sts_bank_stall`` of tile 1 is stuck at 0 (17), and a bit of the
+       slot phase of tile 3's counted cycles is stuck at 0 (21). Each
+       changes only what a slot held for a bank write queue does to
+       ``TILE_STALLS`` and ``TILE_CYCLES``.
+     - No cluster input can make a bank queue hold a slot. A bank is read
+       once in every four cycles, and the landing queue releases at most
+       two refill beats of a bank set in any four cycles (Batna-MTTKRP
+       Cluster Specification, Section 5.3). A bank queue gains a word
+       without losing one only in the cycle before the bank's read, and it
+       loses one in every other cycle, so a second word needs a beat of the
+       set in every cycle from one read to the next, four in four cycles.
+       No queue holds more than one word, and a hold needs two in a B queue
+       or three in a C queue. This is reasoned from the RTL, and the
+       ``refill`` run checks that no tile holds a slot for a bank queue.
+     - none at the cluster. The tile bench drives the bank queues
+       directly and counts bank holds at the tile ports, but 16 and 21 lie
+       in the top's counters
+     - survive
