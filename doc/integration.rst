@@ -20,11 +20,9 @@ internal to it and need no handling at the chip level.
 
 The function and the ports are described in the Batna-MTTKRP Cluster
 Specification and the Batna-MTTKRP Interface Specification. Every figure
-below that is read from a layout comes from the routed cluster of run 19
-(release 1.1) and its views, unless a section names another run. The pin
-map of Section 3.2 and the scan chains of Section 9 come from run 24, the
-release 1.2 layout, whose other figures are in its run record and have not
-yet replaced those of run 19 here.
+below that is read from a layout comes from run 25, the sign-off of the
+release 1.2 layouts at commit e3099c1, and from the views of those layouts,
+unless a section names another run.
 
 ==========
 2 Views
@@ -98,8 +96,8 @@ sign-off run's netlist and parasitics at each corner, and ``make handoff``
 writes the files after the sign-off. Each file names its run, the digest of
 the layout's DEF and the reference registers in its header.
 
-The arrivals measured on the sign-off runs of run 19, on the layouts of
-release 1.1, are given in the following table.
+The arrivals measured on the sign-off runs of run 25, on the layouts of
+release 1.2, are given in the following table.
 
 .. list-table:: Clock arrival at the reference registers (ps, late / early)
    :header-rows: 1
@@ -117,18 +115,18 @@ release 1.1, are given in the following table.
      - 171.656 / 146.876
    * - cluster
      - ``core_clk``
-     - 582.609 / 508.122
-     - 434.533 / 379.824
-     - 351.928 / 307.797
+     - 554.519 / 482.760
+     - 414.740 / 360.215
+     - 335.956 / 292.783
    * - cluster
      - ``ring_clk``
-     - 243.593 / 211.489
-     - 185.948 / 161.942
-     - 153.041 / 133.657
+     - 229.070 / 200.010
+     - 174.197 / 153.011
+     - 143.219 / 126.135
 
-The late and early arrivals of the cluster's ``core_clk`` differ by 74 ps at
-SS. Written as their mean, the arrival of release 1.0 moved the input port
-slacks by 15 to 38 ps from the sign-off's (run 17).
+The late and early arrivals of the cluster's ``core_clk`` differ by 71.8 ps
+at SS. Written as their mean, the arrival of release 1.0 moved the input
+port slacks by 15 to 38 ps from the sign-off's (run 17).
 
 In ``scan_shift`` every clock gate's test enable is held at 1. OpenSTA then
 drops the kit's clock gate arc from ``CLK`` to ``GCLK`` on a falling edge,
@@ -139,9 +137,9 @@ removed from the sequential libraries, as the sign-off does.
 ``make check-handoff-sdc`` loads each mode's file at SS and FF in a fresh
 timer with the hand-off views alone, times every port line of the sign-off
 run (setup at SS, hold at SS and FF) and fails on a difference over 2 ps.
-The SPEF of the hand-off is extracted as the sign-off extracts it, and on
-the run 19 layouts the files reproduce the sign-off's port slacks to within
-0.01 ps at both levels, in both modes and at both corners.
+The SPEF of the hand-off is extracted as the sign-off extracts it. On the
+run 25 layouts the check passes at both levels, in both modes and at both
+corners, and the largest difference that it prints is 0.00 ps.
 
 =====================
 3 Outline and pins
@@ -277,7 +275,7 @@ Every south-edge pin lies within the foot of the spine, and ``core_clk`` is
 on M5 at the spine's axis (x 219.24 um). The ring groups of both edges lie
 in the ring channel at the same height, but the two edges are not mirror
 images bit for bit. A bit of ``ring_out_data`` and the same bit of
-``ring_in_data`` differ by up to 4.6 um in height, and 25 of the 64 pairs
+``ring_in_data`` differ by up to 3.6 um in height, and 30 of the 64 pairs
 are on different layers, so the route between neighbours reorders the bits
 in the gap between the clusters.
 
@@ -317,7 +315,7 @@ and maximum clock-tree path, the earliest and the latest arrival at a
 register of the cluster, tile registers included. The values in the
 following table are for a rising edge with a transition of 20 ps at the
 pin. The views give the delay against the transition, and it grows by up
-to 32 ps at a transition of 300 ps.
+to 30 ps at a transition of 300 ps.
 
 .. list-table:: Clock insertion delay (ps)
    :header-rows: 1
@@ -329,37 +327,37 @@ to 32 ps at a transition of 300 ps.
      - ``ring_clk`` min
      - ``ring_clk`` max
    * - SS
-     - 449.6
-     - 537.1
-     - 207.7
-     - 241.0
+     - 441.3
+     - 521.1
+     - 196.5
+     - 217.4
    * - TT
-     - 342.4
-     - 410.7
-     - 159.9
-     - 191.4
+     - 332.1
+     - 391.9
+     - 150.8
+     - 171.6
    * - FF
-     - 279.4
-     - 343.8
-     - 131.7
-     - 161.3
+     - 267.5
+     - 326.2
+     - 124.1
+     - 143.9
 
 The clock latency reports of the same layout, which carry the 5% OCV
-derate, put the latest ``core_clk`` register at 559.4 ps at SS, in the
-spine, and the tiles' clock pins from 205.0 ps. Each tile's own tree then
-adds 187.8 to 247.7 ps at SS, as the tile's views give it.
+derate, put the latest ``core_clk`` register at 558.2 ps at SS, in the
+channel between the south and middle tile rows, and the tiles' clock pins
+from 217.7 ps. Each tile's own tree then adds 227.8 to 272.4 ps at SS, as
+the tile's views give it.
 
 4.2 Chip clock tree
 -------------------
 
 The port timing of the views counts from the edge at the cluster's clock
-pins and includes the insertion delay. On the views of the release 1.1
-layouts (runs 19 and 20), at SS a channel output changes up to 798 ps after
-the edge at ``core_clk`` into its 4 fF load, and a channel input must be
-held up to 458 ps after it (``ch_rd_data[227]``), for a transition of 20 ps
-at the clock and data pins, as ``scripts/view_arcs.py`` reads the SS view.
-The hold figure is 50 ps above release 1.0's 408 ps. The channel inputs now
-carry fewer hold buffers (``runs/13_port_paths.rst``); the rise was not
+pins and includes the insertion delay. On the views of the release 1.2
+layouts (run 25), at SS a channel output changes up to 779 ps after the edge
+at ``core_clk`` into its 4 fF load, and a channel input must be held up to
+421 ps after it (``ch_rd_data[181]``), for a transition of 20 ps at the
+clock and data pins, as ``scripts/view_arcs.py`` reads the SS view. The hold
+figure is 37 ps below the 458 ps of release 1.1, and the change was not
 traced term by term. A chip tree that delivers one edge to ``core_clk`` and
 to the channel controller's registers at the same time therefore fails both
 setup and hold. The chip's tree must treat ``core_clk`` as a sink with the
@@ -460,8 +458,8 @@ controller should send a beat within 12 cycles of the credit for it, so
 that the 16 entries carry one beat a cycle, and its latency should stay
 within 250 cycles, which the 128 request slots cover at the channel rate.
 The goal was measured at latencies of 150 to 162 cycles and 238 to 250
-cycles on release 1.1. A slower controller gives exact results at a lower
-rate.
+cycles in the cluster bench of run 25. A slower controller gives exact
+results at a lower rate.
 
 A beat sent without a credit is dropped, ``STATUS.ch_error`` and bit 2 of
 ``CH_ERRORS`` are set, and the host must reset the core.
@@ -529,7 +527,7 @@ less than its budget, and the chip should time each link with the Liberty
 views of both ends. The worst arcs of each link are given in the following
 table, for a transition of 20 ps at the clock and data pins and the 10 fF
 load with which the ring outputs were timed, read from the views of the
-release 1.1 layouts (runs 19 and 20) by ``scripts/view_arcs.py``.
+release 1.2 layouts (run 25) by ``scripts/view_arcs.py``.
 
 .. list-table:: Ring link timing (ps)
    :header-rows: 1
@@ -543,33 +541,33 @@ release 1.1 layouts (runs 19 and 20) by ``scripts/view_arcs.py``.
      - Hold, FF
      - Hold margin
    * - ``ring_out_valid`` to ``ring_in_valid``
-     - 684.2
-     - 761.3
-     - 8,534
-     - 352.9
-     - -20.1
-     - 365.0
+     - 662.4
+     - 849.7
+     - 8,468
+     - 353.6
+     - 5.7
+     - 340.0
    * - ``ring_out_data`` to ``ring_in_data``
-     - 768.9
-     - 337.8
-     - 8,873
-     - 299.9
-     - 14.1
-     - 277.8
+     - 755.8
+     - 373.2
+     - 8,851
+     - 327.2
+     - 15.1
+     - 304.1
    * - ``ring_in_ready`` to ``ring_out_ready``
-     - 616.1
-     - 590.9
-     - 8,773
-     - 328.7
-     - 18.5
-     - 302.2
+     - 612.7
+     - 665.8
+     - 8,702
+     - 327.5
+     - 5.1
+     - 314.4
 
 The time left at SS is the 10 ns period less the two arcs and the 20 ps
 setup uncertainty. It must hold the route between the clusters and any lag
 of the sending cluster's ``ring_clk`` behind the receiving one's. The hold
 margin at FF, after the 8 ps hold uncertainty, is the most by which the
 receiving cluster's ``ring_clk`` may lag the sending one's with a route of
-no delay. Note that ``ring_in_data`` pins present up to 28 fF, which the
+no delay. Note that ``ring_in_data`` pins present up to 20 fF, which the
 driver of the link must carry besides its route.
 
 ==============================
@@ -736,7 +734,7 @@ The longest chains are the top's twelve core chains at up to 1,759 flops,
 within the limit of 2,000, and the shortest is the ring node's chain at 292.
 A load or unload therefore takes 1,759 shift cycles, 17.59 us at the 10 ns
 shift period. The chain lengths are those of the release 1.2 layout (run
-24). The tester must leave at least one shift period between a change of
+25). The tester must leave at least one shift period between a change of
 ``scan_en`` and the next clock edge, because neither mode times that
 change. The contents of the SRAMs are not defined after a shift.
 
@@ -755,7 +753,7 @@ is the rest. Idle power must be at most 15% and partial-load power at most
 macros at the estimates of the Batna-MTTKRP Cluster Specification, Section
 13.3.
 
-The power of each workload on the layouts of run 19 (release 1.1) is given
+The power of each workload on the layouts of run 25 (release 1.2) is given
 in the following table.
 
 .. list-table:: Standard-cell power at TT
@@ -769,32 +767,32 @@ in the following table.
      - Ratio to full load
      - Budget
    * - Full load
-     - 161.6
+     - 166.3
      - 137.9
-     - 23.7
+     - 28.4
      - 100%
      - reference
    * - Partial load (two tiles fed)
-     - 66.2
+     - 70.1
      - 47.0
-     - 19.2
-     - 41.0%
+     - 23.0
+     - 42.1%
      - at most 45%
    * - Idle (ring traffic only)
-     - 2.5
+     - 2.8
      - 1.1
-     - 1.4
-     - 1.6%
+     - 1.7
+     - 1.7%
      - at most 15%
 
 The macros' typical-only Liberty adds 55.7 mW at full load. The sign-off's
-own estimate of full-load power, 225.6 mW, comes from its own run of the
+own estimate of full-load power, 230.3 mW, comes from its own run of the
 bench without cell delays and includes the A-partial macros' surcharge, and
 the IR analysis draws its currents from it. The static drop at full load is
-at most 1.47% on VDD and 1.09% on VSS from the bumps to the tile pins and
-the top's cells, and a tile adds at most 0.31% and 0.32% from its pins to
-its cells (run 19). The sum, 1.78% on VDD, is 2.22% at 1.25 times full
-load, against 3%.
+at most 1.481% on VDD and 1.565% on VSS from the bumps to the tile pins and
+the top's cells, and a tile adds at most 0.306% and 0.318% from its pins to
+its cells (run 25). The sums, 1.79% on VDD and 1.88% on VSS, are 2.23% and
+2.35% at 1.25 times full load, against 3%.
 
 ================
 11 Spare cells
@@ -843,12 +841,11 @@ left open.
 ------------
 
 The islands of each level are summarised in the following table, from the
-release 1.1 layouts (run 19). The last column is the distance from the
+release 1.2 layouts (run 25). The last column is the distance from the
 farthest placed cell to the centre of its nearest island, against the 50 um
-of the Batna-MTTKRP Cluster Specification, Section 12.6. At the cluster the
-islands lie in the spine, in the channels between the tile rows and in the
-rows along the north and south edges. The tiles are hard blocks with
-islands of their own.
+of the Batna-MTTKRP Cluster Specification, Section 12.6. At the cluster 32
+islands lie in the spine and 11 in the channels between the tile rows. The
+tiles are hard blocks with islands of their own.
 
 .. list-table:: Spare islands by level
    :header-rows: 1
@@ -865,10 +862,10 @@ islands of their own.
      - 1.16% of 41,384
      - 23.8 um
    * - cluster top
-     - 41
-     - 615
-     - 1.20% of 51,198
-     - 34.5 um
+     - 43
+     - 645
+     - 0.97% of 66,332
+     - 40.9 um
 
 Each island is listed in the tables below with its centre in the level's
 own coordinates, the distance to its farthest placed cell, and the nearest
@@ -915,7 +912,7 @@ The four-state reset simulation of the patched netlist confirms the value.
 A spare flop that is used joins the scan chain of its clock: its scan enable
 goes to the nearest ``scan_en`` net and its scan input and output are
 spliced between two flops of one chain of the same clock, which lengthens
-that chain by one (the longest cluster chain holds 1,867 flops of the 2,000
+that chain by one (the longest cluster chain holds 1,759 flops of the 2,000
 allowed). A used flop left off the chains is unknown in every capture
 cycle, and where it drives a clock-gate enable it blanks every flop behind
 that gate.
@@ -979,7 +976,4 @@ The items below are open for integration.
      - the controller must confirm the request order, the 150-cycle minimum
        latency and the read-beat credits of Section 6.2, the 40-cycle write
        turnaround of Section 6.3, and that it sends no beat of a read
-       issued before a fall of ``ch_link_up`` after the rise (Section 6.4).
-       The landing queue and ``ch_rd_credit`` are specified for release 1.2
-       and are not yet in the RTL, the layout or the views of this
-       document
+       issued before a fall of ``ch_link_up`` after the rise (Section 6.4)
