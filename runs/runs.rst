@@ -293,3 +293,16 @@ of each run stands beside this table.
      - 0
      - 41,864 a tile, 66,983 in the top
      - ``20_release_1_2.rst``
+   * - 25
+     - both
+     - release 1.2, commit e3099c1 from a clean checkout: ``make signoff``
+       and ``signoff run --release`` give ``SIGNOFF PASS`` at both levels
+       (cluster mutants 26 of 30 with ``drain_order``), own checks, layouts
+       byte-identical to run 24
+     - +28.4 tile, +21.5 cluster, sign-off
+     - 0
+     - +9.9 tile, +13.4 cluster, sign-off
+     - 0
+     - 0
+     - 41,864 a tile, 66,983 in the top
+     - ``21_release_1_2_signoff.rst``

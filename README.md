@@ -10,19 +10,12 @@ rows, broadcasts the rows to the tiles and writes the output rows back.
 
 ![Routed cluster](runs/cluster_routed.png)
 
-**Release 1.1, commit 748cdfd, is the last release signed off**: both
-levels give `SIGNOFF PASS` in `signoff run --release` (run 20 in
-`runs/runs.rst`). **Release 1.2 is laid out and run through the whole
-sign-off, but not released** (run 24). It adds read-beat credits on a new
-pin, `ch_rd_credit`, and a landing queue, so that no return timing of the
-channel controller can drop a beat (Release 1.2 below). The tile gives
-`SIGNOFF PASS` with its release 1.1 layout unchanged. The cluster passes
-every check but the mutants check, which catches 25 of 30 mutants against
-85%, because the paced refill release leaves the bank-hold accounting
-unreachable at the cluster. That item is open in `signoff/pending`, so the
-cluster's verdict is `SIGNOFF OPEN` and no release run was made. Every
-other target below is met, and the project's own checks pass but one listed
-miss.
+**Release 1.2, commit e3099c1, is signed off**: from a clean checkout of
+that commit `make signoff` and `signoff run --release` give `SIGNOFF PASS`
+at both levels (run 25 in `runs/runs.rst`). It adds read-beat credits on a
+new pin, `ch_rd_credit`, and a landing queue, so that no return timing of
+the channel controller can drop a beat (Release 1.2 below). Every target
+below is met, and the project's own checks pass with no listed miss.
 
 ## Targets and results
 
@@ -30,8 +23,10 @@ The targets are those of the Batna-MTTKRP Cluster Specification. Each figure
 names the run in `runs/runs.rst` that made it: run 24 is the whole sign-off
 of the release 1.2 layouts with `--record`, the tile's on commit f1b2248
 and the cluster's on commit fc6fad7 (the same RTL and layout scripts), on
-whose layouts the own checks ran, and run 7 the tile sign-off of the RTL
-frozen at commit 1947893. The port-path figures are read from `make
+whose layouts the own checks ran, run 25 the release runs of commit
+e3099c1, whose layouts are byte-identical to run 24's and whose figures
+equal them, and run 7 the tile sign-off of the RTL frozen at commit
+1947893. The port-path figures are read from `make
 port-paths` on the run 24 sign-off folder. It now holds each port group to
 10 ps, and on that folder every group passes. The
 figures of release 1.1 are in `runs/16_release_1_1.rst`. Power and IR rest
@@ -98,12 +93,11 @@ Run every command from the repository root. Results go to `build/`.
 | `make sensor-trial` | chip-level trial of the keep-out: a stand-in sensor placed in the hand-off LEF's keep-out, its signals routed along the corridor and its supply joined to the cluster's pins, with the router's marker count |
 | `make check-spares` | spare-cell islands of each level's final layout, listed in `build/LEVEL/final/reports/spare_islands.rpt` and checked for reach, mix and tied inputs |
 
-CI runs `make -j 3 test` (`.ci/run`). The CI machine ran release 1.1's in
-16 minutes. The checks that run the cluster bench with monitors now share
-one build of it, compiled without C++ optimization, which took the two
-checks from 5 minutes 22 seconds to 1 minute 36 seconds on this machine
-under load. The whole CI of release 1.2 has not been timed on an idle
-machine. A whole sign-off takes about 20 minutes for the tile
+CI runs `make -j 3 test` (`.ci/run`). On a clean clone of the release 1.2
+commit, with an empty HOME, it passed in 19 minutes 28 seconds on this
+machine with no other run going but light document scripts (run 25). The
+checks that run the cluster bench with monitors share one build of it,
+compiled without C++ optimization. A whole sign-off takes about 20 minutes for the tile
 and an hour for the cluster, and the gate-level power check about 45
 minutes, so `make signoff` is kept outside CI.
 
@@ -173,12 +167,31 @@ netlist and final DEF are byte-identical to those of release 1.1.
 - The A-partial macros' use is checked at their pins in every bench run by
   the own check `make check-sram-use` (`runs/19_mutants_1_2.rst`).
 
+- The cluster bench's `drain_order` run checks the drain's round robin over
+  the tiles at the pins, with one row's write-beat credits at a time once
+  every row is final. It catches cluster mutant 2, so the mutants check
+  catches 26 of 30 (Batna-MTTKRP Design Review, Section 8).
+- The A-partial use check's one listed miss was traced to the check: a
+  macro monitor that ran after the check's clear on the reset edge still
+  queued the killed job's last write. The check now empties its queue as
+  it arms, and no miss is listed.
+- `make port-paths` holds each port group to 10 ps of setup at SS and of
+  hold at FF.
+
 Run 24 laid both levels out again from this release's RTL and ran the
-whole sign-off with `--record` (`runs/20_release_1_2.rst`): the tile gives
-`SIGNOFF PASS`, and the cluster `SIGNOFF OPEN` with the mutants check in
-`signoff/pending`. Release 1.2 is not tagged, and `signoff run --release`
-was not run, since it allows no open item. The views check, the hand-off
-SDC check and the chip-level trial pass on the run 24 layouts.
+whole sign-off with `--record` (`runs/20_release_1_2.rst`), which left the
+cluster `SIGNOFF OPEN` on the mutants check. Release 1.2 is commit e3099c1,
+tagged `v1.2`. From a clean checkout of it under the project's root, run
+25 laid both levels out, with final DEFs byte-identical to run 24's, ran
+`make signoff`, which gave `SIGNOFF PASS` for the tile (29 passed) and the
+cluster (30 passed) and the own checks of `make checks`, and then `signoff
+run --release` at both levels, which gave `SIGNOFF PASS` with the record
+check within its bounds (`runs/21_release_1_2_signoff.rst`, excerpts in
+`runs/signoff_release12_tile.txt` and
+`runs/signoff_release12_cluster.txt`). The spare islands, the IR maps, the
+port paths, the hand-off views, the views check, the hand-off SDC check
+and the chip-level trial were run on the same checkout. Later commits
+change only documents, run records and pictures.
 
 ## Release 1.1
 
@@ -241,18 +254,11 @@ only documents, run records and pictures.
 
 ## Open
 
-- The cluster's mutants check catches 25 of 30 drawn mutants on the release
-  1.2 RTL, against 85% (`signoff/pending`, run 24). Survivors 16, 17 and 21
-  sit in the bank-hold accounting (`TILE_STALLS`, `sts_bank_stall`), which
-  no cluster run reaches since the landing queue paces refill beats; 2 and
-  11 change only the order of rows on the channel and the cluster gate's
-  third cycle, which the specifications leave free. Release 1.2 is not
-  signed off until this is closed.
-- The A-partial use check (`make check-sram-use`) fails once, as a listed
-  miss in `tests/misses/sram_use.txt`: after the core reset of
-  `reset_in_flight` in the full-load catch-up, a write to tile 1's
-  A-partial macro 0 is not read before the next job writes the word again.
-  Results stay exact, and the cause has not been traced.
+- The cluster's mutants check catches 26 of 30, the least that sign-off
+  accepts. Survivors 16, 17 and 21 sit in the bank-hold accounting
+  (`TILE_STALLS`, `sts_bank_stall`), which no cluster run reaches since the
+  landing queue paces refill beats, and 11 changes only the cluster gate's
+  third cycle, which no port sees (Batna-MTTKRP Design Review, Section 8).
 - The sensor's current is not in the IR analysis.
 - The partial-load ratio, 42.12%, is 2.9 points under its budget. The
   landing queue keeps 87% of its full-load power at partial load.
@@ -301,8 +307,10 @@ given in the following table.
 
 The cluster's VSS drop rose from 1.092% in release 1.1, and its worst
 point moved to the spine's south foot, where the landing queue and the
-channel inputs' hold buffers were added. The drop there has not been
-analysed further.
+channel inputs' hold buffers were added. The point lies at the die's south
+edge, 39 um below the lowest row of VSS feed points (y = 42.3 um in the
+sign-off configuration). It stays under the 1.80% target at full load, and no further
+analysis was made.
 
 At the cluster, sign-off takes each hardened tile as one load of its own
 run's full-load power, joined to the middle and both ends of each of its
