@@ -46,7 +46,7 @@ so they are estimates.
 | SLVT at most 25% of cells | tile 13.86%, cluster with six tiles 12.22% (own check, run 24 layouts) |
 | Static IR at full load, tile 0.60%, cluster 1.80% | tile 0.306% VDD, 0.318% VSS; cluster 1.48% VDD, 1.57% VSS (run 24; maps below) |
 | Idle power at most 15%, partial load at most 45% of full load | idle 1.69%, partial load 42.12% of 166.3 mW (own check, run 24 layouts; table below) |
-| SRAM enables only in cycles that access them | every read of the 72 macros carries used data (278,410 of 278,410) and no enable asserts in idle, on the final netlists at full and partial load; the A-partial macros are enabled in at most 4.5% of the full-load window (own check, run 24 layouts); at the A-partial pins every read of every bench run is used but one listed miss (`make check-sram-use`) |
+| SRAM enables only in cycles that access them | every read of the 72 macros carries used data (278,410 of 278,410) and no enable asserts in idle, on the final netlists at full and partial load; the A-partial macros are enabled in at most 4.5% of the full-load window (own check, run 24 layouts, repeated on run 25's); at the A-partial pins every read and write of every bench run is used (`make check-sram-use`, run 25 commit) |
 | At least 92% of flops behind clock gates | tile 99.93%, cluster with six tiles 99.58%, spares left out (own check, run 24 layouts) |
 | Scan chains of one clock, at most 2,000 flops | tile 8 chains of 1,147 or 1,148; cluster 61 chains with 76,464 flops, the top's longest 1,759; shift simulated through every chain, spare flops on no chain (own check, run 24 layouts) |
 
