@@ -1325,6 +1325,10 @@ module cluster_tb;
     while (write_order.size() < DRAIN_ORDER_ROWS && core_cycle < start_cycle + DRAIN_ORDER_LIMIT) begin
       core_cycles(1);
     end
+    if (write_order.size() < DRAIN_ORDER_ROWS) begin
+      fail($sformatf("%0d of the first %0d rows written %0d cycles after the start", write_order.size(),
+                     DRAIN_ORDER_ROWS, DRAIN_ORDER_LIMIT));
+    end
     u_channel.wr_limit = u_channel.WR_UNLIMITED;
   endtask
 
@@ -1433,11 +1437,13 @@ module cluster_tb;
 
   // One read of tile 0 held, so that the reads behind it come back to back
   localparam int HELD_READ        = 30;
+  localparam int HELD_READ_CYCLES = 60;
+
+  // Drain order: one row's write-beat slots at a time, once every row is final
   localparam int ROW_WRITE_BEATS   = 2;
   localparam int FINAL_WAIT        = 500;
   localparam int DRAIN_ORDER_ROWS  = 60;
   localparam int DRAIN_ORDER_LIMIT = 20000;
-  localparam int HELD_READ_CYCLES = 60;
 
   // Job cycles of each image without a hold, kept for the hold runs of the
   // same simulation

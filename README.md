@@ -191,7 +191,9 @@ check within its bounds (`runs/21_release_1_2_signoff.rst`, excerpts in
 `runs/signoff_release12_cluster.txt`). The spare islands, the IR maps, the
 port paths, the hand-off views, the views check, the hand-off SDC check
 and the chip-level trial were run on the same checkout. Later commits
-change only documents, run records and pictures.
+change documents and run records, and in the cluster bench group the
+`drain_order` constants and make that run fail, rather than go on, when the
+first 60 rows are not written within its limit.
 
 ## Release 1.1
 
