@@ -500,8 +500,9 @@ listed read as 0 and are ignored on write. The registers are listed below.
    * - 0x00
      - ``ID``
      - RO
-     - 0x4D54_0401
-     - {16'h4D54, 8'dLANES, 8'd1}, 0x4D54_0201 at LANES = 2
+     - 0x4D54_0402
+     - {16'h4D54, 8'dLANES, 8'd2}, 0x4D54_0202 at LANES = 2, bits 7:0 the
+       revision
    * - 0x01
      - ``CTRL``
      - RW
@@ -512,7 +513,7 @@ listed read as 0 and are ignored on write. The registers are listed below.
      - RO
      - 0
      - bit 0 busy, bit 1 done, bit 2 ``ch_link_up``, bit 3 ``ch_error``
-       (any bit of ``CH_ERRORS``)
+       (any bit of ``CH_ERRORS``), bit 4 ``rd_wait`` (Section 5.2)
    * - 0x03
      - ``TENSOR_BASE``
      - RW
@@ -605,6 +606,43 @@ is no longer busy, and the last write beat of the job has been sent.
 The counters count only while ``STATUS.busy`` is high and hold their values
 after the job until the next start. They wrap at 2^32. The counters of a
 tile left out of the mask stay 0.
+
+``STATUS.rd_wait`` is high while a read that the cluster has issued still
+has a beat to come. It rises in the core cycle in which the read's request
+is at the pins. It falls two core cycles after the cycle in which the beat 1
+of the last read in flight is at the pins with ``ch_link_up`` high, which is
+when the read's tag leaves the queue of Section 2.2. A read of ``STATUS``
+returns the bit of the core cycle in which the read is carried out
+(Section 4). The bit has no timer and sets no bound on read latency. Its
+value in the cases that the host meets is given in the following table.
+
+.. list-table:: STATUS.rd_wait
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - ``STATUS.rd_wait``
+   * - reset, and from the edge at which a core reset is asserted
+     - 0, with every read in flight forgotten
+   * - ``ch_link_up`` low
+     - 0, because ``ch_link_up`` falls only in a core reset
+   * - job start
+     - unchanged
+   * - ``STATUS.done`` set, and between jobs
+     - 0, because a job ends only after the last beat of every read it
+       issued
+   * - stray beat with no read in flight (``CH_ERRORS`` bit 0)
+     - stays 0
+   * - surplus beat while reads are in flight
+     - taken as the next beat due, so the bit falls before the
+       controller's own last beat
+
+With ``STATUS.busy`` high and ``READ_BEATS`` unchanged over an interval of
+the host's choosing, the bit set means that the cluster waits for the
+channel controller to answer a read. The bit clear means that no read
+waits for a beat. The stop then lies inside the cluster, or the controller
+holds back request or write-beat credits (Section 2.1), which only the
+controller's own state shows.
 
 A bit of ``CH_ERRORS`` is set in the cycle of the error and holds until the
 next start or core reset. It means that the channel controller has broken

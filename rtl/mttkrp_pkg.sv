@@ -21,6 +21,11 @@ package mttkrp_pkg;
   localparam int LAND_BEATS      = 16;
   localparam int STREAM_BEATS    = 4;
 
+  // Read kinds (bits 6:5 of a read tag)
+  localparam logic [1:0] KIND_HEADER = 2'd0;
+  localparam logic [1:0] KIND_FACTOR = 2'd1;
+  localparam logic [1:0] KIND_TENSOR = 2'd2;
+
   // Extra cycles that ch_link_up stays low after the reset stretch, so that
   // the shortest core reset keeps the link down for 258 cycles
   localparam int LINK_WAIT       = 192;
@@ -65,7 +70,7 @@ package mttkrp_pkg;
   localparam logic [1:0] TILE_NZ          = 2'd3;
 
   localparam logic [15:0] ID_MAGIC        = 16'h4D54;
-  localparam logic [7:0]  ID_VERSION      = 8'd1;
+  localparam logic [7:0]  ID_VERSION      = 8'd2;
 
   function automatic logic [31:0] id_value(input logic [7:0] lanes);
     id_value = {ID_MAGIC, lanes, ID_VERSION};

@@ -1,7 +1,9 @@
 // ============================================================================
 // bcast.sv : read beat spine and factor broadcast to the tiles
 // ============================================================================
-module bcast (
+module bcast
+  import mttkrp_pkg::*;
+(
   input  logic              clk,
   input  logic              rst,
   input  logic              start,
@@ -25,9 +27,6 @@ module bcast (
   output logic [2:0]        row_group_end,
   output logic [2:0][255:0] row_data
 );
-
-  localparam logic [1:0] KIND_FACTOR = 2'd1;
-  localparam logic [1:0] KIND_TENSOR = 2'd2;
 
   // ==========================================================================
   // Bank row counters

@@ -45,7 +45,8 @@ module ch_if
 
   output logic         beat_error,
   output logic         credit_error,
-  output logic         beat_credit_error
+  output logic         beat_credit_error,
+  output logic         rd_wait
 );
 
   // ==========================================================================
@@ -249,6 +250,10 @@ module ch_if
   logic [6:0]  head_q;
 
   assign tag_empty  = (tag_wr_ptr == tag_rd_ptr);
+
+  // A read waits on the controller from the cycle its request is at the pins
+  // until its tag leaves, the second cycle after its last beat is at the pins
+  assign rd_wait    = ~tag_empty;
   assign beat_stray = rd_valid_q & ~beat_q & tag_empty;
   assign beat_take  = rd_valid_q & ~beat_stray;
   assign tag_pop    = rd_valid_q & beat_q;
@@ -354,9 +359,6 @@ module ch_if
   // the pattern that the paced refill gives at a fixed latency, so that no
   // bank queue holds more than one word. A header beat always has its
   // register. A stray beat is dropped.
-  localparam logic [1:0] KIND_FACTOR = 2'd1;
-  localparam logic [1:0] KIND_TENSOR = 2'd2;
-
   logic [5:0][2:0] stream_taken;
   logic [1:0][2:0] set_recent;
   logic [6:0]      out_tag;

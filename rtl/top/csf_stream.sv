@@ -1,7 +1,9 @@
 // ============================================================================
 // csf_stream.sv : per-tile tensor word queues and stream ports
 // ============================================================================
-module csf_stream (
+module csf_stream
+  import mttkrp_pkg::*;
+(
   input  logic              clk,
   input  logic              rst,
   input  logic              start,
@@ -23,18 +25,23 @@ module csf_stream (
   output logic [5:0]        stream_error
 );
 
+  // The queue depth is the channel port's count of a tile's stream places,
+  // a power of two so that the pointers wrap at the last entry
+  localparam int PTR_BITS = $clog2(STREAM_BEATS);
+  localparam int CNT_BITS = PTR_BITS + 1;
+
   for (genvar t = 0; t < 6; t++) begin : g_tile
 
     // ========================================================================
-    // Beat queue, four entries of four words
+    // Beat queue, STREAM_BEATS entries of four words
     // ========================================================================
-    logic [255:0] entry_data [4];
-    logic [3:0]   entry_last;
-    logic [3:0]   entry_group_end;
-    logic [1:0]   wr_ptr;
-    logic [1:0]   rd_ptr;
-    logic [1:0]   word;
-    logic [2:0]   count;
+    logic [255:0]            entry_data [STREAM_BEATS];
+    logic [STREAM_BEATS-1:0] entry_last;
+    logic [STREAM_BEATS-1:0] entry_group_end;
+    logic [PTR_BITS-1:0]     wr_ptr;
+    logic [PTR_BITS-1:0]     rd_ptr;
+    logic [1:0]              word;
+    logic [CNT_BITS-1:0]     count;
     logic         arrive;
     logic         full;
     logic         push;
@@ -45,7 +52,7 @@ module csf_stream (
     // beat that finds the queue full is a fault, and it is dropped and
     // flagged.
     assign arrive = row_tensor_valid[t/2] & (row_odd[t/2] == 1'(t % 2));
-    assign full   = (count == 3'd4) & ~pop;
+    assign full   = (count == CNT_BITS'(STREAM_BEATS)) & ~pop;
     assign push   = arrive & ~full;
 
     always_ff @(posedge clk) begin
@@ -65,7 +72,7 @@ module csf_stream (
     logic send;
     logic segment_end;
 
-    assign send        = (count != 3'd0);
+    assign send        = (count != '0);
     assign pop         = send & (word == 2'd3);
     assign segment_end = entry_last[rd_ptr] & (word == 2'd3);
 
@@ -90,21 +97,21 @@ module csf_stream (
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        wr_ptr <= 2'd0;
-        rd_ptr <= 2'd0;
+        wr_ptr <= '0;
+        rd_ptr <= '0;
         word   <= 2'd0;
-        count  <= 3'd0;
+        count  <= '0;
       end else begin
         if (push) begin
-          wr_ptr <= wr_ptr + 2'd1;
+          wr_ptr <= wr_ptr + 1'b1;
         end
         if (send) begin
           word <= word + 2'd1;
         end
         if (pop) begin
-          rd_ptr <= rd_ptr + 2'd1;
+          rd_ptr <= rd_ptr + 1'b1;
         end
-        count <= count + {2'd0, push} - {2'd0, pop};
+        count <= count + CNT_BITS'(push) - CNT_BITS'(pop);
       end
     end
 

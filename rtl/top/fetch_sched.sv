@@ -34,10 +34,6 @@ module fetch_sched
   output logic         job_done
 );
 
-  localparam logic [1:0] KIND_HEADER = 2'd0;
-  localparam logic [1:0] KIND_FACTOR = 2'd1;
-  localparam logic [1:0] KIND_TENSOR = 2'd2;
-
   localparam logic [1:0] HDR_EMPTY = 2'd0;
   localparam logic [1:0] HDR_WAIT  = 2'd1;
   localparam logic [1:0] HDR_FULL  = 2'd2;

@@ -81,6 +81,7 @@ module mttkrp_cluster (
   logic        job_done;
   logic        link_up;
   logic [13:0] ch_errors;
+  logic        rd_wait;
   logic        start;
   logic [27:0] tensor_base;
   logic [27:0] a_base;
@@ -122,6 +123,7 @@ module mttkrp_cluster (
     .job_done    (job_done),
     .link_up     (link_up),
     .ch_errors   (ch_errors),
+    .rd_wait     (rd_wait),
     .start       (start),
     .busy        (busy),
     .tile_mask   (tile_mask),
@@ -195,7 +197,8 @@ module mttkrp_cluster (
     .beat_data      (beat_data),
     .beat_error     (beat_error),
     .credit_error   (credit_error),
-    .beat_credit_error (beat_credit_error)
+    .beat_credit_error (beat_credit_error),
+    .rd_wait        (rd_wait)
   );
 
   // ==========================================================================

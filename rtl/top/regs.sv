@@ -21,6 +21,7 @@ module regs
   input  logic        job_done,
   input  logic        link_up,
   input  logic [13:0] ch_errors,
+  input  logic        rd_wait,
 
   output logic        start,
   output logic        busy,
@@ -105,7 +106,7 @@ module regs
       case (acc_addr)
         REG_ID:          acc_rdata = ID_VALUE;
         REG_CTRL:        acc_rdata = {18'd0, tile_mask, 8'd0};
-        REG_STATUS:      acc_rdata = {28'd0, ch_errors != 14'd0, link_up, done, busy};
+        REG_STATUS:      acc_rdata = {27'd0, rd_wait, ch_errors != 14'd0, link_up, done, busy};
         REG_CH_ERRORS:   acc_rdata = {18'd0, ch_errors};
         REG_TENSOR_BASE: acc_rdata = {4'd0, tensor_base};
         REG_A_BASE:      acc_rdata = {4'd0, a_base};
