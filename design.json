@@ -48,7 +48,7 @@
     "plusargs": [
       "+test=full_load",
       "+test=partial_load,reset_in_flight",
-      "+test=idle,link_drop",
+      "+test=idle,link_drop,ctrl_stop",
       "+test=core_reset",
       "+test=ring_reset,credit_breach,drain_order",
       "+test=refill,refill_stall,refresh_500",

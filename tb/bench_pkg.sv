@@ -155,4 +155,12 @@ package bench_pkg;
     end
   endfunction
 
+  // ==========================================================================
+  // Register access strobe
+  // ==========================================================================
+  // Edges that end the core cycles in which the ring node carried out a
+  // STATUS read, appended by access_monitor when it is bound to the node
+  int unsigned access_monitors;
+  realtime     status_accesses [$];
+
 endpackage

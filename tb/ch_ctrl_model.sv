@@ -26,6 +26,10 @@ module ch_ctrl_model
   localparam int WRITE_RETURN = 40;
   localparam int WR_UNLIMITED = 1 << 30;
 
+  // ch_link_up stays low for at least 258 cycles after it falls, so credit
+  // pulses sent in the first 200 of them are at the pins while it is low
+  localparam int LATE_PULSES  = 200;
+
   logic [511:0] mem [0:MEM_BURSTS-1];
   int unsigned  write_count [0:MEM_BURSTS-1];
 
@@ -45,6 +49,7 @@ module ch_ctrl_model
   int unsigned hold_start;
   int unsigned hold_read;
   int unsigned hold_cycles;
+  bit          hold_forever;
   int unsigned withhold_first;
   int unsigned withhold_count;
   int unsigned withhold_cycles;
@@ -127,6 +132,7 @@ module ch_ctrl_model
   int unsigned  wr_returns_pending;
   int unsigned  withhold_until;
   int unsigned  rise_cycle;
+  int unsigned  fall_cycle;
   bit           link_seen;
 
   initial begin
@@ -143,6 +149,7 @@ module ch_ctrl_model
     hold_start            = 0;
     hold_read             = 0;
     hold_cycles           = 0;
+    hold_forever          = 1'b0;
     withhold_first        = 0;
     withhold_count        = 0;
     withhold_cycles       = 0;
@@ -197,6 +204,7 @@ module ch_ctrl_model
     req_returns_pending   = 0;
     wr_returns_pending    = 0;
     rise_cycle            = 0;
+    fall_cycle            = 0;
     link_seen             = 1'b0;
     req_credit            = 1'b0;
     wr_credit             = 1'b0;
@@ -239,6 +247,7 @@ module ch_ctrl_model
     hold_start     = start;
     hold_read      = read_index;
     hold_cycles    = cycles;
+    hold_forever   = 1'b0;
     hold_begun     = 1'b0;
     hold_from      = 0;
     hold_reads     = 0;
@@ -246,8 +255,15 @@ module ch_ctrl_model
     hold_caught_up = 0;
   endtask
 
+  // From the answer of the job's read of that index on, no read is answered
+  // again until the next set_hold
+  task automatic stop_answers(input int unsigned read_index);
+    set_hold(0, read_index, 1);
+    hold_forever = 1'b1;
+  endtask
+
   function automatic bit in_hold();
-    return hold_begun && cycle < hold_from + hold_cycles;
+    return hold_begun && (hold_forever || cycle < hold_from + hold_cycles);
   endfunction
 
   // A read of one of the count bursts from first, a block header, stops the
@@ -389,6 +405,7 @@ module ch_ctrl_model
       // while the link is low, which the cluster must ignore.
       if (link_seen) begin
         link_drops++;
+        fall_cycle         = cycle;
         dropped_reads      = reads_outstanding();
         dropped_beats      = beats_due();
         dropped_half_write = write_half_sent();
@@ -421,7 +438,9 @@ module ch_ctrl_model
       if (rd_credit !== 1'b0) begin
         report_error("ch_rd_credit not low while ch_link_up is low");
       end
-      if (late_beats && cycle % 3 == 0) begin
+      // A pulse decided at the edge where the link rises would be at the pins
+      // with the link high and count as a credit
+      if (late_beats && cycle % 3 == 0 && cycle < fall_cycle + LATE_PULSES) begin
         req_credit <= 1'b1;
         wr_credit  <= 1'b1;
       end
@@ -546,7 +565,7 @@ module ch_ctrl_model
         hold_from  = cycle;
       end
     end
-    if (hold_begun && hold_cycles > 0 && cycle == hold_from + hold_cycles) begin
+    if (hold_begun && hold_cycles > 0 && !hold_forever && cycle == hold_from + hold_cycles) begin
       hold_backlog   = beats_due();
       hold_reads     = (hold_backlog + 1) / 2;
       hold_caught_up = hold_backlog == 0 ? cycle : 0;

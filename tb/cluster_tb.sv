@@ -25,6 +25,7 @@ module cluster_tb;
   localparam logic [7:0] REG_TILE_HOLDS  = 8'h2B;
 
   localparam logic [31:0] STATUS_IDLE = 32'h0000_0004;
+  localparam logic [7:0]  ID_REVISION = 8'd2;
 
   // Assumed channel controller and the slowest one the design covers
   localparam int LATENCY_MIN      = 150;
@@ -298,6 +299,14 @@ module cluster_tb;
     $display("channel reads %0d, writes %0d, at most %0d reads outstanding, %0d link drops",
              u_channel.reads_accepted, u_channel.writes_landed, u_channel.max_reads_outstanding,
              u_channel.link_drops);
+    if (access_monitors == 0) begin
+      $display("note: ring node access strobe not monitored, so STATUS.rd_wait is judged over each read's window");
+    end
+    $display("STATUS.rd_wait: %0d reads judged at the access cycle, %0d over their window, %0d of these with both values in it",
+             status_exact, status_window, status_changing);
+    if (status_exact + status_window == 0) begin
+      fail("no STATUS read was judged against the pin reference of STATUS.rd_wait");
+    end
     total = errors + u_channel.errors + u_ring.errors;
     report_result("cluster", total);
     $finish;
@@ -353,6 +362,155 @@ module cluster_tb;
       end
     end
     link_previous = ch_link_up;
+  end
+
+  // ==========================================================================
+  // STATUS.rd_wait at the pins
+  // ==========================================================================
+  // Reads requested at the pins less reads whose beat 1 was at the pins with
+  // ch_link_up high, each taken off two cycles after its beat 1. A beat with
+  // no read due is a stray and counts for nothing. From the first edge with
+  // core_rst_n low until ch_link_up has fallen and risen again every read is
+  // forgotten. Each value is stamped with the edge that ends its core cycle.
+  localparam int WAIT_HISTORY = 16384;
+
+  int unsigned wait_due;
+  int unsigned wait_shown;
+  bit          wait_second_beat;
+  bit [1:0]    wait_fall;
+  bit          wait_reset;
+  bit          wait_link_low;
+  bit          wait_value [WAIT_HISTORY];
+  realtime     wait_edge [WAIT_HISTORY];
+  longint      wait_count;
+  int unsigned status_exact;
+  int unsigned status_window;
+  int unsigned status_changing;
+
+  initial begin
+    wait_due         = 0;
+    wait_shown       = 0;
+    wait_second_beat = 1'b0;
+    wait_fall        = '0;
+    wait_reset       = 1'b1;
+    wait_link_low    = 1'b0;
+    wait_count       = 0;
+    status_exact     = 0;
+    status_window    = 0;
+    status_changing  = 0;
+  end
+
+  always @(posedge core_clk) begin
+    if (wait_reset) begin
+      wait_due         = 0;
+      wait_shown       = 0;
+      wait_second_beat = 1'b0;
+      wait_fall        = '0;
+    end else begin
+      if (wait_fall[1]) begin
+        wait_shown--;
+      end
+      wait_fall = {wait_fall[0], 1'b0};
+      if (ch_req_valid === 1'b1 && ch_req_write === 1'b0) begin
+        wait_due++;
+        wait_shown++;
+      end
+      if (ch_rd_valid === 1'b1 && ch_link_up === 1'b1 && wait_due > 0) begin
+        wait_second_beat = !wait_second_beat;
+        if (!wait_second_beat) begin
+          wait_due--;
+          wait_fall[0] = 1'b1;
+        end
+      end
+    end
+    wait_value[wait_count % WAIT_HISTORY] = wait_shown > 0;
+    wait_edge[wait_count % WAIT_HISTORY]  = $realtime;
+    wait_count++;
+    if (core_rst_n !== 1'b1) begin
+      wait_reset    = 1'b1;
+      wait_link_low = ch_link_up !== 1'b1;
+    end else if (ch_link_up !== 1'b1) begin
+      wait_link_low = 1'b1;
+    end else if (wait_link_low) begin
+      wait_reset    = 1'b0;
+      wait_link_low = 1'b0;
+    end
+  end
+
+  task automatic wait_mismatch(input string text);
+    fail(text);
+    $error("%s", text);
+  endtask
+
+  // Bit 4 of a STATUS read answered without error. The core cycle of the
+  // access cannot be seen at the pins. With access_monitor bound to the ring
+  // node (u_ring_node.acc_go), which only the monitored build does, the bit
+  // must equal the reference in that cycle. Otherwise some cycle between the
+  // edge that took the request and the response must give it.
+  task automatic check_rd_wait(input logic bit_read, input realtime taken, input realtime answered);
+    realtime at;
+    longint  index;
+    bit      found;
+    bit      value;
+    bit      seen [2];
+    string   given;
+    if (access_monitors > 0) begin
+      while (status_accesses.size() > 0 && status_accesses[0] <= taken) begin
+        void'(status_accesses.pop_front());
+      end
+      if (status_accesses.size() == 0 || status_accesses[0] > answered) begin
+        wait_mismatch($sformatf("STATUS read taken at %0t answered with no access carried out before %0t", taken,
+                                answered));
+        return;
+      end
+      at    = status_accesses.pop_front();
+      found = 1'b0;
+      for (index = wait_count - 1; index >= 0 && index >= wait_count - WAIT_HISTORY && !found; index--) begin
+        if (wait_edge[index % WAIT_HISTORY] == at) begin
+          found = 1'b1;
+          value = wait_value[index % WAIT_HISTORY];
+        end
+      end
+      if (!found) begin
+        wait_mismatch($sformatf("no pin reference of STATUS.rd_wait for the access cycle ending at %0t", at));
+      end else if (bit_read !== value) begin
+        wait_mismatch($sformatf("STATUS.rd_wait reads %b in the access cycle ending at %0t, the pins give %b", bit_read,
+                                at, value));
+      end
+      status_exact++;
+      return;
+    end
+
+    seen  = '{1'b0, 1'b0};
+    found = 1'b0;
+    for (index = wait_count - 1; index >= 0 && index >= wait_count - WAIT_HISTORY && !found; index--) begin
+      if (wait_edge[index % WAIT_HISTORY] <= taken) begin
+        found = 1'b1;
+      end else if (wait_edge[index % WAIT_HISTORY] <= answered) begin
+        seen[wait_value[index % WAIT_HISTORY]] = 1'b1;
+      end
+    end
+    given = seen[0] && seen[1] ? "both values" : seen[1] ? "1" : seen[0] ? "0" : "no cycle";
+    if (!found) begin
+      wait_mismatch($sformatf("no pin reference of STATUS.rd_wait back to the request taken at %0t", taken));
+    end else if (bit_read === 1'bx || bit_read === 1'bz || !seen[bit_read]) begin
+      wait_mismatch($sformatf("STATUS.rd_wait reads %b, the pins give %s from %0t to %0t", bit_read, given, taken,
+                              answered));
+    end
+    status_window++;
+    status_changing += seen[0] && seen[1];
+  endtask
+
+  // Own STATUS read responses as the ring master takes them
+  always @(posedge ring_clk) begin
+    int unsigned tag;
+    if (checks_on && ring_out_valid === 1'b1 && ring_out_ready === 1'b1 && ring_out_data[63] === 1'b1 &&
+        ring_out_data[55] === 1'b0 && ring_out_data[62:61] === 2'b00 && ring_out_data[39:32] === REG_STATUS) begin
+      tag = ring_out_data[54:48];
+      if (u_ring.accesses[tag].sent && !u_ring.accesses[tag].discarded) begin
+        check_rd_wait(ring_out_data[4], u_ring.accesses[tag].taken_time, $realtime);
+      end
+    end
   end
 
   // ==========================================================================
@@ -548,7 +706,9 @@ module cluster_tb;
       return;
     end
     job_active = 1'b0;
-    if (status !== 32'h0000_0006) begin
+    if (status[4] !== 1'b0) begin
+      fail($sformatf("STATUS 0x%08h at job end, rd_wait set with done", status));
+    end else if (status !== 32'h0000_0006) begin
       fail($sformatf("STATUS 0x%08h at job end", status));
     end
   endtask
@@ -1084,8 +1244,9 @@ module cluster_tb;
   // Writes that a running job refuses, then a write that it accepts
   task automatic busy_writes();
     logic [31:0] status;
+    // Bit 4 depends on the first request and is judged against the pins
     u_ring.read_register(REG_STATUS, status, 1'b0);
-    if (status !== 32'h0000_0005) begin
+    if ((status & 32'hFFFF_FFEF) !== 32'h0000_0005) begin
       fail($sformatf("STATUS 0x%08h right after start", status));
     end
     u_ring.write_register(REG_CTRL, {18'h0, ~tile_mask, 8'h01}, 1'b1);
@@ -1142,7 +1303,7 @@ module cluster_tb;
         ring_reset_during_job();
       end
       if (job_mode == MODE_HOLD) begin
-        start_hold(hold_length);
+        hold_with_reads(hold_length);
       end
     join
     $display("FIGURE window_end_ns %0d", longint'($time));
@@ -1270,6 +1431,7 @@ module cluster_tb;
     core_rst_n = 1'b1;
     #(ring_side_lag());
     wait_link();
+    u_ring.check_register(REG_STATUS, STATUS_IDLE, 1'b0);
   endtask
 
   // New credit counts are granted only at the next rise of ch_link_up
@@ -1492,7 +1654,7 @@ module cluster_tb;
     #(ring_side_lag());
     u_ring.check_register(REG_CH_ERRORS, 32'h0, 1'b1);
     u_ring.read_register(REG_STATUS, status, 1'b0);
-    if (status[3:0] & 4'b1011) begin
+    if (status[4:0] & 5'b11011) begin
       fail($sformatf("STATUS 0x%08h after the core reset", status));
     end
     phase = {"after ", label};
@@ -1504,6 +1666,100 @@ module cluster_tb;
       @(posedge core_clk);
     end
     u_channel.set_hold(u_channel.cycle + 1, 0, cycles);
+  endtask
+
+  // The same hold, with the host reading STATUS and READ_BEATS twice inside
+  // it. Polls stop POLL_CLEAR cycles ahead so that none is in flight when the
+  // hold begins.
+  localparam int POLL_CLEAR = 200;
+
+  task automatic hold_with_reads(input int unsigned cycles);
+    logic [31:0] status;
+    logic [31:0] beats_first;
+    logic [31:0] beats_second;
+    while (core_cycle < start_cycle + HOLD_DELAY - POLL_CLEAR && job_active) begin
+      @(posedge core_clk);
+    end
+    poll_pause = 1'b1;
+    start_hold(cycles);
+    while (!u_channel.in_hold() && job_active) begin
+      @(posedge core_clk);
+    end
+    u_ring.read_register(REG_STATUS, status, 1'b0);
+    u_ring.read_register(REG_READ_BEATS, beats_first, 1'b0);
+    u_ring.read_register(REG_READ_BEATS, beats_second, 1'b0);
+    poll_pause = 1'b0;
+    if (!u_channel.in_hold()) begin
+      fail($sformatf("STATUS and READ_BEATS not read inside the hold of %0d cycles", cycles));
+      return;
+    end
+    $display("%s %s mask %06b: STATUS 0x%08h and READ_BEATS %0d, then %0d, inside the hold with %0d reads outstanding",
+             test_name, case_name, tile_mask, status, beats_first, beats_second, u_channel.reads_outstanding());
+    if (status[0] !== 1'b1 || status[4] !== 1'b1) begin
+      fail($sformatf("STATUS 0x%08h inside a hold of every answer, busy and rd_wait expected", status));
+    end
+    if (beats_first !== beats_second) begin
+      fail($sformatf("READ_BEATS moved from %0d to %0d inside a hold of every answer", beats_first, beats_second));
+    end
+  endtask
+
+  // ==========================================================================
+  // Controller that stops answering
+  // ==========================================================================
+  localparam int STOP_READ     = 12;
+  localparam int STOP_SETTLE   = 300;
+  localparam int STOP_INTERVAL = 4000;
+
+  // No read from the job's read STOP_READ on is answered. The host sees the
+  // job busy, reads waiting on the controller and READ_BEATS standing still,
+  // then resets the core and runs a job as soon as the link is up.
+  task automatic controller_stop();
+    logic [31:0] status_first;
+    logic [31:0] status_second;
+    logic [31:0] beats_first;
+    logic [31:0] beats_second;
+    longint      first_cycle;
+    int unsigned waited;
+    load_case("small");
+    program_job();
+    start_job();
+    phase = "controller stop";
+    u_channel.stop_answers(STOP_READ);
+    waited = 0;
+    while (!u_channel.hold_begun && waited < JOB_TAIL) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!u_channel.hold_begun) begin
+      fail($sformatf("read %0d of the job not due within %0d cycles of the start", STOP_READ, JOB_TAIL));
+    end
+
+    core_cycles(STOP_SETTLE);
+    u_ring.read_register(REG_STATUS, status_first, 1'b0);
+    u_ring.read_register(REG_READ_BEATS, beats_first, 1'b0);
+    first_cycle = core_cycle;
+    core_cycles(STOP_INTERVAL);
+    u_ring.read_register(REG_READ_BEATS, beats_second, 1'b0);
+    u_ring.read_register(REG_STATUS, status_second, 1'b0);
+    $display("controller stop: no answer from read %0d on, %0d reads outstanding; STATUS 0x%08h then 0x%08h, READ_BEATS %0d then %0d, %0d cycles apart",
+             STOP_READ, u_channel.reads_outstanding(), status_first, status_second, beats_first, beats_second,
+             core_cycle - first_cycle);
+    if (u_channel.reads_outstanding() == 0) begin
+      fail("no read outstanding at the stopped controller");
+    end
+    if (status_first !== 32'h0000_0015 || status_second !== 32'h0000_0015) begin
+      fail($sformatf("STATUS 0x%08h and 0x%08h while the controller answers nothing, busy, link-up and rd_wait expected",
+                     status_first, status_second));
+    end
+    if (beats_first !== beats_second || beats_first != u_channel.beats_sent - beats_at_start) begin
+      fail($sformatf("READ_BEATS %0d and %0d while the controller answers nothing, %0d beats sent", beats_first,
+                     beats_second, u_channel.beats_sent - beats_at_start));
+    end
+
+    core_reset_pulse("controller stop");
+    wait_link();
+    u_ring.check_register(REG_STATUS, STATUS_IDLE, 1'b0);
+    run_case("small");
   endtask
 
   // ==========================================================================
@@ -1724,7 +1980,7 @@ module cluster_tb;
       "partial_load":  cases = '{"partial_load"};
       "idle", "core_reset": cases.delete();
       "refresh_500", "refresh_1000", "latency_spread", "beat_delay", "reset_in_flight", "link_drop",
-      "credit_breach", "drain_order": cases.delete();
+      "credit_breach", "drain_order", "ctrl_stop": cases.delete();
       "ring_reset":    cases = '{"small"};
       "refill":        cases = '{"refill"};
       "apart_blocks":  cases = '{"apart_blocks", "empty_slices", "odd_blocks"};
@@ -1800,6 +2056,9 @@ module cluster_tb;
       $display("FIGURE window_start_ns %0d", longint'($time));
       register_steps();
       $display("FIGURE window_end_ns %0d", longint'($time));
+    end
+    if (test_name == "ctrl_stop") begin
+      controller_stop();
     end
     if (test_name == "core_reset") begin
       long_core_reset();
@@ -2204,7 +2463,7 @@ module cluster_tb;
     u_ring.read_register(REG_ID, id_value, 1'b0);
     lanes = id_value[15:8];
     $display("ID 0x%08h, %0d lanes", id_value, lanes);
-    if (id_value[31:16] != 16'h4D54 || id_value[7:0] != 8'd1 || !(lanes == 2 || lanes == 4)) begin
+    if (id_value[31:16] != 16'h4D54 || id_value[7:0] != ID_REVISION || !(lanes == 2 || lanes == 4)) begin
       fail($sformatf("ID reads 0x%08h", id_value));
       lanes = 4;
     end
