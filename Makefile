@@ -85,7 +85,7 @@ equiv-final-cluster: $(CLUSTER_FINAL) $(CLUSTER_NETLIST)
 # Sign-off
 # ============================================================================
 # Design rules and the bench on the RTL, one level a target
-.PHONY: check-faults check-tile-ports check-sram-use flow-check check-spares check-tile check-cluster early-tile early-cluster early-synth-tile \
+.PHONY: check-faults check-tile-ports check-status-cycle check-sram-use flow-check check-spares check-tile check-cluster early-tile early-cluster early-synth-tile \
         early-synth-cluster signoff signoff-tile signoff-cluster test model-test
 
 check-tile:
@@ -390,7 +390,7 @@ BENCH_JOBS ?= 4
 
 monitored-cluster:
 	BENCH_JOBS=$(BENCH_JOBS) scripts/monitored_bench.sh --level cluster --out $(MONITORED)/cluster \
-	  --monitor tb/tile_port_monitor.sv --monitor tb/sram_use_monitor.sv
+	  --monitor tb/tile_port_monitor.sv --monitor tb/sram_use_monitor.sv --monitor tb/access_monitor.sv
 
 monitored-tile:
 	BENCH_JOBS=$(BENCH_JOBS) scripts/monitored_bench.sh --level tile --out $(MONITORED)/tile \
@@ -400,6 +400,11 @@ monitored-tile:
 # the bench's own count, waits for a bank half, row buffers and grants
 check-tile-ports: monitored-cluster
 	scripts/tile_ports.sh --runs $(MONITORED)/cluster
+
+# Every cluster bench run with the register access strobe monitored: each
+# STATUS read's rd_wait against the pins in the cycle of the access
+check-status-cycle: monitored-cluster
+	scripts/status_cycle.sh --runs $(MONITORED)/cluster
 
 # Every run of both benches with the A-partial macro pins monitored: each
 # read written back or drained, each write read
@@ -425,7 +430,7 @@ check-sources: $(CLUSTER_FINAL)
 # CI runs this with make -j, so that the benches, mutants and proofs overlap
 # the layout flow. The cluster's mutants are the longest job and start first,
 # and the layout flow, the next longest chain, follows.
-test: check-cluster flow-check model-test check-faults check-tile check-tile-ports check-sram-use equiv \
+test: check-cluster flow-check model-test check-faults check-tile check-tile-ports check-status-cycle check-sram-use equiv \
       equiv-final early-tile early-cluster check-floorplan check-sources
 
 # ============================================================================

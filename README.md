@@ -87,6 +87,7 @@ Run every command from the repository root. Results go to `build/`.
 | `make check-power` | flat gate-level power of the three workloads on the final netlists, with the breakdown by unit |
 | `make check-sram-enables` | each SRAM enable against the reads and writes of the gate-level bench |
 | `make check-tile-ports` | every cluster bench run with a monitor on the tile ports: `TILE_CYCLES` against the bench's own count, the row-buffer grant rule, waits for a loaded bank half |
+| `make check-status-cycle` | every cluster bench run with a monitor on the ring node's access strobe: each `STATUS.rd_wait` read against the channel pins in the core cycle of the access |
 | `make check-sram-use` | every run of both benches with a monitor on the A-partial macro pins: each read written back or drained, each written word read |
 | `make ir-maps` | static drop maps of each rail from the sign-off runs |
 | `make port-paths PORT_PATHS_RUN=DIR` | worst setup and hold of each port group (channel, ring, tile pins) from a sign-off run's parasitics, each group held to 10 ps of setup at SS and of hold at FF |
