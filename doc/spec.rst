@@ -1999,7 +1999,24 @@ bench checks that ``TILE_RETIRED`` equals
 ``JOB_CYCLES`` lies between the bench's own bounds. It also tells each
 enabled tile's tensor reads at the pins by their segment addresses, prints
 their number and closest spacing, and fails a run in which two reads of one
-tile are less than 12 cycles apart (Section 5.2). The runs of the two
+tile are less than 12 cycles apart (Section 5.2).
+
+The cluster bench keeps its own count of ``STATUS.rd_wait`` at the pins in
+every core cycle: the reads requested at the pins, less the reads whose beat
+1 has been at the pins with ``ch_link_up`` high, each taken off two cycles
+after that beat, with every read forgotten from the first edge with
+``core_rst_n`` low until ``ch_link_up`` has fallen and risen again (Batna-MTTKRP
+Interface Specification, Section 5.2). Bit 4 of every ``STATUS`` read that is
+answered without error is compared with this count. The cycle in which an
+access is carried out cannot be seen at the pins, so the sign-off bench
+requires only that some cycle between the edge that took the request and
+the response gives the bit read. ``make check-status-cycle`` builds the same
+bench with a monitor on the ring node's access strobe and compares each
+read with the count in the cycle of the access. The bench also checks that
+``ID`` carries revision 2 and that ``STATUS.rd_wait`` is clear at the end
+of every job and after every core reset.
+
+The runs of the two
 benches are listed in the following table. Each is selected with
 ``+test=NAME``.
 
@@ -2163,7 +2180,11 @@ benches are listed in the following table. Each is selected with
        ``CH_ERRORS`` at 0, and its ``JOB_CYCLES`` may exceed that of the
        same image without the hold by at most H + 2C, 668 cycles, which
        is the bound derived below for six tiles fed and tighter than its
-       836 cycles for two. The bench prints the excess and the figure
+       836 cycles for two. The bench prints the excess and the figure.
+       Inside the hold the host reads ``STATUS`` with ``busy`` and
+       ``rd_wait`` set, and ``READ_BEATS`` twice with one value. Polls of
+       ``STATUS`` stop 200 cycles before the hold, so that these three
+       reads fit inside it
    * - ``refresh_1000``
      - cluster
      - as ``refresh_500`` with a hold of 1,000 cycles and a bound of 1,168
@@ -2199,9 +2220,9 @@ benches are listed in the following table. Each is selected with
      - ``ch_link_up`` falls with beats in flight, by a core reset during a
        job in the same two images. The model sends a beat in every cycle
        up to the fall, and while the link is low it sends the beats of
-       reads that it had sent to the DRAM and pulses its request and
-       write-beat credits. None of these may set a flag or count as a
-       credit. The cluster must pulse ``ch_rd_credit`` on the 16 cycles
+       reads that it had sent to the DRAM and, in the first 200 cycles
+       after the fall, pulses its request and write-beat credits. None of
+       these may set a flag or count as a credit. The cluster must pulse ``ch_rd_credit`` on the 16 cycles
        after the rise, and a new job must end with exact results and
        ``CH_ERRORS`` at 0
    * - ``credit_breach``
@@ -2224,6 +2245,15 @@ benches are listed in the following table. Each is selected with
        then granted at a time while all six tiles request, and the first
        60 row writes must go in tile rotation, each to the next tile after
        the previous one. The job must end with exact results
+   * - ``ctrl_stop``
+     - cluster
+     - the controller model answers no read of ``small`` from its twelfth
+       on, and returns no credit that those reads would free. 300 cycles
+       after that read is due the host reads ``STATUS`` and ``READ_BEATS``,
+       and 4,000 cycles later both again. ``STATUS`` must read 0x15 (busy,
+       link up, ``rd_wait``) both times and ``READ_BEATS`` must hold the
+       beats sent. A core reset must clear ``rd_wait``, and a job started
+       as soon as the link is up must end with exact results
    * - ``random``
      - cluster, tile
      - random case from ``+seed``, with gaps between channel reads, a
