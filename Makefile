@@ -28,6 +28,15 @@ CLUSTER_SOURCES := $(call design_files,design.json)
 TILE_NETLIST    := build/tile/synth/synth.v
 CLUSTER_NETLIST := build/cluster/synth/synth.v
 
+# The cluster's layout is release 1.2's, built from its RTL: base/ keeps the
+# release 1.2 copies of the files that later releases changed, and the
+# metal-only stage rewires that layout to the current RTL. The base netlist
+# is synthesized at a fixed thread count, so that it repeats exactly.
+CLUSTER_BASE_SOURCES := $(foreach f,$(CLUSTER_SOURCES),$(or $(wildcard base/$(f)),$(f)))
+CLUSTER_BASE_NETLIST := build/cluster_base/synth/synth.v
+BASE_SYNTH_THREADS   := 8
+CLUSTER_LAYOUT_NETLIST := $(CLUSTER_BASE_NETLIST)
+
 # Final layouts that the sign-off configurations read
 TILE_FINAL      := build/tile/final/final.def build/tile/final/final.gds
 CLUSTER_FINAL   := build/cluster/final/final.def build/cluster/final/final.gds
@@ -42,11 +51,12 @@ include flow/flow.mk
 # ============================================================================
 # Synthesis
 # ============================================================================
-.PHONY: synth synth-tile synth-cluster
+.PHONY: synth synth-tile synth-cluster synth-cluster-base
 
-synth: synth-tile synth-cluster
+synth: synth-tile synth-cluster synth-cluster-base
 synth-tile: $(TILE_NETLIST)
 synth-cluster: $(CLUSTER_NETLIST)
+synth-cluster-base: $(CLUSTER_BASE_NETLIST)
 
 $(TILE_NETLIST): $(TILE_SOURCES) constraints/tile_func.sdc tools/synth.tcl tools/tools.mk
 	$(call synthesize,tile,mttkrp_tile,$(TILE_SOURCES),constraints/tile_func.sdc,)
@@ -54,6 +64,10 @@ $(TILE_NETLIST): $(TILE_SOURCES) constraints/tile_func.sdc tools/synth.tcl tools
 # The tile is a hardened block at this level and stays a black box
 $(CLUSTER_NETLIST): $(CLUSTER_SOURCES) constraints/cluster_func.sdc tools/synth.tcl tools/tools.mk
 	$(call synthesize,cluster,mttkrp_cluster,$(CLUSTER_SOURCES),constraints/cluster_func.sdc,mttkrp_tile)
+
+$(CLUSTER_BASE_NETLIST): override THREADS := $(BASE_SYNTH_THREADS)
+$(CLUSTER_BASE_NETLIST): $(CLUSTER_BASE_SOURCES) constraints/cluster_func.sdc tools/synth.tcl tools/tools.mk
+	$(call synthesize,cluster_base,mttkrp_cluster,$(CLUSTER_BASE_SOURCES),constraints/cluster_func.sdc,mttkrp_tile)
 
 # ============================================================================
 # Equivalence

@@ -1,5 +1,5 @@
 # ============================================================================
-# final.tcl : cluster fill, final timing and hand-off files
+# fill.tcl : cluster fill and routed timing
 # ============================================================================
 
 source $::env(FLOW_DIR)/common/open.tcl
@@ -10,9 +10,9 @@ set ::clock_tree_built 1
 open_stage_corners {SS FF}
 
 finish_layout $fill_cells
-report_routed final
-report_tile_pins final
+report_routed fill
+report_tile_pins fill
 
-save_stage final
-write_verilog $build/final.v
-write_sdc $build/final.sdc
+save_stage fill
+write_verilog $build/fill.v
+write_sdc $build/fill.sdc
