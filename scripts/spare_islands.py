@@ -143,6 +143,21 @@ def read_settings(path):
     return values
 
 
+# Spare cells that the level's metal-only fix connects, from its connection list
+def read_metal_fix(path, prefix):
+    if path is None or not os.path.exists(path):
+        return set()
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(r"^set\s+metal_connections\s+\{(.*?)^\}", text, re.MULTILINE | re.DOTALL)
+    if not match:
+        raise InputError(f"{path} sets no metal_connections")
+    words = re.findall(r"\{[^}]*\}|\S+", match.group(1))
+    if len(words) % 3:
+        raise InputError(f"{path}: metal_connections is not a list of instance, pin and net")
+    return {word for word in words[::3] if word.startswith(prefix)}
+
+
 # ============================================================================
 # Layout model
 # ============================================================================
@@ -223,7 +238,7 @@ def spare_islands(layout, prefix):
     return islands
 
 
-def island_faults(layout, island, members, settings):
+def island_faults(layout, island, members, settings, used):
     faults = []
     tie_cell = settings["spare_tie_cell"]
     members = set(members)
@@ -239,6 +254,9 @@ def island_faults(layout, island, members, settings):
     for inst in sorted(members):
         if layout.components[inst]["location"] is None:
             faults.append(f"{inst} is not placed")
+        if inst in used:
+            faults += used_spare_faults(layout, inst)
+            continue
         for pin, (direction, use) in layout.master(inst)["pins"].items():
             if use in ("POWER", "GROUND"):
                 continue
@@ -260,6 +278,24 @@ def island_faults(layout, island, members, settings):
                     faults.append(f"tie {inst}/{pin} reaches {stranger[0]}/{stranger[1]} outside its island's inputs")
             else:
                 faults.append(f"{inst}/{pin} is not open: net {net} reaches {others[0][0]}/{others[0][1]}")
+    return faults
+
+
+# A spare that the metal fix lists must be driven on every input and read
+def used_spare_faults(layout, inst):
+    faults = []
+    read = False
+    for pin, (direction, use) in layout.master(inst)["pins"].items():
+        if use in ("POWER", "GROUND"):
+            continue
+        net = layout.pin_net.get((inst, pin))
+        if direction == "INPUT":
+            if net is None or layout.drivers.get(net) is None:
+                faults.append(f"{inst}/{pin} is used by the metal fix but not driven")
+        elif net is not None and any(p != (inst, pin) for p in layout.nets[net]["pins"]):
+            read = True
+    if not read:
+        faults.append(f"{inst} is listed by the metal fix but its output is open")
     return faults
 
 
@@ -294,6 +330,7 @@ def main():
     parser.add_argument("--lef", action="append", help="LEF besides the platform's cell and macro LEFs")
     parser.add_argument("--out", help="island list (default: beside the DEF, reports/spare_islands.rpt)")
     parser.add_argument("--rst", help="also write the island table as reStructuredText to this file")
+    parser.add_argument("--metal-fix", help="connection list of the metal-only fix (default: the level's, if any)")
     args = parser.parse_args()
 
     def_file = args.def_file or f"build/{args.level}/final/final.def"
@@ -303,6 +340,7 @@ def main():
     lefs = sorted(glob.glob(os.path.join(platform, "lef", "*.lef")))
     lefs += args.lef if args.lef is not None else LEVELS[args.level]["lefs"]
     out_file = args.out or os.path.join(os.path.dirname(def_file), "reports", "spare_islands.rpt")
+    metal_fix = args.metal_fix or f"flow/{args.level}/metal_fix.tcl"
 
     try:
         for path in [def_file, settings_file] + lefs:
@@ -313,11 +351,14 @@ def main():
         components, nets = read_def(def_file)
         layout = Layout(components, nets, masters)
         islands = spare_islands(layout, settings["spare_prefix"])
+        used = read_metal_fix(metal_fix if args.metal_fix or os.path.exists(metal_fix) else None,
+                              settings["spare_prefix"])
         logic = [n for n in components if not n.startswith(settings["spare_prefix"]) and layout.is_logic(n)]
-        faults = []
+        faults = [f"{name} is listed by the metal fix but is no spare of this layout"
+                  for name in sorted(used) if name not in components]
         sites = {}
         for island, members in sorted(islands.items()):
-            faults += island_faults(layout, island, members, settings)
+            faults += island_faults(layout, island, members, settings, used)
             points = [layout.centre(m) for m in members if components[m]["location"] is not None]
             if points:
                 sites[island] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
@@ -364,7 +405,7 @@ def main():
     lines.append("Mix of each island: " + ", ".join(f"{c} {n}" for c, n in sorted(settings["mix"].items())) + ".")
     lines.append(f"Inputs tie to the island's {settings['spare_tie_cell']} net, outputs stay open.")
     lines.append("")
-    header = f"{'island':<10} {'x_um':>8} {'y_um':>8} {'cells':>5}  {'reach_um':>8}"
+    header = f"{'island':<10} {'x_um':>8} {'y_um':>8} {'cells':>5} {'used':>4}  {'reach_um':>8}"
     for clock in clocks:
         header += f"  {'nearest ' + clock + ' leaf (gate, distance um)':<60}"
     lines.append(header)
@@ -374,7 +415,8 @@ def main():
         distance, island = min((math.hypot(x - sx, y - sy), name) for name, (sx, sy) in site_list)
         reach[island] = max(reach[island], distance)
     for island, (sx, sy) in site_list:
-        line = f"{island:<10} {sx:8.2f} {sy:8.2f} {len(islands[island]):5d}  {reach[island]:8.1f}"
+        taken = sum(1 for m in islands[island] if m in used)
+        line = f"{island:<10} {sx:8.2f} {sy:8.2f} {len(islands[island]):5d} {taken:4d}  {reach[island]:8.1f}"
         for clock in clocks:
             distance, net = min((math.hypot(px - sx, py - sy), n) for (px, py), n in leaves[clock])
             gate = roots[net][1] or "free-running"
@@ -383,6 +425,18 @@ def main():
     lines.append("")
     types = Counter(components[m]["master"] for members in islands.values() for m in members)
     lines.append("Spare cells by type: " + ", ".join(f"{c} {n}" for c, n in sorted(types.items())) + ".")
+    lines.append("")
+    if used:
+        lines.append(f"Cells used by the metal fix in {metal_fix}, and what their islands have left:")
+        for island in sorted(islands):
+            taken = sorted(m for m in islands[island] if m in used)
+            if not taken:
+                continue
+            left = Counter(components[m]["master"] for m in islands[island] if m not in used)
+            lines.append(f"  {island}: used " + ", ".join(taken))
+            lines.append(f"  {' ' * len(island)}  left " + ", ".join(f"{c} {n}" for c, n in sorted(left.items())))
+    else:
+        lines.append("No spare cell is used.")
 
     os.makedirs(os.path.dirname(out_file) or ".", exist_ok=True)
     with open(out_file, "w") as handle:
@@ -397,10 +451,12 @@ def main():
     share = 100.0 * spare_count / len(logic)
     print(f"FIGURE spare_islands {len(islands)}")
     print(f"FIGURE spare_cells {spare_count}")
+    print(f"FIGURE spare_used {len(used)}")
     print(f"FIGURE spare_share_pct {share:.2f}")
     print(f"FIGURE spare_reach_um {worst[0]:.1f}")
     verdict = "PASS" if not faults else "FAIL"
     print(f"{verdict}: {len(islands)} islands, {spare_count} spares ({share:.2f}% of {len(logic)} placed cells), "
+          f"{len(used)} used by the metal fix, "
           f"farthest cell {worst[0]:.1f} um from an island (limit {REACH_UM:.0f} um), {len(faults)} faults")
     return 0 if verdict == "PASS" else 1
 
