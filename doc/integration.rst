@@ -515,6 +515,39 @@ arrive in that time. After the rise the controller returns its full credit
 counts, and the cluster pulses its 16 read-beat credits from the next
 cycle.
 
+6.5 Stopped jobs
+----------------
+
+A job has stopped when ``STATUS.busy`` is high and ``READ_BEATS`` reads the
+same at the start and end of an interval that the host chooses, longer than
+the longest hold that the controller may make (a refresh, for example).
+``STATUS.rd_wait`` then tells where the job waits (Batna-MTTKRP Interface
+Specification, Section 5.2). The host reads ``STATUS`` at the end of the
+interval and acts as the following table gives.
+
+.. list-table:: Reading a stopped job
+   :header-rows: 1
+   :widths: 24 76
+
+   * - ``STATUS``
+     - Meaning and action
+   * - ``rd_wait`` = 1
+     - A read that the cluster issued still has a beat to come, so the
+       cluster waits for the controller. The controller's read queue and
+       its read-beat credits show which read it holds.
+   * - ``rd_wait`` = 0
+     - No read waits for a beat. The stop lies inside the cluster, or the
+       controller holds back request or write-beat credits, which its own
+       credit counters show.
+   * - ``ch_error`` = 1
+     - The controller broke a rule of Section 6, whatever ``rd_wait`` reads.
+
+In every case the host then resets the core. The reset clears
+``STATUS.rd_wait`` with every read in flight, the controller discards its
+reads at the fall of ``ch_link_up`` (Section 6.4), and the host starts the
+job again after ``ch_link_up`` has risen. The bit has no timer, so the
+interval and any retry count are the host's.
+
 =====================
 7 Ring link
 =====================
@@ -882,7 +915,30 @@ distance. The tables are generated from the final layouts by
 by type, and the nearest leaf clock net of each clock with the clock gate
 behind which that net lies. It also fails if a placed cell lies beyond the
 limit, if an island lacks a cell of its mix, or if a spare has an input
-that is not tied or an output that drives anything.
+that is not tied or an output that drives anything. A spare that the
+level's metal fix lists must instead be driven on every input and read on
+its output, and the list names the cells used and what each island has
+left.
+
+The layout flow creates the islands in the placement stage, after the scan
+chains are stitched and the timing-driven global placement has run, and
+legalizes them with the design's cells. An island goes to the cell nearest
+the centre of each square of 30 um (tile) or 40 um (cluster) that holds at
+least 50 placed cells, and another to any cell or port still more than
+40 um from every island, since port registers and buffers are moved to
+their pins later. The spare gates and ties carry dont_touch, so that design
+repair, timing repair and the ECO stage neither size, buffer nor remove
+them. The spare flops carry none, because the clock tree builder stops on
+a flop with dont_touch, and they have no timing path that repair could act
+on. The island list confirms on the final layout that every island still
+holds its whole mix.
+
+The project's own checks count the spare cells apart from the design's
+cells. The SLVT share, the share of gated flops, the scan chains and the
+utilization leave out every cell named with the prefix ``spare_`` whose
+outputs reach nothing but other spares. The cell counts in the layout
+stages' reports include them. The routed netlist is proved equal to the
+synthesized one with the unused spare cells taken off.
 
 11.2 Clocks of the spare flops
 ------------------------------
@@ -920,35 +976,90 @@ that gate.
 11.3 A metal fix
 ----------------
 
-A fix is made on the routed database of the level. The spares' cells stay
-where they are, and only their connections change. For each spare used,
-the input pins to be driven are taken off the tie-low net and joined to
-their signals, the output is joined to the net it drives, and the inputs
-left over stay tied. The nets whose pins changed lose their wires and are
-routed again with the incremental global route and the detailed router,
-then the level is extracted, timed and signed off again. A fix that
-changes a register uses a spare flop of an island near the logic, since a
-long clock or data connection costs timing.
+A fix is made by the cluster's final layout stage on the filled layout of
+the stage before it. The cluster is laid out from its base netlist, which
+is synthesized from the current sources with the files in ``base/`` in
+their place. ``base/`` keeps the release 1.2 copies of the files that later
+revisions changed, so the stages up to the fill stage rebuild release 1.2's
+layout exactly. The final stage reads ``flow/cluster/metal_fix.tcl``, which
+holds two items.
 
-The layout flow creates the islands in the placement stage, after the scan
-chains are stitched and the timing-driven global placement has run, and
-legalizes them with the design's cells. An island goes to the cell nearest
-the centre of each square of 30 um (tile) or 40 um (cluster) that holds at
-least 50 placed cells, and another to any cell or port still more than
-40 um from every island, since port registers and buffers are moved to
-their pins later. The spare gates and ties carry dont_touch, so that design
-repair, timing repair and the ECO stage neither size, buffer nor remove
-them. The spare flops carry none, because the clock tree builder stops on
-a flop with dont_touch, and they have no timing path that repair could act
-on. The island list confirms on the final layout that every island still
-holds its whole mix.
+- The checksum of the filled layout's DEF. The stage stops when the base
+  layout differs from the one that the fix was worked out on.
+- The connections, each an instance, a pin and a net. The pin is taken off
+  its net and joined to the named one, which is created if the layout lacks
+  it. A spare's pins are released from dont_touch for the change.
 
-The project's own checks count the spare cells apart from the design's
-cells. The SLVT share, the share of gated flops, the scan chains and the
-utilization leave out every cell named with the prefix ``spare_`` whose
-outputs reach nothing but other spares. The cell counts in the layout
-stages' reports include them. The routed netlist is proved equal to the
-synthesized one with the spare cells taken off.
+The stage then removes the wires of every net whose pins changed, routes
+those nets with the incremental global route and the detailed router, and
+stops if the cell count changed. No step sizes, buffers, moves or removes
+a cell, and fill and taps stay as they are. It reports the rerouted nets in
+``reports/metal_nets.rpt`` and the worst setup path at SS and hold path at
+FF through each rewired design pin in ``reports/metal_paths.rpt``, and
+writes the final DEF, netlist and SDC as before.
+
+Two checks prove a fix. ``make equiv-final-cluster`` proves the routed
+netlist equal to the netlist synthesized from the current RTL, with the
+spares that the fix wires in kept in the proof. The sign-off's frozen check
+compares the final layout with the filled base layout. Base layers,
+placement, pins, pin order, outline, ports, clock tree and the netlist must
+be unchanged, except for the cells that the configuration lists, and so
+must the wires and vias of M8 and M9. The listed cells are the spares used
+and each design cell whose input the fix moved.
+
+The next fix follows these steps.
+
+1. Change the RTL and the specifications. The files in ``base/`` stay as
+   they are.
+2. Find the nets of the base netlist (``build/cluster/fill/fill.v``) that
+   carry the signals the fix needs, and the islands near them
+   (Section 11.1). Each change should enter a gate input with slack, so
+   that the late paths through that gate keep their cells and wires. A
+   spare 20 um away costs about 80 ps on a path that must detour to it.
+3. Write the connections, run ``make final-cluster``, and read the two
+   reports.
+4. List the cells that changed under the frozen check's exceptions in the
+   cluster's sign-off configuration, then run ``make equiv-final-cluster``
+   and the whole sign-off.
+
+A fix that needs more cells than the nearby islands hold, or a new clock
+domain, is no metal fix. It is made from the RTL, and ``base/`` is then
+emptied.
+
+11.4 Revision 2
+---------------
+
+Revision 2 adds ``STATUS.rd_wait`` and reads 2 in ``ID`` bits 7:0 (Batna-MTTKRP
+Interface Specification, Section 5). It uses 11 spare gates of three
+islands and no flop, as the following table shows. Island 22 lies beside
+the tag queue's pointer comparators and joins the six terms that flag
+unequal pointer bits into ``rd_wait``, which its buffer drives 170 um south
+to the register read multiplexer. Island 07 enters ``rd_wait`` into read
+data bit 4 on reads of ``STATUS``, and island 06 sets bit 1 and clears bit 0
+on reads of ``ID``.
+
+.. list-table:: Spare cells used by revision 2
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Island
+     - Cells used
+     - Cells left
+   * - ``spare_22``
+     - NOR3, NOR2, INV, NAND3, BUF
+     - 2 SDFH, AND2, NAND2, AOI21, OAI21, AOI22, OAI22, TIEHI, TIELO
+   * - ``spare_07``
+     - NOR2, NAND3, AND2
+     - 2 SDFH, NAND2, NOR3, AOI21, OAI21, AOI22, OAI22, INV, BUF, TIEHI,
+       TIELO
+   * - ``spare_06``
+     - NAND2, OAI21, INV
+     - 2 SDFH, AND2, NOR2, NAND3, NOR3, AOI21, AOI22, OAI22, BUF, TIEHI,
+       TIELO
+
+The other 40 islands of the cluster and every island of the tiles are
+whole. The design cells whose input moved are the last gates of read data
+bits 4 (``_066727_``), 0 (``_066643_``) and 1 (``_066663_``).
 
 ==============
 12 Open items
