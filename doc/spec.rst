@@ -927,8 +927,10 @@ controller until it holds credits for them, so the results stay exact and
 the job ends. Section 15 derives the time that such a hold costs. Because
 latency has no upper bound, the cluster sets no flag for a controller that
 stops answering, and ``STATUS.busy`` stays high. The host detects it by
-reading ``READ_BEATS`` twice over a time of its own choice, and stops the
-job by a core reset.
+reading ``READ_BEATS`` twice over a time of its own choice, and
+``STATUS.rd_wait`` then tells a read that the controller has not answered
+from a stop inside the cluster (Batna-MTTKRP Interface Specification,
+Section 5.2). The host stops the job by a core reset.
 
 A tile of lone nonzeros holds its rate when the next segment has arrived
 before the walker has read the current one. The next segment's half is free
@@ -2646,11 +2648,12 @@ The points below are open.
        read-beat credits, and sends no beat of such a read after the rise,
        however long the read takes in the DRAM
    * - landing queue and read-beat credits
-     - in the RTL of release 1.2, and the runs from ``refresh_500`` to
-       ``credit_breach`` pass in the cluster bench at the RTL level
-       (Section 15). No netlist or layout with ``ch_rd_credit`` has been
-       built or signed off, and the full-load image never holds 8 beats in
-       the landing queue, so ``reset_in_flight`` resets it with 5
+     - built since release 1.2 and signed off with its layout and with
+       release 1.3's metal fix, and the runs from ``refresh_500`` to
+       ``credit_breach`` pass in the cluster bench on the RTL and in the
+       sign-off's gate-level runs (Section 15). The full-load image never
+       holds 8 beats in the landing queue, so ``reset_in_flight`` resets it
+       with 5
    * - drain with lone nonzeros over several groups
      - when every slot of a group's last block ends a slice, the drain gets
        no slot until the next group holds the walker, so the drain and the
@@ -2660,7 +2663,8 @@ The points below are open.
        leaves free is not possible with lone nonzeros, and no change is
        designed
    * - partial-load margin
-     - the partial load reads 41.0% of full load against 45%. A clock gate
+     - the partial load reads 42.12% of full load against 45% (run 25). A
+       clock gate
        for each tile's share of the stream queues and the broadcast stages
        would lower it; the factor refill stays the same for two tiles as
        for six

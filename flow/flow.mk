@@ -34,7 +34,7 @@ CLUSTER_ENV      = BLOCK_LEFS=$(TILE)/abstract/mttkrp_tile.lef \
 
 .PHONY: floorplan-tile place-tile cts-tile route-tile eco-tile final-tile abstract-tile \
         floorplan-cluster place-cluster cts-cluster route-cluster eco-cluster fill-cluster final-cluster abstract-cluster \
-        pictures final-pictures check-floorplan layout-force
+        pictures final-pictures metal-picture check-floorplan layout-force
 
 # ============================================================================
 # Stage rule
@@ -217,6 +217,13 @@ pictures: $(TILE)/place/place.odb $(CLUSTER)/place/place.odb
 final-pictures: $(TILE)/final/final.def $(CLUSTER)/final/final.def
 	$(call PICTURE,tile,$(TILE)/final/final.def,$(TILE)/final/final.png,IMAGE_WIDTH=800)
 	$(call PICTURE,cluster,$(CLUSTER)/final/final.def,$(CLUSTER)/final/final.png,IMAGE_WIDTH=800 PICTURE_LAYERS=M7 PICTURE_ROUTING="M5 M6 M7")
+
+# The cluster's metal fix, its new nets highlighted
+METAL_PICTURE_AREA ?= 140 130 235 345
+metal-picture: $(CLUSTER)/final/final.def
+	$(call PICTURE,cluster,$(CLUSTER)/final/final.def,$(CLUSTER)/final/metal.png,IMAGE_WIDTH=700 \
+	  PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" PICTURE_AREA="$(METAL_PICTURE_AREA)" \
+	  PICTURE_HIGHLIGHT="rev2_*")
 
 check-floorplan: $(TILE)/place/place.odb $(CLUSTER)/place/place.odb
 	python3 scripts/check_floorplan.py --level tile --def $(TILE)/place/place.def \

@@ -41,8 +41,18 @@ proc draw_picture {} {
       gui::set_display_controls "Layers/$layer" visible true
     }
   }
+  # A zoomed picture highlights the named nets inside its area, in um
+  set area {}
+  if {[info exists ::env(PICTURE_AREA)]} {
+    set area [list -area $::env(PICTURE_AREA)]
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Nets/*" visible false
+    foreach pattern $::env(PICTURE_HIGHLIGHT) {
+      select -type Net -name $pattern -highlight 0
+    }
+  }
   set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
-  save_image -width $width $::env(IMAGE_FILE)
+  save_image {*}$area -width $width $::env(IMAGE_FILE)
 }
 
 # The viewer draws only while it is open, so it opens for this one procedure
