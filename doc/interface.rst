@@ -622,7 +622,8 @@ value in the cases that the host meets is given in the following table.
 
    * - Case
      - ``STATUS.rd_wait``
-   * - reset, and from the edge at which a core reset is asserted
+   * - reset, and from the cycle in which ``ch_link_up`` falls in a core
+       reset, 5 core cycles after ``core_rst_n`` falls
      - 0, with every read in flight forgotten
    * - ``ch_link_up`` low
      - 0, because ``ch_link_up`` falls only in a core reset
