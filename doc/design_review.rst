@@ -908,12 +908,20 @@ listed in the following table.
        the requirement of this release, so no time-out in the cluster can
        tell a hang from a long hold. The host reads ``READ_BEATS`` twice
        over a time of its own choice and resets the core.
-       Batna-MTTKRP Cluster Specification, Section 5.3.
-     - New run ``controller_stall``. The model stops answering 3,000
-       cycles into ``full_load``, bit 3 must set 65,535 cycles after the
-       last beat and not in ``refresh_1000``, and a core reset and a job
-       after it must be exact.
-     - rule stated, no RTL
+       Batna-MTTKRP Cluster Specification, Section 5.3. Release 1.3 adds
+       ``STATUS.rd_wait``, high while a read that the cluster issued still
+       has a beat to come, taken from the tag queue with no timer, so the
+       host can tell a held read from a stop inside the cluster
+       (Batna-MTTKRP Interface Specification, Section 5.2; Integration
+       Notes, Section 6.5).
+     - ``ctrl_stop``: the model answers nothing from read 12 of ``small``,
+       ``STATUS`` reads 0x15 twice 4,000 cycles apart with ``READ_BEATS``
+       unchanged, and a core reset and an exact job follow. The host also
+       reads ``STATUS`` inside every hold of ``refresh_500`` and
+       ``refresh_1000``, at each job's end and after each core reset, and
+       every ``STATUS`` read is compared with a reference from the pins,
+       in the core cycle of the access by ``make check-status-cycle``.
+     - release 1.3: RTL, and the layout by a metal fix on spare cells
    * - C5
      - low
      - ``link_drop`` and the Interface Specification, Section 9, require a
