@@ -99,7 +99,7 @@ equiv-final-cluster: $(CLUSTER_FINAL) $(CLUSTER_NETLIST)
 # Sign-off
 # ============================================================================
 # Design rules and the bench on the RTL, one level a target
-.PHONY: check-faults check-tile-ports check-status-cycle check-sram-use flow-check check-spares check-tile check-cluster early-tile early-cluster early-synth-tile \
+.PHONY: check-faults check-tile-ports check-status-cycle check-sram-use flow-check check-spares metal-nets check-tile check-cluster early-tile early-cluster early-synth-tile \
         early-synth-cluster signoff signoff-tile signoff-cluster test model-test
 
 check-tile:
@@ -436,6 +436,10 @@ flow-check: final-tile final-cluster
 check-spares:
 	python3 scripts/spare_islands.py tile
 	python3 scripts/spare_islands.py cluster
+
+# Nets of the filled base layout that carry the signals of the cluster's metal fix
+metal-nets: $(CLUSTER)/fill/fill.def
+	python3 scripts/metal_nets.py $(CLUSTER)/fill/fill.v
 
 # The feed points of the cluster's IR analysis against the bump plan and the layout
 check-sources: $(CLUSTER_FINAL)

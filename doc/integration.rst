@@ -1013,7 +1013,9 @@ The next fix follows these steps.
    they are.
 2. Find the nets of the base netlist (``build/cluster/fill/fill.v``) that
    carry the signals the fix needs, and the islands near them
-   (Section 11.1). Each change should enter a gate input with slack, so
+   (Section 11.1). ``make metal-nets`` lists the nets that carry given
+   functions of given registers, from a table in
+   ``scripts/metal_nets.py``. Each change should enter a gate input with slack, so
    that the late paths through that gate keep their cells and wires. A
    spare 20 um away costs about 80 ps on a path that must detour to it.
 3. Write the connections, run ``make final-cluster``, and read the two
