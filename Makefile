@@ -185,7 +185,7 @@ check-flat-timing:
 # group held to 10 ps of setup at SS and of hold at FF
 PORT_PATHS_RUN ?= build/signoff/cluster
 
-.PHONY: port-paths
+.PHONY: port-paths metal-paths
 
 port-paths:
 	for corner in SS FF; do \
@@ -195,6 +195,17 @@ port-paths:
 	    > $(PORT_PATHS_RUN)/port_paths_$$corner.log 2>&1 || { tail -n 20 $(PORT_PATHS_RUN)/port_paths_$$corner.log; exit 1; }; \
 	done
 	python3 scripts/port_margins.py $(PORT_PATHS_RUN)/port_paths/reports
+
+# Paths through the cells of the cluster's metal fix, from a sign-off run
+METAL_PATHS_RUN ?= build/signoff/cluster
+
+metal-paths:
+	for corner in SS FF; do \
+	  SIGNOFF_RUN=$(METAL_PATHS_RUN) CORNER=$$corner REPORT_DIR=$(METAL_PATHS_RUN)/metal_paths FLOW_DIR=flow \
+	  BLOCK_LIB=$(TILE)/abstract/mttkrp_tile_$$corner.lib \
+	  $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit scripts/metal_paths.tcl \
+	    > $(METAL_PATHS_RUN)/metal_paths_$$corner.log 2>&1 || { tail -n 20 $(METAL_PATHS_RUN)/metal_paths_$$corner.log; exit 1; }; \
+	done
 
 # Static drop of each rail over the layout, at full load and at 1.25 x
 IR_MAP_RUNS ?= tile cluster
