@@ -80,7 +80,10 @@ Run every command from the repository root. Results go to `build/`.
 |---|---|
 | `make test` | the test command: model self-tests, own checks on their bad inputs, bench, coverage and mutants at both levels, the cluster bench with the tile ports monitored, equivalence of the synthesized netlists against the RTL and of the routed netlists against the synthesized ones, the full flow to routed GDS at both levels with its slack, router-marker and spare-island checks, early sign-off, the floorplan check and the check of the cluster's feed points |
 | `make synth` | synthesized netlists of the tile and the cluster |
-| `make final-tile final-cluster` | routed databases and GDS of both levels |
+| `make final-tile final-cluster` | routed databases and GDS of both levels; the cluster's is release 1.2's layout, rebuilt from `base/` and checked against its checksum, with the metal fix of `flow/cluster/metal_fix.tcl` |
+| `make metal-nets` | nets of the cluster's filled base layout that carry the signals of the metal fix, found by their function |
+| `make metal-paths METAL_PATHS_RUN=DIR` | worst setup at SS and hold at FF through each cell of the metal fix, from a sign-off run's parasitics |
+| `make metal-picture` | zoomed picture of the metal fix with its new nets highlighted |
 | `make signoff` | whole sign-off of the tile, then the cluster, then the own checks (`make checks`) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and SDC of each mode and corner of both levels in `build/handoff/`, after the sign-off, whose clock arrivals the SDC carries; `make check-views` reads the views back |
 | `make check-handoff-sdc` | each hand-off SDC in a fresh timer with the hand-off views alone, its port slacks against the sign-off run's |
@@ -92,7 +95,7 @@ Run every command from the repository root. Results go to `build/`.
 | `make ir-maps` | static drop maps of each rail from the sign-off runs |
 | `make port-paths PORT_PATHS_RUN=DIR` | worst setup and hold of each port group (channel, ring, tile pins) from a sign-off run's parasitics, each group held to 10 ps of setup at SS and of hold at FF |
 | `make sensor-trial` | chip-level trial of the keep-out: a stand-in sensor placed in the hand-off LEF's keep-out, its signals routed along the corridor and its supply joined to the cluster's pins, with the router's marker count |
-| `make check-spares` | spare-cell islands of each level's final layout, listed in `build/LEVEL/final/reports/spare_islands.rpt` and checked for reach, mix and tied inputs |
+| `make check-spares` | spare-cell islands of each level's final layout, listed in `build/LEVEL/final/reports/spare_islands.rpt` and checked for reach, mix and tied inputs, with the cells that the metal fix uses and what each island has left |
 
 CI runs `make -j 3 test` (`.ci/run`). On a clean clone of the release 1.2
 commit, with an empty HOME, it passed in 19 minutes 28 seconds on this
@@ -117,16 +120,53 @@ repository.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the tile, the top, the FP units and the library wrappers |
+| `base/` | release 1.2's copies of the RTL files changed since, from which the cluster's layout is built before its metal fix |
 | `model/` | bit-exact reference model and case generator |
 | `tb/` | cluster and tile testbenches, channel and ring models, FP unit bench |
 | `tests/cases/` | generated test cases; `tests/faults/` bad inputs of the own checks |
 | `constraints/` | SDC for each level and mode |
-| `flow/` | floorplan, power grid, placement, clock tree, routing, ECO, GDS and abstract stages |
+| `flow/` | floorplan, power grid, placement, clock tree, routing, ECO, fill, metal fix, GDS and abstract stages |
 | `scripts/` | the project's own checks and generators |
 | `signoff/` | sign-off configurations, locked limits and open misses |
 | `doc/` | specification, interface, design review, integration notes and IR maps |
 | `runs/` | table of runs, a record of each run that decided something, pictures and sign-off excerpts |
 | `tools/` | tool set-up, synthesis script, hooks and tool versions |
+
+## Release 1.3
+
+Release 1.3 is revision 2 of the cluster, made as a metal-only change on
+release 1.2's routed layout with the spare cells. `STATUS` bit 4,
+`rd_wait`, is high while a read that the cluster issued still has a beat to
+come, so that a host that sees a job stop, with `READ_BEATS` unchanged, can
+tell a controller that holds a read from a stop inside the cluster
+(Batna-MTTKRP Interface Specification, Section 5.2; Batna-MTTKRP
+Integration Notes, Section 6.5; Batna-MTTKRP Design Review, finding C4).
+`ID` bits 7:0 read 2 (0x4D54_0402). The tile is unchanged, and its layout is
+release 1.2's, byte for byte.
+
+- RTL: `ch_if` drives `rd_wait` from the tag queue, with no timer, and
+  `regs` places it in `STATUS`. The read kinds and the stream queue's depth
+  moved into the package, which changes no register.
+- Bench: `ID` reads the new value, the host reads `STATUS` and `READ_BEATS`
+  inside every hold of `refresh_500` and `refresh_1000`, at each job's end
+  and after each core reset, and the new run `ctrl_stop` stops every answer
+  for good, sees `STATUS` 0x15 twice 4,000 cycles apart with `READ_BEATS`
+  unchanged, and resets the core for an exact job. Every `STATUS` read is
+  compared with a reference from the channel pins, in the core cycle of the
+  access by the own check `make check-status-cycle`.
+- Layout: the cluster is laid out from its base netlist, synthesized with
+  the release 1.2 files of `base/`, which rebuilds release 1.2's filled
+  layout byte for byte (DEF 303db487...). The final stage checks that
+  checksum, connects 11 spare gates of islands 22, 07 and 06, moves one
+  input of the last gate of read data bits 4, 0 and 1, and reroutes the 26
+  nets that it touched. No cell is added, removed, moved or resized
+  (`runs/22_metal_fix.rst`; Batna-MTTKRP Integration Notes, Sections 11.3
+  and 11.4).
+- Proofs: the routed netlist is proved equal to the netlist synthesized
+  from the revision 2 RTL, and sign-off's `frozen` check passes against
+  the filled base layout, with base layers, placement, pins, ports, clock
+  tree, M8 and M9 unchanged and the netlist changed only in the 14 listed
+  cells.
 
 ## Release 1.2
 
