@@ -1141,3 +1141,76 @@ listed in the following table.
        directly and counts bank holds at the tile ports, but 16 and 21 lie
        in the top's counters
      - survive
+
+================================
+9 Mutant survivors, release 1.3
+================================
+
+The release 1.3 RTL draws a new sample. The cluster benches catch 27 of the
+30 mutants of the whole draw and 18 of the 20 of the control draw, and
+sign-off set aside mutants 16 and 25 of the whole draw by its rule, without
+proof, and drew again. The survivors are listed in the following table.
+
+.. list-table:: Mutant survivors of release 1.3
+   :header-rows: 1
+   :widths: 5 7 24 24 26 14
+
+   * - ID
+     - Level
+     - Change
+     - Rule or reason
+     - Covered by
+     - Status
+   * - M8
+     - cluster 11
+     - Bit 0 of the cluster gate's hold count minus one is stuck at 0
+       (``u_clk_rst.gate_hold``), the same survivor as M5.
+     - As in Section 7.
+     - none
+     - survives
+   * - M9
+     - cluster 17 and 21
+     - ``sts_bank_stall`` of tile 1 is stuck at 0 (17), and bit 1 of the
+       slot phase of tile 3's counted cycles is stuck at 0 (21), as in M7.
+     - As M7: no cluster input can make a bank queue hold a slot.
+     - none at the cluster
+     - survive
+   * - M10
+     - cluster 90 (control)
+     - As in Section 7.
+     - As in Section 7.
+     - ``make check-sram-use``
+     - killed in the own check
+   * - M11
+     - cluster 112 (control)
+     - ``bank_hold`` of tile 3's gather unit is stuck at 0.
+     - As M7: the bank hold is never set at the cluster.
+     - none at the cluster. The tile bench drives the bank queues directly
+     - survives
+
+Nine mutants of the draw lie in the units that release 1.3 changed
+(``fetch_sched`` 7, 34, 100 and 105, ``csf_stream`` 8, ``regs`` 9 and 101,
+``bcast`` 13, ``ch_if`` 20), and the benches catch each, 8 and 13 by the
+job's hang. None lies on a line that release 1.3 changed, so the new lines
+were mutated by hand on scratch copies of the RTL, and the cluster bench
+caught each change, as the following table shows.
+
+.. list-table:: Hand mutants of the revision 2 RTL
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Caught by
+   * - ``rd_wait`` tied 0
+     - every run (the pin reference), the hold reads of ``refresh_500``
+       and ``refresh_1000``, and ``ctrl_stop``
+   * - ``rd_wait`` tied 1
+     - the check at each job's end and the checks after each core reset
+   * - ``rd_wait`` one cycle late, or rising and falling a cycle early
+     - ``make check-status-cycle`` in 7 and 6 of the 12 runs. The sign-off
+       bench compares each read with the pins anywhere between the request
+       and the response, and does not catch a shift of one cycle
+   * - ``ID`` revision left at 1
+     - every run
+   * - ``READ_BEATS`` counting busy cycles
+     - the hold reads and ``ctrl_stop``
