@@ -221,7 +221,7 @@ final-pictures: $(TILE)/final/final.def $(CLUSTER)/final/final.def
 # The cluster's metal fix, its new nets highlighted
 METAL_PICTURE_AREA ?= 140 130 235 345
 metal-picture: $(CLUSTER)/final/final.def
-	$(call PICTURE,cluster,$(CLUSTER)/final/final.def,$(CLUSTER)/final/metal.png,IMAGE_WIDTH=700 \
+	$(call PICTURE,cluster,$(CLUSTER)/final/final.def,$(CLUSTER)/final/metal.png,IMAGE_WIDTH=400 \
 	  PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" PICTURE_AREA="$(METAL_PICTURE_AREA)" \
 	  PICTURE_HIGHLIGHT="rev2_*")
 
