@@ -306,3 +306,16 @@ of each run stands beside this table.
      - 0
      - 41,864 a tile, 66,983 in the top
      - ``21_release_1_2_signoff.rst``
+   * - 26
+     - cluster
+     - revision 2 as a metal-only fix on the rebuilt release 1.2 layout
+       (11 spare gates, 26 nets rerouted by the stage, 35 by sign-off's
+       count), whole sign-off with ``--record``, the tile's whole run on
+       its unchanged layout
+     - +14.6 cluster, sign-off
+     - 0
+     - +13.4 cluster, sign-off
+     - 0
+     - 0
+     - 66,983 in the top
+     - ``22_metal_fix.rst``

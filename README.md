@@ -297,22 +297,36 @@ only documents, run records and pictures.
 
 ## Open
 
-- The cluster's mutants check catches 26 of 30, the least that sign-off
-  accepts. Survivors 16, 17 and 21 sit in the bank-hold accounting
-  (`TILE_STALLS`, `sts_bank_stall`), which no cluster run reaches since the
-  landing queue paces refill beats, and 11 changes only the cluster gate's
-  third cycle, which no port sees (Batna-MTTKRP Design Review, Section 8).
+- The cluster's mutants check catches 27 of 30 of the whole draw and 18 of
+  20 of the control draw of release 1.3. Survivors 17 and 21, and 112 of
+  the control draw, sit in the bank-hold accounting, which no cluster run
+  reaches since the landing queue paces refill beats, and 11 changes only
+  the cluster gate's third cycle, which no port sees (Batna-MTTKRP Design
+  Review, Section 9).
+- The sign-off bench compares each `STATUS.rd_wait` read with the channel
+  pins anywhere between the request and the response, because it may not
+  reach inside the design to see the access cycle, and misses a shift of
+  one cycle. The own check `make check-status-cycle` judges every read in
+  the core cycle of its access.
+- The metal fix costs the cluster's worst setup 6.9 ps, from +21.5 to
+  +14.6 ps at SS, on the read multiplexer's path from the ring node's
+  address registers through the AND2 of spare island 07, 20 um from the
+  multiplexer.
+- The frozen check's `layers` list holds M8, M9, V7 and V8, the layers
+  that the fix leaves as they were. The check compares the layers that it
+  lists, so the routing metals that the fix uses, M1 to M7, can't stand
+  there. Besides the 11 spares, the 3 design cells whose input the fix
+  moved are listed as exceptions, since a metal fix must move an input of
+  a design cell to reach it.
 - The sensor's current is not in the IR analysis.
-- The partial-load ratio, 42.12%, is 2.9 points under its budget. The
-  landing queue keeps 87% of its full-load power at partial load.
+- The partial-load ratio, 42.12% in release 1.2, is 2.9 points under its
+  budget. The landing queue keeps 87% of its full-load power at partial
+  load.
 - Lone nonzeros keep 1,500 only up to 169 cycles of read latency, because
   each block's header waits for the previous block's refill reads; at 238
   to 250 cycles `low_density_slow` reads 1,306 (Batna-MTTKRP Cluster
   Specification, Sections 15 and 16). Above 213 cycles a segment of 24
   bursts arrives late even without refills.
-- A controller that stops answering sets no flag, since read latency has no
-  upper bound. The host watches `READ_BEATS` (Batna-MTTKRP Design Review,
-  finding C4).
 - The row-buffer grant rule (W9), `TILE_CYCLES` against the bench's own
   count (W2) and each tile's waits for a loaded bank half are checked at the
   tile ports by the own check `make check-tile-ports`, and not by the
@@ -325,13 +339,7 @@ only documents, run records and pictures.
   check-sram-use` catches 6 and 98, and cluster 90, at the macro pins,
   which the sign-off bench may not reach; 33 is free by the specifications
   (`runs/19_mutants_1_2.rst`).
-- No metal fix has been made with the spare cells, and no chip router other
-  than the trial's has read the hand-off LEF.
-- The record kinds of the read beats (`KIND_FACTOR`, `KIND_TENSOR`) are
-  declared again in `ch_if` beside `bcast` and `fetch_sched`, and the stream
-  queue's depth stands both as `STREAM_BEATS` in the package and as a
-  literal 4 in `csf_stream`; moving them into the package waits for the next
-  RTL change, since release 1.2's layouts were signed off on this RTL. The
+- No chip router other than the trial's has read the hand-off LEF. The
   chip-level trial keeps its own copy of the flow's router-marker count.
 
 ![Cluster VDD static drop at full load](runs/cluster_ir_vdd.png)
@@ -352,8 +360,12 @@ The cluster's VSS drop rose from 1.092% in release 1.1, and its worst
 point moved to the spine's south foot, where the landing queue and the
 channel inputs' hold buffers were added. The point lies at the die's south
 edge, 39 um below the lowest row of VSS feed points (y = 42.3 um in the
-sign-off configuration). It stays under the 1.80% target at full load, and no further
-analysis was made.
+sign-off configuration), while the lowest VDD row lies at 17.3 um. It
+stays under the 1.80% target at full load, and no further analysis was
+made. A row of VSS feed points nearer the south edge, which the bump plan's
+offset of half a pitch leaves out, or wider VSS straps on M6 and M7 over
+the spine's foot would lower it. The metal fix left both drops as they
+were (run 26).
 
 At the cluster, sign-off takes each hardened tile as one load of its own
 run's full-load power, joined to the middle and both ends of each of its
