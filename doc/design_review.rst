@@ -1146,10 +1146,13 @@ listed in the following table.
 9 Mutant survivors, release 1.3
 ================================
 
-The release 1.3 RTL draws a new sample. The cluster benches catch 27 of the
-30 mutants of the whole draw and 18 of the 20 of the control draw, and
-sign-off set aside mutants 16 and 25 of the whole draw by its rule, without
-proof, and drew again. The survivors are listed in the following table.
+The release 1.3 RTL draws a new sample. In the whole sign-off of run 26
+the cluster benches catch 27 of the 30 mutants of the whole draw and 19 of
+the 20 of the control draw. Sign-off set aside mutants 16 and 25 of the
+whole draw and 112 of the control draw by its rule, without proof, and
+drew again. In a run of the bench checks alone on the same RTL, 112 was
+not set aside and survived, and the control draw read 18 of 20. The
+survivors of either run are listed in the following table.
 
 .. list-table:: Mutant survivors of release 1.3
    :header-rows: 1
@@ -1186,7 +1189,7 @@ proof, and drew again. The survivors are listed in the following table.
      - ``bank_hold`` of tile 3's gather unit is stuck at 0.
      - As M7: the bank hold is never set at the cluster.
      - none at the cluster. The tile bench drives the bank queues directly
-     - survives
+     - survived in the bench checks' run, set aside in run 26
 
 Nine mutants of the draw lie in the units that release 1.3 changed
 (``fetch_sched`` 7, 34, 100 and 105, ``csf_stream`` 8, ``regs`` 9 and 101,

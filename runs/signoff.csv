@@ -14,11 +14,11 @@ cluster,hold_slack_ns,0.013449
 cluster,max_delays_ns,10.6667
 cluster,multicycles,29
 cluster,period_ns,0.6667
-cluster,power_mw,230.292
-cluster,setup_slack_ns,0.021546
-cluster,synth_cells,48241
+cluster,power_mw,230.294
+cluster,setup_slack_ns,0.014622
+cluster,synth_cells,48174
 cluster,timed_endpoints,97742
-cluster,wire_length_um,920273
+cluster,wire_length_um,920702
 tile,bench_window_end_ns,19012
 tile,bench_window_start_ns,24
 tile,cell_area_um2,6790.84

@@ -1,0 +1,34 @@
+.. ============================================================================
+.. 23_release_1_3_signoff.rst : release 1.3 sign-off from a clean checkout
+.. ============================================================================
+
+======================================================
+Run 27: release 1.3, make signoff and the release runs
+======================================================
+
+1. Checkout and layouts
+=======================
+
+Release 1.3 is commit 2b93c1e, tagged ``v1.3``. It was cloned into a folder
+beside the specification's lock, with an empty build folder, and both
+levels were laid out from it at eight threads in 446 s. The final DEFs are
+given in the following table, with their checksums. The tile and the
+cluster's filled base are byte-identical to release 1.2's layouts, and the
+cluster's final layout to run 26's.
+
+.. list-table:: Final layouts of run 27
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Layout
+     - MD5 of the DEF
+     - Same as
+   * - tile, final
+     - 851e77ce4a2d9a5cd81aad31614f61e6
+     - release 1.2 (runs 24 and 25)
+   * - cluster, filled base
+     - 303db48777501bad2c695790965d588f
+     - release 1.2's cluster (runs 24 and 25)
+   * - cluster, final
+     - ef9d4405c7364fcdf45746fe61d5a2c0
+     - run 26
