@@ -114,3 +114,77 @@ The change routes on M1 to M7, so the configuration freezes M8, M9, V7 and
 V8 and not the layers that the change uses. The check compares the layers
 that it lists and fails on any change on them, so a list of M1 to M7 fails
 on the fix's own wires.
+
+5. Sign-off
+===========
+
+The whole sign-off of the cluster ran with ``--record`` on the rewired
+layout, with the tile's whole run on its unchanged layout beside it. Both
+gave ``SIGNOFF PASS``, the cluster with 30 checks passed and the tile with
+29 (excerpts in ``runs/signoff_run26_cluster.txt`` and
+``runs/signoff_run26_tile.txt``). The bench passes on the rewired netlist
+in the gate-level runs (gatesim, 24 of 24), and the power and IR runs read
+the new ``ID`` at gate level. The figures before and after the fix are
+given in the following table.
+
+.. list-table:: Cluster sign-off, release 1.2 (run 24) against run 26
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Run 24
+     - Run 26
+   * - Setup at SS (ps)
+     - +21.5
+     - +14.6
+   * - Hold at FF and at SS (ps)
+     - +13.4, +36.6
+     - +13.4, +35.9
+   * - Static IR, VDD and VSS
+     - 1.481%, 1.565%
+     - 1.481%, 1.565%
+   * - Power at full load (mW)
+     - 230.3
+     - 230.3
+   * - Wire length (um)
+     - 920,273
+     - 920,702
+   * - Placed cells in the top
+     - 66,983
+     - 66,983
+   * - Mutants, whole and control draw
+     - 25 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+
+The worst setup path now runs from the ring node's address register
+``pend_addr[3]`` through the read multiplexer and the AND2 of island 07 to
+``core_rdata[4]``. ``make metal-paths`` on run 26's folder gives the worst paths through each
+cell of the fix on the sign-off's parasitics, as the following table shows.
+
+.. list-table:: Paths through the fix (sign-off parasitics)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - ``rd_wait``, tag queue pointers to ``core_rdata[4]``
+     - +37.0
+     - +152.4
+   * - read data bit 4 through the AND2 of island 07
+     - +14.6
+     - +101.2
+   * - read data bit 0 (``ID``)
+     - +106.8
+     - +53.9
+   * - read data bit 1 (``ID``)
+     - +59.8
+     - +67.4
+
+6. Not run
+==========
+
+The own checks, the hand-off views, the views check, the hand-off SDC
+check, the IR maps, the port paths and the SRAM-enable check ran on the
+release checkout of run 27, whose layouts are byte-identical to these, and
+not on this folder.
