@@ -134,7 +134,9 @@ signoff: signoff-tile signoff-cluster
 signoff-tile: $(TILE_FINAL)
 	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS)
 
-signoff-cluster: signoff-tile $(CLUSTER_FINAL)
+# The cluster is laid out from its base netlist, so the netlist of the
+# current RTL, which the proofs and gate-level runs read, is built here
+signoff-cluster: signoff-tile $(CLUSTER_FINAL) $(CLUSTER_NETLIST)
 	signoff run signoff/cluster.toml -j $(SIGNOFF_JOBS)
 
 # ============================================================================
