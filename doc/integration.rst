@@ -22,7 +22,11 @@ The function and the ports are described in the Batna-MTTKRP Cluster
 Specification and the Batna-MTTKRP Interface Specification. Every figure
 below that is read from a layout comes from run 25, the sign-off of the
 release 1.2 layouts at commit e3099c1, and from the views of those layouts,
-unless a section names another run.
+unless a section names another run. Release 1.3 keeps the tile's layout and
+changes the cluster's in the metal layers alone (Section 11.4). Its ports,
+pins, abstract LEF and supply pins are those of release 1.2, and the
+cluster's timing views differ from release 1.2's by at most 1.9 ps in any
+arc at SS and 0.9 ps at FF (run 26).
 
 ==========
 2 Views
