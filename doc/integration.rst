@@ -24,9 +24,12 @@ below that is read from a layout comes from run 25, the sign-off of the
 release 1.2 layouts at commit e3099c1, and from the views of those layouts,
 unless a section names another run. Release 1.3 keeps the tile's layout and
 changes the cluster's in the metal layers alone (Section 11.4). Its ports,
-pins, abstract LEF and supply pins are those of release 1.2, and the
-cluster's timing views differ from release 1.2's by at most 1.9 ps in any
-arc at SS and 0.9 ps at FF (run 26).
+pins, supply pins and the flow's abstract LEF are those of release 1.2.
+The hand-off LEF, drawn from the GDS layer by layer, differs in 16 lines,
+the M6 and M7 obstructions over the fix's new wires between x = 188 and
+254 um and y = 313 and 334 um. The cluster's timing views differ from
+release 1.2's by at most 1.9 ps in any arc at SS and 0.9 ps at FF (run
+26).
 
 ==========
 2 Views
