@@ -94,8 +94,30 @@ multiplexer path gets near the design's worst path.
 
 The stage rerouted the 26 nets whose pins changed in 15 s with 0 router
 markers. The sign-off counts 35 rerouted nets, because the detailed router
-also moved 9 neighbouring wires. No cell was added, removed, moved or
-resized.
+also moved 9 neighbouring wires. A comparison of the NETS sections of the
+filled base and the final DEF finds the same 35, as the following table
+lists. No cell was added, removed, moved or resized.
+
+.. list-table:: Nets rerouted by the fix
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Kind
+     - Nets
+   * - new nets
+     - ``rev2_ptr_equal_a``, ``rev2_ptr_equal_b``, ``rev2_ptr_equal_c``,
+       ``rev2_rd_wait``, ``rev2_rd_wait_far``, ``rev2_status_read``,
+       ``rev2_status_keep``, ``rev2_rdata_4_n``, ``rev2_id_clear``,
+       ``rev2_id_set_n``, ``rev2_id_set``
+   * - design nets that gained or lost a pin
+     - ``_034097_``, ``_034100_``, ``_034101_``, ``_034103_``,
+       ``_034104_``, ``_034106_``, ``_043242_``, ``_043331_``,
+       ``_043267_``, ``_031231_``, ``net2804``, ``net9788``
+   * - tie nets of the islands used
+     - ``spare_06_low``, ``spare_07_low``, ``spare_22_low``
+   * - neighbours moved by the router
+     - ``_000077_``, ``_021735_``, ``_029562_``, ``_043266_``,
+       ``_043529_``, ``net1100``, ``net1404``, ``net1541``, ``net15465``
 
 4. Proofs
 =========

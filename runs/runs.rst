@@ -319,3 +319,16 @@ of each run stands beside this table.
      - 0
      - 66,983 in the top
      - ``22_metal_fix.rst``
+   * - 27
+     - both
+     - release 1.3, commit 2ea0585 from a clean checkout: ``make signoff``
+       and ``signoff run --release`` give ``SIGNOFF PASS`` at both levels,
+       layouts byte-identical to run 26 (tile and filled cluster base to
+       release 1.2)
+     - +28.4 tile, +14.6 cluster, sign-off
+     - 0
+     - +9.9 tile, +13.4 cluster, sign-off
+     - 0
+     - 0
+     - 41,864 a tile, 66,983 in the top
+     - ``23_release_1_3_signoff.rst``
