@@ -42,3 +42,46 @@ cluster's final layout to run 26's.
    * - cluster, final
      - ef9d4405c7364fcdf45746fe61d5a2c0
      - run 26
+
+2. Sign-off
+===========
+
+``make signoff`` ran at eight sign-off jobs, and ``signoff run --release``
+at four, each with its own output folder, the cluster's started once the
+tile's release run had ended, because two cluster runs side by side had
+exhausted the memory in the first attempt. The state when the session
+ended is given in the following table.
+
+.. list-table:: Verdicts of run 27
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Run
+     - Tile
+     - Cluster
+   * - ``make signoff``
+     - ``SIGNOFF PASS``, 29 passed
+     - cut off; 26 checks passed (lock to ir, frozen included), gatesim,
+       mutants, drc, levels and record not reached
+   * - ``signoff run --release``
+     - ``SIGNOFF PASS``, 29 passed
+     - cut off; 24 checks passed (lock to routing, frozen included), the
+       rest not reached
+
+The lock check ran and passed at both levels. The cluster's verdicts stand
+open until the runs are repeated on a clean checkout of 2ea0585. The
+cluster's layout, RTL and configuration are those of run 26, whose whole
+run gave ``SIGNOFF PASS``.
+
+3. Own checks
+=============
+
+The own checks ran on the run 26 layouts, which are byte-identical to these,
+and not in this checkout. SLVT share 13.86% and 12.22%, flops behind a gate
+99.93% and 99.58%, tile utilization 63.08%, scan shift through 8 and 61
+chains, no control output unknown after reset at either level, flat timing
++14.6 ps of setup at SS and +9.9 ps of hold at FF, partial load 42.12% and
+idle 1.69% of 166.3 mW, every SRAM read used (278,410 of 278,410), port
+paths 10 ps or more (the least +18.7 ps of hold at FF on the channel
+inputs), spare islands with 11 cells used, views and hand-off SDC within
+their bounds, and the chip-level trial with 0 router markers.

@@ -321,10 +321,11 @@ of each run stands beside this table.
      - ``22_metal_fix.rst``
    * - 27
      - both
-     - release 1.3, commit 2ea0585 from a clean checkout: ``make signoff``
-       and ``signoff run --release`` give ``SIGNOFF PASS`` at both levels,
-       layouts byte-identical to run 26 (tile and filled cluster base to
-       release 1.2)
+     - release 1.3, commit 2ea0585 from a clean checkout: layouts
+       byte-identical to run 26 (tile and filled cluster base to release
+       1.2), tile ``make signoff`` and ``--release`` ``SIGNOFF PASS``; the
+       cluster's plain and release runs cut off before their verdicts, every
+       check reached passing
      - +28.4 tile, +14.6 cluster, sign-off
      - 0
      - +9.9 tile, +13.4 cluster, sign-off

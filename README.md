@@ -10,50 +10,56 @@ rows, broadcasts the rows to the tiles and writes the output rows back.
 
 ![Routed cluster](runs/cluster_routed.png)
 
-**Release 1.2, commit e3099c1, is signed off**: from a clean checkout of
-that commit `make signoff` and `signoff run --release` give `SIGNOFF PASS`
-at both levels (run 25 in `runs/runs.rst`). It adds read-beat credits on a
-new pin, `ch_rd_credit`, and a landing queue, so that no return timing of
-the channel controller can drop a beat (Release 1.2 below). Every target
+**Release 1.3, commit 2ea0585 (tag `v1.3`), is signed off at the tile
+and awaits its cluster release run.** It is revision 2 of the cluster, made
+in the metal layers alone on release 1.2's routed layout with 11 spare
+gates: `STATUS` bit 4, `rd_wait`, tells a read that the channel controller
+has not answered from a stop inside the cluster, and `ID` reads revision 2
+(Release 1.3 below). The whole cluster sign-off of the rewired layout with
+`--record` gave `SIGNOFF PASS` (run 26). From a clean checkout of 2ea0585
+the layouts rebuilt byte-identical to run 26's, and the tile's `make
+signoff` and `signoff run --release` gave `SIGNOFF PASS`; the cluster's
+plain and release runs had passed every check they had reached when this
+was written, and were cut off before their verdicts (run 27). Every target
 below is met, and the project's own checks pass with no listed miss.
 
 ## Targets and results
 
 The targets are those of the Batna-MTTKRP Cluster Specification. Each figure
-names the run in `runs/runs.rst` that made it: run 24 is the whole sign-off
-of the release 1.2 layouts with `--record`, the tile's on commit f1b2248
-and the cluster's on commit fc6fad7 (the same RTL and layout scripts), on
-whose layouts the own checks ran, run 25 the release runs of commit
-e3099c1, whose layouts are byte-identical to run 24's and whose figures
-equal them, and run 7 the tile sign-off of the RTL frozen at commit
-1947893. The port-path figures are read from `make
-port-paths` on the run 24 sign-off folder. It now holds each port group to
-10 ps, and on that folder every group passes. The
-figures of release 1.1 are in `runs/16_release_1_1.rst`. Power and IR rest
-on the SRAMs' typical-only views and the specification's SRAM estimates,
-so they are estimates.
+names the run in `runs/runs.rst` that made it: run 26 is the whole sign-off
+of release 1.3's rewired cluster with `--record`, beside the tile's whole
+run on its unchanged layout, on whose layouts the own checks, the port
+paths, the views and the IR maps ran; run 27 the release runs of commit
+2ea0585, whose layouts are byte-identical to run 26's; run 24 the whole
+sign-off of the release 1.2 layouts, whose tile layout release 1.3 keeps;
+and run 7 the tile sign-off of the RTL frozen at commit 1947893. `make
+port-paths` holds each port group to 10 ps, and on run 26's folder every
+group passes. The figures of releases 1.1 and 1.2 are in
+`runs/16_release_1_1.rst` and `runs/21_release_1_2_signoff.rst`. Power and
+IR rest on the SRAMs' typical-only views and the specification's SRAM
+estimates, so they are estimates.
 
 | Target | Measured |
 |---|---|
-| Setup at SS, 666.7 ps, 5% OCV, 20 ps uncertainty | tile +28.4 ps, cluster +21.5 ps (run 24); every channel, ring and tile port path +10 ps or more, the channel inputs +22.8 ps and the tile outputs +21.5 ps (run 24); flat across the hierarchy, register to register, +24.0 ps (own check, run 24 layouts) |
-| Hold at FF and SS, 8 ps uncertainty | tile +9.9 ps FF, +24.3 ps SS; cluster +13.4 ps FF, +36.6 ps SS, the channel inputs +18.7 ps FF (run 24); flat between registers +9.9 ps FF and +24.3 ps SS (own check, run 24 layouts) |
-| Sustained rate, `nonzeros_per_kcycle` at least 1,500, at a read latency of at least 150 cycles | 1,500 in `+test=full_load` (four groups of four blocks, 440 nonzeros a tile a block, latency 150 to 162 cycles, 84 credits), 1,500 at 238 to 250 cycles with 128 credits (`slow_channel`), 1,500 with lone nonzeros at 150 to 162 cycles (`low_density`); after a hold of 1,000 cycles of every answer 1,497 at full load (`refresh_1000`) (cluster bench of run 24) |
-| Channel ports 270 ps, ring ports 5.5 ns | port budgets held by the sign-off `sdc` and `slack` checks, `ch_rd_credit` included (run 24) |
-| About 340,000 cells and 72 SRAMs | 34,200 synthesized cells a tile and 48,241 in the top, 253,441 in all; placed 41,864 a tile and 66,983 in the top, 318,167 in all, of which 3,525 are spare cells (480 a tile, 645 in the top); 72 SRAMs (run 24). LANES = 4, the top of the accepted range, and nothing was added to reach the estimate |
-| Tile utilization 63% at RTL freeze | 62.99% at the freeze (run 7); 63.08% in the frozen outline, spares left out (own check, run 24 layouts) |
-| Die area at most 25,783 um2 (tile) and 192,266 um2 (cluster) | 25,782.5 um2 and 192,264.7 um2 (sign-off goals, run 24) |
-| Channels between tiles at most 12 um | 11.83 um (floorplan check, run 24 layouts) |
-| SLVT at most 25% of cells | tile 13.86%, cluster with six tiles 12.22% (own check, run 24 layouts) |
-| Static IR at full load, tile 0.60%, cluster 1.80% | tile 0.306% VDD, 0.318% VSS; cluster 1.48% VDD, 1.57% VSS (run 24; maps below) |
-| Idle power at most 15%, partial load at most 45% of full load | idle 1.69%, partial load 42.12% of 166.3 mW (own check, run 24 layouts; table below) |
-| SRAM enables only in cycles that access them | every read of the 72 macros carries used data (278,410 of 278,410) and no enable asserts in idle, on the final netlists at full and partial load; the A-partial macros are enabled in at most 4.5% of the full-load window (own check, run 24 layouts, repeated on run 25's); at the A-partial pins every read and write of every bench run is used (`make check-sram-use`, run 25 commit) |
-| At least 92% of flops behind clock gates | tile 99.93%, cluster with six tiles 99.58%, spares left out (own check, run 24 layouts) |
-| Scan chains of one clock, at most 2,000 flops | tile 8 chains of 1,147 or 1,148; cluster 61 chains with 76,464 flops, the top's longest 1,759; shift simulated through every chain, spare flops on no chain (own check, run 24 layouts) |
+| Setup at SS, 666.7 ps, 5% OCV, 20 ps uncertainty | tile +28.4 ps, cluster +14.6 ps, from +21.5 ps before the metal fix (run 26); every channel, ring and tile port path +10 ps or more, the channel inputs +22.1 ps and the tile outputs +21.6 ps (run 26); flat across the hierarchy, register to register, +14.6 ps at SS, on the metal fix's multiplexer path (own check, run 26 layouts) |
+| Hold at FF and SS, 8 ps uncertainty | tile +9.9 ps FF, +24.3 ps SS; cluster +13.4 ps FF, +35.9 ps SS, the channel inputs +18.7 ps FF (run 26); flat between registers +9.9 ps FF and +24.3 ps SS (own check, run 26 layouts) |
+| Sustained rate, `nonzeros_per_kcycle` at least 1,500, at a read latency of at least 150 cycles | 1,500 in `+test=full_load` (four groups of four blocks, 440 nonzeros a tile a block, latency 150 to 162 cycles, 84 credits), 1,500 at 238 to 250 cycles with 128 credits (`slow_channel`), 1,500 with lone nonzeros at 150 to 162 cycles (`low_density`); after a hold of 1,000 cycles of every answer 1,497 at full load (`refresh_1000`) (cluster bench of run 26) |
+| Channel ports 270 ps, ring ports 5.5 ns | port budgets held by the sign-off `sdc` and `slack` checks, `ch_rd_credit` included (run 26) |
+| About 340,000 cells and 72 SRAMs | 34,200 synthesized cells a tile and 48,174 in the top from the revision 2 RTL, whose layout is placed from the base netlist of 48,241; placed 41,864 a tile and 66,983 in the top, 318,167 in all, of which 3,525 are spare cells (480 a tile, 645 in the top, 11 of them used by the metal fix); 72 SRAMs (run 26). LANES = 4, the top of the accepted range, and nothing was added to reach the estimate |
+| Tile utilization 63% at RTL freeze | 62.99% at the freeze (run 7); 63.08% in the frozen outline, spares left out (own check, run 26 layouts) |
+| Die area at most 25,783 um2 (tile) and 192,266 um2 (cluster) | 25,782.5 um2 and 192,264.7 um2 (sign-off goals, run 26) |
+| Channels between tiles at most 12 um | 11.83 um (floorplan check, release 1.2's placement, which release 1.3 keeps) |
+| SLVT at most 25% of cells | tile 13.86%, cluster with six tiles 12.22% (own check, run 26 layouts) |
+| Static IR at full load, tile 0.60%, cluster 1.80% | tile 0.306% VDD, 0.318% VSS; cluster 1.48% VDD, 1.57% VSS (run 26; maps below) |
+| Idle power at most 15%, partial load at most 45% of full load | idle 1.69%, partial load 42.12% of 166.3 mW (own check, run 26 layouts; table below) |
+| SRAM enables only in cycles that access them | every read of the 72 macros carries used data (278,410 of 278,410) and no enable asserts in idle, on the final netlists at full and partial load (own check, run 26 layouts); at the A-partial pins every read and write of every bench run is used (`make check-sram-use`, release 1.3 RTL) |
+| At least 92% of flops behind clock gates | tile 99.93%, cluster with six tiles 99.58%, spares left out (own check, run 26 layouts) |
+| Scan chains of one clock, at most 2,000 flops | tile 8 chains of 1,147 or 1,148; cluster 61 chains with 76,464 flops, the top's longest 1,759; shift simulated through every chain, spare flops on no chain, the metal fix adding none (own check, run 26 layouts) |
 
 ## Power by workload
 
 The power of the three workloads was measured on the final netlists of run
-24, the release 1.2 layouts, flat with both levels' extracted parasitics, at
+26, the release 1.3 layouts, flat with both levels' extracted parasitics, at
 the typical corner, from the cluster bench's activity in its counted window
 (full load 1,063 to 20,953 ns, partial load with tiles 0 and 1 fed 1,063 to
 20,743 ns, idle with ring traffic only 343 to 14,973 ns), with every pin
@@ -97,9 +103,10 @@ Run every command from the repository root. Results go to `build/`.
 | `make sensor-trial` | chip-level trial of the keep-out: a stand-in sensor placed in the hand-off LEF's keep-out, its signals routed along the corridor and its supply joined to the cluster's pins, with the router's marker count |
 | `make check-spares` | spare-cell islands of each level's final layout, listed in `build/LEVEL/final/reports/spare_islands.rpt` and checked for reach, mix and tied inputs, with the cells that the metal fix uses and what each island has left |
 
-CI runs `make -j 3 test` (`.ci/run`). On a clean clone of the release 1.2
-commit, with an empty HOME, it passed in 19 minutes 28 seconds on this
-machine with no other run going but light document scripts (run 25). The
+CI runs `make -j 3 test` (`.ci/run`). On a clean clone of commit 90276f7,
+whose build and tests equal release 1.3's, with an empty HOME, it passed in
+25 minutes 40 seconds beside a whole cluster sign-off run (run 26); alone
+on the machine it took 19 minutes 28 seconds for release 1.2 (run 25). The
 checks that run the cluster bench with monitors share one build of it,
 compiled without C++ optimization. A whole sign-off takes about 20 minutes for the tile
 and an hour for the cluster, and the gate-level power check about 45
@@ -297,6 +304,10 @@ only documents, run records and pictures.
 
 ## Open
 
+- Release 1.3's cluster runs from the clean checkout (run 27) have no
+  verdict yet: they were cut off with gatesim, mutants, drc, levels and the
+  record check still to run. Release 1.3 is signed off at the cluster by
+  run 26 only, on the same layout and RTL.
 - The cluster's mutants check catches 27 of 30 of the whole draw and 19 of
   20 of the control draw of release 1.3 (run 26). Survivors 17 and 21 sit
   in the bank-hold accounting, as does 112 of the control draw, which
@@ -320,8 +331,8 @@ only documents, run records and pictures.
   moved are listed as exceptions, since a metal fix must move an input of
   a design cell to reach it.
 - The sensor's current is not in the IR analysis.
-- The partial-load ratio, 42.12% in release 1.2, is 2.9 points under its
-  budget. The landing queue keeps 87% of its full-load power at partial
+- The partial-load ratio, 42.12% (run 26, as in release 1.2), is 2.9
+  points under its budget. The landing queue keeps 87% of its full-load power at partial
   load.
 - Lone nonzeros keep 1,500 only up to 169 cycles of read latency, because
   each block's header waits for the previous block's refill reads; at 238
