@@ -2663,8 +2663,7 @@ The points below are open.
        leaves free is not possible with lone nonzeros, and no change is
        designed
    * - partial-load margin
-     - the partial load reads 42.12% of full load against 45% (runs 25 and 26). A
-       clock gate
-       for each tile's share of the stream queues and the broadcast stages
+     - the partial load reads 42.12% of full load against 45% (runs 25
+       and 26). A clock gate for each tile's share of the stream queues and the broadcast stages
        would lower it; the factor refill stays the same for two tiles as
        for six

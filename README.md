@@ -27,9 +27,11 @@ below is met, and the project's own checks pass with no listed miss.
 
 The targets are those of the Batna-MTTKRP Cluster Specification. Each figure
 names the run in `runs/runs.rst` that made it: run 26 is the whole sign-off
-of release 1.3's rewired cluster with `--record`, beside the tile's whole
-run on its unchanged layout, on whose layouts the own checks, the port
-paths, the views and the IR maps ran; run 27 the release runs of commit
+of release 1.3's rewired cluster with `--record`, in the working tree of
+commit a8b1333 (the tile's in that of aaef894), whose RTL, bench,
+constraints, layout scripts and sign-off configuration equal release 1.3's
+commit 2ea0585, and on whose layouts the own checks, the port paths, the
+views and the IR maps ran; run 27 the release runs of commit
 2ea0585, whose layouts are byte-identical to run 26's; run 24 the whole
 sign-off of the release 1.2 layouts, whose tile layout release 1.3 keeps;
 and run 7 the tile sign-off of the RTL frozen at commit 1947893. `make
@@ -48,7 +50,7 @@ estimates, so they are estimates.
 | About 340,000 cells and 72 SRAMs | 34,200 synthesized cells a tile and 48,174 in the top from the revision 2 RTL, whose layout is placed from the base netlist of 48,241; placed 41,864 a tile and 66,983 in the top, 318,167 in all, of which 3,525 are spare cells (480 a tile, 645 in the top, 11 of them used by the metal fix); 72 SRAMs (run 26). LANES = 4, the top of the accepted range, and nothing was added to reach the estimate |
 | Tile utilization 63% at RTL freeze | 62.99% at the freeze (run 7); 63.08% in the frozen outline, spares left out (own check, run 26 layouts) |
 | Die area at most 25,783 um2 (tile) and 192,266 um2 (cluster) | 25,782.5 um2 and 192,264.7 um2 (sign-off goals, run 26) |
-| Channels between tiles at most 12 um | 11.83 um (floorplan check, release 1.2's placement, which release 1.3 keeps) |
+| Channels between tiles at most 12 um | 11.83 um (floorplan check in CI on a clean clone of 90276f7, on release 1.2's placement, which release 1.3 keeps) |
 | SLVT at most 25% of cells | tile 13.86%, cluster with six tiles 12.22% (own check, run 26 layouts) |
 | Static IR at full load, tile 0.60%, cluster 1.80% | tile 0.306% VDD, 0.318% VSS; cluster 1.48% VDD, 1.57% VSS (run 26; maps below) |
 | Idle power at most 15%, partial load at most 45% of full load | idle 1.69%, partial load 42.12% of 166.3 mW (own check, run 26 layouts; table below) |
@@ -310,11 +312,11 @@ only documents, run records and pictures.
   run 26 only, on the same layout and RTL.
 - The cluster's mutants check catches 27 of 30 of the whole draw and 19 of
   20 of the control draw of release 1.3 (run 26). Survivors 17 and 21 sit
-  in the bank-hold accounting, as does 112 of the control draw, which
-  survived in a run of the bench checks alone and was set aside in run 26, which no cluster run
-  reaches since the landing queue paces refill beats, and 11 changes only
-  the cluster gate's third cycle, which no port sees (Batna-MTTKRP Design
-  Review, Section 9).
+  in the bank-hold accounting, which no cluster run reaches since the
+  landing queue paces refill beats. Control mutant 112 lies there too: it
+  survived in a run of the bench checks alone and was set aside by rule in
+  run 26. Survivor 11 changes only the cluster gate's third cycle, which no
+  port sees (Batna-MTTKRP Design Review, Section 9).
 - The sign-off bench compares each `STATUS.rd_wait` read with the channel
   pins anywhere between the request and the response, because it may not
   reach inside the design to see the access cycle, and misses a shift of
@@ -332,8 +334,8 @@ only documents, run records and pictures.
   a design cell to reach it.
 - The sensor's current is not in the IR analysis.
 - The partial-load ratio, 42.12% (run 26, as in release 1.2), is 2.9
-  points under its budget. The landing queue keeps 87% of its full-load power at partial
-  load.
+  points under its budget. The landing queue keeps 87% of its full-load
+  power at partial load.
 - Lone nonzeros keep 1,500 only up to 169 cycles of read latency, because
   each block's header waits for the previous block's refill reads; at 238
   to 250 cycles `low_density_slow` reads 1,306 (Batna-MTTKRP Cluster
