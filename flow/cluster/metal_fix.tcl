@@ -12,10 +12,13 @@
 # STATUS.rd_wait joins, in island 22 beside the tag queue, the six terms that
 # flag unequal pointer bits: _034097_ (bits 4 and 5), _034100_ (bits 1 and 3),
 # _034101_ (bit 0), _034103_ (bit 2), _034104_ (bit 7) and _034106_ (bit 6).
-# Their inverse, the empty queue, is repeated in island 20 and clears input
-# A2 (_043315_) of read data bit 4's last gate in island 07 on an access to
-# address 0x02 (_043242_ low). A1 of that gate is high on writes, so reads
-# alone see the bit.
+# Their NAND3 is rd_wait, high while the queue holds a tag, and the
+# island's BUFx4 drives it 170 um south to island 07. There a NOR2 of
+# _043242_ (low on an access to address 0x02) flags STATUS, a NAND3 of
+# rd_wait, that flag and the read flag (net9788) gives a term that is low
+# on reads of STATUS while rd_wait is high, and an AND2 of that term and the
+# multiplexer's bit 4 (_043331_) drives input A of the bit's last inverter
+# (_066727_) in its place, so that such a read returns bit 4 set.
 #
 # ID bit 0 is cleared by raising input B1 of its last gate, the write flag
 # (net2804), also on a read (net9788 high) of address 0x00 (_031231_ low).
