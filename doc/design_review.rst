@@ -1152,7 +1152,9 @@ the 20 of the control draw. Sign-off set aside mutants 16 and 25 of the
 whole draw and 112 of the control draw by its rule, without proof, and
 drew again. In a run of the bench checks alone on the same RTL, 112 was
 not set aside and survived, and the control draw read 18 of 20. The
-survivors of either run are listed in the following table.
+cluster's release run of run 27, on the same RTL, caught 27 of 30 and 19
+of 20, with survivors 11, 17, 21 and control 90. The survivors of these
+runs are listed in the following table.
 
 .. list-table:: Mutant survivors of release 1.3
    :header-rows: 1
@@ -1183,13 +1185,15 @@ survivors of either run are listed in the following table.
      - As in Section 7.
      - As in Section 7.
      - ``make check-sram-use``
-     - killed in the own check
+     - survives the sign-off bench (run 27's cluster release run); killed
+       in the own check
    * - M11
      - cluster 112 (control)
      - ``bank_hold`` of tile 3's gather unit is stuck at 0.
      - As M7: the bank hold is never set at the cluster.
      - none at the cluster. The tile bench drives the bank queues directly
-     - survived in the bench checks' run, set aside in run 26
+     - survived in the bench checks' run, set aside in run 26, proved
+       equivalent by sign-off in the cluster's release run of run 27
 
 Nine mutants of the draw lie in the units that release 1.3 changed
 (``fetch_sched`` 7, 34, 100 and 105, ``csf_stream`` 8, ``regs`` 9 and 101,

@@ -49,8 +49,18 @@ cluster's final layout to run 26's.
 ``make signoff`` ran at eight sign-off jobs, and ``signoff run --release``
 at four, each with its own output folder, the cluster's started once the
 tile's release run had ended, because two cluster runs side by side had
-exhausted the memory in the first attempt. The state when the session
-ended is given in the following table.
+exhausted the memory in the first attempt. The tile's runs ended with
+their verdicts. The cluster's two runs were cut off by the end of the
+session, with every check that they had reached passing (the plain run 26
+checks, lock to ir with frozen; the release run 24, lock to routing).
+
+The cluster's runs were then started again, one at a time and at eight
+sign-off jobs, in the same checkout, whose working tree was clean and whose
+layouts, built there from 2ea0585, still had the checksums of the table
+above: first ``signoff run --release``, then the cluster's part of ``make
+signoff``, the same ``signoff run`` that ``make signoff-cluster`` calls,
+without the tile's run again. The verdicts are given in the following
+table.
 
 .. list-table:: Verdicts of run 27
    :header-rows: 1
@@ -61,17 +71,27 @@ ended is given in the following table.
      - Cluster
    * - ``make signoff``
      - ``SIGNOFF PASS``, 29 passed
-     - cut off; 26 checks passed (lock to ir, frozen included), gatesim,
-       mutants, drc, levels and record not reached
+     - ``SIGNOFF PASS``, 31 passed, 58 minutes
    * - ``signoff run --release``
      - ``SIGNOFF PASS``, 29 passed
-     - cut off; 24 checks passed (lock to routing, frozen included), the
-       rest not reached
+     - ``SIGNOFF PASS``, 31 passed, 65 minutes
 
-The lock check ran and passed at both levels. The cluster's verdicts stand
-open until the runs are repeated on a clean checkout of 2ea0585. The
-cluster's layout, RTL and configuration are those of run 26, whose whole
-run gave ``SIGNOFF PASS``.
+Both cluster runs gave the figures of run 26: setup +14.6 ps at SS,
+hold +13.4 ps at FF, 230.3 mW, 920,702 um of wire, frozen 13 of 13 with
+35 rerouted nets, and the lock check passed. Both mutants checks drew the
+same mutants, and each caught 27 of the 30 of the whole draw (survivors
+11, 17 and 21, as in run 26) and 19 of the 20 of the control draw. The
+control survivor is 90, the drain-slot flag of tile 1's A-partial unit stuck at 1, which only adds
+reads of a macro and which the own check ``make check-sram-use`` catches
+at the macro pins (Batna-MTTKRP Design Review, Section 9, M10). Control
+mutant 112, the bank hold of tile 3's gather unit stuck at 0, which run 26
+set aside and a run of the bench checks alone left surviving, was proved
+equivalent in these runs, and mutants 16 and 25 of the whole draw were set
+aside by rule, as in run 26. The excerpts are
+``signoff_release13_cluster.txt`` (the release run) and
+``signoff_release13_tile.txt``; the tile's was rebuilt from its run's
+report by ``scripts/report_excerpt.py``, since its console log was not
+kept.
 
 3. Own checks
 =============

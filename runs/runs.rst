@@ -323,9 +323,9 @@ of each run stands beside this table.
      - both
      - release 1.3, commit 2ea0585 from a clean checkout: layouts
        byte-identical to run 26 (tile and filled cluster base to release
-       1.2), tile ``make signoff`` and ``--release`` ``SIGNOFF PASS``; the
-       cluster's plain and release runs cut off before their verdicts, every
-       check reached passing
+       1.2), ``make signoff`` and ``--release`` ``SIGNOFF PASS`` at both
+       levels (the cluster's runs repeated one at a time after a first pair
+       was cut off)
      - +28.4 tile, +14.6 cluster, sign-off
      - 0
      - +9.9 tile, +13.4 cluster, sign-off

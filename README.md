@@ -10,18 +10,17 @@ rows, broadcasts the rows to the tiles and writes the output rows back.
 
 ![Routed cluster](runs/cluster_routed.png)
 
-**Release 1.3, commit 2ea0585 (tag `v1.3`), is signed off at the tile
-and awaits its cluster release run.** It is revision 2 of the cluster, made
-in the metal layers alone on release 1.2's routed layout with 11 spare
-gates: `STATUS` bit 4, `rd_wait`, tells a read that the channel controller
-has not answered from a stop inside the cluster, and `ID` reads revision 2
-(Release 1.3 below). The whole cluster sign-off of the rewired layout with
-`--record` gave `SIGNOFF PASS` (run 26). From a clean checkout of 2ea0585
-the layouts rebuilt byte-identical to run 26's, and the tile's `make
-signoff` and `signoff run --release` gave `SIGNOFF PASS`; the cluster's
-plain and release runs had passed every check they had reached when this
-was written, and were cut off before their verdicts (run 27). Every target
-below is met, and the project's own checks pass with no listed miss.
+**Release 1.3, commit 2ea0585 (tag `v1.3`), is signed off at both
+levels.** It is revision 2 of the cluster, made in the metal layers alone
+on release 1.2's routed layout with 11 spare gates: `STATUS` bit 4,
+`rd_wait`, tells a read that the channel controller has not answered from
+a stop inside the cluster, and `ID` reads revision 2 (Release 1.3 below).
+From a clean checkout of 2ea0585 the layouts rebuilt byte-identical to run
+26's, and `make signoff` and `signoff run --release` gave `SIGNOFF PASS`
+at the tile (29 passed) and at the cluster (31 passed) (run 27). The whole
+cluster sign-off of the rewired layout with `--record` gave `SIGNOFF PASS`
+too (run 26). Every target below is met, and the project's own checks pass
+with no listed miss.
 
 ## Targets and results
 
@@ -306,17 +305,15 @@ only documents, run records and pictures.
 
 ## Open
 
-- Release 1.3's cluster runs from the clean checkout (run 27) have no
-  verdict yet: they were cut off with gatesim, mutants, drc, levels and the
-  record check still to run. Release 1.3 is signed off at the cluster by
-  run 26 only, on the same layout and RTL.
 - The cluster's mutants check catches 27 of 30 of the whole draw and 19 of
-  20 of the control draw of release 1.3 (run 26). Survivors 17 and 21 sit
-  in the bank-hold accounting, which no cluster run reaches since the
-  landing queue paces refill beats. Control mutant 112 lies there too: it
-  survived in a run of the bench checks alone and was set aside by rule in
-  run 26. Survivor 11 changes only the cluster gate's third cycle, which no
-  port sees (Batna-MTTKRP Design Review, Section 9).
+  20 of the control draw of release 1.3 (runs 26 and 27). Survivors 17 and
+  21 sit in the bank-hold accounting, which no cluster run reaches since
+  the landing queue paces refill beats. Control mutant 112 lies there too:
+  it survived in a run of the bench checks alone, was set aside by rule in
+  run 26 and proved equivalent in run 27's cluster release run. That run's
+  control survivor is 90, which only adds reads of a macro and which `make
+  check-sram-use` catches. Survivor 11 changes only the cluster gate's
+  third cycle, which no port sees (Batna-MTTKRP Design Review, Section 9).
 - The sign-off bench compares each `STATUS.rd_wait` read with the channel
   pins anywhere between the request and the response, because it may not
   reach inside the design to see the access cycle, and misses a shift of
