@@ -96,12 +96,18 @@ kept.
 3. Own checks
 =============
 
-The own checks ran on the run 26 layouts, which are byte-identical to these,
-and not in this checkout. SLVT share 13.86% and 12.22%, flops behind a gate
-99.93% and 99.58%, tile utilization 63.08%, scan shift through 8 and 61
-chains, no control output unknown after reset at either level, flat timing
-+14.6 ps of setup at SS and +9.9 ps of hold at FF, partial load 42.12% and
-idle 1.69% of 166.3 mW, every SRAM read used (278,410 of 278,410), port
-paths 10 ps or more (the least +18.7 ps of hold at FF on the channel
-inputs), spare islands with 11 cells used, views and hand-off SDC within
-their bounds, and the chip-level trial with 0 router markers.
+The own checks ran on the run 26 layouts, which are byte-identical to these.
+The own checks that ``make signoff`` runs after sign-off (``make -k
+checks``: SLVT share, gating, utilization, scan shift, reset, power ratios
+and flat timing) then ran in this checkout as well, on the folders of the
+plain runs, in 87 minutes, and each passed with run 26's figure. The
+SRAM-enable check, the port paths, the views, the hand-off SDC, the spare
+islands and the chip-level trial ran on the run 26 layouts only. The figures are: SLVT share
+13.86% and 12.22%, flops behind a gate 99.93% and 99.58%, tile utilization
+63.08%, scan shift through 8 and 61 chains, no control output unknown after
+reset at either level, flat timing +14.6 ps of setup at SS and +9.9 ps of
+hold at FF, partial load 42.12% and idle 1.69% of 166.3 mW, every SRAM read
+used (278,410 of 278,410), port paths 10 ps or more (the least +18.7 ps of
+hold at FF on the channel inputs), spare islands with 11 cells used, views
+and hand-off SDC within their bounds, and the chip-level trial with 0 router
+markers.

@@ -10,14 +10,15 @@ rows, broadcasts the rows to the tiles and writes the output rows back.
 
 ![Routed cluster](runs/cluster_routed.png)
 
-**Release 1.3, commit 2ea0585 (tag `v1.3`), is signed off at both
-levels.** It is revision 2 of the cluster, made in the metal layers alone
-on release 1.2's routed layout with 11 spare gates: `STATUS` bit 4,
-`rd_wait`, tells a read that the channel controller has not answered from
-a stop inside the cluster, and `ID` reads revision 2 (Release 1.3 below).
-From a clean checkout of 2ea0585 the layouts rebuilt byte-identical to run
-26's, and `make signoff` and `signoff run --release` gave `SIGNOFF PASS`
-at the tile (29 passed) and at the cluster (31 passed) (run 27). The whole
+**Release 1.3, commit 2ea0585 (tag `v1.3`), is signed off at both levels.**
+It is revision 2 of the cluster, made in the metal layers alone on release
+1.2's routed layout with 11 spare gates: `STATUS` bit 4, `rd_wait`, tells a
+read that the channel controller has not answered from a stop inside the
+cluster, and `ID` reads revision 2 (Release 1.3 below). From a clean
+checkout of 2ea0585 the layouts rebuilt byte-identical to run 26's, and
+`make signoff` and `signoff run --release` gave `SIGNOFF PASS` at the tile
+(29 passed) and at the cluster (31 passed), and the own checks that `make
+signoff` runs passed there with run 26's figures (run 27). The whole
 cluster sign-off of the rewired layout with `--record` gave `SIGNOFF PASS`
 too (run 26). Every target below is met, and the project's own checks pass
 with no listed miss.
