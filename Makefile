@@ -445,10 +445,12 @@ flow-check: final-tile final-cluster
 	python3 scripts/check_flow.py cluster
 	$(MAKE) check-spares
 
-# Island list beside each level's final reports
+# Island list beside each level's final reports, and the cells of the
+# cluster's metal fix against the frozen check's except list
 check-spares:
 	python3 scripts/spare_islands.py tile
 	python3 scripts/spare_islands.py cluster
+	python3 scripts/metal_fix_list.py cluster
 
 # Nets of the filled base layout that carry the signals of the cluster's metal fix
 metal-nets: $(CLUSTER)/fill/fill.def

@@ -1028,8 +1028,9 @@ The next fix follows these steps.
 3. Write the connections, run ``make final-cluster``, and read the two
    reports.
 4. List the cells that changed under the frozen check's exceptions in the
-   cluster's sign-off configuration, then run ``make equiv-final-cluster``
-   and the whole sign-off.
+   cluster's sign-off configuration. ``make check-spares`` fails unless that
+   list and the connection list name the same cells. Then run ``make
+   equiv-final-cluster`` and the whole sign-off.
 
 A fix that needs more cells than the nearby islands hold, or a new clock
 domain, is no metal fix. It is made from the RTL, and ``base/`` is then
