@@ -111,3 +111,12 @@ used (278,410 of 278,410), port paths 10 ps or more (the least +18.7 ps of
 hold at FF on the channel inputs), spare islands with 11 cells used, views
 and hand-off SDC within their bounds, and the chip-level trial with 0 router
 markers.
+
+4. CI
+=====
+
+``.ci/run`` on a clean clone of 2ea0585, outside the folder of the
+specification's lock and with an empty HOME, passed in 1,347 s (22 min
+27 s), started after the own checks of Section 3 had ended, with only
+short own checks of later commits beside it. A clean clone of 891b97e
+passed in 1,281 s, beside the own checks of Section 3.

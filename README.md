@@ -103,16 +103,18 @@ Run every command from the repository root. Results go to `build/`.
 | `make ir-maps` | static drop maps of each rail from the sign-off runs |
 | `make port-paths PORT_PATHS_RUN=DIR` | worst setup and hold of each port group (channel, ring, tile pins) from a sign-off run's parasitics, each group held to 10 ps of setup at SS and of hold at FF |
 | `make sensor-trial` | chip-level trial of the keep-out: a stand-in sensor placed in the hand-off LEF's keep-out, its signals routed along the corridor and its supply joined to the cluster's pins, with the router's marker count |
-| `make check-spares` | spare-cell islands of each level's final layout, listed in `build/LEVEL/final/reports/spare_islands.rpt` and checked for reach, mix and tied inputs, with the cells that the metal fix uses and what each island has left |
+| `make check-spares` | spare-cell islands of each level's final layout, listed in `build/LEVEL/final/reports/spare_islands.rpt` and checked for reach, mix and tied inputs, with the cells that the metal fix uses and what each island has left, and the metal fix's cells against the frozen check's except list |
 
-CI runs `make -j 3 test` (`.ci/run`). On a clean clone of commit 90276f7,
-whose build and tests equal release 1.3's, with an empty HOME, it passed in
-25 minutes 40 seconds beside a whole cluster sign-off run (run 26); alone
-on the machine it took 19 minutes 28 seconds for release 1.2 (run 25). The
+CI runs `make -j 3 test` (`.ci/run`). On a clean clone of the release
+commit 2ea0585, with an empty HOME, it passed in 22 minutes 27 seconds
+(run 27), with nothing else running but short own checks; on a clean clone
+of commit 90276f7, whose build and tests equal release 1.3's, it passed in
+25 minutes 40 seconds beside a whole cluster sign-off run (run 26); alone on
+the machine it took 19 minutes 28 seconds for release 1.2 (run 25). The
 checks that run the cluster bench with monitors share one build of it,
-compiled without C++ optimization. A whole sign-off takes about 20 minutes for the tile
-and an hour for the cluster, and the gate-level power check about 45
-minutes, so `make signoff` is kept outside CI.
+compiled without C++ optimization. A whole sign-off takes about 20 minutes
+for the tile and an hour for the cluster, and the gate-level power check
+about 45 minutes, so `make signoff` is kept outside CI.
 
 ## Tools
 
