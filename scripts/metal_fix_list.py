@@ -6,23 +6,13 @@
 # sign-off frozen check both name the cells that the fix touches. This check
 # fails unless the two name the same cells, so that a change to one is not
 # left out of the other. Exit 0 on a match, 1 on a mismatch, 2 when either
-# list can't be read.
+# list can't be read. The connection list is parsed as the spare-island
+# check parses it.
 import argparse
-import re
 import sys
 import tomllib
 
-
-def fix_cells(path):
-    with open(path) as handle:
-        text = handle.read()
-    match = re.search(r"^set\s+metal_connections\s+\{(.*?)^\}", text, re.MULTILINE | re.DOTALL)
-    if not match:
-        raise ValueError(f"{path} sets no metal_connections")
-    words = re.findall(r"\S+", match.group(1))
-    if not words or len(words) % 3:
-        raise ValueError(f"{path}: metal_connections is not a list of instance, pin and net")
-    return set(words[::3])
+from spare_islands import InputError, metal_fix_cells
 
 
 def except_cells(path):
@@ -48,9 +38,9 @@ def main():
     fix_file = args.metal_fix or f"flow/{args.level}/metal_fix.tcl"
     config_file = args.config or f"signoff/{args.level}.toml"
     try:
-        fixed = fix_cells(fix_file)
+        fixed = metal_fix_cells(fix_file)
         excepted = except_cells(config_file)
-    except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
+    except (OSError, ValueError, InputError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL: metal fix list could not be compared: {error}")
         return 2
     faults = [f"{name} is connected in {fix_file} but not excepted in {config_file}"

@@ -143,19 +143,24 @@ def read_settings(path):
     return values
 
 
-# Spare cells that the level's metal-only fix connects, from its connection list
-def read_metal_fix(path, prefix):
-    if path is None or not os.path.exists(path):
-        return set()
+# Every cell that the level's metal-only fix connects, from its connection list
+def metal_fix_cells(path):
     with open(path) as handle:
         text = handle.read()
     match = re.search(r"^set\s+metal_connections\s+\{(.*?)^\}", text, re.MULTILINE | re.DOTALL)
     if not match:
         raise InputError(f"{path} sets no metal_connections")
     words = re.findall(r"\{[^}]*\}|\S+", match.group(1))
-    if len(words) % 3:
+    if not words or len(words) % 3:
         raise InputError(f"{path}: metal_connections is not a list of instance, pin and net")
-    return {word for word in words[::3] if word.startswith(prefix)}
+    return set(words[::3])
+
+
+# Spare cells that the level's metal-only fix connects
+def read_metal_fix(path, prefix):
+    if path is None or not os.path.exists(path):
+        return set()
+    return {name for name in metal_fix_cells(path) if name.startswith(prefix)}
 
 
 # ============================================================================
