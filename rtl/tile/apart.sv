@@ -388,17 +388,21 @@ module apart #(
         DRAIN_SEND: begin
           drain_seq_q <= drain_seq_q + 4'd1;
           if (drain_seq_q == 4'd11) begin
-            drain_taken_q <= 1'b0;
-            drain_row_q   <= drain_row_q + 7'd1;
             if (drain_row_q == 7'd127) begin
               drain_state_q <= DRAIN_DONE;
             end else begin
+              drain_taken_q <= 1'b0;
+              drain_row_q   <= drain_row_q + 7'd1;
               drain_state_q <= DRAIN_GROUP;
             end
           end
         end
+        // The last row stays taken until the drained count takes the group,
+        // since the walker reads the three together
         default: begin
           drain_done    <= 1'b1;
+          drain_taken_q <= 1'b0;
+          drain_row_q   <= '0;
           drained_q     <= drained_q + 2'd1;
           drain_state_q <= DRAIN_IDLE;
         end

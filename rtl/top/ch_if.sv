@@ -187,31 +187,44 @@ module ch_if
   // ==========================================================================
   // Read beat credits (free-running clock)
   // ==========================================================================
-  // Every landing entry is either free and not yet granted, granted and held
-  // by the controller, or occupied, so the sum of the three stays LAND_BEATS.
-  // A beat that arrives while the controller holds no credit would break that
-  // sum, so it is dropped and flagged.
+  // Every landing entry is either free and not yet granted, granted and on
+  // its way to the controller, held by it, or occupied, so the sum of the
+  // four stays LAND_BEATS. A beat that arrives while the controller holds no
+  // credit would break that sum, so it is dropped and flagged.
+  //
+  // A credit counts as held from the cycle after its pulse at the pins. A
+  // beat is judged a cycle after it was at the pins, so the credit reaches
+  // held two edges after the pulse's, and a beat in the cycle of the pulse
+  // or before it finds the credit not yet held.
   logic       rd_credit_q;
+  logic       credit_sent_q;
   logic [4:0] ungranted;
   logic [4:0] held;
+  logic [4:0] held_next;
+  logic       held_some_q;
   logic       grant;
   logic       land_write;
   logic       land_breach;
   logic       release_beat;
 
   assign grant       = link_up_q & (ungranted != 5'd0);
-  assign land_write  = rd_valid_q & (held != 5'd0);
-  assign land_breach = rd_valid_q & (held == 5'd0);
+  assign land_write  = rd_valid_q & held_some_q;
+  assign land_breach = rd_valid_q & ~held_some_q;
+  assign held_next   = held + {4'd0, credit_sent_q} - {4'd0, land_write};
 
   always_ff @(posedge aon_clk) begin
     if (rst) begin
-      rd_credit_q <= 1'b0;
-      ungranted   <= 5'(LAND_BEATS);
-      held        <= 5'd0;
+      rd_credit_q   <= 1'b0;
+      credit_sent_q <= 1'b0;
+      ungranted     <= 5'(LAND_BEATS);
+      held          <= 5'd0;
+      held_some_q   <= 1'b0;
     end else begin
-      rd_credit_q <= grant;
-      ungranted   <= ungranted - {4'd0, grant} + {4'd0, release_beat};
-      held        <= held + {4'd0, grant} - {4'd0, land_write};
+      rd_credit_q   <= grant;
+      credit_sent_q <= rd_credit_q;
+      ungranted     <= ungranted - {4'd0, grant} + {4'd0, release_beat};
+      held          <= held_next;
+      held_some_q   <= (held_next != 5'd0);
     end
   end
 
@@ -254,9 +267,10 @@ module ch_if
   // A read waits on the controller from the cycle its request is at the pins
   // until its tag leaves, the second cycle after its last beat is at the pins
   assign rd_wait    = ~tag_empty;
-  assign beat_stray = rd_valid_q & ~beat_q & tag_empty;
-  assign beat_take  = rd_valid_q & ~beat_stray;
-  assign tag_pop    = rd_valid_q & beat_q;
+  // A beat dropped at the pins for want of a credit is no beat of a read
+  assign beat_stray = land_write & ~beat_q & tag_empty;
+  assign beat_take  = land_write & ~beat_stray;
+  assign tag_pop    = land_write & beat_q;
   assign head_index = tag_pop ? tag_rd_next[6:0] : tag_rd_ptr[6:0];
 
   always_ff @(posedge clk) begin
@@ -445,7 +459,7 @@ module ch_if
     if (!rst && checks_on) begin
       assert (req_count <= 8'(REQ_CREDITS_MAX))
         else $error("ch_if: request credits above %0d", REQ_CREDITS_MAX);
-      assert (6'(ungranted) + 6'(held) + 6'(land_count) == 6'(LAND_BEATS))
+      assert (6'(ungranted) + 6'(rd_credit_q) + 6'(credit_sent_q) + 6'(held) + 6'(land_count) == 6'(LAND_BEATS))
         else $error("ch_if: landing entries and read beat credits disagree");
     end
   end

@@ -160,11 +160,12 @@ module perf_cnt
     );
 
     // A slot held for a bank write queue and the interlock at once counts
-    // as a bank hold only
+    // as a bank hold only. Holds before the first retire are outside the
+    // counted window.
     event_counter u_holds (
       .clk   (clk),
       .clear (clear),
-      .count (busy & hold_q[t] & ~stall_q[t]),
+      .count (busy & started & hold_q[t] & ~stall_q[t]),
       .value (holds[t])
     );
 
