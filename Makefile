@@ -28,15 +28,6 @@ CLUSTER_SOURCES := $(call design_files,design.json)
 TILE_NETLIST    := build/tile/synth/synth.v
 CLUSTER_NETLIST := build/cluster/synth/synth.v
 
-# The cluster's layout is release 1.2's, built from its RTL: base/ keeps the
-# release 1.2 copies of the files that later releases changed, and the
-# metal-only stage rewires that layout to the current RTL. The base netlist
-# is synthesized at a fixed thread count, so that it repeats exactly.
-CLUSTER_BASE_SOURCES := $(foreach f,$(CLUSTER_SOURCES),$(or $(wildcard base/$(f)),$(f)))
-CLUSTER_BASE_NETLIST := build/cluster_base/synth/synth.v
-BASE_SYNTH_THREADS   := 8
-CLUSTER_LAYOUT_NETLIST := $(CLUSTER_BASE_NETLIST)
-
 # Final layouts that the sign-off configurations read
 TILE_FINAL      := build/tile/final/final.def build/tile/final/final.gds
 CLUSTER_FINAL   := build/cluster/final/final.def build/cluster/final/final.gds
@@ -51,12 +42,11 @@ include flow/flow.mk
 # ============================================================================
 # Synthesis
 # ============================================================================
-.PHONY: synth synth-tile synth-cluster synth-cluster-base
+.PHONY: synth synth-tile synth-cluster
 
-synth: synth-tile synth-cluster synth-cluster-base
+synth: synth-tile synth-cluster
 synth-tile: $(TILE_NETLIST)
 synth-cluster: $(CLUSTER_NETLIST)
-synth-cluster-base: $(CLUSTER_BASE_NETLIST)
 
 $(TILE_NETLIST): $(TILE_SOURCES) constraints/tile_func.sdc tools/synth.tcl tools/tools.mk
 	$(call synthesize,tile,mttkrp_tile,$(TILE_SOURCES),constraints/tile_func.sdc,)
@@ -64,10 +54,6 @@ $(TILE_NETLIST): $(TILE_SOURCES) constraints/tile_func.sdc tools/synth.tcl tools
 # The tile is a hardened block at this level and stays a black box
 $(CLUSTER_NETLIST): $(CLUSTER_SOURCES) constraints/cluster_func.sdc tools/synth.tcl tools/tools.mk
 	$(call synthesize,cluster,mttkrp_cluster,$(CLUSTER_SOURCES),constraints/cluster_func.sdc,mttkrp_tile)
-
-$(CLUSTER_BASE_NETLIST): override THREADS := $(BASE_SYNTH_THREADS)
-$(CLUSTER_BASE_NETLIST): $(CLUSTER_BASE_SOURCES) constraints/cluster_func.sdc tools/synth.tcl tools/tools.mk
-	$(call synthesize,cluster_base,mttkrp_cluster,$(CLUSTER_BASE_SOURCES),constraints/cluster_func.sdc,mttkrp_tile)
 
 # ============================================================================
 # Equivalence
@@ -99,7 +85,7 @@ equiv-final-cluster: $(CLUSTER_FINAL) $(CLUSTER_NETLIST)
 # Sign-off
 # ============================================================================
 # Design rules and the bench on the RTL, one level a target
-.PHONY: check-faults check-tile-ports check-status-cycle check-sram-use flow-check check-spares metal-nets check-tile check-cluster early-tile early-cluster early-synth-tile \
+.PHONY: check-faults check-tile-ports check-status-cycle check-sram-use flow-check check-spares check-tile check-cluster early-tile early-cluster early-synth-tile \
         early-synth-cluster signoff signoff-tile signoff-cluster test model-test
 
 check-tile:
@@ -134,9 +120,7 @@ signoff: signoff-tile signoff-cluster
 signoff-tile: $(TILE_FINAL)
 	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS)
 
-# The cluster is laid out from its base netlist, so the netlist of the
-# current RTL, which the proofs and gate-level runs read, is built here
-signoff-cluster: signoff-tile $(CLUSTER_FINAL) $(CLUSTER_NETLIST)
+signoff-cluster: signoff-tile $(CLUSTER_FINAL)
 	signoff run signoff/cluster.toml -j $(SIGNOFF_JOBS)
 
 # ============================================================================
@@ -187,7 +171,7 @@ check-flat-timing:
 # group held to 10 ps of setup at SS and of hold at FF
 PORT_PATHS_RUN ?= build/signoff/cluster
 
-.PHONY: port-paths metal-paths
+.PHONY: port-paths
 
 port-paths:
 	for corner in SS FF; do \
@@ -197,17 +181,6 @@ port-paths:
 	    > $(PORT_PATHS_RUN)/port_paths_$$corner.log 2>&1 || { tail -n 20 $(PORT_PATHS_RUN)/port_paths_$$corner.log; exit 1; }; \
 	done
 	python3 scripts/port_margins.py $(PORT_PATHS_RUN)/port_paths/reports
-
-# Paths through the cells of the cluster's metal fix, from a sign-off run
-METAL_PATHS_RUN ?= build/signoff/cluster
-
-metal-paths:
-	for corner in SS FF; do \
-	  SIGNOFF_RUN=$(METAL_PATHS_RUN) CORNER=$$corner REPORT_DIR=$(METAL_PATHS_RUN)/metal_paths FLOW_DIR=flow \
-	  BLOCK_LIB=$(TILE)/abstract/mttkrp_tile_$$corner.lib \
-	  $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit scripts/metal_paths.tcl \
-	    > $(METAL_PATHS_RUN)/metal_paths_$$corner.log 2>&1 || { tail -n 20 $(METAL_PATHS_RUN)/metal_paths_$$corner.log; exit 1; }; \
-	done
 
 # Static drop of each rail over the layout, at full load and at 1.25 x
 IR_MAP_RUNS ?= tile cluster
@@ -445,16 +418,10 @@ flow-check: final-tile final-cluster
 	python3 scripts/check_flow.py cluster
 	$(MAKE) check-spares
 
-# Island list beside each level's final reports, and the cells of the
-# cluster's metal fix against the frozen check's except list
+# Island list beside each level's final reports
 check-spares:
 	python3 scripts/spare_islands.py tile
 	python3 scripts/spare_islands.py cluster
-	python3 scripts/metal_fix_list.py cluster
-
-# Nets of the filled base layout that carry the signals of the cluster's metal fix
-metal-nets: $(CLUSTER)/fill/fill.def
-	python3 scripts/metal_nets.py $(CLUSTER)/fill/fill.v
 
 # The feed points of the cluster's IR analysis against the bump plan and the layout
 check-sources: $(CLUSTER_FINAL)

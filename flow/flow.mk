@@ -12,8 +12,6 @@ LAYOUT_BUILD    ?= build
 TILE_NETLIST    ?= $(LAYOUT_BUILD)/tile/synth/synth.v
 TILE_SDC        ?= constraints/tile_func.sdc
 CLUSTER_NETLIST ?= $(LAYOUT_BUILD)/cluster/synth/synth.v
-# The netlist that the cluster is placed from, before any metal-only fix
-CLUSTER_LAYOUT_NETLIST ?= $(CLUSTER_NETLIST)
 CLUSTER_SDC     ?= constraints/cluster_func.sdc
 
 FLOW_COMMON     := $(filter-out flow/common/picture.tcl,$(wildcard flow/common/*.tcl))
@@ -33,8 +31,8 @@ CLUSTER_ENV      = BLOCK_LEFS=$(TILE)/abstract/mttkrp_tile.lef \
                    BLOCK_LIBS_TT=$(TILE)/abstract/mttkrp_tile_TT.lib
 
 .PHONY: floorplan-tile place-tile cts-tile route-tile eco-tile final-tile abstract-tile \
-        floorplan-cluster place-cluster cts-cluster route-cluster eco-cluster fill-cluster final-cluster abstract-cluster \
-        pictures final-pictures metal-picture check-floorplan layout-force
+        floorplan-cluster place-cluster cts-cluster route-cluster eco-cluster final-cluster abstract-cluster \
+        pictures final-pictures check-floorplan layout-force
 
 # ============================================================================
 # Stage rule
@@ -147,7 +145,7 @@ abstract-tile: $(TILE_VIEWS)
 # Cluster
 # ============================================================================
 
-$(eval $(call layout_stage,cluster,floorplan,,$(CLUSTER_LAYOUT_NETLIST) $(CLUSTER_SDC) $(TILE_VIEWS),NETLIST=$(CLUSTER_LAYOUT_NETLIST) SDC_FILE=$(CLUSTER_SDC) $(CLUSTER_ENV)))
+$(eval $(call layout_stage,cluster,floorplan,,$(CLUSTER_NETLIST) $(CLUSTER_SDC) $(TILE_VIEWS),NETLIST=$(CLUSTER_NETLIST) SDC_FILE=$(CLUSTER_SDC) $(CLUSTER_ENV)))
 $(eval $(call layout_stage,cluster,pdn,$(CLUSTER)/floorplan/floorplan.odb,,SDC_FILE=$(CLUSTER_SDC) $(CLUSTER_ENV)))
 $(eval $(call layout_stage,cluster,pins,$(CLUSTER)/pdn/pdn.odb,,SDC_FILE=$(CLUSTER_SDC) $(CLUSTER_ENV)))
 $(eval $(call layout_stage,cluster,scan,$(CLUSTER)/pins/pins.odb,,SDC_FILE=$(CLUSTER_SDC) $(CLUSTER_ENV)))
@@ -158,12 +156,7 @@ $(eval $(call layout_stage,cluster,route,$(CLUSTER)/cts/cts.odb,,SDC_FILE=$(CLUS
 # The ECO times on the sign-off's extraction, which OpenROAD runs on a DEF
 CLUSTER_ECO_ENV = SDC_FILE=$(CLUSTER_SDC) $(CLUSTER_ENV) OPENROAD=$(OPENROAD) PARASITICS_SCRIPT=scripts/parasitics.tcl
 $(eval $(call layout_stage,cluster,eco,$(CLUSTER)/route/route.odb,scripts/parasitics.tcl,$(CLUSTER_ECO_ENV)))
-$(eval $(call layout_stage,cluster,fill,$(call routed_db,$(CLUSTER)),,SDC_FILE=$(CLUSTER_SDC) $(CLUSTER_ENV)))
-$(CLUSTER)/fill/fill.def: $(CLUSTER)/fill/fill.odb
-	@test -f $@ || { echo "$@ is missing: remove $< and rerun"; exit 1; }
-
-# The final stage makes the metal-only fix on the filled layout
-$(eval $(call layout_stage,cluster,final,$(CLUSTER)/fill/fill.odb,$(CLUSTER)/fill/fill.def flow/cluster/metal_fix.tcl,SDC_FILE=$(CLUSTER_SDC) $(CLUSTER_ENV)))
+$(eval $(call layout_stage,cluster,final,$(call routed_db,$(CLUSTER)),,SDC_FILE=$(CLUSTER_SDC) $(CLUSTER_ENV)))
 $(eval $(call final_files,cluster,$(CLUSTER),$(TILE)/abstract/mttkrp_tile.lef,$(TILE)/final/final.gds))
 
 # Abstract: the LEF and one timing view a corner
@@ -198,7 +191,6 @@ place-cluster: $(CLUSTER)/place/place.odb
 cts-cluster: $(CLUSTER)/cts/cts.odb
 route-cluster: $(CLUSTER)/route/route.odb
 eco-cluster: $(CLUSTER)/eco/eco.odb
-fill-cluster: $(CLUSTER)/fill/fill.def
 final-cluster: $(CLUSTER)/final/final.def $(CLUSTER)/final/final.gds
 abstract-cluster: $(CLUSTER_VIEWS)
 
@@ -217,13 +209,6 @@ pictures: $(TILE)/place/place.odb $(CLUSTER)/place/place.odb
 final-pictures: $(TILE)/final/final.def $(CLUSTER)/final/final.def
 	$(call PICTURE,tile,$(TILE)/final/final.def,$(TILE)/final/final.png,IMAGE_WIDTH=800)
 	$(call PICTURE,cluster,$(CLUSTER)/final/final.def,$(CLUSTER)/final/final.png,IMAGE_WIDTH=800 PICTURE_LAYERS=M7 PICTURE_ROUTING="M5 M6 M7")
-
-# The cluster's metal fix, its new nets highlighted
-METAL_PICTURE_AREA ?= 140 130 235 345
-metal-picture: $(CLUSTER)/final/final.def
-	$(call PICTURE,cluster,$(CLUSTER)/final/final.def,$(CLUSTER)/final/metal.png,IMAGE_WIDTH=400 \
-	  PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" PICTURE_AREA="$(METAL_PICTURE_AREA)" \
-	  PICTURE_HIGHLIGHT="rev2_*")
 
 check-floorplan: $(TILE)/place/place.odb $(CLUSTER)/place/place.odb
 	python3 scripts/check_floorplan.py --level tile --def $(TILE)/place/place.def \

@@ -69,8 +69,5 @@ expect spare_islands 1 python3 scripts/spare_islands.py tile --def tests/faults/
 
 expect port_margins 1 python3 scripts/port_margins.py tests/faults/port_paths
 
-expect metal_fix_list 1 python3 scripts/metal_fix_list.py cluster \
-  --config tests/faults/metal_fix_list/except_short.toml
-
 echo "$caught passed, $missed failed"
 [ $missed -eq 0 ]

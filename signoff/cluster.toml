@@ -11,25 +11,6 @@ def   = "build/cluster/final/final.def"
 gds   = "build/cluster/final/final.gds"
 
 # ============================================================================
-# Metal-only fix
-# ============================================================================
-# Revision 2 is wired on release 1.2's routed layout with spare cells and new
-# wires alone. That layout is rebuilt from release 1.2's RTL, and the final
-# stage refuses it unless its DEF matches the release's checksum. The change
-# routes on M1 to M7, so the grid's M8 and M9 and their vias stay as they
-# were. Besides the spares that it uses, the change moves one input of the
-# last gate of each of the three read data bits that it alters.
-[frozen]
-start  = "build/cluster/fill/fill.def"
-keep   = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree", "netlist"]
-layers = ["M8", "M9", "V7", "V8"]
-except = ["spare_22_NOR3x1_0", "spare_22_NOR2x1_0", "spare_22_INVx2_0", "spare_22_NAND3x1_0",
-          "spare_22_BUFx4_0", "spare_07_NOR2x1_0", "spare_07_NAND3x1_0", "spare_07_AND2x2_0",
-          "spare_06_NAND2x1_0", "spare_06_OAI21x1_0", "spare_06_INVx2_0",
-          "_066727_", "_066643_", "_066663_"]
-reason = "revision 2 (STATUS.rd_wait and the ID revision) on spare cells of islands 22, 07 and 06, and the input of read data bits 4, 0 and 1 that each takes over"
-
-# ============================================================================
 # Modes
 # ============================================================================
 [[mode]]
