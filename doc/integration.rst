@@ -314,6 +314,11 @@ itself.
      - 10 ns
      - ring node only
 
+The clocks may have any phase. ``ring_clk`` may run at any period up to 16
+``core_clk`` periods, so that the ring side samples the core reset stretch
+at least four times. The bounds in ring cycles are given at the nominal
+clocks.
+
 4.1 Insertion delay
 -------------------
 

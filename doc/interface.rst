@@ -363,9 +363,9 @@ and every read-beat credit that it holds. Once ``ch_link_up`` has risen
 again it sends no beat of a read issued before the fall, however long that
 read takes in the DRAM. The cluster ignores read beats and request and
 write-beat credit pulses while ``ch_link_up`` is low, so a beat that the
-controller sends in that time sets no flag. ``ch_rd_credit`` is low from 4
-cycles after ``core_rst_n`` falls until the cycle after ``ch_link_up``
-rises. The controller returns no credits until ``ch_link_up`` rises, and
+controller sends in that time sets no flag. ``ch_rd_credit`` is low from 5
+cycles after ``core_rst_n`` falls, with ``ch_link_up``, until the cycle
+after ``ch_link_up`` rises. The controller returns no credits until ``ch_link_up`` rises, and
 the cluster then grants its 16 read-beat credits (Section 2.2). A job
 started before then waits for the credits.
 
@@ -442,9 +442,10 @@ The node handles each flit it takes as follows.
   the same cycle, they take turns.
 
 The node carries out one access of its own at a time. A request with
-hops = 0 that reaches the head of the input buffer while the ring side sees
-the core in reset (Section 9), or while an earlier access is still in
-progress, is refused. It is not performed, and it leaves in place as an
+hops = 0 is refused when it leaves the input buffer while the ring side
+sees the core in reset (Section 9) or an earlier access is in progress. One
+still at the head when the earlier response is offered is carried out after
+it. A refused request is not performed, and it leaves in place as an
 error response with resp = 1, error = 1, the request's write, tag and
 address, hops = 0, and data 0 for a read or the write data for a write. A
 refused request leaves by the forwarding path, so the input buffer never
@@ -452,9 +453,9 @@ waits on the core side and flits for other clusters keep moving at one a
 ring cycle. A forwarded flit or a refusal is offered one ring cycle after it
 was taken, when the output is free. An access is in progress from the edge
 that takes its request until the edge that offers its response on
-``ring_out``.
-A ring master should keep at most one request outstanding for each cluster
-and repeat a refused one.
+``ring_out``. Flits that pass the node, refusals included, leave in the
+order in which they were taken. A ring master should keep at most one
+request outstanding for each cluster and repeat a refused one.
 
 ==================
 4 Register access
@@ -662,8 +663,11 @@ An access is answered with error = 1 in the cases below and has no effect.
   the written tile mask is 0.
 - A write to a read-only or unmapped address.
 - A read of an unmapped address, which returns 0.
-- An access in progress when a core reset is asserted, whether or not the
-  core had carried it out. The register state is then the reset state.
+- An access in progress when the ring side sees a core reset, at most 4
+  ``core_clk`` and 5 ``ring_clk`` cycles after ``core_rst_n`` falls, whether
+  or not the core had carried it out. The register state is then the reset
+  state. An access answered before then was performed, and the reset then
+  returns the registers to their reset values.
 - A request refused by the node (Section 3.3) because the ring side sees the
   core in reset or an earlier access is in progress. It is not performed.
 
@@ -893,8 +897,10 @@ ports are listed in the following table.
    * - ``sts_busy``
      - out
      - 1
-     - a unit of the tile has work in hand (stream words, a block, a refill
-       beat or a drain)
+     - a unit of the tile has work in hand (stream words, a block until its
+       ``sts_block_done`` pulse, a refill beat or a drain), except that
+       ``sts_busy`` can be low for one cycle after a block without a
+       nonzero leaves its segment
    * - ``scan_en``
      - in
      - 1
@@ -973,14 +979,18 @@ LANES = 4. The tile looks up the valid bit of the next row in order in the
 cycle later.
 
 For a grant in cycle G the tile sends four beats on ``drain_valid`` on
-consecutive cycles. The first beat is in cycle G + 5 to G + 4 + 16/LANES,
-by the slot phase, when the first slot that the drain read can take has no
-update, and in cycle G + 5 for a row sent as zeros. It comes 16/LANES
+consecutive cycles. The first beat is in cycle G + 2 + 3k to
+G + 1 + 3k + 16/LANES (k = 4/LANES), that is G + 5 to G + 8 at LANES = 4
+and G + 8 to G + 15 at LANES = 2, by the slot phase, when the first slot
+that the drain read can take has no update, and in cycle G + 5 for a row
+sent as zeros. It comes 16/LANES
 cycles later for each slot with an update that the drain waits for, so
 when every slot is an update it can come hundreds of cycles after the
 grant, about 440 in a last block of lone nonzeros. The top accepts the
 beats at any delay. ``drain_req`` is low from cycle G + 3 and rises again
-for the next row 3 cycles after the row's last beat at the earliest. The top
+for the next row 3 cycles after the row's last beat at the earliest. A grant
+may come in any cycle in which ``drain_req`` is high at the tile pins,
+except the two cycles after a grant. The top
 holds one row buffer for each tile and grants a tile only when that buffer
 is empty, once the previous row's write request and both write beats have
 been sent on the channel. ``sts_drain_done`` pulses after the last beat of
@@ -998,8 +1008,11 @@ drain of group g is complete.
 The top raises ``cfg_enable`` of each tile in the mask one cycle after
 ``STATUS.busy`` rises, and lowers it when the job ends. The tile gate opens
 in the cycle after ``cfg_enable`` rises, so a word at the tile pins from
-that cycle on is taken. The tile keeps its own gate open while it is still
-busy, so ``cfg_enable`` may fall while ``sts_busy`` is high.
+that cycle on is taken. ``cfg_enable`` rises no sooner than 10 cycles after
+``core_rst_n`` rises at the tile, when the tile's own reset has ended. The
+tile keeps its own gate open while it is still busy, so ``cfg_enable`` may
+fall while ``sts_busy`` is high. Between jobs ``cfg_enable`` may be low for
+any number of cycles from one.
 
 =======================
 9 Resets at the ports
@@ -1030,8 +1043,9 @@ The delays from each reset edge to the ports are given in Section 11.
        beat of a read issued before the reset after ``ch_link_up`` rises
      - unchanged
    * - ``ch_rd_credit``
-     - low from 4 cycles after ``core_rst_n`` falls. From the cycle after
-       ``ch_link_up`` rises it pulses on 16 consecutive cycles
+     - low from 5 cycles after ``core_rst_n`` falls, with ``ch_link_up``.
+       From the cycle after ``ch_link_up`` rises it pulses on 16
+       consecutive cycles
      - unchanged
    * - ``STATUS.ch_error``, ``CH_ERRORS``
      - cleared
@@ -1043,8 +1057,12 @@ The delays from each reset edge to the ports are given in Section 11.
      - unchanged, forwarded flits pass
      - low until the reset ends
    * - own register access
-     - an access in progress gets an error response, and a request that
-       arrives during the reset is refused at once with an error response
+     - an access in progress when the ring side sees the reset, at most 4
+       ``core_clk`` and 5 ``ring_clk`` cycles after ``core_rst_n`` falls,
+       gets an error response. One answered before then was performed, and
+       the reset then returns the registers to their reset values. A request
+       that arrives during the reset is refused at once with an error
+       response
      - dropped without a response, performed once or not at all
    * - registers
      - reset values
@@ -1179,13 +1197,20 @@ in the following table, or the order is stated to be free.
      - The write is performed once or not at all, and no response is sent.
        The order is free.
    * - Core reset and an access in progress
-     - Error response, and the register holds its reset value.
+     - An access is cut when the ring side sees the core reset, at most 4
+       ``core_clk`` and 5 ``ring_clk`` cycles after ``core_rst_n`` falls,
+       with an error response, and the register holds its reset value. One
+       answered before then was performed, and the reset then returns the
+       registers to their reset values.
    * - Own request while the ring side sees the core in reset
      - Refused at once with an error response and not performed. Flits
        behind it are not delayed.
    * - Two own requests, the second taken while the first is in progress
-     - The first is carried out. The second is refused at once with an error
-       response and not performed. The master repeats it.
+     - The first is carried out. The second is refused with an error
+       response and not performed when it leaves the input buffer while the
+       first is in progress, and the master repeats it. A second request
+       still at the head of the input buffer when the first's response is
+       offered is carried out after it, with its own response.
    * - Drain requests of several tiles in one cycle
      - Round robin over the tiles. Output rows of different tiles may reach
        the channel in any order, and each tile's rows go in ascending order.
@@ -1214,8 +1239,8 @@ to the edge after which the output has its new value.
      - Cycles
      - Clock
    * - 1
-     - ``core_rst_n`` fall to the tile ``core_rst_n`` port low and
-       ``ch_rd_credit`` low, and to ``ch_link_up`` low
+     - ``core_rst_n`` fall to the tile ``core_rst_n`` port low, and to
+       ``ch_rd_credit`` and ``ch_link_up`` low
      - 4, 5
      - ``core_clk``
    * - 2
@@ -1260,7 +1285,8 @@ to the edge after which the output has its new value.
      - ``drain_grant`` to the first ``drain_valid`` beat at the tile, when
        the drain takes a slot with no update, and for a row sent as zeros.
        Each slot with an update that the drain waits for adds 16/LANES
-     - 5 to 4 + 16/LANES, and 5
+     - 2 + 3k to 1 + 3k + 16/LANES (k = 4/LANES), that is 5 to 8 at
+       LANES = 4 and 8 to 15 at LANES = 2, and 5
      - ``core_clk``
    * - 11
      - ``drain_grant`` at the tile to the row's write request at the

@@ -221,7 +221,9 @@ s mod 2 holds the rows of sequence s. Every job starts at half 0.
 3.4 Slot and bank access
 ------------------------
 
-A free-running phase counter counts modulo 16/LANES after reset. The walker
+A phase counter on the tile clock counts modulo 16/LANES from the tile's
+reset and stops while the tile gate is closed, so the slot phase of a job
+is free. The walker
 issues a nonzero only at phase 0, so a slot is 16/LANES cycles. A slot
 without a nonzero is a bubble. The lane datapaths have fixed latency and are
 never stalled. The walker takes slice and fiber records in the free cycles
@@ -460,6 +462,9 @@ tensor reads of both blocks, two refills with their headers and the group's
 768 row writes:
 
     2 x 6 N B / 64 + 2 x 129 + 768 <= 4 N
+
+The condition is necessary, not sufficient. Groups of two blocks of 340
+nonzeros a tile a block still hold up to 39 slots a tile at each change.
 
 At the full-load tensor's 4.4 B a nonzero this is 0.83 N + 1,026 <= 4 N,
 which is at least 324 nonzeros a tile a block, and at 4 B it is 316. At 300
@@ -1180,8 +1185,9 @@ With lone nonzeros every slot is an update, and the drain then waits for the
 end of the segment or for the interlock below to hold the walker. At
 LANES = 2 the same rule holds with eight-cycle slots.
 
-For a grant at the tile pins in cycle G, the first beat leaves in G + 5 to
-G + 4 + 16/LANES, by the slot phase, when the first slot the drain can use
+For a grant at the tile pins in cycle G, the first beat leaves in
+G + 2 + 3k to G + 1 + 3k + 16/LANES (k = 4/LANES), that is G + 5 to G + 8
+at LANES = 4 and G + 8 to G + 15 at LANES = 2, by the slot phase, when the first slot the drain can use
 has no update, and at G + 5 for a row sent as zeros. Each slot with an
 update that the drain waits for delays the first beat by 16/LANES cycles,
 so when every slot is an update the beats can come hundreds of cycles after
@@ -1257,8 +1263,12 @@ row from its own first sum. Two updates of one row with a drain slot between
 them cannot occur in one group, and an update that follows a slot without an
 update reads the macro after the earlier write has landed, as at LANES = 2.
 A held slot is counted in the rate figure and in ``TILE_HOLDS`` (Section
-4.1), and the conditions under which no slot is held are derived in Sections
-4.1 and 4.2.
+4.1), and the conditions that blocks around a group change must meet to
+hold no slot are derived in Sections 4.1 and 4.2.
+
+After row 127, D stays at 128 until the count of drained groups takes the
+group, and returns to 0 at that edge, so the walker never sees the drain one
+group behind with row 0 not yet taken.
 
 A start written to ``CTRL`` while a job is busy is refused, so a new job
 never meets an undrained row.

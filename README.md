@@ -39,7 +39,8 @@ port-paths` holds each port group to 10 ps, and on run 26's folder every
 group passes. The figures of releases 1.1 and 1.2 are in
 `runs/16_release_1_1.rst` and `runs/21_release_1_2_signoff.rst`. Power and
 IR rest on the SRAMs' typical-only views and the specification's SRAM
-estimates, so they are estimates.
+estimates, so they are estimates. Setup and hold include paths through the
+SRAM macros, whose views are typical only, so they are estimates.
 
 | Target | Measured |
 |---|---|
