@@ -9,6 +9,8 @@ source $::env(FLOW_DIR)/cluster/settings.tcl
 set ::clock_tree_built 1
 open_stage_corners {SS FF}
 
+# The router can leave a ring of wire on a net, which finish_route opens
+finish_route
 finish_layout $fill_cells
 report_routed final
 report_tile_pins final
