@@ -55,7 +55,7 @@
       "+test=apart_blocks,special,unbalanced,drain_behind_tensor",
       "+test=low_density,small_blocks,low_density_groups,refresh_1000",
       "+test=drain_overlap,many_groups,final_delay",
-      "+test=group_change,slow_channel,low_density_slow",
+      "+test=group_change,slow_channel,low_density_slow,spread_load",
       "+test=random,latency_spread +seed=1",
       "+test=random,beat_delay +seed=2"
     ],

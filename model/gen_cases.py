@@ -582,6 +582,46 @@ def case_drain_behind_tensor(rng):
         nonzeros += exact_fill(rng, tile_slices(tile, 1), blocks[1], 40, (1, 4), 3, taken)
     return "Drain behind tensor reads: rows 0 to 126 drain while every tile reads its next segment.", \
         build_image(shape, nonzeros, random_rows(rng, 128, 3), random_rows(rng, 256, 3), balance=False)
+def spread_slices(rng, count):
+    """count local rows drawn one from each of count equal parts of the tile's rows."""
+    return [rng.randrange(TILE_ROWS * part // count, TILE_ROWS * (part + 1) // count) for part in range(count)]
+
+
+def spread_load_tensor(rng, groups=4, per_tile=440):
+    """Full-load blocks whose slices are spread evenly over the tile's rows.
+
+    Every tile gets exactly per_tile nonzeros a block in 18 to 22 slices of
+    one or two fibers each, drawn afresh in every block.
+    """
+    shape = (groups * GROUP_ROWS, 256, 256)
+    nonzeros = []
+    for group in range(groups):
+        for b_start, b_rows, c_start, c_rows in block_list(shape):
+            for tile in range(TILES):
+                rows = spread_slices(rng, rng.randint(18, 22))
+                fibers = [(row, j) for row in rows
+                          for j in sorted(rng.sample(range(b_start, b_start + b_rows), rng.randint(1, 2)))]
+                weights = [rng.uniform(0.5, 1.5) for _ in fibers]
+                lengths = [int(per_tile * weight / sum(weights)) for weight in weights]
+                for index in rng.sample(range(len(fibers)), per_tile - sum(lengths)):
+                    lengths[index] += 1
+                for (row, j), length in zip(fibers, lengths):
+                    slice_index = tile_slices(tile, group, [row])[0]
+                    for k in sorted(rng.sample(range(c_start, c_start + c_rows), length)):
+                        nonzeros.append((slice_index, j, k, random_value(rng, 3)))
+    return shape, nonzeros, random_rows(rng, shape[1], 3), random_rows(rng, shape[2], 3)
+
+
+def case_spread_load(rng):
+    shape, nonzeros, b_rows, c_rows = spread_load_tensor(rng)
+    image = build_image(shape, nonzeros, b_rows, c_rows, balance=False)
+    lengths = [length for header in image.headers() for _, length in header.segments]
+    if min(lengths) < 30 or max(lengths) > 32:
+        raise ValueError(f"segments of {min(lengths)} to {max(lengths)} bursts, 30 to 32 wanted")
+    return "Spread load: four groups of four blocks, 440 nonzeros a tile a block in 18 to 22 slices " \
+        "spread evenly over the tile's rows, one or two fibers each.", image
+
+
 def case_low_density_groups(rng):
     # The low_density records over two groups of four blocks, so that a group
     # changes while every slot of the last block ends a slice
@@ -624,6 +664,8 @@ CASES = {
     "final_delay": (31, case_final_delay),
     "drain_behind_tensor": (32, case_drain_behind_tensor),
     "low_density_groups": (22, case_low_density_groups),
+    "spread_load_1": (102, case_spread_load),
+    "spread_load_2": (109, case_spread_load),
 }
 
 

@@ -1996,6 +1996,7 @@ module cluster_tb;
       "group_change":  cases = '{"group_change"};
       "small_blocks":  cases = '{"small_blocks_90", "small_blocks_140"};
       "low_density_groups": cases = '{"low_density_groups"};
+      "spread_load":   cases = '{"spread_load_1", "spread_load_2"};
       default: begin
         fail({"unknown test ", test_name});
         finish_run();
@@ -2045,8 +2046,8 @@ module cluster_tb;
       add_case("small", 6'h0, MODE_CLEAN);
     end
 
-    traffic = !(test_name inside {"full_load", "slow_channel", "refill", "low_density", "small_blocks",
-                                  "low_density_slow", "refill_stall", "refresh_500", "refresh_1000",
+    traffic = !(test_name inside {"full_load", "spread_load", "slow_channel", "refill", "low_density",
+                                  "small_blocks", "low_density_slow", "refill_stall", "refresh_500", "refresh_1000",
                                   "latency_spread", "beat_delay", "drain_order"});
     if (traffic) begin
       start_traffic();
@@ -2069,6 +2070,10 @@ module cluster_tb;
     end
 
     foreach (cases[i]) begin
+      // A core reset first, so that each job's slot timing is its own
+      if (test_name == "spread_load") begin
+        idle_core_reset();
+      end
       mask_override = i < case_masks.size() ? case_masks[i] : '0;
       job_mode      = i < case_modes.size() ? case_modes[i] : MODE_PLAIN;
       run_case(cases[i]);
@@ -2102,6 +2107,9 @@ module cluster_tb;
       end
       if (cases[i] == "final_delay") begin
         check_final_delay();
+      end
+      if (test_name == "spread_load") begin
+        require_every_slot();
       end
       if (cases[i] == "many_groups") begin
         $display("many groups: nonzeros_per_kcycle %0d against the channel bound of %0.0f", figure,
@@ -2431,6 +2439,30 @@ module cluster_tb;
                        FINAL_DELAY_HOLDS));
       end
     end
+  endtask
+
+  // ==========================================================================
+  // Slots around a group's last drained row
+  // ==========================================================================
+  // Full-load blocks whose slices are spread evenly over the tile's rows, so
+  // that a group's drain completes while the next group ends slices in many
+  // phases. A slot is held only for a row that the drain has not passed, and
+  // the rows of the previous group drained long before, so every counted slot
+  // retires.
+  task automatic require_every_slot();
+    int unsigned slot;
+    slot = 16 / lanes;
+    for (int t = 0; t < TILES; t++) begin
+      if (tile_mask[t] && (tile_holds[t] != 0 || tile_cycles[t] != slot * tile_retired[t])) begin
+        fail($sformatf("tile %0d retired %0d in %0d counted cycles with %0d interlock holds, one retire a slot expected",
+                       t, tile_retired[t], tile_cycles[t], tile_holds[t]));
+      end
+    end
+    if (figure != 375 * lanes) begin
+      fail($sformatf("nonzeros_per_kcycle %0d, exactly %0d expected", figure, 375 * lanes));
+    end
+    $display("spread load %s: nonzeros_per_kcycle %0d, TILE_HOLDS %0d %0d %0d %0d %0d %0d", case_name, figure,
+             tile_holds[0], tile_holds[1], tile_holds[2], tile_holds[3], tile_holds[4], tile_holds[5]);
   endtask
 
   // ==========================================================================
