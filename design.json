@@ -54,7 +54,7 @@
       "+test=refill,refill_stall,refresh_500",
       "+test=apart_blocks,special,unbalanced,drain_behind_tensor",
       "+test=low_density,small_blocks,low_density_groups,refresh_1000",
-      "+test=drain_overlap,many_groups,final_delay",
+      "+test=drain_overlap,many_groups,final_delay,late_first_retire",
       "+test=group_change,slow_channel,low_density_slow,spread_load",
       "+test=random,latency_spread +seed=1",
       "+test=random,beat_delay +seed=2"

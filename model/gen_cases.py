@@ -622,6 +622,16 @@ def case_spread_load(rng):
         "spread evenly over the tile's rows, one or two fibers each.", image
 
 
+def case_late_first_retire(rng):
+    # Tile 0 alone, with a segment of pads in group 0 and one nonzero in row
+    # 127 of group 1, whose update waits for the drain of group 0
+    shape = (2 * GROUP_ROWS, 2, 2)
+    nonzeros = [(tile_slices(0, 1, [127])[0], rng.randrange(2), rng.randrange(2), random_value(rng, 3))]
+    return "Late first retire: tile 0 alone, pads in group 0 and one nonzero in row 127 of group 1.", \
+        build_image(shape, nonzeros, random_rows(rng, 2, 3), random_rows(rng, 2, 3), tile_mask=0b000001,
+                    balance=False)
+
+
 def case_low_density_groups(rng):
     # The low_density records over two groups of four blocks, so that a group
     # changes while every slot of the last block ends a slice
@@ -666,6 +676,7 @@ CASES = {
     "low_density_groups": (22, case_low_density_groups),
     "spread_load_1": (102, case_spread_load),
     "spread_load_2": (109, case_spread_load),
+    "late_first_retire": (33, case_late_first_retire),
 }
 
 

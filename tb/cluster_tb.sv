@@ -1997,6 +1997,7 @@ module cluster_tb;
       "small_blocks":  cases = '{"small_blocks_90", "small_blocks_140"};
       "low_density_groups": cases = '{"low_density_groups"};
       "spread_load":   cases = '{"spread_load_1", "spread_load_2"};
+      "late_first_retire": cases = '{"late_first_retire"};
       default: begin
         fail({"unknown test ", test_name});
         finish_run();
@@ -2110,6 +2111,9 @@ module cluster_tb;
       end
       if (test_name == "spread_load") begin
         require_every_slot();
+      end
+      if (cases[i] == "late_first_retire") begin
+        check_late_first_retire();
       end
       if (cases[i] == "many_groups") begin
         $display("many groups: nonzeros_per_kcycle %0d against the channel bound of %0.0f", figure,
@@ -2463,6 +2467,17 @@ module cluster_tb;
     end
     $display("spread load %s: nonzeros_per_kcycle %0d, TILE_HOLDS %0d %0d %0d %0d %0d %0d", case_name, figure,
              tile_holds[0], tile_holds[1], tile_holds[2], tile_holds[3], tile_holds[4], tile_holds[5]);
+  endtask
+
+  // Tile 0's only nonzero waits for the drain of group 0, so every slot that
+  // it holds lies before its first retire and outside the counted window
+  task automatic check_late_first_retire();
+    $display("late first retire: TILE_RETIRED %0d, TILE_CYCLES %0d, TILE_HOLDS %0d", tile_retired[0], tile_cycles[0],
+             tile_holds[0]);
+    if (tile_retired[0] != 1 || tile_cycles[0] != 16 / lanes || tile_holds[0] != 0) begin
+      fail($sformatf("TILE_RETIRED %0d, TILE_CYCLES %0d and TILE_HOLDS %0d, 1, %0d and 0 expected", tile_retired[0],
+                     tile_cycles[0], tile_holds[0], 16 / lanes));
+    end
   endtask
 
   // ==========================================================================
