@@ -50,7 +50,7 @@
       "+test=partial_load,reset_in_flight",
       "+test=idle,link_drop,ctrl_stop",
       "+test=core_reset",
-      "+test=ring_reset,credit_breach,drain_order",
+      "+test=ring_reset,credit_breach,early_beat,drain_order",
       "+test=refill,refill_stall,refresh_500",
       "+test=apart_blocks,special,unbalanced,drain_behind_tensor",
       "+test=low_density,small_blocks,low_density_groups,refresh_1000",

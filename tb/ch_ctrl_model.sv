@@ -26,6 +26,12 @@ module ch_ctrl_model
   localparam int WRITE_RETURN = 40;
   localparam int WR_UNLIMITED = 1 << 30;
 
+  // Beats sent on purpose ahead of their credit
+  localparam int EARLY_OFF         = 0;
+  localparam int EARLY_RISE        = 1;
+  localparam int EARLY_FIRST_PULSE = 2;
+  localparam int EARLY_PULSE_DUE   = 3;
+
   // ch_link_up stays low for at least 258 cycles after it falls, so credit
   // pulses sent in the first 200 of them are at the pins while it is low
   localparam int LATE_PULSES  = 200;
@@ -55,6 +61,7 @@ module ch_ctrl_model
   int unsigned withhold_cycles;
   bit          breach_armed;
   bit          stray_armed;
+  int unsigned early_mode;
   bit          late_beats;
   bit          checks_on;
   int unsigned wr_limit;
@@ -92,6 +99,9 @@ module ch_ctrl_model
   int unsigned breach_beats;
   int unsigned breach_cycle;
   int unsigned stray_beats;
+  int unsigned early_beats;
+  int unsigned early_cycle;
+  int unsigned rise_credits;
   int unsigned last_beat_cycle;
   int unsigned beat_run;
   int unsigned fall_beat_run;
@@ -157,6 +167,7 @@ module ch_ctrl_model
     withholds             = 0;
     breach_armed          = 1'b0;
     stray_armed           = 1'b0;
+    early_mode            = EARLY_OFF;
     wr_limit              = WR_UNLIMITED;
     late_beats            = 1'b0;
     checks_on             = 1'b0;
@@ -189,6 +200,9 @@ module ch_ctrl_model
     breach_beats          = 0;
     breach_cycle          = 0;
     stray_beats           = 0;
+    early_beats           = 0;
+    early_cycle           = 0;
+    rise_credits          = 0;
     last_beat_cycle       = 0;
     beat_run              = 0;
     fall_beat_run         = 0;
@@ -391,6 +405,52 @@ module ch_ctrl_model
   endtask
 
   // ==========================================================================
+  // Beats ahead of their credit
+  // ==========================================================================
+  // These beats break the protocol on purpose. Each is decided just after an
+  // edge, from the pins of the cycle that the edge starts, and is driven in
+  // that same cycle: the rise cycle of ch_link_up, the cycle of the first
+  // ch_rd_credit pulse after the rise, or the cycle of a pulse while a beat
+  // is due and no credit is held. The pulse's credit is not used for the
+  // beat, so it is still counted as held from the next cycle on. After a
+  // beat due, every answer is held until the next set_hold, so that no later
+  // beat can hide the first one's outcome.
+  always @(posedge clk) begin
+    bit send;
+    #0.01;
+    send = 1'b0;
+    if (early_mode != EARLY_OFF && link_up === 1'b1 && rd_valid === 1'b0 && credit_ready.size() == 0) begin
+      case (early_mode)
+        EARLY_RISE:        send = !link_seen;
+        EARLY_FIRST_PULSE: send = link_seen && rd_credit === 1'b1 && credits_received == rise_credits;
+        EARLY_PULSE_DUE:   send = link_seen && rd_credit === 1'b1 && read_queue.size() > 0 && !in_hold() &&
+                                  !read_queue[0].stale && (read_beat_index == 1 || cycle >= read_queue[0].due);
+        default:           send = 1'b0;
+      endcase
+    end
+    if (send) begin
+      early_beats++;
+      early_cycle = cycle + 1;
+      beats_sent++;
+      rd_valid    = 1'b1;
+      if (early_mode == EARLY_PULSE_DUE) begin
+        rd_data         = read_beat_index == 0 ? mem[read_queue[0].addr][255:0] : mem[read_queue[0].addr][511:256];
+        read_beat_index = 1 - read_beat_index;
+        if (read_beat_index == 0) begin
+          void'(read_queue.pop_front());
+        end
+        hold_begun   = 1'b1;
+        hold_forever = 1'b1;
+        hold_cycles  = 1;
+        hold_from    = cycle;
+      end else begin
+        rd_data = {8{32'hEA21_BEA7}};
+      end
+      early_mode = EARLY_OFF;
+    end
+  end
+
+  // ==========================================================================
   // Cycle model
   // ==========================================================================
   always @(posedge clk) begin
@@ -454,6 +514,7 @@ module ch_ctrl_model
         req_returns_pending = req_credits;
         wr_returns_pending  = wr_credits;
         rise_cycle          = cycle;
+        rise_credits        = credits_received;
       end
       link_seen = 1'b1;
 
@@ -461,6 +522,10 @@ module ch_ctrl_model
       if (rd_credit === 1'b1) begin
         credit_ready.push_back(cycle + reaction - 1);
         credits_received++;
+        if (credit_ready.size() > LAND_BEATS) begin
+          report_error($sformatf("%0d read-beat credits held, more than the %0d landing entries", credit_ready.size(),
+                                 LAND_BEATS));
+        end
       end
       if (cycle == rise_cycle && rd_credit !== 1'b0) begin
         report_error("ch_rd_credit high in the cycle in which ch_link_up rises");
@@ -471,10 +536,6 @@ module ch_ctrl_model
       end
       if (rd_credit !== 1'b0 && rd_credit !== 1'b1) begin
         report_error("ch_rd_credit unknown while ch_link_up is high");
-      end
-      if (credit_ready.size() > LAND_BEATS) begin
-        report_error($sformatf("%0d read-beat credits held, more than the %0d landing entries", credit_ready.size(),
-                               LAND_BEATS));
       end
       if (credit_ready.size() > most_credits_held) begin
         most_credits_held = credit_ready.size();

@@ -174,6 +174,7 @@ module cluster_tb;
     MODE_IN_FLIGHT,
     MODE_LINK_DROP,
     MODE_BREACH,
+    MODE_PULSE_BREACH,
     MODE_STRAY,
     MODE_CLEAN,
     MODE_DRAIN_ORDER
@@ -372,6 +373,10 @@ module cluster_tb;
   // no read due is a stray and counts for nothing. From the first edge with
   // core_rst_n low until ch_link_up has fallen and risen again every read is
   // forgotten. Each value is stamped with the edge that ends its core cycle.
+  //
+  // A read-beat credit counts as held by the controller from the cycle after
+  // its ch_rd_credit pulse, and each beat taken uses one. A beat at the pins
+  // while none is held is dropped there and is no beat of a read.
   localparam int WAIT_HISTORY = 16384;
 
   int unsigned wait_due;
@@ -386,21 +391,37 @@ module cluster_tb;
   int unsigned status_exact;
   int unsigned status_window;
   int unsigned status_changing;
+  int unsigned pin_credits;
+  int unsigned pin_dropped_beats;
+  bit          pin_beat_taken;
 
   initial begin
-    wait_due         = 0;
-    wait_shown       = 0;
-    wait_second_beat = 1'b0;
-    wait_fall        = '0;
-    wait_reset       = 1'b1;
-    wait_link_low    = 1'b0;
-    wait_count       = 0;
-    status_exact     = 0;
-    status_window    = 0;
-    status_changing  = 0;
+    wait_due          = 0;
+    wait_shown        = 0;
+    wait_second_beat  = 1'b0;
+    wait_fall         = '0;
+    wait_reset        = 1'b1;
+    wait_link_low     = 1'b0;
+    wait_count        = 0;
+    status_exact      = 0;
+    status_window     = 0;
+    status_changing   = 0;
+    pin_credits       = 0;
+    pin_dropped_beats = 0;
+    pin_beat_taken    = 1'b0;
   end
 
   always @(posedge core_clk) begin
+    pin_beat_taken = ch_rd_valid === 1'b1 && ch_link_up === 1'b1 && pin_credits > 0;
+    if (ch_rd_valid === 1'b1 && ch_link_up === 1'b1 && pin_credits == 0) begin
+      pin_dropped_beats++;
+    end
+    if (ch_link_up !== 1'b1) begin
+      pin_credits = 0;
+    end else begin
+      pin_credits = pin_credits - int'(pin_beat_taken) + int'(ch_rd_credit === 1'b1);
+    end
+
     if (wait_reset) begin
       wait_due         = 0;
       wait_shown       = 0;
@@ -415,7 +436,7 @@ module cluster_tb;
         wait_due++;
         wait_shown++;
       end
-      if (ch_rd_valid === 1'b1 && ch_link_up === 1'b1 && wait_due > 0) begin
+      if (pin_beat_taken && wait_due > 0) begin
         wait_second_beat = !wait_second_beat;
         if (!wait_second_beat) begin
           wait_due--;
@@ -1280,7 +1301,7 @@ module cluster_tb;
     if (test_name == "partial_load") begin
       busy_writes();
     end
-    if (job_mode inside {MODE_IN_FLIGHT, MODE_LINK_DROP, MODE_BREACH}) begin
+    if (job_mode inside {MODE_IN_FLIGHT, MODE_LINK_DROP, MODE_BREACH, MODE_PULSE_BREACH}) begin
       disturb_job(name);
       return;
     end
@@ -1597,6 +1618,9 @@ module cluster_tb;
   localparam int DROP_HOLD      = 300;
   localparam int BREACH_HOLD    = 500;
 
+  // Cycles from a beat ahead of its credit to the CH_ERRORS read
+  localparam int EARLY_SETTLE = 64;
+
   // One read of tile 0 held, so that the reads behind it come back to back
   localparam int HELD_READ        = 30;
   localparam int HELD_READ_CYCLES = 60;
@@ -1649,6 +1673,7 @@ module cluster_tb;
     u_channel.set_hold(0, 0, 0);
     u_channel.breach_armed = 1'b0;
     u_channel.stray_armed  = 1'b0;
+    u_channel.early_mode   = u_channel.EARLY_OFF;
     #(core_period_ns * 0.52);
     core_rst_n = 1'b1;
     #(ring_side_lag());
@@ -1856,7 +1881,9 @@ module cluster_tb;
   // had sent to the DRAM while the link is low, with request and write-beat
   // credit pulses, none of which may count. credit_breach sends one beat when
   // it holds no credit, which lone nonzeros at two tiles bring about because
-  // their beats leave the landing queue slower than they arrive.
+  // their beats leave the landing queue slower than they arrive. early_beat
+  // sends it in the cycle of a ch_rd_credit pulse instead, and then holds
+  // every answer, so that CH_ERRORS shows this beat's outcome alone.
   task automatic disturb_job(input string name);
     longint      limit;
     bit          caught;
@@ -1864,6 +1891,7 @@ module cluster_tb;
     int unsigned waiting;
     int unsigned most_landing;
     int unsigned wanted;
+    int unsigned dropped;
     logic [31:0] status;
     logic [31:0] errors_read;
     bit          error;
@@ -1902,6 +1930,27 @@ module cluster_tb;
       end
       if (errors_read[2] !== 1'b1) begin
         fail($sformatf("CH_ERRORS 0x%08h lacks bit 2 after a beat without a read-beat credit", errors_read));
+      end
+    end else if (job_mode == MODE_PULSE_BREACH) begin
+      dropped               = pin_dropped_beats;
+      u_channel.early_beats = 0;
+      u_channel.early_mode  = u_channel.EARLY_PULSE_DUE;
+      while (u_channel.early_beats == 0 && core_cycle < limit) begin
+        @(posedge core_clk);
+      end
+      core_cycles(EARLY_SETTLE);
+      u_ring.read_register(REG_CH_ERRORS, errors_read, 1'b0);
+      u_ring.read_register(REG_STATUS, status, 1'b0);
+      $display("%s %s mask %06b: %0d beat in the cycle of a ch_rd_credit pulse with no credit held and %0d reads outstanding, STATUS 0x%08h, CH_ERRORS 0x%08h",
+               test_name, name, tile_mask, u_channel.early_beats, u_channel.reads_outstanding(), status, errors_read);
+      if (u_channel.early_beats != 1) begin
+        fail("the controller model found no credit pulse while it held no credit and a beat was due");
+      end else if (pin_dropped_beats != dropped + 1) begin
+        fail($sformatf("%0d beats at the pins with no read-beat credit held, 1 expected", pin_dropped_beats - dropped));
+      end
+      if (errors_read !== 32'h4 || status[3] !== 1'b1) begin
+        fail($sformatf("CH_ERRORS 0x%08h and STATUS 0x%08h after a beat in the cycle of its credit's pulse, bit 2 alone and ch_error expected",
+                       errors_read, status));
       end
     end else begin
       while (!caught && core_cycle < limit) begin
@@ -1945,6 +1994,60 @@ module cluster_tb;
     end
   endtask
 
+  // ==========================================================================
+  // Read beats ahead of the first credit
+  // ==========================================================================
+  // After a core reset the controller holds no read-beat credit until the
+  // cycle after the first ch_rd_credit pulse. A beat in the rise cycle of
+  // ch_link_up, or in the cycle of that pulse, is dropped at the pins with
+  // CH_ERRORS bit 2 alone, and the cluster pulses no more than its 16 credits.
+  task automatic early_beat_trial(input int unsigned mode, input int unsigned reset_cycles);
+    logic [31:0] errors_read;
+    logic [31:0] status;
+    int unsigned dropped;
+    int unsigned pulses;
+    int          offset;
+    int          wanted;
+    string       label;
+    label   = mode == u_channel.EARLY_RISE ? "rise cycle of ch_link_up" : "cycle of the first ch_rd_credit pulse";
+    wanted  = mode == u_channel.EARLY_RISE ? 0 : 1;
+    phase   = {"early beat in the ", label};
+    dropped = pin_dropped_beats;
+    u_channel.early_beats = 0;
+    u_channel.early_mode  = mode;
+
+    #(core_period_ns * 0.37);
+    core_rst_n = 1'b0;
+    core_cycles(reset_cycles);
+    #(core_period_ns * 0.52);
+    core_rst_n = 1'b1;
+    #(ring_side_lag());
+    wait_link();
+    core_cycles(LAND_BEATS + EARLY_SETTLE);
+
+    u_ring.read_register(REG_CH_ERRORS, errors_read, 1'b0);
+    u_ring.read_register(REG_STATUS, status, 1'b0);
+    pulses = u_channel.credits_received - u_channel.rise_credits;
+    offset = int'(u_channel.early_cycle) - int'(u_channel.rise_cycle);
+    $display("early beat: core reset of %0d cycles, beat %0d cycles after ch_link_up rose, %0d ch_rd_credit pulses, STATUS 0x%08h, CH_ERRORS 0x%08h",
+             reset_cycles, offset, pulses, status, errors_read);
+    if (u_channel.early_beats != 1 || offset != wanted) begin
+      fail($sformatf("the controller model sent %0d beats, %0d cycles after the rise, where one in the %s is wanted",
+                     u_channel.early_beats, offset, label));
+    end else if (pin_dropped_beats != dropped + 1) begin
+      fail($sformatf("%0d beats at the pins with no read-beat credit held, 1 expected", pin_dropped_beats - dropped));
+    end
+    if (errors_read !== 32'h4 || status !== 32'h0000_000C) begin
+      fail($sformatf("CH_ERRORS 0x%08h and STATUS 0x%08h after a beat in the %s, bit 2 alone and ch_error expected",
+                     errors_read, status, label));
+    end
+    if (pulses != LAND_BEATS) begin
+      fail($sformatf("%0d ch_rd_credit pulses after the rise of ch_link_up, %0d expected", pulses, LAND_BEATS));
+    end
+    core_reset_pulse("after an early beat");
+    wait_link();
+  endtask
+
   // Cases of a run, with their tile mask and mode
   task automatic add_case(input string name, input logic [5:0] mask, input job_mode_t mode);
     cases.push_back(name);
@@ -1980,7 +2083,7 @@ module cluster_tb;
       "partial_load":  cases = '{"partial_load"};
       "idle", "core_reset": cases.delete();
       "refresh_500", "refresh_1000", "latency_spread", "beat_delay", "reset_in_flight", "link_drop",
-      "credit_breach", "drain_order", "ctrl_stop": cases.delete();
+      "credit_breach", "drain_order", "ctrl_stop", "early_beat": cases.delete();
       "ring_reset":    cases = '{"small"};
       "refill":        cases = '{"refill"};
       "apart_blocks":  cases = '{"apart_blocks", "empty_slices", "odd_blocks"};
@@ -2046,6 +2149,10 @@ module cluster_tb;
       add_case("small", 6'h0, MODE_STRAY);
       add_case("small", 6'h0, MODE_CLEAN);
     end
+    if (test_name == "early_beat") begin
+      add_case("low_density", 6'h03, MODE_PULSE_BREACH);
+      add_case("small", 6'h0, MODE_CLEAN);
+    end
 
     traffic = !(test_name inside {"full_load", "spread_load", "slow_channel", "refill", "low_density",
                                   "small_blocks", "low_density_slow", "refill_stall", "refresh_500", "refresh_1000",
@@ -2068,6 +2175,10 @@ module cluster_tb;
       crossing_resets();
       reset_with_reads();
       core_reset_trials();
+    end
+    if (test_name == "early_beat") begin
+      early_beat_trial(u_channel.EARLY_FIRST_PULSE, 20);
+      early_beat_trial(u_channel.EARLY_RISE, 1);
     end
 
     foreach (cases[i]) begin
