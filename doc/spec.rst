@@ -1991,7 +1991,8 @@ and returns them only while ``ch_link_up`` is high. At the fall of
 ``ch_link_up`` it discards every read that it has not answered and its
 read-beat credits, except in ``link_drop``, where it returns those reads
 while the link is low. The model checks the 150-cycle minimum on every read
-it answers, and breaks the protocol on purpose only in ``credit_breach``. It fails a run in which the cluster issues two
+it answers, and breaks the protocol on purpose only in ``credit_breach`` and
+``early_beat``. It fails a run in which the cluster issues two
 requests in two consecutive cycles, a request without a request credit, a
 write without two write-beat credits, or a request while ``ch_link_up`` is
 low, one in which a beat of a read issued before a core reset arrives after
@@ -2004,21 +2005,22 @@ again.
 After every job the cluster bench compares every output row with the model
 and checks that each row of an enabled tile was written exactly once and
 nothing else was written. It reads ``CH_ERRORS`` and fails unless it is 0,
-except in ``credit_breach``. Every beat that the cluster drops sets a bit
-of ``CH_ERRORS``, so this check also shows that no beat was dropped. The
-bench checks that ``TILE_RETIRED`` equals
-``TILE_NZ``, that the retired and held slots fit in ``TILE_CYCLES`` and that
-``JOB_CYCLES`` lies between the bench's own bounds. It also tells each
-enabled tile's tensor reads at the pins by their segment addresses, prints
-their number and closest spacing, and fails a run in which two reads of one
-tile are less than 12 cycles apart (Section 5.2).
+except in ``credit_breach`` and ``early_beat``. Every beat that the cluster
+drops sets a bit of ``CH_ERRORS``, so this check also shows that no beat was
+dropped. The bench checks that ``TILE_RETIRED`` equals ``TILE_NZ``, that
+the retired and held slots fit in ``TILE_CYCLES`` and that ``JOB_CYCLES``
+lies between the bench's own bounds. It also tells each enabled tile's
+tensor reads at the pins by their segment addresses, prints their number and
+closest spacing, and fails a run in which two reads of one tile are less
+than 12 cycles apart (Section 5.2).
 
 The cluster bench keeps its own count of ``STATUS.rd_wait`` at the pins in
 every core cycle: the reads requested at the pins, less the reads whose beat
-1 has been at the pins with ``ch_link_up`` high, each taken off two cycles
-after that beat, with every read forgotten from the first edge with
-``core_rst_n`` low until ``ch_link_up`` has fallen and risen again (Batna-MTTKRP
-Interface Specification, Section 5.2). Bit 4 of every ``STATUS`` read that is
+1 has been at the pins with ``ch_link_up`` high and a read-beat credit held
+by the controller, each taken off two cycles after that beat, with every
+read forgotten from the first edge with ``core_rst_n`` low until
+``ch_link_up`` has fallen and risen again (Batna-MTTKRP Interface
+Specification, Section 5.2). Bit 4 of every ``STATUS`` read that is
 answered without error is compared with this count. The cycle in which an
 access is carried out cannot be seen at the pins, so the sign-off bench
 requires only that some cycle between the edge that took the request and
@@ -2098,6 +2100,14 @@ benches are listed in the following table. Each is selected with
        the held slots and the wall-clock rate, and does not fail on the
        figure. It reads 1,456 with 52 to 81 held slots a tile and a
        wall-clock rate of 1,239
+   * - ``spread_load``
+     - cluster
+     - two full-load jobs, each after a core reset, whose blocks hold 440
+       nonzeros a tile in 18 to 22 slices of one or two fibers, spread
+       evenly over the tile's rows, in segments of 30 to 32 bursts, so that
+       a group's drain completes while the next group ends slices. Every
+       tile must read ``TILE_HOLDS`` 0 and one slot of ``TILE_CYCLES`` a
+       retire, and the cluster exactly 1,500
    * - ``apart_blocks``
      - cluster, tile
      - a row updated at the end of one block and the start of the next,
@@ -2144,6 +2154,13 @@ benches are listed in the following table. Each is selected with
        a block that holds only slice 127 with one nonzero, whose update
        waits for the drain of row 127. Every tile's ``TILE_HOLDS`` must be
        at least 10, the bound derived below. It reads 12 in every tile
+   * - ``late_first_retire``
+     - cluster
+     - tile mask 0x01, two groups of one block. Tile 0's segment of group
+       0 is one burst of pads, and group 1 holds one nonzero in row 127,
+       whose update waits for the drain of group 0. Every held slot lies
+       before the tile's first retire, so ``TILE_RETIRED`` must read 1,
+       ``TILE_CYCLES`` 16/LANES and ``TILE_HOLDS`` 0
    * - ``drain_behind_tensor``
      - cluster
      - two groups of two blocks. The last block of group 0 holds only slice
@@ -2246,6 +2263,18 @@ benches are listed in the following table. Each is selected with
        after the reset gives correct results. Then the model sends a beat
        against a credit after the last read of a job has been answered,
        which must set bit 0 alone, with the same reset and job after it
+   * - ``early_beat``
+     - cluster
+     - with no job, one beat in the cycle of the first ``ch_rd_credit``
+       pulse after a core reset of 20 cycles, then one in the rise cycle
+       of ``ch_link_up`` after a reset of one cycle. Each must be dropped at
+       the pins, with ``CH_ERRORS`` 0x4, ``STATUS`` 0xC and exactly 16
+       pulses after the rise. Then, in the catch-up of a 500-cycle hold of
+       the ``low_density`` image with tile mask 0x03, one beat in the cycle
+       of a pulse while the controller holds no credit and reads are
+       outstanding, after which the model holds every answer. ``CH_ERRORS``
+       must read 0x4 with ``STATUS.ch_error``, and a core reset and a job
+       of ``small`` follow
    * - ``drain_order``
      - cluster
      - round robin over the drain ports (Batna-MTTKRP Interface
