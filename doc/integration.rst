@@ -988,13 +988,20 @@ that gate.
 11.3 A metal fix
 ----------------
 
-A fix is made by the cluster's final layout stage on the filled layout of
-the stage before it. The cluster is laid out from its base netlist, which
-is synthesized from the current sources with the files in ``base/`` in
-their place. ``base/`` keeps the release 1.2 copies of the files that later
-revisions changed, so the stages up to the fill stage rebuild release 1.2's
-layout exactly. The final stage reads ``flow/cluster/metal_fix.tcl``, which
-holds two items.
+A metal fix is made on a signed-off routed layout with spare cells and new
+wires alone. Release 1.3 made revision 2 (``STATUS.rd_wait`` and the ``ID``
+revision) this way on release 1.2's cluster layout, with 11 spare gates of
+islands 22, 07 and 06 and one moved input on each of three design cells.
+Release 1.4 changes the RTL of the tile's drain as well as the top's
+read-beat credits and tile counters, and both levels are laid out from the
+RTL again. Every island
+of both levels is whole in the release 1.4 layouts.
+
+The metal-only stage of release 1.3 stays in ``flow/cluster/metal_only/``,
+outside the build, with ``scripts/metal_nets.py``, ``scripts/metal_paths.tcl``
+and ``scripts/metal_fix_list.py``. It runs at commit 2ea0585, whose flow
+builds release 1.2's layout from the release 1.2 RTL files then kept in
+``base/``. The stage holds two items.
 
 - The checksum of the filled layout's DEF. The stage stops when the base
   layout differs from the one that the fix was worked out on.
@@ -1005,76 +1012,30 @@ holds two items.
 The stage then removes the wires of every net whose pins changed, routes
 those nets with the incremental global route and the detailed router, and
 stops if the cell count changed. No step sizes, buffers, moves or removes
-a cell, and fill and taps stay as they are. It reports the rerouted nets in
-``reports/metal_nets.rpt`` and the worst setup path at SS and hold path at
-FF through each rewired design pin in ``reports/metal_paths.rpt``, and
-writes the final DEF, netlist and SDC as before.
+a cell, and fill and taps stay as they are.
 
-Two checks prove a fix. ``make equiv-final-cluster`` proves the routed
-netlist equal to the netlist synthesized from the current RTL, with the
-spares that the fix wires in kept in the proof. The sign-off's frozen check
-compares the final layout with the filled base layout. Base layers,
-placement, pins, pin order, outline, ports, clock tree and the netlist must
-be unchanged, except for the cells that the configuration lists, and so
-must the wires and vias of M8 and M9. The listed cells are the spares used
-and each design cell whose input the fix moved.
+A fix on a later release takes these steps.
 
-The next fix follows these steps.
-
-1. Change the RTL and the specifications. The files in ``base/`` stay as
-   they are.
-2. Find the nets of the base netlist (``build/cluster/fill/fill.v``) that
-   carry the signals the fix needs, and the islands near them
-   (Section 11.1). ``make metal-nets`` lists the nets that carry given
-   functions of given registers, from a table in
-   ``scripts/metal_nets.py``. Each change should enter a gate input with slack, so
-   that the late paths through that gate keep their cells and wires. A
-   spare 20 um away costs about 80 ps on a path that must detour to it.
-3. Write the connections, run ``make final-cluster``, and read the two
-   reports.
-4. List the cells that changed under the frozen check's exceptions in the
-   cluster's sign-off configuration. ``make check-spares`` fails unless that
-   list and the connection list name the same cells. Then run ``make
-   equiv-final-cluster`` and the whole sign-off.
+1. Change the RTL and the specifications. Keep the release's copies of the
+   changed RTL files, from which the layout stages rebuild the release's
+   layout exactly, and place the metal-only stage behind the fill as in
+   commit 2ea0585.
+2. Find the nets of the filled layout's netlist that carry the signals the
+   fix needs, and the islands near them (Section 11.1). Each change should
+   enter a gate input with slack, so that the late paths through that gate
+   keep their cells and wires. A spare 20 um away costs about 80 ps on a
+   path that must detour to it.
+3. Write the connections and the checksum, build the final layout, and read
+   the rerouted nets and the paths through each rewired pin.
+4. List the spares used and each design cell whose input moved as
+   exceptions of a frozen check against the filled layout, covering base
+   layers, placement, pins, pin order, outline, ports, clock tree, the
+   netlist, and M8 and M9. Prove the routed netlist equal to the netlist of
+   the new RTL, with the wired spares kept in the proof, and run the whole
+   sign-off.
 
 A fix that needs more cells than the nearby islands hold, or a new clock
-domain, is no metal fix. It is made from the RTL, and ``base/`` is then
-emptied.
-
-11.4 Revision 2
----------------
-
-Revision 2 adds ``STATUS.rd_wait`` and reads 2 in ``ID`` bits 7:0 (Batna-MTTKRP
-Interface Specification, Section 5). It uses 11 spare gates of three
-islands and no flop, as the following table shows. Island 22 lies beside
-the tag queue's pointer comparators and joins the six terms that flag
-unequal pointer bits into ``rd_wait``, which its buffer drives 170 um south
-to the register read multiplexer. Island 07 enters ``rd_wait`` into read
-data bit 4 on reads of ``STATUS``, and island 06 sets bit 1 and clears bit 0
-on reads of ``ID``.
-
-.. list-table:: Spare cells used by revision 2
-   :header-rows: 1
-   :widths: 14 40 46
-
-   * - Island
-     - Cells used
-     - Cells left
-   * - ``spare_22``
-     - NOR3, NOR2, INV, NAND3, BUF
-     - 2 SDFH, AND2, NAND2, AOI21, OAI21, AOI22, OAI22, TIEHI, TIELO
-   * - ``spare_07``
-     - NOR2, NAND3, AND2
-     - 2 SDFH, NAND2, NOR3, AOI21, OAI21, AOI22, OAI22, INV, BUF, TIEHI,
-       TIELO
-   * - ``spare_06``
-     - NAND2, OAI21, INV
-     - 2 SDFH, AND2, NOR2, NAND3, NOR3, AOI21, AOI22, OAI22, BUF, TIEHI,
-       TIELO
-
-The other 40 islands of the cluster and every island of the tiles are
-whole. The design cells whose input moved are the last gates of read data
-bits 4 (``_066727_``), 0 (``_066643_``) and 1 (``_066663_``).
+domain, is no metal fix, and is made from the RTL.
 
 ==============
 12 Open items
