@@ -1221,3 +1221,61 @@ caught each change, as the following table shows.
      - every run
    * - ``READ_BEATS`` counting busy cycles
      - the hold reads and ``ctrl_stop``
+
+==========================
+10 Release 1.4 defects
+==========================
+
+Three defects of the release 1.3 RTL were found in simulation of the RTL.
+Each is mended in release 1.4, and each has a cluster bench run that fails
+on the release 1.3 RTL and passes on release 1.4's. The defects are listed
+in the following table.
+
+.. list-table:: Defects of release 1.3 mended in release 1.4
+   :header-rows: 1
+   :widths: 5 27 30 24 14
+
+   * - ID
+     - Failing case
+     - Cause and mend
+     - Covered by
+     - Status
+   * - D1
+     - Full-load jobs with each block's slices spread evenly over the rows.
+       In the cycle after the last beat of row 127 the walker saw the drain
+       one group behind with row 0 not taken, held a slot of the next
+       group whose row had long been drained, and the tile read 1,499.96.
+     - ``apart`` cleared the drain row and its taken flag at row 127's last
+       beat, one edge before the drained count took the group. The row now
+       stays at 127 and taken until that edge (Batna-MTTKRP Cluster
+       Specification, Section 7.3). The drain row and the drained count
+       have no other reader that combines them.
+     - ``spread_load``: ``TILE_HOLDS`` 0 at every tile and exactly 1,500 on
+       two drawn images, each of which held a slot on release 1.3
+     - mended
+   * - D2
+     - A read beat at the pins in the cycle of a ``ch_rd_credit`` pulse, or
+       in the cycle before, with no credit held. The beat was taken against
+       the pulse's credit, and with no read outstanding it set bit 0 and
+       brought a 17th pulse.
+     - ``ch_if`` counted a credit as held from the edge that raised the
+       pulse, while a beat is judged a cycle after the pins. A credit now
+       counts as held two edges later, the credit sum assertion counts the
+       two in transit, and a beat dropped at the pins no longer counts as a
+       beat of a read (Batna-MTTKRP Interface Specification, Sections 2.2
+       and 10).
+     - ``early_beat``: ``CH_ERRORS`` 0x4 and 16 pulses for a beat in the
+       rise cycle of ``ch_link_up`` and in the cycle of the first pulse,
+       and 0x4 for such a beat with reads outstanding
+     - mended
+   * - D3
+     - A tile whose first block holds only pads and whose second group's one
+       update waits for the drain of the first. ``TILE_HOLDS`` read 411 with
+       ``TILE_CYCLES`` 4.
+     - ``perf_cnt`` counted interlock holds whenever the job was busy. It
+       now counts them only once the tile has retired in the job, as the
+       running count behind ``TILE_CYCLES`` does (Batna-MTTKRP Cluster
+       Specification, Section 4.1).
+     - ``late_first_retire``: ``TILE_RETIRED`` 1, ``TILE_CYCLES`` 4 and
+       ``TILE_HOLDS`` 0
+     - mended
