@@ -31,7 +31,7 @@ CLUSTER_ENV      = BLOCK_LEFS=$(TILE)/abstract/mttkrp_tile.lef \
                    BLOCK_LIBS_TT=$(TILE)/abstract/mttkrp_tile_TT.lib
 
 .PHONY: floorplan-tile place-tile cts-tile route-tile eco-tile final-tile abstract-tile \
-        floorplan-cluster place-cluster cts-cluster route-cluster eco-cluster final-cluster abstract-cluster \
+        floorplan-cluster place-cluster cts-cluster route-cluster eco-cluster fix-cluster final-cluster abstract-cluster \
         pictures final-pictures check-floorplan layout-force
 
 # ============================================================================
@@ -156,7 +156,9 @@ $(eval $(call layout_stage,cluster,route,$(CLUSTER)/cts/cts.odb,,SDC_FILE=$(CLUS
 # The ECO times on the sign-off's extraction, which OpenROAD runs on a DEF
 CLUSTER_ECO_ENV = SDC_FILE=$(CLUSTER_SDC) $(CLUSTER_ENV) OPENROAD=$(OPENROAD) PARASITICS_SCRIPT=scripts/parasitics.tcl
 $(eval $(call layout_stage,cluster,eco,$(CLUSTER)/route/route.odb,scripts/parasitics.tcl,$(CLUSTER_ECO_ENV)))
-$(eval $(call layout_stage,cluster,final,$(call routed_db,$(CLUSTER)),,SDC_FILE=$(CLUSTER_SDC) $(CLUSTER_ENV)))
+# Slew and port clock fixes on the ECO's database, timed as the ECO is
+$(eval $(call layout_stage,cluster,fix,$(CLUSTER)/eco/eco.odb,scripts/parasitics.tcl,$(CLUSTER_ECO_ENV)))
+$(eval $(call layout_stage,cluster,final,$(if $(filter 1,$(LAYOUT_ECO)),$(CLUSTER)/fix/fix.odb,$(CLUSTER)/route/route.odb),,SDC_FILE=$(CLUSTER_SDC) $(CLUSTER_ENV)))
 $(eval $(call final_files,cluster,$(CLUSTER),$(TILE)/abstract/mttkrp_tile.lef,$(TILE)/final/final.gds))
 
 # Abstract: the LEF and one timing view a corner
@@ -191,6 +193,7 @@ place-cluster: $(CLUSTER)/place/place.odb
 cts-cluster: $(CLUSTER)/cts/cts.odb
 route-cluster: $(CLUSTER)/route/route.odb
 eco-cluster: $(CLUSTER)/eco/eco.odb
+fix-cluster: $(CLUSTER)/fix/fix.odb
 final-cluster: $(CLUSTER)/final/final.def $(CLUSTER)/final/final.gds
 abstract-cluster: $(CLUSTER_VIEWS)
 
