@@ -60,6 +60,7 @@ expect power_sources 1 python3 scripts/power_sources.py --check \
 expect ir_map 2 python3 scripts/ir_map.py tests/faults/ir_map --level tile --out "$out/ir_map"
 
 expect tile_ports 1 scripts/tile_ports.sh --out "$out/tile_ports" --patch tests/faults/drain_grant/early_grant.patch
+expect tile_clock 1 scripts/tile_ports.sh --out "$out/tile_clock" --patch tests/faults/tile_clock/inverted_gate.patch
 expect status_cycle 1 scripts/status_cycle.sh --out "$out/status_cycle" \
   --patch tests/faults/status_cycle/late_rd_wait.patch
 expect sram_use 1 scripts/sram_use.sh --out "$out/sram_use" --level tile \

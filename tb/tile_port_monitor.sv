@@ -14,7 +14,12 @@ module tile_port_monitor (
   input logic drain_valid,
   input logic sts_retire,
   input logic sts_block_done,
-  input logic sts_bank_stall
+  input logic sts_bank_stall,
+  input logic csf_credit,
+  input logic drain_req,
+  input logic sts_drain_done,
+  input logic sts_drain_hold,
+  input logic sts_busy
 );
 
   import bench_pkg::*;
@@ -87,6 +92,31 @@ module tile_port_monitor (
           add_tile_event(EVENT_ROW_END, tile, $realtime);
         end
       end
+    end
+  end
+
+  // Output timing
+  // Every tile output is a register on the rising edge, so the value seen at
+  // a falling edge must still stand at the next rising edge. A tile clocked
+  // on the wrong edge gives exact results in a simulation without delays,
+  // and only this shows it.
+  logic [9:0] outputs_at_fall;
+  bit         fall_seen = 1'b0;
+
+  function automatic logic [9:0] tile_outputs();
+    return {csf_credit, drain_req, drain_valid, sts_retire, sts_block_done, sts_drain_done,
+            sts_bank_stall, sts_drain_hold, sts_busy, cfg_enable};
+  endfunction
+
+  always @(negedge core_clk) begin
+    outputs_at_fall = tile_outputs();
+    fall_seen       = 1'b1;
+  end
+
+  always @(posedge core_clk) begin
+    if (fall_seen && tile >= 0 && tile < TILES && tile_outputs() !== outputs_at_fall) begin
+      $error("tile %0d: an output changed between a falling and the next rising edge of core_clk (%b, then %b)",
+             tile, outputs_at_fall, tile_outputs());
     end
   end
 
