@@ -732,10 +732,13 @@ The sensor and the monitor take their supply from the cluster's pins over
 the keep-out. Both rails cross it on M8, and VDD also on M9, as the table
 above gives, and the LEF has no obstruction on any layer inside it. The
 chip joins a supply strap of its own on M7 to the M8 pin of the same net
-with V7 vias where the two cross. The chip-level trial of run 22 placed a
-30 x 30 um stand-in with 32 signal pins in the keep-out, routed its signals
-along the corridor to the west edge and joined its M7 straps to the M8 pins,
-with no marker from the router (run 22).
+with V7 vias where the two cross. The chip-level trial of run 28 placed a
+30 x 30 um stand-in with 32 signal pins in the keep-out, routed all 32
+signals to the west edge and joined its M7 straps to the M8 pins with 2
+VDD and 6 VSS via arrays, with no marker from the router. Two of the
+signals (``sensor_io[0]`` and ``sensor_io[17]``) left the corridor rows,
+by up to 0.54 um to the south between x 168 and 181 um, so the trial
+fails. The trial of run 25 kept every signal in the corridor.
 
 The pads of one VDD bump (225.28, 275.28) and one VSS bump (200.28, 300.28)
 overlap the keep-out in plan and connect on M9 only. The LEF shows the
