@@ -2687,10 +2687,10 @@ The points below are open.
        read-beat credits, and sends no beat of such a read after the rise,
        however long the read takes in the DRAM
    * - landing queue and read-beat credits
-     - built since release 1.2 and signed off with its layout and with
-       release 1.3's metal fix, and the runs from ``refresh_500`` to
-       ``credit_breach`` pass in the cluster bench on the RTL and in the
-       sign-off's gate-level runs (Section 15). The full-load image never
+     - built since release 1.2 and signed off with the layouts of
+       releases 1.2, 1.3 and 1.4, and the runs from ``refresh_500`` to
+       ``credit_breach`` and ``early_beat`` pass in the cluster bench on the
+       RTL and in the sign-off's gate-level runs (Section 15). The full-load image never
        holds 8 beats in the landing queue, so ``reset_in_flight`` resets it
        with 5
    * - drain with lone nonzeros over several groups
