@@ -19,18 +19,21 @@ from the bumps above it. The cluster contains six hardened tiles, which are
 internal to it and need no handling at the chip level.
 
 The function and the ports are described in the Batna-MTTKRP Cluster
-Specification and the Batna-MTTKRP Interface Specification. Every figure
-below that is read from a layout comes from run 28, the release 1.4
-layouts with their sign-off runs, and from the views of those layouts,
-unless a section names another run. Release 1.4 lays out both levels again
-from the RTL. Its ports, outline and supply pins are those of release 1.2.
-The signal pins are placed again with the layout, and their positions
-differ from release 1.2's (Section 3.2).
+Specification and the Batna-MTTKRP Interface Specification. The figures
+below that are read from a layout, its views or its sign-off run come from
+the release 1.4 layouts, unless a section names another run. The tile's
+figures come from run 28 and the cluster's from run 29. Run 29 keeps run
+28's tile and finishes the cluster with a fix stage after the ECO, which
+repairs slew once more on the sign-off extraction and takes the clock pin of
+``u_ch_if.rd_valid_q`` one buffer up its leaf. Both levels pass their whole
+sign-off, the tile in run 28 and the cluster in run 29. Release 1.4 lays out
+both levels again from the RTL. Its ports, outline and supply pins are those
+of release 1.2. The signal pins are placed again with the layout, and their
+positions differ from release 1.2's (Section 3.2).
 
-The tile signs off in run 28. The cluster's sign-off of run 28 fails two
-items at SS: the clock skew at one channel port register
-(``u_ch_if.rd_valid_q``, 35.1 ps from the mean against 33.3 ps allowed) and
-the transition at one pin (``load_slew20085/A``, 334 ps against 320 ps).
+Run 28's cluster layout failed two sign-off items, the clock skew at
+``u_ch_if.rd_valid_q`` and the transition at one pin, which the fix stage
+mends.
 
 ==========
 2 Views
@@ -48,8 +51,8 @@ hand-off target collects them from the final layouts of both levels.
    * - GDS
      - cluster layout with the tiles merged
    * - LEF
-     - outline, signal pins, supply straps on M9, and obstructions drawn
-       for each layer from the GDS on a 0.5 um grid (Section 8.4)
+     - outline, signal pins, supply straps on M8 and M9, and obstructions
+       drawn for each layer from the GDS on a 0.5 um grid (Section 8.4)
    * - Liberty
      - timing of the cluster ports at SS (0.63 V, 100 C), TT (0.70 V, 25 C)
        and FF (0.77 V, 0 C), one file a corner, with the clock insertion
@@ -68,6 +71,15 @@ typical Liberty view but no layout. The GDS therefore has no layout inside
 the macro outlines, and the layout of the memories that the chip uses takes
 their place. Figures that rest on the macros' typical-only views are
 estimates.
+
+``make check-views`` reads the views of each level back against its layout.
+It compares the LEF with the GDS, the DEF and the netlist, layer by layer
+and pin by pin, with the corridor and the keep-out open. It compares the
+ports of each Liberty view with the netlist, and a sample of port arcs of
+each view at SS, TT and FF with the routed timing, where a difference over
+10 ps fails. On the tile of run 28 and the cluster of run 29 it passes at
+both levels, with arcs within 0.74 ps (tile) and 1.46 ps (cluster) of the
+routed timing, and it catches each of its three bad inputs.
 
 2.1 Constraints
 ---------------
@@ -105,9 +117,8 @@ writes the files after the sign-off. Each file names its run, the digest of
 the layout's DEF and the reference registers in its header.
 
 The arrivals are given in the following table. The tile's were measured on
-the tile's sign-off run of run 28 (release 1.4). The cluster's are those of
-run 25 (release 1.2), because the cluster's arrivals of run 28 were not
-measured.
+the tile's sign-off run of run 28 and the cluster's on the cluster's
+sign-off run of run 29.
 
 .. list-table:: Clock arrival at the reference registers (ps, late / early)
    :header-rows: 1
@@ -125,17 +136,17 @@ measured.
      - 178.080 / 152.507
    * - cluster
      - ``core_clk``
-     - 554.519 / 482.760
-     - 414.740 / 360.215
-     - 335.956 / 292.783
+     - 537.750 / 465.712
+     - 398.376 / 345.925
+     - 320.291 / 278.756
    * - cluster
      - ``ring_clk``
-     - 229.070 / 200.010
-     - 174.197 / 153.011
-     - 143.219 / 126.135
+     - 235.255 / 206.052
+     - 179.797 / 157.677
+     - 149.088 / 129.131
 
-The late and early arrivals of the cluster's ``core_clk`` differ by 71.8 ps
-at SS (run 25). Written as their mean, the arrival of release 1.0 moved the
+The late and early arrivals of the cluster's ``core_clk`` differ by 72.0 ps
+at SS (run 29). Written as their mean, the arrival of release 1.0 moved the
 input port slacks by 15 to 38 ps from the sign-off's (run 17).
 
 In ``scan_shift`` every clock gate's test enable is held at 1. OpenSTA then
@@ -148,10 +159,10 @@ removed from the sequential libraries, as the sign-off does.
 timer with the hand-off views alone, times every port line of the sign-off
 run (setup at SS, hold at SS and FF) and fails on a difference over 2 ps.
 The SPEF of the hand-off is extracted as the sign-off extracts it. On the
-run 25 layouts the check passes at both levels, in both modes and at both
-corners, and the largest difference that it prints is 0.00 ps. On the tile
-of run 28 it passes in both modes and at both corners with the same
-largest difference. The cluster of run 28 was not checked.
+tile of run 28 and the cluster of run 29 the check passes at both levels,
+in both modes and at both corners, and the largest difference that it
+prints is 0.00 ps. It also fails both of its bad inputs, the tile's SS file
+with one arrival 20 ps late and the committed tile constraints.
 
 =====================
 3 Outline and pins
@@ -174,9 +185,11 @@ edge and are not supported.
 Every signal pin lies on the south, west or east edge, and the north edge
 has none. Pins on the south edge use the vertical layers M5 and M7, and pins
 on the west and east edges the horizontal layers M4 and M6. The pin groups
-of the release 1.4 LEF (run 28) are given in the following table, with the
-span of the pin centres along the edge from the south-west corner (x on the
-south edge, y on the west and east edges).
+of the release 1.4 hand-off LEF (run 29) are given in the following table,
+with the span of the pin centres along the edge from the south-west corner
+(x on the south edge, y on the west and east edges). The fix stage moved no
+pin. The pin section of run 29's DEF is identical to that of the ECO
+database, from which run 28's cluster was also finished.
 
 .. generated by scripts/pin_map.py: begin
 
@@ -330,10 +343,10 @@ clocks.
 The Liberty views give the insertion delay of each clock pin as its minimum
 and maximum clock-tree path, the earliest and the latest arrival at a
 register of the cluster, tile registers included. The values in the
-following table are read from the views of the release 1.4 layouts (run 28)
-for a rising edge with a transition of 20 ps at the pin. The views give the
-delay against the transition, and it grows by up to 30 ps at a transition
-of 300 ps.
+following table are read from the cluster's views of run 29 for a rising
+edge with a transition of 20 ps at the pin. The views give the delay
+against the transition, and it grows by up to 30 ps at a transition of
+300 ps.
 
 .. list-table:: Clock insertion delay (ps)
    :header-rows: 1
@@ -360,31 +373,30 @@ of 300 ps.
      - 130.1
      - 142.6
 
-The clock latency reports of the same layout, which carry the 5% OCV
-derate, put the latest ``core_clk`` register at 572.9 ps at SS, in the
+The clock latency reports of the same layout (run 29), which carry the 5%
+OCV derate, put the latest ``core_clk`` register at 572.9 ps at SS, in the
 spine 34 um north of the keep-out, and the tiles' clock pins from 196.5 ps.
 Each tile's own tree then adds 234.1 to 275.1 ps at SS, as the tile's views
-give it.
+of run 28 give it.
 
 4.2 Chip clock tree
 -------------------
 
 The port timing of the views counts from the edge at the cluster's clock
-pins and includes the insertion delay. On the views of the release 1.4
-layouts (run 28), at SS a channel output changes up to 751 ps after the edge
-at ``core_clk`` into its 4 fF load (``ch_wr_data[21]``), and a channel input
-must be held up to 388 ps after it (``ch_req_credit``), for a transition of
-20 ps at the clock and data pins, as ``scripts/view_arcs.py`` reads the SS
-view. Both figures are below release 1.2's 779 ps and 421 ps, and the
-changes were not traced term by term. A chip tree that delivers one edge to
-``core_clk`` and to the channel controller's registers at the same time
-therefore fails both setup and hold. The chip's tree must treat
-``core_clk`` as a sink with the insertion delay of the views and deliver
-the edge there that much earlier than at the controller's registers, so
-that the controller and the cluster's port registers are clocked together.
-Skew left between them comes out of the controller's 270 ps budget (Section
-4.3), and jitter must stay within the 20 ps setup and 8 ps hold uncertainty
-with which the cluster was timed.
+pins and includes the insertion delay. On the cluster's views of run 29, at
+SS a channel output changes up to 751 ps after the edge at ``core_clk`` into
+its 4 fF load (``ch_wr_data[21]``), and a channel input must be held up to
+388 ps after it (``ch_req_credit``), for a transition of 20 ps at the clock
+and data pins, as ``scripts/view_arcs.py`` reads the SS view. Both figures
+are below release 1.2's 779 ps and 421 ps, and the changes were not traced
+term by term. A chip tree that delivers one edge to ``core_clk`` and to the
+channel controller's registers at the same time therefore fails both setup
+and hold. The chip's tree must treat ``core_clk`` as a sink with the
+insertion delay of the views and deliver the edge there that much earlier
+than at the controller's registers, so that the controller and the cluster's
+port registers are clocked together. Skew left between them comes out of the
+controller's 270 ps budget (Section 4.3), and jitter must stay within the
+20 ps setup and 8 ps hold uncertainty with which the cluster was timed.
 
 ``ring_clk`` needs no balancing against the channel. The skew between the
 ``ring_clk`` pins of neighbouring clusters must stay within the margins of
@@ -578,8 +590,8 @@ for the route between them and the skew of their clocks. The layout uses far
 less than its budget, and the chip should time each link with the Liberty
 views of both ends. The worst arcs of each link are given in the following
 table, for a transition of 20 ps at the clock and data pins and the 10 fF
-load with which the ring outputs were timed, read from the views of the
-release 1.4 layouts (run 28) by ``scripts/view_arcs.py``.
+load with which the ring outputs were timed, read from the cluster's views
+of run 29 by ``scripts/view_arcs.py``.
 
 .. list-table:: Ring link timing (ps)
    :header-rows: 1
@@ -732,13 +744,25 @@ The sensor and the monitor take their supply from the cluster's pins over
 the keep-out. Both rails cross it on M8, and VDD also on M9, as the table
 above gives, and the LEF has no obstruction on any layer inside it. The
 chip joins a supply strap of its own on M7 to the M8 pin of the same net
-with V7 vias where the two cross. The chip-level trial of run 28 placed a
-30 x 30 um stand-in with 32 signal pins in the keep-out, routed all 32
-signals to the west edge and joined its M7 straps to the M8 pins with 2
-VDD and 6 VSS via arrays, with no marker from the router. Two of the
-signals (``sensor_io[0]`` and ``sensor_io[17]``) left the corridor rows,
-by up to 0.54 um to the south between x 168 and 181 um, so the trial
-fails. The trial of run 25 kept every signal in the corridor.
+with V7 vias where the two cross.
+
+``make sensor-trial`` checks the keep-out and the corridor at the chip
+level. It places the cluster from its hand-off LEF and a 30 x 30 um
+stand-in with 32 signal pins in the keep-out, routes the signals to the
+west edge and joins the stand-in's M7 straps to the M8 pins. It fails if a
+signal is left unrouted, if a routed signal leaves the corridor rows, or on
+any marker from the router. On the hand-off LEF of run 29 the trial fails.
+It routed all 32 signals and joined the supply with 2 VDD and 6 VSS via
+arrays, with no marker from the router, but two signals (``sensor_io[0]``
+and ``sensor_io[17]``) left the corridor by up to 0.54 um to the south,
+between x 163 and 175 um in the cluster's coordinates. The global router
+gave both nets routing cells just south of the corridor, and the detailed
+router followed them. The LEF is open there, on M4 from the west edge to
+x 167 um and on M6 to x 173 um, because the cluster has no metal below the
+corridor in that part of the channel. Nothing in the LEF or in the trial
+keeps a wire inside the corridor, so the result depends on the global
+router's choice. The trial gave the same result on the LEF of run 28, and
+the trial of run 25 kept every signal in the corridor.
 
 The pads of one VDD bump (225.28, 275.28) and one VSS bump (200.28, 300.28)
 overlap the keep-out in plan and connect on M9 only. The LEF shows the
@@ -896,11 +920,11 @@ left open.
 ------------
 
 The islands of each level are summarised in the following table, from the
-release 1.4 layouts (run 28). The last column is the distance from the
-farthest placed cell to the centre of its nearest island, against the 50 um
-of the Batna-MTTKRP Cluster Specification, Section 12.6. At the cluster 32
-islands lie in the spine and 13 in the channels between the tile rows. The
-tiles are hard blocks with islands of their own.
+tile of run 28 and the cluster of run 29. The last column is the distance
+from the farthest placed cell to the centre of its nearest island, against
+the 50 um of the Batna-MTTKRP Cluster Specification, Section 12.6. At the
+cluster 32 islands lie in the spine and 13 in the channels between the tile
+rows. The tiles are hard blocks with islands of their own.
 
 .. list-table:: Spare islands by level
    :header-rows: 1
@@ -919,7 +943,7 @@ tiles are hard blocks with islands of their own.
    * - cluster top
      - 45
      - 675
-     - 1.01% of 66,947
+     - 1.01% of 66,948
      - 36.7 um
 
 Each island is listed in the tables below with its centre in the level's
@@ -1004,8 +1028,8 @@ revision) this way on release 1.2's cluster layout, with 11 spare gates of
 islands 22, 07 and 06 and one moved input on each of three design cells.
 Release 1.4 changes the RTL of the tile's drain as well as the top's
 read-beat credits and tile counters, and both levels are laid out from the
-RTL again. Every island of both levels is whole in the release 1.4 layouts
-(run 28).
+RTL again. Every island is whole in the tile of run 28 and in the cluster
+of run 29.
 
 The metal-only stage of release 1.3 stays in ``flow/cluster/metal_only/``,
 outside the build, with ``scripts/metal_nets.py``, ``scripts/metal_paths.tcl``
