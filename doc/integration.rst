@@ -751,24 +751,24 @@ level. It places the cluster from its hand-off LEF and a 30 x 30 um
 stand-in with 32 signal pins in the keep-out, routes the signals to the
 west edge and joins the stand-in's M7 straps to the M8 pins. It fails if a
 signal is left unrouted, if a routed signal leaves the corridor rows, or on
-any marker from the router. On the hand-off LEF of run 29 the trial fails.
-It routed all 32 signals and joined the supply with 2 VDD and 6 VSS via
-arrays, with no marker from the router, but two signals (``sensor_io[0]``
-and ``sensor_io[17]``) left the corridor by up to 0.54 um to the south,
-between x 163 and 175 um in the cluster's coordinates. The global router
-gave both nets routing cells just south of the corridor, and the detailed
-router followed them. The LEF is open there, on M4 from the west edge to
-x 167 um and on M6 to x 173 um, because the cluster has no metal below the
-corridor in that part of the channel. Nothing in the LEF or in the trial
-keeps a wire inside the corridor, so the result depends on the global
-router's choice. The trial gave the same result on the LEF of run 28, and
-the trial of run 25 kept every signal in the corridor.
+any marker from the router. On the hand-off LEF of run 29 it routed all
+32 signals inside the corridor rows and joined the supply with 2 VDD and 6
+VSS via arrays, with no marker from the router.
+
+The hand-off LEF closes M4 and M6 over the whole outline but the corridor,
+the keep-out and the pins, since a chip router must keep the sensor's
+wires in the corridor. With those layers drawn from the layout alone, as
+on the other layers, the LEF was open just south of the corridor, on M4
+from the west edge to x 167 um and on M6 to x 173 um, where the cluster has
+no metal. On that LEF of runs 28 and 29 the global router gave two signals
+(``sensor_io[0]`` and ``sensor_io[17]``) routing cells there, and the
+detailed router took them up to 0.54 um south of the corridor.
 
 The pads of one VDD bump (225.28, 275.28) and one VSS bump (200.28, 300.28)
 overlap the keep-out in plan and connect on M9 only. The LEF shows the
 openings. Its obstructions on M1 to M9 are drawn from the GDS on a 0.5 um
-grid, with the pins kept clear by one routing pitch, so every metal of the
-layout lies under an obstruction or a pin. The M8 and M9 straps are the
+grid, M4 and M6 closed as above, with the pins kept clear by one routing
+pitch, so every metal of the layout lies under an obstruction or a pin. The M8 and M9 straps are the
 supply pins. The openings and the corridor come from the layout of run 15,
 and the supply pins from that of run 22.
 
@@ -802,7 +802,7 @@ the layout are given in the following table.
      - ``core_clk``
      - top
      - 1,758 or 1,759
-     - 21,098
+     - 21,100
    * - 60
      - ``ring_clk``
      - ring node
@@ -812,8 +812,8 @@ the layout are given in the following table.
 The longest chains are the top's twelve core chains at up to 1,759 flops,
 within the limit of 2,000, and the shortest is the ring node's chain at 292.
 A load or unload therefore takes 1,759 shift cycles, 17.59 us at the 10 ns
-shift period. The chain lengths are those of the release 1.2 layout (run
-25). The tester must leave at least one shift period between a change of
+shift period. The chain lengths are those of the release 1.4 layouts (runs
+28 and 29, own scan check). The tester must leave at least one shift period between a change of
 ``scan_en`` and the next clock edge, because neither mode times that
 change. The contents of the SRAMs are not defined after a shift.
 
@@ -832,8 +832,8 @@ is the rest. Idle power must be at most 15% and partial-load power at most
 macros at the estimates of the Batna-MTTKRP Cluster Specification, Section
 13.3.
 
-The power of each workload on the layouts of run 25 (release 1.2) is given
-in the following table.
+The power of each workload on the layouts of runs 28 and 29 (release 1.4)
+is given in the following table.
 
 .. list-table:: Standard-cell power at TT
    :header-rows: 1
@@ -846,32 +846,32 @@ in the following table.
      - Ratio to full load
      - Budget
    * - Full load
-     - 166.3
-     - 137.9
-     - 28.4
+     - 162.2
+     - 132.8
+     - 29.3
      - 100%
      - reference
    * - Partial load (two tiles fed)
-     - 70.1
-     - 47.0
-     - 23.0
-     - 42.1%
+     - 69.1
+     - 45.3
+     - 23.7
+     - 42.6%
      - at most 45%
    * - Idle (ring traffic only)
      - 2.8
      - 1.1
-     - 1.7
+     - 1.8
      - 1.7%
      - at most 15%
 
 The macros' typical-only Liberty adds 55.7 mW at full load. The sign-off's
-own estimate of full-load power, 230.3 mW, comes from its own run of the
+own estimate of full-load power, 226.0 mW (run 29), comes from its own run of the
 bench without cell delays and includes the A-partial macros' surcharge, and
 the IR analysis draws its currents from it. The static drop at full load is
-at most 1.481% on VDD and 1.565% on VSS from the bumps to the tile pins and
-the top's cells, and a tile adds at most 0.306% and 0.318% from its pins to
-its cells (run 25). The sums, 1.79% on VDD and 1.88% on VSS, are 2.23% and
-2.35% at 1.25 times full load, against 3%.
+at most 1.490% on VDD and 1.598% on VSS from the bumps to the tile pins and
+the top's cells (run 29), and a tile adds at most 0.389% and 0.356% from
+its pins to its cells (run 28). The sums, 1.88% on VDD and 1.95% on VSS,
+are 2.35% and 2.44% at 1.25 times full load, against 3%.
 
 ================
 11 Spare cells
