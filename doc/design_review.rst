@@ -1279,3 +1279,54 @@ in the following table.
      - ``late_first_retire``: ``TILE_RETIRED`` 1, ``TILE_CYCLES`` 4 and
        ``TILE_HOLDS`` 0
      - mended
+
+================================
+11 Mutant survivors, release 1.4
+================================
+
+The release 1.4 RTL draws a new sample. In the whole sign-off of run 29 the
+cluster benches catch 26 of the 30 mutants of the whole draw, with 85%
+needed, and 19 of the 20 of the control draw. Sign-off set aside mutants 16
+and 25 of the whole draw and 112 of the control draw by its rule, without
+proof, and drew again. The tile's run 28 catches 28 of 30 and 19 of 20,
+with survivors 6 and 33 and control 98, as in Section 8. The cluster's
+survivors are listed in the following table.
+
+.. list-table:: Cluster mutant survivors of release 1.4
+   :header-rows: 1
+   :widths: 5 7 24 24 26 14
+
+   * - ID
+     - Level
+     - Change
+     - Rule or reason
+     - Covered by
+     - Status
+   * - M12
+     - cluster 11
+     - As M8.
+     - As in Section 7.
+     - none
+     - survives
+   * - M13
+     - cluster 17 and 21
+     - As M9.
+     - As M7: no cluster input can make a bank queue hold a slot.
+     - none at the cluster
+     - survive
+   * - M14
+     - cluster 23
+     - The clock at pin ``CLK`` of tile 5's gate is inverted. The tile then
+       runs on the falling edge and gives exact results in a simulation
+       without delays.
+     - A tile output must hold from a falling edge to the next rising
+       edge, which the sign-off bench does not see at the tile ports.
+     - ``make check-tile-ports``, on the same inversion at every tile's
+       gate (its bad input). The mutant at one tile was not run through it
+     - survives the sign-off bench
+   * - M15
+     - cluster 90 (control)
+     - As M10.
+     - As in Section 7.
+     - ``make check-sram-use``
+     - survives the sign-off bench, killed in the own check
