@@ -333,3 +333,38 @@ of each run stands beside this table.
      - 0
      - 41,864 a tile, 66,983 in the top
      - ``23_release_1_3_signoff.rst``
+   * - 28
+     - both
+     - release 1.4 laid out again from the RTL, whole sign-off with
+       ``--record``: tile ``SIGNOFF PASS``, cluster ``SIGNOFF FAIL`` on one
+       port register's clock skew and one pin's slew
+     - +27.9 tile, +11.4 cluster, sign-off
+     - 0
+     - +10.1 tile, +13.9 cluster, sign-off
+     - 0
+     - 0
+     - 41,267 a tile, 66,947 in the top
+     - ``24_release_1_4.rst``
+   * - 29
+     - cluster
+     - fix stage after the ECO, whole sign-off with ``--record``
+       ``SIGNOFF PASS``, own checks on the layouts of runs 28 and 29
+     - +8.7 cluster, sign-off
+     - 0
+     - +13.9 cluster, sign-off
+     - 0
+     - 0
+     - 66,947 in the top
+     - ``24_release_1_4.rst``
+   * - 30
+     - both
+     - release 1.4, commit aae75d7 from a clean checkout: layouts
+       byte-identical to runs 28 and 29, ``signoff run --release``
+       ``SIGNOFF PASS`` at both levels
+     - +27.9 tile, +8.7 cluster, sign-off
+     - 0
+     - +10.1 tile, +13.9 cluster, sign-off
+     - 0
+     - 0
+     - 41,267 a tile, 66,947 in the top
+     - ``24_release_1_4.rst``

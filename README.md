@@ -10,59 +10,56 @@ rows, broadcasts the rows to the tiles and writes the output rows back.
 
 ![Routed cluster](runs/cluster_routed.png)
 
-**Release 1.3, commit 2ea0585 (tag `v1.3`), is signed off at both levels.**
-It is revision 2 of the cluster, made in the metal layers alone on release
-1.2's routed layout with 11 spare gates: `STATUS` bit 4, `rd_wait`, tells a
-read that the channel controller has not answered from a stop inside the
-cluster, and `ID` reads revision 2 (Release 1.3 below). From a clean
-checkout of 2ea0585 the layouts rebuilt byte-identical to run 26's, and
-`make signoff` and `signoff run --release` gave `SIGNOFF PASS` at the tile
-(29 passed) and at the cluster (31 passed), and the own checks that `make
-signoff` runs passed there with run 26's figures (run 27). The whole
-cluster sign-off of the rewired layout with `--record` gave `SIGNOFF PASS`
-too (run 26). Every target below is met, and the project's own checks pass
-with no listed miss.
+**Release 1.4, commit aae75d7 (tag `v1.4`), is signed off at both levels.**
+It mends three defects of release 1.3's RTL: a slot of the next group held
+in the cycle in which a group's drain completes, read beats taken against a
+credit whose pulse was still at the pins, and interlock holds counted
+before a tile's first retire (Release 1.4 below). Both levels are laid out
+again from the RTL. The whole sign-off with `--record` gave `SIGNOFF PASS`
+at the tile (28 passed, run 28) and at the cluster (29 passed, run 29), and
+the own checks that `make signoff` runs pass on those layouts. From a clean
+checkout of aae75d7 the layouts rebuilt byte-identical, and `signoff run
+--release` gave `SIGNOFF PASS` at the tile (29 passed) and the cluster (30
+passed) (run 30, `runs/24_release_1_4.rst`). Every target below
+is met. One own check falls short: `make port-paths` reads the channel
+inputs' setup at +8.7 ps, under its 10 ps margin (Open below).
 
 ## Targets and results
 
 The targets are those of the Batna-MTTKRP Cluster Specification. Each figure
-names the run in `runs/runs.rst` that made it: run 26 is the whole sign-off
-of release 1.3's rewired cluster with `--record`, in the working tree of
-commit a8b1333 (the tile's in that of aaef894), whose RTL, bench,
-constraints, layout scripts and sign-off configuration equal release 1.3's
-commit 2ea0585, and on whose layouts the own checks, the port paths, the
-views and the IR maps ran; run 27 the release runs of commit
-2ea0585, whose layouts are byte-identical to run 26's; run 24 the whole
-sign-off of the release 1.2 layouts, whose tile layout release 1.3 keeps;
-and run 7 the tile sign-off of the RTL frozen at commit 1947893. `make
-port-paths` holds each port group to 10 ps, and on run 26's folder every
-group passes. The figures of releases 1.1 and 1.2 are in
-`runs/16_release_1_1.rst` and `runs/21_release_1_2_signoff.rst`. Power and
-IR rest on the SRAMs' typical-only views and the specification's SRAM
-estimates, so they are estimates. Setup and hold include paths through the
-SRAM macros, whose views are typical only, so they are estimates.
+names the run in `runs/runs.rst` that made it: run 28 is the layout of
+release 1.4 and the tile's whole sign-off with `--record`, run 29 the
+cluster's whole sign-off with `--record` on its layout with the fix stage,
+on whose layouts the own checks, the port paths and the IR maps ran, run 30
+the release runs of commit aae75d7, and run 7 the tile sign-off of the RTL
+frozen at commit 1947893. The figures of earlier releases are in
+`runs/16_release_1_1.rst`, `runs/21_release_1_2_signoff.rst` and
+`runs/23_release_1_3_signoff.rst`. Power and IR rest on the SRAMs'
+typical-only views and the specification's SRAM estimates, so they are
+estimates. Setup and hold include paths through the SRAM macros, whose
+views are typical only, so they are estimates.
 
 | Target | Measured |
 |---|---|
-| Setup at SS, 666.7 ps, 5% OCV, 20 ps uncertainty | tile +28.4 ps, cluster +14.6 ps, from +21.5 ps before the metal fix (run 26); every channel, ring and tile port path +10 ps or more, the channel inputs +22.1 ps and the tile outputs +21.6 ps (run 26); flat across the hierarchy, register to register, +14.6 ps at SS, on the metal fix's multiplexer path (own check, run 26 layouts) |
-| Hold at FF and SS, 8 ps uncertainty | tile +9.9 ps FF, +24.3 ps SS; cluster +13.4 ps FF, +35.9 ps SS, the channel inputs +18.7 ps FF (run 26); flat between registers +9.9 ps FF and +24.3 ps SS (own check, run 26 layouts) |
-| Sustained rate, `nonzeros_per_kcycle` at least 1,500, at a read latency of at least 150 cycles | 1,500 in `+test=full_load` (four groups of four blocks, 440 nonzeros a tile a block, latency 150 to 162 cycles, 84 credits), 1,500 at 238 to 250 cycles with 128 credits (`slow_channel`), 1,500 with lone nonzeros at 150 to 162 cycles (`low_density`); after a hold of 1,000 cycles of every answer 1,497 at full load (`refresh_1000`) (cluster bench of run 26) |
-| Channel ports 270 ps, ring ports 5.5 ns | port budgets held by the sign-off `sdc` and `slack` checks, `ch_rd_credit` included (run 26) |
-| About 340,000 cells and 72 SRAMs | 34,200 synthesized cells a tile and 48,174 in the top from the revision 2 RTL, whose layout is placed from the base netlist of 48,241; placed 41,864 a tile and 66,983 in the top, 318,167 in all, of which 3,525 are spare cells (480 a tile, 645 in the top, 11 of them used by the metal fix); 72 SRAMs (run 26). LANES = 4, the top of the accepted range, and nothing was added to reach the estimate |
-| Tile utilization 63% at RTL freeze | 62.99% at the freeze (run 7); 63.08% in the frozen outline, spares left out (own check, run 26 layouts) |
-| Die area at most 25,783 um2 (tile) and 192,266 um2 (cluster) | 25,782.5 um2 and 192,264.7 um2 (sign-off goals, run 26) |
-| Channels between tiles at most 12 um | 11.83 um (floorplan check in CI on a clean clone of 90276f7, on release 1.2's placement, which release 1.3 keeps) |
-| SLVT at most 25% of cells | tile 13.86%, cluster with six tiles 12.22% (own check, run 26 layouts) |
-| Static IR at full load, tile 0.60%, cluster 1.80% | tile 0.306% VDD, 0.318% VSS; cluster 1.48% VDD, 1.57% VSS (run 26; maps below) |
-| Idle power at most 15%, partial load at most 45% of full load | idle 1.69%, partial load 42.12% of 166.3 mW (own check, run 26 layouts; table below) |
-| SRAM enables only in cycles that access them | every read of the 72 macros carries used data (278,410 of 278,410) and no enable asserts in idle, on the final netlists at full and partial load (own check, run 26 layouts); at the A-partial pins every read and write of every bench run is used (`make check-sram-use`, release 1.3 RTL) |
-| At least 92% of flops behind clock gates | tile 99.93%, cluster with six tiles 99.58%, spares left out (own check, run 26 layouts) |
-| Scan chains of one clock, at most 2,000 flops | tile 8 chains of 1,147 or 1,148; cluster 61 chains with 76,464 flops, the top's longest 1,759; shift simulated through every chain, spare flops on no chain, the metal fix adding none (own check, run 26 layouts) |
+| Setup at SS, 666.7 ps, 5% OCV, 20 ps uncertainty | tile +27.9 ps (run 28), cluster +8.7 ps, on the channel input `ch_rd_valid` (run 29); port groups by `make port-paths`: channel inputs +8.7 ps, under the project's 10 ps margin, channel outputs +94.0 ps, ring ports over 3 ns, tile inputs +106.2 ps and outputs +79.0 ps (run 29); flat across the hierarchy, register to register, +18.0 ps (own check, runs 28 and 29 layouts) |
+| Hold at FF and SS, 8 ps uncertainty | tile +10.1 ps FF, +24.9 ps SS (run 28); cluster +13.9 ps FF, +27.0 ps SS, the channel inputs +21.0 ps FF (run 29); flat between registers +10.1 ps FF and +27.0 ps SS (own check, runs 28 and 29 layouts) |
+| Sustained rate, `nonzeros_per_kcycle` at least 1,500, at a read latency of at least 150 cycles | 1,500 in `+test=full_load` (four groups of four blocks, 440 nonzeros a tile a block, latency 150 to 162 cycles, 84 credits) and in `spread_load` (the same workload with each block's slices spread evenly), with no interlock hold; 1,500 at 238 to 250 cycles with 128 credits (`slow_channel`), 1,500 with lone nonzeros at 150 to 162 cycles (`low_density`); after a hold of 1,000 cycles of every answer 1,497 at full load (`refresh_1000`) (cluster bench of run 29) |
+| Channel ports 270 ps, ring ports 5.5 ns | port budgets held by the sign-off `sdc` and `slack` checks, `ch_rd_credit` included (run 29) |
+| About 340,000 cells and 72 SRAMs | 34,037 synthesized cells a tile and 48,362 in the top; placed 41,267 a tile and 66,947 in the top, 314,549 in all, of which 3,465 are spare cells (465 a tile, 675 in the top, none used); 72 SRAMs (runs 28 and 29). LANES = 4, the top of the accepted range, and nothing was added to reach the estimate |
+| Tile utilization 63% at RTL freeze | 62.99% at the freeze (run 7); 63.06% in the frozen outline, spares left out (own check, run 28 layout) |
+| Die area at most 25,783 um2 (tile) and 192,266 um2 (cluster) | 25,782.5 um2 and 192,264.7 um2 (sign-off goals, runs 28 and 29) |
+| Channels between tiles at most 12 um | 11.83 um (floorplan check, run 28 placement) |
+| SLVT at most 25% of cells | tile 11.95%, cluster with six tiles 10.84% (own check, runs 28 and 29 layouts) |
+| Static IR at full load, tile 0.60%, cluster 1.80% | tile 0.389% VDD, 0.356% VSS (run 28); cluster 1.490% VDD, 1.598% VSS (run 29; maps below) |
+| Idle power at most 15%, partial load at most 45% of full load | idle 1.74%, partial load 42.60% of 162.2 mW (own check, runs 28 and 29 layouts; table below) |
+| SRAM enables only in cycles that access them | every read of the 72 macros carries used data (278,410 of 278,410) and no enable asserts in idle, on the final netlists at full and partial load (own check, runs 28 and 29 layouts); at the A-partial pins every read and write of every cluster and tile bench run is used (`make check-sram-use`, release 1.4 RTL) |
+| At least 92% of flops behind clock gates | tile 99.93%, cluster with six tiles 99.58%, spares left out (own check, runs 28 and 29 layouts) |
+| Scan chains of one clock, at most 2,000 flops | tile 8 chains of 1,147 or 1,148; cluster 61 chains with 76,466 flops, the top's longest 1,759; shift simulated through every chain, spare flops on no chain (own check, runs 28 and 29 layouts) |
 
 ## Power by workload
 
-The power of the three workloads was measured on the final netlists of run
-26, the release 1.3 layouts, flat with both levels' extracted parasitics, at
+The power of the three workloads was measured on the final netlists of runs
+28 and 29, the release 1.4 layouts, flat with both levels' extracted parasitics, at
 the typical corner, from the cluster bench's activity in its counted window
 (full load 1,063 to 20,953 ns, partial load with tiles 0 and 1 fed 1,063 to
 20,743 ns, idle with ring traffic only 343 to 14,973 ns), with every pin
@@ -70,14 +67,14 @@ annotated. The figures are given in the following table, in mW.
 
 | Workload | Standard cells | Tiles | Top | Clock tree | Sequential | Combinational | Leakage | Ratio | Budget | SRAM (estimate) |
 |---|---|---|---|---|---|---|---|---|---|---|
-| Full load | 166.3 | 137.9 | 28.4 | 65.0 | 63.4 | 38.0 | 0.59 | 100% | | 55.7 |
-| Partial load | 70.1 | 47.0 | 23.0 | 32.3 | 23.9 | 13.9 | 0.70 | 42.1% | 45% | 24.9 |
-| Idle | 2.8 | 1.1 | 1.7 | 1.8 | 0.42 | 0.64 | 0.77 | 1.7% | 15% | 9.3 |
+| Full load | 162.2 | 132.8 | 29.3 | 62.0 | 63.0 | 37.3 | 0.52 | 100% | | 55.7 |
+| Partial load | 69.1 | 45.3 | 23.7 | 31.7 | 23.7 | 13.7 | 0.61 | 42.6% | 45% | 24.9 |
+| Idle | 2.8 | 1.1 | 1.8 | 1.9 | 0.41 | 0.57 | 0.67 | 1.7% | 15% | 9.3 |
 
 The clock-tree, sequential and combinational columns add up to the
 standard-cell total, and each includes its share of the leakage column. The SRAM column is the macros' typical-only Liberty power and stays
 outside the ratios. The top keeps 81% of its full-load power at partial
-load, the landing queue (`u_ch_if`, 8.0 mW at full load) 87%, because the factor refill is the same for two tiles as for six and
+load, the landing queue (`u_ch_if`, 7.9 mW at full load) 85%, because the factor refill is the same for two tiles as for six and
 the spine's clock trees run while any tile is fed. `make check-power`
 prints the breakdown by unit.
 
@@ -89,10 +86,7 @@ Run every command from the repository root. Results go to `build/`.
 |---|---|
 | `make test` | the test command: model self-tests, own checks on their bad inputs, bench, coverage and mutants at both levels, the cluster bench with the tile ports monitored, equivalence of the synthesized netlists against the RTL and of the routed netlists against the synthesized ones, the full flow to routed GDS at both levels with its slack, router-marker and spare-island checks, early sign-off, the floorplan check and the check of the cluster's feed points |
 | `make synth` | synthesized netlists of the tile and the cluster |
-| `make final-tile final-cluster` | routed databases and GDS of both levels; the cluster's is release 1.2's layout, rebuilt from `base/` and checked against its checksum, with the metal fix of `flow/cluster/metal_fix.tcl` |
-| `make metal-nets` | nets of the cluster's filled base layout that carry the signals of the metal fix, found by their function |
-| `make metal-paths METAL_PATHS_RUN=DIR` | worst setup at SS and hold at FF through each cell of the metal fix, from a sign-off run's parasitics |
-| `make metal-picture` | zoomed picture of the metal fix with its new nets highlighted |
+| `make final-tile final-cluster` | routed databases and GDS of both levels |
 | `make signoff` | whole sign-off of the tile, then the cluster, then the own checks (`make checks`) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and SDC of each mode and corner of both levels in `build/handoff/`, after the sign-off, whose clock arrivals the SDC carries; `make check-views` reads the views back |
 | `make check-handoff-sdc` | each hand-off SDC in a fresh timer with the hand-off views alone, its port slacks against the sign-off run's |
@@ -104,14 +98,13 @@ Run every command from the repository root. Results go to `build/`.
 | `make ir-maps` | static drop maps of each rail from the sign-off runs |
 | `make port-paths PORT_PATHS_RUN=DIR` | worst setup and hold of each port group (channel, ring, tile pins) from a sign-off run's parasitics, each group held to 10 ps of setup at SS and of hold at FF |
 | `make sensor-trial` | chip-level trial of the keep-out: a stand-in sensor placed in the hand-off LEF's keep-out, its signals routed along the corridor and its supply joined to the cluster's pins, with the router's marker count |
-| `make check-spares` | spare-cell islands of each level's final layout, listed in `build/LEVEL/final/reports/spare_islands.rpt` and checked for reach, mix and tied inputs, with the cells that the metal fix uses and what each island has left, and the metal fix's cells against the frozen check's except list |
+| `make check-spares` | spare-cell islands of each level's final layout, listed in `build/LEVEL/final/reports/spare_islands.rpt` and checked for reach, mix and tied inputs |
 
-CI runs `make -j 3 test` (`.ci/run`). On a clean clone of the release
-commit 2ea0585, with an empty HOME, it passed in 22 minutes 27 seconds
-(run 27), with nothing else running but short own checks; on a clean clone
-of commit 90276f7, whose build and tests equal release 1.3's, it passed in
-25 minutes 40 seconds beside a whole cluster sign-off run (run 26); alone on
-the machine it took 19 minutes 28 seconds for release 1.2 (run 25). The
+CI runs `make -j 3 test` (`.ci/run`). On a clean clone of commit 1b5946a,
+whose build and tests equal release 1.4's, with an empty HOME, it passed in
+30 minutes 52 seconds beside the cluster's release run, a gate-level
+simulation and the hand-off jobs (run 30); alone on the machine it took 19
+minutes 28 seconds for release 1.2 (run 25). The
 checks that run the cluster bench with monitors share one build of it,
 compiled without C++ optimization. A whole sign-off takes about 20 minutes
 for the tile and an hour for the cluster, and the gate-level power check
@@ -132,53 +125,62 @@ repository.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the tile, the top, the FP units and the library wrappers |
-| `base/` | release 1.2's copies of the RTL files changed since, from which the cluster's layout is built before its metal fix |
 | `model/` | bit-exact reference model and case generator |
 | `tb/` | cluster and tile testbenches, channel and ring models, FP unit bench |
 | `tests/cases/` | generated test cases; `tests/faults/` bad inputs of the own checks |
 | `constraints/` | SDC for each level and mode |
-| `flow/` | floorplan, power grid, placement, clock tree, routing, ECO, fill, metal fix, GDS and abstract stages |
+| `flow/` | floorplan, power grid, placement, clock tree, routing, ECO, fill, GDS and abstract stages, and the metal-only stage of release 1.3 (`flow/cluster/metal_only/`, outside the build) |
 | `scripts/` | the project's own checks and generators |
 | `signoff/` | sign-off configurations, locked limits and open misses |
 | `doc/` | specification, interface, design review, integration notes and IR maps |
 | `runs/` | table of runs, a record of each run that decided something, pictures and sign-off excerpts |
 | `tools/` | tool set-up, synthesis script, hooks and tool versions |
 
+## Release 1.4
+
+Release 1.4 mends three defects of release 1.3's RTL (Batna-MTTKRP Design
+Review, Section 10). `ID` still reads revision 2 (0x4D54_0402), and no
+register, port or latency changes but those that the defects broke.
+
+- RTL: `apart` keeps the drain at row 127 and taken until the drained
+  count takes the group, so the walker no longer holds a slot of the next
+  group in the cycle in which a drain completes. `ch_if` counts a
+  read-beat credit as held from the cycle after its pulse at the pins, and
+  drops a beat that finds none at the pins with `CH_ERRORS` bit 2 alone.
+  `perf_cnt` counts interlock holds only from the tile's first retire.
+- Bench: the runs `spread_load`, `early_beat` and `late_first_retire`, each
+  of which fails on release 1.3's RTL and passes on release 1.4's.
+- Layout: both levels are laid out again from the RTL, since the tile's
+  RTL changes too. A new stage after the cluster's ECO repairs slew once
+  more on the sign-off's extraction and moves the clock pin of the port
+  register `u_ch_if.rd_valid_q` one buffer up its leaf, because sign-off
+  found one pin at 334 ps of slew against 320 and that register's clock
+  35.1 ps after the mean of the port registers against 33.3 (run 28). The
+  cluster's final stage opens rings of wire that the router leaves. The metal-only stage of release 1.3 stays in
+  `flow/cluster/metal_only/`, with `scripts/metal_nets.py`,
+  `scripts/metal_paths.tcl`, `scripts/metal_fix_list.py` and the bad input
+  `tests/faults/metal_fix_list/`, outside the build and CI. They run at
+  commit 2ea0585 (Batna-MTTKRP Integration Notes, Section 11.3).
+- Hand-off: the signal pins are placed again with the layout, and their
+  positions differ from release 1.2's (Batna-MTTKRP Integration Notes,
+  Section 3.2). The hand-off LEF closes M4 and M6 over the cluster but the
+  corridor, the keep-out and the pins, since on the LEF drawn from the
+  layout alone the chip-level trial took two sensor signals up to 0.54 um
+  out of the corridor. That change is commit 6d94fa4, after the release
+  commit, and touches neither the layout nor its sign-off. With it `make
+  handoff`, `make check-views`, `make check-handoff-sdc` and `make
+  sensor-trial` pass on the release layouts (Section 8.4 of the notes).
+
 ## Release 1.3
 
-Release 1.3 is revision 2 of the cluster, made as a metal-only change on
-release 1.2's routed layout with the spare cells. `STATUS` bit 4,
-`rd_wait`, is high while a read that the cluster issued still has a beat to
-come, so that a host that sees a job stop, with `READ_BEATS` unchanged, can
-tell a controller that holds a read from a stop inside the cluster
-(Batna-MTTKRP Interface Specification, Section 5.2; Batna-MTTKRP
-Integration Notes, Section 6.5; Batna-MTTKRP Design Review, finding C4).
-`ID` bits 7:0 read 2 (0x4D54_0402). The tile is unchanged, and its layout is
-release 1.2's, byte for byte.
-
-- RTL: `ch_if` drives `rd_wait` from the tag queue, with no timer, and
-  `regs` places it in `STATUS`. The read kinds and the stream queue's depth
-  moved into the package, which changes no register.
-- Bench: `ID` reads the new value, the host reads `STATUS` and `READ_BEATS`
-  inside every hold of `refresh_500` and `refresh_1000`, at each job's end
-  and after each core reset, and the new run `ctrl_stop` stops every answer
-  for good, sees `STATUS` 0x15 twice 4,000 cycles apart with `READ_BEATS`
-  unchanged, and resets the core for an exact job. Every `STATUS` read is
-  compared with a reference from the channel pins, in the core cycle of the
-  access by the own check `make check-status-cycle`.
-- Layout: the cluster is laid out from its base netlist, synthesized with
-  the release 1.2 files of `base/`, which rebuilds release 1.2's filled
-  layout byte for byte (DEF 303db487...). The final stage checks that
-  checksum, connects 11 spare gates of islands 22, 07 and 06, moves one
-  input of the last gate of read data bits 4, 0 and 1, and reroutes the 26
-  nets that it touched. No cell is added, removed, moved or resized
-  (`runs/22_metal_fix.rst`; Batna-MTTKRP Integration Notes, Sections 11.3
-  and 11.4).
-- Proofs: the routed netlist is proved equal to the netlist synthesized
-  from the revision 2 RTL, and sign-off's `frozen` check passes against
-  the filled base layout, with base layers, placement, pins, ports, clock
-  tree, M8 and M9 unchanged and the netlist changed only in the 14 listed
-  cells.
+Release 1.3 is commit 2ea0585, tagged `v1.3`. It is revision 2, made as a
+metal-only fix on release 1.2's routed cluster layout with 11 spare gates:
+`STATUS` bit 4, `rd_wait`, tells a read that the channel controller has not
+answered from a stop inside the cluster, and `ID` reads revision 2. From a
+clean checkout of that commit the layouts rebuilt byte-identical to run
+26's, and `make signoff` and `signoff run --release` gave `SIGNOFF PASS` at
+both levels (run 27, `runs/23_release_1_3_signoff.rst`). The fix and its
+checks are described in `runs/22_metal_fix.rst`.
 
 ## Release 1.2
 
@@ -309,34 +311,40 @@ only documents, run records and pictures.
 
 ## Open
 
-- The cluster's mutants check catches 27 of 30 of the whole draw and 19 of
-  20 of the control draw of release 1.3 (runs 26 and 27). Survivors 17 and
-  21 sit in the bank-hold accounting, which no cluster run reaches since
-  the landing queue paces refill beats. Control mutant 112 lies there too:
-  it survived in a run of the bench checks alone, was set aside by rule in
-  run 26 and proved equivalent in run 27's cluster release run. That run's
-  control survivor is 90, which only adds reads of a macro and which `make
-  check-sram-use` catches. Survivor 11 changes only the cluster gate's
-  third cycle, which no port sees (Batna-MTTKRP Design Review, Section 9).
+- `make port-paths` reads the channel inputs' setup at SS at +8.7 ps on
+  the release 1.4 cluster (run 29), under the project's 10 ps margin for
+  every port group, on `ch_rd_valid` to the read data register through its
+  enable tree and hold buffers. Sign-off's `slack` check passes at +8.7 ps.
+  Before the fix stage moved `rd_valid_q`'s clock, the margin read +11.4 ps
+  (run 28), and the fix stage's own timer reads +8.2 ps in both, so the
+  change most likely lies in the mean clock arrival that the port budgets
+  count from, which the moved clock pin enters. This was not traced
+  further, and no further layout was made.
+- The cluster's mutants check catches 26 of 30 of the whole draw and 19 of
+  20 of the control draw of release 1.4 (run 29), with 85% needed.
+  Survivors 17 and 21 sit in the bank-hold accounting, which no cluster run
+  reaches since the landing queue paces refill beats. Survivor 11 changes
+  only the cluster gate's third cycle, which no port sees. Survivor 23
+  inverts the clock at tile 5's gate, so that the tile runs half a cycle
+  late with exact results. `make check-tile-ports` now fails when a tile
+  output changes between a falling and the next rising edge, and catches
+  that inversion made at every tile's gate (its bad input); the mutant
+  itself, at one tile, was not run through it. Control survivor 90 only
+  adds reads of a macro, and `make check-sram-use` catches it
+  (Batna-MTTKRP Design Review, Sections 9 and 10).
+- Two checks of the `early_beat` run were not seen to fail on a bad input:
+  the one that the beat reached the pins in the intended cycle, and the
+  bench's `STATUS.rd_wait` reference, which no longer counts a beat dropped
+  at the pins.
 - The sign-off bench compares each `STATUS.rd_wait` read with the channel
   pins anywhere between the request and the response, because it may not
   reach inside the design to see the access cycle, and misses a shift of
   one cycle. The own check `make check-status-cycle` judges every read in
   the core cycle of its access.
-- The metal fix costs the cluster's worst setup 6.9 ps, from +21.5 to
-  +14.6 ps at SS, on the read multiplexer's path from the ring node's
-  address registers through the AND2 of spare island 07, 20 um from the
-  multiplexer.
-- The frozen check's `layers` list holds M8, M9, V7 and V8, the layers
-  that the fix leaves as they were. The check compares the layers that it
-  lists, so the routing metals that the fix uses, M1 to M7, can't stand
-  there. Besides the 11 spares, the 3 design cells whose input the fix
-  moved are listed as exceptions, since a metal fix must move an input of
-  a design cell to reach it.
 - The sensor's current is not in the IR analysis.
-- The partial-load ratio, 42.12% (run 26, as in release 1.2), is 2.9
-  points under its budget. The landing queue keeps 87% of its full-load
-  power at partial load.
+- The partial-load ratio, 42.60% (runs 28 and 29), is 2.4 points under its
+  budget. The landing queue keeps 85% of its full-load power at partial
+  load.
 - Lone nonzeros keep 1,500 only up to 169 cycles of read latency, because
   each block's header waits for the previous block's refill reads; at 238
   to 250 cycles `low_density_slow` reads 1,306 (Batna-MTTKRP Cluster
@@ -350,37 +358,35 @@ only documents, run records and pictures.
   `low_density_groups` against a derived lower bound of 384 held slots a
   tile (Batna-MTTKRP Cluster Specification, Section 15).
 - The tile's `[[retimed]]` list stays at whole units.
-- Tile mutants 6, 33 and 98 survive the sign-off bench. The own check `make
-  check-sram-use` catches 6 and 98, and cluster 90, at the macro pins,
-  which the sign-off bench may not reach; 33 is free by the specifications
-  (`runs/19_mutants_1_2.rst`).
+- Tile mutants 6, 33 and control 98 survive the sign-off bench (run 28), as
+  in release 1.2. The own check `make check-sram-use` catches 6 and 98 at
+  the macro pins, which the sign-off bench may not reach; 33 is free by the
+  specifications (`runs/19_mutants_1_2.rst`).
 - No chip router other than the trial's has read the hand-off LEF. The
   chip-level trial keeps its own copy of the flow's router-marker count.
 
 ![Cluster VDD static drop at full load](runs/cluster_ir_vdd.png)
 
 The maps of both rails at both levels are in `doc/`, drawn by
-`scripts/ir_map.py` from the run 24 sign-off voltages at full-load power;
-the drops at 1.25 times full load follow by scaling. The worst drops are
-given in the following table.
+`scripts/ir_map.py` from the sign-off voltages of runs 28 and 29 at
+full-load power; the drops at 1.25 times full load follow by scaling. The
+worst drops are given in the following table.
 
 | Level and rail | Full load | 1.25 x full load | Worst point |
 |---|---|---|---|
-| Cluster VDD | 10.37 mV (1.481%) | 1.851% | a clock buffer at (191.6, 253.0) um, in the spine |
-| Cluster VSS | 10.96 mV (1.565%) | 1.957% | a clock buffer at (224.2, 3.2) um, at the spine's south foot beside the landing queue |
-| Tile VDD | 2.14 mV (0.306%) | 0.382% | a filler at (110.8, 75.9) um |
-| Tile VSS | 2.23 mV (0.318%) | 0.398% | a clock buffer at (110.8, 75.6) um |
+| Cluster VDD | 10.43 mV (1.490%) | 1.863% | a clock buffer at (192.3, 87.8) um, in the spine |
+| Cluster VSS | 11.18 mV (1.598%) | 1.997% | a clock buffer at (209.4, 3.8) um, at the spine's south foot beside the landing queue |
+| Tile VDD | 2.72 mV (0.389%) | 0.486% | a clock buffer at (134.7, 86.1) um |
+| Tile VSS | 2.50 mV (0.356%) | 0.446% | a clock buffer at (134.7, 86.4) um |
 
-The cluster's VSS drop rose from 1.092% in release 1.1, and its worst
-point moved to the spine's south foot, where the landing queue and the
-channel inputs' hold buffers were added. The point lies at the die's south
+The cluster's worst VSS point lies at the spine's south foot, where the
+landing queue and the channel inputs' hold buffers sit, at the die's south
 edge, 39 um below the lowest row of VSS feed points (y = 42.3 um in the
-sign-off configuration), while the lowest VDD row lies at 17.3 um. It
-stays under the 1.80% target at full load, and no further analysis was
-made. A row of VSS feed points nearer the south edge, which the bump plan's
-offset of half a pitch leaves out, or wider VSS straps on M6 and M7 over
-the spine's foot would lower it. The metal fix left both drops as they
-were (run 26).
+sign-off configuration), while the lowest VDD row lies at 17.3 um. It stays
+under the 1.80% target at full load, and no further analysis was made. A
+row of VSS feed points nearer the south edge, which the bump plan's offset
+of half a pitch leaves out, or wider VSS straps on M6 and M7 over the
+spine's foot would lower it.
 
 At the cluster, sign-off takes each hardened tile as one load of its own
 run's full-load power, joined to the middle and both ends of each of its
