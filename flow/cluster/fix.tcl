@@ -60,10 +60,7 @@ foreach pin [get_pins $early_clock_pins] {
 # margin, because with none under it the repair still pads several hundred
 # narrow endpoints, at a cost in setup.
 repair_design_ports_free scan_en -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
-set worst_hold [sta::worst_slack_cmd min]
-if {abs($worst_hold) < 1e-6} {
-  set worst_hold [expr {$worst_hold * 1e12}]
-}
+set worst_hold [worst_slack -min]
 puts [format "worst hold before repair: %.1f ps" $worst_hold]
 if {$worst_hold < $eco_hold_margin_ps} {
   repair_timing -hold -hold_margin $eco_hold_margin_ps
