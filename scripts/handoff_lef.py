@@ -30,8 +30,6 @@ def parse_arguments():
 # ============================================================================
 # Obstructions
 # ============================================================================
-CORRIDOR_LAYERS = ("M4", "M6")
-
 def obstruction(shapes, grid, outline, opening, pins, clearance):
     """Obstruction of one layer: its shapes outside the pins, snapped out to the
     grid and closed over gaps narrower than two grid steps, less the openings
@@ -91,10 +89,11 @@ def main():
         pins = nm_region(pin_boxes.get(layer, []))
         clearance = int(round(rules[layer]["pitch"] * 1000))
         region = obstruction(regions[layer], grid, outline, opening, pins, clearance)
-        # At a level with a keep-out, the sensor corridor's layers are closed
-        # over the whole outline but the openings, because free tracks beside
-        # the corridor drew the chip-level trial's sensor wires out of it
-        if layer in CORRIDOR_LAYERS and not keepouts.is_empty():
+        # A layer whose routing blockage reaches beyond the keep-out holds the
+        # sensor corridor. It is closed over the whole outline but the
+        # openings, because free tracks beside the corridor drew the chip-level
+        # trial's sensor wires out of it
+        if not keepouts.is_empty() and not (opening - keepouts).is_empty():
             region = outline - opening - pins.sized(clearance)
             region.merge()
         boxes = rectangles(region)
