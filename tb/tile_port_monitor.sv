@@ -95,28 +95,28 @@ module tile_port_monitor (
     end
   end
 
-  // Output timing
-  // Every tile output is a register on the rising edge, so the value seen at
-  // a falling edge must still stand at the next rising edge. A tile clocked
-  // on the wrong edge gives exact results in a simulation without delays,
-  // and only this shows it.
-  logic [9:0] outputs_at_fall;
+  // Port timing
+  // Every tile output, and cfg_enable, which the top drives, is a register on
+  // the rising edge, so the value seen at a falling edge must still stand at
+  // the next rising edge. A tile clocked on the wrong edge gives exact results
+  // in a simulation without delays, and only this shows it.
+  logic [9:0] ports_at_fall;
   bit         fall_seen = 1'b0;
 
-  function automatic logic [9:0] tile_outputs();
+  function automatic logic [9:0] registered_ports();
     return {csf_credit, drain_req, drain_valid, sts_retire, sts_block_done, sts_drain_done,
             sts_bank_stall, sts_drain_hold, sts_busy, cfg_enable};
   endfunction
 
   always @(negedge core_clk) begin
-    outputs_at_fall = tile_outputs();
-    fall_seen       = 1'b1;
+    ports_at_fall = registered_ports();
+    fall_seen     = 1'b1;
   end
 
   always @(posedge core_clk) begin
-    if (fall_seen && tile >= 0 && tile < TILES && tile_outputs() !== outputs_at_fall) begin
-      $error("tile %0d: an output changed between a falling and the next rising edge of core_clk (%b, then %b)",
-             tile, outputs_at_fall, tile_outputs());
+    if (fall_seen && tile >= 0 && tile < TILES && registered_ports() !== ports_at_fall) begin
+      $error("tile %0d: a registered port changed between a falling and the next rising edge of core_clk (%b, then %b)",
+             tile, ports_at_fall, registered_ports());
     end
   end
 
