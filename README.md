@@ -138,9 +138,10 @@ repository.
 
 ## Release 1.4
 
-Release 1.4 mends three defects of release 1.3's RTL (Batna-MTTKRP Design
-Review, Section 10). `ID` still reads revision 2 (0x4D54_0402), and no
-register, port or latency changes but those that the defects broke.
+Release 1.4 is commit aae75d7, tagged `v1.4`. It mends three defects of
+release 1.3's RTL (Batna-MTTKRP Design Review, Section 10). `ID` still
+reads revision 2 (0x4D54_0402), and no register, port or latency changes
+but those that the defects broke.
 
 - RTL: `apart` keeps the drain at row 127 and taken until the drained
   count takes the group, so the walker no longer holds a slot of the next
@@ -156,7 +157,8 @@ register, port or latency changes but those that the defects broke.
   register `u_ch_if.rd_valid_q` one buffer up its leaf, because sign-off
   found one pin at 334 ps of slew against 320 and that register's clock
   35.1 ps after the mean of the port registers against 33.3 (run 28). The
-  cluster's final stage opens rings of wire that the router leaves. The metal-only stage of release 1.3 stays in
+  cluster's final stage opens rings of wire that the router leaves. The
+  metal-only stage of release 1.3 stays in
   `flow/cluster/metal_only/`, with `scripts/metal_nets.py`,
   `scripts/metal_paths.tcl`, `scripts/metal_fix_list.py` and the bad input
   `tests/faults/metal_fix_list/`, outside the build and CI. They run at
