@@ -61,6 +61,7 @@ expect ir_map 2 python3 scripts/ir_map.py tests/faults/ir_map --level tile --out
 
 expect tile_ports 1 scripts/tile_ports.sh --out "$out/tile_ports" --patch tests/faults/drain_grant/early_grant.patch
 expect tile_clock 1 scripts/tile_ports.sh --out "$out/tile_clock" --patch tests/faults/tile_clock/inverted_gate.patch
+expect early_beat 1 scripts/tile_ports.sh --out "$out/early_beat" --patch tests/faults/early_beat/late_beat.patch
 expect status_cycle 1 scripts/status_cycle.sh --out "$out/status_cycle" \
   --patch tests/faults/status_cycle/late_rd_wait.patch
 expect sram_use 1 scripts/sram_use.sh --out "$out/sram_use" --level tile \

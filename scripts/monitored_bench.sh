@@ -38,16 +38,18 @@ case $level in
   *) echo "FAIL: unknown level $level"; exit 2 ;;
 esac
 
-# Sources in the description's order, from a patched copy when asked
+# Sources in the description's order, from a patched copy of the RTL and the
+# bench when asked
 rtl_root=.
 if [ -n "$patch_file" ]; then
   rtl_root=$out/source
   mkdir -p "$rtl_root"
-  cp -r rtl "$rtl_root/"
+  cp -r rtl tb "$rtl_root/"
   patch -s -d "$rtl_root" -p1 < "$patch_file" || { echo "FAIL: $patch_file does not apply"; exit 2; }
+  monitors=("${monitors[@]/#/$rtl_root/}")
 fi
 sources=$(python3 -c 'import glob, json, sys; print(" ".join(f for p in json.load(open(sys.argv[1]))["files"] for f in sorted(glob.glob(sys.argv[2] + "/" + p))))' "$description" "$rtl_root")
-bench=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$description")
+bench=$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["bench"]["files"]))' "$description" "$rtl_root")
 period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$description")
 
 # Build
@@ -56,7 +58,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique $assertions $define \
   -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' \
   -j "$jobs" --Mdir "$out/obj" --top-module "$top" -o bench \
-  tb/models/*.sv $sources $bench "${monitors[@]}" > "$out/build.log" 2>&1 \
+  "$rtl_root"/tb/models/*.sv $sources $bench "${monitors[@]}" > "$out/build.log" 2>&1 \
   || { tail -n 20 "$out/build.log"; echo "FAIL: the $level bench with its monitors did not build"; exit 2; }
 echo "$level bench build: $(( $(date +%s) - start )) s"
 

@@ -2,7 +2,8 @@
 # ============================================================================
 # sram_use.sh : bench runs with the A-partial macro pins monitored
 # ============================================================================
-# The bad input of check-faults is a patch, applied to a copy of the RTL.
+# The bad input of check-faults is a patch, applied to a copy of the RTL and
+# the bench.
 # A patched copy is built without RTL assertions, as the mutants check
 # builds its mutants, so that only this check can fail it.
 set -uo pipefail

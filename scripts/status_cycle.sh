@@ -2,7 +2,8 @@
 # ============================================================================
 # status_cycle.sh : cluster bench runs with the register access monitored
 # ============================================================================
-# The bad input of check-faults is a patch, applied to a copy of the RTL.
+# The bad input of check-faults is a patch, applied to a copy of the RTL and
+# the bench.
 set -uo pipefail
 
 out=build/status_cycle

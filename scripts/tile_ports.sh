@@ -2,7 +2,8 @@
 # ============================================================================
 # tile_ports.sh : cluster bench runs with the tile ports monitored
 # ============================================================================
-# The bad input of check-faults is a patch, applied to a copy of the RTL.
+# The bad input of check-faults is a patch, applied to a copy of the RTL and
+# the bench.
 set -uo pipefail
 
 out=build/tile_ports
