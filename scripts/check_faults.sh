@@ -64,6 +64,7 @@ expect tile_clock 1 scripts/tile_ports.sh --out "$out/tile_clock" --patch tests/
 expect early_beat 1 scripts/tile_ports.sh --out "$out/early_beat" --patch tests/faults/early_beat/late_beat.patch
 expect status_cycle 1 scripts/status_cycle.sh --out "$out/status_cycle" \
   --patch tests/faults/status_cycle/late_rd_wait.patch
+expect rd_wait 1 scripts/status_cycle.sh --out "$out/rd_wait" --patch tests/faults/rd_wait/dropped_beat.patch
 expect sram_use 1 scripts/sram_use.sh --out "$out/sram_use" --level tile \
   --patch tests/faults/sram_use/extra_apart_read.patch
 expect spare_islands 1 python3 scripts/spare_islands.py tile --def tests/faults/spare_islands/used_spare.def \

@@ -1617,6 +1617,8 @@ module cluster_tb;
   localparam int LANDING_WANTED = 8;
   localparam int DROP_HOLD      = 300;
   localparam int BREACH_HOLD    = 500;
+  localparam int BREACH_QUIET   = 200;
+  localparam int BREACH_WAIT    = 40000;
 
   // Cycles from a beat ahead of its credit to the CH_ERRORS read
   localparam int EARLY_SETTLE = 64;
@@ -1896,6 +1898,7 @@ module cluster_tb;
     logic [31:0] errors_read;
     bit          error;
     bit          answered;
+    int unsigned quiet;
     phase = $sformatf("%s %s", test_name, name);
     u_channel.late_beats = job_mode == MODE_LINK_DROP;
     start_hold(job_mode == MODE_LINK_DROP ? DROP_HOLD : BREACH_HOLD);
@@ -1930,6 +1933,24 @@ module cluster_tb;
       end
       if (errors_read[2] !== 1'b1) begin
         fail($sformatf("CH_ERRORS 0x%08h lacks bit 2 after a beat without a read-beat credit", errors_read));
+      end
+
+      // The dropped beat leaves one read a beat short at the cluster, so once
+      // the controller owes nothing STATUS.rd_wait must still be set
+      limit = core_cycle + BREACH_WAIT;
+      quiet = 0;
+      while (quiet < BREACH_QUIET && core_cycle < limit) begin
+        @(posedge core_clk);
+        quiet = u_channel.reads_outstanding() == 0 && ch_req_valid !== 1'b1 ? quiet + 1 : 0;
+      end
+      u_ring.read_register(REG_STATUS, status, 1'b0);
+      $display("%s %s mask %06b: STATUS 0x%08h with the controller quiet for %0d cycles after the dropped beat",
+               test_name, name, tile_mask, status, quiet);
+      if (quiet < BREACH_QUIET) begin
+        fail($sformatf("the controller still owed beats %0d cycles after a dropped beat", BREACH_WAIT));
+      end else if (status[4] !== 1'b1) begin
+        fail($sformatf("STATUS 0x%08h once the controller owes nothing after a beat dropped at the pins, rd_wait expected",
+                       status));
       end
     end else if (job_mode == MODE_PULSE_BREACH) begin
       dropped               = pin_dropped_beats;
