@@ -2259,8 +2259,10 @@ benches are listed in the following table. Each is selected with
      - the controller model sends one beat without a read-beat credit in
        the catch-up of a 500-cycle hold of the ``low_density`` image with
        tile mask 0x03, where it runs out of credits. Bit 2 of ``CH_ERRORS`` and ``STATUS.ch_error``
-       must be set, a core reset clears them, and a job in the first cycles
-       after the reset gives correct results. Then the model sends a beat
+       must be set. Once the model has owed no beat for 200 cycles,
+       ``STATUS.rd_wait`` must still be set, since the dropped beat leaves
+       one read a beat short. A core reset clears them, and a job in the
+       first cycles after the reset gives correct results. Then the model sends a beat
        against a credit after the last read of a job has been answered,
        which must set bit 0 alone, with the same reset and job after it
    * - ``early_beat``
