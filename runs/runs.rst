@@ -368,3 +368,15 @@ of each run stands beside this table.
      - 0
      - 41,267 a tile, 66,947 in the top
      - ``24_release_1_4.rst``
+   * - 31
+     - both
+     - bench checks after release 1.4, layouts rebuilt byte-identical on
+       a new machine, whole sign-off: tile ``SIGNOFF PASS``, cluster
+       ``SIGNOFF PASS`` with ``--record``
+     - +27.9 tile, +8.7 cluster, sign-off
+     - 0
+     - +10.1 tile, +13.9 cluster, sign-off
+     - 0
+     - 0
+     - 41,267 a tile, 66,947 in the top
+     - ``25_bench_after_1_4.rst``

@@ -24,6 +24,13 @@ passed) (run 30, `runs/24_release_1_4.rst`). Every target below
 is met. One own check falls short: `make port-paths` reads the channel
 inputs' setup at +8.7 ps, under its 10 ps margin (Open below).
 
+After the release the cluster bench's `credit_breach` run also reads
+`STATUS.rd_wait` once the controller owes nothing after the beat dropped
+at the pins, and two bench checks gained bad inputs. On the same layouts,
+rebuilt byte-identical, the tile's whole sign-off gave `SIGNOFF PASS` (29
+passed) and the cluster's with `--record` `SIGNOFF PASS` (29 passed) with
+the figures below (run 31, `runs/25_bench_after_1_4.rst`).
+
 ## Targets and results
 
 The targets are those of the Batna-MTTKRP Cluster Specification. Each figure
@@ -100,11 +107,10 @@ Run every command from the repository root. Results go to `build/`.
 | `make sensor-trial` | chip-level trial of the keep-out: a stand-in sensor placed in the hand-off LEF's keep-out, its signals routed along the corridor and its supply joined to the cluster's pins, with the router's marker count |
 | `make check-spares` | spare-cell islands of each level's final layout, listed in `build/LEVEL/final/reports/spare_islands.rpt` and checked for reach, mix and tied inputs |
 
-CI runs `make -j 3 test` (`.ci/run`). On a clean clone of commit 1b5946a,
-whose build and tests equal release 1.4's, with an empty HOME, it passed in
-30 minutes 52 seconds beside the cluster's release run, a gate-level
-simulation and the hand-off jobs (run 30); alone on the machine it took 19
-minutes 28 seconds for release 1.2 (run 25). The
+CI runs `make -j 3 test` (`.ci/run`). On a clean clone of commit 4959b0e
+with an empty HOME it passed in 44 minutes beside the cluster's sign-off
+(run 31); alone on the machine it took 33 minutes for commit 7879d35 and
+19 minutes 28 seconds for release 1.2 (run 25). The
 checks that run the cluster bench with monitors share one build of it,
 compiled without C++ optimization. A whole sign-off takes about 20 minutes
 for the tile and an hour for the cluster, and the gate-level power check
@@ -334,10 +340,6 @@ only documents, run records and pictures.
   itself, at one tile, was not run through it. Control survivor 90 only
   adds reads of a macro, and `make check-sram-use` catches it
   (Batna-MTTKRP Design Review, Sections 9 and 10).
-- Two checks of the `early_beat` run were not seen to fail on a bad input:
-  the one that the beat reached the pins in the intended cycle, and the
-  bench's `STATUS.rd_wait` reference, which no longer counts a beat dropped
-  at the pins.
 - The sign-off bench compares each `STATUS.rd_wait` read with the channel
   pins anywhere between the request and the response, because it may not
   reach inside the design to see the access cycle, and misses a shift of
