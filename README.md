@@ -29,7 +29,9 @@ After the release the cluster bench's `credit_breach` run also reads
 at the pins, and two bench checks gained bad inputs. On the same layouts,
 rebuilt byte-identical, the tile's whole sign-off gave `SIGNOFF PASS` (29
 passed) and the cluster's with `--record` `SIGNOFF PASS` (29 passed) with
-the figures below (run 31, `runs/25_bench_after_1_4.rst`).
+the figures below (run 31, `runs/25_bench_after_1_4.rst`). The own checks
+of `make checks` were not run again on these layouts, and no release run
+was made at these commits.
 
 ## Targets and results
 
