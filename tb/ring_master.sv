@@ -184,6 +184,10 @@ module ring_master
           if (rx_data[WRITE] && rx_data[31:0] != accesses[tag].request[31:0]) begin
             report_error($sformatf("write response 0x%016h does not echo the data", rx_data));
           end
+          // An error response to a read carries 0, whether the request was refused or cut by a core reset
+          if (!rx_data[WRITE] && rx_data[ERROR] && rx_data[31:0] !== 32'd0) begin
+            report_error($sformatf("error response 0x%016h to a read carries data", rx_data));
+          end
           if (accesses[tag].expect_error != EXPECT_ANY && rx_data[ERROR] != accesses[tag].expect_error) begin
             report_error($sformatf("response 0x%016h to request 0x%016h has error=%0d", rx_data,
                                    accesses[tag].request, rx_data[ERROR]));
