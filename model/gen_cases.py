@@ -242,6 +242,8 @@ def special_tensor():
     c_rows[15] = [POS_INF] * RANK
     c_rows[16] = [NEG_INF] * RANK
     c_rows[17] = [POS_ZERO] * RANK
+    c_rows[18] = [bf16(2.0 ** 64)] * RANK
+    c_rows[19] = [bf16(1.5 * 2.0 ** 64)] * RANK
     c_rows[128] = [ONE] * RANK
     c_rows[129] = [MINUS_ONE] * RANK
     c_rows[130] = c_special
@@ -299,6 +301,8 @@ def special_tensor():
         [(0, 2, NEG_INF)],                             # negative infinite value
         [(0, 0, QUIET_NAN)],                           # NaN value
         [(0, 17, POS_INF)],                            # infinite value times zero
+        [(0, 18, bf16(1.5 * 2.0 ** 64))],              # product exponent at 255, no carry
+        [(0, 19, bf16(-1.5 * 2.0 ** 63))],             # product exponent at 255 after the carry
     ]
     scenarios += [scenario for scenario in every_lane for _ in range(TILES)]
     nonzeros = []
