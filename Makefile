@@ -86,7 +86,7 @@ equiv-final-cluster: $(CLUSTER_FINAL) $(CLUSTER_NETLIST)
 # ============================================================================
 # Design rules and the bench on the RTL, one level a target
 .PHONY: check-faults check-tile-ports check-status-cycle check-sram-use flow-check check-spares check-tile check-cluster early-tile early-cluster early-synth-tile \
-        early-synth-cluster signoff signoff-tile signoff-cluster test model-test
+        early-synth-cluster signoff signoff-tile signoff-cluster test model-test fp-units
 
 check-tile:
 	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/tile-check \
@@ -377,6 +377,10 @@ model-test:
 	python3 -m pytest -q model
 	python3 model/gen_cases.py --check
 
+# Every vector of the floating-point units, in the four-state simulator
+fp-units:
+	scripts/fp_units.sh
+
 # Each own check must fail on its bad input
 check-faults:
 	scripts/check_faults.sh
@@ -430,7 +434,7 @@ check-sources: $(CLUSTER_FINAL)
 # CI runs this with make -j, so that the benches, mutants and proofs overlap
 # the layout flow. The cluster's mutants are the longest job and start first,
 # and the layout flow, the next longest chain, follows.
-test: check-cluster flow-check model-test check-faults check-tile check-tile-ports check-status-cycle check-sram-use equiv \
+test: check-cluster flow-check model-test fp-units check-faults check-tile check-tile-ports check-status-cycle check-sram-use equiv \
       equiv-final early-tile early-cluster check-floorplan check-sources
 
 # ============================================================================
