@@ -65,6 +65,13 @@ expect early_beat 1 scripts/tile_ports.sh --out "$out/early_beat" --patch tests/
 expect status_cycle 1 scripts/status_cycle.sh --out "$out/status_cycle" \
   --patch tests/faults/status_cycle/late_rd_wait.patch
 expect rd_wait 1 scripts/status_cycle.sh --out "$out/rd_wait" --patch tests/faults/rd_wait/dropped_beat.patch
+expect fp_units 1 scripts/fp_units.sh --out "$out/fp_units" --patch tests/faults/overflow_limit/exponent_255.patch
+expect overflow_limit 1 scripts/bench_runs.sh --out "$out/overflow_limit" --match special \
+  --patch tests/faults/overflow_limit/exponent_255.patch --expect 'A row .* differs'
+expect overflow_limit_tile 1 scripts/bench_runs.sh --level tile --out "$out/overflow_limit_tile" --match special \
+  --patch tests/faults/overflow_limit/exponent_255.patch --expect 'row .* differs'
+expect ring_error_data 1 scripts/bench_runs.sh --out "$out/ring_error_data" --match core_reset \
+  --patch tests/faults/ring_error_data/cut_read_data.patch --expect 'error response .* to a read carries data'
 expect sram_use 1 scripts/sram_use.sh --out "$out/sram_use" --level tile \
   --patch tests/faults/sram_use/extra_apart_read.patch
 expect spare_islands 1 python3 scripts/spare_islands.py tile --def tests/faults/spare_islands/used_spare.def \

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# monitored_bench.sh : one bench build with monitors, every run
+# monitored_bench.sh : one bench build, with monitors or patched, and its runs
 # ============================================================================
 # The bench is compiled without C++ optimization. Its initial processes sit
 # in one C++ function that took two minutes to optimize, while the runs,
@@ -8,6 +8,8 @@
 #
 # A monitor's $error must not end a run that another check still reads, so
 # the runs go on after errors, and each check fails on its own error lines.
+# BENCH_MATCH, a regular expression, keeps only the runs whose plus-arguments
+# match it.
 set -uo pipefail
 
 out=
@@ -25,7 +27,8 @@ while [ $# -gt 0 ]; do
     *) echo "usage: $0 --out DIR [--level tile|cluster] [--monitor FILE]... [--patch FILE] [--no-assert]"; exit 2 ;;
   esac
 done
-[ -n "$out" ] && [ ${#monitors[@]} -gt 0 ] || { echo "FAIL: $0 needs --out and at least one --monitor"; exit 2; }
+[ -n "$out" ] && { [ ${#monitors[@]} -gt 0 ] || [ -n "$patch_file" ]; } \
+  || { echo "FAIL: $0 needs --out, and a --monitor or a --patch"; exit 2; }
 jobs=${BENCH_JOBS:-4}
 
 command -v verilator > /dev/null || { echo "FAIL: verilator not found"; exit 2; }
@@ -46,7 +49,7 @@ if [ -n "$patch_file" ]; then
   mkdir -p "$rtl_root"
   cp -r rtl tb "$rtl_root/"
   patch -s -d "$rtl_root" -p1 < "$patch_file" || { echo "FAIL: $patch_file does not apply"; exit 2; }
-  monitors=("${monitors[@]/#/$rtl_root/}")
+  [ ${#monitors[@]} -eq 0 ] || monitors=("${monitors[@]/#/$rtl_root/}")
 fi
 sources=$(python3 -c 'import glob, json, sys; print(" ".join(f for p in json.load(open(sys.argv[1]))["files"] for f in sorted(glob.glob(sys.argv[2] + "/" + p))))' "$description" "$rtl_root")
 bench=$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["bench"]["files"]))' "$description" "$rtl_root")
@@ -58,13 +61,13 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique $assertions $define \
   -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' \
   -j "$jobs" --Mdir "$out/obj" --top-module "$top" -o bench \
-  "$rtl_root"/tb/models/*.sv $sources $bench "${monitors[@]}" > "$out/build.log" 2>&1 \
+  "$rtl_root"/tb/models/*.sv $sources $bench ${monitors[@]+"${monitors[@]}"} > "$out/build.log" 2>&1 \
   || { tail -n 20 "$out/build.log"; echo "FAIL: the $level bench with its monitors did not build"; exit 2; }
 echo "$level bench build: $(( $(date +%s) - start )) s"
 
 # Every run of the description, numbered, with the first clock's period last
 python3 -c 'import json, sys; [print(p) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' "$description" \
-  | awk '{ print NR, $0 }' > "$out/runs.txt"
+  | awk '{ print NR, $0 }' | { grep -E -- "${BENCH_MATCH:-.}" || true; } > "$out/runs.txt"
 
 # shellcheck disable=SC2016
 start=$(date +%s)
