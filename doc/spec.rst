@@ -2030,6 +2030,12 @@ read with the count in the cycle of the access. The bench also checks that
 ``ID`` carries revision 2 and that ``STATUS.rd_wait`` is clear at the end
 of every job and after every core reset.
 
+The ring master model checks every response to its own requests: the
+write, tag and address of the request with hops 0, the write data echoed in
+a write's response, and 0 in the data of every error response to a read,
+whether the request was refused or cut by a core reset (Batna-MTTKRP
+Interface Specification, Section 5.3).
+
 The runs of the two
 benches are listed in the following table. Each is selected with
 ``+test=NAME``.
@@ -2115,7 +2121,10 @@ benches are listed in the following table. Each is selected with
        of three blocks (``odd_blocks``)
    * - ``special``
      - cluster, tile
-     - special values (zeros, subnormals, infinities, NaN, range limits)
+     - special values (zeros, subnormals, infinities, NaN, range limits).
+       Among them, in every lane of every tile, BF16 products whose exponent
+       reaches 255 exactly, once with a significand product below 2 and once
+       through its carry, which must give infinity of the product's sign
    * - ``unbalanced``
      - cluster
      - one tile overloaded in alternate blocks, figure recorded
@@ -2619,8 +2628,9 @@ The project's own scripts measure the power ratios, the share of gated flops,
 the SLVT share, tile utilization, channel widths, flat timing across the
 hierarchy and a scan shift through every chain, and a four-state simulation
 shows that no control output is unknown after reset. The floating-point
-units have their own bench of 65,000 vectors against the model's
-arithmetic.
+units have their own bench of 69,778 vectors against the model's
+arithmetic, which ``make fp-units`` runs in the four-state simulator as a
+part of ``make test``.
 
 ================
 16 Open points

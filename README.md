@@ -93,8 +93,9 @@ Run every command from the repository root. Results go to `build/`.
 
 | Command | Result |
 |---|---|
-| `make test` | the test command: model self-tests, own checks on their bad inputs, bench, coverage and mutants at both levels, the cluster bench with the tile ports monitored, equivalence of the synthesized netlists against the RTL and of the routed netlists against the synthesized ones, the full flow to routed GDS at both levels with its slack, router-marker and spare-island checks, early sign-off, the floorplan check and the check of the cluster's feed points |
+| `make test` | the test command: model self-tests, the floating-point unit bench, own checks on their bad inputs, bench, coverage and mutants at both levels, the cluster bench with the tile ports monitored, equivalence of the synthesized netlists against the RTL and of the routed netlists against the synthesized ones, the full flow to routed GDS at both levels with its slack, router-marker and spare-island checks, early sign-off, the floorplan check and the check of the cluster's feed points |
 | `make synth` | synthesized netlists of the tile and the cluster |
+| `make fp-units` | every vector of `tests/cases/fp` through the FP32 adder, the two BF16 multipliers and the adder loop, in the four-state simulator |
 | `make final-tile final-cluster` | routed databases and GDS of both levels |
 | `make signoff` | whole sign-off of the tile, then the cluster, then the own checks (`make checks`) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and SDC of each mode and corner of both levels in `build/handoff/`, after the sign-off, whose clock arrivals the SDC carries; `make check-views` reads the views back |
