@@ -33,6 +33,14 @@ the figures below (run 31, `runs/25_bench_after_1_4.rst`). The own checks
 of `make checks` were not run again on these layouts, and no release run
 was made at these commits.
 
+Later, two one-line RTL faults that had passed every check of `make test`
+got the tests that they lacked, with no RTL change: the cluster bench's
+ring master fails an error response to a read whose data is not 0, and the
+`special` case holds BF16 products whose exponent reaches 255 exactly. The
+floating-point unit bench, which catches the second fault too, now runs in
+`make test` (`make fp-units`). Each fault is a bad input of `make
+check-faults`, which catches 25 of 25.
+
 ## Targets and results
 
 The targets are those of the Batna-MTTKRP Cluster Specification. Each figure
@@ -348,6 +356,13 @@ only documents, run records and pictures.
   reach inside the design to see the access cycle, and misses a shift of
   one cycle. The own check `make check-status-cycle` judges every read in
   the core cycle of its access.
+- A read cut by a core reset in the ring cycle after the node takes it,
+  before its request rises to the core, is answered from the node's idle
+  state, and no bench run makes the ring side see a core reset in that
+  cycle. A node that answered such a read with data 1 passed the `idle`,
+  `core_reset` and `ring_reset` runs of the cluster bench. The ring
+  master checks the data of every error response to a read, and catches
+  the same fault for a read cut while its request is up.
 - The sensor's current is not in the IR analysis.
 - The partial-load ratio, 42.60% (runs 28 and 29), is 2.4 points under its
   budget. The landing queue keeps 85% of its full-load power at partial
