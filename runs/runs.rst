@@ -380,3 +380,15 @@ of each run stands beside this table.
      - 0
      - 41,267 a tile, 66,947 in the top
      - ``25_bench_after_1_4.rst``
+   * - 32
+     - both
+     - tests for two one-line RTL faults, layouts rebuilt byte-identical
+       in CI, whole sign-off: tile ``SIGNOFF PASS``, cluster ``SIGNOFF
+       PASS``
+     - +27.9 tile, +8.7 cluster, sign-off
+     - 0
+     - +10.1 tile, +13.9 cluster, sign-off
+     - 0
+     - 0
+     - 41,267 a tile, 66,947 in the top
+     - ``26_fault_tests.rst``

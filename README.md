@@ -39,7 +39,12 @@ ring master fails an error response to a read whose data is not 0, and the
 `special` case holds BF16 products whose exponent reaches 255 exactly. The
 floating-point unit bench, which catches the second fault too, now runs in
 `make test` (`make fp-units`). Each fault is a bad input of `make
-check-faults`, which catches 25 of 25.
+check-faults`, which catches 25 of 25. CI passed on commit 3f28476 with the
+layouts rebuilt byte-identical, and on them the whole sign-off at commit
+e515101 gave `SIGNOFF PASS` at the tile (29 passed) and the cluster (30
+passed), with the same figures and mutant survivors (run 32,
+`runs/26_fault_tests.rst`). The own checks of `make checks` were not run
+again, and no release run was made.
 
 ## Targets and results
 
@@ -118,9 +123,10 @@ Run every command from the repository root. Results go to `build/`.
 | `make sensor-trial` | chip-level trial of the keep-out: a stand-in sensor placed in the hand-off LEF's keep-out, its signals routed along the corridor and its supply joined to the cluster's pins, with the router's marker count |
 | `make check-spares` | spare-cell islands of each level's final layout, listed in `build/LEVEL/final/reports/spare_islands.rpt` and checked for reach, mix and tied inputs |
 
-CI runs `make -j 3 test` (`.ci/run`). On a clean clone of commit 4959b0e
-with an empty HOME it passed in 44 minutes beside the cluster's sign-off
-(run 31); alone on the machine it took 33 minutes for commit 7879d35 and
+CI runs `make -j 3 test` (`.ci/run`). On a clean clone of commit 3f28476
+with an empty HOME it passed in 40 minutes alone on the machine (run 32),
+and for commit 4959b0e in 44 minutes beside the cluster's sign-off (run
+31); alone on the machine it took 33 minutes for commit 7879d35 and
 19 minutes 28 seconds for release 1.2 (run 25). The
 checks that run the cluster bench with monitors share one build of it,
 compiled without C++ optimization. A whole sign-off takes about 20 minutes
