@@ -67,7 +67,7 @@ echo "$level bench build: $(( $(date +%s) - start )) s"
 
 # Every run of the description, numbered, with the first clock's period last
 python3 -c 'import json, sys; [print(p) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' "$description" \
-  | awk '{ print NR, $0 }' | { grep -E -- "${BENCH_MATCH:-.}" || true; } > "$out/runs.txt"
+  | awk -v match_runs="${BENCH_MATCH:-.}" '$0 ~ match_runs { print NR, $0 }' > "$out/runs.txt"
 
 # shellcheck disable=SC2016
 start=$(date +%s)
